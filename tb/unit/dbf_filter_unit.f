@@ -1,0 +1,2 @@
+rtl/dbf_filter_unit.sv
+tb/unit/tb_dbf_filter_unit.sv
