@@ -1,0 +1,21 @@
+# CLOCKS
+# The tester drives clk and hclk alike in shift, so they are timed together
+# and the chains pass between them through lockup latches.
+set clk_period 10000
+set hclk_period 10000
+set tck_period 20000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# MODE
+# Scan shift at 100 MHz: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The TAP is held in reset during scan test, so no pattern can start a BIST run.
+set_case_analysis 0 [get_ports trst_n]
+
+# PORT DRIVERS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source constraints/dbf_cluster_common.sdc

@@ -1,0 +1,1007 @@
+======================
+Dillon-DBF design plan
+======================
+
+Dillon-DBF is the H.264 deblocking-filter cluster of one encoder core. It
+filters every edge of reconstructed 8-bit 4:2:0 macroblocks (MBs) as ITU-T
+H.264 clause 8.7 defines it for frame MBs, for pictures up to 8K wide, and the
+result equals the standard's MB-order process bit for bit. We build it in
+ASAP7 at 1.47 GHz as two levels. The engine is hardened once and placed four
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - instances (plan)
+     - macros
+   * - partition
+     - ``dbf_engine``
+     - input, block store, scoreboard, read and write crossbars, filter
+       units, output, above-row client, memory wrappers
+     - 65,000 at four filter units
+     - 16 ``fakeregfile_64x64``
+   * - top
+     - ``dbf_cluster``
+     - four engines, above-row store and arbiter, writeback stages,
+       AHB-Lite registers, BIST sequencers, TAP, synchronizers
+     - 25,000
+     - 16 ``fakeram_256x128``
+
+The sizing parameter is ``FILTER_UNITS`` (2 to 4). We plan 4 and estimate
+12,500 instances for each unit with its crossbar ports and 15,000 for the rest
+of an engine, so two units bring the cluster near 185,000 instances and four
+near 285,000. ``FILTER_UNITS`` is set from the first synthesis.
+
+The ports, registers, header and writeback formats, delivery order and reset
+behaviour are specified in :doc:`interface`, and this note does not repeat
+them.
+
+Function and wavefront
+----------------------
+
+The encoder works sixteen MB rows at a time. Picture row r is filtered by
+engine ``r mod 4`` in row slot ``s = (r div 4) mod 4`` of that engine, so each
+engine has four rows in flight and the cluster sixteen. A row slot owns four
+MB contexts (contexts ``4s`` to ``4s+3``), and a context holds one MB from its
+header until all its blocks have left.
+
+MB (r, c) needs its left neighbour (r, c-1) filtered first, and its top edge
+needs the bottom blocks of (r-1, c) after (r-1, c+1) has filtered its left
+edge. Row r-1 always lives in another engine, so those bottom blocks travel
+through the above-row store in the top.
+
+We rely on the four delivery rules of :doc:`interface`. Each one closes a way
+to stall:
+
+- Rows arrive in column order and an MB's 13 beats are contiguous, because
+  the engine allocates contexts and bank slots in arrival order.
+- MB (r, c) follows MB (r-1, c+1), whose left edge is the last edge that
+  column c of row r-1 needs, so that no context waits on an MB that has not
+  been delivered.
+- MB (r, 0) follows MB (r-16, W-1), because rows r and r-16 share a row slot
+  and an arbiter slot.
+- Pictures arrive in order and ``pic_id`` runs at most 15 pictures ahead, so
+  that the 4-bit picture number is unambiguous.
+
+Pictures never overlap. An engine holds the first header of a new picture
+until all four engines have finished the current one. The top raises the
+barrier when an engine reports ``sts_last_done`` and all four ``sts_idle``
+are high. It then clears the arbiter, advances ``cfg_pic_id`` and counts the
+picture. Slot reuse, the above-row store and the row-to-engine mapping
+therefore restart from an empty cluster. For an 8K picture the drain costs
+under 1% of the picture time.
+
+Engine data flow
+----------------
+
+Contexts and block slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context holds the header fields and 32 block slots. Slots 0 to 23 are the
+MB's own blocks with the block numbers of :doc:`interface`, and slots 24 to
+31 hold the 8 above blocks, which are the bottom blocks of MB (r-1, c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - blocks
+   * - 0 to 15
+     - luma (x, y), slot ``4y+x``
+   * - 16 to 19
+     - Cb (x, y), slot ``16+2y+x``
+   * - 20 to 23
+     - Cr (x, y), slot ``20+2y+x``
+   * - 24 to 27
+     - above luma (x, -1)
+   * - 28, 29
+     - above Cb (x, -1)
+   * - 30, 31
+     - above Cr (x, -1)
+
+Block store and bank mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eng_block_store`` has eight banks of 64 words by 128 bits. Bank b is two
+``sram_1r1w_64x64`` side by side, half 0 holding bits 63:0 and half 1 bits
+127:64, and its macro number is ``2b+h`` (the number that BIST status
+reports). Each bank has one read and one write port, and all their inputs come
+from registers.
+
+Luma block (x, y) goes to bank ``(x + 2y) mod 8``, with the above row as
+y = -1. Both blocks of every luma edge then fall in different banks, the left
+MB edge included, because the left neighbour's block (3, y) is in bank
+``(3 + 2y) mod 8``. This follows the memory interlacing of "A High-Throughput
+HEVC Deblocking Filter VLSI Architecture for 8kx4k Application", Section
+III.B. Chroma takes the banks of this table, which keeps both blocks of each
+chroma edge apart and gives all banks the same load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chroma block
+     - (0,0)
+     - (1,0)
+     - (0,1)
+     - (1,1)
+     - (0,-1)
+     - (1,-1)
+   * - Cb bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Cr bank
+     - 6
+     - 7
+     - 4
+     - 5
+     - 2
+     - 3
+
+A context owns four slots in each bank. The word address is
+``4*ctx + k``, where k is the rank of the slot number among the bank's four
+slots. The last column counts the filter reads of those slots per MB, to
+which the four output reads add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - rank 0
+     - rank 1
+     - rank 2
+     - rank 3
+     - filter reads
+   * - 0
+     - 0 luma (0,0)
+     - 14 luma (2,3)
+     - 16 Cb (0,0)
+     - 26 above luma (2,-1)
+     - 4 + 3 + 4 + 1
+   * - 1
+     - 1 luma (1,0)
+     - 15 luma (3,3)
+     - 17 Cb (1,0)
+     - 27 above luma (3,-1)
+     - 4 + 3 + 4 + 1
+   * - 2
+     - 2 luma (2,0)
+     - 4 luma (0,1)
+     - 18 Cb (0,1)
+     - 30 above Cr (0,-1)
+     - 4 + 4 + 3 + 1
+   * - 3
+     - 3 luma (3,0)
+     - 5 luma (1,1)
+     - 19 Cb (1,1)
+     - 31 above Cr (1,-1)
+     - 4 + 4 + 3 + 1
+   * - 4
+     - 6 luma (2,1)
+     - 8 luma (0,2)
+     - 22 Cr (0,1)
+     - 28 above Cb (0,-1)
+     - 4 + 4 + 3 + 1
+   * - 5
+     - 7 luma (3,1)
+     - 9 luma (1,2)
+     - 23 Cr (1,1)
+     - 29 above Cb (1,-1)
+     - 4 + 4 + 3 + 1
+   * - 6
+     - 10 luma (2,2)
+     - 12 luma (0,3)
+     - 20 Cr (0,0)
+     - 24 above luma (0,-1)
+     - 4 + 3 + 4 + 1
+   * - 7
+     - 11 luma (3,2)
+     - 13 luma (1,3)
+     - 21 Cr (1,0)
+     - 25 above luma (1,-1)
+     - 4 + 3 + 4 + 1
+
+Each bank therefore carries 12 filter reads and 4 output reads per MB, and
+12 filter writes and 4 input or above writes. A plain chroma offset instead
+loads two banks to 19 reads and 19 writes per MB, which leaves four units one
+spare cycle in 20.
+
+Edges and edge order
+~~~~~~~~~~~~~~~~~~~~
+
+An MB owns the 48 edge segments whose q0 side it holds: luma V0 to V3 and H0
+to H3 with four segments each, and Cb and Cr V0, V1, H0 and H1 with two
+segments each. V0 takes P from block (3, y) of the left MB's context (chroma
+(1, y)), and H0 takes P from the context's above slot. The standard's MB
+order fixes the sequence of edges on each block by its position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block position
+     - edge order
+   * - x < 3
+     - left, right, top, bottom
+   * - x = 3, y < 3
+     - left, top, bottom, right (the right edge is V0 of the next MB)
+   * - x = 3, y = 3
+     - left, top, right, bottom (the bottom edge is H0 of the next row)
+   * - above slot
+     - bottom only
+
+Chroma column 0 follows the first row and chroma column 1 the luma x = 3 rows,
+with chroma row 1 in place of y = 3. The bottom edge of a row-3 block belongs
+to the next row's engine, so for this engine such a block is final once every
+earlier edge of its order is done.
+
+Scoreboard
+~~~~~~~~~~
+
+``eng_scoreboard`` keeps three fields per block slot:
+
+- ``present``, set when the input or the above fetch writes the block
+- ``cnt``, the number of edges of its order done or skipped (0 to 4)
+- ``busy``, set while an edge on the block is in flight
+
+An edge is ready when both blocks are present, neither is busy, and each
+block's ``cnt`` equals the edge's place in that block's order. Issue sets
+``busy`` on both blocks, and the write of the results clears it and advances
+``cnt``.
+
+Picture edges are skipped in their turn. When a present, idle block's next
+edge is the left edge of column 0, the top edge of row 0, the right edge of
+the last column or the bottom edge of the last row, its ``cnt`` advances
+without an issue. Every other edge is issued in its turn between two blocks
+that exist, with bS 0 when the header says 0, and the filter then passes the
+samples through. No edge is counted as applied when a block is written,
+because a header that disables filtering across a slice boundary in mid-row
+arrives after the left MB's blocks are already in the store.
+
+A block is final when ``cnt`` has passed every edge of its order that this
+engine filters, and a context is freed when all its blocks have left.
+
+Issue
+~~~~~
+
+Stage IS serves one row slot per cycle in fixed round robin (slot = cycle mod
+4). From that slot's two oldest MBs (an MB and its left neighbour, whose tail
+edges may still be pending) it issues up to ``FILTER_UNITS`` ready edges whose
+``2 * FILTER_UNITS`` reads fall in different banks. The choice comes from a
+fixed table of bank-compatible groups, each of which uses a bank at most
+once, so any subset of a group can issue together. In each turn IS takes the
+first group with a ready edge (older MB first, then table order) and issues
+up to ``FILTER_UNITS`` of its ready edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edges
+   * - 1 to 4
+     - luma V0, V1, V2, V3, segments y = 0 to 3
+   * - 5
+     - H0 x0, H0 x1, H1 x2, H1 x3
+   * - 6
+     - H0 x2, H0 x3, H2 x2, H2 x3
+   * - 7
+     - H1 x0, H1 x1, H3 x0, H3 x1
+   * - 8
+     - H2 x0, H2 x1, H3 x2, H3 x3
+   * - 9
+     - Cb V0 y0, Cb V0 y1, Cr V0 y0, Cr V0 y1
+   * - 10
+     - Cb V1 y0, Cb V1 y1, Cr V1 y0, Cr V1 y1
+   * - 11
+     - Cb H0 x0, Cb H0 x1, Cr H0 x0, Cr H0 x1
+   * - 12
+     - Cb H1 x0, Cb H1 x1, Cr H1 x0, Cr H1 x1
+
+The table is the starting rule. The workload run's ``mb_cycles`` decides
+whether a better one is needed.
+
+Issue reserves the read ports of the banks that the issued edges read for
+cycle IS+1 and the write ports of the banks that they write for cycle IS+6.
+The ports that remain go to the other clients in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - priority
+   * - bank read
+     - issued edges, then output reads
+   * - bank write
+     - filter results (reserved at issue), then above-row responses, then
+       input blocks
+
+Filter unit
+~~~~~~~~~~~
+
+``eng_read_xbar`` routes the eight bank read ports to the P and Q operands of
+each filter unit and transposes the blocks of horizontal edges, which is the
+switching matrix of the same paper, Section III.D. Each ``dbf_filter_unit``
+then filters four lines per cycle: luma normal (bS 1 to 3), luma strong (bS 4)
+and chroma. Line l holds sample i of P at bits ``8*(4l+i)+7 : 8*(4l+i)`` of
+the P operand, with i = 0 nearest the edge, and Q alike. A vertical edge's
+line l is block row l and a horizontal edge's is block column l. bS is applied
+as given, and chroma takes bS per line as :doc:`interface`
+states. indexA and indexB come from the rounded mean QP of the two sides, with
+the left MB's QP on the left edge and ``qp_above`` on the top edge.
+``eng_write_xbar`` undoes the transpose and returns both results to their
+banks.
+
+Input, above client and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``eng_input`` registers ``pix_`` beats at the port and passes them through
+  a small FIFO to the bank write ports. ``pix_ready`` is registered and counts
+  the FIFO's free entries. A header allocates a free context of its row slot.
+  It is held while none is free, while ``cfg_enable`` is low, while
+  ``bist_active`` is high, or while its ``pic_id`` differs from
+  ``cfg_pic_id``. The 12 pixel beats write their block pairs, which always
+  fall in two different banks, into free write slots.
+- The above client sends one ``ar_rd_`` request per allocated context of a row
+  after row 0 (row, column, tag = context). The 8 response beats pass a small
+  FIFO and write the above slots.
+- ``eng_output`` reads final pairs, both blocks in one cycle where both read
+  ports are free, and sends ``wb_`` beats through a FIFO that grants reads
+  only against free entries. Own pairs other than the bottom ones and the
+  above pairs (6, 7, 9 and 11 of MB (r-1, c)) leave on ``wb_``. Bottom blocks
+  leave on ``ar_wr_`` as 8 consecutive beats in block order once all 8 are
+  final, and on ``wb_`` in the last row.
+- An MB's bottom blocks are sent only after every older MB of the same row
+  slot has sent its own. The writes of a slot then reach the arbiter in row
+  and column order, and a new row's first write never waits behind the old
+  row's last column on the engine's own write path.
+- Every engine port is registered at the boundary, inputs into flops first
+  and outputs straight from flops, because the port budgets leave no room for
+  logic before the first flop.
+
+Issue loop
+----------
+
+The loop from an edge's issue to the issue of an edge that needs its result
+is 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IS
+     - edge descriptor registered per unit: valid, P and Q bank and address,
+       direction, component, bS per line, indexA and indexB
+   * - 1
+     - RA
+     - read addresses from registers through the BIST mux, latched by the
+       macros
+   * - 2
+     - RD
+     - macro read (218 ps typical), test bypass mux, read crossbar and
+       transpose, registered
+   * - 3
+     - F1
+     - alpha, beta and bS decisions, normal-filter delta
+   * - 4
+     - F2
+     - filtered samples, clipping and select, registered
+   * - 5
+     - WX
+     - inverse transpose and write crossbar, merged with input and above
+       writes, registered per bank
+   * - 6
+     - WR
+     - write data through the BIST mux, latched by the macros, and the
+       scoreboard clears ``busy`` and advances ``cnt``
+   * - 7
+     - SEL
+     - selection for the slot's next turn computed from the new state
+   * - 8
+     - IS
+     - the dependent edge issues
+
+Data alone would allow the dependent issue in cycle 6, whose read is latched
+one edge after the write. The registered scoreboard update and the selection
+one cycle ahead of the slot's turn take the two cycles that remain, so the
+loop is 8, exactly the requirement's bound. Eight cycles are two turns of the
+round robin, so a chain loses no cycle waiting for its slot. Nothing more can
+be added to the loop: the filter keeps its two stages, and RA, RD and WR must
+reach the far macro columns within one cycle each, without a wire stage.
+
+Throughput
+----------
+
+An MB has 48 four-line edge segments, 32 luma and 16 chroma. The engine must
+sustain one MB per ``48 / FILTER_UNITS + 8`` cycles, which is 20 cycles at
+four units.
+
+- Filter issue. At most ``FILTER_UNITS`` edges issue per cycle, so an MB
+  needs at least 48 / 4 = 12 cycles.
+- Bank slots. In 20 cycles the eight banks offer 160 read and 160 write
+  slots. Filtering takes 96 reads and 96 writes, writeback and above-row
+  output 32 reads (24 own and 8 above blocks), and input and the above fetch
+  32 writes. That is 128 of 160 on each side, or 80%, and the bank ports
+  alone allow one MB per 128 / 8 = 16 cycles.
+- Chain. The longest chain of dependent edges in one row is six edges per
+  MB: V0 to V3 of block row 0, H0 and H1 of column 3, then the next MB's V0.
+  At an 8-cycle loop that is 48 cycles per MB in a row, and four interleaved
+  rows give 12 cycles per MB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FILTER_UNITS``
+     - required
+     - filter issue
+     - bank ports
+     - chain
+     - bank slots used at the required rate
+   * - 4
+     - 20
+     - 12
+     - 16
+     - 12
+     - 80%
+   * - 3
+     - 24
+     - 16
+     - 16
+     - 12
+     - 67%
+   * - 2
+     - 32
+     - 24
+     - 16
+     - 12
+     - 50%
+
+At four units the bank ports bind, at 16 cycles against 20. The measured
+figure is the workload run's ``mb_cycles``, the slowest engine's steady-state
+cycles per MB, beside the ID register's ``filter_units``. Set from the
+workload run.
+
+Top data flow
+-------------
+
+Above-row store
+~~~~~~~~~~~~~~~
+
+The store keeps the 8 bottom blocks (4 luma, 2 Cb and 2 Cr) of 512 MB columns
+in 16 ``sram_1rw_256x128``, 4,096 words of 128 bits. Bottom block k of column
+c is in macro ``2k + (c mod 2)`` at address ``c div 2``, so that the read of
+column c and the write of column c+1 by the row above fall in different
+macros. Each macro serves one access per cycle. It sees one write and one
+read for every two MBs that the cluster filters, about 20% of its cycles at
+the required rate.
+
+Arbiter
+~~~~~~~
+
+The arbiter keeps one entry for each of the 16 row slots (slot ``r mod 16``):
+valid, the picture row it holds and the last column that row has written. The
+write of block 7 of MB (r, c) sets entry ``r mod 16`` to row r, column c. A
+read of column c for row r is granted when entry ``(r-1) mod 16`` holds row
+r-1 and has written column c, or holds a later row, which has then written
+every column. Row 0 reads nothing. An entry takes a new row only after its
+old row has written its last column, which the engine's output order
+guarantees. Keeping the row number in the entry is what separates row r-1
+from row r+15, which share the slot. All entries are cleared at the picture
+barrier.
+
+Reads and writes have separate paths with their own backpressure, so a write
+is accepted while any read waits for its grant. Reads are granted in request
+order on each engine's path, and eight response beats follow in block order.
+Where a write and a read meet on one macro the write goes first, and between
+engines the order is round robin. An engine reads column c for row r before
+it writes column c for row r, so every read returns the data of row r-1.
+
+Register stages
+~~~~~~~~~~~~~~~
+
+- Each engine's write, read-request and response paths are valid/ready and
+  registered at both ends and once in the spine. The engine's own port
+  registers are the third stage.
+- Each engine's BIST command bus passes three register stages from its
+  sequencer.
+- The writeback stage is a two-entry skid buffer per engine next to its south
+  pins, so that ``wb<e>_`` ports come from flops.
+- ``rst_n`` passes ``dbf_sync2`` and then one register per engine.
+
+Registers, BIST and TAP
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The AHB-Lite slave runs on ``hclk``. A ``clk`` register access crosses by
+  request and acknowledge, with ``dbf_sync2`` on each control bit. The slave
+  raises a new request only while the synchronized acknowledge is low, so
+  that a handshake left open by ``hresetn`` cannot complete the next access.
+  A synchronized copy of the ``clk`` reset state gives the ERROR response of
+  :doc:`interface`.
+- One March C- sequencer per engine (64 words) and one for the top macros (256
+  words) run at ``clk``: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+  down(r1,w0), up(r0), which is 10N operations. Each macro's collar compares
+  the read data one cycle after the read and keeps a sticky fail flag, so 80
+  flags come back.
+- The TAP runs on ``tck`` with ``trst_n`` as its asynchronous reset. Its
+  4-bit instruction register selects IDCODE, BYPASS, BIST_CTRL and
+  BIST_STATUS. ``start`` crosses to ``clk`` as a toggle through ``dbf_sync2``
+  and ``done`` returns through ``dbf_sync2``. The fail flags are held data,
+  sampled at Capture-DR and qualified by ``done``.
+- The ID register's bits 3:0 hold ``FILTER_UNITS``.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - kit macro
+     - count
+     - size (um)
+     - pins
+     - wrapper
+   * - bank half
+     - ``fakeregfile_64x64``
+     - 64 (16 per engine)
+     - 8.36 x 28.0
+     - 1R1W, west edge, M4
+     - ``sram_1r1w_64x64``
+   * - above row
+     - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - 1RW, west edge, M4
+     - ``sram_1rw_256x128``
+
+Both views are typical only (0.7 V, 25 C), so the macros carry a 10% derate
+and figures that rest on them are estimates. The kit's model of the
+register file has other ports than its LEF, so the project writes behavioural
+models with the LEF's pins. The write mask is tied high, because every write
+is a whole word.
+
+Each wrapper contains three parts:
+
+- The BIST mux selects the sequencer's address, enable and data while
+  ``bist_active`` is high. It lengthens each macro input path by one mux.
+- The collar compares read data against the expected value (inverted for a
+  marked macro) and keeps the fail flag until ``bist_clear``.
+- The test bypass drives the read data from scan flops while ``test_mode`` is
+  high. The flops capture the wrapper's write data every cycle. Macro contents
+  are unknown at scan capture, so without the bypass the read crossbar and
+  the above-row response path could not be tested by scan, and BIST compares
+  ahead of them.
+
+The bypass costs one 2:1 mux per read data bit, which is counted in the
+RD and above-row read budgets below, and adds 64 flops per bank half (1,024
+per engine) and 128 per above-row macro (2,048 at the top), which the
+instance estimates above do not include.
+
+Each macro input needs 50 ps of hold at all corners. The macros' clock pins
+are tapped 20 to 30 ps earlier than the registers around them, so that this
+hold is met without a buffer on each of the 1,248 timed engine macro inputs
+(78 per macro, the write mask being tied) and the 2,208 top macro inputs, and
+the read paths gain the same time. The macro input paths lose that time at
+setup, which they can afford because each starts at a register and passes one
+mux.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - logic
+   * - ``clk``
+     - 680 ps (1.47 GHz)
+     - engines, above-row store, arbiter, BIST, writeback, ``clk`` registers
+   * - ``hclk``
+     - 2.0 ns
+     - AHB-Lite slave and ``hclk`` registers
+   * - ``tck``
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous to each other. Each crossing passes a
+``dbf_sync2`` or is held data qualified by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``tck``
+     - ``test_mode``
+     - ``scan_en``
+     - timed
+   * - func
+     - 680 ps
+     - 2 ns
+     - 20 ns
+     - 0
+     - 0
+     - mission paths, TAP held in reset
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 20 ns
+     - 1
+     - 1
+     - chains and lockup latches, hold at SS and FF
+   * - capture
+     - 680 ps
+     - 2 ns
+     - 20 ns
+     - 1
+     - 0
+     - at-speed capture
+   * - bist
+     - 680 ps
+     - 2 ns
+     - 20 ns
+     - 0
+     - 0
+     - BIST paths, BIST select held
+   * - jtag
+     - 680 ps
+     - 2 ns
+     - 20 ns
+     - 0
+     - 0
+     - TAP, ``tdo`` on the falling edge, TAP crossings
+
+The engine has no ``tck`` logic and has the first four modes.
+
+No ASAP7 scan flop has an asynchronous reset, so every reset inside the
+cluster acts synchronously except the TAP's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the pin
+     - inside
+     - resets
+   * - ``rst_n``
+     - asynchronous
+     - ``dbf_sync2``, then one register per engine, then the engine's port
+       register (``rst``, active high)
+     - all ``clk`` logic
+   * - ``hresetn``
+     - asserted at any time, released synchronously to ``hclk``
+     - two flops, q1 then q2, with the slave in reset while both hold 0
+     - AHB-Lite slave, ``CTRL``, ``SCRATCH``
+   * - ``trst_n``
+     - asynchronous
+     - clears the TAP flops directly
+     - TAP
+
+The two flops on ``hresetn`` give all flops of the slave the same reset
+cycle, because an asynchronous assertion would otherwise reach some flops one
+edge before others. The release still takes one stage, so a transfer whose
+address phase is in the first ``hclk`` cycle after the release is accepted.
+A plain two-flop synchronizer would delay the release and lose that
+transfer, and a direct connection would split an assertion across the
+slave. The assertion must last
+two ``hclk`` edges to be seen. What a reset of one domain alone does at the
+ports is given in :doc:`interface`.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop outside the TAP is a scan flop (SDFH, whose QN output inverts the
+chain). The TAP stays off the chains because it must keep control during
+test and its ``trst_n`` flops have no scan twin. The TAP-driven simulation
+covers it.
+
+- Each engine has 8 chains, stitched in placement order from ``scan_in`` on
+  its west edge to ``scan_out`` on its east edge, balanced within 2%, each
+  ending in a DLLx1 lockup latch.
+- Each of the 8 top chains runs ``scan_in[k]``, a head segment ending in a
+  lockup latch, chain k of engines 0 to 3, a tail segment back along the
+  spine, and ``scan_out[k]``. Every top chain holds the same four engine
+  chains, so balancing the head and tail segments balances the top chains
+  within 2%.
+- A lockup latch therefore sits at all five partition crossings of a chain
+  (head to engine 0, engine to engine three times, engine 3 to tail), and
+  wherever a top segment passes between ``clk`` and ``hclk`` flops.
+- Clock gates are ICG cells whose SE pin is ``scan_en``.
+- Shift runs at 100 MHz and its hold closes at SS and FF.
+
+Chain lengths and the shift time per pattern are set from the first scan
+insertion.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- at ``clk`` on all 80 macros in parallel. The 64-word
+macros finish in 640 cycles and the 256-word macros in 2,560. A run is
+started and read through the TAP, and the TAP-driven simulation of the final
+netlist must pass within 50,000 ``clk`` cycles. One ``tck`` cycle is 29.4
+``clk`` cycles, and the sequence needs about 480 ``tck`` cycles (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``tck`` cycles
+   * - Test-Logic-Reset and IDCODE read (32 bits)
+     - 43
+   * - BIST_CTRL instruction and 9-bit start
+     - 24
+   * - wait for 2,560 ``clk`` cycles and the synchronizers
+     - 89
+   * - BIST_STATUS instruction and 82-bit read
+     - 97
+   * - second run with ``inject`` set, read back
+     - 210
+   * - BYPASS check
+     - 16
+
+That is about 14,000 ``clk`` cycles, under a third of the bound.
+
+Floorplan
+---------
+
+All figures in this section are plan figures. They are recomputed from the
+first synthesized area and fixed at RTL freeze.
+
+Engine
+~~~~~~
+
+- Cells. 65,000 instances at about 0.1 um2 each give 6,500 um2 of standard
+  cells with taps.
+- Macros. 16 x 8.36 x 28.0 um = 3,745 um2.
+- Core. At 58% utilization, (6,500 + 3,745) / 0.58 = 17,664 um2, so near
+  17,700 um2.
+- Height. The 16 macros stand in four columns of four, 4 x 28.0 = 112 um, so
+  the engine is 113 um high.
+- Width. 17,700 / 113 = 156.6, so the engine is 156 x 113 um (17,628 um2,
+  58.1%).
+
+Two macro columns stand near the west edge and two near the east edge. West
+macros are flipped (MY) so that all pin edges face the centre. A bank is the
+two macros stacked in one column. A 12 um channel between the outer and inner
+column of each side holds the outer macros' bank registers and wrappers. The
+four columns and two channels take 57.4 um, which leaves 98.6 um in the centre
+for the crossbars and filter units. ``eng_input`` runs under the north edge,
+and ``eng_output`` and the above-row client run along the south edge.
+
+Engine pins are on M5 on the north and south edges and on M4 on the west and
+east edges. The north edge holds the 258 ``pix_`` pins. The south edge holds
+the ``wb_``, ``ar_``, ``bist_``, ``cfg_`` and ``sts_`` pins, 647 in all, with
+``clk``, ``rst``, ``scan_en`` and ``test_mode`` at its centre. ``scan_in`` is
+on the west edge and ``scan_out`` on the east.
+
+Cluster
+~~~~~~~
+
+- North band. The top's buffers for ``pix<e>_`` sit in an 8 um band between
+  each die pin and the engine pin below it, because sign-off wants a buffer at
+  every switching port and no top layer but M7 crosses an engine.
+- Engine row. Four engines of 156 um with three 10 um channels take 654 um.
+- Spine. The upper 84 um band holds the 16 SRAMs as eight back-to-back pairs,
+  two under each engine, with 10 um pin channels. The lower 16 um band holds
+  the writeback stages under each engine, the arbiter and BIST sequencers in
+  the middle, and the AHB-Lite, TAP and scan logic at the west end. Engine
+  signals cross the SRAM band in the channels and over the macros on M5 to
+  M7.
+- Die. The height is 8 + 113 + 100 = 221 um, rounded to 222 um, and a 3:1
+  outline gives 665 um of width, 5.5 um beyond the engine row at each end.
+  The die is 665 x 222 um (147,630 um2).
+
+Outside the engines the top has 77,118 um2, of which the SRAMs take 22,472
+um2 and its cells about 2,500 um2.
+
+Layers, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Layers. Engines route signals on M1 to M6, the top adds M7, and M8 and M9
+  carry power only.
+- Clock. ``clk`` enters at the south centre. The top trunk is an H whose four
+  leaves are the engines' ``clk`` pins at their south centres. The top's own
+  flops are balanced to the engines' insertion delay, and the SRAM clock pins
+  hang on the register tree with their early taps.
+- Power. Bumps at 50 um pitch per rail (the VDD and VSS grids offset by 25 um)
+  feed M9 and M8 straps as wide as the bump pads. M7 straps reach the engines'
+  M6 straps, which are the engine's power pins. Sign-off takes each bump as
+  the source points under its pad. Inside the engine, rails on M1 and M2 and
+  straps on M5 and M6 cover the macros' M4 supply stripes.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - ``clk`` period
+     - 680.3 ps at SS, 0.63 V, 100 C
+   * - uncertainty
+     - 20 ps setup, 8 ps hold, all clocks
+   * - derates
+     - 5% early and late on cells and nets, 10% on the typical-only macros
+
+Cluster port budgets are the outside delays, counted from the mean clock
+arrival at the registers. The inside share is what remains after the
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside
+     - path inside
+   * - ``pix<e>_valid``, ``pix<e>_data``
+     - 442 ps (65%)
+     - 218 ps
+     - die pin, north-band buffer, engine port flop
+   * - ``pix<e>_ready``
+     - 442 ps
+     - 218 ps
+     - engine flop, north-band buffer, die pin
+   * - ``wb<e>_``
+     - 306 ps (45%), in and out
+     - 354 ps
+     - skid buffer flop at the south pins
+   * - AHB-Lite
+     - 800 ps of 2 ns
+     - 1,180 ps
+     - west-end slave
+   * - ``tms``, ``tdi``
+     - 8 ns (40% of 20 ns)
+     - 12 ns
+     - TAP
+   * - ``tdo``
+     - 8 ns from the rising edge
+     - 2 ns after the falling edge
+     - TAP
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 4 ns (40% of 10 ns)
+     - 6 ns
+     - head and tail segments
+
+All port drivers and loads are BUFx4_ASAP7_75t_R and 5 fF. The engine's own
+port budgets follow from the top floorplan. Set from the first top
+floorplan.
+
+The RD stage and the above-row read are the paths that the test bypass and
+the early taps change. Both end in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - RD (ps)
+     - above-row read (ps)
+   * - period
+     - 680
+     - 680
+   * - setup uncertainty
+     - -20
+     - -20
+   * - macro read, 218 ps with 10%
+     - -240
+     - -240
+   * - early macro clock tap, least value
+     - +20
+     - +20
+   * - test bypass mux (estimate)
+     - -20
+     - -20
+   * - register setup and OCV (estimate)
+     - -40
+     - -40
+   * - left for the path
+     - 380, read crossbar, transpose and wire to the filter unit
+     - 380, response select and wire to the store-end register
+
+Other limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - measured by
+   * - issue loop
+     - 8 cycles or fewer (8 planned)
+     - testbench assertion
+   * - throughput
+     - ``48 / FILTER_UNITS + 8`` cycles per MB
+     - workload run, ``mb_cycles`` and ``filter_units``
+   * - static IR drop
+     - 3% at 1.25 times the worse load, so 2.4% at the simulated load: 0.8%
+       in the engine and 1.6% at the top
+     - sign-off at both levels, with a BIST-load variant
+   * - clock skew
+     - 60 ps within an engine, 120 ps across the cluster, flat
+     - project script
+   * - hold buffers
+     - under 7% of cell area at each level
+     - project script
+   * - SLVT
+     - 28% of cells or fewer
+     - project script
+   * - utilization
+     - 58% in each engine
+     - project script
+   * - scan balance
+     - within 2% at each level
+     - project script
+
+The engine and the top drops add, so the 2.4% is shared out between the
+levels. The engine gets the smaller share because its straps compete with the
+crossbars on M5 and M6, while M8 and M9 carry nothing else.
+
+Power estimate for IR
+~~~~~~~~~~~~~~~~~~~~~
+
+The IR limit applies to the worse of two loads: full-rate strong filtering on
+every edge, and all 80 macros under BIST. We take 1.2 mW per 1R1W macro and
+2.5 mW per 256x128 macro (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - engine
+     - top
+     - cluster
+   * - BIST, macros
+     - 16 x 1.2 = 19.2 mW
+     - 16 x 2.5 = 40 mW
+     - 116.8 mW
+   * - full-rate filtering (estimate)
+     - about 55 mW
+     - about 25 mW
+     - about 245 mW
+
+The filtering figure for an engine assumes 12,000 flops at 1.5 fJ per clock,
+65,000 cells at 15% activity and 1 fJ per toggle, and banks near the BIST
+figure. It is an estimate and is replaced by the first synthesized power
+estimate with the workload run's activity. Set from the first synthesis.
+
+The estimate has three consequences for the split:
+
+- Filtering is the worse load for the cluster as a whole and for the top
+  grid, which carries the current of all four engines (about 1.7 W/mm2 over
+  the die, 3.1 W/mm2 over an engine).
+- Under BIST the engine's current gathers in its four macro columns, 5.1
+  W/mm2 over the macros against 1.1 W/mm2 over the engine. The M5 and M6
+  straps over the columns are sized for that, and sign-off's BIST-load
+  variant checks it.
+- The top carries the whole cluster's current on M8 and M9, so at this
+  density its 1.6% share is the one at risk (row R8 of
+  :doc:`design_review`). The split is the specification's, so a shortfall is
+  met in the grid, with M8 and M9 straps as wide as the pads and M7 straps at
+  each engine's M6 pins. The first synthesized estimate is checked against
+  the split before the grid is drawn.
+
+Protocol models
+---------------
+
+The above-row messages and the scoreboard pipeline are model-checked before
+their RTL is written. The models, what they found and what they leave out are
+described below.
+
+.. include:: protocol_models.rst
