@@ -1,0 +1,1 @@
+tb/dbf_cluster_tb.sv

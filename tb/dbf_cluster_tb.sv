@@ -1,0 +1,1101 @@
+`timescale 1ns/1ps
+
+module dbf_cluster_tb;
+
+  localparam int MAX_BEATS = 4096;         // per port, with the leading word
+  localparam int MAX_MBS = 1024;           // per port, with the count word
+  localparam int MAX_PAIRS = 16384;
+  localparam int MAX_GLOBAL = 2048;
+  localparam logic [15:0] NO_DEP = 16'hFFFF;
+  localparam int STALL_LIMIT = 20000;      // clk cycles without a transfer while traffic is pending
+
+  // Drivers change their outputs this long after the edge, so that no input
+  // changes at the edge where the design samples it.
+  localparam real CLK_SKEW = 0.02;
+  localparam real HCLK_SKEW = 0.1;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_PICTURES = 8'h0C;
+  localparam logic [7:0] REG_MBS = 8'h10;
+  localparam logic [7:0] REG_SCRATCH = 8'h14;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_BIST_CTRL = 4'h8;
+  localparam logic [3:0] IR_BIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1DBF0001;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic tck;
+  logic trst_n;
+  real clk_period_ns;
+
+  // PIXEL AND WRITEBACK PORTS
+  logic [3:0] pix_valid;
+  logic [3:0] pix_ready;
+  logic [255:0] pix_data [4];
+  logic [3:0] wb_valid;
+  logic [3:0] wb_ready;
+  logic [255:0] wb_data [4];
+  logic [25:0] wb_pos [4];
+
+  // AHB-LITE
+  logic hsel;
+  logic [7:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [2:0] hburst;
+  logic [3:0] hprot;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic [31:0] hrdata;
+  logic hresp;
+
+  // TAP AND SCAN
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  logic hready_low;                        // another slave's data phase, for the ahb run
+  assign hready = hreadyout && !hready_low;
+
+  dbf_cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix0_valid(pix_valid[0]),
+    .pix0_ready(pix_ready[0]),
+    .pix0_data(pix_data[0]),
+    .pix1_valid(pix_valid[1]),
+    .pix1_ready(pix_ready[1]),
+    .pix1_data(pix_data[1]),
+    .pix2_valid(pix_valid[2]),
+    .pix2_ready(pix_ready[2]),
+    .pix2_data(pix_data[2]),
+    .pix3_valid(pix_valid[3]),
+    .pix3_ready(pix_ready[3]),
+    .pix3_data(pix_data[3]),
+    .wb0_valid(wb_valid[0]),
+    .wb0_ready(wb_ready[0]),
+    .wb0_data(wb_data[0]),
+    .wb0_pos(wb_pos[0]),
+    .wb1_valid(wb_valid[1]),
+    .wb1_ready(wb_ready[1]),
+    .wb1_data(wb_data[1]),
+    .wb1_pos(wb_pos[1]),
+    .wb2_valid(wb_valid[2]),
+    .wb2_ready(wb_ready[2]),
+    .wb2_data(wb_data[2]),
+    .wb2_pos(wb_pos[2]),
+    .wb3_valid(wb_valid[3]),
+    .wb3_ready(wb_ready[3]),
+    .wb3_data(wb_data[3]),
+    .wb3_pos(wb_pos[3]),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  string test_name;
+  string case_dir;
+  int errors;
+  int unsigned rng_state;
+  longint clk_cycles;
+  longint last_progress;
+  bit traffic_pending;
+  bit checking;
+  bit abort_drivers;
+  int drivers_running;
+
+  // case contents
+  logic [255:0] pix_mem [0:4*MAX_BEATS-1];
+  logic [47:0] meta_mem [0:4*MAX_MBS-1];
+  logic [287:0] expected_mem [0:MAX_PAIRS-1];
+  int expected_count;
+  int received_count;
+  int expected_index [int];
+  bit seen [0:MAX_PAIRS-1];
+  bit arrived [0:MAX_GLOBAL-1];
+  int arrived_count;
+  int picture_pairs [16];
+  int picture_headers [16];
+  int picture_received [16];
+
+  // driver state seen by the other drivers
+  bit [3:0] beat_last;
+  logic [15:0] beat_mb [4];
+  int beat_index [4];
+  int headers_taken [4];
+  longint header_cycle [4][MAX_MBS];
+  int rule_wait [4];                       // cycles in the middle third spent on the delivery rules
+  int ready_wait [4];                      // and with valid high and ready low
+  longint no_header_after;
+
+  // traffic shaping, in percent
+  int gap_pct;
+  int stall_pct;
+  int burst_pct;                           // chance per cycle of holding ready low for a long burst
+  int burst_left [4];
+
+  // writeback protocol tracking
+  bit [3:0] wb_stalled;
+  logic [255:0] wb_last_data [4];
+  logic [25:0] wb_last_pos [4];
+  bit r1_seen;
+
+  // REPORTING
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR: %s (at %0t, clk cycle %0d)", message, $realtime, clk_cycles);
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int unsigned random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return (random_word() % 100) < pct;
+  endfunction
+
+  // CLOCK GENERATION
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = ~clk;
+      end
+      forever begin
+        #1.0;
+        hclk = ~hclk;
+      end
+      forever begin
+        #10.0;
+        tck = ~tck;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk) clk_cycles <= clk_cycles + 1;
+
+  // CASE LOADING
+
+  task automatic load_case(input string name);
+    int mbs;
+    mbs = 0;
+    expected_mem[0] = '0;
+    for (int e = 0; e < 4; e++) begin
+      meta_mem[e * MAX_MBS] = '0;
+      $readmemh({case_dir, "/", name, $sformatf("_pix%0d.hex", e)}, pix_mem, e * MAX_BEATS);
+      $readmemh({case_dir, "/", name, $sformatf("_meta%0d.hex", e)}, meta_mem, e * MAX_MBS);
+      mbs += int'(meta_mem[e * MAX_MBS][15:0]);
+    end
+    $readmemh({case_dir, "/", name, "_exp.hex"}, expected_mem);
+    if ($isunknown(expected_mem[0])) fail($sformatf("case %s: expected file not read", name));
+    expected_count = int'(expected_mem[0][31:0]);
+    if (expected_count <= 0 || expected_count >= MAX_PAIRS) fail($sformatf("case %s: bad pair count %0d", name, expected_count));
+    if (12 * mbs != expected_count) fail($sformatf("case %s: %0d MBs on the ports for %0d pairs", name, mbs, expected_count));
+    expected_index.delete();
+    for (int p = 0; p < 16; p++) begin
+      picture_pairs[p] = 0;
+      picture_headers[p] = 0;
+      picture_received[p] = 0;
+    end
+    for (int n = 1; n <= expected_count; n++) begin
+      int key;
+      key = int'(expected_mem[n][256 +: 26]);
+      if (expected_index.exists(key)) fail($sformatf("case %s: position %h listed twice", name, key));
+      expected_index[key] = n;
+      seen[n] = 0;
+      picture_pairs[expected_mem[n][278 +: 4]]++;
+    end
+    for (int g = 0; g < MAX_GLOBAL; g++) arrived[g] = 0;
+    arrived_count = 0;
+    received_count = 0;
+    for (int e = 0; e < 4; e++) begin
+      headers_taken[e] = 0;
+      rule_wait[e] = 0;
+      ready_wait[e] = 0;
+    end
+    $display("case %s: %0d pairs expected", name, expected_count);
+  endtask
+
+  // PIXEL DRIVERS
+
+  // An MB counts as arrived once its last beat has transferred. A beat that
+  // transfers at the current edge is counted as well, so that a dependent MB
+  // is presented in the very next cycle.
+  function automatic bit dep_met(input logic [15:0] dep);
+    if (dep == NO_DEP) return 1;
+    if (arrived[dep[10:0]]) return 1;
+    for (int e = 0; e < 4; e++) begin
+      if (pix_valid[e] && pix_ready[e] && beat_last[e] && beat_mb[e] == dep) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic drive_port(input int e);
+    int count;
+    int beat;
+    logic [47:0] entry;
+    count = int'(meta_mem[e * MAX_MBS][15:0]);
+    beat = 1;
+    @(posedge clk);
+    for (int m = 1; m <= count && !abort_drivers; m++) begin
+      entry = meta_mem[e * MAX_MBS + m];
+      if (!(dep_met(entry[31:16]) && dep_met(entry[47:32]))) begin
+        #(CLK_SKEW);
+        pix_valid[e] = 1'b0;
+        beat_last[e] = 1'b0;
+        beat_index[e] = 0;
+        do begin
+          @(posedge clk);
+          if (headers_taken[e] >= count / 3 && headers_taken[e] < 2 * count / 3) rule_wait[e]++;
+        end while (!(dep_met(entry[31:16]) && dep_met(entry[47:32])) && !abort_drivers);
+      end
+      for (int b = 0; b < 13 && !abort_drivers; b++) begin
+        while (gap_pct > 0 && chance(gap_pct)) begin
+          #(CLK_SKEW);
+          pix_valid[e] = 1'b0;
+          @(posedge clk);
+        end
+        #(CLK_SKEW);
+        pix_valid[e] = 1'b1;
+        pix_data[e] = pix_mem[e * MAX_BEATS + beat];
+        beat_last[e] = (b == 12);
+        beat_mb[e] = entry[15:0];
+        beat_index[e] = b;
+        forever begin
+          @(posedge clk);
+          if (pix_ready[e] === 1'b1 || abort_drivers) break;
+          if (headers_taken[e] >= count / 3 && headers_taken[e] < 2 * count / 3) ready_wait[e]++;
+        end
+        if (abort_drivers) break;
+        last_progress = clk_cycles;
+        if (b == 0) begin
+          header_cycle[e][headers_taken[e]] = clk_cycles;
+          headers_taken[e]++;
+          if (clk_cycles > no_header_after) fail($sformatf("pix%0d took a header while CTRL.enable was 0", e));
+          check_picture_order(e, int'(pix_data[e][55:52]));
+          picture_headers[pix_data[e][55:52]]++;
+        end
+        if (b == 12) begin
+          arrived[entry[10:0]] = 1'b1;
+          arrived_count++;
+        end
+        beat++;
+      end
+    end
+    #(CLK_SKEW);
+    pix_valid[e] = 1'b0;
+    beat_last[e] = 1'b0;
+    beat_index[e] = 0;
+    drivers_running--;
+  endtask
+
+  // Pictures never overlap inside the cluster. When a header of the next
+  // picture is taken, only the writeback stages (two beats a port) may still
+  // hold pairs of the previous one.
+  task automatic check_picture_order(input int e, input int picture);
+    int outstanding;
+    if (picture == 0) return;
+    outstanding = picture_pairs[picture - 1] - picture_received[picture - 1];
+    if (outstanding > 8) begin
+      fail($sformatf("pix%0d took a header of picture %0d while %0d pairs of picture %0d had not left", e, picture, outstanding, picture - 1));
+    end
+  endtask
+
+  task automatic start_drivers();
+    abort_drivers = 0;
+    drivers_running = 4;
+    for (int e = 0; e < 4; e++) begin
+      fork
+        automatic int port = e;
+        drive_port(port);
+      join_none
+    end
+  endtask
+
+  // WRITEBACK SINKS AND CHECKER
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (burst_left[e] > 0) burst_left[e] <= burst_left[e] - 1;
+      else if (burst_pct > 0 && chance(burst_pct)) burst_left[e] <= 100 + int'(random_word() % 400);
+      wb_ready[e] <= !(stall_pct > 0 && chance(stall_pct)) && burst_left[e] == 0;
+    end
+  end
+
+  task automatic check_beat(input int e, input logic [25:0] pos, input logic [255:0] data);
+    int key;
+    int n;
+    key = int'(pos);
+    if (!expected_index.exists(key)) begin
+      fail($sformatf("wb%0d: unexpected pair %0d of MB (%0d,%0d) picture %0d", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
+      return;
+    end
+    n = expected_index[key];
+    if (seen[n]) begin
+      fail($sformatf("wb%0d: duplicate pair %0d of MB (%0d,%0d) picture %0d", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
+      return;
+    end
+    seen[n] = 1;
+    received_count++;
+    picture_received[pos[25:22]]++;
+    last_progress = clk_cycles;
+    if (data !== expected_mem[n][255:0]) begin
+      fail($sformatf("wb%0d: pair %0d of MB (%0d,%0d) picture %0d differs", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
+      if (errors <= 40) $display("  got      %h\n  expected %h", data, expected_mem[n][255:0]);
+    end
+    if (int'(expected_mem[n][284 +: 2]) != e) fail($sformatf("pair %0d of MB (%0d,%0d) left on wb%0d, expected wb%0d", pos[21:18], pos[17:9], pos[8:0], e, expected_mem[n][284 +: 2]));
+    if (test_name == "r1" && pos == 26'h0040000) begin
+      r1_seen = 1;
+      $display("R1 luma sample (15,3) = %0d", data[255:248]);
+      if (data[255:248] != 8'd104) fail("R1 sample (15,3) is not 104");
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (checking) begin
+      for (int e = 0; e < 4; e++) begin
+        if ($isunknown(wb_valid[e]) || $isunknown(pix_ready[e])) fail($sformatf("wb%0d_valid or pix%0d_ready unknown", e, e));
+        if (wb_stalled[e] && (wb_valid[e] !== 1'b1 || wb_data[e] !== wb_last_data[e] || wb_pos[e] !== wb_last_pos[e])) begin
+          fail($sformatf("wb%0d dropped or changed a beat that waited for ready", e));
+        end
+        if (wb_valid[e] === 1'b1 && $isunknown(wb_pos[e])) fail($sformatf("wb%0d_pos unknown while valid", e));
+        if (wb_valid[e] === 1'b1 && wb_ready[e]) check_beat(e, wb_pos[e], wb_data[e]);
+        wb_stalled[e] = (wb_valid[e] === 1'b1) && !wb_ready[e];
+        wb_last_data[e] = wb_data[e];
+        wb_last_pos[e] = wb_pos[e];
+      end
+    end
+    else wb_stalled = 4'b0;
+  end
+
+  // WATCHDOG
+
+  always @(posedge clk) begin
+    if (traffic_pending && clk_cycles - last_progress > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d clk cycles, %0d of %0d pairs received, %0d MBs delivered",
+                     STALL_LIMIT, received_count, expected_count, arrived_count));
+      for (int e = 0; e < 4; e++) begin
+        $display("  pix%0d: valid %b ready %b beat %0d, %0d headers taken", e, pix_valid[e], pix_ready[e], beat_index[e], headers_taken[e]);
+      end
+      finish_bench();
+    end
+  end
+
+  task automatic watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+        finish_bench();
+      end
+    join_none
+  endtask
+
+  // AHB-LITE MASTER
+
+  // Wait for the drive point of the current hclk cycle, or of the next one
+  // once it has passed. hclk rises at odd nanoseconds.
+  task automatic hclk_drive_point();
+    longint now_ps;
+    longint phase_ps;
+    longint skew_ps;
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    skew_ps = longint'(HCLK_SKEW * 1000.0 + 0.5);
+    phase_ps = (now_ps + 1000) % 2000;
+    if (phase_ps <= skew_ps) #(real'(skew_ps - phase_ps) / 1000.0);
+    else begin
+      @(posedge hclk);
+      #(HCLK_SKEW);
+    end
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [7:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    bit first_error_cycle;
+    hclk_drive_point();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = addr;
+    hsize = size;
+    @(posedge hclk);
+    #(HCLK_SKEW);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? wdata : 32'h0;
+    first_error_cycle = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1) break;
+      if (hresp === 1'b1) first_error_cycle = 1;
+    end
+    rdata = hrdata;
+    error = (hresp === 1'b1);
+    if (hresp === 1'b1 && !first_error_cycle) fail($sformatf("AHB-Lite ERROR at %h without its first cycle", addr));
+    if ($isunknown(hresp)) fail($sformatf("AHB-Lite hresp unknown at %h", addr));
+  endtask
+
+  task automatic ahb_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1, addr, 3'b010, data, unused, error);
+    if (error) fail($sformatf("AHB-Lite write to %h ended with ERROR", addr));
+  endtask
+
+  task automatic ahb_read(input logic [7:0] addr, output logic [31:0] data);
+    bit error;
+    ahb_transfer(0, addr, 3'b010, 32'h0, data, error);
+    if (error) fail($sformatf("AHB-Lite read of %h ended with ERROR", addr));
+    if ($isunknown(data)) fail($sformatf("AHB-Lite read of %h returned unknown bits", addr));
+  endtask
+
+  task automatic ahb_expect(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("%s: read %h, expected %h (mask %h)", what, data, value, mask));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [7:0] addr, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_transfer(write, addr, size, 32'h5A5A_0F0F, data, error);
+    if (!error) fail($sformatf("%s: OKAY where ERROR was expected", what));
+  endtask
+
+  // TAP DRIVER
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    for (int n = 0; n < 6; n++) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  // From Run-Test/Idle, shift length bits through IR or DR and return to Run-Test/Idle.
+  task automatic tap_shift(input bit ir, input int length, input logic [127:0] data_in, output logic [127:0] data_out);
+    bit unused;
+    bit bit_out;
+    tap_step(1, 0, unused);
+    if (ir) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    data_out = '0;
+    for (int n = 0; n < length; n++) begin
+      tap_step(n == length - 1, data_in[n], bit_out);
+      data_out[n] = bit_out;
+    end
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic [127:0] captured;
+    tap_shift(1, 4, {124'b0, code}, captured);
+    if (captured[3:0] !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_read_idcode(input string what);
+    logic [127:0] value;
+    tap_shift(0, 32, '0, value);
+    $display("%s: IDCODE %h", what, value[31:0]);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE read %h", what, value[31:0]));
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    bit unused;
+    for (int n = 0; n < cycles; n++) tap_step(0, 0, unused);
+  endtask
+
+  task automatic bist_start(input bit inject, input int macro);
+    logic [127:0] unused;
+    tap_ir(IR_BIST_CTRL);
+    tap_shift(0, 9, {119'b0, inject, macro[6:0], 1'b1}, unused);
+  endtask
+
+  task automatic bist_status(output logic [81:0] status);
+    logic [127:0] value;
+    tap_ir(IR_BIST_STATUS);
+    tap_shift(0, 82, '0, value);
+    status = value[81:0];
+    if ($isunknown(status)) fail($sformatf("BIST_STATUS has unknown bits: %h", status));
+  endtask
+
+  // Wait for done and check the fail flags against the one expected macro.
+  task automatic bist_finish(input bit inject, input int macro, input string what);
+    logic [81:0] status;
+    logic [79:0] expected;
+    int polls;
+    polls = 0;
+    do begin
+      tap_idle(16);
+      bist_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 40);
+    expected = inject ? (80'b1 << macro) : 80'b0;
+    $display("%s: done %b running %b fails %h after %0d polls", what, status[0], status[1], status[81:2], polls);
+    if (status[0] !== 1'b1) fail($sformatf("%s: BIST never reported done", what));
+    if (status[1] !== 1'b0) fail($sformatf("%s: BIST still running with done set", what));
+    if (status[81:2] !== expected) fail($sformatf("%s: fail flags %h, expected %h", what, status[81:2], expected));
+  endtask
+
+  // Check that a run just started reports running.
+  task automatic bist_check_running(input string what);
+    logic [81:0] status;
+    bist_status(status);
+    if (status[1:0] !== 2'b10) fail($sformatf("%s: status %b soon after start, expected running and not done", what, status[1:0]));
+  endtask
+
+  bit bist_window;
+  always @(posedge clk) begin
+    if (bist_window && pix_ready !== 4'b0) fail($sformatf("pix_ready %b during a BIST run", pix_ready));
+  end
+
+  // SEQUENCES
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (12) @(posedge clk);
+    @(posedge hclk);
+    #(HCLK_SKEW);
+    hresetn = 1'b1;
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b1;
+    repeat (12) @(posedge clk);
+    checking = 1;
+  endtask
+
+  task automatic wait_received();
+    traffic_pending = 1;
+    last_progress = clk_cycles;
+    wait (received_count == expected_count && drivers_running == 0);
+    traffic_pending = 0;
+    repeat (200) @(posedge clk);
+    if (received_count != expected_count) fail("pairs arrived after the last expected one");
+  endtask
+
+  task automatic check_missing();
+    int missing;
+    missing = 0;
+    for (int n = 1; n <= expected_count; n++) begin
+      if (!seen[n]) begin
+        missing++;
+        if (missing <= 10) $display("  missing pair %0d of MB (%0d,%0d) picture %0d", expected_mem[n][274 +: 4], expected_mem[n][265 +: 9], expected_mem[n][256 +: 9], expected_mem[n][278 +: 4]);
+      end
+    end
+    if (missing != 0) fail($sformatf("%0d expected pairs never arrived", missing));
+  endtask
+
+  task automatic check_counters(input int pictures, input int mbs);
+    ahb_expect(REG_STATUS, 32'h0000_001F, 32'h0000_000F, "STATUS after the pictures");
+    ahb_expect(REG_PICTURES, 32'h0000_FFFF, pictures, "PICTURES");
+    ahb_expect(REG_MBS, 32'hFFFF_FFFF, mbs, "MBS");
+  endtask
+
+  task automatic play_case(input string name, input int pictures, input int mbs);
+    load_case(name);
+    start_drivers();
+    wait_received();
+    check_missing();
+    check_counters(pictures, mbs);
+  endtask
+
+  task automatic read_filter_units(output int units);
+    logic [31:0] id;
+    ahb_read(REG_ID, id);
+    units = int'(id[3:0]);
+    if (id[31:4] !== 28'h1DBF010) fail($sformatf("ID reads %h", id));
+    if (units < 2 || units > 4) fail($sformatf("ID gives %0d filter units", units));
+  endtask
+
+  // RUNS
+
+  task automatic test_workload();
+    int units;
+    real worst;
+    int worst_port;
+    longint window_start;
+    longint window_end;
+    read_filter_units(units);
+    ahb_write(REG_CTRL, 32'h1);
+    load_case("workload");
+    start_drivers();
+    fork
+      begin
+        logic [31:0] mbs;
+        wait (arrived_count >= 300);
+        ahb_expect(REG_STATUS, 32'h0000_0F1F, 32'h0000_0000, "STATUS in mid-picture");
+        ahb_expect(REG_PICTURES, 32'h0000_FFFF, 32'h0, "PICTURES in mid-picture");
+        ahb_read(REG_MBS, mbs);
+        if (mbs == 0 || mbs >= 768) fail($sformatf("MBS reads %0d in mid-picture", mbs));
+      end
+    join_none
+    wait_received();
+    check_missing();
+    check_counters(1, 768);
+    worst = 0.0;
+    worst_port = 0;
+    window_start = 0;
+    window_end = 0;
+    for (int e = 0; e < 4; e++) begin
+      int low;
+      int high;
+      real rate;
+      low = headers_taken[e] / 3;
+      high = 2 * headers_taken[e] / 3;
+      rate = real'(header_cycle[e][high] - header_cycle[e][low]) / real'(high - low);
+      $display("pix%0d: %0.2f cycles per MB over MBs %0d to %0d, %0d cycles held by the delivery rules, %0d by ready",
+               e, rate, low, high, rule_wait[e], ready_wait[e]);
+      if (rate > worst) begin
+        worst = rate;
+        worst_port = e;
+        window_start = header_cycle[e][low];
+        window_end = header_cycle[e][high];
+      end
+    end
+    $display("FIGURE mb_cycles %0.2f", worst);
+    $display("FIGURE filter_units %0d", units);
+    $display("FIGURE window_from_ns %0.1f", real'(window_start) * clk_period_ns);
+    $display("FIGURE window_to_ns %0.1f", real'(window_end) * clk_period_ns);
+    if (units > 0) $display("slowest port pix%0d, budget %0.1f cycles per MB", worst_port, 48.0 / units + 8.0);
+    $display("bank port occupancy at this rate: 16 reads and 16 writes per bank per MB, %0.1f%% of each port",
+             100.0 * 16.0 / worst);
+  endtask
+
+  task automatic test_r1();
+    ahb_write(REG_CTRL, 32'h1);
+    r1_seen = 0;
+    play_case("r1", 2, 17);
+    if (!r1_seen) fail("R1 pair never checked");
+  endtask
+
+  task automatic test_pictures();
+    ahb_write(REG_CTRL, 32'h1);
+    load_case("pictures");
+    start_drivers();
+    fork
+      begin
+        wait (picture_headers[1] > 0);
+        ahb_expect(REG_STATUS, 32'h0000_0F00, 32'h0000_0100, "STATUS.pic_id while the second picture runs");
+      end
+    join_none
+    wait_received();
+    check_missing();
+    check_counters(2, 81);
+  endtask
+
+  task automatic test_edges();
+    ahb_write(REG_CTRL, 32'h1);
+    gap_pct = 25;
+    stall_pct = 40;
+    play_case("edges", 4, 34);
+  endtask
+
+  task automatic test_random();
+    ahb_write(REG_CTRL, 32'h1);
+    gap_pct = 10;
+    stall_pct = 30;
+    burst_pct = 1;
+    play_case("random", 2, 189);
+  endtask
+
+  task automatic test_rst_core();
+    int delivered;
+    longint release_cycle;
+    ahb_write(REG_CTRL, 32'h1);
+    stall_pct = 20;
+    load_case("interrupted");
+    start_drivers();
+    traffic_pending = 1;
+    last_progress = clk_cycles;
+    wait (arrived_count >= 30 && received_count >= 100);
+    traffic_pending = 0;
+    delivered = arrived_count;
+    #(clk_period_ns * 0.29);
+    rst_n = 1'b0;
+    abort_drivers = 1;
+    checking = 0;
+    $display("rst_n asserted after %0d MBs and %0d pairs", delivered, received_count);
+    repeat (8) @(posedge clk);
+    repeat (24) begin
+      @(posedge clk);
+      if (pix_ready !== 4'b0 || wb_valid !== 4'b0) fail($sformatf("pix_ready %b wb_valid %b while rst_n is asserted", pix_ready, wb_valid));
+    end
+    wait (drivers_running == 0);
+    load_case("restart");
+    stall_pct = 0;
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    release_cycle = clk_cycles;
+    checking = 1;
+    start_drivers();
+    wait (headers_taken[0] > 0);
+    $display("first header after rst_n taken %0d clk edges after release", clk_cycles - release_cycle);
+    // ready may first rise after the engine's own reset, at most eight edges on
+    if (clk_cycles - release_cycle > 9) fail("the first header after rst_n waited more than nine clk edges");
+    wait_received();
+    check_missing();
+    check_counters(1, 35);
+  endtask
+
+  task automatic test_rst_ahb();
+    logic [31:0] data;
+    bit error;
+    longint window_end;
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_write(REG_SCRATCH, 32'h1234_5678);
+    load_case("interrupted");
+    start_drivers();
+    traffic_pending = 1;
+    last_progress = clk_cycles;
+    wait (arrived_count >= 20);
+    #0.7;
+    hresetn = 1'b0;
+    // enable falls after the reset flops and the two-flop synchronizer
+    no_header_after = clk_cycles + 24;
+    repeat (3) @(posedge hclk);
+    #(HCLK_SKEW);
+    hresetn = 1'b1;
+    // The master leaves reset at the first edge that samples hresetn high and
+    // drives its first address phase in the cycle after that edge.
+    @(posedge hclk);
+    ahb_transfer(1, REG_SCRATCH, 3'b010, 32'hC0DE_0A1B, data, error);
+    if (error) fail("write in the first cycle after hresetn ended with ERROR");
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC0DE_0A1B, "SCRATCH written in the first cycle after hresetn");
+    ahb_expect(REG_CTRL, 32'h0000_0001, 32'h0, "CTRL after hresetn");
+    window_end = clk_cycles + 400;
+    wait (clk_cycles >= window_end);
+    for (int e = 0; e < 4; e++) begin
+      if (beat_index[e] != 0) fail($sformatf("pix%0d stopped in the middle of an MB while CTRL.enable was 0", e));
+    end
+    $display("after hresetn: %0d MBs delivered, headers held for %0d clk cycles", arrived_count, window_end - no_header_after);
+    no_header_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    ahb_write(REG_CTRL, 32'h1);
+    last_progress = clk_cycles;
+    wait_received();
+    check_missing();
+    check_counters(1, 80);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] id;
+    bit error;
+    ahb_read(REG_ID, id);
+    if (id[31:4] !== 28'h1DBF010 || id[3:0] < 2 || id[3:0] > 4) fail($sformatf("ID reset value %h", id));
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS reset value");
+    ahb_expect(REG_PICTURES, 32'hFFFF_FFFF, 32'h0, "PICTURES reset value");
+    ahb_expect(REG_MBS, 32'hFFFF_FFFF, 32'h0, "MBS reset value");
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH reset value");
+    ahb_expect(8'h18, 32'hFFFF_FFFF, 32'h0, "unmapped 0x18");
+    ahb_expect(8'hFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFC");
+
+    // read and write
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] pattern;
+      pattern = (n == 0) ? 32'hFFFF_FFFF : (n == 1) ? 32'h0000_0000 : (n == 2) ? 32'hA5C3_5A3C : 32'h5A3C_A5C3;
+      ahb_write(REG_SCRATCH, pattern);
+      ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, pattern, "SCRATCH pattern");
+    end
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL.enable set");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h1, 32'h0, "CTRL.enable cleared");
+    ahb_write(REG_ID, 32'h0);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, id, "ID after a write");
+    ahb_write(REG_STATUS, 32'h0);
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS after a write");
+    ahb_write(REG_MBS, 32'hFFFF_FFFF);
+    ahb_expect(REG_MBS, 32'hFFFF_FFFF, 32'h0, "MBS after a write");
+    ahb_write(8'h20, 32'hFFFF_FFFF);
+    ahb_expect(8'h20, 32'hFFFF_FFFF, 32'h0, "unmapped 0x20 after a write");
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5A3C_A5C3, "SCRATCH after an unmapped write");
+
+    // no transfer without hsel
+    hclk_drive_point();
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = REG_SCRATCH;
+    hsize = 3'b010;
+    @(posedge hclk);
+    #(HCLK_SKEW);
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = 32'h0BAD_0BAD;
+    @(posedge hclk);
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5A3C_A5C3, "SCRATCH after a transfer without hsel");
+
+    // hburst and hprot are ignored
+    hburst = 3'b011;
+    hprot = 4'b1110;
+    ahb_write(REG_SCRATCH, 32'h0F0F_1234);
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0F0F_1234, "SCRATCH with other hburst and hprot");
+    hburst = 3'b000;
+    hprot = 4'b0011;
+
+    // no transfer on BUSY, nor while another slave holds hready low
+    hclk_drive_point();
+    hsel = 1'b1;
+    htrans = 2'b01;
+    hwrite = 1'b1;
+    haddr = REG_SCRATCH;
+    @(posedge hclk);
+    #(HCLK_SKEW);
+    htrans = 2'b10;
+    hready_low = 1'b1;
+    hwdata = 32'h0BAD_0BAD;
+    @(posedge hclk);
+    #(HCLK_SKEW);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hready_low = 1'b0;
+    @(posedge hclk);
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0F0F_1234, "SCRATCH after BUSY and a transfer with hready low");
+    ahb_write(REG_SCRATCH, 32'h5A3C_A5C3);
+
+    // sizes other than word
+    ahb_expect_error(1, REG_SCRATCH, 3'b000, "byte write");
+    ahb_expect_error(1, REG_SCRATCH, 3'b001, "halfword write");
+    ahb_expect_error(0, REG_SCRATCH, 3'b000, "byte read");
+    ahb_expect_error(1, REG_CTRL, 3'b011, "doubleword write");
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5A3C_A5C3, "SCRATCH after writes of other sizes");
+    ahb_expect(REG_CTRL, 32'h1, 32'h0, "CTRL after writes of other sizes");
+
+    // clk registers while the clk domain is in reset
+    ahb_write(REG_SCRATCH, 32'h0000_7777);
+    #(clk_period_ns * 0.6);
+    rst_n = 1'b0;
+    checking = 0;
+    repeat (20) @(posedge clk);
+    ahb_expect_error(0, REG_STATUS, 3'b010, "STATUS read while rst_n is asserted");
+    ahb_expect_error(0, REG_PICTURES, 3'b010, "PICTURES read while rst_n is asserted");
+    ahb_expect_error(0, REG_MBS, 3'b010, "MBS read while rst_n is asserted");
+    ahb_expect_error(1, REG_STATUS, 3'b010, "STATUS write while rst_n is asserted");
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0000_7777, "SCRATCH while rst_n is asserted");
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, id, "ID while rst_n is asserted");
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL written while rst_n is asserted");
+    rst_n = 1'b1;
+    repeat (12) @(posedge clk);
+    checking = 1;
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS after rst_n");
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0000_7777, "SCRATCH kept through rst_n");
+
+    // counters after one picture
+    play_case("small", 1, 16);
+  endtask
+
+  task automatic test_bist(input bit tap_reset_mid_run);
+    logic [127:0] value;
+    longint start_cycle;
+    longint cycles;
+    start_cycle = clk_cycles;
+    trst_n = 1'b1;
+    tap_idle(1);
+    tap_read_idcode("after trst_n");
+
+    if (tap_reset_mid_run) begin
+      // clean run, with trst_n in the middle of an IR shift
+      bist_start(0, 0);
+      bist_window = 1;
+      ahb_expect(REG_STATUS, 32'h0000_001F, 32'h0000_001F, "STATUS during a BIST run");
+      tap_idle(20);
+      @(negedge tck);
+      tms = 1'b1;
+      @(negedge tck);
+      tms = 1'b1;
+      @(negedge tck);
+      tms = 1'b0;
+      @(negedge tck);
+      tms = 1'b0;
+      repeat (2) @(negedge tck);
+      #3.0;
+      trst_n = 1'b0;
+      #15.0;
+      trst_n = 1'b1;
+      tap_idle(1);
+      tap_read_idcode("first access after trst_n");
+      bist_finish(0, 0, "BIST run across trst_n");
+      bist_window = 0;
+      return;
+    end
+
+    // BYPASS and unused codes
+    for (int n = 0; n < 2; n++) begin
+      logic [3:0] code;
+      code = (n == 0) ? IR_BYPASS : 4'h5;
+      tap_ir(code);
+      tap_shift(0, 9, 128'h0B5, value);
+      if (value[8:0] !== {8'hB5, 1'b0}) fail($sformatf("BYPASS under code %h shifted %b", code, value[8:0]));
+    end
+    tap_ir(IR_IDCODE);
+    tap_read_idcode("IDCODE instruction");
+
+    // injected fails, one engine macro and one top macro
+    for (int n = 0; n < 2; n++) begin
+      int macro;
+      macro = (n == 0) ? 37 : 70;
+      bist_start(1, macro);
+      bist_window = 1;
+      bist_check_running($sformatf("inject %0d", macro));
+      bist_finish(1, macro, $sformatf("BIST with inject on macro %0d", macro));
+      bist_window = 0;
+    end
+    bist_start(0, 0);
+    bist_window = 1;
+    bist_check_running("clean run");
+    bist_finish(0, 0, "clean BIST");
+    bist_window = 0;
+    cycles = clk_cycles - start_cycle;
+    $display("TAP sequence with three BIST runs took %0d clk cycles", cycles);
+    if (cycles > 50000) fail($sformatf("TAP-driven BIST took %0d clk cycles, over 50,000", cycles));
+
+    // the block stores hold no state that a new picture needs
+    trst_n = 1'b0;
+    ahb_write(REG_CTRL, 32'h1);
+    play_case("small", 1, 16);
+  endtask
+
+  // MAIN
+
+  initial begin
+    clk = 1'b0;
+    hclk = 1'b0;
+    tck = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    pix_valid = 4'b0;
+    for (int e = 0; e < 4; e++) begin
+      pix_data[e] = '0;
+      beat_mb[e] = NO_DEP;
+      beat_index[e] = 0;
+      wb_last_data[e] = '0;
+      wb_last_pos[e] = '0;
+      headers_taken[e] = 0;
+      burst_left[e] = 0;
+    end
+    beat_last = 4'b0;
+    wb_ready = 4'b0;
+    wb_stalled = 4'b0;
+    hsel = 1'b0;
+    haddr = 8'h0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    hready_low = 1'b0;
+    hwdata = 32'h0;
+    errors = 0;
+    clk_cycles = 0;
+    last_progress = 0;
+    traffic_pending = 0;
+    checking = 0;
+    abort_drivers = 0;
+    drivers_running = 0;
+    expected_count = 0;
+    received_count = 0;
+    arrived_count = 0;
+    no_header_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    gap_pct = 0;
+    stall_pct = 0;
+    burst_pct = 0;
+    bist_window = 0;
+    r1_seen = 0;
+
+    clk_period_ns = 0.6803;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.6803;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", rng_state)) rng_state = 1;
+    rng_state = rng_state * 32'h9E37_79B9 + 32'h1234_5679;
+    $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
+
+    run_clocks();
+    reset_all();
+    case (test_name)
+      "workload": begin watchdog(200000.0); test_workload(); end
+      "r1": begin watchdog(50000.0); test_r1(); end
+      "tall": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); play_case("tall", 1, 204); end
+      "pictures": begin watchdog(100000.0); test_pictures(); end
+      "edges": begin watchdog(100000.0); test_edges(); end
+      "slice": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); play_case("slice", 1, 48); end
+      "rst_core": begin watchdog(100000.0); test_rst_core(); end
+      "rst_ahb": begin watchdog(100000.0); test_rst_ahb(); end
+      "rst_tap": begin watchdog(100000.0); test_bist(1); end
+      "ahb": begin watchdog(100000.0); test_ahb(); end
+      "bist": begin watchdog(200000.0); test_bist(0); end
+      "random": begin watchdog(200000.0); test_random(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
