@@ -1,0 +1,139 @@
+// Above-row client: one read request per context of a row below the first, and the returned blocks.
+module eng_above_client
+  import dbf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         alloc_valid,
+  input  logic [3:0]   alloc_context,
+  input  logic         alloc_first_row,
+  input  logic [8:0]   alloc_row,
+  input  logic [8:0]   alloc_col,
+  output logic         request_space,
+
+  output logic         ar_rd_valid,
+  input  logic         ar_rd_ready,
+  output logic [8:0]   ar_rd_row,
+  output logic [8:0]   ar_rd_col,
+  output logic [3:0]   ar_rd_tag,
+
+  input  logic         ar_rsp_valid,
+  output logic         ar_rsp_ready,
+  input  logic [3:0]   ar_rsp_tag,
+  input  logic [2:0]   ar_rsp_block,
+  input  logic [127:0] ar_rsp_data,
+
+  output logic         write_valid,
+  output logic [2:0]   write_bank,
+  output logic [5:0]   write_address,
+  output logic [127:0] write_data,
+  input  logic         write_grant,
+
+  output logic         block_valid,
+  output logic [3:0]   block_context,
+  output logic [2:0]   block_index,
+
+  output logic         idle
+);
+
+  localparam int REQUEST_DEPTH = 4;
+  localparam int RESPONSE_DEPTH = 2;
+
+  // READ REQUESTS
+  // The FIFO head drives the port. Requests leave in allocation order.
+  logic [21:0] request_head;
+  logic [$clog2(REQUEST_DEPTH+1)-1:0] request_count;
+  logic        request_pop;
+  logic        request_push;
+
+  assign request_push = alloc_valid && !alloc_first_row;
+  assign request_pop = ar_rd_valid && ar_rd_ready;
+  assign request_space = request_count < REQUEST_DEPTH;
+
+  eng_fifo #(.WIDTH(22), .DEPTH(REQUEST_DEPTH)) u_request_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push(request_push),
+    .push_data({alloc_row, alloc_col, alloc_context}),
+    .pop(request_pop),
+    .head_valid(ar_rd_valid),
+    .head_data(request_head),
+    .count(request_count)
+  );
+
+  assign ar_rd_row = request_head[21:13];
+  assign ar_rd_col = request_head[12:4];
+  assign ar_rd_tag = request_head[3:0];
+
+  // RESPONSE PORT REGISTERS
+  logic         port_valid;
+  logic         port_ready_seen;
+  logic [3:0]   port_tag;
+  logic [2:0]   port_block;
+  logic [127:0] port_data;
+
+  always_ff @(posedge clk) begin
+    port_tag <= ar_rsp_tag;
+    port_block <= ar_rsp_block;
+    port_data <= ar_rsp_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_ready_seen <= 1'b0;
+    end else begin
+      port_valid <= ar_rsp_valid;
+      port_ready_seen <= ar_rsp_ready;
+    end
+  end
+
+  // RESPONSE FIFO
+  logic         response_push;
+  logic         response_pop;
+  logic         response_valid;
+  logic [134:0] response_head;
+  logic [$clog2(RESPONSE_DEPTH+1)-1:0] response_count;
+  logic [2:0]   response_count_next;
+
+  assign response_push = port_valid && port_ready_seen;
+  assign response_pop = response_valid && write_grant;
+  assign response_count_next = 3'(response_count) + {2'd0, response_push} - {2'd0, response_pop};
+
+  eng_fifo #(.WIDTH(135), .DEPTH(RESPONSE_DEPTH)) u_response_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push(response_push),
+    .push_data({port_tag, port_block, port_data}),
+    .pop(response_pop),
+    .head_valid(response_valid),
+    .head_data(response_head),
+    .count(response_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_rsp_ready <= 1'b0;
+    end else begin
+      ar_rsp_ready <= (response_count_next + {2'd0, ar_rsp_ready}) < 3'(RESPONSE_DEPTH);
+    end
+  end
+
+  // ABOVE SLOT WRITES
+  // Bottom block k of the MB above lands in slot 24 + k.
+  logic [4:0] response_slot;
+
+  assign response_slot = {2'b11, response_head[130:128]};
+  assign write_valid = response_valid;
+  assign write_bank = slot_bank(response_slot);
+  assign write_address = slot_address(response_head[134:131], response_slot);
+  assign write_data = response_head[127:0];
+
+  assign block_valid = response_pop;
+  assign block_context = response_head[134:131];
+  assign block_index = response_head[130:128];
+
+  assign idle = !ar_rd_valid && !response_valid && !port_valid;
+
+endmodule
