@@ -1,0 +1,58 @@
+SIM_TOP := dbf_cluster_tb
+SIM_RUNS := workload r1 tall pictures edges slice rst_core rst_ahb rst_tap ahb bist random
+SIM_DIR := build/tb
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 0.6803
+SIM_JOBS ?= 2
+SIM_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# FILES
+# design.json's RTL list once it exists, else every RTL and macro model file
+SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(SIM_RTL)),)
+SIM_RTL := $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.v)
+endif
+SIM_RTL += $(if $(shell grep -l '_ASAP7_75t_' $(filter %.sv %.v,$(SIM_RTL)) 2>/dev/null),$(SIM_KIT_CELLS))
+SIM_BENCH := $(shell cat tb/bench.f)
+
+# a run passes when its last line, FIGURE and simulator lines aside, is BENCH PASS
+sim_passed = grep -v -e '^FIGURE ' -e '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: sim-rtl sim-poppy sim-verilator sim-verilator-build sim-cases
+
+sim-rtl: sim-poppy sim-verilator
+
+# CASES
+sim-cases:
+	python3 model/test_dbf_ref.py
+	python3 model/gen_cases.py
+
+# POPPY, FOUR-STATE
+sim-poppy:
+	@mkdir -p $(SIM_DIR)/poppy
+	@printf '%s\n' $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/poppy.f
+	@for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/poppy/$$run.log; \
+	  poppy sim -f $(SIM_DIR)/poppy.f --top $(SIM_TOP) --seed $(SIM_SEED) --cache $(SIM_DIR)/poppy/cache \
+	    --build-threads $(SIM_JOBS) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if $(call sim_passed,$$log); then echo "poppy $$run: pass"; \
+	  else echo "poppy $$run: FAIL, see $$log"; exit 1; fi; \
+	done
+
+# VERILATOR, WITH THE SIGN-OFF BUILD OPTIONS
+$(SIM_DIR)/verilator/bench: $(SIM_RTL) $(SIM_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(SIM_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator -o bench $(SIM_RTL) $(SIM_BENCH)
+
+sim-verilator-build: $(SIM_DIR)/verilator/bench
+
+sim-verilator: $(SIM_DIR)/verilator/bench
+	@for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/verilator/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_DIR)/verilator/bench +verilator+seed+1 +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call sim_passed,$$log); then echo "verilator $$run: pass, $$took s"; \
+	  else echo "verilator $$run: FAIL after $$took s, see $$log"; exit 1; fi; \
+	done
