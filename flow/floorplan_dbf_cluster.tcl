@@ -1,0 +1,120 @@
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# ENGINE SIZE
+set engine_master [$db findMaster $partition_master]
+set engine_width  [expr {[$engine_master getWidth] / double($dbu)}]
+set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
+set sram_master_db [$db findMaster $sram_master]
+set sram_width  [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
+
+# DIE SIZE
+# The engines and their channels set the width, the 3:1 outline sets the
+# height, and the spine takes what is left under the engines. The spine must
+# hold the SRAM band and a logic band below it.
+set row_height 0.27
+set band_north [snap $band_north $row_height]
+set engine_step [expr {floor(($engine_width + $engine_channel) / $x_grid) * $x_grid}]
+set row_width [expr {4 * $engine_width + 3 * ($engine_step - $engine_width)}]
+set spine_least [expr {$engine_gap + $sram_height + 2 * $y_grid}]
+set die_width [snap $row_width $x_grid]
+while 1 {
+  set engine_y [expr {floor(($die_width / $aspect_ratio - $band_north - $engine_height) / $y_grid) * $y_grid}]
+  set die_height [expr {$engine_y + $engine_height + $band_north}]
+  set fitted_width [snap [expr {$die_height * $aspect_ratio}] $x_grid]
+  if {$engine_y >= $spine_least && $fitted_width >= $row_width + 2 * $edge_margin} break
+  set die_width [expr {$die_width + $x_grid}]
+}
+set die_width  [format %.3f $fitted_width]
+set die_height [format %.3f $die_height]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ENGINES
+set margin [expr {floor(($die_width - $row_width) / 2 / $x_grid) * $x_grid}]
+set engine_x {}
+for {set e 0} {$e < 4} {incr e} {
+  set x [expr {$margin + $e * $engine_step}]
+  lappend engine_x [format %.3f $x]
+  set inst [$block findInst [lindex $partitions $e]]
+  if {$inst eq "NULL"} {
+    error "no engine [lindex $partitions $e]"
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $engine_y] -orientation R0 -exact
+}
+
+# ABOVE-ROW SRAMS
+# Eight back-to-back pairs, two under each engine, with the pins of each
+# pair facing out into its own channel.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp $sram_pattern [$inst getName] -> index]} {
+    error "SRAM [$inst getName] does not match $sram_pattern"
+  }
+  dict set srams $index $inst
+}
+if {[dict size $srams] != 16} {
+  error "expected 16 $sram_master, found [dict size $srams]"
+}
+set sram_y [format %.3f [expr {$engine_y - $engine_gap - $sram_height}]]
+set pair_width [expr {2 * $sram_width}]
+for {set pair 0} {$pair < 8} {incr pair} {
+  set engine [expr {$pair / 2}]
+  set quarter [expr {$pair % 2 == 0 ? 0.25 : 0.75}]
+  set centre [expr {[lindex $engine_x $engine] + $quarter * $engine_width}]
+  set left [expr {floor(($centre - $sram_width) / $x_grid) * $x_grid}]
+  place_macro -macro_name [[dict get $srams [expr {2 * $pair}]] getName] \
+    -location [list $left $sram_y] -orientation R0 -exact
+  place_macro -macro_name [[dict get $srams [expr {2 * $pair + 1}]] getName] \
+    -location [list [expr {$left + $sram_width}] $sram_y] -orientation MY -exact
+}
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+for {set e 0} {$e < 4} {incr e} {
+  set low [lindex $engine_x $e]
+  set high [expr {$low + $engine_width}]
+  set_io_pin_constraint -pin_names [port_names "pix${e}_*"] -region top:$low-$high
+  set_io_pin_constraint -pin_names [port_names "wb${e}_*"] -region bottom:$low-$high
+}
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
+set_io_pin_constraint -pin_names [port_names scan_in*] -region left:[expr {$engine_y - $scan_pin_span}]-$engine_y
+set_io_pin_constraint -pin_names [port_names scan_out*] -region left:0-$scan_pin_span
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [port_names $pins_south_centre] \
+  -region bottom:[expr {$middle - $centre_span / 2}]-[expr {$middle + $centre_span / 2}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# REPORT
+set report [open $level_dir/reports/floorplan.rpt w]
+puts $report "die_um       $die_width x $die_height"
+puts $report "engine_um    [format %.3f $engine_width] x [format %.3f $engine_height]"
+puts $report "engine_x_um  $engine_x"
+puts $report "engine_y_um  [format %.3f $engine_y]"
+puts $report "channel_um   [format %.3f [expr {[lindex $engine_x 1] - [lindex $engine_x 0] - $engine_width}]]"
+puts $report "sram_y_um    $sram_y"
+puts $report "north_band_um [format %.3f [expr {$die_height - $engine_y - $engine_height}]]"
+close $report
+
+save_stage 1_floorplan

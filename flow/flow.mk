@@ -1,0 +1,99 @@
+FLOW_DIR       ?= flow
+BUILD          ?= build
+CONSTRAINTS    ?= constraints
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PYTHON         ?= python3
+PICTURE_LEFS   ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+STAGES         := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+LEVEL_SCRIPTS   = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings_$(1).tcl \
+                  $(CONSTRAINTS)/$(1)_func.sdc $(CONSTRAINTS)/$(1)_common.sdc
+ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_engine_ss.lib
+
+# STAGE INPUTS
+inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(FLOW_DIR)/area.tcl \
+                        $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
+inputs_2_pdn          = $(BUILD)/$(1)/1_floorplan.def $(FLOW_DIR)/pdn_$(1).tcl $(FLOW_DIR)/taps.tcl
+inputs_3_scan_swap    = $(BUILD)/$(1)/2_pdn.def $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/area.tcl
+inputs_4_global_place = $(BUILD)/$(1)/3_scan_swap.def $(FLOW_DIR)/global_place.tcl
+inputs_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.def $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/chain_file.tcl $(FLOW_DIR)/area.tcl \
+                        $(if $(filter dbf_cluster,$(1)),$(BUILD)/dbf_engine/scan_chains.json)
+inputs_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.def $(FLOW_DIR)/detail_place.tcl
+
+previous_1_floorplan    = $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
+previous_2_pdn          = $(BUILD)/$(1)/1_floorplan.odb
+previous_3_scan_swap    = $(BUILD)/$(1)/2_pdn.odb
+previous_4_global_place = $(BUILD)/$(1)/3_scan_swap.odb
+previous_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.odb
+previous_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.odb
+
+script_1_floorplan    = floorplan_$(1).tcl
+script_2_pdn          = pdn_$(1).tcl
+script_3_scan_swap    = scan_swap.tcl
+script_4_global_place = global_place.tcl
+script_5_scan_stitch  = scan_stitch.tcl
+script_6_detail_place = detail_place.tcl
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of its inputs change, so a stage
+# whose inputs are unchanged is not run again even if their dates moved.
+# The tool and its command line come from the tool include (PNR_RUN, PNR_LOG).
+define stamp_rules
+$(BUILD)/%/$(1).sum: $$$$(call previous_$(1),$$$$*) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@md5sum $$(call inputs_$(1),$$*) $$(call LEVEL_SCRIPTS,$$*) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
+	@echo "stage $(1) of $$*"
+	@env LEVEL=$$* LEVEL_DIR=$(BUILD)/$$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(CONSTRAINTS)/$$*_func.sdc \
+	  $$(if $$(call previous_$(1),$$*),$$(if $$(filter %.odb,$$(call previous_$(1),$$*)),STAGE_INPUT=$$(call previous_$(1),$$*))) \
+	  /usr/bin/time -f "$(1) %e s %M kB" -o $(BUILD)/$$*/logs/$(1).time \
+	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/$$*/logs/$(1).log $(FLOW_DIR)/$$(call script_$(1),$$*) > /dev/null
+	@test -s $$@ -a -s $$(@:.odb=.def)
+	@cat $(BUILD)/$$*/logs/$(1).time
+endef
+
+.SECONDEXPANSION:
+$(foreach stage,$(STAGES),$(eval $(call stamp_rules,$(stage))))
+
+.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sum $(BUILD)/%/$(stage).odb) $(BUILD)/%/layout.png
+FORCE:
+
+# ENGINE ABSTRACT
+# The views are written from the func constraints without set_driving_cell,
+# because the port's driver would otherwise be counted into every arc.
+$(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/6_detail_place.odb $(BUILD)/dbf_engine/abstract.sdc FORCE
+	@md5sum $(BUILD)/dbf_engine/6_detail_place.def $(BUILD)/dbf_engine/abstract.sdc \
+	  $(FLOW_DIR)/abstract.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/dbf_engine/dbf_engine_%.lib: $(BUILD)/dbf_engine/abstract.sum
+	env LEVEL=dbf_engine LEVEL_DIR=$(BUILD)/dbf_engine FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(BUILD)/dbf_engine/abstract.sdc STAGE_INPUT=$(BUILD)/dbf_engine/6_detail_place.odb \
+	  VIEW_CORNER=$* \
+	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/dbf_engine/logs/abstract_$*.log $(FLOW_DIR)/abstract.tcl > /dev/null
+	@test -s $@
+
+$(BUILD)/dbf_engine/dbf_engine.lef: $(BUILD)/dbf_engine/dbf_engine_ss.lib
+	@test -s $@
+
+# PICTURES AND CHECKS
+$(BUILD)/%/layout.png: $(BUILD)/%/6_detail_place.odb $(FLOW_DIR)/picture.py
+	$(PYTHON) $(FLOW_DIR)/picture.py --def $(BUILD)/$*/6_detail_place.def --out $@ \
+	  $(foreach lef,$(PICTURE_LEFS) $(if $(filter dbf_cluster,$*),$(BUILD)/dbf_engine/dbf_engine.lef),--lef $(lef))
+
+check-floorplan-%: $(BUILD)/%/6_detail_place.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $* --build $(BUILD) --flow $(FLOW_DIR)
+
+place-%: $(BUILD)/%/6_detail_place.odb ;
+abstract-dbf_engine: $(ENGINE_VIEWS) $(BUILD)/dbf_engine/dbf_engine_tt.lib $(BUILD)/dbf_engine/dbf_engine_ff.lib ;
+picture-%: $(BUILD)/%/layout.png ;
+
+.PHONY: FORCE abstract-dbf_engine

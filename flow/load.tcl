@@ -1,0 +1,42 @@
+set platform_dir $::env(PLATFORM_DIR)
+set level        $::env(LEVEL)
+set level_dir    $::env(LEVEL_DIR)
+source $::env(FLOW_DIR)/settings_$level.tcl
+
+# LIBRARIES
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $extra_lefs {
+  read_lef $lef
+}
+
+set lib_dir $platform_dir/lib/NLDM
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? [string toupper $::env(VIEW_CORNER)] : "SS"}]
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+                 OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+                 SEQ_${vt}_${corner}_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[subst $group]
+  }
+}
+foreach lib $extra_libs {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[info exists ::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_verilog $level_dir/synth.v
+  link_design $design
+}
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+proc save_stage {name} {
+  write_db  $::level_dir/$name.odb
+  write_def $::level_dir/$name.def
+}

@@ -1,0 +1,89 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/taps.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+add_missing_taps $block $tap_master $tap_distance
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 and M9 carry only power. The layers allow 2 um at most, so each rail is
+# a bundle of straps that spans the bump pad, and VSS lies half a bump pitch
+# from VDD. M7 crosses the engines and lands on their M6 straps.
+set bump_offset [expr {$bump_pitch / 4 - $bump_pad / 2}]
+set bundle_step [expr {($bump_pad - $bundle_width) / ($bundle_straps - 1)}]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $row_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $row_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+foreach layer {M8 M9} {
+  foreach net {VDD VSS} shift {0 0.5} {
+    for {set k 0} {$k < $bundle_straps} {incr k} {
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $bundle_width -pitch $bump_pitch \
+        -offset [expr {$bump_offset + $shift * $bump_pitch + $k * $bundle_step}]
+    }
+  }
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# MACRO GRIDS
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells $partition_master \
+  -halo "$engine_halo $engine_halo $engine_halo $engine_halo"
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master \
+  -halo "$sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y"
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# The kit gives M8 and M9 no resistance, which the grid analysis needs.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# BUMP SOURCES
+# Each bump is given as points under its pad, on the centre lines of the
+# M9 straps of its own net. VSS bumps sit half a pitch from VDD both ways.
+set die [$block getDieArea]
+set width  [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set sources [open $level_dir/bump_sources.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} shift {0 0.5} {
+  set points {}
+  set bumps 0
+  for {set x0 [expr {$bump_offset + $shift * $bump_pitch}]} {$x0 + $bump_pad <= $width} {set x0 [expr {$x0 + $bump_pitch}]} {
+    for {set y0 [expr {$bump_offset + $shift * $bump_pitch}]} {$y0 + $bump_pad <= $height} {set y0 [expr {$y0 + $bump_pitch}]} {
+      incr bumps
+      for {set k 0} {$k < $bundle_straps} {incr k} {
+        set x [expr {$x0 + $k * $bundle_step + $bundle_width / 2}]
+        for {set j 1} {$j <= $bump_points} {incr j} {
+          set y [expr {$y0 + $j * $bump_pad / ($bump_points + 1)}]
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+      }
+    }
+  }
+  puts $sources "# $net: $bumps bumps"
+  puts $sources "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+}
+close $sources
+
+save_stage 2_pdn

@@ -1,0 +1,82 @@
+# DESIGN
+set design          dbf_cluster
+set engine_dir      [file join [file dirname $level_dir] dbf_engine]
+set extra_lefs      [list $platform_dir/lef/fakeram_256x128.lef $engine_dir/dbf_engine.lef]
+set extra_libs      [list $platform_dir/lib/NLDM/fakeram_256x128.lib $engine_dir/dbf_engine_ss.lib]
+set site            asap7sc7p5t
+
+# FLOORPLAN
+set aspect_ratio    3.0           ;# die width over height
+set partition_master dbf_engine
+set partitions      {u_engine0 u_engine1 u_engine2 u_engine3}
+set engine_channel  10.0          ;# between engines, at most 12
+set band_north      8.0           ;# pix port buffers above the engines
+set edge_margin     5.0           ;# least room between the engines and the die's side edges
+set engine_gap      30.24         ;# room between the engines and the SRAM band for the spine logic and its wiring
+set sram_master     fakeram_256x128
+set sram_pattern    {gen_macro\\?\[([0-9]+)\\?\]}   ;# index n of u_above_store.gen_macro[n].u_sram.u_macro
+set sram_channel    10.0          ;# pin channel on the outer side of each pair
+set sram_halo_x     1.08
+set sram_halo_y     0.54
+set engine_halo     0.54
+set x_grid          1.728         ;# common pitch of sites and M4 to M7 tracks
+set y_grid          8.64
+
+# PINS
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set pins_west       {h* tck trst_n tms tdi tdo test_mode scan_en}
+set scan_pin_span   20.0          ;# scan inputs under engine 0, scan outputs at the south-west corner
+set pins_south_centre {clk rst_n}
+set centre_span     6.0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set max_clock_layer   M7
+
+# POWER
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set rail_width      0.018
+set row_pitch       0.54
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m7_width        0.544
+set m7_spacing      0.544
+set m7_pitch        10.8
+set bump_pitch      50.0          ;# per rail, the other rail offset by half
+set bump_pad        16.0          ;# M8 and M9 bundles are as wide as the pads
+set bundle_width    1.6
+set bundle_straps   6
+set bump_points     3             ;# source points a side under each pad
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance   8.4e-3
+set m9_resistance   8.9e-3
+
+# SCAN
+set scan_chains     8
+set scan_flop_map   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_exclude    {^u_tap\.}    ;# the TAP keeps control during test
+set lockup_master   DLLx1_ASAP7_75t_R
+set scan_inverter   INVx1_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_head_passes 6           ;# even, so that heads end in the west at engine 0
+set scan_tail_passes 9           ;# odd, so that tails run from engine 3 to the west edge
+set scan_head_share 0.15          ;# share of the top flops nearest engine 0, in the heads
+set head_clock_order {hclk clk}
+set tail_clock_order {clk hclk}
+set partition_chain_file [file join $engine_dir scan_chains.json]
+
+# PLACEMENT
+set place_density   0.5
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}   ;# the top paths are wire-bound, and new SLVT cells broke the share
+set port_buffer     BUFx4_ASAP7_75t_R
+set case_ports      {scan_en test_mode}
+set repair_setup_margin 0
+set repair_passes   40

@@ -1,0 +1,61 @@
+# DESIGN
+set design          dbf_engine
+set extra_lefs      [list $platform_dir/lef/fakeregfile_64x64.lef]
+set extra_libs      [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
+set site            asap7sc7p5t
+
+# FLOORPLAN
+set target_utilization 0.58       ;# cells, taps and macros over the core
+set macro_master    fakeregfile_64x64
+set bank_pattern    {u_bank([0-7])_([01])}   ;# bank and half of u_store.u_bank<b>_<h>.u_macro
+set bank_columns    {{0 1} {2 3} {4 5} {6 7}}   ;# west outer, west inner, east inner, east outer
+set collar_channel  12.0          ;# between outer and inner column of each side
+set band_south      2.16          ;# rows under the macro columns, for the scan pins
+set band_north      1.08
+set macro_halo_x    1.08
+set macro_halo_y    0.54
+
+# PINS
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set pins_north      {pix_*}
+set pins_south      {wb_* ar_* bist_* cfg_* sts_*}
+set pins_south_centre {clk rst scan_en test_mode}
+set pins_west       {scan_in*}
+set pins_east       {scan_out*}
+set centre_span     6.0           ;# width of the clock and reset group
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set max_clock_layer   M6
+
+# POWER
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set rail_width      0.018
+set row_pitch       0.54
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set power_pin_layers {M5 M6}
+
+# SCAN
+set scan_chains     8
+set scan_flop_map   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_exclude    {}
+set lockup_master   DLLx1_ASAP7_75t_R
+set scan_inverter   INVx1_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_band_rows  3             ;# serpentine passes inside each chain's band
+
+# PLACEMENT
+set place_density   0.66
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set repair_setup_margin 0
+set port_buffer     BUFx4_ASAP7_75t_R
+set case_ports      {scan_en test_mode}
+set repair_passes   40
