@@ -1,0 +1,121 @@
+BUILD       := build
+CONSTRAINTS := constraints
+FLOW_DIR    := flow
+PYTHON      := python3
+
+ENGINE_JSON  := designs/dbf_engine.json
+CLUSTER_JSON := design.json
+
+ENGINE_DIR  := $(BUILD)/dbf_engine
+CLUSTER_DIR := $(BUILD)/dbf_cluster
+
+ENGINE_MODES  := func shift capture bist
+CLUSTER_MODES := func shift capture bist jtag
+ENGINE_SDC    := $(foreach mode,$(ENGINE_MODES),$(CONSTRAINTS)/dbf_engine_$(mode).sdc) $(CONSTRAINTS)/dbf_engine_common.sdc
+CLUSTER_SDC   := $(foreach mode,$(CLUSTER_MODES),$(CONSTRAINTS)/dbf_cluster_$(mode).sdc) $(CONSTRAINTS)/dbf_cluster_common.sdc
+
+ENGINE_NETLIST  := $(ENGINE_DIR)/synth.v
+CLUSTER_NETLIST := $(CLUSTER_DIR)/synth.v
+
+# The last netlist of the flow, proved against the RTL in CI. Until the layout
+# writes one, it is the synthesized netlist.
+ENGINE_LAST_NETLIST  ?= $(ENGINE_NETLIST)
+CLUSTER_LAST_NETLIST ?= $(CLUSTER_NETLIST)
+
+# The final layout that sign-off reads, as signoff/*.toml name it.
+ENGINE_FINAL  := $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
+CLUSTER_FINAL := $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.gds
+
+.DEFAULT_GOAL := test
+
+include $(wildcard tools/*.mk)
+include $(wildcard $(FLOW_DIR)/flow.mk)
+
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# SIMULATION
+test: sim-rtl
+
+# MODELS
+model:
+	bash model/murphi/run_models.sh
+
+# SYNTHESIS
+ENGINE_SYNTH_INPUTS  = $(ENGINE_JSON) $(call json_files,$(ENGINE_JSON)) tools/synth.tcl tools/tools.mk \
+	$(CONSTRAINTS)/dbf_engine_func.sdc $(CONSTRAINTS)/dbf_engine_common.sdc
+CLUSTER_SYNTH_INPUTS = $(CLUSTER_JSON) $(call json_files,$(CLUSTER_JSON)) tools/synth.tcl tools/tools.mk \
+	$(CONSTRAINTS)/dbf_cluster_func.sdc $(CONSTRAINTS)/dbf_cluster_common.sdc
+
+$(ENGINE_DIR)/synth.sha256: FORCE
+	$(call content_stamp,$(ENGINE_SYNTH_INPUTS))
+
+$(CLUSTER_DIR)/synth.sha256: FORCE
+	$(call content_stamp,$(CLUSTER_SYNTH_INPUTS))
+
+$(ENGINE_NETLIST): $(ENGINE_DIR)/synth.sha256
+	$(call run_synthesis,$(ENGINE_JSON),$(@D),$(CONSTRAINTS)/dbf_engine_func.sdc,)
+	@sed -n 2,6p $(@D)/results.txt
+
+# The engine is a hardened block at the top, so it stays a box here.
+$(CLUSTER_NETLIST): $(CLUSTER_DIR)/synth.sha256
+	$(call run_synthesis,$(CLUSTER_JSON),$(@D),$(CONSTRAINTS)/dbf_cluster_func.sdc,dbf_engine)
+	@sed -n 2,6p $(@D)/results.txt
+
+synth-engine: $(ENGINE_NETLIST)
+synth-cluster: $(CLUSTER_NETLIST)
+
+# EQUIVALENCE
+equiv-engine: $(ENGINE_NETLIST)
+	$(call run_equivalence,$(ENGINE_JSON),dbf_engine,$(ENGINE_LAST_NETLIST),$(ENGINE_DIR)/hints,$(ENGINE_DIR)/equiv,clk,rst: 1,,)
+
+equiv-cluster: $(CLUSTER_NETLIST)
+	$(call run_equivalence,$(CLUSTER_JSON),dbf_cluster,$(CLUSTER_LAST_NETLIST),$(CLUSTER_DIR)/hints,$(CLUSTER_DIR)/equiv,clk hclk tck,rst_n: 0$(comma) hresetn: 0$(comma) trst_n: 0,dbf_engine,)
+
+# LAYOUT
+# The floorplan stage reads the synthesized netlist, so it waits for synthesis.
+$(ENGINE_DIR)/1_floorplan.sum: $(ENGINE_NETLIST)
+$(CLUSTER_DIR)/1_floorplan.sum: $(CLUSTER_NETLIST)
+
+place-engine: place-dbf_engine
+place-cluster: place-dbf_cluster
+
+# SIGN-OFF
+# Early checks read the placed DEF where the flow has made one, else the
+# synthesized netlist.
+early: early-engine early-cluster
+
+early-engine: $(ENGINE_NETLIST)
+	signoff run signoff/dbf_engine.toml --early $(firstword $(wildcard $(ENGINE_DIR)/6_detail_place.def) $(ENGINE_NETLIST))
+
+early-cluster: $(CLUSTER_NETLIST)
+	signoff run signoff/dbf_cluster.toml --early $(firstword $(wildcard $(CLUSTER_DIR)/6_detail_place.def) $(CLUSTER_NETLIST))
+
+check-bench:
+	signoff run signoff/dbf_engine.toml --only lock,design,bench
+	signoff run signoff/dbf_cluster.toml --only lock,design,bench
+
+signoff: signoff-engine signoff-cluster
+
+signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL)
+	signoff run signoff/dbf_engine.toml
+
+signoff-cluster: signoff-engine $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
+	signoff run signoff/dbf_cluster.toml
+
+# CI
+ci:
+	bash .ci/run
+
+.PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
+	early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci

@@ -1,0 +1,113 @@
+include = "signoff/dbf_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dbf_cluster/synth.v"
+def = "build/dbf_cluster/final.def"
+gds = "build/dbf_cluster/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "dbf_engine"
+lef = "build/dbf_engine/dbf_engine.lef"
+gds = "build/dbf_engine/final.gds"
+lib = { slow = "build/dbf_engine/dbf_engine_ss.lib", typical = "build/dbf_engine/dbf_engine_tt.lib", fast = "build/dbf_engine/dbf_engine_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_cluster_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbf_cluster_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dbf_cluster_bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/dbf_cluster_jtag.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a chain changes clock branch or crosses a partition"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, sampled by the two-flop synchronizer of the reset block"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "released synchronously to hclk by the AHB rule and timed as an hclk input; both samples must be 0 for the slave to be in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous TAP reset; TMS is held high while it is released, so the controller stays in Test-Logic-Reset whichever tck edge it meets"
+
+# CLK AND HCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.clk_req*", "u_ahb_regs.ctrl_enable*"]
+reason = "register request and the enable, into two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.clk_select*"]
+reason = "register select, held while the request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_regs.clk_ack*", "u_clk_regs.clk_up*"]
+reason = "register acknowledge and the clk domain's out-of-reset flag, into two-flop synchronizers on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clk_regs.clk_rdata*"]
+reason = "read data, held while the acknowledge is high"
+
+# CLK AND TCK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_req*"]
+reason = "BIST start request, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_inject*"]
+reason = "inject fields, held from before the start request until its acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done*", "u_bist_ctrl.running*", "u_bist_ctrl.start_seen*"]
+reason = "BIST done, running and the start acknowledge, into two-flop synchronizers on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail_flags*"]
+reason = "fail flags, held once done is set and read only at Capture-DR after done is seen"

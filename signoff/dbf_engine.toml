@@ -1,0 +1,63 @@
+include = "signoff/dbf_engine.limits.toml"
+design = "designs/dbf_engine.json"
+
+[files]
+synth = "build/dbf_engine/synth.v"
+def = "build/dbf_engine/final.def"
+gds = "build/dbf_engine/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_engine_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbf_engine_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dbf_engine_bist.sdc"]
+
+# PORT BUDGETS
+# Pixel ports reach the die pins through one buffer in the top's north band,
+# and the other ports meet top registers in the spine.
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0.0, 72.0]
+output_pct = [0.0, 72.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["rst", "wb_*", "ar_*", "cfg_*", "sts_*", "bist_*"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "capture", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL"
