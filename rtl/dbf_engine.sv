@@ -1,6 +1,6 @@
 // Deblocking engine for four interleaved MB rows, hardened once and placed four times.
 module dbf_engine #(
-  parameter int FILTER_UNITS = 4
+  parameter int FILTER_UNITS = dbf_pkg::FILTER_UNITS
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -59,6 +59,19 @@ module dbf_engine #(
   // Chains are stitched by the flow
   assign scan_out = 8'd0;
 
+  // RESET
+  // The port handshake flops (pix_ready, ar_rsp_ready and the output
+  // valids) are reset by rst itself. Everything else is reset by rst_core,
+  // a registered copy one cycle later. A beat taken at the first edge at
+  // which rst is high therefore lands in logic that is not yet in reset, and
+  // no ready rises before rst_core has fallen. rst reaches no output
+  // through logic.
+  logic rst_core;
+
+  always_ff @(posedge clk) begin
+    rst_core <= rst;
+  end
+
   // CONFIGURATION AND BIST PORT REGISTERS
   logic        cfg_enable_q;
   logic [3:0]  cfg_pic_id_q;
@@ -72,7 +85,7 @@ module dbf_engine #(
   logic [15:0] bist_fail_store;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_core) begin
       cfg_enable_q <= 1'b0;
       bist_active_q <= 1'b0;
       bist_valid_q <= 1'b0;
@@ -150,7 +163,8 @@ module dbf_engine #(
 
   eng_input #(.ENTRIES(INPUT_ENTRIES)) u_input (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core),
+    .port_rst(rst),
     .pix_valid(pix_valid),
     .pix_data(pix_data),
     .pix_ready(pix_ready_q),
@@ -210,7 +224,8 @@ module dbf_engine #(
 
   eng_above_client u_above (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core),
+    .port_rst(rst),
     .alloc_valid(alloc_valid),
     .alloc_context(alloc_context),
     .alloc_first_row(alloc_first_row),
@@ -263,7 +278,7 @@ module dbf_engine #(
 
   eng_scoreboard #(.FILTER_UNITS(FU), .INPUT_ENTRIES(INPUT_ENTRIES)) u_scoreboard (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core),
     .alloc_valid(alloc_valid),
     .alloc_context(alloc_context),
     .alloc_first_row(alloc_first_row),
@@ -318,7 +333,7 @@ module dbf_engine #(
 
   eng_block_store u_store (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core),
     .test_mode(test_mode),
     .rd_en(store_read_enable),
     .rd_addr(store_read_address),
@@ -355,7 +370,7 @@ module dbf_engine #(
   for (genvar u = 0; u < FU; u++) begin : g_unit
     dbf_filter_unit u_filter (
       .clk(clk),
-      .rst(rst),
+      .rst(rst_core),
       .in_valid(filter_valid[u]),
       .in_chroma(filter_chroma[u]),
       .in_bs(filter_bs[12*u +: 12]),
@@ -393,7 +408,7 @@ module dbf_engine #(
 
   eng_bank_ports #(.ENTRIES(INPUT_ENTRIES)) u_bank_ports (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core),
     .issue_read_enable(issue_read_enable),
     .issue_read_address(issue_read_address),
     .output_read_enable(output_read_enable),
@@ -427,7 +442,8 @@ module dbf_engine #(
 
   eng_output u_output (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_core),
+    .port_rst(rst),
     .context_valid(context_valid),
     .alloc_valid(alloc_valid),
     .alloc_context(alloc_context),
@@ -462,7 +478,7 @@ module dbf_engine #(
 
   // STATUS
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_core) begin
       sts_idle <= 1'b1;
     end else begin
       sts_idle <= (context_valid == 16'd0) && input_idle && above_idle && scoreboard_idle && output_idle;
@@ -470,15 +486,17 @@ module dbf_engine #(
   end
 
   // PORT CHECKS
-  // The handshake flops clear on the first edge at which rst is high.
-  logic rst_seen;
+  // From the second edge of a reset on, no handshake is offered.
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    rst_seen <= rst;
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst && rst_seen) begin
+    if (checks_armed && rst_core) begin
       no_transfer_in_reset: assert (!pix_ready && !ar_rsp_ready && !wb_valid && !ar_wr_valid && !ar_rd_valid);
     end
   end

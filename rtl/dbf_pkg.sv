@@ -1,6 +1,9 @@
 // Block slot, bank and edge tables shared by the engine's control modules.
 package dbf_pkg;
 
+  // Filter units per engine, 2 to 4
+  localparam int FILTER_UNITS = 2;
+
   localparam int CONTEXTS = 16;
   localparam int ROW_SLOTS = 4;
   localparam int BANKS = 8;

@@ -4,6 +4,7 @@ module eng_above_client
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
 
   input  logic         alloc_valid,
   input  logic [3:0]   alloc_context,
@@ -54,6 +55,7 @@ module eng_above_client
   eng_fifo #(.WIDTH(22), .DEPTH(REQUEST_DEPTH)) u_request_fifo (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .push(request_push),
     .push_data({alloc_row, alloc_col, alloc_context}),
     .pop(request_pop),
@@ -104,6 +106,7 @@ module eng_above_client
   eng_fifo #(.WIDTH(135), .DEPTH(RESPONSE_DEPTH)) u_response_fifo (
     .clk(clk),
     .rst(rst),
+    .port_rst(rst),
     .push(response_push),
     .push_data({port_tag, port_block, port_data}),
     .pop(response_pop),
@@ -112,11 +115,13 @@ module eng_above_client
     .count(response_count)
   );
 
+  // The ready flop takes the port reset and rises only once the FIFO behind
+  // it has left its own reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       ar_rsp_ready <= 1'b0;
     end else begin
-      ar_rsp_ready <= (response_count_next + {2'd0, ar_rsp_ready}) < 3'(RESPONSE_DEPTH);
+      ar_rsp_ready <= !rst && (response_count_next + {2'd0, ar_rsp_ready}) < 3'(RESPONSE_DEPTH);
     end
   end
 

@@ -48,6 +48,9 @@ module eng_bank_ports #(
 
   assign above_grant = above_valid && !filter_reserved[above_bank];
 
+  // An input block gets its bank when the bank is not taken by a result or
+  // an above block and no older entry asks for the same bank. The compares
+  // run side by side, to keep the grants shallow.
   always_comb begin
     taken = filter_reserved;
     if (above_grant) begin
@@ -55,12 +58,14 @@ module eng_bank_ports #(
     end
     for (int i = 0; i < ENTRIES; i++) begin
       input_low_grant[i] = input_low_valid[i] && !taken[input_low_bank[i]];
-      if (input_low_grant[i]) begin
-        taken[input_low_bank[i]] = 1'b1;
-      end
       input_high_grant[i] = input_high_valid[i] && !taken[input_high_bank[i]];
-      if (input_high_grant[i]) begin
-        taken[input_high_bank[i]] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        if (input_low_valid[j] && input_low_bank[j] == input_low_bank[i]) begin
+          input_low_grant[i] = 1'b0;
+        end
+        if (input_high_valid[j] && input_high_bank[j] == input_high_bank[i]) begin
+          input_high_grant[i] = 1'b0;
+        end
       end
     end
   end
@@ -70,7 +75,7 @@ module eng_bank_ports #(
       write_enable_next[b] = filter_write_enable[b];
       write_address_next[6*b +: 6] = filter_write_address[6*b +: 6];
       write_data_next[128*b +: 128] = filter_write_data[128*b +: 128];
-      if (!filter_write_enable[b]) begin
+      if (!filter_reserved[b]) begin
         if (above_grant && above_bank == 3'(b)) begin
           write_enable_next[b] = 1'b1;
           write_address_next[6*b +: 6] = above_address;
@@ -113,8 +118,16 @@ module eng_bank_ports #(
   end
 
   // CHECKS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       read_port_single: assert ((issue_read_enable & output_read_enable) == 8'd0);
       write_reservation_exact: assert (filter_write_enable == filter_reserved);
       for (int i = 0; i < ENTRIES; i++) begin

@@ -5,6 +5,7 @@ module eng_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -13,9 +14,10 @@ module eng_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  // DEPTH-1 entries stand behind the head in a circular store. The head
-  // loads from the store, or from the input when the store is empty, and only
-  // its load enable depends on pop, so a ready port drives little logic.
+  // DEPTH-1 entries stand behind the head in a circular store. A push always
+  // writes the store entry at the write pointer, and pop only moves the
+  // pointers and loads the head, so a ready port drives the head's load
+  // enable and a few control flops and never the store's enables.
   localparam int STORE = (DEPTH > 1) ? DEPTH - 1 : 1;
   localparam int POINTER = (STORE > 1) ? $clog2(STORE) : 1;
 
@@ -24,50 +26,94 @@ module eng_fifo #(
   logic [POINTER-1:0]          write_pointer;
   logic [$clog2(STORE+1)-1:0]  stored;
   logic                        head_load;
-  logic                        from_store;
-  logic                        to_store;
+  logic                        stored_any;
 
+  assign stored_any = stored != '0;
   assign head_load = !head_valid || pop;
-  assign from_store = head_load && stored != '0;
-  assign to_store = push && (DEPTH > 1) && !(head_load && stored == '0);
   assign count = stored + head_valid;
 
   function automatic logic [POINTER-1:0] advance(input logic [POINTER-1:0] pointer);
     advance = (32'(pointer) == STORE - 1) ? '0 : pointer + 1'b1;
   endfunction
 
+  // NEXT STATE
+  // Both outcomes of pop are formed from flops and pop picks one at the
+  // end, which keeps the ready port's path to a single multiplexer.
+  typedef struct packed {
+    logic                       head_valid;
+    logic [POINTER-1:0]         read_pointer;
+    logic [POINTER-1:0]         write_pointer;
+    logic [$clog2(STORE+1)-1:0] stored;
+  } state_t;
+
+  function automatic state_t next_state(input logic load, input state_t now, input logic any, input logic push_now);
+    logic from_store;
+    logic to_store;
+    from_store = load && any;
+    to_store = push_now && (DEPTH > 1) && !(load && !any);
+    next_state.head_valid = load ? (any || push_now) : now.head_valid;
+    next_state.read_pointer = from_store ? advance(now.read_pointer) : now.read_pointer;
+    next_state.write_pointer = to_store ? advance(now.write_pointer) : now.write_pointer;
+    next_state.stored = now.stored + to_store - from_store;
+  endfunction
+
+  state_t state_now;
+  state_t state_pop;
+  state_t state_hold;
+  state_t state_next;
+
+  assign state_now = '{head_valid: head_valid, read_pointer: read_pointer, write_pointer: write_pointer, stored: stored};
+  assign state_pop = next_state(1'b1, state_now, stored_any, push);
+  assign state_hold = next_state(!head_valid, state_now, stored_any, push);
+  assign state_next = pop ? state_pop : state_hold;
+
+  // HEAD VALID
+  // The head valid is the port's handshake flop and takes the port reset.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= !rst && state_next.head_valid;
+    end
+  end
+
+  // POINTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
       stored <= '0;
     end else begin
-      if (head_load) begin
-        head_valid <= (stored != '0) || push;
-      end
-      if (from_store) begin
-        read_pointer <= advance(read_pointer);
-      end
-      if (to_store) begin
-        write_pointer <= advance(write_pointer);
-      end
-      stored <= stored + to_store - from_store;
+      read_pointer <= state_next.read_pointer;
+      write_pointer <= state_next.write_pointer;
+      stored <= state_next.stored;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= stored_any ? store[read_pointer] : push_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= (stored != '0) ? store[read_pointer] : push_data;
-    end
-    if (to_store) begin
+    if (push && DEPTH > 1) begin
       store[write_pointer] <= push_data;
     end
   end
 
   // CHECKS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       no_overflow: assert (!(push && !head_load && 32'(stored) == DEPTH - 1) || DEPTH == 1);
       no_overflow_single: assert (!(push && !head_load && DEPTH == 1));
       no_underflow: assert (!(pop && !head_valid));

@@ -5,6 +5,7 @@ module eng_input
   parameter int ENTRIES = 3) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                port_rst,
 
   input  logic                pix_valid,
   input  logic [255:0]        pix_data,
@@ -66,6 +67,7 @@ module eng_input
   logic         port_valid;
   logic [255:0] port_data;
   logic         port_ready_seen;
+  logic         ready_offered;
 
   always_ff @(posedge clk) begin
     port_data <= pix_data;
@@ -77,7 +79,7 @@ module eng_input
       port_ready_seen <= 1'b0;
     end else begin
       port_valid <= pix_valid;
-      port_ready_seen <= pix_ready;
+      port_ready_seen <= ready_offered;
     end
   end
 
@@ -121,12 +123,40 @@ module eng_input
   assign next_k = alloc_pointer[header_slot] + 2'd1;
   assign next_context = {header_slot, next_k};
 
+  // Whether the next context of each slot is free, registered. It can only
+  // be stale in the cycle after an allocation, when in_body blocks the check.
+  logic [3:0] slot_free;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < ROW_SLOTS; s++) begin
+      slot_free[s] <= !rst && !context_valid[{2'(s), alloc_pointer[s] + 2'd1}];
+    end
+  end
+
   assign header_ok = !in_body && port_valid && !accepted && cfg_enable && !bist_active
-                     && (header_pic_id == cfg_pic_id) && !context_valid[next_context]
+                     && (header_pic_id == cfg_pic_id) && slot_free[header_slot]
                      && (header_row == 9'd0 || above_space);
 
-  assign alloc_valid = header_ok;
-  assign alloc_context = next_context;
+  // The allocation takes effect one cycle after the check, while the header
+  // is still in the port register, to keep the check out of the enables of
+  // the context table.
+  logic       alloc_pending;
+  logic [3:0] alloc_target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_pending <= 1'b0;
+    end else begin
+      alloc_pending <= header_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_target <= next_context;
+  end
+
+  assign alloc_valid = alloc_pending;
+  assign alloc_context = alloc_target;
   assign alloc_first_row = (header_row == 9'd0);
   assign alloc_first_col = (header_col == 9'd0);
   assign alloc_last_row = header_last_row;
@@ -140,20 +170,20 @@ module eng_input
       alloc_pointer <= {4{2'd3}};
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (header_ok && next_context == c) begin
+        if (alloc_pending && alloc_target == c) begin
           context_valid[c] <= 1'b1;
         end else if (free_valid && free_context == c) begin
           context_valid[c] <= 1'b0;
         end
       end
-      if (header_ok) begin
-        alloc_pointer[header_slot] <= next_k;
+      if (alloc_pending) begin
+        alloc_pointer[header_slot] <= alloc_target[1:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_ok) begin
+    if (alloc_pending) begin
       slot_last_qp[header_slot] <= header_qp;
     end
   end
@@ -161,7 +191,7 @@ module eng_input
   // CONTEXT TABLE
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (header_ok && next_context == c) begin
+      if (alloc_pending && alloc_target == c) begin
         context_qp[c] <= header_qp;
         context_qp_left[c] <= slot_last_qp[header_slot];
         context_qp_above[c] <= header_qp_above;
@@ -201,8 +231,24 @@ module eng_input
     end else if (accepted && last_pending) begin
       ready_next = 1'b0;
     end else begin
-      ready_next = !bist_active && (5'(beats_seen) + {4'd0, pix_ready} < 5'd13)
-                   && (buffer_count_next + {2'd0, pix_ready} < 3'(ENTRIES));
+      ready_next = !bist_active && (5'(beats_seen) + {4'd0, ready_offered} < 5'd13)
+                   && (buffer_count_next + {2'd0, ready_offered} < 3'(ENTRIES));
+    end
+  end
+
+  // pix_ready takes the port reset, so that no beat is taken at an edge
+  // where the logic behind it is reset. The rest of the engine is reset
+  // from a registered copy of rst, one cycle later, and pix_ready stays low
+  // until that copy has fallen.
+  // ready_offered is a copy of pix_ready for the logic inside, so that the
+  // port flop drives the port alone.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      pix_ready <= 1'b0;
+      ready_offered <= 1'b0;
+    end else begin
+      pix_ready <= !rst && ready_next;
+      ready_offered <= !rst && ready_next;
     end
   end
 
@@ -214,9 +260,7 @@ module eng_input
       last_pending <= 1'b0;
       pair_count <= 4'd0;
       body_context <= 4'd0;
-      pix_ready <= 1'b0;
     end else begin
-      pix_ready <= ready_next;
       if (header_ok) begin
         in_body <= 1'b1;
         beat_count <= 4'd0;
@@ -247,6 +291,9 @@ module eng_input
   logic [ENTRIES-1:0][255:0] entry_data;
   logic [ENTRIES-1:0][3:0]   entry_context;
   logic [ENTRIES-1:0][3:0]   entry_pair;
+  logic [ENTRIES-1:0][2:0]   entry_low_bank;
+  logic [ENTRIES-1:0][2:0]   entry_high_bank;
+  logic [ENTRIES-1:0][5:0]   entry_address;
   logic [ENTRIES-1:0]        low_done;
   logic [ENTRIES-1:0]        high_done;
   logic [ENTRIES-1:0]        low_written;
@@ -258,13 +305,13 @@ module eng_input
     for (int i = 0; i < ENTRIES; i++) begin
       write_low_valid[i] = entry_valid[i] && !low_done[i];
       write_high_valid[i] = entry_valid[i] && !high_done[i];
-      write_low_bank[i] = slot_bank({entry_pair[i], 1'b0});
-      write_high_bank[i] = slot_bank({entry_pair[i], 1'b1});
-      write_address[i] = slot_address(entry_context[i], {entry_pair[i], 1'b0});
+      write_low_bank[i] = entry_low_bank[i];
+      write_high_bank[i] = entry_high_bank[i];
+      write_address[i] = entry_address[i];
       write_data[i] = entry_data[i];
       low_written[i] = low_done[i] || write_low_grant[i];
       high_written[i] = high_done[i] || write_high_grant[i];
-      entry_release[i] = entry_valid[i] && low_written[i] && high_written[i];
+      entry_release[i] = entry_valid[i] && low_done[i] && high_done[i];
       pair_valid[i] = entry_release[i];
       pair_context[i] = entry_context[i];
       pair_index[i] = entry_pair[i];
@@ -312,6 +359,9 @@ module eng_input
         entry_data[i] <= port_data;
         entry_context[i] <= body_context;
         entry_pair[i] <= pair_count;
+        entry_low_bank[i] <= slot_bank({pair_count, 1'b0});
+        entry_high_bank[i] <= slot_bank({pair_count, 1'b1});
+        entry_address[i] <= slot_address(body_context, {pair_count, 1'b0});
       end
     end
   end
@@ -319,8 +369,16 @@ module eng_input
   assign idle = !in_body && (entry_valid == '0);
 
   // CHECKS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       header_accepted_in_body: assert (!(accepted && !in_body));
       no_buffer_overflow: assert (!buffer_push || !(&entry_valid));
     end

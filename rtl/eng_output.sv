@@ -4,6 +4,7 @@ module eng_output
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                port_rst,
 
   input  logic [15:0]         context_valid,
   input  logic                alloc_valid,
@@ -96,17 +97,32 @@ module eng_output
   // WRITEBACK CLAIMS
   // Each lane holds one claimed pair until both of its banks are free of
   // filter reads. Bottom pairs go to the above-row store except in the last
-  // row.
+  // row. The wanted pairs are registered, and a pair counts as sent when its
+  // read is granted. A lane only claims while its hold is empty, and every
+  // pair belongs to one lane, so a held pair can't be claimed twice. A
+  // context is invalid for at least one cycle between its free and its next
+  // allocation, which clears its wanted pairs in between.
+  logic [15:0][15:0] pair_wanted;
   logic [3:0]      hold_valid;
   logic [3:0][3:0] hold_context;
   logic [3:0][3:0] hold_pair;
   logic [3:0]      claim_valid;
   logic [3:0][3:0] claim_context;
   logic [3:0][3:0] claim_pair;
+  logic [3:0]      pending_valid;            // claimed, waiting for the hold
+  logic [3:0][3:0] pending_context;
+  logic [3:0][3:0] pending_pair;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int p = 0; p < 16; p++) begin
+        pair_wanted[c][p] <= !rst && context_valid[c] && pair_final[c][p] && (!pair_bottom(p) || context_last_row[c]);
+      end
+    end
+  end
 
   always_comb begin
     logic [3:0] pair;
-    logic       wanted;
     claim_valid = '0;
     claim_context = '0;
     claim_pair = '0;
@@ -114,9 +130,8 @@ module eng_output
       for (int c = 0; c < CONTEXTS; c++) begin
         for (int i = 0; i < 4; i++) begin
           pair = LANE_PAIRS[j][i];
-          wanted = context_valid[c] && pair_final[c][pair] && !sent[c][pair]
-                   && (!pair_bottom(int'(pair)) || context_last_row[c]);
-          if (!hold_valid[j] && !claim_valid[j] && wanted) begin
+          if (!pending_valid[j] && !claim_valid[j] && pair_wanted[c][pair] && !sent[c][pair]
+              && !(hold_valid[j] && hold_context[j] == c && hold_pair[j] == pair)) begin
             claim_valid[j] = 1'b1;
             claim_context[j] = 4'(c);
             claim_pair[j] = pair;
@@ -129,6 +144,14 @@ module eng_output
   // ABOVE-ROW BURSTS
   // The bottom blocks of one row slot leave in allocation order, which is
   // column order, as the store counts a column as written by its last block.
+  // Each slot's pointer follows the allocation ring. A context owes its turn
+  // from its allocation until the pointer has passed it, by a burst or, in
+  // the last row, by a skip. The pointer waits at a context that owes
+  // nothing, because that context is the next to be allocated. Without the
+  // flag the pointer would come round again to contexts that are held by
+  // writeback backpressure and send their bottoms twice.
+  logic [15:0]     ar_owed;
+  logic [15:0]     bottom_final;
   logic [3:0][1:0] ar_pointer;
   logic            ar_active;
   logic [3:0]      ar_context;
@@ -150,10 +173,9 @@ module eng_output
     ar_skip = '0;
     for (int s = 0; s < ROW_SLOTS; s++) begin
       c = {2'(s), ar_pointer[s]};
-      if (context_valid[c] && context_last_row[c]) begin
+      if (ar_owed[c] && context_last_row[c]) begin
         ar_skip[s] = 1'b1;
-      end else if (!ar_active && !ar_start && context_valid[c] && pair_final[c][6] && pair_final[c][7]
-                   && pair_final[c][9] && pair_final[c][11]) begin
+      end else if (!ar_active && !ar_start && ar_owed[c] && bottom_final[c]) begin
         ar_start = 1'b1;
         ar_start_context = c;
       end
@@ -183,6 +205,28 @@ module eng_output
         ar_step <= ar_step + 2'd1;
         if (ar_step == 2'd3) begin
           ar_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Registered like the wanted pairs, and cleared while the context is free
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      bottom_final[c] <= !rst && context_valid[c] && pair_final[c][6] && pair_final[c][7] && pair_final[c][9]
+                         && pair_final[c][11];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_owed <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (alloc_valid && alloc_context == c) begin
+          ar_owed[c] <= 1'b1;
+        end else if ((ar_start && ar_start_context == c) || (ar_skip[c / 4] && ar_pointer[c / 4] == c % 4)) begin
+          ar_owed[c] <= 1'b0;
         end
       end
     end
@@ -248,11 +292,17 @@ module eng_output
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pending_valid <= '0;
       hold_valid <= '0;
       wb_priority <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         if (claim_valid[j]) begin
+          pending_valid[j] <= 1'b1;
+        end else if (!hold_valid[j]) begin
+          pending_valid[j] <= 1'b0;
+        end
+        if (pending_valid[j] && !hold_valid[j]) begin
           hold_valid[j] <= 1'b1;
         end else if (wb_grant && wb_lane == j) begin
           hold_valid[j] <= 1'b0;
@@ -267,18 +317,20 @@ module eng_output
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       if (claim_valid[j]) begin
-        hold_context[j] <= claim_context[j];
-        hold_pair[j] <= claim_pair[j];
+        pending_context[j] <= claim_context[j];
+        pending_pair[j] <= claim_pair[j];
+      end
+      if (pending_valid[j] && !hold_valid[j]) begin
+        hold_context[j] <= pending_context[j];
+        hold_pair[j] <= pending_pair[j];
       end
     end
   end
 
   always_comb begin
     sent_set = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (claim_valid[j]) begin
-        sent_set[claim_context[j]][claim_pair[j]] = 1'b1;
-      end
+    if (wb_grant) begin
+      sent_set[hold_context[wb_lane]][hold_pair[wb_lane]] = 1'b1;
     end
     if (ar_grant) begin
       sent_set[ar_context][BOTTOM_PAIRS[ar_step]] = 1'b1;
@@ -286,7 +338,17 @@ module eng_output
   end
 
   // READ DATA PIPELINE
-  // Read data arrives two cycles after the read registers load.
+  // Read data arrives two cycles after the read registers load. The
+  // position is looked up in the cycle after the grant, to keep the context
+  // table out of the grant path. The context can't be reallocated before
+  // then, because it is freed at the earliest in that same cycle.
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] lane;
+    logic [3:0] context_index;
+    logic [3:0] pair;
+  } wb_grant_t;
+
   typedef struct packed {
     logic        valid;
     logic [1:0]  lane;
@@ -301,23 +363,31 @@ module eng_output
     logic [8:0] col;
   } ar_read_t;
 
-  wb_read_t wb_read_issue;
-  wb_read_t wb_read_latch;
-  wb_read_t wb_read_data;
-  ar_read_t ar_read_latch;
-  ar_read_t ar_read_data;
+  wb_grant_t wb_read_issue;
+  wb_grant_t wb_read_latch;
+  wb_read_t  wb_read_position;
+  wb_read_t  wb_read_data;
+  ar_read_t  ar_read_latch;
+  ar_read_t  ar_read_data;
+
+  always_comb begin
+    wb_read_issue.valid = wb_grant;
+    wb_read_issue.lane = wb_lane;
+    wb_read_issue.context_index = hold_context[wb_lane];
+    wb_read_issue.pair = hold_pair[wb_lane];
+  end
 
   always_comb begin
     logic [3:0] c;
     logic [3:0] pair;
-    c = hold_context[wb_lane];
-    pair = hold_pair[wb_lane];
-    wb_read_issue.valid = wb_grant;
-    wb_read_issue.lane = wb_lane;
+    c = wb_read_latch.context_index;
+    pair = wb_read_latch.pair;
+    wb_read_position.valid = wb_read_latch.valid;
+    wb_read_position.lane = wb_read_latch.lane;
     if (pair >= 4'd12) begin
-      wb_read_issue.pos = {context_pic_id[c], above_pair_number(pair[1:0]), context_row[c] - 9'd1, context_col[c]};
+      wb_read_position.pos = {context_pic_id[c], above_pair_number(pair[1:0]), context_row[c] - 9'd1, context_col[c]};
     end else begin
-      wb_read_issue.pos = {context_pic_id[c], pair, context_row[c], context_col[c]};
+      wb_read_position.pos = {context_pic_id[c], pair, context_row[c], context_col[c]};
     end
   end
 
@@ -329,7 +399,7 @@ module eng_output
       ar_read_data <= '0;
     end else begin
       wb_read_latch <= wb_read_issue;
-      wb_read_data <= wb_read_latch;
+      wb_read_data <= wb_read_position;
       ar_read_latch <= '{valid: ar_grant, lane: ar_lane, step: ar_step, row: ar_row, col: ar_col};
       ar_read_data <= ar_read_latch;
     end
@@ -350,6 +420,7 @@ module eng_output
   eng_fifo #(.WIDTH(282), .DEPTH(WB_DEPTH)) u_wb_fifo (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .push(wb_read_data.valid),
     .push_data({wb_read_data.pos, wb_pair_data}),
     .pop(wb_pop),
@@ -362,12 +433,18 @@ module eng_output
   assign wb_data = wb_head[255:0];
 
   // ABOVE-ROW WRITE FIFO AND PORT
+  // Pairs wait in a FIFO and leave as two beats through a two-entry skid
+  // stage at the port. A beat moves into the stage only while the stage has
+  // a free entry by its own flops, so ar_wr_ready reaches the stage alone.
   logic [275:0] ar_head;
   logic         ar_head_valid;
   logic [$clog2(AR_DEPTH+1)-1:0] ar_count;
   logic         ar_pop;
   logic         ar_half;
-  logic         ar_port_load;
+  logic         ar_beat_push;
+  logic [148:0] ar_beat;
+  logic [148:0] ar_port_beat;
+  logic [1:0]   ar_port_count;
   logic [255:0] ar_pair_data;
 
   assign ar_pair_data = read_data[256*ar_read_data.lane +: 256];
@@ -376,6 +453,7 @@ module eng_output
   eng_fifo #(.WIDTH(276), .DEPTH(AR_DEPTH)) u_ar_fifo (
     .clk(clk),
     .rst(rst),
+    .port_rst(rst),
     .push(ar_read_data.valid),
     .push_data({ar_read_data.step, ar_read_data.row, ar_read_data.col, ar_pair_data}),
     .pop(ar_pop),
@@ -384,71 +462,109 @@ module eng_output
     .count(ar_count)
   );
 
-  assign ar_port_load = !ar_wr_valid || ar_wr_ready;
-  assign ar_pop = ar_port_load && ar_head_valid && ar_half;
+  assign ar_beat_push = ar_head_valid && ar_port_count < 2'd2;
+  assign ar_pop = ar_beat_push && ar_half;
+  assign ar_beat = {ar_head[275:274], ar_half, ar_head[273:256], ar_half ? ar_head[255:128] : ar_head[127:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ar_wr_valid <= 1'b0;
       ar_half <= 1'b0;
-    end else if (ar_port_load) begin
-      ar_wr_valid <= ar_head_valid;
-      if (ar_head_valid) begin
-        ar_half <= !ar_half;
-      end
+    end else if (ar_beat_push) begin
+      ar_half <= !ar_half;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_port_load && ar_head_valid) begin
-      ar_wr_block <= {ar_head[275:274], ar_half};
-      ar_wr_row <= ar_head[273:265];
-      ar_wr_col <= ar_head[264:256];
-      ar_wr_data <= ar_half ? ar_head[255:128] : ar_head[127:0];
-    end
-  end
+  eng_fifo #(.WIDTH(149), .DEPTH(2)) u_ar_port (
+    .clk(clk),
+    .rst(rst),
+    .port_rst(port_rst),
+    .push(ar_beat_push),
+    .push_data(ar_beat),
+    .pop(ar_wr_valid && ar_wr_ready),
+    .head_valid(ar_wr_valid),
+    .head_data(ar_port_beat),
+    .count(ar_port_count)
+  );
+
+  assign ar_wr_block = ar_port_beat[148:146];
+  assign ar_wr_row = ar_port_beat[145:137];
+  assign ar_wr_col = ar_port_beat[136:128];
+  assign ar_wr_data = ar_port_beat[127:0];
 
   // CONTEXT FREE
   // A context is freed once every pair has been read, so that a new MB can
-  // only write it after the last read is latched.
+  // only write it after the last read is latched. The choice is registered
+  // and the free takes effect one cycle later.
   logic [15:0] complete;
+  logic        free_pending;
+  logic [3:0]  free_target;
+  logic        free_next;
+  logic [3:0]  free_next_context;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      complete[c] = context_valid[c] && (&sent[c]) && !(ar_active && ar_context == c);
+      complete[c] = context_valid[c] && (&sent[c]) && !(ar_active && ar_context == c)
+                    && !(free_pending && free_target == c);
       for (int j = 0; j < 4; j++) begin
-        if (hold_valid[j] && hold_context[j] == c) begin
+        if ((hold_valid[j] && hold_context[j] == c) || (pending_valid[j] && pending_context[j] == c)) begin
           complete[c] = 1'b0;
         end
       end
     end
-    free_valid = 1'b0;
-    free_context = '0;
+    free_next = 1'b0;
+    free_next_context = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (!free_valid && complete[c]) begin
-        free_valid = 1'b1;
-        free_context = 4'(c);
+      if (!free_next && complete[c]) begin
+        free_next = 1'b1;
+        free_next_context = 4'(c);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_pending <= 1'b0;
+    end else begin
+      free_pending <= free_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_target <= free_next_context;
+  end
+
+  assign free_valid = free_pending;
+  assign free_context = free_target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_mb_done <= 1'b0;
       sts_last_done <= 1'b0;
     end else begin
-      sts_mb_done <= free_valid;
-      sts_last_done <= free_valid && context_last_row[free_context] && context_last_col[free_context];
+      sts_mb_done <= free_pending;
+      sts_last_done <= free_pending && context_last_row[free_target] && context_last_col[free_target];
     end
   end
 
-  assign idle = (hold_valid == 4'd0) && !ar_active && !wb_read_latch.valid && !wb_read_data.valid
-                && !ar_read_latch.valid && !ar_read_data.valid && !wb_valid && !ar_head_valid && !ar_wr_valid;
+  assign idle = (hold_valid == 4'd0) && (pending_valid == 4'd0) && !ar_active && !wb_read_latch.valid && !wb_read_data.valid
+                && !ar_read_latch.valid && !ar_read_data.valid && !wb_valid && !ar_head_valid && !ar_wr_valid
+                && ar_port_count == 2'd0;
 
   // CHECKS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       read_ports_disjoint: assert ((read_enable & issue_read_enable) == 8'd0);
+      if (alloc_valid) begin
+        alloc_after_turn: assert (!ar_owed[alloc_context]);
+      end
       if (free_valid) begin
         free_all_sent: assert (&sent[free_context]);
         free_no_pending_read: assert (!(ar_active && ar_context == free_context));

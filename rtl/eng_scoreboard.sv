@@ -2,7 +2,7 @@
 module eng_scoreboard
   import dbf_pkg::*;
 #(
-  parameter int FILTER_UNITS = 4,
+  parameter int FILTER_UNITS = dbf_pkg::FILTER_UNITS,
   parameter int INPUT_ENTRIES = 3
 ) (
   input  logic                       clk,
@@ -158,10 +158,12 @@ module eng_scoreboard
   end
 
   // TURN
-  // Row slot t issues in every cycle with turn == t. Selection runs one cycle
-  // ahead, for the slot whose turn is next.
+  // Row slot t issues in every cycle with turn == t. The slot whose turn is
+  // two cycles ahead is prepared, and the slot whose turn is next is
+  // selected.
   logic [1:0] turn;
   logic [1:0] select_slot;
+  logic [1:0] prepare_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,30 +174,95 @@ module eng_scoreboard
   end
 
   assign select_slot = turn + 2'd1;
+  assign prepare_slot = turn + 2'd2;
 
-  // SELECTION
-  // The state of the slot whose turn follows the next one is registered a
-  // cycle early, with the write-back of that cycle merged in, so that the
-  // selection starts from flops.
-  issue_tag_t selected;
-  issue_tag_t selected_next;
+  // GROUP TABLES
+  // Every group reads each bank at most once, so a bank of a group belongs
+  // to one lane, and its read address depends on the group alone.
+  typedef struct packed {
+    logic       used;
+    logic [1:0] lane;
+    logic       left;
+    logic [1:0] rank;
+  } bank_use_t;
+
+  function automatic logic [15:0][7:0][5:0] bank_use_table();
+    bank_use_t use_entry;
+    int e;
+    bank_use_table = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < 4; l++) begin
+        e = 4 * g + l;
+        use_entry.used = 1'b1;
+        use_entry.lane = 2'(l);
+        use_entry.left = edge_p_left(e);
+        use_entry.rank = slot_rank(5'(edge_p_slot(e)));
+        bank_use_table[g][slot_bank(5'(edge_p_slot(e)))] = use_entry;
+        use_entry.left = 1'b0;
+        use_entry.rank = slot_rank(5'(edge_q_slot(e)));
+        bank_use_table[g][slot_bank(5'(edge_q_slot(e)))] = use_entry;
+      end
+    end
+  endfunction
+
+  typedef struct packed {
+    logic [2:0] p_bank;
+    logic [2:0] q_bank;
+    logic [1:0] p_rank;
+    logic [1:0] q_rank;
+    logic       p_left;
+    logic       horizontal;
+    logic       chroma;
+    logic [1:0] qp_class;
+    logic       cr;
+    logic [4:0] segment_low;
+    logic [4:0] segment_high;
+  } edge_route_t;
+
+  function automatic edge_route_t [63:0] edge_route_table();
+    edge_route_table = '0;
+    for (int e = 0; e < EDGES; e++) begin
+      edge_route_table[e].p_bank = slot_bank(5'(edge_p_slot(e)));
+      edge_route_table[e].q_bank = slot_bank(5'(edge_q_slot(e)));
+      edge_route_table[e].p_rank = slot_rank(5'(edge_p_slot(e)));
+      edge_route_table[e].q_rank = slot_rank(5'(edge_q_slot(e)));
+      edge_route_table[e].p_left = edge_p_left(e);
+      edge_route_table[e].horizontal = edge_horizontal(e);
+      edge_route_table[e].chroma = edge_chroma(e);
+      edge_route_table[e].qp_class = edge_class(e);
+      edge_route_table[e].cr = edge_cr(e);
+      edge_route_table[e].segment_low = 5'(edge_bs_segment(e, 0));
+      edge_route_table[e].segment_high = 5'(edge_bs_segment(e, 1));
+    end
+  endfunction
+
+  localparam logic [15:0][7:0][5:0] BANK_USE = bank_use_table();
+  localparam edge_route_t [63:0] EDGE_ROUTE = edge_route_table();
+
+  // PREPARATION
+  // Two cycles before its turn the slot's state is final but for the
+  // write-back of that same cycle, which is merged in. The ready edges,
+  // limited to FILTER_UNITS lanes per group, and the first group of each
+  // context are registered here, so that the selection in the next cycle
+  // is only a choice among registered candidates. Blocks that arrive in
+  // these two cycles wait for the next turn.
   issue_tag_t [3:0] last_issue;
-  logic [7:0] selected_banks;
-  logic [7:0] selected_banks_next;
 
-  logic [1:0]        early_slot;
-  logic [47:0]       writeback_edges;
-  logic [3:0]        slot_valid;
-  logic [3:0][47:0]  slot_done;
-  logic [3:0][11:0]  slot_pairs;
-  logic [3:0][7:0]   slot_above;
-  logic [1:0]        slot_pointer;
-  logic [3:0][47:0]  slot_busy;
-  logic [3:0][3:0]   slot_older;                // context j is older than k
-  logic [3:0][47:0]  ready;
-  logic [3:0][11:0]  group_ready;
-
-  assign early_slot = turn + 2'd2;
+  logic [47:0]            writeback_edges;
+  logic [3:0]             prepare_valid;
+  logic [3:0][47:0]       prepare_done;
+  logic [3:0][11:0]       prepare_pairs;
+  logic [3:0][7:0]        prepare_above;
+  logic [3:0][47:0]       prepare_busy;
+  logic [3:0][47:0]       ready;
+  logic [3:0][11:0]       group_ready;
+  logic [3:0][11:0][3:0]  candidate_lanes;
+  logic [3:0][11:0]       candidate_first;
+  logic [3:0]             candidate_any;
+  logic [3:0][11:0][3:0]  candidate_lanes_q;
+  logic [3:0][11:0]       candidate_first_q;
+  logic [3:0]             candidate_any_q;
+  logic [3:0][3:0]        older_q;              // context j is older than k
 
   always_comb begin
     writeback_edges = '0;
@@ -204,22 +271,17 @@ module eng_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    logic [3:0] c;
     for (int k = 0; k < 4; k++) begin
-      slot_valid[k] <= !rst && context_valid[{early_slot, 2'(k)}];
-      slot_done[k] <= edge_done[{early_slot, 2'(k)}]
-                      | ((writeback.context_index == {early_slot, 2'(k)}) ? writeback_edges : 48'd0);
-      slot_pairs[k] <= pair_present[{early_slot, 2'(k)}] | pair_arrivals[{early_slot, 2'(k)}];
-      slot_above[k] <= above_present[{early_slot, 2'(k)}] | above_arrivals[{early_slot, 2'(k)}];
-    end
-    slot_pointer <= alloc_pointer[early_slot];
-    for (int k = 0; k < 4; k++) begin
+      c = {prepare_slot, 2'(k)};
+      prepare_valid[k] = context_valid[c];
+      prepare_done[k] = edge_done[c] | ((writeback.context_index == c) ? writeback_edges : 48'd0);
+      prepare_pairs[k] = pair_present[c];
+      prepare_above[k] = above_present[c];
       for (int e = 0; e < EDGES; e++) begin
-        slot_busy[k][e] <= !rst && last_issue[early_slot].valid && last_issue[early_slot].context_index[1:0] == 2'(k)
-                           && last_issue[early_slot].group_index == 4'(e / 4) && last_issue[early_slot].lanes[e % 4];
-      end
-      for (int j = 0; j < 4; j++) begin
-        slot_older[k][j] <= (2'(j) - alloc_pointer[early_slot] - 2'd1) < (2'(k) - alloc_pointer[early_slot] - 2'd1);
+        prepare_busy[k][e] = last_issue[prepare_slot].valid && last_issue[prepare_slot].context_index[1:0] == 2'(k)
+                             && last_issue[prepare_slot].group_index == 4'(e / 4) && last_issue[prepare_slot].lanes[e % 4];
       end
     end
   end
@@ -235,19 +297,18 @@ module eng_scoreboard
 
       logic p_present;
       logic q_present;
-      logic busy;
 
-      assign p_present = (PS < 24) ? slot_pairs[KP][PS / 2] : slot_above[KP][(PS + 8) % 8];
-      assign q_present = (QS < 24) ? slot_pairs[k][QS / 2] : slot_above[k][(QS + 8) % 8];
-      assign busy = slot_busy[k][e];
+      assign p_present = (PS < 24) ? prepare_pairs[KP][PS / 2] : prepare_above[KP][(PS + 8) % 8];
+      assign q_present = (QS < 24) ? prepare_pairs[k][QS / 2] : prepare_above[k][(QS + 8) % 8];
 
-      assign ready[k][e] = slot_valid[k] && !slot_done[k][e] && !busy && p_present && q_present
-                           && ((slot_done[k] & OWN) == OWN)
-                           && (!PL || ((slot_done[KP] & LEFT) == LEFT));
+      assign ready[k][e] = prepare_valid[k] && !prepare_done[k][e] && !prepare_busy[k][e] && p_present && q_present
+                           && ((prepare_done[k] & OWN) == OWN)
+                           && (!PL || ((prepare_done[KP] & LEFT) == LEFT));
     end
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       assign group_ready[k][g] = |ready[k][4*g +: 4];
+      assign candidate_lanes[k][g] = limit_lanes(ready[k][4*g +: 4]);
     end
   end
 
@@ -264,78 +325,73 @@ module eng_scoreboard
     end
   endfunction
 
-  // The oldest context of the slot goes first, then groups in table order,
-  // which puts the luma chain to the next MB ahead of chroma. Both choices
-  // are one-hot, to keep the selection shallow.
-  localparam logic [63:0][7:0] EDGE_BANKS = edge_bank_table();
-
-  function automatic logic [63:0][7:0] edge_bank_table();
-    edge_bank_table = '0;
-    for (int e = 0; e < EDGES; e++) begin
-      edge_bank_table[e] = (8'd1 << slot_bank(5'(edge_p_slot(e)))) | (8'd1 << slot_bank(5'(edge_q_slot(e))));
-    end
-  endfunction
-
-  logic [3:0][11:0]     first_group;
-  logic [3:0][3:0]      context_group;
-  logic [3:0][3:0]      context_lanes;
-  logic [3:0][7:0]      context_banks;
-  logic [3:0]           context_any;
-  logic [3:0]           context_chosen;
-  logic [3:0][11:0][3:0] group_lanes;
-  logic [3:0][11:0][7:0] group_banks;
-
+  // Groups in table order, which puts the luma chain to the next MB ahead
+  // of chroma
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      candidate_any[k] = |group_ready[k];
       for (int g = 0; g < GROUPS; g++) begin
-        group_lanes[k][g] = limit_lanes(ready[k][4*g +: 4]);
-        group_banks[k][g] = '0;
-        for (int l = 0; l < 4; l++) begin
-          if (group_lanes[k][g][l]) begin
-            group_banks[k][g] = group_banks[k][g] | EDGE_BANKS[4*g + l];
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      context_any[k] = |group_ready[k];
-      context_group[k] = '0;
-      context_lanes[k] = '0;
-      context_banks[k] = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        first_group[k][g] = group_ready[k][g];
+        candidate_first[k][g] = group_ready[k][g];
         for (int h = 0; h < g; h++) begin
           if (group_ready[k][h]) begin
-            first_group[k][g] = 1'b0;
+            candidate_first[k][g] = 1'b0;
           end
         end
       end
-      for (int g = 0; g < GROUPS; g++) begin
-        if (first_group[k][g]) begin
-          context_group[k] = context_group[k] | 4'(g);
-          context_lanes[k] = context_lanes[k] | group_lanes[k][g];
-          context_banks[k] = context_banks[k] | group_banks[k][g];
-        end
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      context_chosen[k] = context_any[k] && ((context_any & slot_older[k]) == 4'd0);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_any_q <= '0;
+    end else begin
+      candidate_any_q <= candidate_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_lanes_q <= candidate_lanes;
+    candidate_first_q <= candidate_first;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        older_q[k][j] <= (2'(j) - alloc_pointer[prepare_slot] - 2'd1) < (2'(k) - alloc_pointer[prepare_slot] - 2'd1);
+      end
+    end
+  end
+
+  // SELECTION
+  // The oldest context with a ready edge goes first. The choice is one-hot,
+  // so the group, lanes and banks are an AND-OR of the candidates.
+  issue_tag_t selected;
+  issue_tag_t selected_next;
+  logic [7:0] selected_banks;
+  logic [7:0] selected_banks_next;
+  logic [3:0] context_chosen;
+
   always_comb begin
+    logic take;
+    for (int k = 0; k < 4; k++) begin
+      context_chosen[k] = candidate_any_q[k] && ((candidate_any_q & older_q[k]) == 4'd0);
+    end
     selected_next = '0;
     selected_banks_next = '0;
+    selected_next.valid = |candidate_any_q;
+    selected_next.context_index[3:2] = select_slot;
     for (int k = 0; k < 4; k++) begin
       if (context_chosen[k]) begin
-        selected_next.valid = 1'b1;
-        selected_next.context_index = {select_slot, 2'(k)};
-        selected_next.group_index = selected_next.group_index | context_group[k];
-        selected_next.lanes = selected_next.lanes | context_lanes[k];
-        selected_banks_next = selected_banks_next | context_banks[k];
+        selected_next.context_index[1:0] = selected_next.context_index[1:0] | 2'(k);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        take = context_chosen[k] && candidate_first_q[k][g];
+        if (take) begin
+          selected_next.group_index = selected_next.group_index | 4'(g);
+          selected_next.lanes = selected_next.lanes | candidate_lanes_q[k][g];
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          if (take && BANK_USE[g][b][5] && candidate_lanes_q[k][g][BANK_USE[g][b][4:3]]) begin
+            selected_banks_next[b] = 1'b1;
+          end
+        end
       end
     end
   end
@@ -343,23 +399,32 @@ module eng_scoreboard
   always_ff @(posedge clk) begin
     if (rst) begin
       selected <= '0;
+      selected_banks <= '0;
       last_issue <= '0;
     end else begin
       selected <= selected_next;
+      selected_banks <= selected_banks_next;
       last_issue[turn] <= selected;
     end
   end
 
+  // The issued context also as two one-hot copies, one for the QP fields
+  // and one for bS, to keep the select fan-out of the context table muxes
+  // off the IS path.
+  logic [15:0] select_qp;
+  logic [15:0] select_bs;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      selected_banks <= '0;
-    end else begin
-      selected_banks <= selected_banks_next;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      select_qp[c] <= select_slot == 2'(c / 4) && context_chosen[c % 4];
+      select_bs[c] <= select_slot == 2'(c / 4) && context_chosen[c % 4];
     end
   end
 
   // ISSUE STAGE
   // Lanes are packed onto the first units when FILTER_UNITS is below 4.
+  // Only the route and the raw QP fields are formed here. bS and the QP
+  // arithmetic follow in RA and RD.
   typedef struct packed {
     logic       valid;
     logic [2:0] p_bank;
@@ -371,7 +436,8 @@ module eng_scoreboard
 
   typedef struct packed {
     logic        chroma;
-    logic [11:0] bs;
+    logic [4:0]  segment_low;
+    logic [4:0]  segment_high;
     logic [5:0]  qp_p;
     logic [5:0]  qp_q;
     logic [4:0]  chroma_offset;
@@ -379,83 +445,105 @@ module eng_scoreboard
 
   unit_route_t  [FU-1:0] issue_route;
   unit_filter_t [FU-1:0] issue_filter;
-  logic [95:0] issue_bs;
-  logic [3:0]  issue_left;
+  logic [FU-1:0]         unit_used;
+  logic [FU-1:0][1:0]    unit_lane;
+  logic [3:0]            issue_context;
+  logic [3:0]            issue_left;
 
-  assign issue_bs = context_bs[selected.context_index];
+  assign issue_context = selected.context_index;
   assign issue_left = {selected.context_index[3:2], selected.context_index[1:0] - 2'd1};
 
   always_comb begin
     int unit;
-    logic [5:0] e;
-    logic [4:0] p_slot;
-    logic [4:0] q_slot;
-    logic [5:0] flags;
-    logic [4:0] segment_low;
-    logic [4:0] segment_high;
-    logic [2:0] bs_low;
-    logic [2:0] bs_high;
-    logic [3:0] p_context;
     unit = 0;
-    issue_route = '0;
-    issue_filter = '0;
+    unit_used = '0;
+    unit_lane = '0;
     for (int l = 0; l < 4; l++) begin
-      e = {selected.group_index, 2'(l)};
-      p_slot = P_SLOT[e];
-      q_slot = Q_SLOT[e];
-      flags = FLAGS[e];
-      segment_low = BS_SEGMENT[e][4:0];
-      segment_high = BS_SEGMENT[e][9:5];
-      bs_low = issue_bs[3*segment_low +: 3];
-      bs_high = issue_bs[3*segment_high +: 3];
-      p_context = flags[2] ? issue_left : selected.context_index;
-      if (selected.valid && selected.lanes[l] && unit < FU) begin
-        issue_route[unit].valid = 1'b1;
-        issue_route[unit].p_bank = slot_bank(p_slot);
-        issue_route[unit].q_bank = slot_bank(q_slot);
-        issue_route[unit].p_address = slot_address(p_context, p_slot);
-        issue_route[unit].q_address = slot_address(selected.context_index, q_slot);
-        issue_route[unit].horizontal = flags[0];
-        issue_filter[unit].chroma = flags[1];
-        issue_filter[unit].bs = {bs_high, bs_high, bs_low, bs_low};
-        issue_filter[unit].qp_q = context_qp[selected.context_index];
-        case (flags[4:3])
-          CLASS_LEFT: issue_filter[unit].qp_p = context_qp_left[selected.context_index];
-          CLASS_TOP: issue_filter[unit].qp_p = context_qp_above[selected.context_index];
-          default: issue_filter[unit].qp_p = context_qp[selected.context_index];
-        endcase
-        if (!flags[1]) begin
-          issue_filter[unit].chroma_offset = 5'd0;
-        end else if (flags[5]) begin
-          issue_filter[unit].chroma_offset = context_cr_offset[selected.context_index];
-        end else begin
-          issue_filter[unit].chroma_offset = context_cb_offset[selected.context_index];
-        end
+      if (selected.lanes[l] && unit < FU) begin
+        unit_used[unit] = 1'b1;
+        unit_lane[unit] = 2'(l);
         unit = unit + 1;
       end
     end
   end
 
+  // Header fields of the issued context
+  logic [5:0] issue_qp;
+  logic [5:0] issue_qp_left;
+  logic [5:0] issue_qp_above;
+  logic [4:0] issue_cb_offset;
+  logic [4:0] issue_cr_offset;
+
+  always_comb begin
+    issue_qp = '0;
+    issue_qp_left = '0;
+    issue_qp_above = '0;
+    issue_cb_offset = '0;
+    issue_cr_offset = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      issue_qp = issue_qp | ({6{select_qp[c]}} & context_qp[c]);
+      issue_qp_left = issue_qp_left | ({6{select_qp[c]}} & context_qp_left[c]);
+      issue_qp_above = issue_qp_above | ({6{select_qp[c]}} & context_qp_above[c]);
+      issue_cb_offset = issue_cb_offset | ({5{select_qp[c]}} & context_cb_offset[c]);
+      issue_cr_offset = issue_cr_offset | ({5{select_qp[c]}} & context_cr_offset[c]);
+    end
+  end
+
+  always_comb begin
+    edge_route_t entry;
+    logic [3:0] p_context;
+    issue_route = '0;
+    issue_filter = '0;
+    for (int u = 0; u < FU; u++) begin
+      entry = EDGE_ROUTE[{selected.group_index, unit_lane[u]}];
+      p_context = entry.p_left ? issue_left : issue_context;
+      issue_route[u].valid = selected.valid && unit_used[u];
+      issue_route[u].p_bank = entry.p_bank;
+      issue_route[u].q_bank = entry.q_bank;
+      issue_route[u].p_address = {p_context, entry.p_rank};
+      issue_route[u].q_address = {issue_context, entry.q_rank};
+      issue_route[u].horizontal = entry.horizontal;
+      issue_filter[u].chroma = entry.chroma;
+      issue_filter[u].segment_low = entry.segment_low;
+      issue_filter[u].segment_high = entry.segment_high;
+      issue_filter[u].qp_q = issue_qp;
+      case (entry.qp_class)
+        CLASS_LEFT: issue_filter[u].qp_p = issue_qp_left;
+        CLASS_TOP: issue_filter[u].qp_p = issue_qp_above;
+        default: issue_filter[u].qp_p = issue_qp;
+      endcase
+      if (!entry.chroma) begin
+        issue_filter[u].chroma_offset = 5'd0;
+      end else if (entry.cr) begin
+        issue_filter[u].chroma_offset = issue_cr_offset;
+      end else begin
+        issue_filter[u].chroma_offset = issue_cb_offset;
+      end
+    end
+  end
+
   // Bank read ports of the issued edges, latched by the macros in RA. The
-  // enables come straight from the selection register because the output
-  // arbiter takes the banks left over in the same cycle.
+  // enables and addresses come from the selection registers and the group
+  // table, because the output arbiter takes the banks left over in the same
+  // cycle.
   logic [7:0] route_read_enable;
 
   assign issue_read_enable = selected.valid ? selected_banks : 8'd0;
 
   always_comb begin
+    bank_use_t use_entry;
+    for (int b = 0; b < BANKS; b++) begin
+      use_entry = BANK_USE[selected.group_index][b];
+      issue_read_address[b] = {issue_context[3:2], issue_context[1:0] - 2'(use_entry.left), use_entry.rank};
+    end
+  end
+
+  always_comb begin
     route_read_enable = '0;
-    issue_read_address = '0;
     for (int u = 0; u < FU; u++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (issue_route[u].valid && issue_route[u].p_bank == 3'(b)) begin
-          route_read_enable[b] = 1'b1;
-          issue_read_address[b] = issue_read_address[b] | issue_route[u].p_address;
-        end
-        if (issue_route[u].valid && issue_route[u].q_bank == 3'(b)) begin
-          route_read_enable[b] = 1'b1;
-          issue_read_address[b] = issue_read_address[b] | issue_route[u].q_address;
-        end
+      if (issue_route[u].valid) begin
+        route_read_enable[issue_route[u].p_bank] = 1'b1;
+        route_read_enable[issue_route[u].q_bank] = 1'b1;
       end
     end
   end
@@ -544,18 +632,41 @@ module eng_scoreboard
 
   always_ff @(posedge clk) begin
     filter_ra <= issue_filter;
-    offset_a_ra <= context_offset_a[selected.context_index];
-    offset_b_ra <= context_offset_b[selected.context_index];
+    offset_a_ra <= '0;
+    offset_b_ra <= '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (select_qp[c]) begin
+        offset_a_ra <= context_offset_a[c];
+        offset_b_ra <= context_offset_b[c];
+      end
+    end
+  end
+
+  // bS of each line pair. The issued context's bS fields are registered in
+  // IS and the segments are picked in RA.
+  logic [95:0] bs_ra;
+
+  always_ff @(posedge clk) begin
+    logic [95:0] bs;
+    bs = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      bs = bs | ({96{select_bs[c]}} & context_bs[c]);
+    end
+    bs_ra <= bs;
   end
 
   always_ff @(posedge clk) begin
+    logic [2:0] bs_low;
+    logic [2:0] bs_high;
     offset_a_rd <= offset_a_ra;
     offset_b_rd <= offset_b_ra;
     for (int u = 0; u < FU; u++) begin
+      bs_low = bs_ra[3*filter_ra[u].segment_low +: 3];
+      bs_high = bs_ra[3*filter_ra[u].segment_high +: 3];
       qp_p_rd[u] <= component_qp(filter_ra[u].chroma, filter_ra[u].qp_p, filter_ra[u].chroma_offset);
       qp_q_rd[u] <= component_qp(filter_ra[u].chroma, filter_ra[u].qp_q, filter_ra[u].chroma_offset);
       chroma_rd[u] <= filter_ra[u].chroma;
-      bs_rd[u] <= filter_ra[u].bs;
+      bs_rd[u] <= {bs_high, bs_high, bs_low, bs_low};
     end
   end
 
@@ -612,6 +723,17 @@ module eng_scoreboard
   logic [5:0]       reset_history;
   logic [1:0]       turn_seen;
 
+  // The checks wait for the first reset, because the state before it is
+  // arbitrary. The initial value serves simulation only, and synthesis
+  // drops the flop with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     issue_history <= {issue_history[4:0], issue_tag};
     reset_history <= {reset_history[4:0], rst};
@@ -619,7 +741,7 @@ module eng_scoreboard
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && reset_history == 6'd0) begin
+    if (checks_armed && !rst && reset_history == 6'd0) begin
       issue_writeback_six: assert (writeback == issue_history[5]);
       slot_turn_every_four: assert (turn == turn_seen + 2'd1);
       filter_latency_two: assert (filter_out_valid == write_valid);
@@ -663,7 +785,7 @@ module eng_scoreboard
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       read_banks_distinct: assert (banks_distinct(route_rd));
       issue_banks_match: assert (route_read_enable == issue_read_enable);
       write_banks_distinct: assert (banks_distinct(route_wx));

@@ -6,11 +6,12 @@ width=${2:-8}
 height=${3:-8}
 seed=${4:-1}
 shift 4 || true
-build=$root/build/e2/bench_fu$units
+build=$root/build/e4/bench_fu$units
 case=${CASE:-random}
-vectors=$root/build/e2/vectors_${case}_${width}x${height}_$seed
+engine=${ENGINE:-0}
+vectors=$root/build/e4/vectors_${case}_${width}x${height}_${seed}_e$engine
 mkdir -p "$build"
-python3 "$root/tb/engine/golden.py" --width "$width" --height "$height" --seed "$seed" --case "$case" --out "$vectors"
+python3 "$root/tb/engine/golden.py" --width "$width" --height "$height" --seed "$seed" --case "$case" --engine "$engine" --out "$vectors"
 if [ ! -x "$build/Vtb_dbf_engine" ] || [ -n "$REBUILD" ]; then
   verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style \
     -DFILTER_UNITS="$units" $EXTRA --top-module tb_dbf_engine -Mdir "$build" \

@@ -230,11 +230,20 @@ module tb_dbf_engine;
     return (row % 4) == engine;
   endfunction
 
+  // With +wb_bursts, wb_ready also drops for 100 to 500 cycles at random
+  int wb_bursts;
+  int wb_hold = 0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_ready <= 1'b0;
     end else begin
-      wb_ready <= !random_stall();
+      if (wb_hold > 0) begin
+        wb_hold <= wb_hold - 1;
+      end else if (wb_bursts > 0 && $urandom_range(999) < wb_bursts) begin
+        wb_hold <= $urandom_range(500, 100);
+      end
+      wb_ready <= !random_stall() && wb_hold == 0;
       if (wb_valid && wb_ready) begin
         int row;
         int col;
@@ -310,6 +319,7 @@ module tb_dbf_engine;
     if (!$value$plusargs("above_latency=%d", above_latency)) above_latency = 20;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("timeout=%d", timeout)) timeout = 200000;
+    if (!$value$plusargs("wb_bursts=%d", wb_bursts)) wb_bursts = 0;
     $readmemh({vectors, "/beats.hex"}, beats);
     $readmemh({vectors, "/final.hex"}, final_blocks);
     $readmemh({vectors, "/above.hex"}, above_blocks);
