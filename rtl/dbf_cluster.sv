@@ -56,7 +56,10 @@ module dbf_cluster (
 );
 
   // RESETS
-  logic       top_rst;
+  // Each region of the top logic has its own copy of the reset register:
+  // 0 engine configuration and status, 1 spine slices, 2 above-row store,
+  // 3 writeback stages, 4 register block, 5 BIST.
+  logic [5:0] top_rst;
   logic [3:0] engine_rst;
 
   top_reset u_reset (
@@ -291,7 +294,7 @@ module dbf_cluster (
   logic [3:0] pic_id;
 
   always_ff @(posedge clk) begin
-    if (top_rst) begin
+    if (top_rst[0]) begin
       cfg_enable <= 4'd0;
       cfg_pic_id <= '0;
     end else begin
@@ -306,7 +309,7 @@ module dbf_cluster (
   logic [3:0] sts_last_done;
 
   always_ff @(posedge clk) begin
-    if (top_rst) begin
+    if (top_rst[0]) begin
       sts_idle <= 4'hF;
       sts_mb_done <= 4'd0;
       sts_last_done <= 4'd0;
@@ -340,7 +343,7 @@ module dbf_cluster (
       .WIDTH (149)
     ) u_wr_slice (
       .clk       (clk),
-      .rst       (top_rst),
+      .rst       (top_rst[1]),
       .in_valid  (eng_wr_valid[e]),
       .in_ready  (eng_wr_ready[e]),
       .in_data   ({eng_wr_row[e], eng_wr_col[e], eng_wr_block[e], eng_wr_data[e]}),
@@ -353,7 +356,7 @@ module dbf_cluster (
       .WIDTH (22)
     ) u_rd_slice (
       .clk       (clk),
-      .rst       (top_rst),
+      .rst       (top_rst[1]),
       .in_valid  (eng_rd_valid[e]),
       .in_ready  (eng_rd_ready[e]),
       .in_data   ({eng_rd_row[e], eng_rd_col[e], eng_rd_tag[e]}),
@@ -366,7 +369,7 @@ module dbf_cluster (
       .WIDTH (135)
     ) u_rsp_slice (
       .clk       (clk),
-      .rst       (top_rst),
+      .rst       (top_rst[1]),
       .in_valid  (spine_rsp_valid[e]),
       .in_ready  (spine_rsp_ready[e]),
       .in_data   ({spine_rsp_tag[e], spine_rsp_block[e], spine_rsp_data[e]}),
@@ -390,7 +393,7 @@ module dbf_cluster (
 
   top_above_store u_above_store (
     .clk         (clk),
-    .rst         (top_rst),
+    .rst         (top_rst[2]),
     .test_mode   (test_mode),
     .clear       (picture_clear),
     .wr_valid    (spine_wr_valid),
@@ -428,7 +431,7 @@ module dbf_cluster (
 
   top_picture_barrier u_picture_barrier (
     .clk           (clk),
-    .rst           (top_rst),
+    .rst           (top_rst[0]),
     .sts_idle      (sts_idle),
     .sts_last_done (sts_last_done),
     .store_idle    (paths_idle),
@@ -438,12 +441,15 @@ module dbf_cluster (
   );
 
   // WRITEBACK STAGES
+  // wb<e>_ready arrives late from the pins, so each stage is a two-entry
+  // queue whose pop moves a pointer and never enables the 282 data bits.
 
-  top_reg_slice #(
-    .WIDTH (282)
+  top_head_queue #(
+    .WIDTH     (282),
+    .COPY_BITS (16)
   ) u_wb_skid0 (
     .clk       (clk),
-    .rst       (top_rst),
+    .rst       (top_rst[3]),
     .in_valid  (eng_wb_valid[0]),
     .in_ready  (eng_wb_ready[0]),
     .in_data   ({eng_wb_pos[0], eng_wb_data[0]}),
@@ -452,11 +458,12 @@ module dbf_cluster (
     .out_data  ({wb0_pos, wb0_data})
   );
 
-  top_reg_slice #(
-    .WIDTH (282)
+  top_head_queue #(
+    .WIDTH     (282),
+    .COPY_BITS (16)
   ) u_wb_skid1 (
     .clk       (clk),
-    .rst       (top_rst),
+    .rst       (top_rst[3]),
     .in_valid  (eng_wb_valid[1]),
     .in_ready  (eng_wb_ready[1]),
     .in_data   ({eng_wb_pos[1], eng_wb_data[1]}),
@@ -465,11 +472,12 @@ module dbf_cluster (
     .out_data  ({wb1_pos, wb1_data})
   );
 
-  top_reg_slice #(
-    .WIDTH (282)
+  top_head_queue #(
+    .WIDTH     (282),
+    .COPY_BITS (16)
   ) u_wb_skid2 (
     .clk       (clk),
-    .rst       (top_rst),
+    .rst       (top_rst[3]),
     .in_valid  (eng_wb_valid[2]),
     .in_ready  (eng_wb_ready[2]),
     .in_data   ({eng_wb_pos[2], eng_wb_data[2]}),
@@ -478,11 +486,12 @@ module dbf_cluster (
     .out_data  ({wb2_pos, wb2_data})
   );
 
-  top_reg_slice #(
-    .WIDTH (282)
+  top_head_queue #(
+    .WIDTH     (282),
+    .COPY_BITS (16)
   ) u_wb_skid3 (
     .clk       (clk),
-    .rst       (top_rst),
+    .rst       (top_rst[3]),
     .in_valid  (eng_wb_valid[3]),
     .in_ready  (eng_wb_ready[3]),
     .in_data   ({eng_wb_pos[3], eng_wb_data[3]}),
@@ -527,7 +536,7 @@ module dbf_cluster (
 
   top_clk_regs u_clk_regs (
     .clk          (clk),
-    .rst          (top_rst),
+    .rst          (top_rst[4]),
     .clk_req      (clk_req),
     .clk_select   (clk_select),
     .clk_ack      (clk_ack),
@@ -550,7 +559,7 @@ module dbf_cluster (
 
   top_bist_ctrl u_bist_ctrl (
     .clk           (clk),
-    .rst           (top_rst),
+    .rst           (top_rst[5]),
     .start_req     (bist_start_req),
     .start_ack     (bist_start_ack),
     .inject        (bist_inject),

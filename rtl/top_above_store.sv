@@ -33,45 +33,58 @@ module top_above_store (
 
   // STORE-END STAGES
   // The arbiter's grant is late in the cycle, so these stages are queues
-  // whose pop moves a pointer and not 149 data bits. The response buffer of
-  // the arbiter is the store-end stage of the response path.
+  // whose pop moves a pointer and not 149 data bits. The macro of a write is
+  // decoded before the queue and kept in the lowest 16 bits, which have a
+  // copy of the read pointer of their own. The row above a read is found
+  // before the queue alike. The response buffer of the
+  // arbiter is the store-end stage of the response path.
+  logic [3:0][15:0]  wr_macro;
+  logic [3:0][8:0]   rd_prev_row;
   logic [3:0]        head_wr_valid;
   logic [3:0]        head_wr_ready;
   logic [3:0][8:0]   head_wr_row;
   logic [3:0][8:0]   head_wr_col;
   logic [3:0][2:0]   head_wr_block;
   logic [3:0][127:0] head_wr_data;
+  logic [3:0][15:0]  head_wr_macro;
   logic [3:0]        head_rd_valid;
   logic [3:0]        head_rd_ready;
   logic [3:0][8:0]   head_rd_row;
   logic [3:0][8:0]   head_rd_col;
   logic [3:0][3:0]   head_rd_tag;
+  logic [3:0][8:0]   head_rd_prev_row;
 
   for (genvar e = 0; e < 4; e++) begin : gen_stage
+    assign wr_macro[e] = 16'(1) << {wr_block[e], wr_col[e][0]};
+
     top_head_queue #(
-      .WIDTH (149)
+      .WIDTH     (165),
+      .COPY_BITS (16)
     ) u_wr_queue (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (wr_valid[e]),
       .in_ready  (wr_ready[e]),
-      .in_data   ({wr_row[e], wr_col[e], wr_block[e], wr_data[e]}),
+      .in_data   ({wr_col[e], wr_block[e], wr_data[e], wr_row[e], wr_macro[e]}),
       .out_valid (head_wr_valid[e]),
       .out_ready (head_wr_ready[e]),
-      .out_data  ({head_wr_row[e], head_wr_col[e], head_wr_block[e], head_wr_data[e]})
+      .out_data  ({head_wr_col[e], head_wr_block[e], head_wr_data[e], head_wr_row[e], head_wr_macro[e]})
     );
 
+    assign rd_prev_row[e] = rd_row[e] - 9'd1;
+
     top_head_queue #(
-      .WIDTH (22)
+      .WIDTH     (31),
+      .COPY_BITS (8)
     ) u_rd_queue (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (rd_valid[e]),
       .in_ready  (rd_ready[e]),
-      .in_data   ({rd_row[e], rd_col[e], rd_tag[e]}),
+      .in_data   ({rd_tag[e], rd_col[e], rd_row[e], rd_prev_row[e]}),
       .out_valid (head_rd_valid[e]),
       .out_ready (head_rd_ready[e]),
-      .out_data  ({head_rd_row[e], head_rd_col[e], head_rd_tag[e]})
+      .out_data  ({head_rd_tag[e], head_rd_col[e], head_rd_row[e], head_rd_prev_row[e]})
     );
   end
 
@@ -93,9 +106,11 @@ module top_above_store (
     .wr_col    (head_wr_col),
     .wr_block  (head_wr_block),
     .wr_data   (head_wr_data),
+    .wr_macro  (head_wr_macro),
     .rd_valid  (head_rd_valid),
     .rd_ready  (head_rd_ready),
     .rd_row    (head_rd_row),
+    .rd_prev_row (head_rd_prev_row),
     .rd_col    (head_rd_col),
     .rd_tag    (head_rd_tag),
     .rsp_valid (rsp_valid),

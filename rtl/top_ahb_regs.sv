@@ -22,7 +22,7 @@ module top_ahb_regs (
   input  logic [31:0] clk_rdata         // clk domain, stable while clk_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h1DBF0100;
+  localparam logic [31:0] ID_VALUE = {16'h1DBF, 8'h01, 4'h0, 4'(dbf_pkg::FILTER_UNITS)};
 
   // RESET SAMPLING
   // The slave is in reset while both samples are 0. Assertion then reaches

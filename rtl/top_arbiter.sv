@@ -9,9 +9,11 @@ module top_arbiter (
   input  logic [3:0][8:0]    wr_col,
   input  logic [3:0][2:0]    wr_block,
   input  logic [3:0][127:0]  wr_data,
+  input  logic [3:0][15:0]   wr_macro,     // one-hot macro of the write head
   input  logic [3:0]         rd_valid,
   output logic [3:0]         rd_ready,
   input  logic [3:0][8:0]    rd_row,
+  input  logic [3:0][8:0]    rd_prev_row,  // rd_row - 1
   input  logic [3:0][8:0]    rd_col,
   input  logic [3:0][3:0]    rd_tag,
   output logic [3:0]         rsp_valid,
@@ -27,7 +29,9 @@ module top_arbiter (
   output logic               idle
 );
 
-  localparam int RSP_DEPTH = 4;
+  // Three entries allow three grants in every four cycles, about twice the
+  // rate at which an engine reads at four filter units.
+  localparam int RSP_DEPTH = 3;
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
     logic [3:0] grant;
@@ -50,12 +54,15 @@ module top_arbiter (
   endfunction
 
   // ROW SLOTS
+  // Row r is filtered by engine r mod 4, so slot s is written only by engine
+  // s mod 4 and the slot of row r-1 is one of four for a given engine.
   logic [15:0]      slot_valid;
   logic [15:0][8:0] slot_row;
   logic [15:0][8:0] slot_col;
 
   // READ SEQUENCERS
   logic [3:0]       seq_active;
+  logic [3:0][15:0] seq_macro;     // one-hot macro of the next block
   logic [3:0][8:0]  seq_col;
   logic [3:0][3:0]  seq_tag;
   logic [3:0][2:0]  seq_block;
@@ -63,69 +70,98 @@ module top_arbiter (
   logic [3:0]       rd_grant;
 
   // WAVEFRONT RULE
-  // The rule is evaluated on the head request and registered, and the grant
-  // uses it one cycle later while the same head waits. Within a picture a
-  // slot only advances, so the late answer is never too permissive.
-  logic [3:0] above_written_q;
-  logic [3:0] head_waiting_q;
+  // The rule takes two registered steps on the head request: the slot of row
+  // r-1 is sampled, then compared. The head is granted only once both steps
+  // have seen it. Within a picture a slot only advances, so the late answer
+  // is never too permissive.
+  logic [3:0][1:0] rule_stage;
+  logic [3:0]      above_written_q;
 
   for (genvar e = 0; e < 4; e++) begin : gen_wavefront
+    localparam logic [1:0] PREV_ENGINE = 2'((e + 3) % 4);
+
     logic [8:0] prev_row;
     logic [3:0] prev_slot;
-    logic       held_valid;
-    logic [8:0] held_row;
-    logic [8:0] held_col;
-    logic       above_written;
+    logic       held_valid_q;
+    logic [8:0] held_row_q;
+    logic [8:0] held_col_q;
+    logic [8:0] head_prev_row_q;
+    logic [8:0] head_col_q;
+    logic       head_first_q;
 
-    assign prev_row = rd_row[e] - 9'd1;
-    assign prev_slot = prev_row[3:0];
-    assign held_valid = slot_valid[prev_slot];
-    assign held_row = slot_row[prev_slot];
-    assign held_col = slot_col[prev_slot];
-
-    // Row 0 never reads, and a request from it is granted at once so that it
-    // cannot wait on a slot forever.
-    assign above_written = (rd_row[e] == 9'd0)
-                        || (held_valid && (held_row == prev_row) && (held_col >= rd_col[e]))
-                        || (held_valid && (held_row > prev_row));
+    assign prev_row = rd_prev_row[e];
+    assign prev_slot = {prev_row[3:2], PREV_ENGINE};
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
-        above_written_q[e] <= 1'b0;
-        head_waiting_q[e] <= 1'b0;
-      end else begin
-        above_written_q[e] <= above_written;
-        head_waiting_q[e] <= rd_valid[e] && !rd_ready[e];
+        rule_stage[e] <= 2'd0;
+      end else if (!rd_valid[e] || rd_ready[e]) begin
+        rule_stage[e] <= 2'd0;
+      end else if (rule_stage[e] != 2'd2) begin
+        rule_stage[e] <= rule_stage[e] + 2'd1;
       end
     end
 
-    assign rd_ready[e] = !seq_active[e] && head_waiting_q[e] && above_written_q[e];
+    // Slot sample
+    always_ff @(posedge clk) begin
+      held_valid_q <= slot_valid[prev_slot];
+      held_row_q <= slot_row[prev_slot];
+      held_col_q <= slot_col[prev_slot];
+      head_prev_row_q <= prev_row;
+      head_col_q <= rd_col[e];
+      head_first_q <= rd_row[e] == 9'd0;
+    end
+
+    // Row 0 never reads, and a request from it is granted at once so that it
+    // cannot wait on a slot forever.
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        above_written_q[e] <= 1'b0;
+      end else begin
+        above_written_q[e] <= head_first_q
+                           || (held_valid_q && (held_row_q == head_prev_row_q) && (held_col_q >= head_col_q))
+                           || (held_valid_q && (held_row_q > head_prev_row_q));
+      end
+    end
+
+    assign rd_ready[e] = !seq_active[e] && (rule_stage[e] == 2'd2) && above_written_q[e];
   end
 
   // MACRO ARBITRATION
+  // Reads and writes are arbitrated apart, and the write heads only choose
+  // between the two results. The read side then comes from registers alone.
   logic [15:0][3:0] write_request;
   logic [15:0][3:0] read_request;
+  logic [15:0][3:0] write_pick;
+  logic [15:0][3:0] read_pick;
   logic [15:0][3:0] pick;
   logic [15:0]      pick_write;
-  logic [15:0][1:0] winner;
   logic [15:0][1:0] pointer;
+  logic [3:0]       read_room;
+
+  for (genvar e = 0; e < 4; e++) begin : gen_room
+    assign read_room[e] = seq_active[e] && (reserved[e] < 3'(RSP_DEPTH));
+  end
 
   for (genvar m = 0; m < 16; m++) begin : gen_macro_pick
     for (genvar e = 0; e < 4; e++) begin : gen_request
-      assign write_request[m][e] = wr_valid[e] && ({wr_block[e], wr_col[e][0]} == 4'(m));
-      assign read_request[m][e] = seq_active[e] && (reserved[e] < 3'(RSP_DEPTH)) && ({seq_block[e], seq_col[e][0]} == 4'(m));
+      assign write_request[m][e] = wr_valid[e] && wr_macro[e][m];
+      assign read_request[m][e] = read_room[e] && seq_macro[e][m];
     end
 
     // Writes go first because they advance the wavefront that waiting reads need.
     assign pick_write[m] = |write_request[m];
-    assign pick[m] = round_robin(pick_write[m] ? write_request[m] : read_request[m], pointer[m]);
-    assign winner[m] = encode(pick[m]);
+    assign write_pick[m] = round_robin(write_request[m], pointer[m]);
+    assign read_pick[m] = round_robin(read_request[m], pointer[m]);
+    assign pick[m] = pick_write[m] ? write_pick[m] : read_pick[m];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         pointer[m] <= 2'd0;
-      end else if (|pick[m]) begin
-        pointer[m] <= winner[m] + 2'd1;
+      end else if (pick_write[m]) begin
+        pointer[m] <= encode(write_pick[m]) + 2'd1;
+      end else if (|read_pick[m]) begin
+        pointer[m] <= encode(read_pick[m]) + 2'd1;
       end
     end
   end
@@ -134,8 +170,8 @@ module top_arbiter (
     logic [15:0] write_hit;
     logic [15:0] read_hit;
     for (genvar m = 0; m < 16; m++) begin : gen_hit
-      assign write_hit[m] = pick[m][e] && pick_write[m];
-      assign read_hit[m] = pick[m][e] && !pick_write[m];
+      assign write_hit[m] = write_pick[m][e];
+      assign read_hit[m] = read_pick[m][e] && !pick_write[m];
     end
     assign wr_ready[e] = |write_hit;
     assign rd_grant[e] = |read_hit;
@@ -186,62 +222,80 @@ module top_arbiter (
   end
 
   // SLOT UPDATE
-  // A column counts as written by a row once its block 7 has been granted.
-  // Only the engine of a row writes its slot, so at most one update lands
-  // on a slot in a cycle.
+  // A column counts as written by a row once its block 7 (macro 14 or 15)
+  // has been granted.
   for (genvar s = 0; s < 16; s++) begin : gen_slot
-    logic [3:0] hit;
-    for (genvar e = 0; e < 4; e++) begin : gen_hit
-      assign hit[e] = wr_ready[e] && (wr_block[e] == 3'd7) && (wr_row[e][3:0] == 4'(s));
-    end
+    localparam int E = s % 4;
+
+    logic hit;
+
+    assign hit = wr_ready[E] && (wr_macro[E][14] || wr_macro[E][15]) && (wr_row[E][3:2] == 2'(s / 4));
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         slot_valid[s] <= 1'b0;
-      end else if (|hit) begin
+      end else if (hit) begin
         slot_valid[s] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (|hit) begin
-        slot_row[s] <= wr_row[encode(hit)];
-        slot_col[s] <= wr_col[encode(hit)];
+      if (hit) begin
+        slot_row[s] <= wr_row[E];
+        slot_col[s] <= wr_col[E];
+      end
+    end
+  end
+
+  // Engine e carries only rows r with r mod 4 = e.
+  for (genvar e = 0; e < 4; e++) begin : gen_row_check
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        write_row_engine: assert (!wr_valid[e] || (wr_row[e][1:0] == 2'(e)));
+        read_row_engine: assert (!rd_valid[e] || (rd_row[e][1:0] == 2'(e)));
       end
     end
   end
 
   // READ SEQUENCE
-  logic [3:0]      flight1_valid;
-  logic [3:0][3:0] flight1_macro;
-  logic [3:0][2:0] flight1_block;
-  logic [3:0][3:0] flight1_tag;
-  logic [3:0]      flight2_valid;
-  logic [3:0][3:0] flight2_macro;
-  logic [3:0][2:0] flight2_block;
-  logic [3:0][3:0] flight2_tag;
+  logic [3:0]       flight1_valid;
+  logic [3:0][15:0] flight1_select;
+  logic [3:0][2:0]  flight1_block;
+  logic [3:0][3:0]  flight1_tag;
+  logic [3:0]       flight2_valid;
+  logic [3:0][15:0] flight2_select;
+  logic [3:0][2:0]  flight2_block;
+  logic [3:0][3:0]  flight2_tag;
 
   for (genvar e = 0; e < 4; e++) begin : gen_sequence
-    logic rsp_pop;
+    logic       rsp_pop;
+    logic [2:0] reserved_kept;
+    logic [2:0] reserved_added;
 
+    // Both counts are ready before the late grant, which only selects one.
     assign rsp_pop = rsp_valid[e] && rsp_ready[e];
+    assign reserved_kept = reserved[e] - 3'(rsp_pop);
+    assign reserved_added = reserved[e] + 3'd1 - 3'(rsp_pop);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         seq_active[e] <= 1'b0;
         seq_block[e] <= 3'd0;
+        seq_macro[e] <= 16'd0;
         reserved[e] <= 3'd0;
       end else begin
         if (rd_valid[e] && rd_ready[e]) begin
           seq_active[e] <= 1'b1;
           seq_block[e] <= 3'd0;
+          seq_macro[e] <= 16'(1) << rd_col[e][0];
         end else if (rd_grant[e]) begin
           seq_block[e] <= seq_block[e] + 3'd1;
+          seq_macro[e] <= {seq_macro[e][13:0], 2'b00};
           if (seq_block[e] == 3'd7) begin
             seq_active[e] <= 1'b0;
           end
         end
-        reserved[e] <= reserved[e] + 3'(rd_grant[e]) - 3'(rsp_pop);
+        reserved[e] <= rd_grant[e] ? reserved_added : reserved_kept;
       end
     end
 
@@ -265,10 +319,10 @@ module top_arbiter (
     end
 
     always_ff @(posedge clk) begin
-      flight1_macro[e] <= {seq_block[e], seq_col[e][0]};
+      flight1_select[e] <= seq_macro[e];
       flight1_block[e] <= seq_block[e];
       flight1_tag[e] <= seq_tag[e];
-      flight2_macro[e] <= flight1_macro[e];
+      flight2_select[e] <= flight1_select[e];
       flight2_block[e] <= flight1_block[e];
       flight2_tag[e] <= flight1_tag[e];
     end
@@ -285,7 +339,14 @@ module top_arbiter (
     logic [127:0] read_data;
 
     assign rsp_pop = rsp_valid[e] && rsp_ready[e];
-    assign read_data = mem_rdata[flight2_macro[e]];
+
+    // The macro is kept one-hot, so that the late read data meets an AND-OR.
+    always_comb begin
+      read_data = 128'd0;
+      for (int m = 0; m < 16; m++) begin
+        read_data = read_data | ({128{flight2_select[e][m]}} & mem_rdata[m]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -294,10 +355,10 @@ module top_arbiter (
         rsp_count[e] <= 3'd0;
       end else begin
         if (flight2_valid[e]) begin
-          rsp_wr_ptr[e] <= rsp_wr_ptr[e] + 2'd1;
+          rsp_wr_ptr[e] <= (rsp_wr_ptr[e] == 2'(RSP_DEPTH - 1)) ? 2'd0 : rsp_wr_ptr[e] + 2'd1;
         end
         if (rsp_pop) begin
-          rsp_rd_ptr[e] <= rsp_rd_ptr[e] + 2'd1;
+          rsp_rd_ptr[e] <= (rsp_rd_ptr[e] == 2'(RSP_DEPTH - 1)) ? 2'd0 : rsp_rd_ptr[e] + 2'd1;
         end
         rsp_count[e] <= rsp_count[e] + 3'(flight2_valid[e]) - 3'(rsp_pop);
       end

@@ -68,6 +68,20 @@ module top_bist_ctrl (
     end
   end
 
+  // RUN END
+  // A sequencer stays active after its last read until that read's fail
+  // flag has reached fail_flags, so that done never comes ahead of the
+  // flags. done itself takes two stages, the sequencer's and the one here.
+  localparam int COMMAND_STAGES = 2;       // stage1 and the bus registers here
+  localparam int ENGINE_INPUT_STAGES = 1;  // the engine's port registers
+  localparam int READ_TO_FLAG = 2;         // macro read, then the collar compare
+  localparam int ENGINE_OUTPUT_STAGES = 1; // the engine's registered bist_fail
+  localparam int RETURN_STAGES = 2;        // fail_return and fail_flags
+  localparam int DONE_STAGES = 2;
+  localparam int ENGINE_DRAIN = COMMAND_STAGES + ENGINE_INPUT_STAGES + READ_TO_FLAG + ENGINE_OUTPUT_STAGES
+                              + RETURN_STAGES - DONE_STAGES;
+  localparam int STORE_DRAIN = COMMAND_STAGES + READ_TO_FLAG + RETURN_STAGES - DONE_STAGES;
+
   // SEQUENCERS
   logic [3:0]       seq_active;
   logic [3:0]       seq_valid;
@@ -86,7 +100,8 @@ module top_bist_ctrl (
 
   for (genvar e = 0; e < 4; e++) begin : gen_engine_seq
     top_bist_seq #(
-      .ADDR_BITS (6)
+      .ADDR_BITS    (6),
+      .DRAIN_CYCLES (ENGINE_DRAIN)
     ) u_seq (
       .clk         (clk),
       .rst         (rst),
@@ -102,7 +117,8 @@ module top_bist_ctrl (
   end
 
   top_bist_seq #(
-    .ADDR_BITS (8)
+    .ADDR_BITS    (8),
+    .DRAIN_CYCLES (STORE_DRAIN)
   ) u_store_seq (
     .clk         (clk),
     .rst         (rst),
@@ -207,7 +223,7 @@ module top_bist_ctrl (
 
   // FAIL FLAGS
   // The collars hold the sticky flags. These are registered copies, one stage
-  // near each engine and one here, which the drain of each sequencer covers.
+  // near each engine and one here.
   logic [79:0] fail_return;
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // March C- sequencer that drives one operation per cycle on a BIST command bus.
 module top_bist_seq #(
-  parameter int ADDR_BITS = 6
+  parameter int ADDR_BITS = 6,
+  parameter int DRAIN_CYCLES = 1     // idle cycles after the last read, set by the caller
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -14,11 +15,6 @@ module top_bist_seq #(
   output logic                 done
 );
 
-  // Idle cycles after the last read, with bist_active still high. They cover
-  // three command stages, the macro read, the collar compare and the two flag
-  // return stages with room to spare.
-  localparam int DRAIN_CYCLES = 16;
-
   typedef enum logic [1:0] {
     SEQ_IDLE,
     SEQ_CLEAR,
@@ -29,19 +25,17 @@ module top_bist_seq #(
   seq_state_t           state;
   logic [2:0]           element;     // 0 up w0, 1 up r0w1, 2 up r1w0, 3 down r0w1, 4 down r1w0, 5 up r0
   logic                 phase;       // read then write in elements 1 to 4
-  logic [ADDR_BITS-1:0] addr;
-  logic [4:0]           drain_count;
+  logic [ADDR_BITS-1:0] count;       // operations of the element, always counting up
+  logic [3:0]           drain_count;
   logic                 two_ops;
   logic                 descending;
-  logic                 last_addr;
   logic                 element_end;
   logic                 address_step;
 
   assign two_ops = (element != 3'd0) && (element != 3'd5);
   assign descending = (element == 3'd3) || (element == 3'd4);
-  assign last_addr = descending ? (addr == '0) : (addr == '1);
   assign address_step = !two_ops || phase;
-  assign element_end = address_step && last_addr;
+  assign element_end = address_step && (&count);
 
   // OPERATION DECODE
   assign bist_active = state != SEQ_IDLE;
@@ -49,7 +43,7 @@ module top_bist_seq #(
   assign bist_valid = state == SEQ_MARCH;
   assign bist_write = (element == 3'd0) || (two_ops && phase);
   assign bist_data = bist_write ? element[0] : !element[0];
-  assign bist_addr = addr;
+  assign bist_addr = count ^ {ADDR_BITS{descending}};
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -57,8 +51,8 @@ module top_bist_seq #(
       state <= SEQ_IDLE;
       element <= 3'd0;
       phase <= 1'b0;
-      addr <= '0;
-      drain_count <= 5'd0;
+      count <= '0;
+      drain_count <= 4'd0;
       done <= 1'b0;
     end else begin
       case (state)
@@ -72,30 +66,26 @@ module top_bist_seq #(
           state <= SEQ_MARCH;
           element <= 3'd0;
           phase <= 1'b0;
-          addr <= '0;
+          count <= '0;
         end
         SEQ_MARCH: begin
           if (two_ops) begin
             phase <= !phase;
           end
+          if (address_step) begin
+            count <= count + 1'b1;
+          end
           if (element_end) begin
             element <= element + 3'd1;
             if (element == 3'd5) begin
               state <= SEQ_DRAIN;
-              drain_count <= 5'(DRAIN_CYCLES - 1);
+              drain_count <= 4'(DRAIN_CYCLES - 1);
             end
-            if ((element == 3'd2) || (element == 3'd3)) begin
-              addr <= '1;
-            end else begin
-              addr <= '0;
-            end
-          end else if (address_step) begin
-            addr <= descending ? addr - 1'b1 : addr + 1'b1;
           end
         end
         default: begin
-          drain_count <= drain_count - 5'd1;
-          if (drain_count == 5'd0) begin
+          drain_count <= drain_count - 4'd1;
+          if (drain_count == 4'd0) begin
             state <= SEQ_IDLE;
             done <= 1'b1;
           end

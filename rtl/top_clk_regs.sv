@@ -44,7 +44,15 @@ module top_clk_regs (
   logic [31:0] mbs;
   logic [2:0]  mb_count;
 
-  assign mb_count = 3'(sts_mb_done[0]) + 3'(sts_mb_done[1]) + 3'(sts_mb_done[2]) + 3'(sts_mb_done[3]);
+  // The sum of the four pulses is registered before the 32-bit add, so that
+  // MBS counts one cycle late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mb_count <= 3'd0;
+    end else begin
+      mb_count <= 3'(sts_mb_done[0]) + 3'(sts_mb_done[1]) + 3'(sts_mb_done[2]) + 3'(sts_mb_done[3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -33,16 +33,18 @@ module top_reg_slice #(
   end
 
   // DATA
+  // The data registers load whether or not in_valid is set, because valid
+  // comes late from the far end and the control bits alone say what is held.
   always_ff @(posedge clk) begin
     if (out_free && skid_valid) begin
       out_data <= skid_data;
-    end else if (out_free && in_valid) begin
+    end else if (out_free) begin
       out_data <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!out_free && in_valid && !skid_valid) begin
+    if (!out_free && !skid_valid) begin
       skid_data <= in_data;
     end
   end

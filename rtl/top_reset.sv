@@ -1,12 +1,14 @@
-// Core reset synchronizer with one registered reset per engine and one for the top logic.
+// Core reset synchronizer with one registered reset per engine and one per region of the top logic.
 module top_reset (
   input  logic       clk,
   input  logic       rst_n,
-  output logic       top_rst,
+  output logic [5:0] top_rst,        // one copy per region of the spine
   output logic [3:0] engine_rst
 );
 
-  logic rst_n_sync;
+  logic       rst_n_sync;
+  logic [5:0] top_rst_n;
+  logic [3:0] engine_rst_n;
 
   // No ASAP7 scan flop has an asynchronous reset, so rst_n is sampled like
   // data and every clk flop is reset synchronously.
@@ -19,12 +21,17 @@ module top_reset (
     .q   (rst_n_sync)
   );
 
+  // The reset registers hold the active-low level, so that a simulation
+  // whose flops start at 0 begins in reset.
   always_ff @(posedge clk) begin
-    top_rst <= !rst_n_sync;
+    top_rst_n <= {6{rst_n_sync}};
   end
 
   always_ff @(posedge clk) begin
-    engine_rst <= {4{!rst_n_sync}};
+    engine_rst_n <= {4{rst_n_sync}};
   end
+
+  assign top_rst = ~top_rst_n;
+  assign engine_rst = ~engine_rst_n;
 
 endmodule

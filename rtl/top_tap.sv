@@ -72,24 +72,28 @@ module top_tap (
   end
 
   // INSTRUCTION REGISTER
+  // The instruction and the BIST control fields are updated on the falling
+  // edge of tck in Update-IR and Update-DR, as the standard has it.
   logic [3:0] ir_shift;
   logic [3:0] ir;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'd0;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
-      if (state == TEST_LOGIC_RESET) begin
-        ir <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        ir <= ir_shift;
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -151,7 +155,7 @@ module top_tap (
   assign start_update = (state == UPDATE_DR) && select_ctrl && ctrl_shift[0];
   assign report_done = done_sync && !start_pending;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_inject <= 1'b0;
       bist_inject_macro <= 7'd0;
@@ -161,7 +165,7 @@ module top_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_req <= 1'b0;
     end else if (start_update && !bist_start_req && !start_ack_sync) begin
@@ -171,7 +175,7 @@ module top_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_pending <= 1'b0;
     end else if (start_update && !bist_start_req && !start_ack_sync) begin
@@ -181,7 +185,7 @@ module top_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       held_flags <= 80'd0;
     end else if (start_update && !bist_start_req && !start_ack_sync) begin

@@ -2,6 +2,8 @@
 `timescale 1ns/1ps
 module tb_top_ahb;
 
+  localparam logic [31:0] ID_VALUE = {28'h1DBF010, 4'(dbf_pkg::FILTER_UNITS)};
+
   logic        hclk = 1'b0;
   logic        clk = 1'b0;
   logic        hresetn = 1'b0;
@@ -187,14 +189,14 @@ module tb_top_ahb;
     expect_read("SCRATCH after first write", 8'h14, 32'hA5A5_0001);
 
     // hclk registers
-    expect_read("ID", 8'h00, 32'h1DBF0100);
+    expect_read("ID", 8'h00, ID_VALUE);
     expect_read("CTRL reset", 8'h04, 32'h0);
     expect_write("CTRL", 8'h04, 32'hFFFF_FFFF);
     expect_read("CTRL", 8'h04, 32'h1);
     expect_write("SCRATCH", 8'h14, 32'h1234_5678);
     expect_read("SCRATCH", 8'h14, 32'h1234_5678);
     expect_write("ID is read only", 8'h00, 32'h0);
-    expect_read("ID after write", 8'h00, 32'h1DBF0100);
+    expect_read("ID after write", 8'h00, ID_VALUE);
 
     // Unmapped offsets read 0 with OKAY and ignore writes
     expect_write("unmapped", 8'h40, 32'hDEAD_BEEF);

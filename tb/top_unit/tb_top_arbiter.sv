@@ -11,9 +11,11 @@ module tb_top_arbiter;
   logic [3:0][8:0]    wr_col = '0;
   logic [3:0][2:0]    wr_block = '0;
   logic [3:0][127:0]  wr_data = '0;
+  logic [3:0][15:0]   wr_macro;
   logic [3:0]         rd_valid = '0;
   logic [3:0]         rd_ready;
   logic [3:0][8:0]    rd_row = '0;
+  logic [3:0][8:0]    rd_prev_row;
   logic [3:0][8:0]    rd_col = '0;
   logic [3:0][3:0]    rd_tag = '0;
   logic [3:0]         rsp_valid;
@@ -40,9 +42,11 @@ module tb_top_arbiter;
     .wr_col    (wr_col),
     .wr_block  (wr_block),
     .wr_data   (wr_data),
+    .wr_macro  (wr_macro),
     .rd_valid  (rd_valid),
     .rd_ready  (rd_ready),
     .rd_row    (rd_row),
+    .rd_prev_row (rd_prev_row),
     .rd_col    (rd_col),
     .rd_tag    (rd_tag),
     .rsp_valid (rsp_valid),
@@ -67,6 +71,11 @@ module tb_top_arbiter;
       .clk     (clk),
       .ce_in   (mem_en[n])
     );
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : gen_macro_select
+    assign wr_macro[e] = 16'(1) << {wr_block[e], wr_col[e][0]};
+    assign rd_prev_row[e] = rd_row[e] - 9'd1;
   end
 
   always #0.34 clk = ~clk;

@@ -17,8 +17,10 @@ module tb_top_bist;
   logic [127:0] rdata;
   int           errors = 0;
 
+  // One stage, the macro read and the collar compare follow the last read.
   top_bist_seq #(
-    .ADDR_BITS (8)
+    .ADDR_BITS    (8),
+    .DRAIN_CYCLES (2)
   ) dut (
     .clk         (clk),
     .rst         (rst),

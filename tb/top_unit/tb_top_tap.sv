@@ -87,6 +87,17 @@ module tb_top_tap;
     clock_tms(1'b0);
   endtask
 
+  // Shift and stop in the Update state, just after the rising edge that enters it.
+  task automatic shift_to_update(input int length, input logic [127:0] data_in);
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tdi = data_in[i];
+      tms = (i == length - 1);
+      @(posedge tck);
+    end
+    clock_tms(1'b1);
+  endtask
+
   task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [127:0] result;
     clock_tms(1'b1);
@@ -139,6 +150,35 @@ module tb_top_tap;
     scan_ir(4'h3, ir_captured);
     scan_dr(9, 128'h0_1B5, result);
     check("BYPASS 0x3", result[8:0], 9'h16A);
+
+    // Update-IR and Update-DR act on the falling edge of tck in the Update state
+    clock_tms(1'b1);
+    clock_tms(1'b1);
+    clock_tms(1'b0);
+    clock_tms(1'b0);
+    shift_to_update(4, 128'h8);
+    #1;
+    check("instruction before the falling edge in Update-IR", dut.ir, 4'h3);
+    @(negedge tck);
+    #1;
+    check("instruction after the falling edge in Update-IR", dut.ir, 4'h8);
+    tms = 1'b0;
+    @(posedge tck);
+    clock_tms(1'b1);
+    clock_tms(1'b0);
+    clock_tms(1'b0);
+    shift_to_update(9, {119'd0, 1'b1, 7'd5, 1'b0});
+    #1;
+    check("inject before the falling edge in Update-DR", {inject, inject_macro}, 8'd0);
+    @(negedge tck);
+    #1;
+    check("inject after the falling edge in Update-DR", {inject, inject_macro}, {1'b1, 7'd5});
+    tms = 1'b0;
+    @(posedge tck);
+    if (start_req !== 1'b0) begin
+      $display("error: an update without the start bit raised the start request");
+      errors++;
+    end
 
     // No run yet
     scan_ir(4'h9, ir_captured);

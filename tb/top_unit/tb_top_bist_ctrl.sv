@@ -1,0 +1,240 @@
+// Unit testbench of the BIST control with engine port models, so that done is checked against the last fail flag.
+`timescale 1ns/1ps
+module tb_top_bist_ctrl;
+
+  logic              clk = 1'b0;
+  logic              rst = 1'b1;
+  logic              start_req = 1'b0;
+  logic              start_ack;
+  logic              inject = 1'b0;
+  logic [6:0]        inject_macro = '0;
+  logic [3:0]        engine_active;
+  logic [3:0]        engine_valid;
+  logic [3:0]        engine_write;
+  logic [3:0][5:0]   engine_addr;
+  logic [3:0]        engine_data;
+  logic [3:0][15:0]  engine_invert;
+  logic [3:0]        engine_clear;
+  logic [3:0][15:0]  engine_fail;
+  logic              store_active;
+  logic              store_valid;
+  logic              store_write;
+  logic [7:0]        store_addr;
+  logic              store_data;
+  logic [15:0]       store_invert;
+  logic              store_clear;
+  logic [15:0]       store_fail;
+  logic              running;
+  logic              done;
+  logic [79:0]       fail_flags;
+  int                errors = 0;
+
+  top_bist_ctrl dut (
+    .clk           (clk),
+    .rst           (rst),
+    .start_req     (start_req),
+    .start_ack     (start_ack),
+    .inject        (inject),
+    .inject_macro  (inject_macro),
+    .engine_active (engine_active),
+    .engine_valid  (engine_valid),
+    .engine_write  (engine_write),
+    .engine_addr   (engine_addr),
+    .engine_data   (engine_data),
+    .engine_invert (engine_invert),
+    .engine_clear  (engine_clear),
+    .engine_fail   (engine_fail),
+    .store_active  (store_active),
+    .store_valid   (store_valid),
+    .store_write   (store_write),
+    .store_addr    (store_addr),
+    .store_data    (store_data),
+    .store_invert  (store_invert),
+    .store_clear   (store_clear),
+    .store_fail    (store_fail),
+    .running       (running),
+    .done          (done),
+    .fail_flags    (fail_flags)
+  );
+
+  // ENGINE MODELS
+  // As in the engine: the bist_ inputs are registered at the boundary, the
+  // wrappers of macros 0 and 15 stand for all sixteen, and bist_fail is
+  // registered out.
+  for (genvar e = 0; e < 4; e++) begin : gen_engine
+    logic        active_q;
+    logic        valid_q;
+    logic        write_q;
+    logic [5:0]  addr_q;
+    logic        data_q;
+    logic [15:0] invert_q;
+    logic        clear_q;
+    logic [15:0] fail_store;
+    logic [63:0] unused_rdata [2];
+
+    always_ff @(posedge clk) begin
+      active_q <= engine_active[e];
+      valid_q <= engine_valid[e];
+      write_q <= engine_write[e];
+      addr_q <= engine_addr[e];
+      data_q <= engine_data[e];
+      invert_q <= engine_invert[e];
+      clear_q <= engine_clear[e];
+      engine_fail[e] <= rst ? 16'd0 : fail_store;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : gen_macro
+      localparam int M = 15 * k;
+
+      sram_1r1w_64x64 u_sram (
+        .clk         (clk),
+        .rst         (rst),
+        .test_mode   (1'b0),
+        .ren         (1'b0),
+        .raddr       (6'd0),
+        .rdata       (unused_rdata[k]),
+        .wen         (1'b0),
+        .waddr       (6'd0),
+        .wdata       (64'd0),
+        .bist_active (active_q),
+        .bist_valid  (valid_q),
+        .bist_write  (write_q),
+        .bist_addr   (addr_q),
+        .bist_data   (data_q),
+        .bist_invert (invert_q[M]),
+        .bist_clear  (clear_q),
+        .bist_fail   (fail_store[M])
+      );
+    end
+
+    for (genvar m = 1; m < 15; m++) begin : gen_absent
+      assign fail_store[m] = 1'b0;
+    end
+  end
+
+  // ABOVE-ROW MACROS
+  for (genvar n = 0; n < 16; n++) begin : gen_store
+    logic [127:0] unused_rdata;
+
+    sram_1rw_256x128 u_sram (
+      .clk         (clk),
+      .rst         (rst),
+      .test_mode   (1'b0),
+      .en          (1'b0),
+      .we          (1'b0),
+      .addr        (8'd0),
+      .wdata       (128'd0),
+      .rdata       (unused_rdata),
+      .bist_active (store_active),
+      .bist_valid  (store_valid),
+      .bist_write  (store_write),
+      .bist_addr   (store_addr),
+      .bist_data   (store_data),
+      .bist_invert (store_invert[n]),
+      .bist_clear  (store_clear),
+      .bist_fail   (store_fail[n])
+    );
+  end
+
+  always #0.34 clk = ~clk;
+
+  // FLAGS HOLD WHILE DONE
+  logic [79:0] flags_at_done;
+  logic        done_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (done && !rst) begin
+      if (done_seen && fail_flags !== flags_at_done) begin
+        $display("error: fail flags changed from %h to %h while done was set", flags_at_done, fail_flags);
+        errors++;
+      end
+      flags_at_done = fail_flags;
+      done_seen = 1'b1;
+    end else begin
+      done_seen = 1'b0;
+    end
+  end
+
+  // RUN
+  // Start by a level request, as the TAP does, and wait for done. The flags
+  // are taken in the first cycle in which done is set.
+  task automatic run(input logic with_inject, input int macro, output logic [79:0] flags);
+    @(posedge clk);
+    inject <= with_inject;
+    inject_macro <= 7'(macro);
+    start_req <= 1'b1;
+    while (!start_ack) @(posedge clk);
+    start_req <= 1'b0;
+    while (done) @(posedge clk);
+    while (!done) @(posedge clk);
+    flags = fail_flags;
+    if (running !== 1'b0) begin
+      $display("error: running is set with done");
+      errors++;
+    end
+  endtask
+
+  task automatic expect_flags(input string what, input logic [79:0] flags, input logic [79:0] expected);
+    if (flags !== expected) begin
+      $display("error: %s: flags %h at done, expected %h", what, flags, expected);
+      errors++;
+    end else begin
+      $display("%s: flags %h at done", what, flags);
+    end
+  endtask
+
+  // TESTS
+  logic [79:0] flags;
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (4) @(posedge clk);
+
+    run(1'b0, 0, flags);
+    expect_flags("clean run", flags, 80'd0);
+
+    run(1'b1, 16 * 2 + 15, flags);
+    expect_flags("inject on engine macro 47", flags, 80'd1 << 47);
+
+    run(1'b1, 64 + 3, flags);
+    expect_flags("inject on store macro 67", flags, 80'd1 << 67);
+
+    // A cell that flips during the last element fails only the last read of
+    // its macro, which is the latest flag that done must wait for.
+    fork
+      run(1'b0, 0, flags);
+      begin
+        wait (dut.gen_engine_seq[2].u_seq.element == 3'd5);
+        @(negedge clk);
+        gen_engine[2].gen_macro[1].u_sram.u_macro.memory[63][9] = 1'b1;
+      end
+    join
+    expect_flags("engine cell lost in the last element", flags, 80'd1 << 47);
+
+    fork
+      run(1'b0, 0, flags);
+      begin
+        wait (dut.u_store_seq.element == 3'd5);
+        @(negedge clk);
+        gen_store[9].u_sram.u_macro.memory[255][100] = 1'b1;
+      end
+    join
+    expect_flags("store cell lost in the last element", flags, 80'd1 << 73);
+
+    $display("tb_top_bist_ctrl errors %0d", errors);
+    if (errors != 0) begin
+      $error("tb_top_bist_ctrl FAILED");
+    end else begin
+      $display("tb_top_bist_ctrl PASSED");
+    end
+    $finish;
+  end
+
+  initial begin
+    #40000;
+    $error("tb_top_bist_ctrl timed out");
+    $finish;
+  end
+
+endmodule
