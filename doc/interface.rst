@@ -342,7 +342,10 @@ inverts the expected data of the macro numbered ``inject_macro``, so that this
 macro alone must report a fail. It tests the comparators and flags.
 
 ``BIST_STATUS``: bit 0 ``done`` (the last run has finished), bit 1 ``running``,
-and bits 81:2 the fail flag of each macro, macro m in bit ``m+2``. Macros
+and bits 81:2 the fail flag of each macro, macro m in bit ``m+2``. The fail
+flags read 0 from a start until ``done`` is set, and after ``trst_n``; once
+``done`` is set they hold the result of that run. ``done`` is cleared by a
+start and is set no earlier than 2,560 ``clk`` cycles after it. Macros
 ``16*e`` to ``16*e+15`` are engine e's, ``2*b+h`` within it for bank b and
 half h (0 low, 1 high 64 bits). Macros 64 to 79 are the above-row store,
 ``64+n`` for ``fakeram_256x128`` number n.

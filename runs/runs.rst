@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per level and run. WNS and TNS are setup at SS from the flow's own
+timing of the placed database, with the functional SDC. Hold, overflow and DRC
+counts are filled in once the flow reaches the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 1
+     - afeb562
+     - dbf_engine
+     - detailed placement
+     - -304.4
+     - -113,990
+     - not run
+     - 51 edges (trial global route)
+     - not run
+     - 10,370 (synthesis) + 1,004 (scan swap)
+   * - 1
+     - afeb562
+     - dbf_cluster
+     - detailed placement
+     - -397.4
+     - -834,794
+     - not run
+     - 4,894 edges (trial global route)
+     - not run
+     - top only; engines as blocks
+
+Records of the runs that decided something:
+
+- Run 1: first placement of both levels.
