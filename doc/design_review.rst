@@ -4,8 +4,15 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row below is a case that failed on the
 plan as it then stood, with what changed. Rows R10 to R13 come from a second
-review of the plan. Bench runs are named by their plusarg, and a check that
-does not exist yet is marked planned.
+review of the plan. Rows R14 to R17 are faults that the first synthesis, the
+first placement (run 1) and the testbenches showed once design work had
+begun.
+
+Bench runs are named by their plusarg. Every run named here exists and all of
+them pass at commit ``27d4082``. Both protocol models exist and pass under
+``make model``. The floorplan and scan check is ``flow/check_floorplan.py``,
+which CI runs on every placed design. A check that does not exist yet is
+marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +34,7 @@ does not exist yet is marked planned.
      - high
      - Edge order by block position (the plan's edge-order table), with
        chroma column 1 like luma column 3.
-     - bench runs ``r1`` and ``edges``, scoreboard model (planned)
+     - bench runs ``r1`` and ``edges``, scoreboard model
    * - R2
      - Rows 15 and 31 share an arbiter entry. When row 31 took it, the entry
        read "nothing written" and row 16 waited on columns 510 and 511
@@ -72,15 +79,20 @@ does not exist yet is marked planned.
      - medium
      - Every head segment ends in a DLLx1 lockup latch, so all five partition
        crossings of a chain have one.
-     - scan check (planned), sign-off's shift-mode hold at SS and FF
+     - floorplan and scan check. Run 1 stitched 8 engine chains of 1,722 to
+       1,723 flops (0.06% apart), each ending in a lockup latch, and 8
+       cluster chains of 8,186 to 8,187 flops (0.01% apart) with a lockup
+       latch at each of the five partition crossings. Sign-off's shift-mode
+       hold at SS and FF is planned.
    * - R7
      - With the engines flush with the north edge, the 1,032 ``pix`` pins
        could get no buffer, because only M7 of the top crosses an engine.
        The same outline gave 53.8% utilization against 58%.
      - high
-     - An 8 um band along the north edge holds the buffers. Engines are
-       156 x 113 um in a 665 x 222 um die, recomputed at RTL freeze.
-     - sign-off's electrical check at the top, floorplan check (planned)
+     - An 8 um band along the north edge holds the buffers. The outline is
+       derived in the plan's floorplan section and fixed at RTL freeze.
+     - floorplan check (run 1: north band 8.1 um, engine at 58.0%), sign-off's
+       electrical check at the top (planned)
    * - R8
      - A power estimate of 2.5 to 3 W/mm2 per engine, scaled from a drop of
        1.3% at 1.6 W/mm2 with 50 um bumps, gave 2.0 to 2.5% at the top
@@ -89,10 +101,14 @@ does not exist yet is marked planned.
      - None to the split. The scaled figure assumed narrow M8 and M9 straps,
        while ours carry only power and are as wide as the bump pads, and
        the engine's straps compete with the crossbars. The first
-       synthesized power estimate is checked against the split before the
-       grid is drawn.
-     - sign-off's IR check at both levels with the BIST-load variant, power
-       estimate at the first synthesis (planned)
+       synthesized estimate (commit ``afeb562``, random activity, an
+       estimate) gives 0.158 W per engine at four units, about 6 W/mm2 over
+       the run 1 outline, well above this row's figure. The grid drawn in
+       run 1 is the plan's, and the split must be checked again with the
+       workload run's activity before the grid is final.
+     - power estimate of the first synthesis (done), estimate with the
+       workload's activity (planned), sign-off's IR check at both levels
+       with the BIST-load variant (planned)
    * - R9
      - The 2,208 top macro inputs arrived about 48 ps after the clock at FF
        against 50 ps of hold plus uncertainty and OCV. Two hold buffers each
@@ -100,7 +116,8 @@ does not exist yet is marked planned.
      - medium
      - Macro clock pins are tapped 20 to 30 ps before their registers, so
        macro hold is met without buffers and the read paths gain the time.
-     - hold-buffer script per level and for the cluster (planned)
+     - hold-buffer script per level and for the cluster (planned, no clock
+       tree yet)
    * - R10
      - A slice starting at MB c+1 in mid-row with filtering across slice
        edges off. The plan counted a disabled edge as applied when its
@@ -113,7 +130,7 @@ does not exist yet is marked planned.
      - high
      - A disabled edge between two existing blocks is issued in its turn
        with bS 0, and a picture edge is skipped only when its turn comes.
-     - bench runs ``slice`` and ``edges``, scoreboard model (planned)
+     - bench runs ``slice`` and ``edges``, scoreboard model
    * - R11
      - Reads and writes shared one above-row path per engine. With contexts
        full, the heads were reads for rows 5, 8, 11 and 14 on engines 1, 0,
@@ -133,8 +150,8 @@ does not exist yet is marked planned.
      - medium
      - In test mode each macro's read data comes from scan flops through a
        bypass mux in its wrapper. The mux delay is counted in the RD and
-       above-row read budgets.
-     - sign-off's capture-mode timing, scan check (planned)
+       above-row read budgets. See R15 for the source of the bypass data.
+     - the wrappers' unit bench, sign-off's capture-mode timing (planned)
    * - R13
      - ``hresetn`` may be asserted asynchronously. Falling inside the setup
        window of an ``hclk`` edge, it cleared the address of a register
@@ -146,3 +163,43 @@ does not exist yet is marked planned.
        both hold 0, so the assertion reaches every flop in the same cycle
        and the release still takes one stage.
      - bench runs ``rst_ahb`` and ``ahb``, sign-off's crossings check
+   * - R14
+     - The central above-row store reached all 16 SRAMs over 500 to 700 um,
+       and the picture barrier sat 567 um from engine 3. Run 1 placed the
+       cluster at -397 ps of slack on the arbiter's response path and
+       -331 ps on the barrier's ``pic_id``, against about 350 um of repeated
+       wire that a 680 ps cycle carries at SS.
+     - high
+     - A registered macro-side stage at each SRAM pair, and a register stage
+       on each engine's status and configuration signals at its south pins.
+       The arbiter's reservations and credits move by the added cycles.
+     - placed timing at the cluster (run 2, planned), cluster testbench
+   * - R15
+     - The test-mode bypass of macro read data first used flops of its own,
+       1,024 per engine and 2,048 at the top, which no instance estimate had
+       counted.
+     - medium
+     - The bypass takes the wrapper's write data, which already comes from
+       scan flops, so it adds no flop.
+     - the wrappers' unit bench
+   * - R16
+     - A row slot's above-row write pointer came round again to contexts
+       held by a stalled writeback port and re-sent their bottom blocks. The
+       next row then read the blocks of two rows back, and the cluster hung
+       (bench run ``random`` with long writeback stalls).
+     - high
+     - Each context owes its above-row write from its allocation until the
+       pointer has passed it, and the pointer waits at a context that owes
+       nothing. An assertion checks that no context is allocated while it
+       still owes a write.
+     - bench run ``random``, the engine bench's writeback-burst option
+       (``wb_bursts``)
+   * - R17
+     - The engine's control logic came to about 38,700 cells at four units,
+       about 2.5 times the plan's 15,000, and the top to about twice its
+       25,000 (first synthesis, commit ``afeb562``).
+     - low
+     - No architecture change. ``FILTER_UNITS`` is 2, which brings the
+       cluster to about 269,000 synthesized cells, nearest the
+       specification's 285,000 placed instances.
+     - synthesis at commits ``f46b67a`` and ``27d4082``

@@ -28,7 +28,7 @@ Hand-off views
    * - Liberty
      - ``dbf_cluster``, ``dbf_engine``
      - corner (SS, FF, TT)
-     - each view written in a session with its corner alone
+     - one corner a session
    * - Verilog netlist
      - ``dbf_cluster``, ``dbf_engine``
      -
@@ -44,11 +44,26 @@ Hand-off views
    * - scan chain definition
      - ``dbf_cluster``, ``dbf_engine``
      -
-     - each chain's ports, length and cells in shift order
+     - ``build/<level>/scan_chains.json``
    * - TAP instruction list
      - ``dbf_cluster``
      -
      - the TAP section of :doc:`interface`
+
+The engine's abstract is a LEF and one Liberty view per corner. Each Liberty
+view is written in a session with its corner alone, so that it keeps its own
+clock-to-output times. The views are written from the engine's functional
+SDC without ``set_driving_cell``, because the port's driver would otherwise
+be counted into every arc. The scan enable is left free in that SDC, so the
+views keep the arcs to the chain ends, which the cluster's modes hold at the
+engine's pins. Until the engine is routed, the views rest on parasitics
+estimated from placement.
+
+The scan chain definition is a JSON file that lists every chain with its scan
+input and output ports, its flop and lockup latch counts, and its cells in
+shift order from the scan input. At the cluster, an engine's part of a chain
+is named by instance and engine chain, and its cells are listed in the
+engine's own file.
 
 The SRAM views are typical only (0.7 V, 25 C). Every timing figure of the
 Liberty views that rests on them carries a 10% derate and is an estimate.
@@ -56,8 +71,9 @@ Liberty views that rests on them carries a 10% derate and is an estimate.
 Placement on the chip
 ---------------------
 
-- The outline is a 3:1 rectangle, 665 x 222 um in the plan. It is fixed at
-  RTL freeze.
+- The outline is a 3:1 rectangle. Run 1 placed it at 967.680 x 322.380 um
+  with four filter units. It is recomputed from the two-unit netlist in
+  run 2 and fixed at RTL freeze.
 - The pixel ports ``pix<e>_`` are on the north edge, each group over its
   engine.
 - The writeback ports ``wb<e>_`` are on the south edge, each group under its
@@ -96,7 +112,7 @@ Clocks and resets
        ``clk`` edges with ``clk`` running
    * - ``hresetn``
      - asserted at any time, released synchronously to ``hclk``, held low
-       for at least two ``hclk`` edges
+       for at least two ``hclk`` rising edges
    * - ``trst_n``
      - asynchronous, low in scan test so that no pattern starts a BIST run
    * - ``test_mode``
@@ -105,8 +121,13 @@ Clocks and resets
      - 1 in shift, 0 in capture, timed on ``clk``
 
 The hold times above come from the synchronizers. ``rst_n`` reaches every
-engine flop through four register stages, and ``hresetn`` acts only once both
-of its sampling flops hold 0.
+engine flop through at most four register stages. ``hresetn`` is sampled by
+two flops and acts only once both hold 0, while its release acts after one.
+
+Every ``pix<e>_ready`` is low while the ``clk`` domain is in reset. After
+``rst_n`` rises, ``pix<e>_ready`` rises about three cycles after the
+engine's own reset falls, within eight ``clk`` edges of the rise of
+``rst_n``, and a header presented then is accepted.
 
 Scan and TAP
 ------------
@@ -127,18 +148,20 @@ and the above-row store undefined, so a new picture must follow it.
 Still open
 ----------
 
-- The outline is a plan figure and is recomputed from the first synthesized
-  area.
-- ``FILTER_UNITS`` is set from the first synthesis. The ID register reports
-  the value built.
-- Instance counts and cell area of both levels come from the first
-  synthesis.
-- The functional power and the split of the IR limit between the levels
-  are checked against the first synthesized power estimate.
-- The engine's own port budgets are set from the first top floorplan.
-- Pin layers of the cluster are confirmed by the first top floorplan.
-- Scan chain lengths and the shift time per pattern come from the first scan
-  insertion.
+- The outline of run 1 (967.680 x 322.380 um) came from the four-unit
+  netlists. Run 2 recomputes it from the two-unit netlist, and it is fixed
+  at RTL freeze. The pin layers used in run 1 are fixed with it.
+- Each engine has two filter units, which the ID register reports. Synthesis
+  gives 55,233 cells per engine (commit ``f46b67a``) and 48,027 at the top
+  (commit ``27d4082``), about 269,000 for the cluster. The placed count comes
+  from run 2.
+- The first synthesized power estimate (four units, random activity, no clock
+  tree) is 0.158 W per engine and 0.090 W for the top. The split of the IR
+  limit between the levels is checked again with the workload's activity
+  before the grid is final.
+- Run 1 stitched 8 cluster chains of 8,186 to 8,187 flops, about 82 us of
+  shift per pattern at 100 MHz. The two-unit chains are shorter, and run 2
+  gives their lengths.
 - The IDCODE manufacturer field is 0 until the chip assigns one.
 - No level is signed off yet. The sign-off status of each level and mode is
   recorded with the runs.

@@ -381,9 +381,9 @@ Resets
 ``rst_n`` is asynchronous at the pin. It passes through a two-flop
 synchronizer, and each engine gets one more registered copy. While the
 ``clk`` domain is in reset every ``pix<e>_ready`` and ``wb<e>_valid`` is low.
-``pix<e>_ready`` can first rise in the cycle after the engine's own
-reset has fallen, which is at most eight ``clk`` edges after ``rst_n`` rises,
-and a header presented then is accepted.
+``pix<e>_ready`` rises once the engine's logic has left reset, at most
+eight ``clk`` edges after ``rst_n`` rises, and a header presented in that
+cycle is accepted.
 
 ``hresetn`` is asserted at any time and released synchronously to ``hclk``.
 It is sampled by two flops, and the slave is in reset while both hold 0, so
@@ -497,6 +497,10 @@ The top keeps the bottom blocks of one MB per column in 16 single-port
   macro, the write goes first. Between engines the order is round robin.
 - An engine reads column c for row r before it writes column c for row r.
   Together with the rule above, every read returns the data of row r-1.
+- An engine sends the bottom writes of one row slot in the order its MBs
+  arrived, so a row's writes go in column order and a new row's writes follow
+  the old row's last column. The arbiter relies on this order, because a
+  write carries no last-column flag.
 - At the end of each picture the arbiter's slots are cleared, so that no slot
   holds a row of the old picture.
 

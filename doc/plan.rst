@@ -16,24 +16,28 @@ times.
      - module
      - contents
      - instances (plan)
+     - synthesized cells, two filter units
      - macros
    * - partition
      - ``dbf_engine``
      - input, block store, scoreboard, read and write crossbars, filter
        units, output, above-row client, memory wrappers
      - 65,000 at four filter units
+     - 55,233 (commit ``f46b67a``)
      - 16 ``fakeregfile_64x64``
    * - top
      - ``dbf_cluster``
      - four engines, above-row store and arbiter, writeback stages,
        AHB-Lite registers, BIST sequencers, TAP, synchronizers
      - 25,000
+     - 48,027, engines as boxes (commit ``27d4082``)
      - 16 ``fakeram_256x128``
 
-The sizing parameter is ``FILTER_UNITS`` (2 to 4). We plan 4 and estimate
-12,500 instances for each unit with its crossbar ports and 15,000 for the rest
-of an engine, so two units bring the cluster near 185,000 instances and four
-near 285,000. ``FILTER_UNITS`` is set from the first synthesis.
+The sizing parameter is ``FILTER_UNITS`` (2 to 4), set once in package
+``dbf_pkg``. It is 2. We had planned 4, with 12,500 instances for each unit
+with its crossbar ports and 15,000 for the rest of an engine, and left the
+value to the first synthesis. That synthesis and the reasons for two units
+are given under `Filter units and size`_.
 
 The ports, registers, header and writeback formats, delivery order and reset
 behaviour are specified in :doc:`interface`, and this note does not repeat
@@ -62,7 +66,11 @@ to stall:
   column c of row r-1 needs, so that no context waits on an MB that has not
   been delivered.
 - MB (r, 0) follows MB (r-16, W-1), because rows r and r-16 share a row slot
-  and an arbiter slot.
+  and an arbiter slot. When the picture is at most 17 MBs wide, rule 2
+  already implies this one, because MB (r, 0) follows MB (r-1, 1), which
+  follows MB (r-2, 2), and so on up to MB (r-16, min(16, W-1)). Rule 3
+  therefore matters only for wider pictures, and the testbench must use
+  them to exercise it.
 - Pictures arrive in order and ``pic_id`` runs at most 15 pictures ahead, so
   that the 4-bit picture number is unambiguous.
 
@@ -258,10 +266,15 @@ Picture edges are skipped in their turn. When a present, idle block's next
 edge is the left edge of column 0, the top edge of row 0, the right edge of
 the last column or the bottom edge of the last row, its ``cnt`` advances
 without an issue. Every other edge is issued in its turn between two blocks
-that exist, with bS 0 when the header says 0, and the filter then passes the
-samples through. No edge is counted as applied when a block is written,
-because a header that disables filtering across a slice boundary in mid-row
-arrives after the left MB's blocks are already in the store.
+that exist, with bS 0 when the header says 0. The filter then passes the
+samples through, and the edge is written back and counted like any other.
+No edge is counted as applied when a block is written, because a header that
+disables filtering across a slice boundary in mid-row arrives after the left
+MB's blocks are already in the store.
+
+The left edge of an MB does not wait for the MB's own above blocks, because
+block (0, y) takes its left edge first. The left MB's right column becomes
+final only after that MB's horizontal edges.
 
 A block is final when ``cnt`` has passed every edge of its order that this
 engine filters, and a context is freed when all its blocks have left.
@@ -302,8 +315,8 @@ up to ``FILTER_UNITS`` of its ready edges.
    * - 12
      - Cb H1 x0, Cb H1 x1, Cr H1 x0, Cr H1 x1
 
-The table is the starting rule. The workload run's ``mb_cycles`` decides
-whether a better one is needed.
+The table was the starting rule, and it stays because two units meet the
+throughput requirement with it (see `Throughput`_).
 
 Issue reserves the read ports of the banks that the issued edges read for
 cycle IS+1 and the write ports of the banks that they write for cycle IS+6.
@@ -341,24 +354,33 @@ Input, above client and output
 
 - ``eng_input`` registers ``pix_`` beats at the port and passes them through
   a small FIFO to the bank write ports. ``pix_ready`` is registered and counts
-  the FIFO's free entries. A header allocates a free context of its row slot.
-  It is held while none is free, while ``cfg_enable`` is low, while
+  the FIFO's free entries. Contexts are allocated as a ring per row slot. A
+  header takes the next context of its slot's ring and is held while that
+  context is still in use, while ``cfg_enable`` is low, while
   ``bist_active`` is high, or while its ``pic_id`` differs from
   ``cfg_pic_id``. The 12 pixel beats write their block pairs, which always
   fall in two different banks, into free write slots.
-- The above client sends one ``ar_rd_`` request per allocated context of a row
-  after row 0 (row, column, tag = context). The 8 response beats pass a small
-  FIFO and write the above slots.
+- The above client keeps one ``ar_rd_`` request per context (row, column,
+  tag = context) for every MB after row 0, and sends them in allocation
+  order, so a header never waits for the read path. The 8 response beats
+  pass a small FIFO and write the above slots. Responses are always
+  accepted, because each context owns its above slots.
 - ``eng_output`` reads final pairs, both blocks in one cycle where both read
   ports are free, and sends ``wb_`` beats through a FIFO that grants reads
   only against free entries. Own pairs other than the bottom ones and the
   above pairs (6, 7, 9 and 11 of MB (r-1, c)) leave on ``wb_``. Bottom blocks
   leave on ``ar_wr_`` as 8 consecutive beats in block order once all 8 are
   final, and on ``wb_`` in the last row.
-- An MB's bottom blocks are sent only after every older MB of the same row
-  slot has sent its own. The writes of a slot then reach the arbiter in row
-  and column order, and a new row's first write never waits behind the old
-  row's last column on the engine's own write path.
+- The bottom writes of one row slot leave in allocation order, so a row's
+  writes go in column order and the first write of a new row in the slot
+  goes only after the old row's last column. ``ar_wr_`` carries no
+  last-column flag, so this order is what lets the arbiter hand an entry to
+  the new row (see `Arbiter`_). Each context owes its above-row
+  write from its allocation until the slot's write pointer has passed it,
+  by a burst or, in the last row, by a skip. The pointer waits at a context
+  that owes nothing, because that context is the next to be allocated. An
+  assertion checks that no context is allocated while it still owes a
+  write.
 - Every engine port is registered at the boundary, inputs into flops first
   and outputs straight from flops, because the port budgets leave no room for
   logic before the first flop.
@@ -398,23 +420,29 @@ is 8 cycles.
      - inverse transpose and write crossbar, merged with input and above
        writes, registered per bank
    * - 6
-     - WR
-     - write data through the BIST mux, latched by the macros, and the
-       scoreboard clears ``busy`` and advances ``cnt``
+     - WR, PREP
+     - write data through the BIST mux, latched by the macros. The
+       scoreboard clears ``busy`` and advances ``cnt``, and the slot whose
+       turn is two cycles ahead is prepared with this write-back merged in.
+       Its ready edges and first group per context are registered.
    * - 7
      - SEL
-     - selection for the slot's next turn computed from the new state
+     - choice among the registered candidates, oldest context first,
+       registered
    * - 8
      - IS
-     - the dependent edge issues
+     - the dependent edge issues in the slot's next turn
 
 Data alone would allow the dependent issue in cycle 6, whose read is latched
-one edge after the write. The registered scoreboard update and the selection
-one cycle ahead of the slot's turn take the two cycles that remain, so the
-loop is 8, exactly the requirement's bound. Eight cycles are two turns of the
-round robin, so a chain loses no cycle waiting for its slot. Nothing more can
-be added to the loop: the filter keeps its two stages, and RA, RD and WR must
-reach the far macro columns within one cycle each, without a wire stage.
+one edge after the write. Preparation and selection take the two cycles that
+remain. Results write back 6 cycles after issue and a row slot has its turn
+every 4 cycles, so a dependent edge issues 8 cycles after its predecessor,
+exactly the requirement's limit with no spare cycle. Blocks written by the
+input or the above fetch during preparation wait for the slot's next turn.
+Nothing more can be added to the loop: the filter keeps its two stages, and
+RA, RD and WR must reach the far macro columns within one cycle each, without
+a wire stage. Assertions in the engine check that every issue writes back
+exactly 6 cycles later and that every slot gets its turn every 4 cycles.
 
 Throughput
 ----------
@@ -463,10 +491,67 @@ four units.
      - 12
      - 50%
 
-At four units the bank ports bind, at 16 cycles against 20. The measured
-figure is the workload run's ``mb_cycles``, the slowest engine's steady-state
-cycles per MB, beside the ID register's ``filter_units``. Set from the
-workload run.
+At four units the bank ports bind, at 16 cycles against 20. At two units
+filter issue binds, at 24 cycles against 32. The measured figure is the
+workload run's ``mb_cycles``, the slowest engine's steady-state cycles per MB,
+beside the ID register's ``filter_units``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``FILTER_UNITS``
+     - cycles per MB
+     - required
+   * - cluster testbench, workload run under sign-off, commit ``27d4082``
+     - 2
+     - 25.3
+     - 32
+   * - engine bench, 16 x 16 picture, engine RTL of commit ``f46b67a``
+     - 2
+     - 26.5
+     - 32
+   * - engine bench, engine RTL of commit ``f46b67a``
+     - 3
+     - 26.6
+     - 24
+
+Three units give no gain over two. A group holds four edges, which three
+units issue as three and then one, so a group still takes two turns as it
+does at two units. Three units therefore miss their own requirement of 24
+cycles per MB.
+
+Filter units and size
+---------------------
+
+The first synthesis (commit ``afeb562``) was run at four filter units. The
+engine came out at 71,515 to 75,575 cells with 13,778 flops, and the top at
+52,792 cells with the engines as boxes, which would put the cluster near
+350,000 synthesized cells. Two units bring it nearest the specification's
+285,000 placed instances. Three units are ruled out as well, because they
+give no throughput over two and miss their own requirement (see
+`Throughput`_). ``FILTER_UNITS`` is therefore 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - four units (commit ``afeb562``)
+     - two units
+   * - ``dbf_engine``
+     - 71,515 to 75,575 cells, 13,778 flops
+     - 55,233 cells, 12,738 registers (commit ``f46b67a``)
+   * - ``dbf_cluster`` top
+     - 52,792 cells
+     - 48,027 cells (commit ``27d4082``)
+   * - cluster
+     - near 350,000
+     - about 269,000
+
+The engine's control logic (everything but the filter units and their
+crossbar ports) came to about 38,700 cells at four units, about 2.5 times the
+plan's 15,000, and the top to about twice its 25,000. The difference is
+recorded as row R17 of :doc:`design_review`. It changes no architecture.
 
 Top data flow
 -------------
@@ -490,11 +575,16 @@ valid, the picture row it holds and the last column that row has written. The
 write of block 7 of MB (r, c) sets entry ``r mod 16`` to row r, column c. A
 read of column c for row r is granted when entry ``(r-1) mod 16`` holds row
 r-1 and has written column c, or holds a later row, which has then written
-every column. Row 0 reads nothing. An entry takes a new row only after its
-old row has written its last column, which the engine's output order
-guarantees. Keeping the row number in the entry is what separates row r-1
-from row r+15, which share the slot. All entries are cleared at the picture
-barrier.
+every column. Row 0 reads nothing. Keeping the row number in the entry is
+what separates row r-1 from row r+15, which share the slot. All entries are
+cleared at the picture barrier.
+
+An entry takes a new row only after its old row has written its last column.
+The arbiter cannot see this, because ``ar_wr_`` carries no last-column flag.
+It follows from the engine's write order of `Input, above client and
+output`_ together with delivery rule 3. The arbiter applies every write when
+it arrives and never holds one, because a held write would stop the in-order
+write path behind it.
 
 Reads and writes have separate paths with their own backpressure, so a write
 is accepted while any read waits for its grant. Reads are granted in request
@@ -514,6 +604,15 @@ Register stages
 - The writeback stage is a two-entry skid buffer per engine next to its south
   pins, so that ``wb<e>_`` ports come from flops.
 - ``rst_n`` passes ``dbf_sync2`` and then one register per engine.
+- Each SRAM pair has a register stage of its own next to it, on the macro
+  side of the long wires from the arbiter. Each engine's ``sts_`` and
+  ``cfg_`` signals pass a register stage at its south pins.
+
+The last two stages follow run 1, where the central store reached all 16
+SRAMs over 500 to 700 um and the picture barrier sat 567 um from engine 3
+(row R14 of :doc:`design_review`). A 680 ps cycle carries about 350 um of
+repeated wire at SS. The arbiter's reservations and credits count the added
+cycles, and the picture barrier sees each engine's status one cycle later.
 
 Registers, BIST and TAP
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,16 +672,16 @@ Each wrapper contains three parts:
   ``bist_active`` is high. It lengthens each macro input path by one mux.
 - The collar compares read data against the expected value (inverted for a
   marked macro) and keeps the fail flag until ``bist_clear``.
-- The test bypass drives the read data from scan flops while ``test_mode`` is
-  high. The flops capture the wrapper's write data every cycle. Macro contents
-  are unknown at scan capture, so without the bypass the read crossbar and
-  the above-row response path could not be tested by scan, and BIST compares
-  ahead of them.
+- The test bypass drives the read data with the wrapper's write data while
+  ``test_mode`` is high. Macro contents are unknown at scan capture, so
+  without the bypass the read crossbar and the above-row response path could
+  not be tested by scan, and BIST compares ahead of them.
 
-The bypass costs one 2:1 mux per read data bit, which is counted in the
-RD and above-row read budgets below, and adds 64 flops per bank half (1,024
-per engine) and 128 per above-row macro (2,048 at the top), which the
-instance estimates above do not include.
+The write data already comes from scan flops, so the bypass adds no flop. It
+costs one 2:1 mux per read data bit, which is counted in the RD and above-row
+read budgets below. An earlier form with flops of its own would have added
+1,024 flops per engine and 2,048 at the top (row R15 of
+:doc:`design_review`).
 
 Each macro input needs 50 ps of hold at all corners. The macros' clock pins
 are tapped 20 to 30 ps earlier than the registers around them, so that this
@@ -674,8 +773,8 @@ cluster acts synchronously except the TAP's.
      - resets
    * - ``rst_n``
      - asynchronous
-     - ``dbf_sync2``, then one register per engine, then the engine's port
-       register (``rst``, active high)
+     - ``dbf_sync2``, then one register per engine, which drives the
+       engine's ``rst`` (active high)
      - all ``clk`` logic
    * - ``hresetn``
      - asserted at any time, released synchronously to ``hclk``
@@ -686,15 +785,26 @@ cluster acts synchronously except the TAP's.
      - clears the TAP flops directly
      - TAP
 
-The two flops on ``hresetn`` give all flops of the slave the same reset
-cycle, because an asynchronous assertion would otherwise reach some flops one
-edge before others. The release still takes one stage, so a transfer whose
-address phase is in the first ``hclk`` cycle after the release is accepted.
-A plain two-flop synchronizer would delay the release and lose that
-transfer, and a direct connection would split an assertion across the
-slave. The assertion must last
-two ``hclk`` edges to be seen. What a reset of one domain alone does at the
-ports is given in :doc:`interface`.
+Inside the engine the handshake flops (``pix_ready``, ``ar_rsp_ready`` and
+the output valids) are reset by ``rst`` itself, and the rest of the engine by
+a copy of ``rst`` registered one cycle later. A beat taken at the first edge
+at which ``rst`` is high therefore lands in logic that is not yet in reset,
+and no ready rises before the rest of the engine has left reset. Every beat
+that the engine accepts is accepted by logic out of reset. ``pix_ready``
+rises about three cycles after the engine's ``rst`` falls, within eight
+``clk`` edges of ``rst_n`` rising.
+
+``hresetn`` is sampled by two flops, q1 then q2, and the slave is in reset
+while both hold 0. An asynchronous assertion can leave q1 metastable for a
+cycle, but q2 still holds 1 then and masks it, so no slave flop sees a
+metastable reset and every flop of the slave enters reset in the same cycle.
+A direct connection would split such an assertion across the slave. The
+release is synchronous to ``hclk`` and needs q1 alone, so it takes one
+stage, and a transfer whose address phase is in the first ``hclk`` cycle
+after the release is accepted. A plain two-flop synchronizer would delay the
+release and lose that transfer. ``hresetn`` must be held low for at least two
+``hclk`` rising edges, so that both flops hold 0. What a reset of one domain
+alone does at the ports is given in :doc:`interface`.
 
 Test
 ----
@@ -721,8 +831,27 @@ covers it.
 - Clock gates are ICG cells whose SE pin is ``scan_en``.
 - Shift runs at 100 MHz and its hold closes at SS and FF.
 
-Chain lengths and the shift time per pattern are set from the first scan
-insertion.
+Run 1 stitched the four-unit netlists as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+     - spread
+   * - ``dbf_engine``
+     - 8, each ending in a lockup latch
+     - 1,722 to 1,723
+     - 0.06%
+   * - ``dbf_cluster``
+     - 8, a lockup latch at each of the five partition crossings
+     - 8,186 to 8,187
+     - 0.01%
+
+At 100 MHz the longest cluster chain of run 1 shifts in about 82 us per
+pattern. The two-unit netlist has fewer flops, so its chains are shorter,
+and run 2 gives their lengths.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -756,29 +885,35 @@ That is about 14,000 ``clk`` cycles, under a third of the bound.
 Floorplan
 ---------
 
-All figures in this section are plan figures. They are recomputed from the
-first synthesized area and fixed at RTL freeze.
+The outline is derived from the synthesized area by the rules below. The
+figures are those of run 1, which placed the four-unit netlists of commit
+``afeb562``. Run 2 recomputes the outline from the two-unit netlist by the
+same rules, and it is fixed at RTL freeze. The plan's first outline, engines
+of 156 x 113 um in a 665 x 222 um die, rested on the estimate of 65,000
+instances and is replaced.
 
 Engine
 ~~~~~~
 
-- Cells. 65,000 instances at about 0.1 um2 each give 6,500 um2 of standard
-  cells with taps.
+- Cells. Synthesis gave 10,370 um2 of standard cells, the scan flop swap adds
+  1,004 um2 and the taps 139 um2, so 11,513 um2 in all.
 - Macros. 16 x 8.36 x 28.0 um = 3,745 um2.
-- Core. At 58% utilization, (6,500 + 3,745) / 0.58 = 17,664 um2, so near
-  17,700 um2.
-- Height. The 16 macros stand in four columns of four, 4 x 28.0 = 112 um, so
-  the engine is 113 um high.
-- Width. 17,700 / 113 = 156.6, so the engine is 156 x 113 um (17,628 um2,
-  58.1%).
+- Core. At 58% utilization, (11,513 + 3,745) / 0.58 = 26,307 um2.
+- Height. The 16 macros stand in four columns of four, 4 x 28.0 = 112 um. A
+  2.16 um band of rows under them takes the scan pins and a 1.08 um band
+  lies above them, and the sum is rounded up to an even number of rows, so
+  the engine is 115.560 um high.
+- Width. 26,307 / 115.56 = 227.65 um, rounded up to four sites, so the
+  engine is 227.664 x 115.560 um at 58.0%.
 
 Two macro columns stand near the west edge and two near the east edge. West
 macros are flipped (MY) so that all pin edges face the centre. A bank is the
 two macros stacked in one column. A 12 um channel between the outer and inner
 column of each side holds the outer macros' bank registers and wrappers. The
-four columns and two channels take 57.4 um, which leaves 98.6 um in the centre
-for the crossbars and filter units. ``eng_input`` runs under the north edge,
-and ``eng_output`` and the above-row client run along the south edge.
+four columns and two channels take 57.4 um, which left about 170 um in the
+centre for the crossbars and filter units in run 1. ``eng_input`` runs under
+the north edge, and ``eng_output`` and the above-row client run along the
+south edge.
 
 Engine pins are on M5 on the north and south edges and on M4 on the west and
 east edges. The north edge holds the 258 ``pix_`` pins. The south edge holds
@@ -789,22 +924,27 @@ on the west edge and ``scan_out`` on the east.
 Cluster
 ~~~~~~~
 
-- North band. The top's buffers for ``pix<e>_`` sit in an 8 um band between
-  each die pin and the engine pin below it, because sign-off wants a buffer at
-  every switching port and no top layer but M7 crosses an engine.
-- Engine row. Four engines of 156 um with three 10 um channels take 654 um.
-- Spine. The upper 84 um band holds the 16 SRAMs as eight back-to-back pairs,
-  two under each engine, with 10 um pin channels. The lower 16 um band holds
-  the writeback stages under each engine, the arbiter and BIST sequencers in
-  the middle, and the AHB-Lite, TAP and scan logic at the west end. Engine
-  signals cross the SRAM band in the channels and over the macros on M5 to
-  M7.
-- Die. The height is 8 + 113 + 100 = 221 um, rounded to 222 um, and a 3:1
-  outline gives 665 um of width, 5.5 um beyond the engine row at each end.
-  The die is 665 x 222 um (147,630 um2).
-
-Outside the engines the top has 77,118 um2, of which the SRAMs take 22,472
-um2 and its cells about 2,500 um2.
+- North band. The top's buffers for ``pix<e>_`` sit in an 8.1 um band (8 um
+  rounded up to whole rows) between each die pin and the engine pin below
+  it, because sign-off wants a buffer at every switching port and no top
+  layer but M7 crosses an engine.
+- Engine row. Engines are placed on a 1.728 um pitch common to the sites and
+  the M4 to M7 tracks. The 10 um channel rounds down to 9.072 um, so four
+  engines of 227.664 um with three channels take 937.872 um. Their lower
+  edge is at y = 198.72 um.
+- Spine. The SRAM band holds the 16 SRAMs as eight back-to-back pairs, two
+  under each engine, with 10 um pin channels, at y = 84.48 to 168.48 um. The
+  band below it holds the writeback stages under each engine, the arbiter and
+  BIST sequencers in the middle, and the AHB-Lite, TAP and scan logic at the
+  west end. Engine signals cross the SRAM band in the channels and over the
+  macros on M5 to M7.
+- Gap. A 30.24 um band between the engines and the SRAM band holds the
+  spine logic that serves the engines' south pins and its wiring. A first
+  trial global route with a 4.3 um gap overflowed 4,894 edges.
+- Die. The height is 198.72 + 115.56 + 8.1 = 322.38 um, and a 3:1 outline
+  rounded up to the 1.728 um pitch gives 967.680 um of width, about 15 um
+  beyond the engine row at each end. The die is 967.680 x 322.380 um
+  (3.00:1).
 
 Layers, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -879,9 +1019,31 @@ uncertainty.
      - 6 ns
      - head and tail segments
 
-All port drivers and loads are BUFx4_ASAP7_75t_R and 5 fF. The engine's own
-port budgets follow from the top floorplan. Set from the first top
-floorplan.
+All port drivers and loads are BUFx4_ASAP7_75t_R and 5 fF.
+
+The engine's port budgets are the project's own and stand in the engine's
+SDC. They follow from the top floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine ports
+     - outside, in and out
+     - reason
+   * - ``pix_``
+     - 72% (490 ps)
+     - the top's die-pin budget of 442 ps plus 48 ps for the north-band
+       buffer and its wire
+   * - ``rst``, ``wb_``, ``ar_``, ``bist_``, ``cfg_``, ``sts_``
+     - 50% (340 ps)
+     - register to register with the top's spine, 50 to 150 um away
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 40%
+     - as at the top
+
+One north-band buffer with 10 to 15 um of wire adds about 25 to 30 ps at SS,
+and we take 48 ps for it. That leaves 680 - 490 - 20 = 170 ps inside the
+engine for its port buffer and register.
 
 The RD stage and the above-row read are the paths that the test bypass and
 the early taps change. Both end in a register.
@@ -924,8 +1086,8 @@ Other limits
      - budget
      - measured by
    * - issue loop
-     - 8 cycles or fewer (8 planned)
-     - testbench assertion
+     - 8 cycles or fewer (8 as built)
+     - assertions in the engine
    * - throughput
      - ``48 / FILTER_UNITS + 8`` cycles per MB
      - workload run, ``mb_cycles`` and ``filter_units``
@@ -971,31 +1133,42 @@ every edge, and all 80 macros under BIST. We take 1.2 mW per 1R1W macro and
      - 16 x 1.2 = 19.2 mW
      - 16 x 2.5 = 40 mW
      - 116.8 mW
-   * - full-rate filtering (estimate)
+   * - full-rate filtering, plan (estimate)
      - about 55 mW
      - about 25 mW
      - about 245 mW
+   * - first synthesis, four units, commit ``afeb562`` (estimate)
+     - 158 mW
+     - 90 mW
+     - 722 mW
 
-The filtering figure for an engine assumes 12,000 flops at 1.5 fJ per clock,
-65,000 cells at 15% activity and 1 fJ per toggle, and banks near the BIST
-figure. It is an estimate and is replaced by the first synthesized power
-estimate with the workload run's activity. Set from the first synthesis.
+The plan's filtering figure for an engine assumed 12,000 flops at 1.5 fJ per
+clock, 65,000 cells at 15% activity and 1 fJ per toggle, and banks near the
+BIST figure. The first synthesis replaced it with a power estimate of the
+four-unit netlists under random activity, without a clock tree and with the
+typical-only macro views, so it is an estimate too. It puts an engine at
+about 6 W/mm2 over its run 1 outline (0.158 W on 227.7 x 115.6 um), far above
+the 2.5 to 3 W/mm2 that row R8 of :doc:`design_review` assumed, and the
+cluster at about 2.3 W/mm2 over the run 1 die.
 
-The estimate has three consequences for the split:
+The estimates have three consequences for the split:
 
 - Filtering is the worse load for the cluster as a whole and for the top
-  grid, which carries the current of all four engines (about 1.7 W/mm2 over
-  the die, 3.1 W/mm2 over an engine).
+  grid, which carries the current of all four engines.
 - Under BIST the engine's current gathers in its four macro columns, 5.1
-  W/mm2 over the macros against 1.1 W/mm2 over the engine. The M5 and M6
-  straps over the columns are sized for that, and sign-off's BIST-load
+  W/mm2 over the macros against 0.7 W/mm2 over the run 1 engine. The M5 and
+  M6 straps over the columns are sized for that, and sign-off's BIST-load
   variant checks it.
-- The top carries the whole cluster's current on M8 and M9, so at this
-  density its 1.6% share is the one at risk (row R8 of
-  :doc:`design_review`). The split is the specification's, so a shortfall is
-  met in the grid, with M8 and M9 straps as wide as the pads and M7 straps at
-  each engine's M6 pins. The first synthesized estimate is checked against
-  the split before the grid is drawn.
+- The top carries the whole cluster's current on M8 and M9, so its 1.6%
+  share is the one at risk, and at the first synthesis's density the
+  engine's 0.8% is at risk too. The split is the specification's, so a
+  shortfall is met in the grid, with M8 and M9 straps as wide as the pads
+  and M7 straps at each engine's M6 pins.
+
+The grid drawn in run 1 is the plan's grid, built before any synthesized
+estimate was checked against the split. The split must be checked again with
+the workload run's activity on the two-unit netlist before the grid is final,
+and no IR run has been made yet.
 
 Protocol models
 ---------------

@@ -70,9 +70,10 @@ Decisions
 ---------
 
 - ``FILTER_UNITS`` is set to 2. Four units gave 71,515 to 75,575 engine cells
-  and about 55,000 top cells, so two units bring the cluster nearest the
+  and 52,792 top cells, so two units bring the cluster nearest the
   requirement's 285,000 placed instances, and two units still meet the
-  throughput requirement of 32 cycles per MB (24.05 in the engine bench).
+  throughput requirement of 32 cycles per MB (24.05 in the engine bench at
+  this commit).
 - The top's store gets a register stage at each SRAM pair.
 
 Not checked in this run: clock tree, routing, hold, IR drop and every sign-off

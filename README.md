@@ -21,7 +21,7 @@ routing, GDS and the sign-off command's whole run are still to come.
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.3 | sign-off bench, commit 27d4082 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 24,549 clk cycles (three runs) | bench run bist, RTL |
-| cluster size | nearest 285,000 placed instances | about 270,000 synthesized at 2 units (estimate) | synthesis, commit f46b67a |
+| cluster size | nearest 285,000 placed instances | 269,000 synthesized cells at 2 units (4 x 55,233 + 48,027) | synthesis, commits f46b67a and 27d4082 |
 | engine utilization | 58% | 58.0% at floorplan, 60.4% placed | run 1 |
 | outline | 3:1 | 967.7 x 322.4 um, 3.00:1 | run 1 |
 | SLVT | 28% of cells or fewer | 12.4% (engine), 0.2% (top) | run 1 |
