@@ -264,8 +264,9 @@ module dbf_engine #(
   logic [FU-1:0]       filter_valid;
   logic [FU-1:0]       filter_chroma;
   logic [FU*12-1:0]    filter_bs;
-  logic [FU*6-1:0]     filter_index_a;
-  logic [FU*6-1:0]     filter_index_b;
+  logic [FU*8-1:0]     filter_alpha;
+  logic [FU*5-1:0]     filter_beta;
+  logic [FU*20-1:0]    filter_tc0;
   logic [FU-1:0]       filter_out_valid;
   logic [FU-1:0]       write_valid;
   logic [FU*3-1:0]     write_p_bank;
@@ -310,8 +311,9 @@ module dbf_engine #(
     .filter_valid(filter_valid),
     .filter_chroma(filter_chroma),
     .filter_bs(filter_bs),
-    .filter_index_a(filter_index_a),
-    .filter_index_b(filter_index_b),
+    .filter_alpha(filter_alpha),
+    .filter_beta(filter_beta),
+    .filter_tc0(filter_tc0),
     .filter_out_valid(filter_out_valid),
     .write_valid(write_valid),
     .write_p_bank(write_p_bank),
@@ -374,8 +376,9 @@ module dbf_engine #(
       .in_valid(filter_valid[u]),
       .in_chroma(filter_chroma[u]),
       .in_bs(filter_bs[12*u +: 12]),
-      .in_index_a(filter_index_a[6*u +: 6]),
-      .in_index_b(filter_index_b[6*u +: 6]),
+      .in_alpha(filter_alpha[8*u +: 8]),
+      .in_beta(filter_beta[5*u +: 5]),
+      .in_tc0(filter_tc0[20*u +: 20]),
       .in_p(unit_p[128*u +: 128]),
       .in_q(unit_q[128*u +: 128]),
       .out_valid(filter_out_valid[u]),

@@ -413,4 +413,71 @@ package dbf_pkg;
     end
   endfunction
 
+  // FILTER THRESHOLDS
+  // Tables 8-16 and 8-17 of the standard, padded to 64 entries with the
+  // values of index 51 so that no index reads outside a table.
+  localparam logic [7:0] ALPHA_TABLE [64] = '{
+    8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,
+    8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,   8'd0,
+    8'd4,   8'd4,   8'd5,   8'd6,   8'd7,   8'd8,   8'd9,   8'd10,
+    8'd12,  8'd13,  8'd15,  8'd17,  8'd20,  8'd22,  8'd25,  8'd28,
+    8'd32,  8'd36,  8'd40,  8'd45,  8'd50,  8'd56,  8'd63,  8'd71,
+    8'd80,  8'd90,  8'd101, 8'd113, 8'd127, 8'd144, 8'd162, 8'd182,
+    8'd203, 8'd226, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255,
+    8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255, 8'd255
+  };
+
+  localparam logic [4:0] BETA_TABLE [64] = '{
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd2,  5'd2,  5'd2,  5'd3,  5'd3,  5'd3,  5'd3,  5'd4,
+    5'd4,  5'd4,  5'd6,  5'd6,  5'd7,  5'd7,  5'd8,  5'd8,
+    5'd9,  5'd9,  5'd10, 5'd10, 5'd11, 5'd11, 5'd12, 5'd12,
+    5'd13, 5'd13, 5'd14, 5'd14, 5'd15, 5'd15, 5'd16, 5'd16,
+    5'd17, 5'd17, 5'd18, 5'd18, 5'd18, 5'd18, 5'd18, 5'd18,
+    5'd18, 5'd18, 5'd18, 5'd18, 5'd18, 5'd18, 5'd18, 5'd18
+  };
+
+  localparam logic [4:0] TC0_BS1_TABLE [64] = '{
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd1,
+    5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,
+    5'd1,  5'd2,  5'd2,  5'd2,  5'd2,  5'd3,  5'd3,  5'd3,
+    5'd4,  5'd4,  5'd4,  5'd5,  5'd6,  5'd6,  5'd7,  5'd8,
+    5'd9,  5'd10, 5'd11, 5'd13, 5'd13, 5'd13, 5'd13, 5'd13,
+    5'd13, 5'd13, 5'd13, 5'd13, 5'd13, 5'd13, 5'd13, 5'd13
+  };
+
+  localparam logic [4:0] TC0_BS2_TABLE [64] = '{
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd1,  5'd1,  5'd1,
+    5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd2,
+    5'd2,  5'd2,  5'd2,  5'd3,  5'd3,  5'd3,  5'd4,  5'd4,
+    5'd5,  5'd5,  5'd6,  5'd7,  5'd8,  5'd8,  5'd10, 5'd11,
+    5'd12, 5'd13, 5'd15, 5'd17, 5'd17, 5'd17, 5'd17, 5'd17,
+    5'd17, 5'd17, 5'd17, 5'd17, 5'd17, 5'd17, 5'd17, 5'd17
+  };
+
+  localparam logic [4:0] TC0_BS3_TABLE [64] = '{
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,  5'd0,
+    5'd0,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,  5'd1,
+    5'd1,  5'd1,  5'd1,  5'd2,  5'd2,  5'd2,  5'd2,  5'd3,
+    5'd3,  5'd3,  5'd4,  5'd4,  5'd4,  5'd5,  5'd6,  5'd6,
+    5'd7,  5'd8,  5'd9,  5'd10, 5'd11, 5'd13, 5'd14, 5'd16,
+    5'd18, 5'd20, 5'd23, 5'd25, 5'd25, 5'd25, 5'd25, 5'd25,
+    5'd25, 5'd25, 5'd25, 5'd25, 5'd25, 5'd25, 5'd25, 5'd25
+  };
+
+  // tC0 of a line, for bS 1 to 3. Lines of bS 0 and 4 never use it.
+  function automatic logic [4:0] tc0_value(input logic [5:0] index_a, input logic [2:0] bs);
+    case (bs[1:0])
+      2'd1: tc0_value = TC0_BS1_TABLE[index_a];
+      2'd2: tc0_value = TC0_BS2_TABLE[index_a];
+      default: tc0_value = TC0_BS3_TABLE[index_a];
+    endcase
+  endfunction
+
 endpackage

@@ -45,8 +45,9 @@ module eng_scoreboard
   output logic [FILTER_UNITS-1:0]    filter_valid,
   output logic [FILTER_UNITS-1:0]    filter_chroma,
   output logic [FILTER_UNITS*12-1:0] filter_bs,
-  output logic [FILTER_UNITS*6-1:0]  filter_index_a,
-  output logic [FILTER_UNITS*6-1:0]  filter_index_b,
+  output logic [FILTER_UNITS*8-1:0]  filter_alpha,
+  output logic [FILTER_UNITS*5-1:0]  filter_beta,
+  output logic [FILTER_UNITS*20-1:0] filter_tc0,
   input  logic [FILTER_UNITS-1:0]    filter_out_valid,
 
   output logic [FILTER_UNITS-1:0]    write_valid,
@@ -611,9 +612,9 @@ module eng_scoreboard
 
   assign writeback = tag_wr;
 
-  // QP AND INDICES
-  // RA maps chroma QP_Y through the QPc table, RD averages and adds the
-  // filter offsets.
+  // QP AND THRESHOLDS
+  // RA maps chroma QP_Y through the QPc table. RD averages, adds the filter
+  // offsets and looks up alpha, beta and tC0.
   function automatic logic [5:0] clip_qp(input logic signed [7:0] value);
     if (value < 0) begin
       clip_qp = 6'd0;
@@ -670,12 +671,25 @@ module eng_scoreboard
     end
   end
 
+  // The thresholds depend on the indices and bS alone, so they are looked up
+  // here and the filter unit starts from alpha, beta and tC0.
+  function automatic logic [5:0] filter_index(input logic [5:0] qp_p, input logic [5:0] qp_q, input logic [4:0] offset);
+    logic signed [8:0] sum;
+    sum = $signed({3'd0, qp_p}) + $signed({3'd0, qp_q}) + 9'sd1 + $signed({{3{offset[4]}}, offset, 1'b0});
+    filter_index = clip_qp(sum[8:1]);
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic [6:0] average;
+    logic [5:0] index_a;
+    logic [5:0] index_b;
     for (int u = 0; u < FU; u++) begin
-      average = (7'(qp_p_rd[u]) + 7'(qp_q_rd[u]) + 7'd1) >> 1;
-      filter_index_a[6*u +: 6] <= clip_qp($signed({1'b0, average}) + $signed({{3{offset_a_rd[4]}}, offset_a_rd}));
-      filter_index_b[6*u +: 6] <= clip_qp($signed({1'b0, average}) + $signed({{3{offset_b_rd[4]}}, offset_b_rd}));
+      index_a = filter_index(qp_p_rd[u], qp_q_rd[u], offset_a_rd);
+      index_b = filter_index(qp_p_rd[u], qp_q_rd[u], offset_b_rd);
+      filter_alpha[8*u +: 8] <= ALPHA_TABLE[index_a];
+      filter_beta[5*u +: 5] <= BETA_TABLE[index_b];
+      for (int l = 0; l < 4; l++) begin
+        filter_tc0[20*u + 5*l +: 5] <= tc0_value(index_a, bs_rd[u][3*l +: 3]);
+      end
       filter_chroma[u] <= chroma_rd[u];
       filter_bs[12*u +: 12] <= bs_rd[u];
     end

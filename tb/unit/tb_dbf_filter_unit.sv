@@ -8,8 +8,9 @@ module tb_dbf_filter_unit;
   logic         in_valid = 1'b0;
   logic         in_chroma = 1'b0;
   logic [11:0]  in_bs = '0;
-  logic [5:0]   in_index_a = '0;
-  logic [5:0]   in_index_b = '0;
+  logic [7:0]   in_alpha = '0;
+  logic [4:0]   in_beta = '0;
+  logic [19:0]  in_tc0 = '0;
   logic [127:0] in_p = '0;
   logic [127:0] in_q = '0;
   logic         out_valid;
@@ -22,8 +23,9 @@ module tb_dbf_filter_unit;
     .in_valid   (in_valid),
     .in_chroma  (in_chroma),
     .in_bs      (in_bs),
-    .in_index_a (in_index_a),
-    .in_index_b (in_index_b),
+    .in_alpha   (in_alpha),
+    .in_beta    (in_beta),
+    .in_tc0     (in_tc0),
     .in_p       (in_p),
     .in_q       (in_q),
     .out_valid  (out_valid),
@@ -219,8 +221,11 @@ module tb_dbf_filter_unit;
     in_valid <= 1'b1;
     in_chroma <= chroma;
     in_bs <= bs_bits;
-    in_index_a <= 6'(index_a);
-    in_index_b <= 6'(index_b);
+    in_alpha <= 8'(alpha_of(index_a));
+    in_beta <= 5'(beta_of(index_b));
+    for (int l = 0; l < 4; l++) begin
+      in_tc0[5*l +: 5] <= 5'(tc0_of(index_a, int'(bs_bits[3*l +: 3])));
+    end
     in_p <= p_bits;
     in_q <= q_bits;
     @(posedge clk);
@@ -276,6 +281,205 @@ module tb_dbf_filter_unit;
     drive(p_bits, q_bits, bs_bits, chroma, index_a, index_b);
   endtask
 
+  // THRESHOLD LINES
+  // A line is built so that one quantity sits a chosen distance from its
+  // limit, with the other conditions of filterSamplesFlag met where they can
+  // be. Lines that can't be built are left flat.
+  typedef enum int {
+    EDGE_ALPHA,
+    EDGE_P1_BETA,
+    EDGE_Q1_BETA,
+    EDGE_P2_BETA,
+    EDGE_Q2_BETA,
+    EDGE_STRONG,
+    EDGE_DELTA,
+    EDGE_P1_DELTA,
+    EDGE_Q1_DELTA
+  } edge_kind_t;
+
+  int unbuilt_lines = 0;
+
+  function automatic int small_step(int beta);
+    return (beta > 1) ? $urandom_range(0, beta - 1) : 0;
+  endfunction
+
+  function automatic bit in_range(int value);
+    return value >= 0 && value <= 255;
+  endfunction
+
+  function automatic int normal_delta(int p_in [4], int q_in [4]);
+    return (((q_in[0] - p_in[0]) * 4) + (p_in[1] - q_in[1]) + 4) >>> 3;
+  endfunction
+
+  function automatic int side_delta(int x2, int x1, int p0, int q0);
+    return (x2 + ((p0 + q0 + 1) >> 1) - (x1 * 2)) >>> 1;
+  endfunction
+
+  task automatic threshold_line(input edge_kind_t kind, input int target, input int alpha, input int beta,
+                                output int p_out [4], output int q_out [4]);
+    int p_try [4];
+    int q_try [4];
+    int sign;
+    bit found;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+      sign = ($urandom_range(0, 1) == 1) ? 1 : -1;
+      p_try[0] = $urandom_range(0, 255);
+      q_try[0] = p_try[0] + sign * ((alpha > 1) ? $urandom_range(0, alpha - 1) : 0);
+      p_try[1] = p_try[0] + (($urandom_range(0, 1) == 1) ? 1 : -1) * small_step(beta);
+      q_try[1] = q_try[0] + (($urandom_range(0, 1) == 1) ? 1 : -1) * small_step(beta);
+      p_try[2] = p_try[0] + (($urandom_range(0, 1) == 1) ? 1 : -1) * $urandom_range(0, beta + 1);
+      q_try[2] = q_try[0] + (($urandom_range(0, 1) == 1) ? 1 : -1) * $urandom_range(0, beta + 1);
+      p_try[3] = p_try[2] + $urandom_range(0, 8) - 4;
+      q_try[3] = q_try[2] + $urandom_range(0, 8) - 4;
+      case (kind)
+        EDGE_ALPHA: q_try[0] = p_try[0] + sign * target;
+        EDGE_P1_BETA: p_try[1] = p_try[0] + sign * target;
+        EDGE_Q1_BETA: q_try[1] = q_try[0] + sign * target;
+        EDGE_P2_BETA: p_try[2] = p_try[0] + sign * target;
+        EDGE_Q2_BETA: q_try[2] = q_try[0] + sign * target;
+        EDGE_STRONG: q_try[0] = p_try[0] + sign * target;
+        default: ;
+      endcase
+      found = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        found = found && in_range(p_try[i]) && in_range(q_try[i]);
+      end
+      case (kind)
+        EDGE_DELTA: found = found && normal_delta(p_try, q_try) == target;
+        EDGE_P1_DELTA: found = found && side_delta(p_try[2], p_try[1], p_try[0], q_try[0]) == target;
+        EDGE_Q1_DELTA: found = found && side_delta(q_try[2], q_try[1], p_try[0], q_try[0]) == target;
+        default: ;
+      endcase
+    end
+    if (found) begin
+      p_out = p_try;
+      q_out = q_try;
+    end else begin
+      p_out = '{100, 100, 100, 100};
+      q_out = '{100, 100, 100, 100};
+      unbuilt_lines++;
+    end
+  endtask
+
+  // One segment per kind and index, with the four lines at four distances
+  // from the limit and random bS of 1 to 4
+  task automatic threshold_segment(input edge_kind_t kind, input int index_a, input int index_b, input bit chroma);
+    logic [127:0] p_bits;
+    logic [127:0] q_bits;
+    logic [11:0]  bs_bits;
+    int alpha;
+    int beta;
+    int tc0;
+    int target;
+    int p_line [4];
+    int q_line [4];
+    alpha = alpha_of(index_a);
+    beta = beta_of(index_b);
+    for (int l = 0; l < 4; l++) begin
+      bs_bits[3*l +: 3] = 3'((kind == EDGE_STRONG) ? 4 : $urandom_range(1, 4));
+      if (kind >= EDGE_DELTA) begin
+        bs_bits[3*l +: 3] = 3'($urandom_range(1, 3));
+      end
+      tc0 = tc0_of(index_a, int'(bs_bits[3*l +: 3]));
+      case (kind)
+        EDGE_ALPHA: target = alpha - 2 + l;
+        EDGE_STRONG: target = (alpha >> 2) + l;
+        EDGE_DELTA: target = (($urandom_range(0, 1) == 1) ? 1 : -1) * (tc0 + l);
+        EDGE_P1_DELTA, EDGE_Q1_DELTA: target = (($urandom_range(0, 1) == 1) ? 1 : -1) * (tc0 + l - 1);
+        default: target = beta - 2 + l;
+      endcase
+      threshold_line(kind, (target < 0 && kind < EDGE_DELTA) ? 0 : target, alpha, beta, p_line, q_line);
+      for (int i = 0; i < 4; i++) begin
+        p_bits[8*(4*l+i) +: 8] = 8'(p_line[i]);
+        q_bits[8*(4*l+i) +: 8] = 8'(q_line[i]);
+      end
+    end
+    drive(p_bits, q_bits, bs_bits, chroma, index_a, index_b);
+  endtask
+
+  // Lines at the rails whose delta passes tC, so that the clipped result
+  // also saturates: line 0 lifts p0, line 1 lowers p0, line 2 lifts q0 and
+  // line 3 lowers q0. A large beta against a small tC0 needs indexB above
+  // indexA.
+  task automatic rail_segment(input int index_a, input int index_b, input bit chroma);
+    logic [127:0] p_bits;
+    logic [127:0] q_bits;
+    logic [11:0]  bs_bits;
+    int alpha;
+    int beta;
+    int rail;
+    int step;
+    int p_line [4];
+    int q_line [4];
+    alpha = alpha_of(index_a);
+    beta = beta_of(index_b);
+    for (int l = 0; l < 4; l++) begin
+      bs_bits[3*l +: 3] = 3'($urandom_range(1, 3));
+      rail = $urandom_range(0, 3);
+      step = $urandom_range(0, (alpha > 4) ? 3 : alpha - 1);
+      case (l)
+        0: begin
+          p_line[0] = 255 - rail;
+          q_line[0] = clip3(0, 255, p_line[0] + step);
+          p_line[1] = clip3(0, 255, p_line[0] + beta - 1);
+          q_line[1] = clip3(0, 255, q_line[0] - beta + 1);
+        end
+        1: begin
+          p_line[0] = rail;
+          q_line[0] = clip3(0, 255, p_line[0] - step);
+          p_line[1] = clip3(0, 255, p_line[0] - beta + 1);
+          q_line[1] = clip3(0, 255, q_line[0] + beta - 1);
+        end
+        2: begin
+          q_line[0] = 255 - rail;
+          p_line[0] = clip3(0, 255, q_line[0] + step);
+          p_line[1] = clip3(0, 255, p_line[0] - beta + 1);
+          q_line[1] = clip3(0, 255, q_line[0] + beta - 1);
+        end
+        default: begin
+          q_line[0] = rail;
+          p_line[0] = clip3(0, 255, q_line[0] - step);
+          p_line[1] = clip3(0, 255, p_line[0] + beta - 1);
+          q_line[1] = clip3(0, 255, q_line[0] - beta + 1);
+        end
+      endcase
+      p_line[2] = clip3(0, 255, p_line[0] + $urandom_range(0, 2 * beta) - beta);
+      q_line[2] = clip3(0, 255, q_line[0] + $urandom_range(0, 2 * beta) - beta);
+      p_line[3] = p_line[2];
+      q_line[3] = q_line[2];
+      for (int i = 0; i < 4; i++) begin
+        p_bits[8*(4*l+i) +: 8] = 8'(p_line[i]);
+        q_bits[8*(4*l+i) +: 8] = 8'(q_line[i]);
+      end
+    end
+    drive(p_bits, q_bits, bs_bits, chroma, index_a, index_b);
+  endtask
+
+  // TABLES OF THE DESCRIPTOR PIPELINE
+  // The engine looks the thresholds up in dbf_pkg before the filter unit, so
+  // those tables are held to the model here.
+  task automatic check_tables();
+    for (int index = 0; index < 64; index++) begin
+      int model_index;
+      model_index = (index > 51) ? 51 : index;
+      if (int'(dbf_pkg::ALPHA_TABLE[index]) != alpha_of(model_index)) begin
+        $error("alpha table at %0d: %0d", index, dbf_pkg::ALPHA_TABLE[index]);
+        errors++;
+      end
+      if (int'(dbf_pkg::BETA_TABLE[index]) != beta_of(model_index)) begin
+        $error("beta table at %0d: %0d", index, dbf_pkg::BETA_TABLE[index]);
+        errors++;
+      end
+      for (int bs = 1; bs <= 3; bs++) begin
+        if (int'(dbf_pkg::tc0_value(6'(index), 3'(bs))) != tc0_of(model_index, bs)) begin
+          $error("tC0 table at %0d, bS %0d: %0d", index, bs, dbf_pkg::tc0_value(6'(index), 3'(bs)));
+          errors++;
+        end
+      end
+    end
+  endtask
+
   // CHECKER
   logic [1:0] valid_delay = '0;
 
@@ -311,6 +515,7 @@ module tb_dbf_filter_unit;
   initial begin
     logic [127:0] p_bits;
     logic [127:0] q_bits;
+    check_tables();
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     @(posedge clk);
@@ -342,6 +547,20 @@ module tb_dbf_filter_unit;
     drive(p_bits, q_bits, {4{3'd2}}, 1'b0, 40, 40);
     drive(p_bits, q_bits, {4{3'd4}}, 1'b0, 40, 40);
 
+    // Every threshold at every index that filters, luma and chroma
+    for (int index = 16; index <= 51; index++) begin
+      for (int kind = EDGE_ALPHA; kind <= EDGE_Q1_DELTA; kind++) begin
+        threshold_segment(edge_kind_t'(kind), index, index, 1'b0);
+        threshold_segment(edge_kind_t'(kind), index, index, 1'b1);
+      end
+      threshold_segment(EDGE_ALPHA, index, $urandom_range(16, 51), 1'b0);
+      threshold_segment(EDGE_DELTA, index, $urandom_range(16, 51), 1'b0);
+      for (int index_b = index; index_b <= 51; index_b += 3) begin
+        rail_segment(index, index_b, 1'b0);
+        rail_segment(index, index_b, 1'b1);
+      end
+    end
+
     // Random segments, with gaps in valid
     for (int n = 0; n < RANDOM_VECTORS; n++) begin
       random_segment();
@@ -356,6 +575,7 @@ module tb_dbf_filter_unit;
     for (int k = 0; k < 12; k++) begin
       $display("lines %s: %0d", category_name[k], category_count[k]);
     end
+    $display("threshold lines that could not be built: %0d", unbuilt_lines);
     $display("segments checked %0d, errors %0d", checked, errors);
     if (errors != 0) begin
       $fatal(1, "FAIL");
