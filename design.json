@@ -28,6 +28,8 @@
     "rtl/top_clk_regs.sv",
     "rtl/top_arbiter.sv",
     "rtl/top_head_queue.sv",
+    "rtl/top_status_stage.sv",
+    "rtl/top_pair_stage.sv",
     "rtl/top_above_store.sv",
     "rtl/top_picture_barrier.sv",
     "rtl/dbf_cluster.sv"

@@ -56,10 +56,11 @@ module dbf_cluster (
 );
 
   // RESETS
-  // Each region of the top logic has its own copy of the reset register:
-  // 0 engine configuration and status, 1 spine slices, 2 above-row store,
-  // 3 writeback stages, 4 register block, 5 BIST.
-  logic [5:0] top_rst;
+  // Each central region has its own copy of the reset register: 0 engine
+  // status and the picture barrier, 1 above-row store, 2 register block,
+  // 3 BIST. The spine slices, the writeback stages and the status stages at
+  // the pins take their engine's copy, which is placed near them.
+  logic [3:0] top_rst;
   logic [3:0] engine_rst;
 
   top_reset u_reset (
@@ -289,35 +290,63 @@ module dbf_cluster (
     .bist_fail     (eng_bist_fail[3])
   );
 
-  // ENGINE CONFIGURATION
+  // ENGINE STATUS AND CONFIGURATION
+  // Two stages between each engine and the central logic: one at the
+  // engine's south pins and one halfway along the spine, so that the status
+  // of engines 0 and 3 crosses about 500 um in two cycles. quiet says that
+  // no above-row transfer is waiting at the engine's ports, seen there.
   logic       enable_sync;
   logic [3:0] pic_id;
-
-  always_ff @(posedge clk) begin
-    if (top_rst[0]) begin
-      cfg_enable <= 4'd0;
-      cfg_pic_id <= '0;
-    end else begin
-      cfg_enable <= {4{enable_sync}};
-      cfg_pic_id <= {4{pic_id}};
-    end
-  end
-
-  // ENGINE STATUS
   logic [3:0] sts_idle;
+  logic [3:0] sts_quiet;
   logic [3:0] sts_mb_done;
   logic [3:0] sts_last_done;
 
-  always_ff @(posedge clk) begin
-    if (top_rst[0]) begin
-      sts_idle <= 4'hF;
-      sts_mb_done <= 4'd0;
-      sts_last_done <= 4'd0;
-    end else begin
-      sts_idle <= eng_sts_idle;
-      sts_mb_done <= eng_sts_mb_done;
-      sts_last_done <= eng_sts_last_done;
-    end
+  for (genvar e = 0; e < 4; e++) begin : gen_status
+    logic       pin_idle;
+    logic       pin_quiet;
+    logic       pin_mb_done;
+    logic       pin_last_done;
+    logic       spine_enable;
+    logic [3:0] spine_pic_id;
+    logic       engine_quiet;
+
+    assign engine_quiet = !eng_wr_valid[e] && !eng_rd_valid[e] && !eng_rsp_valid[e];
+
+    // Reset with its engine, whose reset register is placed alike.
+    top_status_stage u_status_stage (
+      .clk              (clk),
+      .rst              (engine_rst[e]),
+      .sts_idle_in      (eng_sts_idle[e]),
+      .sts_quiet_in     (engine_quiet),
+      .sts_mb_done_in   (eng_sts_mb_done[e]),
+      .sts_last_done_in (eng_sts_last_done[e]),
+      .sts_idle         (pin_idle),
+      .sts_quiet        (pin_quiet),
+      .sts_mb_done      (pin_mb_done),
+      .sts_last_done    (pin_last_done),
+      .cfg_enable_in    (spine_enable),
+      .cfg_pic_id_in    (spine_pic_id),
+      .cfg_enable       (cfg_enable[e]),
+      .cfg_pic_id       (cfg_pic_id[e])
+    );
+
+    top_status_stage u_status_spine (
+      .clk              (clk),
+      .rst              (top_rst[0]),
+      .sts_idle_in      (pin_idle),
+      .sts_quiet_in     (pin_quiet),
+      .sts_mb_done_in   (pin_mb_done),
+      .sts_last_done_in (pin_last_done),
+      .sts_idle         (sts_idle[e]),
+      .sts_quiet        (sts_quiet[e]),
+      .sts_mb_done      (sts_mb_done[e]),
+      .sts_last_done    (sts_last_done[e]),
+      .cfg_enable_in    (enable_sync),
+      .cfg_pic_id_in    (pic_id),
+      .cfg_enable       (spine_enable),
+      .cfg_pic_id       (spine_pic_id)
+    );
   end
 
   // SPINE SLICES
@@ -343,7 +372,7 @@ module dbf_cluster (
       .WIDTH (149)
     ) u_wr_slice (
       .clk       (clk),
-      .rst       (top_rst[1]),
+      .rst       (engine_rst[e]),
       .in_valid  (eng_wr_valid[e]),
       .in_ready  (eng_wr_ready[e]),
       .in_data   ({eng_wr_row[e], eng_wr_col[e], eng_wr_block[e], eng_wr_data[e]}),
@@ -356,7 +385,7 @@ module dbf_cluster (
       .WIDTH (22)
     ) u_rd_slice (
       .clk       (clk),
-      .rst       (top_rst[1]),
+      .rst       (engine_rst[e]),
       .in_valid  (eng_rd_valid[e]),
       .in_ready  (eng_rd_ready[e]),
       .in_data   ({eng_rd_row[e], eng_rd_col[e], eng_rd_tag[e]}),
@@ -369,7 +398,7 @@ module dbf_cluster (
       .WIDTH (135)
     ) u_rsp_slice (
       .clk       (clk),
-      .rst       (top_rst[1]),
+      .rst       (engine_rst[e]),
       .in_valid  (spine_rsp_valid[e]),
       .in_ready  (spine_rsp_ready[e]),
       .in_data   ({spine_rsp_tag[e], spine_rsp_block[e], spine_rsp_data[e]}),
@@ -393,7 +422,7 @@ module dbf_cluster (
 
   top_above_store u_above_store (
     .clk         (clk),
-    .rst         (top_rst[2]),
+    .rst         (top_rst[1]),
     .test_mode   (test_mode),
     .clear       (picture_clear),
     .wr_valid    (spine_wr_valid),
@@ -424,10 +453,15 @@ module dbf_cluster (
   );
 
   // PICTURE BARRIER
+  // The engines' view is two cycles old and the store's is current. A write
+  // that has left an engine's ports is therefore seen in the spine or the
+  // store, and one still at the ports is seen in quiet. A response on its
+  // way back is counted by its engine, which is busy until it arrives, and
+  // by the response slices, which are seen here as well.
   logic paths_idle;
   logic picture_done;
 
-  assign paths_idle = store_idle && !(|eng_wr_valid) && !(|eng_rd_valid) && !(|eng_rsp_valid);
+  assign paths_idle = store_idle && (&sts_quiet) && !(|eng_rsp_valid);
 
   top_picture_barrier u_picture_barrier (
     .clk           (clk),
@@ -449,13 +483,15 @@ module dbf_cluster (
     .COPY_BITS (16)
   ) u_wb_skid0 (
     .clk       (clk),
-    .rst       (top_rst[3]),
+    .rst       (engine_rst[0]),
     .in_valid  (eng_wb_valid[0]),
     .in_ready  (eng_wb_ready[0]),
     .in_data   ({eng_wb_pos[0], eng_wb_data[0]}),
     .out_valid (wb0_valid),
     .out_ready (wb0_ready),
-    .out_data  ({wb0_pos, wb0_data})
+    .out_data  ({wb0_pos, wb0_data}),
+    .next_keep (),
+    .next_pop  ()
   );
 
   top_head_queue #(
@@ -463,13 +499,15 @@ module dbf_cluster (
     .COPY_BITS (16)
   ) u_wb_skid1 (
     .clk       (clk),
-    .rst       (top_rst[3]),
+    .rst       (engine_rst[1]),
     .in_valid  (eng_wb_valid[1]),
     .in_ready  (eng_wb_ready[1]),
     .in_data   ({eng_wb_pos[1], eng_wb_data[1]}),
     .out_valid (wb1_valid),
     .out_ready (wb1_ready),
-    .out_data  ({wb1_pos, wb1_data})
+    .out_data  ({wb1_pos, wb1_data}),
+    .next_keep (),
+    .next_pop  ()
   );
 
   top_head_queue #(
@@ -477,13 +515,15 @@ module dbf_cluster (
     .COPY_BITS (16)
   ) u_wb_skid2 (
     .clk       (clk),
-    .rst       (top_rst[3]),
+    .rst       (engine_rst[2]),
     .in_valid  (eng_wb_valid[2]),
     .in_ready  (eng_wb_ready[2]),
     .in_data   ({eng_wb_pos[2], eng_wb_data[2]}),
     .out_valid (wb2_valid),
     .out_ready (wb2_ready),
-    .out_data  ({wb2_pos, wb2_data})
+    .out_data  ({wb2_pos, wb2_data}),
+    .next_keep (),
+    .next_pop  ()
   );
 
   top_head_queue #(
@@ -491,13 +531,15 @@ module dbf_cluster (
     .COPY_BITS (16)
   ) u_wb_skid3 (
     .clk       (clk),
-    .rst       (top_rst[3]),
+    .rst       (engine_rst[3]),
     .in_valid  (eng_wb_valid[3]),
     .in_ready  (eng_wb_ready[3]),
     .in_data   ({eng_wb_pos[3], eng_wb_data[3]}),
     .out_valid (wb3_valid),
     .out_ready (wb3_ready),
-    .out_data  ({wb3_pos, wb3_data})
+    .out_data  ({wb3_pos, wb3_data}),
+    .next_keep (),
+    .next_pop  ()
   );
 
   // REGISTER BLOCK
@@ -536,7 +578,7 @@ module dbf_cluster (
 
   top_clk_regs u_clk_regs (
     .clk          (clk),
-    .rst          (top_rst[4]),
+    .rst          (top_rst[2]),
     .clk_req      (clk_req),
     .clk_select   (clk_select),
     .clk_ack      (clk_ack),
@@ -559,7 +601,7 @@ module dbf_cluster (
 
   top_bist_ctrl u_bist_ctrl (
     .clk           (clk),
-    .rst           (top_rst[5]),
+    .rst           (top_rst[3]),
     .start_req     (bist_start_req),
     .start_ack     (bist_start_ack),
     .inject        (bist_inject),

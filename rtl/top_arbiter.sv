@@ -7,9 +7,10 @@ module top_arbiter (
   output logic [3:0]         wr_ready,
   input  logic [3:0][8:0]    wr_row,
   input  logic [3:0][8:0]    wr_col,
-  input  logic [3:0][2:0]    wr_block,
   input  logic [3:0][127:0]  wr_data,
   input  logic [3:0][15:0]   wr_macro,     // one-hot macro of the write head
+  input  logic [3:0][15:0]   wr_next_keep, // one-hot macro of the next head, kept or taken
+  input  logic [3:0][15:0]   wr_next_pop,
   input  logic [3:0]         rd_valid,
   output logic [3:0]         rd_ready,
   input  logic [3:0][8:0]    rd_row,
@@ -21,17 +22,26 @@ module top_arbiter (
   output logic [3:0][3:0]    rsp_tag,
   output logic [3:0][2:0]    rsp_block,
   output logic [3:0][127:0]  rsp_data,
-  output logic [15:0]        mem_en,
-  output logic [15:0]        mem_we,
-  output logic [15:0][7:0]   mem_addr,
-  output logic [15:0][127:0] mem_wdata,
-  input  logic [15:0][127:0] mem_rdata,
+  output logic [15:0][3:0]   write_select, // engine whose write each macro takes
+  output logic [15:0][3:0]   read_select,
+  output logic [3:0][127:0]  issue_wdata,
+  output logic [3:0][7:0]    issue_waddr,
+  output logic [3:0][7:0]    issue_raddr,
+  input  logic [15:0][127:0] read_data,    // registered beside each pair
   output logic               idle
 );
 
-  // Three entries allow three grants in every four cycles, about twice the
-  // rate at which an engine reads at four filter units.
-  localparam int RSP_DEPTH = 3;
+  // MACRO PIPELINE
+  // A grant is registered here, then again beside its SRAM pair, and the
+  // macro takes it in the cycle after. The read data is registered beside
+  // the pair before it comes back, so it reaches the response buffer four
+  // cycles after the grant. The buffer holds one entry more than the read
+  // latency, so that an engine that takes every response keeps five grants
+  // in every six cycles.
+  localparam int ISSUE_STAGES = 2;
+  localparam int RETURN_STAGES = 1;
+  localparam int READ_LATENCY = ISSUE_STAGES + 1 + RETURN_STAGES;
+  localparam int RSP_DEPTH = READ_LATENCY + 1;
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
     logic [3:0] grant;
@@ -127,6 +137,30 @@ module top_arbiter (
     assign rd_ready[e] = !seq_active[e] && (rule_stage[e] == 2'd2) && above_written_q[e];
   end
 
+  // WRITE FLAGS
+  // Each write head's macro is registered from the queue's next head, so
+  // that the writes-first decision starts from flops. The late grant only
+  // chooses between the two prepared values.
+  logic [3:0][15:0] write_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_flag <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        write_flag[e] <= wr_ready[e] ? wr_next_pop[e] : wr_next_keep[e];
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : gen_flag_check
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        write_flag_head: assert (write_flag[e] == (wr_valid[e] ? wr_macro[e] : 16'd0));
+      end
+    end
+  end
+
   // MACRO ARBITRATION
   // Reads and writes are arbitrated apart, and the write heads only choose
   // between the two results. The read side then comes from registers alone.
@@ -134,7 +168,6 @@ module top_arbiter (
   logic [15:0][3:0] read_request;
   logic [15:0][3:0] write_pick;
   logic [15:0][3:0] read_pick;
-  logic [15:0][3:0] pick;
   logic [15:0]      pick_write;
   logic [15:0][1:0] pointer;
   logic [3:0]       read_room;
@@ -145,7 +178,7 @@ module top_arbiter (
 
   for (genvar m = 0; m < 16; m++) begin : gen_macro_pick
     for (genvar e = 0; e < 4; e++) begin : gen_request
-      assign write_request[m][e] = wr_valid[e] && wr_macro[e][m];
+      assign write_request[m][e] = write_flag[e][m];
       assign read_request[m][e] = read_room[e] && seq_macro[e][m];
     end
 
@@ -153,7 +186,6 @@ module top_arbiter (
     assign pick_write[m] = |write_request[m];
     assign write_pick[m] = round_robin(write_request[m], pointer[m]);
     assign read_pick[m] = round_robin(read_request[m], pointer[m]);
-    assign pick[m] = pick_write[m] ? write_pick[m] : read_pick[m];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -179,14 +211,9 @@ module top_arbiter (
 
   // MACRO INPUTS
   // Each engine's write head and read address are registered in every cycle,
-  // and only the grant is registered per macro. The macro inputs are then an
-  // AND-OR of registers, so the late grant never fans out onto data bits.
-  logic [3:0][127:0] issue_wdata;
-  logic [3:0][7:0]   issue_waddr;
-  logic [3:0][7:0]   issue_raddr;
-  logic [15:0][3:0]  write_select;
-  logic [15:0][3:0]  read_select;
-
+  // and only the grant is registered per macro. The stage beside each pair
+  // selects from these registers, so the late grant never fans out onto
+  // data bits.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       issue_wdata[e] <= wr_data[e];
@@ -198,26 +225,23 @@ module top_arbiter (
   for (genvar m = 0; m < 16; m++) begin : gen_macro_port
     always_ff @(posedge clk) begin
       if (rst) begin
-        mem_en[m] <= 1'b0;
-        mem_we[m] <= 1'b0;
         write_select[m] <= 4'd0;
         read_select[m] <= 4'd0;
       end else begin
-        mem_en[m] <= |pick[m];
-        mem_we[m] <= pick_write[m];
-        write_select[m] <= pick_write[m] ? pick[m] : 4'd0;
-        read_select[m] <= pick_write[m] ? 4'd0 : pick[m];
+        write_select[m] <= write_pick[m];
+        read_select[m] <= pick_write[m] ? 4'd0 : read_pick[m];
       end
     end
+  end
 
-    always_comb begin
-      mem_addr[m] = 8'd0;
-      mem_wdata[m] = 128'd0;
-      for (int e = 0; e < 4; e++) begin
-        mem_addr[m] = mem_addr[m] | ({8{write_select[m][e]}} & issue_waddr[e])
-                                  | ({8{read_select[m][e]}} & issue_raddr[e]);
-        mem_wdata[m] = mem_wdata[m] | ({128{write_select[m][e]}} & issue_wdata[e]);
-      end
+  // Writes granted but not yet in their macro, for the idle flag
+  logic [ISSUE_STAGES-1:0] write_flight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_flight <= '0;
+    end else begin
+      write_flight <= {write_flight[ISSUE_STAGES-2:0], |wr_ready};
     end
   end
 
@@ -229,7 +253,7 @@ module top_arbiter (
 
     logic hit;
 
-    assign hit = wr_ready[E] && (wr_macro[E][14] || wr_macro[E][15]) && (wr_row[E][3:2] == 2'(s / 4));
+    assign hit = wr_ready[E] && (write_flag[E][14] || write_flag[E][15]) && (wr_row[E][3:2] == 2'(s / 4));
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
@@ -258,14 +282,10 @@ module top_arbiter (
   end
 
   // READ SEQUENCE
-  logic [3:0]       flight1_valid;
-  logic [3:0][15:0] flight1_select;
-  logic [3:0][2:0]  flight1_block;
-  logic [3:0][3:0]  flight1_tag;
-  logic [3:0]       flight2_valid;
-  logic [3:0][15:0] flight2_select;
-  logic [3:0][2:0]  flight2_block;
-  logic [3:0][3:0]  flight2_tag;
+  logic [3:0][READ_LATENCY-1:0]       flight_valid;
+  logic [3:0][READ_LATENCY-1:0][15:0] flight_select;
+  logic [3:0][READ_LATENCY-1:0][2:0]  flight_block;
+  logic [3:0][READ_LATENCY-1:0][3:0]  flight_tag;
 
   for (genvar e = 0; e < 4; e++) begin : gen_sequence
     logic       rsp_pop;
@@ -306,74 +326,78 @@ module top_arbiter (
       end
     end
 
-    // Read data is valid in the cycle after the macro access, two cycles
-    // after the grant.
+    // Grants in flight, the last stage in step with the pair's read data
     always_ff @(posedge clk) begin
       if (rst) begin
-        flight1_valid[e] <= 1'b0;
-        flight2_valid[e] <= 1'b0;
+        flight_valid[e] <= '0;
       end else begin
-        flight1_valid[e] <= rd_grant[e];
-        flight2_valid[e] <= flight1_valid[e];
+        flight_valid[e] <= {flight_valid[e][READ_LATENCY-2:0], rd_grant[e]};
       end
     end
 
     always_ff @(posedge clk) begin
-      flight1_select[e] <= seq_macro[e];
-      flight1_block[e] <= seq_block[e];
-      flight1_tag[e] <= seq_tag[e];
-      flight2_select[e] <= flight1_select[e];
-      flight2_block[e] <= flight1_block[e];
-      flight2_tag[e] <= flight1_tag[e];
+      flight_select[e] <= {flight_select[e][READ_LATENCY-2:0], seq_macro[e]};
+      flight_block[e] <= {flight_block[e][READ_LATENCY-2:0], seq_block[e]};
+      flight_tag[e] <= {flight_tag[e][READ_LATENCY-2:0], seq_tag[e]};
     end
   end
 
   // RESPONSE BUFFERS
   logic [3:0][RSP_DEPTH-1:0][134:0] rsp_entry;
-  logic [3:0][1:0]                  rsp_wr_ptr;
-  logic [3:0][1:0]                  rsp_rd_ptr;
+  logic [3:0][2:0]                  rsp_wr_ptr;
+  logic [3:0][2:0]                  rsp_rd_ptr;
   logic [3:0][2:0]                  rsp_count;
 
   for (genvar e = 0; e < 4; e++) begin : gen_response
     logic         rsp_pop;
-    logic [127:0] read_data;
+    logic         fill;
+    logic [15:0]  fill_select;
+    logic [127:0] fill_data;
 
     assign rsp_pop = rsp_valid[e] && rsp_ready[e];
+    assign fill = flight_valid[e][READ_LATENCY-1];
+    assign fill_select = flight_select[e][READ_LATENCY-1];
 
-    // The macro is kept one-hot, so that the late read data meets an AND-OR.
+    // The macro is kept one-hot, so that the returning data meets an AND-OR.
     always_comb begin
-      read_data = 128'd0;
+      fill_data = 128'd0;
       for (int m = 0; m < 16; m++) begin
-        read_data = read_data | ({128{flight2_select[e][m]}} & mem_rdata[m]);
+        fill_data = fill_data | ({128{fill_select[m]}} & read_data[m]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        rsp_wr_ptr[e] <= 2'd0;
-        rsp_rd_ptr[e] <= 2'd0;
+        rsp_wr_ptr[e] <= 3'd0;
+        rsp_rd_ptr[e] <= 3'd0;
         rsp_count[e] <= 3'd0;
       end else begin
-        if (flight2_valid[e]) begin
-          rsp_wr_ptr[e] <= (rsp_wr_ptr[e] == 2'(RSP_DEPTH - 1)) ? 2'd0 : rsp_wr_ptr[e] + 2'd1;
+        if (fill) begin
+          rsp_wr_ptr[e] <= (rsp_wr_ptr[e] == 3'(RSP_DEPTH - 1)) ? 3'd0 : rsp_wr_ptr[e] + 3'd1;
         end
         if (rsp_pop) begin
-          rsp_rd_ptr[e] <= (rsp_rd_ptr[e] == 2'(RSP_DEPTH - 1)) ? 2'd0 : rsp_rd_ptr[e] + 2'd1;
+          rsp_rd_ptr[e] <= (rsp_rd_ptr[e] == 3'(RSP_DEPTH - 1)) ? 3'd0 : rsp_rd_ptr[e] + 3'd1;
         end
-        rsp_count[e] <= rsp_count[e] + 3'(flight2_valid[e]) - 3'(rsp_pop);
+        rsp_count[e] <= rsp_count[e] + 3'(fill) - 3'(rsp_pop);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (flight2_valid[e]) begin
-        rsp_entry[e][rsp_wr_ptr[e]] <= {flight2_tag[e], flight2_block[e], read_data};
+      if (fill) begin
+        rsp_entry[e][rsp_wr_ptr[e]] <= {flight_tag[e][READ_LATENCY-1], flight_block[e][READ_LATENCY-1], fill_data};
       end
     end
 
     assign rsp_valid[e] = rsp_count[e] != 3'd0;
     assign {rsp_tag[e], rsp_block[e], rsp_data[e]} = rsp_entry[e][rsp_rd_ptr[e]];
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        response_room: assert (!fill || (rsp_count[e] != 3'(RSP_DEPTH)) || rsp_pop);
+      end
+    end
   end
 
-  assign idle = !(|seq_active) && (reserved == '0);
+  assign idle = !(|seq_active) && (reserved == '0) && (write_flight == '0);
 
 endmodule

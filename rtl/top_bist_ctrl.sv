@@ -74,13 +74,16 @@ module top_bist_ctrl (
   // flags. done itself takes two stages, the sequencer's and the one here.
   localparam int COMMAND_STAGES = 2;       // stage1 and the bus registers here
   localparam int ENGINE_INPUT_STAGES = 1;  // the engine's port registers
+  localparam int STORE_INPUT_STAGES = 1;   // the stage beside each SRAM pair
   localparam int READ_TO_FLAG = 2;         // macro read, then the collar compare
   localparam int ENGINE_OUTPUT_STAGES = 1; // the engine's registered bist_fail
+  localparam int STORE_OUTPUT_STAGES = 1;  // the pair stage's fail registers
   localparam int RETURN_STAGES = 2;        // fail_return and fail_flags
   localparam int DONE_STAGES = 2;
   localparam int ENGINE_DRAIN = COMMAND_STAGES + ENGINE_INPUT_STAGES + READ_TO_FLAG + ENGINE_OUTPUT_STAGES
                               + RETURN_STAGES - DONE_STAGES;
-  localparam int STORE_DRAIN = COMMAND_STAGES + READ_TO_FLAG + RETURN_STAGES - DONE_STAGES;
+  localparam int STORE_DRAIN = COMMAND_STAGES + STORE_INPUT_STAGES + READ_TO_FLAG + STORE_OUTPUT_STAGES
+                             + RETURN_STAGES - DONE_STAGES;
 
   // SEQUENCERS
   logic [3:0]       seq_active;

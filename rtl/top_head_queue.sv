@@ -1,7 +1,8 @@
 // Two-entry valid/ready queue at full throughput whose pop moves only a pointer.
 module top_head_queue #(
   parameter int WIDTH = 32,
-  parameter int COPY_BITS = 32       // output bits per copy of the read pointer
+  parameter int COPY_BITS = 32,      // output bits per copy of the read pointer
+  parameter int NEXT_BITS = 1        // low data bits given ahead for the next cycle
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -10,7 +11,9 @@ module top_head_queue #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic [NEXT_BITS-1:0] next_keep,   // next head if out_ready is low, else zero
+  output logic [NEXT_BITS-1:0] next_pop     // next head if the head is taken, else zero
 );
 
   // The read pointer is kept in one copy per COPY_BITS output bits, so that
@@ -54,5 +57,28 @@ module top_head_queue #(
   for (genvar b = 0; b < WIDTH; b++) begin : gen_head
     assign out_data[b] = entry[read_ptr[b / COPY_BITS]][b];
   end
+
+  // NEXT HEAD
+  // Both outcomes of the pop are prepared from the count, the second entry
+  // and the push, so that a caller can register the next head's low bits
+  // with the late pop as a final 2:1 select.
+  logic                 next_pointer;
+  logic [NEXT_BITS-1:0] head_low;
+  logic [NEXT_BITS-1:0] second_low;
+  logic [NEXT_BITS-1:0] push_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_pointer <= 1'b0;
+    end else if (pop) begin
+      next_pointer <= !next_pointer;
+    end
+  end
+
+  assign head_low = entry[next_pointer][NEXT_BITS-1:0];
+  assign second_low = entry[!next_pointer][NEXT_BITS-1:0];
+  assign push_low = push ? in_data[NEXT_BITS-1:0] : '0;
+  assign next_keep = (count != 2'd0) ? head_low : push_low;
+  assign next_pop = (count == 2'd2) ? second_low : push_low;
 
 endmodule

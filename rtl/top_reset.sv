@@ -2,12 +2,12 @@
 module top_reset (
   input  logic       clk,
   input  logic       rst_n,
-  output logic [5:0] top_rst,        // one copy per region of the spine
+  output logic [3:0] top_rst,        // one copy per central region
   output logic [3:0] engine_rst
 );
 
   logic       rst_n_sync;
-  logic [5:0] top_rst_n;
+  logic [3:0] top_rst_n;
   logic [3:0] engine_rst_n;
 
   // No ASAP7 scan flop has an asynchronous reset, so rst_n is sampled like
@@ -24,7 +24,7 @@ module top_reset (
   // The reset registers hold the active-low level, so that a simulation
   // whose flops start at 0 begins in reset.
   always_ff @(posedge clk) begin
-    top_rst_n <= {6{rst_n_sync}};
+    top_rst_n <= {4{rst_n_sync}};
   end
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Unit testbench of the above-row arbiter on behavioural models of the sixteen macros.
+// Unit testbench of the above-row arbiter in its store, with the queues, pair stages and macro models.
 `timescale 1ns/1ps
 module tb_top_arbiter;
 
@@ -11,11 +11,9 @@ module tb_top_arbiter;
   logic [3:0][8:0]    wr_col = '0;
   logic [3:0][2:0]    wr_block = '0;
   logic [3:0][127:0]  wr_data = '0;
-  logic [3:0][15:0]   wr_macro;
   logic [3:0]         rd_valid = '0;
   logic [3:0]         rd_ready;
   logic [3:0][8:0]    rd_row = '0;
-  logic [3:0][8:0]    rd_prev_row;
   logic [3:0][8:0]    rd_col = '0;
   logic [3:0][3:0]    rd_tag = '0;
   logic [3:0]         rsp_valid;
@@ -23,60 +21,49 @@ module tb_top_arbiter;
   logic [3:0][3:0]    rsp_tag;
   logic [3:0][2:0]    rsp_block;
   logic [3:0][127:0]  rsp_data;
-  logic [15:0]        mem_en;
-  logic [15:0]        mem_we;
-  logic [15:0][7:0]   mem_addr;
-  logic [15:0][127:0] mem_wdata;
-  logic [15:0][127:0] mem_rdata;
+  logic [15:0]        bist_fail;
   logic               idle;
   int                 errors = 0;
   int                 cycle = 0;
 
-  top_arbiter dut (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (clear),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_row    (wr_row),
-    .wr_col    (wr_col),
-    .wr_block  (wr_block),
-    .wr_data   (wr_data),
-    .wr_macro  (wr_macro),
-    .rd_valid  (rd_valid),
-    .rd_ready  (rd_ready),
-    .rd_row    (rd_row),
-    .rd_prev_row (rd_prev_row),
-    .rd_col    (rd_col),
-    .rd_tag    (rd_tag),
-    .rsp_valid (rsp_valid),
-    .rsp_ready (rsp_ready),
-    .rsp_tag   (rsp_tag),
-    .rsp_block (rsp_block),
-    .rsp_data  (rsp_data),
-    .mem_en    (mem_en),
-    .mem_we    (mem_we),
-    .mem_addr  (mem_addr),
-    .mem_wdata (mem_wdata),
-    .mem_rdata (mem_rdata),
-    .idle      (idle)
+  top_above_store dut (
+    .clk         (clk),
+    .rst         (rst),
+    .test_mode   (1'b0),
+    .clear       (clear),
+    .wr_valid    (wr_valid),
+    .wr_ready    (wr_ready),
+    .wr_row      (wr_row),
+    .wr_col      (wr_col),
+    .wr_block    (wr_block),
+    .wr_data     (wr_data),
+    .rd_valid    (rd_valid),
+    .rd_ready    (rd_ready),
+    .rd_row      (rd_row),
+    .rd_col      (rd_col),
+    .rd_tag      (rd_tag),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_tag     (rsp_tag),
+    .rsp_block   (rsp_block),
+    .rsp_data    (rsp_data),
+    .bist_active (1'b0),
+    .bist_valid  (1'b0),
+    .bist_write  (1'b0),
+    .bist_addr   (8'd0),
+    .bist_data   (1'b0),
+    .bist_invert (16'd0),
+    .bist_clear  (1'b0),
+    .bist_fail   (bist_fail),
+    .idle        (idle)
   );
 
-  for (genvar n = 0; n < 16; n++) begin : gen_macro
-    fakeram_256x128 u_macro (
-      .rd_out  (mem_rdata[n]),
-      .addr_in (mem_addr[n]),
-      .we_in   (mem_we[n]),
-      .wd_in   (mem_wdata[n]),
-      .clk     (clk),
-      .ce_in   (mem_en[n])
-    );
-  end
+  // Grants are taken at the arbiter's side of the store-end queues.
+  logic [3:0] write_grant;
+  logic [3:0] read_grant;
 
-  for (genvar e = 0; e < 4; e++) begin : gen_macro_select
-    assign wr_macro[e] = 16'(1) << {wr_block[e], wr_col[e][0]};
-    assign rd_prev_row[e] = rd_row[e] - 9'd1;
-  end
+  assign write_grant = dut.head_wr_valid & dut.head_wr_ready;
+  assign read_grant = dut.head_rd_valid & dut.head_rd_ready;
 
   always #0.34 clk = ~clk;
 
@@ -105,7 +92,9 @@ module tb_top_arbiter;
   } read_request_t;
 
   write_beat_t   write_queue [4][$];
+  write_beat_t   write_queued [4][$];        // accepted by the store, not yet granted
   read_request_t read_queue [4][$];
+  read_request_t read_queued [4][$];
   read_request_t read_pending [4][$];
   int            response_block [4];
   int            written_cycle [int];       // key row * 1024 + col, cycle of block 7
@@ -130,16 +119,24 @@ module tb_top_arbiter;
 
   always @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (wr_valid[e] && wr_ready[e]) begin
+      if (write_grant[e]) begin
         write_grants[e]++;
-        if (write_queue[e][0].block == 7) begin
-          written_cycle[key(write_queue[e][0].row, write_queue[e][0].col)] = cycle;
+        if (write_queued[e][0].block == 7) begin
+          written_cycle[key(write_queued[e][0].row, write_queued[e][0].col)] = cycle;
         end
+        void'(write_queued[e].pop_front());
+      end
+      if (wr_valid[e] && wr_ready[e]) begin
+        write_queued[e].push_back(write_queue[e][0]);
         void'(write_queue[e].pop_front());
       end
+      if (read_grant[e]) begin
+        granted_cycle[key(read_queued[e][0].row, read_queued[e][0].col)] = cycle;
+        read_pending[e].push_back(read_queued[e][0]);
+        void'(read_queued[e].pop_front());
+      end
       if (rd_valid[e] && rd_ready[e]) begin
-        granted_cycle[key(read_queue[e][0].row, read_queue[e][0].col)] = cycle;
-        read_pending[e].push_back(read_queue[e][0]);
+        read_queued[e].push_back(read_queue[e][0]);
         void'(read_queue[e].pop_front());
       end
       if (rsp_valid[e] && rsp_ready[e]) begin
@@ -188,20 +185,26 @@ module tb_top_arbiter;
   end
 
   // WRITES FIRST
-  // A write head that targets a macro must be that macro's access in the next cycle.
-  logic [15:0] write_expected;
+  // A write head that targets a macro must be that macro's access when the
+  // grant reaches it, two cycles later.
+  localparam int MACRO_DELAY = 2;
+
+  logic [MACRO_DELAY-1:0][15:0] write_expected = '0;
 
   always @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      if (!rst && write_expected[n] && !mem_we[n]) begin
+      if (!rst && write_expected[MACRO_DELAY-1][n] && !(dut.mem_en[n] && dut.mem_we[n])) begin
         $display("error: cycle %0d macro %0d: a write was waiting and the macro did not write", cycle, n);
         errors++;
       end
     end
-    write_expected = '0;
+    for (int k = MACRO_DELAY - 1; k > 0; k--) begin
+      write_expected[k] = write_expected[k-1];
+    end
+    write_expected[0] = '0;
     for (int e = 0; e < 4; e++) begin
-      if (wr_valid[e]) begin
-        write_expected[{wr_block[e], wr_col[e][0]}] = 1'b1;
+      if (dut.head_wr_valid[e]) begin
+        write_expected[0] |= dut.head_wr_macro[e];
       end
     end
   end
@@ -210,7 +213,9 @@ module tb_top_arbiter;
     int start;
     start = cycle;
     while ((write_queue[0].size() + write_queue[1].size() + write_queue[2].size() + write_queue[3].size()
+            + write_queued[0].size() + write_queued[1].size() + write_queued[2].size() + write_queued[3].size()
             + read_queue[0].size() + read_queue[1].size() + read_queue[2].size() + read_queue[3].size()
+            + read_queued[0].size() + read_queued[1].size() + read_queued[2].size() + read_queued[3].size()
             + read_pending[0].size() + read_pending[1].size() + read_pending[2].size() + read_pending[3].size()) != 0
            || !idle) begin
       @(posedge clk);
@@ -325,6 +330,32 @@ module tb_top_arbiter;
     end
     wait_drained(4000);
     expect_after("row 1 col 0 among writes", 1, 0, 0, 0);
+
+    // Read rate: row 5 reads eight columns that row 4 has written, with
+    // every response taken at once. Five grants in six cycles give 77
+    // cycles for the 64 beats, and the bound leaves room for the latency.
+    for (int c = 0; c < 8; c++) begin
+      write_column(0, 4, 100 + c, cycle);
+    end
+    wait_drained(2000);
+    begin
+      int first_response;
+      int responses_before;
+      responses_before = responses[1];
+      for (int c = 0; c < 8; c++) begin
+        read_column(1, 5, 100 + c, c, cycle);
+      end
+      while (responses[1] == responses_before) begin
+        @(posedge clk);
+      end
+      first_response = cycle;
+      wait_drained(2000);
+      $display("read rate: 64 beats in %0d cycles", cycle - first_response);
+      if (responses[1] - responses_before != 64 || cycle - first_response > 88) begin
+        $display("error: %0d beats took %0d cycles", responses[1] - responses_before, cycle - first_response);
+        errors++;
+      end
+    end
 
     $display("responses %0d %0d %0d %0d", responses[0], responses[1], responses[2], responses[3]);
     $display("tb_top_arbiter errors %0d", errors);

@@ -16,6 +16,11 @@ module tb_top_stages;
   int          sent [2];
   int          received [2];
   int          cycles = 0;
+  logic [15:0] next_keep;
+  logic [15:0] next_pop;
+  logic [15:0] next_expected;
+  logic        next_checked = 1'b0;
+  int          next_checks = 0;
 
   top_reg_slice #(
     .WIDTH (16)
@@ -31,7 +36,8 @@ module tb_top_stages;
   );
 
   top_head_queue #(
-    .WIDTH (16)
+    .WIDTH     (16),
+    .NEXT_BITS (16)
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
@@ -40,10 +46,31 @@ module tb_top_stages;
     .in_data   (in_data[1]),
     .out_valid (out_valid[1]),
     .out_ready (out_ready[1]),
-    .out_data  (out_data[1])
+    .out_data  (out_data[1]),
+    .next_keep (next_keep),
+    .next_pop  (next_pop)
   );
 
   always #0.34 clk = ~clk;
+
+  // NEXT HEAD
+  // The value chosen by the pop must be the head of the next cycle, or zero
+  // where the queue is then empty.
+  always @(posedge clk) begin
+    if (rst) begin
+      next_checked <= 1'b0;
+    end else begin
+      if (next_checked) begin
+        next_checks++;
+        if (next_expected !== (out_valid[1] ? out_data[1] : 16'd0)) begin
+          $display("error: queue next head %0d, head %0d valid %0d", next_expected, out_data[1], out_valid[1]);
+          errors++;
+        end
+      end
+      next_checked <= 1'b1;
+      next_expected <= (out_valid[1] && out_ready[1]) ? next_pop : next_keep;
+    end
+  end
 
   // Beats carry their sequence number, so order and loss show at once.
   // The first phase has both sides always willing, to measure throughput.
@@ -89,6 +116,10 @@ module tb_top_stages;
         errors++;
         break;
       end
+    end
+    if (next_checks < 1000) begin
+      $display("error: only %0d next-head checks", next_checks);
+      errors++;
     end
     $display("tb_top_stages errors %0d", errors);
     if (errors != 0) begin
