@@ -103,6 +103,11 @@ def filter_line(samples, bs, qp_p, qp_q, offset_a, offset_b, chroma):
             BRANCHES["luma normal p1" if ap < beta else "luma normal p0 only"] += 1
         out[3] = clip3(0, 255, p0 + delta)
         out[4] = clip3(0, 255, q0 - delta)
+        for value in (p0 + delta, q0 - delta):
+            if value < 0:
+                BRANCHES["sample clipped at 0"] += 1
+            elif value > 255:
+                BRANCHES["sample clipped at 255"] += 1
         if not chroma and ap < beta:
             out[2] = p1 + clip3(-tc0, tc0, (p2 + ((p0 + q0 + 1) >> 1) - (p1 << 1)) >> 1)
         if not chroma and aq < beta:

@@ -14,15 +14,16 @@ NO_DEP = 0xFFFF
 # PICTURE CONTENT
 
 def smooth_plane(rng, height, width, step_mix, block):
-    """A smooth surface with per-block steps drawn from step_mix."""
+    """A smooth surface over the whole sample range, with per-block steps drawn from step_mix."""
     ys, xs = np.mgrid[0:height, 0:width]
-    base = 128 + 50 * np.sin(xs / (7.0 + rng.random() * 9)) * np.cos(ys / (9.0 + rng.random() * 9))
+    phase_x, phase_y = rng.random(2) * 6.28
+    base = 128 + 140 * np.sin(xs / (7.0 + rng.random() * 9) + phase_x) * np.cos(ys / (9.0 + rng.random() * 9) + phase_y)
     base += rng.integers(-20, 20)
     plane = base.astype(np.int32)
+    small, large, extreme = step_mix
     for by in range(0, height, block):
         for bx in range(0, width, block):
             kind = rng.random()
-            small, large, extreme = step_mix
             if kind < small:
                 plane[by:by + block, bx:bx + block] += int(rng.integers(-6, 7))
             elif kind < small + large:
@@ -30,9 +31,30 @@ def smooth_plane(rng, height, width, step_mix, block):
             elif kind < small + large + extreme:
                 level = 2 if rng.random() < 0.5 else 253
                 plane[by:by + block, bx:bx + block] = level + rng.integers(-2, 3, (block, block))
+    plane = flat_areas(rng, plane, 2 * block)
     noise = rng.random((height, width)) < 0.15
     plane += noise * rng.integers(-2, 3, (height, width))
     return np.clip(plane, 0, 255)
+
+
+def flat_areas(rng, plane, size):
+    """Flat or gently textured areas at levels across 0..255, the extremes included."""
+    height, width = plane.shape
+    for top in range(0, height, size):
+        for left in range(0, width, size):
+            if rng.random() >= 0.3:
+                continue
+            pick = rng.random()
+            if pick < 0.3:
+                level, texture = int(rng.integers(0, 6)), 12
+            elif pick < 0.6:
+                level, texture = int(rng.integers(244, 256)), -12
+            else:
+                level, texture = int(rng.integers(0, 256)), 4
+            area = plane[top:top + size, left:left + size]
+            # texture grows away from the extreme, so that clipping at 0 and 255 is reached
+            area[:, :] = level + np.sign(texture) * rng.integers(0, abs(texture) + 1, area.shape)
+    return plane
 
 
 def fill_content(pic, rng, step_mix=(0.45, 0.15, 0.05)):
@@ -288,8 +310,11 @@ def build_cases(seed):
     case("r1", [lambda rng: r1_pictures(), last_column_picture])
     case("tall", [lambda rng: random_picture(rng, 6, 34)])
     case("pictures", [lambda rng: random_picture(rng, 9, 7), lambda rng: random_picture(rng, 6, 3)])
-    case("edges", [lambda rng: random_picture(rng, 1, 5), lambda rng: random_picture(rng, 2, 6),
-                   lambda rng: random_picture(rng, 5, 1), lambda rng: random_picture(rng, 3, 4)])
+    # Each engine in turn ends a picture in its first row slot with every context, then
+    # starts a narrow picture there and one more, so that its contexts come round again
+    # with stale last-row marks.
+    sizes = [(5, 1), (2, 2), (4, 2), (3, 3), (4, 3), (1, 4), (4, 4), (2, 5), (3, 4), (1, 6)]
+    case("edges", [lambda rng, size=size: random_picture(rng, *size) for size in sizes])
     case("slice", [slice_picture])
     case("interrupted", [lambda rng: random_picture(rng, 10, 8)])
     case("restart", [lambda rng: random_picture(rng, 7, 5)])
@@ -302,7 +327,8 @@ def build_cases(seed):
 REQUIRED_BRANCHES = [
     "luma off", "luma normal", "luma normal clipped", "luma normal p1", "luma normal p0 only",
     "luma bs4", "luma strong p", "luma strong q", "luma bs4 weak p", "luma bs4 weak q",
-    "chroma off", "chroma normal", "chroma normal clipped", "chroma bs4"]
+    "chroma off", "chroma normal", "chroma normal clipped", "chroma bs4",
+    "sample clipped at 0", "sample clipped at 255"]
 
 
 def main():

@@ -170,6 +170,8 @@ module dbf_cluster_tb;
   int stall_pct;
   int burst_pct;                           // chance per cycle of holding ready low for a long burst
   int burst_left [4];
+  int pause_pct;                           // chance per MB of a long pause before its header
+  bit wb_pattern;                          // periodic ready pattern, a different period on every port
 
   // writeback protocol tracking
   bit [3:0] wb_stalled;
@@ -300,6 +302,12 @@ module dbf_cluster_tb;
           if (headers_taken[e] >= count / 3 && headers_taken[e] < 2 * count / 3) rule_wait[e]++;
         end while (!(dep_met(entry[31:16]) && dep_met(entry[47:32])) && !abort_drivers);
       end
+      if (pause_pct > 0 && chance(pause_pct)) begin
+        #(CLK_SKEW);
+        pix_valid[e] = 1'b0;
+        beat_last[e] = 1'b0;
+        repeat (50 + int'(random_word() % 350)) @(posedge clk);
+      end
       for (int b = 0; b < 13 && !abort_drivers; b++) begin
         while (gap_pct > 0 && chance(gap_pct)) begin
           #(CLK_SKEW);
@@ -365,11 +373,22 @@ module dbf_cluster_tb;
 
   // WRITEBACK SINKS AND CHECKER
 
+  // The pattern holds ready low for one to four cycles in every period of
+  // three to eleven cycles, so that both entries of each writeback stage fill
+  // and drain back to back.
+  function automatic bit pattern_low(input int e);
+    int period;
+    int phase;
+    period = 3 + 2 * e + int'((clk_cycles >> 10) % 3);
+    phase = int'((clk_cycles + 7 * e) % period);
+    return phase < 1 + (e + int'(clk_cycles >> 12)) % 4 && phase < period - 1;
+  endfunction
+
   always @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (burst_left[e] > 0) burst_left[e] <= burst_left[e] - 1;
       else if (burst_pct > 0 && chance(burst_pct)) burst_left[e] <= 100 + int'(random_word() % 400);
-      wb_ready[e] <= !(stall_pct > 0 && chance(stall_pct)) && burst_left[e] == 0;
+      wb_ready[e] <= !(stall_pct > 0 && chance(stall_pct)) && burst_left[e] == 0 && !(wb_pattern && pattern_low(e));
     end
   end
 
@@ -516,11 +535,19 @@ module dbf_cluster_tb;
 
   // TAP DRIVER
 
+  longint tck_fall_cycle;                  // clk cycle of the last falling tck edge
+  longint tck_rise_cycle;
+  longint update_cycle;                    // Update-DR or Update-IR of the last scan
+  longint capture_cycle;                   // Capture-DR or Capture-IR of the last scan
+  longint bist_start_cycle;
+
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    tck_fall_cycle = clk_cycles;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
+    tck_rise_cycle = clk_cycles;
     tdo_value = tdo;
   endtask
 
@@ -538,6 +565,7 @@ module dbf_cluster_tb;
     if (ir) tap_step(1, 0, unused);
     tap_step(0, 0, unused);
     tap_step(0, 0, unused);
+    capture_cycle = tck_rise_cycle;
     data_out = '0;
     for (int n = 0; n < length; n++) begin
       tap_step(n == length - 1, data_in[n], bit_out);
@@ -545,6 +573,7 @@ module dbf_cluster_tb;
     end
     tap_step(1, 0, unused);
     tap_step(0, 0, unused);
+    update_cycle = tck_fall_cycle;
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
@@ -569,6 +598,7 @@ module dbf_cluster_tb;
     logic [127:0] unused;
     tap_ir(IR_BIST_CTRL);
     tap_shift(0, 9, {119'b0, inject, macro[6:0], 1'b1}, unused);
+    bist_start_cycle = update_cycle;
   endtask
 
   task automatic bist_status(output logic [81:0] status);
@@ -579,29 +609,49 @@ module dbf_cluster_tb;
     if ($isunknown(status)) fail($sformatf("BIST_STATUS has unknown bits: %h", status));
   endtask
 
-  // Wait for done and check the fail flags against the one expected macro.
-  task automatic bist_finish(input bit inject, input int macro, input string what);
-    logic [81:0] status;
-    logic [79:0] expected;
+  // Poll done and running with two-bit scans, about 200 clk cycles apart, so
+  // that an early done is seen well inside the 2,560 cycles of a run.
+  task automatic bist_wait_done(input string what);
+    logic [127:0] value;
+    longint elapsed;
     int polls;
+    tap_ir(IR_BIST_STATUS);
     polls = 0;
     do begin
-      tap_idle(16);
-      bist_status(status);
+      tap_shift(0, 2, '0, value);
       polls++;
-    end while (status[0] !== 1'b1 && polls < 40);
-    expected = inject ? (80'b1 << macro) : 80'b0;
-    $display("%s: done %b running %b fails %h after %0d polls", what, status[0], status[1], status[81:2], polls);
-    if (status[0] !== 1'b1) fail($sformatf("%s: BIST never reported done", what));
-    if (status[1] !== 1'b0) fail($sformatf("%s: BIST still running with done set", what));
-    if (status[81:2] !== expected) fail($sformatf("%s: fail flags %h, expected %h", what, status[81:2], expected));
+      elapsed = capture_cycle - bist_start_cycle;
+      if ($isunknown(value[1:0])) fail($sformatf("%s: done or running unknown", what));
+      if (value[0] === 1'b1 && elapsed < 2560) fail($sformatf("%s: done captured %0d clk cycles after the start", what, elapsed));
+      if (value[1:0] === 2'b00) fail($sformatf("%s: neither running nor done %0d clk cycles after the start", what, elapsed));
+    end while (value[0] !== 1'b1 && polls < 80);
+    $display("%s: done captured %0d clk cycles after the start, poll %0d", what, elapsed, polls);
+    if (value[0] !== 1'b1) fail($sformatf("%s: BIST never reported done", what));
   endtask
 
-  // Check that a run just started reports running.
+  // While a run is under way the fail flags read 0, even those already set.
   task automatic bist_check_running(input string what);
     logic [81:0] status;
     bist_status(status);
     if (status[1:0] !== 2'b10) fail($sformatf("%s: status %b soon after start, expected running and not done", what, status[1:0]));
+    if (status[81:2] !== 80'b0) fail($sformatf("%s: fail flags %h while the run is under way", what, status[81:2]));
+    if (capture_cycle - bist_start_cycle >= 2560) fail($sformatf("%s: status captured too late to see the run", what));
+  endtask
+
+  // Wait for done and check the fail flags against the one expected macro.
+  task automatic bist_finish(input bit inject, input int macro, input string what);
+    logic [127:0] value;
+    logic [81:0] status;
+    logic [79:0] expected;
+    bist_wait_done(what);
+    tap_shift(0, 82, '0, value);
+    status = value[81:0];
+    if ($isunknown(status)) fail($sformatf("%s: BIST_STATUS has unknown bits: %h", what, status));
+    expected = inject ? (80'b1 << macro) : 80'b0;
+    $display("%s: done %b running %b fails %h", what, status[0], status[1], status[81:2]);
+    if (status[0] !== 1'b1) fail($sformatf("%s: done not held", what));
+    if (status[1] !== 1'b0) fail($sformatf("%s: BIST still running with done set", what));
+    if (status[81:2] !== expected) fail($sformatf("%s: fail flags %h, expected %h", what, status[81:2], expected));
   endtask
 
   bit bist_window;
@@ -717,6 +767,7 @@ module dbf_cluster_tb;
     $display("FIGURE window_from_ns %0.1f", real'(window_start) * clk_period_ns);
     $display("FIGURE window_to_ns %0.1f", real'(window_end) * clk_period_ns);
     if (units > 0) $display("slowest port pix%0d, budget %0.1f cycles per MB", worst_port, 48.0 / units + 8.0);
+    if (units > 0 && worst > 48.0 / units + 8.0) fail($sformatf("%0.2f cycles per MB, over the budget of %0.1f", worst, 48.0 / units + 8.0));
     $display("bank port occupancy at this rate: 16 reads and 16 writes per bank per MB, %0.1f%% of each port",
              100.0 * 16.0 / worst);
   endtask
@@ -730,6 +781,8 @@ module dbf_cluster_tb;
 
   task automatic test_pictures();
     ahb_write(REG_CTRL, 32'h1);
+    wb_pattern = 1;
+    pause_pct = 5;
     load_case("pictures");
     start_drivers();
     fork
@@ -747,7 +800,7 @@ module dbf_cluster_tb;
     ahb_write(REG_CTRL, 32'h1);
     gap_pct = 25;
     stall_pct = 40;
-    play_case("edges", 4, 34);
+    play_case("edges", 10, 86);
   endtask
 
   task automatic test_random();
@@ -755,6 +808,7 @@ module dbf_cluster_tb;
     gap_pct = 10;
     stall_pct = 30;
     burst_pct = 1;
+    pause_pct = 8;
     play_case("random", 2, 189);
   endtask
 
@@ -792,6 +846,30 @@ module dbf_cluster_tb;
     $display("first header after rst_n taken %0d clk edges after release", clk_cycles - release_cycle);
     // ready may first rise after the engine's own reset, at most eight edges on
     if (clk_cycles - release_cycle > 9) fail("the first header after rst_n waited more than nine clk edges");
+
+    // A reset that exactly one clk edge samples, while the first rows still
+    // wait for their above blocks, so that above-row requests stand queued.
+    wait (arrived_count >= 14);
+    delivered = arrived_count;
+    @(posedge clk);
+    #(clk_period_ns * 0.29);
+    rst_n = 1'b0;
+    abort_drivers = 1;
+    checking = 0;
+    #(clk_period_ns);
+    rst_n = 1'b1;
+    release_cycle = clk_cycles;
+    $display("one-cycle rst_n pulse after %0d MBs and %0d pairs", delivered, received_count);
+    wait (drivers_running == 0);
+    // the pulse reaches the engines through three flops, and beats may still
+    // transfer until then
+    repeat (6) @(posedge clk);
+    load_case("restart");
+    checking = 1;
+    start_drivers();
+    wait (headers_taken[0] > 0);
+    $display("first header after the pulse taken %0d clk edges after it", clk_cycles - release_cycle);
+    if (clk_cycles - release_cycle > 9) fail("the first header after the rst_n pulse waited more than nine clk edges");
     wait_received();
     check_missing();
     check_counters(1, 35);
@@ -946,6 +1024,10 @@ module dbf_cluster_tb;
     play_case("small", 1, 16);
   endtask
 
+  // Inject marks of the bist run, spread over the above-row store and the
+  // engines' banks and halves. A run costs about 5 us of TAP time.
+  localparam int INJECT_MACROS [9] = '{75, 64, 70, 79, 3, 22, 37, 60, 14};
+
   task automatic test_bist(input bit tap_reset_mid_run);
     logic [127:0] value;
     longint start_cycle;
@@ -956,11 +1038,11 @@ module dbf_cluster_tb;
     tap_read_idcode("after trst_n");
 
     if (tap_reset_mid_run) begin
-      // clean run, with trst_n in the middle of an IR shift
-      bist_start(0, 0);
+      // injected run, with trst_n in the middle of an IR shift
+      bist_start(1, 45);
       bist_window = 1;
       ahb_expect(REG_STATUS, 32'h0000_001F, 32'h0000_001F, "STATUS during a BIST run");
-      tap_idle(20);
+      bist_check_running("inject 45 before trst_n");
       @(negedge tck);
       tms = 1'b1;
       @(negedge tck);
@@ -976,7 +1058,11 @@ module dbf_cluster_tb;
       trst_n = 1'b1;
       tap_idle(1);
       tap_read_idcode("first access after trst_n");
-      bist_finish(0, 0, "BIST run across trst_n");
+      bist_finish(1, 45, "BIST run across trst_n");
+      bist_window = 0;
+      bist_start(0, 0);
+      bist_window = 1;
+      bist_finish(0, 0, "clean BIST after trst_n");
       bist_window = 0;
       return;
     end
@@ -992,24 +1078,27 @@ module dbf_cluster_tb;
     tap_ir(IR_IDCODE);
     tap_read_idcode("IDCODE instruction");
 
-    // injected fails, one engine macro and one top macro
-    for (int n = 0; n < 2; n++) begin
+    // injected fails, one macro a run
+    foreach (INJECT_MACROS[n]) begin
       int macro;
-      macro = (n == 0) ? 37 : 70;
+      macro = INJECT_MACROS[n];
       bist_start(1, macro);
       bist_window = 1;
-      bist_check_running($sformatf("inject %0d", macro));
+      if (n < 2 || macro < 64) bist_check_running($sformatf("inject %0d", macro));
       bist_finish(1, macro, $sformatf("BIST with inject on macro %0d", macro));
       bist_window = 0;
+      if (n == 0) begin
+        cycles = clk_cycles - start_cycle;
+        $display("TAP sequence from trst_n to the first result took %0d clk cycles", cycles);
+        if (cycles > 50000) fail($sformatf("TAP-driven BIST took %0d clk cycles, over 50,000", cycles));
+      end
     end
     bist_start(0, 0);
     bist_window = 1;
     bist_check_running("clean run");
     bist_finish(0, 0, "clean BIST");
     bist_window = 0;
-    cycles = clk_cycles - start_cycle;
-    $display("TAP sequence with three BIST runs took %0d clk cycles", cycles);
-    if (cycles > 50000) fail($sformatf("TAP-driven BIST took %0d clk cycles, over 50,000", cycles));
+    $display("TAP sequence with %0d BIST runs took %0d clk cycles", $size(INJECT_MACROS) + 1, clk_cycles - start_cycle);
 
     // the block stores hold no state that a new picture needs
     trst_n = 1'b0;
@@ -1067,6 +1156,8 @@ module dbf_cluster_tb;
     gap_pct = 0;
     stall_pct = 0;
     burst_pct = 0;
+    pause_pct = 0;
+    wb_pattern = 0;
     bist_window = 0;
     r1_seen = 0;
 
@@ -1083,10 +1174,10 @@ module dbf_cluster_tb;
     case (test_name)
       "workload": begin watchdog(200000.0); test_workload(); end
       "r1": begin watchdog(50000.0); test_r1(); end
-      "tall": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); play_case("tall", 1, 204); end
+      "tall": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); wb_pattern = 1; play_case("tall", 1, 204); end
       "pictures": begin watchdog(100000.0); test_pictures(); end
       "edges": begin watchdog(100000.0); test_edges(); end
-      "slice": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); play_case("slice", 1, 48); end
+      "slice": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); wb_pattern = 1; play_case("slice", 1, 48); end
       "rst_core": begin watchdog(100000.0); test_rst_core(); end
       "rst_ahb": begin watchdog(100000.0); test_rst_ahb(); end
       "rst_tap": begin watchdog(100000.0); test_bist(1); end
