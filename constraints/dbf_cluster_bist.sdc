@@ -10,6 +10,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # Memory BIST, started and read through the TAP: scan off, trst_n free.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Each engine ends its chains in an AND with scan_en, so its scan outputs
+# read 0 while scan_en is 0. Its timing view has no conditional arcs, so the
+# constant is stated at the engine's pins.
+set_case_analysis 0 [get_pins u_engine*/scan_out*]
 # The select of the above-row SRAMs' BIST muxes stays high for the whole run,
 # and so does each engine's bist_active. The register's QN output reads 0.
 set_case_analysis 0 [get_pins {u_bist_ctrl.store_active*/QN}]

@@ -10,6 +10,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # At-speed capture: test bypasses on, scan flops take their functional data.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Each engine ends its chains in an AND with scan_en, so its scan outputs
+# read 0 while scan_en is 0. Its timing view has no conditional arcs, so the
+# constant is stated at the engine's pins.
+set_case_analysis 0 [get_pins u_engine*/scan_out*]
 # The TAP is held in reset during scan test, so no pattern can start a BIST run.
 set_case_analysis 0 [get_ports trst_n]
 

@@ -10,6 +10,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # Mission mode: scan and test bypasses off.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Each engine ends its chains in an AND with scan_en, so its scan outputs
+# read 0 while scan_en is 0. Its timing view has no conditional arcs, so the
+# constant is stated at the engine's pins.
+set_case_analysis 0 [get_pins u_engine*/scan_out*]
 # The TAP is held in reset here and timed in the jtag mode.
 set_case_analysis 0 [get_ports trst_n]
 

@@ -10,6 +10,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # TAP access: scan and test bypasses off, trst_n free.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Each engine ends its chains in an AND with scan_en, so its scan outputs
+# read 0 while scan_en is 0. Its timing view has no conditional arcs, so the
+# constant is stated at the engine's pins.
+set_case_analysis 0 [get_pins u_engine*/scan_out*]
 
 # PORT DRIVERS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

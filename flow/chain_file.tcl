@@ -1,6 +1,7 @@
 # The hand-off list of chains: each chain's ports and its cells in shift
 # order from the scan input. Every scan flop shifts out of QN, so each one
-# inverts the data.
+# inverts the data. A gate entry is the AND with the scan enable that ends
+# each chain.
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
@@ -26,7 +27,7 @@ proc write_chain_file {path design chains} {
         lassign $cell name kind clock
         if {$kind eq "flop"} {
           incr flops
-        } else {
+        } elseif {$kind eq "latch"} {
           incr latches
         }
         lappend cell_text "          \[[json_string $name], [json_string $kind], [json_string $clock]\]"

@@ -5,10 +5,19 @@ import re
 import sys
 
 # TARGETS
+# The engine's floorplan is sized to 58% from the synthesized cells, the scan
+# swap and the estimated taps. Rounding the width to four sites and the tap
+# estimate move that by under 0.2%, so the plan is held within 0.5%.
+# Placement then adds cells that the netlist does not have. On the engine
+# with two filter units these took the core from 57.9% to 60.5%: buffering in
+# timed global placement 1.5%, port buffers 0.4%, tie cells 0.2% and repair
+# 0.4%. The placed design is held from 57% to 61%, and a larger growth means
+# that repair is buying area for timing.
 UTILIZATION = 0.58
-UTILIZATION_BELOW = 0.01      # placed design, after port buffers and repair
+UTILIZATION_BELOW = 0.01
 UTILIZATION_ABOVE = 0.03
 FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
+SLVT_LIMIT = 0.28
 SCAN_CHAINS = 8
 SCAN_BALANCE = 0.02
 TOP_LAYER = {"dbf_engine": "M6", "dbf_cluster": "M7"}
@@ -187,7 +196,7 @@ def overlap(a, b):
     return a[0] < b[2] - GRID and b[0] < a[2] - GRID and a[1] < b[3] - GRID and b[1] < a[3] - GRID
 
 
-def check_common(report, level, settings, design):
+def check_common(report, level, settings, design, classes):
     die = design["die"]
     top = TOP_LAYER[level]
 
@@ -207,6 +216,15 @@ def check_common(report, level, settings, design):
     else:
         report.check("power-only layers carry supply", all(layer in design["special_layers"] for layer in POWER_ONLY_LAYERS),
                      "supply wires on %s" % sorted(design["special_layers"]))
+
+    # VT MIX
+    # Logic cells of this level alone, taps left out.
+    logic = [part["master"] for part in design["components"].values() if classes.get(part["master"]) == "CORE"]
+    slvt = [master for master in logic if master.endswith("_ASAP7_75t_SL")]
+    if not logic:
+        raise Unreadable("DEF has no logic cells")
+    report.check("SLVT share", len(slvt) <= SLVT_LIMIT * len(logic),
+                 "%.2f%% (%d of %d cells), at most %.0f%%" % (100.0 * len(slvt) / len(logic), len(slvt), len(logic), 100 * SLVT_LIMIT))
 
     # PLACEMENT
     outside = [name for name, part in design["components"].items()
@@ -352,6 +370,17 @@ def check_cluster(report, settings, design, classes):
     report.check("SRAM pin channels", gaps and min(gaps + edge_room) >= 2 * SRAM_PIN_CHANNEL - GRID,
                  "least gap between pairs %.3f um, two channels of %.0f" % (min(gaps + edge_room) if gaps else 0, SRAM_PIN_CHANNEL))
 
+    # ARBITER
+    pattern = re.compile(setting(settings, "arbiter_registers"))
+    arbiter = [part for name, part in design["components"].items() if pattern.search(name.replace("\\", ""))]
+    if len(ordered) == 16 and arbiter:
+        low, high = ordered[7]["box"][2] + SRAM_PIN_CHANNEL, ordered[8]["box"][0] - SRAM_PIN_CHANNEL
+        astray = [part for part in arbiter if part["box"][0] < low - GRID or part["box"][2] > high + GRID]
+        report.check("arbiter registers between pairs 3 and 4", not astray,
+                     "%d of %d outside x %.1f to %.1f um" % (len(astray), len(arbiter), low, high))
+    else:
+        report.check("arbiter registers between pairs 3 and 4", False, "%d registers, %d SRAMs" % (len(arbiter), len(ordered)))
+
     # PINS
     for e, box in enumerate(boxes):
         for side, prefix in (("north", "pix%d_" % e), ("south", "wb%d_" % e)):
@@ -405,29 +434,40 @@ def check_chains(report, level, settings, design, chains, engine_chains):
 
     def output_pin(name):
         master = components[name]["master"]
+        if master.startswith("AND"):
+            return "Y"
         return "Q" if master.startswith("DLL") or master.startswith("DHL") else "QN"
+
+    # A chain end is latched when its last cells are a lockup latch, or a
+    # latch and then the AND gate that passes it only while scan_en is high.
+    def latched_end(kinds):
+        if kinds[-1:] == ["latch"]:
+            return True
+        return kinds[-2:] == ["latch", "gate"]
 
     broken = []
     flops = []
     crossings = 0
     unlatched = []
+    ungated = []
     for chain in chains["chains"]:
         driver = ("PIN", chain["scan_in"])
-        previous_kind = "port"
+        kinds = ["port"]
         previous_clock = None
         for segment in chain["segments"]:
             if segment["kind"] == "partition":
                 crossings += 1
-                if previous_kind != "latch":
+                if not latched_end(kinds):
                     unlatched.append("%s into %s" % (chain["name"], segment["instance"]))
                 sink = (segment["instance"], "scan_in[%d]" % segment["chain"])
                 if not joined(sink, driver):
                     broken.append("%s at %s" % (chain["name"], sink))
                 inner = engine_chains["chains"][segment["chain"]] if engine_chains else None
-                if inner is None or inner["segments"][-1]["cells"][-1][1] != "latch" or inner["flops"] != segment["flops"]:
+                inner_kinds = [cell[1] for cell in inner["segments"][-1]["cells"]] if inner else ["partition"]
+                if not latched_end(inner_kinds) or inner["flops"] != segment["flops"]:
                     unlatched.append("%s out of %s" % (chain["name"], segment["instance"]))
                 driver = (segment["instance"], "scan_out[%d]" % segment["chain"])
-                previous_kind = "latch"
+                kinds.extend(inner_kinds[-2:])
                 previous_clock = None
                 continue
             for name, kind, clock in segment["cells"]:
@@ -437,18 +477,22 @@ def check_chains(report, level, settings, design, chains, engine_chains):
                 if key is None:
                     broken.append("%s: no cell %s" % (chain["name"], name))
                     continue
-                pin = "D" if kind == "latch" else "SI"
+                pin = {"latch": "D", "gate": "A"}.get(kind, "SI")
                 if not joined((key, pin), driver):
                     broken.append("%s at %s/%s" % (chain["name"], key, pin))
+                if kind == "gate" and not joined((key, "B"), ("PIN", "scan_en")):
+                    ungated.append("%s at %s" % (chain["name"], key))
                 if kind == "flop":
                     flops.append(key)
-                if kind == "flop" and previous_kind == "flop" and previous_clock not in (None, clock):
+                if kind == "flop" and kinds[-1] == "flop" and previous_clock not in (None, clock):
                     unlatched.append("%s between %s and %s" % (chain["name"], previous_clock, clock))
                 driver = (key, output_pin(key))
-                previous_kind = kind
+                kinds.append(kind)
                 previous_clock = clock
-        if level == "dbf_engine" and previous_kind != "latch":
+        if level == "dbf_engine" and not latched_end(kinds):
             unlatched.append("%s does not end in a latch" % chain["name"])
+        if kinds[-1] != "gate":
+            ungated.append("%s does not end in a gate" % chain["name"])
         if not joined(("PIN", chain["scan_out"]), driver):
             broken.append("%s at %s" % (chain["name"], chain["scan_out"]))
     report.check("chain connections", not broken, "%d breaks %s" % (len(broken), broken[:3]))
@@ -466,6 +510,7 @@ def check_chains(report, level, settings, design, chains, engine_chains):
     if level == "dbf_cluster":
         report.check("partition crossings", crossings == 4 * SCAN_CHAINS, "%d crossings into engines" % crossings)
     report.check("lockup latches", not unlatched, "%d crossings without a latch %s" % (len(unlatched), unlatched[:3]))
+    report.check("chain end gates", not ungated, "%d chain ends not gated by scan_en %s" % (len(ungated), ungated[:3]))
 
 
 # Exits 1 on any miss, and 2 when a file, section or setting cannot be read.
@@ -498,7 +543,7 @@ def main():
         if arguments.level == "dbf_cluster":
             engine_chains = json.load(open(os.path.join(arguments.build, "dbf_engine", "scan_chains.json")))
 
-        check_common(report, arguments.level, settings, design)
+        check_common(report, arguments.level, settings, design, classes)
         if arguments.level == "dbf_engine":
             floorplan_report = open(os.path.join(level_dir, "reports", "floorplan.rpt")).read()
             check_engine(report, settings, design, classes, floorplan_report)

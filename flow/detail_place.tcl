@@ -24,8 +24,22 @@ repair_design -case_ports
 detailed_placement
 
 # TIMING REPAIR
+# A second pass may use the cells that the first was denied, so that they
+# go only where the first pass left a miss.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes
+if {[llength $late_cells] > 0} {
+  set still_barred {}
+  foreach pattern $dont_use {
+    if {$pattern in $late_cells} {
+      unset_dont_use [get_lib_cells */$pattern]
+    } else {
+      lappend still_barred $pattern
+    }
+  }
+  set_dont_use $still_barred
+  repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes
+}
 detailed_placement
 check_placement -verbose
 
@@ -38,5 +52,24 @@ report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
 report_failing_paths -format tsv -max_count 200 -file $level_dir/reports/failing_paths.tsv
 report_design_area >> $report
+
+# VT MIX
+# Taps are left out of the count, which makes the share a little larger.
+set vt_counts [dict create SL 0 L 0 R 0]
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr logic_cells
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+    dict incr vt_counts $vt
+  }
+}
+set out [open $report a]
+puts $out [format "slvt_share %.2f%% (%d of %d cells, taps left out), limit %.0f%%" \
+  [expr {100.0 * [dict get $vt_counts SL] / $logic_cells}] [dict get $vt_counts SL] $logic_cells [expr {100 * $slvt_limit}]]
+puts $out [format "lvt_share %.2f%%, rvt_share %.2f%%" \
+  [expr {100.0 * [dict get $vt_counts L] / $logic_cells}] [expr {100.0 * [dict get $vt_counts R] / $logic_cells}]]
+close $out
 
 save_stage 6_detail_place

@@ -52,8 +52,11 @@ for {set e 0} {$e < 4} {incr e} {
 }
 
 # ABOVE-ROW SRAMS
-# Eight back-to-back pairs, two under each engine, with the pins of each
-# pair facing out into its own channel.
+# Every engine reaches every SRAM through the arbiter, so the eight
+# back-to-back pairs are packed about the die's middle with a gap for the
+# arbiter between pairs 3 and 4. The farthest pin channel then lies about
+# 220 um from the arbiter, where two pairs under each engine put it 350 um
+# away. The pins of each pair face out into their own channel.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -67,16 +70,23 @@ if {[dict size $srams] != 16} {
 }
 set sram_y [format %.3f [expr {$engine_y - $engine_gap - $sram_height}]]
 set pair_width [expr {2 * $sram_width}]
+set pair_pitch [snap [expr {$pair_width + 2 * $sram_channel}] $x_grid]
+set middle [expr {$die_width / 2}]
+set pair_x {}
 for {set pair 0} {$pair < 8} {incr pair} {
-  set engine [expr {$pair / 2}]
-  set quarter [expr {$pair % 2 == 0 ? 0.25 : 0.75}]
-  set centre [expr {[lindex $engine_x $engine] + $quarter * $engine_width}]
-  set left [expr {floor(($centre - $sram_width) / $x_grid) * $x_grid}]
+  if {$pair < 4} {
+    set left [expr {$middle - $sram_centre_gap / 2 - $pair_width - (3 - $pair) * $pair_pitch}]
+  } else {
+    set left [expr {$middle + $sram_centre_gap / 2 + ($pair - 4) * $pair_pitch}]
+  }
+  set left [expr {round($left / $x_grid) * $x_grid}]
+  lappend pair_x [format %.3f $left]
   place_macro -macro_name [[dict get $srams [expr {2 * $pair}]] getName] \
     -location [list $left $sram_y] -orientation R0 -exact
   place_macro -macro_name [[dict get $srams [expr {2 * $pair + 1}]] getName] \
     -location [list [expr {$left + $sram_width}] $sram_y] -orientation MY -exact
 }
+set reach [expr {max($middle - [lindex $pair_x 0], [lindex $pair_x 7] + $pair_width - $middle) + $sram_channel / 2}]
 
 # ROUTING LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_clock_layer
@@ -101,7 +111,6 @@ for {set e 0} {$e < 4} {incr e} {
 set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
 set_io_pin_constraint -pin_names [port_names scan_in*] -region left:[expr {$engine_y - $scan_pin_span}]-$engine_y
 set_io_pin_constraint -pin_names [port_names scan_out*] -region left:0-$scan_pin_span
-set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [port_names $pins_south_centre] \
   -region bottom:[expr {$middle - $centre_span / 2}]-[expr {$middle + $centre_span / 2}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
@@ -114,6 +123,8 @@ puts $report "engine_x_um  $engine_x"
 puts $report "engine_y_um  [format %.3f $engine_y]"
 puts $report "channel_um   [format %.3f [expr {[lindex $engine_x 1] - [lindex $engine_x 0] - $engine_width}]]"
 puts $report "sram_y_um    $sram_y"
+puts $report "sram_pair_x_um $pair_x"
+puts $report "sram_reach_um [format %.1f $reach]   ;# die middle to the farthest pin channel"
 puts $report "north_band_um [format %.3f [expr {$die_height - $engine_y - $engine_height}]]"
 close $report
 

@@ -16,7 +16,8 @@ inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(F
                         $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
 inputs_2_pdn          = $(BUILD)/$(1)/1_floorplan.def $(FLOW_DIR)/pdn_$(1).tcl $(FLOW_DIR)/taps.tcl
 inputs_3_scan_swap    = $(BUILD)/$(1)/2_pdn.def $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/area.tcl
-inputs_4_global_place = $(BUILD)/$(1)/3_scan_swap.def $(FLOW_DIR)/global_place.tcl
+inputs_4_global_place = $(BUILD)/$(1)/3_scan_swap.def $(FLOW_DIR)/global_place.tcl \
+                        $(wildcard $(FLOW_DIR)/regions_$(1).tcl)
 inputs_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.def $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/chain_file.tcl $(FLOW_DIR)/area.tcl \
                         $(if $(filter dbf_cluster,$(1)),$(BUILD)/dbf_engine/scan_chains.json)
 inputs_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.def $(FLOW_DIR)/detail_place.tcl
@@ -64,10 +65,15 @@ FORCE:
 
 # ENGINE ABSTRACT
 # The views are written from the func constraints without set_driving_cell,
-# because the port's driver would otherwise be counted into every arc.
+# because the port's driver would otherwise be counted into every arc. The
+# scan enable is left free, so that the views keep the arcs to the chain
+# ends, which the top's modes hold at their pins. The rule fails unless
+# exactly that one case line was dropped.
 $(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	grep -v -e '^[[:space:]]*set_driving_cell' -e '^[[:space:]]*set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@test $$(grep -c set_case_analysis $@) -eq $$(($$(grep -c set_case_analysis $<) - 1)) \
+	  || { rm -f $@; echo "no scan_en case line in $<"; exit 1; }
 
 $(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/6_detail_place.odb $(BUILD)/dbf_engine/abstract.sdc FORCE
 	@md5sum $(BUILD)/dbf_engine/6_detail_place.def $(BUILD)/dbf_engine/abstract.sdc \

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/chain_file.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup [$db findMaster $lockup_master]
+set scan_gate [$db findMaster $scan_gate_master]
 set scan_masters {}
 foreach {plain scan} $scan_flop_map {
   lappend scan_masters $scan
@@ -238,10 +239,27 @@ proc add_lockup {previous {location ""}} {
   return [list $latch [lindex $previous 1] [lindex $previous 2] [lindex $previous 3] [lindex $previous 4]]
 }
 
+# Every chain end passes an AND gate with the scan enable. The end latch
+# launches on the falling edge, and at the top the tail's last flop stands
+# far from the scan outputs, so at speed neither would meet the port budget.
+# With the enable held low (func, capture, bist) a chain end is constant,
+# and in shift its path has the whole 10 ns.
+set gate_count 0
+proc add_end_gate {from location} {
+  global block scan_gate gate_count scan_enable_port
+  set gate [odb::dbInst_create $block $scan_gate "scan_end_gate_[incr gate_count]"]
+  lassign $location x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  link_pins $from [iterm_pin $gate A] "[$gate getName]_a"
+  link_pins [bterm_pin $scan_enable_port] [iterm_pin $gate B] scan_enable
+  return $gate
+}
+
 # Stitch one segment from a driving pin; returns the last driving pin and
 # the cells in order. A latch goes in wherever the clock changes, and at
-# the end when asked. The end latch stands at the pin that it drives,
-# because it launches on the falling edge and its path is half a cycle.
+# the end when asked, followed by the enable gate. Both stand at the pin
+# that they drive.
 proc stitch_segment {from items chain end_latch {end_location ""}} {
   set cells {}
   set previous ""
@@ -261,7 +279,10 @@ proc stitch_segment {from items chain end_latch {end_location ""}} {
   if {$end_latch && $previous ne ""} {
     set latch [add_lockup $previous $end_location]
     lappend cells [list [[lindex $latch 0] getName] latch [lindex $previous 3]]
-    set from [iterm_pin [lindex $latch 0] Q]
+    set location [expr {$end_location ne "" ? $end_location : [[lindex $latch 0] getLocation]}]
+    set gate [add_end_gate [iterm_pin [lindex $latch 0] Q] $location]
+    lappend cells [list [$gate getName] gate [lindex $previous 3]]
+    set from [iterm_pin $gate Y]
   }
   return [list $from $cells]
 }
@@ -349,8 +370,10 @@ if {$level eq "dbf_engine"} {
     }
     set tail [group_by_clock [lindex $tails $k] $tail_clock_order]
     lassign [stitch_segment $from $tail $k 0] last cells
+    set gate [add_end_gate $last [pin_centre [$block findBTerm "scan_out\[$k\]"]]]
+    lappend cells [list [$gate getName] gate [lindex $tail end 3]]
     lappend segments [dict create kind cells cells $cells]
-    link_pins $last [bterm_pin "scan_out\[$k\]"] "scan_out\[$k\]"
+    link_pins [iterm_pin $gate Y] [bterm_pin "scan_out\[$k\]"] "scan_out\[$k\]"
     lappend chains [dict create name chain$k scan_in "scan_in\[$k\]" scan_out "scan_out\[$k\]" segments $segments]
   }
 }
@@ -372,6 +395,6 @@ global_connect
 
 # CHAIN FILE
 write_chain_file $level_dir/scan_chains.json $design $chains
-puts "scan enable on $enabled pins, $latch_count lockup latches"
+puts "scan enable on $enabled pins, $latch_count lockup latches, $gate_count end gates"
 
 save_stage 5_scan_stitch

@@ -16,6 +16,7 @@ set engine_gap      30.24         ;# room between the engines and the SRAM band 
 set sram_master     fakeram_256x128
 set sram_pattern    {gen_macro\\?\[([0-9]+)\\?\]}   ;# index n of u_above_store.gen_macro[n].u_sram.u_macro
 set sram_channel    10.0          ;# pin channel on the outer side of each pair
+set sram_centre_gap 51.84         ;# two pin channels and the arbiter between pairs 3 and 4
 set sram_halo_x     1.08
 set sram_halo_y     0.54
 set engine_halo     0.54
@@ -64,6 +65,7 @@ set scan_chains     8
 set scan_flop_map   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
 set scan_exclude    {^u_tap\.}    ;# the TAP keeps control during test
 set lockup_master   DLLx1_ASAP7_75t_R
+set scan_gate_master AND2x2_ASAP7_75t_R  ;# chain ends pass only while scan_en is high
 set scan_inverter   INVx1_ASAP7_75t_R
 set scan_enable_port scan_en
 set scan_head_passes 6           ;# even, so that heads end in the west at engine 0
@@ -74,8 +76,13 @@ set tail_clock_order {clk hclk}
 set partition_chain_file [file join $engine_dir scan_chains.json]
 
 # PLACEMENT
+set slvt_limit      0.28          ;# share of cells
+set arbiter_registers {^u_above_store\.u_arbiter\.(issue_|write_select|read_select|rsp_entry)}   ;# held between SRAM pairs 3 and 4
 set place_density   0.5
-set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}   ;# the top paths are wire-bound, and new SLVT cells broke the share
+# Most of the top's paths are bound by wire, so SLVT cells are kept for a
+# second repair pass on the paths that still miss.
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set late_cells      {*_ASAP7_75t_SL}
 set port_buffer     BUFx4_ASAP7_75t_R
 set case_ports      {scan_en test_mode}
 set repair_setup_margin 0

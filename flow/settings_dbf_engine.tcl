@@ -48,13 +48,18 @@ set scan_chains     8
 set scan_flop_map   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
 set scan_exclude    {}
 set lockup_master   DLLx1_ASAP7_75t_R
+set scan_gate_master AND2x2_ASAP7_75t_R  ;# chain ends pass only while scan_en is high
 set scan_inverter   INVx1_ASAP7_75t_R
 set scan_enable_port scan_en
 set scan_band_rows  3             ;# serpentine passes inside each chain's band
 
 # PLACEMENT
+set slvt_limit      0.28          ;# share of cells
 set place_density   0.66
-set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops are only barred in synthesis. Here repair may size them and
+# change their Vt, which the filter's two-stage paths need at both ends.
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set late_cells      {}
 set repair_setup_margin 0
 set port_buffer     BUFx4_ASAP7_75t_R
 set case_ports      {scan_en test_mode}
