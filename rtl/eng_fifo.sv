@@ -91,9 +91,22 @@ module eng_fifo #(
   end
 
   // DATA
+  // A store of other than 2^n entries is read by a compare per entry, so
+  // that no read passes its end and the netlist matches the RTL everywhere.
+  logic [WIDTH-1:0] store_head;
+
+  always_comb begin
+    store_head = store[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (32'(read_pointer) == i) begin
+        store_head = store[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= stored_any ? store[read_pointer] : push_data;
+      head_data <= stored_any ? store_head : push_data;
     end
   end
 
