@@ -527,9 +527,10 @@ Filter units and size
 The first synthesis (commit ``afeb562``) was run at four filter units. The
 engine came out at 71,515 to 75,575 cells with 13,778 flops, and the top at
 52,792 cells with the engines as boxes, which would put the cluster near
-350,000 synthesized cells. Two units bring it nearest the specification's
-285,000 placed instances. Three units are ruled out as well, because they
-give no throughput over two and miss their own requirement (see
+350,000 synthesized cells before placement adds its buffers and taps. Two
+units bring it nearest the specification's 285,000 placed instances, and two
+is the least that ``FILTER_UNITS`` allows. Three units are ruled out as well,
+because they give no throughput over two and miss their own requirement (see
 `Throughput`_). ``FILTER_UNITS`` is therefore 2.
 
 .. list-table::
@@ -537,16 +538,25 @@ give no throughput over two and miss their own requirement (see
 
    * - level
      - four units (commit ``afeb562``)
-     - two units
+     - two units, synthesized
+     - two units, placed (run 2)
    * - ``dbf_engine``
      - 71,515 to 75,575 cells, 13,778 flops
-     - 55,233 cells, 12,738 registers (commit ``f46b67a``)
+     - 56,328 cells, 13,364 registers (commit ``e99f59c``)
+     - 66,852 instances, 3,634 of them taps
    * - ``dbf_cluster`` top
      - 52,792 cells
-     - 48,027 cells (commit ``27d4082``)
+     - 55,917 cells, 16,462 registers (commit ``21c22bb``)
+     - 119,461 instances, 17,926 of them taps
    * - cluster
      - near 350,000
-     - about 269,000
+     - 281,229
+     - 386,869
+
+Placement adds about a fifth to the engine (taps, port buffers and repair)
+and more than doubles the top, whose wide buses cross the spine over 200 to
+400 um and are buffered for slew and delay. The placed count is therefore
+above the specification's 285,000 at the smallest allowed ``FILTER_UNITS``.
 
 The engine's control logic (everything but the filter units and their
 crossbar ports) came to about 38,700 cells at four units, about 2.5 times the
@@ -886,34 +896,33 @@ Floorplan
 ---------
 
 The outline is derived from the synthesized area by the rules below. The
-figures are those of run 1, which placed the four-unit netlists of commit
-``afeb562``. Run 2 recomputes the outline from the two-unit netlist by the
-same rules, and it is fixed at RTL freeze. The plan's first outline, engines
-of 156 x 113 um in a 665 x 222 um die, rested on the estimate of 65,000
-instances and is replaced.
+figures are those of run 2, which placed the two-unit netlists of commit
+``97f3a17``. Run 1 had placed the four-unit netlists in a 967.7 x 322.4 um die
+with engines of 227.7 x 115.6 um, and the plan's first outline, engines of
+156 x 113 um in a 665 x 222 um die, rested on the estimate of 65,000
+instances. Both are replaced.
 
 Engine
 ~~~~~~
 
-- Cells. Synthesis gave 10,370 um2 of standard cells, the scan flop swap adds
-  1,004 um2 and the taps 139 um2, so 11,513 um2 in all.
+- Cells. Synthesis gave 8,588 um2 of standard cells, the scan flop swap adds
+  974 um2 and the taps an estimated 125 um2, so 9,687 um2 in all.
 - Macros. 16 x 8.36 x 28.0 um = 3,745 um2.
-- Core. At 58% utilization, (11,513 + 3,745) / 0.58 = 26,307 um2.
+- Core. At 58% utilization, (9,687 + 3,745) / 0.58 = 23,159 um2.
 - Height. The 16 macros stand in four columns of four, 4 x 28.0 = 112 um. A
   2.16 um band of rows under them takes the scan pins and a 1.08 um band
   lies above them, and the sum is rounded up to an even number of rows, so
   the engine is 115.560 um high.
-- Width. 26,307 / 115.56 = 227.65 um, rounded up to four sites, so the
-  engine is 227.664 x 115.560 um at 58.0%.
+- Width. 23,159 / 115.56 = 200.41 um, rounded up to four sites, so the
+  engine is 200.448 x 115.560 um at 58.0%.
 
 Two macro columns stand near the west edge and two near the east edge. West
 macros are flipped (MY) so that all pin edges face the centre. A bank is the
 two macros stacked in one column. A 12 um channel between the outer and inner
 column of each side holds the outer macros' bank registers and wrappers. The
-four columns and two channels take 57.4 um, which left about 170 um in the
-centre for the crossbars and filter units in run 1. ``eng_input`` runs under
-the north edge, and ``eng_output`` and the above-row client run along the
-south edge.
+four columns and two channels take 57.4 um, which leaves about 143 um in the
+centre for the crossbars and filter units. ``eng_input`` runs under the north
+edge, and ``eng_output`` and the above-row client run along the south edge.
 
 Engine pins are on M5 on the north and south edges and on M4 on the west and
 east edges. The north edge holds the 258 ``pix_`` pins. The south edge holds
@@ -929,22 +938,26 @@ Cluster
   it, because sign-off wants a buffer at every switching port and no top
   layer but M7 crosses an engine.
 - Engine row. Engines are placed on a 1.728 um pitch common to the sites and
-  the M4 to M7 tracks. The 10 um channel rounds down to 9.072 um, so four
-  engines of 227.664 um with three channels take 937.872 um. Their lower
-  edge is at y = 198.72 um.
-- Spine. The SRAM band holds the 16 SRAMs as eight back-to-back pairs, two
-  under each engine, with 10 um pin channels, at y = 84.48 to 168.48 um. The
-  band below it holds the writeback stages under each engine, the arbiter and
-  BIST sequencers in the middle, and the AHB-Lite, TAP and scan logic at the
-  west end. Engine signals cross the SRAM band in the channels and over the
-  macros on M5 to M7.
+  the M4 to M7 tracks. The channel is the largest multiple of that pitch
+  under 10 um, 8.640 um, so four engines of 200.448 um with three channels
+  take 827.712 um. Their lower edge is at y = 155.52 um.
+- Spine. The SRAM band holds the 16 SRAMs as eight back-to-back pairs with
+  10 um pin channels, at y = 41.28 to 125.28 um. Every engine reaches every
+  SRAM through the arbiter, so the pairs are packed about the die's middle,
+  four on each side of a 51.84 um gap that holds the arbiter's registers
+  (two pin channels and the arbiter region). The farthest pin channel then
+  lies 226 um from the middle, where two pairs under each engine put it
+  about 350 um away. The band below the SRAMs holds the writeback stages
+  under each engine and the BIST sequencers, and the AHB-Lite, TAP and scan
+  logic stand at the west end. Engine signals cross the SRAM band in the
+  channels and over the macros on M5 to M7.
 - Gap. A 30.24 um band between the engines and the SRAM band holds the
   spine logic that serves the engines' south pins and its wiring. A first
   trial global route with a 4.3 um gap overflowed 4,894 edges.
-- Die. The height is 198.72 + 115.56 + 8.1 = 322.38 um, and a 3:1 outline
-  rounded up to the 1.728 um pitch gives 967.680 um of width, about 15 um
-  beyond the engine row at each end. The die is 967.680 x 322.380 um
-  (3.00:1).
+- Die. The height is 155.52 + 115.56 + 8.1 = 279.18 um, and a 3:1 outline
+  rounded up to the 1.728 um pitch gives 838.080 um of width, 5.184 um beyond
+  the engine row at each end. The die is 838.080 x 279.180 um (3.00:1),
+  0.234 mm2.
 
 Layers, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1141,6 +1154,10 @@ every edge, and all 80 macros under BIST. We take 1.2 mW per 1R1W macro and
      - 158 mW
      - 90 mW
      - 722 mW
+   * - synthesis, two units, commits ``e99f59c`` and ``21c22bb`` (estimate)
+     - 162 mW
+     - 86 mW
+     - 732 mW
 
 The plan's filtering figure for an engine assumed 12,000 flops at 1.5 fJ per
 clock, 65,000 cells at 15% activity and 1 fJ per toggle, and banks near the
@@ -1150,6 +1167,11 @@ typical-only macro views, so it is an estimate too. It puts an engine at
 about 6 W/mm2 over its run 1 outline (0.158 W on 227.7 x 115.6 um), far above
 the 2.5 to 3 W/mm2 that row R8 of :doc:`design_review` assumed, and the
 cluster at about 2.3 W/mm2 over the run 1 die.
+
+The two-unit netlists give nearly the same figures, because the engine's
+control logic and banks dominate its power. Over the run 2 outline an engine
+comes to about 7 W/mm2 (0.162 W on 200.4 x 115.6 um) and the cluster to about
+3.1 W/mm2 over the 0.234 mm2 die.
 
 The estimates have three consequences for the split:
 

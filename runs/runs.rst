@@ -38,7 +38,29 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 4,894 edges (trial global route)
      - not run
      - top only; engines as blocks
+   * - 2
+     - 21c22bb
+     - dbf_engine
+     - detailed placement
+     - +12.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,588 (synthesis) + 974 (scan swap)
+   * - 2
+     - 21c22bb
+     - dbf_cluster
+     - detailed placement
+     - -54.5
+     - -2,003
+     - not run
+     - not run
+     - not run
+     - top only; engines as blocks
 
 Records of the runs that decided something:
 
 - Run 1: first placement of both levels.
+- Run 2: two filter units, the packed SRAM band and gated chain ends
+  (flow of commit ``97f3a17``).
