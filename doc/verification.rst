@@ -1,0 +1,139 @@
+===========================
+Dillon-DBF own layout checks
+===========================
+
+Sign-off judges the benches, equivalence, timing, the layout and the power
+grid at each level. The checks here cover what it does not: scan shift
+through the stitched chains, unknown control outputs after reset, the
+TAP-driven BIST on the gate netlist, and the physical targets that the plan
+gives to a project script. Each one reads the layout of a level as the flow
+left it, so that it runs on the placed databases now and on the final ones
+later, and each has a negative run that must fail.
+
+A check passes only on a line that says so. A missing file, tool or report
+line, a crash or a time-out fails it, and a script that cannot read its input
+exits 2.
+
+Netlists
+--------
+
+The gate-level checks write the netlist of each level from its layout
+(``build/LEVEL/6_detail_place.odb``, or the stage given as ``GATE_STAGE``)
+with the router's ``write_verilog``, afresh on every run, into
+``build/LEVEL/gate/netlist.v``. The cluster netlist holds ``dbf_engine`` as a
+block, and the engine's netlist is read beside it, so that all four copies
+are simulated at gate level. The macros run on their models in
+``rtl/macros``.
+
+The simulator runs four-state from X with the kit's cell models and without
+their specify blocks. The models stand in a run-time copy
+(``build/gate/asap7_cells.v``) in all three Vt flavours, with 10 ps on every
+register and latch output. Without that delay a flop behind a deeper clock
+branch could sample data that its neighbours launched on the same edge, which
+matters once the clock tree is in the netlist.
+
+Scan shift
+----------
+
+``make check-scan-engine`` and ``make check-scan-cluster``.
+
+We first trace every chain of ``build/LEVEL/scan_chains.json`` against the
+netlist (``checks/scan_plan.py``). Each cell must exist and be of its stated
+kind: a flop is an SDFH, which shifts out of QN and inverts, a lockup latch a
+DLL and a chain end an AND gate, neither of which inverts. At the cluster each
+partition segment takes the engine's chain of that number, whose length must
+match the engine's own chain file. The trace gives each chain's length and
+polarity.
+
+The bench then holds ``scan_en`` and ``test_mode`` at 1 and shifts at
+100 MHz. Bit c entered at ``scan_in[k]`` must leave ``scan_out[k]`` after
+exactly as many clocks as the chain has flops, inverted once per flop. Every
+chain is loaded and unloaded whole, with the longest chain plus 64 bits
+compared on each, so every cell passes both values many times and an X
+anywhere on a chain fails. ``clk`` and ``hclk`` are one clock in shift, so
+the lockup latch between the two head groups sees a single edge.
+
+The negative runs (``check-scan-engine-broken``, ``check-scan-cluster-broken``)
+take a copy of the netlist in which the middle flop of chain 3 (the last top
+segment at the cluster) takes its scan input from the net before its
+predecessor. That chain is then one flop short, and it must be the only chain
+that fails.
+
+Unknown control outputs after reset
+-----------------------------------
+
+``make check-xprop``.
+
+A short four-state run of the cluster netlist starts with every register and
+memory at X and every reset asserted for 40 ``clk`` cycles. It releases
+``hresetn``, then ``rst_n``, then ``trst_n``, and later asserts and releases
+each reset alone. AHB-Lite reads and writes and TAP scans of IDCODE and
+BIST_STATUS run between the releases. From the first release of a domain's
+reset, these must never be X:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - sampled
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - every ``hclk`` cycle after ``hresetn``
+   * - ``pix<e>_ready``, ``wb<e>_valid``
+     - every ``clk`` cycle after ``rst_n``
+   * - each engine's ``pix_ready``, ``wb_valid``, ``ar_wr_valid``,
+       ``ar_rd_valid``, ``ar_rsp_ready``, ``sts_*``, ``bist_fail``
+     - every ``clk`` cycle after ``rst_n``, at the engine's pins
+   * - ``tdo``
+     - every shifted bit after ``trst_n``
+   * - ``scan_out`` (must read 0 while ``scan_en`` is 0)
+     - every ``clk`` cycle from the start
+
+``check-xprop-inject`` drives X onto ``hsel`` and ``htrans`` for one ``hclk``
+cycle after all resets are released, and ``hreadyout`` must then be reported
+unknown.
+
+TAP-driven BIST
+---------------
+
+``make check-bist-gate``.
+
+With the cluster out of reset, the bench releases ``trst_n``, reads IDCODE
+after Test-Logic-Reset, writes BIST_CTRL with ``start`` set, and polls
+BIST_STATUS until ``done``. The final BIST_STATUS must read ``done`` 1,
+``running`` 0 and all 80 fail flags 0, with IDCODE 0x1DBF0001, within 50,000
+``clk`` cycles from the release of ``trst_n`` to the last status bit. Only the
+TAP pins drive the run.
+
+``check-bist-gate-inject`` starts the run with ``inject`` set on macro 37, and
+the check must report that macro's fail flag. ``BIST_ARGS=+cycle_limit=N``
+lowers the cycle limit, which 5,000 crosses.
+
+Results on the placed layouts
+-----------------------------
+
+Run on the placed databases of commit ``97f3a17`` (no clock tree), with four
+build threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run time
+     - negative run
+   * - scan shift, ``dbf_engine``
+     - pass: 8 chains of 1,670 to 1,671 flops, 1,735 bits each
+     - 8 s
+     - fails on chain 3 alone (869 of 1,735 bits wrong)
+   * - scan shift, ``dbf_cluster``
+     - pass: 8 chains of 8,710 to 8,711 flops, 8,775 bits each
+     - 2 min
+     - fails on chain 3 alone
+   * - unknown control outputs
+     - pass
+     - 25 s
+     - fails (154 unknown samples)
+   * - TAP-driven BIST
+     - pass: 7,338 ``clk`` cycles, no fail flag
+     - 25 s
+     - fails (macro 37 reports a fail)
