@@ -1,4 +1,5 @@
-GATE_STAGE     ?= 6_detail_place
+# The latest stage whose database exists, unless GATE_STAGE names one.
+latest_stage    = $(or $(GATE_STAGE),$(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))))
 ENGINE_GATE    := $(BUILD)/dbf_engine/gate
 CLUSTER_GATE   := $(BUILD)/dbf_cluster/gate
 BROKEN_CHAIN   ?= 3
@@ -14,10 +15,11 @@ CLUSTER_GATE_FILES = $(GATESIM_CELLS) rtl/macros/fakeregfile_64x64.v rtl/macros/
 $(BUILD)/%/gate/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	@test -s $(BUILD)/$*/$(GATE_STAGE).odb || { echo "FAIL unreadable: no $(BUILD)/$*/$(GATE_STAGE).odb"; exit 2; }
-	@env NETLIST_DB=$(BUILD)/$*/$(GATE_STAGE).odb NETLIST_OUT=$@ \
+	@test -s "$(BUILD)/$*/$(call latest_stage,$*).odb" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
+	@echo "netlist of $* from $(call latest_stage,$*)"
+	@env NETLIST_DB=$(BUILD)/$*/$(call latest_stage,$*).odb NETLIST_OUT=$@ \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/netlist.log checks/write_netlist.tcl > /dev/null
-	@test -s $@ || { echo "FAIL unreadable: no netlist from $(GATE_STAGE), see $(@D)/netlist.log"; exit 2; }
+	@test -s $@ || { echo "FAIL unreadable: no netlist written, see $(@D)/netlist.log"; exit 2; }
 
 $(ENGINE_GATE)/scan_plan.f: $(ENGINE_GATE)/netlist.v FORCE
 	@$(PYTHON) checks/scan_plan.py --chains $(BUILD)/dbf_engine/scan_chains.json --netlist $< --out $@ > $(@D)/scan_plan.log \
@@ -95,9 +97,73 @@ check-bist-gate-inject: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GAT
 	@$(call gatesim,$(CLUSTER_GATE)/bist.f,cluster_bist_tb,$(CLUSTER_GATE)/bist_inject.log,+inject_macro=$(INJECT_MACRO)); \
 	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/bist_inject.log,^macro $(INJECT_MACRO) reports 1,a failing macro $(INJECT_MACRO))
 
+# PHYSICAL TARGETS
+# Skew and hold buffers need the clock tree, so both fail on a layout
+# without one. The engine's skew is read with placement parasitics until a
+# level's routed parasitics exist. The cluster's skew and the flat timing
+# need the routed parasitics of both levels, each engine's read into its
+# own instance, and fail without them.
+ENGINE_SPEF   ?= $(BUILD)/dbf_engine/final.spef
+CLUSTER_SPEF  ?= $(BUILD)/dbf_cluster/final.spef
+FLAT_CORNERS  ?= SS FF
+FLAT_REPORTS   = $(foreach corner,$(FLAT_CORNERS),$(CLUSTER_CHECKS)/flat_$(corner).rpt)
+ENGINE_CHECKS := $(BUILD)/dbf_engine/checks
+CLUSTER_CHECKS := $(BUILD)/dbf_cluster/checks
+
+$(BUILD)/%/checks/clock_arrivals.rpt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test -s "$(BUILD)/$*/$(call latest_stage,$*).odb" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
+	@echo "clock arrivals of $* at $(call latest_stage,$*)"
+	@env LEVEL=$* LEVEL_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CONSTRAINTS)/$*_func.sdc \
+	  STAGE_INPUT=$(BUILD)/$*/$(call latest_stage,$*).odb ARRIVAL_REPORT=$@ \
+	  ARRIVAL_SPEF=$(wildcard $(if $(filter dbf_engine,$*),$(ENGINE_SPEF),$(CLUSTER_SPEF))) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/clock_arrivals.log checks/clock_arrivals.tcl > /dev/null
+	@test -s $@ || { echo "FAIL unreadable: no arrival report, see $(@D)/clock_arrivals.log"; exit 2; }
+
+$(CLUSTER_CHECKS)/flat_%.rpt: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test -s $(ENGINE_SPEF) -a -s $(CLUSTER_SPEF) \
+	  || { echo "FAIL flat timing $*: waits for routed parasitics $(ENGINE_SPEF) and $(CLUSTER_SPEF)"; exit 1; }
+	@env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$* SDC_FILE=$(CONSTRAINTS)/dbf_cluster_func.sdc \
+	  FLAT_ENGINE_NETLIST=$(ENGINE_GATE)/netlist.v FLAT_TOP_NETLIST=$(CLUSTER_GATE)/netlist.v \
+	  FLAT_ENGINE_SPEF=$(ENGINE_SPEF) FLAT_TOP_SPEF=$(CLUSTER_SPEF) FLAT_REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/flat_$*.log checks/flat_timing.tcl > /dev/null
+	@test -s $@ || { echo "FAIL unreadable: no flat timing report, see $(@D)/flat_$*.log"; exit 2; }
+
+check-physical-engine: $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@$(PYTHON) checks/physical.py --level dbf_engine --build $(BUILD) \
+	  --def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --arrivals $<
+
+# The flat reports are made first, and physical.py fails a missing one.
+check-physical-cluster: $(CLUSTER_CHECKS)/clock_arrivals.rpt $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@-$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(FLAT_REPORTS)
+	@$(PYTHON) checks/physical.py --level dbf_cluster --build $(BUILD) \
+	  --def $(BUILD)/dbf_cluster/$(call latest_stage,dbf_cluster).def --arrivals $(CLUSTER_CHECKS)/clock_arrivals.rpt \
+	  --engine-def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --engine-arrivals $(ENGINE_CHECKS)/clock_arrivals.rpt \
+	  $(foreach report,$(FLAT_REPORTS),--flat $(report))
+
+check-physical: check-physical-engine check-physical-cluster
+
+# The negative run sets the engine's limits below its figures. Where the
+# layout has no tree, the tree's own miss stands for the skew.
+check-physical-engine-limits: $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@$(PYTHON) checks/physical.py --level dbf_engine --build $(BUILD) \
+	  --def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --arrivals $< \
+	  --skew-limit-ps 20 --hold-buffer-limit 0.01 --utilization 0.50 > $(ENGINE_CHECKS)/limits.log; \
+	  status=$$?; cat $(ENGINE_CHECKS)/limits.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL engine utilization' $(ENGINE_CHECKS)/limits.log \
+	    && grep -q '^FAIL hold buffers dbf_engine' $(ENGINE_CHECKS)/limits.log \
+	    && grep -q -e '^FAIL clock skew dbf_engine' -e '^FAIL clock tree' $(ENGINE_CHECKS)/limits.log; \
+	  then echo "PASS negative test: crossed limits were caught"; \
+	  else echo "FAIL negative test: crossed limits were not all caught (exit $$status)"; exit 1; fi
+
 # GROUPS
 check-gate: check-scan-engine check-scan-cluster check-xprop check-bist-gate
 check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject
+check-negative: check-gate-negative check-physical-engine-limits
+checks: check-gate check-physical
 
-.PHONY: check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
-	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-gate check-gate-negative
+.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-engine-limits check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
+	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-gate check-gate-negative check-negative checks

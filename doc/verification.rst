@@ -17,9 +17,10 @@ exits 2.
 Netlists
 --------
 
-The gate-level checks write the netlist of each level from its layout
-(``build/LEVEL/6_detail_place.odb``, or the stage given as ``GATE_STAGE``)
-with the router's ``write_verilog``, afresh on every run, into
+Every check reads a level at the latest flow stage whose database exists
+(``6_detail_place`` today), unless ``GATE_STAGE`` names another. The
+gate-level checks write the netlist of each level from that database with the
+router's ``write_verilog``, afresh on every run, into
 ``build/LEVEL/gate/netlist.v``. The cluster netlist holds ``dbf_engine`` as a
 block, and the engine's netlist is read beside it, so that all four copies
 are simulated at gate level. The macros run on their models in
@@ -108,6 +109,60 @@ TAP pins drive the run.
 the check must report that macro's fail flag. ``BIST_ARGS=+cycle_limit=N``
 lowers the cycle limit, which 5,000 crosses.
 
+Physical targets
+----------------
+
+``make check-physical`` (``check-physical-engine``,
+``check-physical-cluster``). The router's timer writes the clock arrival at
+every rising-edge flop of a level (``checks/clock_arrivals.tcl``), and
+``checks/physical.py`` holds the layout and the reports to these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - read from
+   * - clock tree present
+     - no clock net drives more than 64 pins
+     - the arrival report
+   * - ``clk`` skew within an engine
+     - 60 ps, latest minus earliest arrival
+     - the engine's arrival report, routed parasitics once they exist,
+       else placement parasitics
+   * - ``clk`` skew across the cluster
+     - 120 ps, over the flops of the top and all four engines
+     - flat timing
+   * - engine utilization
+     - 57% to 61% (58% planned), as the floorplan check holds it
+     - the engine's DEF
+   * - hold buffers
+     - under 7% of standard cell area (taps, fill and decaps left out) at
+       each level, and over the top and four engines together
+     - the DEFs, instances named ``hold*``
+   * - flat timing
+     - no negative setup or hold slack at SS and FF, and every driver
+       annotated
+     - flat timing
+
+Skew and hold buffers need the clock tree, so both fail on a layout without
+one. A hold-buffer count of zero proves nothing before the hold repair has
+run. The limits apply to ``clk``. The skew of ``hclk`` and ``tck`` is printed
+only, because the TAP has flops on the falling edge of ``tck``, whose rising
+arrival lies half a period later.
+
+Flat timing (``checks/flat_timing.tcl``) reads both netlists, links
+``dbf_cluster`` with its hierarchy, reads the top's parasitics and the engine's
+into each of ``u_engine0`` to ``u_engine3`` with ``read_spef -path``, and
+times the func mode with propagated clocks, one session for each corner. The
+engine's register files keep the engine's own 10% derate there. It waits for
+the routed parasitics of both levels (``ENGINE_SPEF`` and ``CLUSTER_SPEF``,
+``build/LEVEL/final.spef`` by default), and fails while either is missing.
+
+``check-physical-engine-limits`` sets the engine's skew limit to 20 ps, the
+hold-buffer limit to 1% and the utilization target to 50%, and each of the
+three must then fail.
+
 Results on the placed layouts
 -----------------------------
 
@@ -137,3 +192,25 @@ build threads.
      - pass: 7,338 ``clk`` cycles, no fail flag
      - 25 s
      - fails (macro 37 reports a fail)
+   * - physical, ``dbf_engine``
+     - fails: no clock tree (the clock port drives 8,081 pins), so skew and
+       hold buffers are not judged; utilization 60.16% passes
+     - 10 s
+     - fails on all three limits
+   * - physical, ``dbf_cluster``
+     - fails: no clock tree at either level, no routed parasitics
+     - 25 s
+     - none of its own beyond the engine's
+
+The physical script was also run, outside make, on the engine after clock
+tree synthesis in a parallel layout run (``7_clock_tree``, placement
+parasitics): the tree passed (widest clock net 51 pins), skew 33.4 ps over
+13,364 flops passed, hold buffers 1.50% (1,949 buffers, 160.3 of
+10,668.9 um2) passed, and utilization 62.68% failed against 61%. With the
+negative limits, skew, hold buffers and utilization all failed.
+
+Flat timing was run once with parasitics estimated from the placed layouts
+of both levels, to test the script. It read the engine's parasitics into all
+four instances and timed 69,602 ``clk`` flops in 23 s a corner, and failed, as
+it must without a tree or routed parasitics (14,399 drivers without
+parasitics). No result of flat timing stands yet.

@@ -1,0 +1,52 @@
+# Writes the clock tree's widest net and each clock's arrival spread over
+# the flops of the loaded design, with clocks propagated.
+proc write_arrivals {out} {
+  set flops [get_cells -quiet [all_registers -edge_triggered] -filter "ref_name =~ SDFH* || ref_name =~ DFFH* || ref_name =~ DFFASRH*"]
+  set clock_nets [dict create]
+  foreach flop $flops {
+    set pin [get_pins -of_objects $flop -filter "is_clock"]
+    dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+
+  # TREE
+  # A clock net that still drives a whole register bank shows that no tree
+  # was built there.
+  set widest ""
+  set widest_fanout 0
+  foreach net [dict keys $clock_nets] {
+    set fanout [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]]
+    if {$fanout > $widest_fanout} {
+      set widest $net
+      set widest_fanout $fanout
+    }
+  }
+  puts $out "flops [llength $flops]"
+  puts $out "clock_nets [dict size $clock_nets]"
+  puts $out "widest_clock_net $widest_fanout $widest"
+
+  # ARRIVALS
+  # Latest arrival of the rising edge at each flop, derates included.
+  foreach clock [get_clocks *] {
+    set name [get_property $clock name]
+    set count 0
+    set earliest {}
+    set latest {}
+    foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
+      if {![regexp {^(SDFH|DFFH|DFFASRH)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      incr count
+      if {$count == 1 || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival [get_full_name $pin]]
+      }
+      if {$count == 1 || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name $pin]]
+      }
+    }
+    if {$count == 0} continue
+    puts $out [format "clock %s flops %d earliest %.1f latest %.1f skew %.1f" $name $count \
+      [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+    puts $out "earliest_pin $name [lindex $earliest 1]"
+    puts $out "latest_pin $name [lindex $latest 1]"
+  }
+}
