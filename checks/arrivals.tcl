@@ -1,6 +1,7 @@
-# Writes the clock tree's widest net and each clock's arrival spread over
-# the flops of the loaded design, with clocks propagated.
-proc write_arrivals {out} {
+# Widest clock net and each clock's arrival spread over the flops of the
+# loaded design, with clocks propagated. With a scope, only the spread over
+# the flops below that instance is written, on lines named after it.
+proc write_arrivals {out {scope ""}} {
   set flops [get_cells -quiet [all_registers -edge_triggered] -filter "ref_name =~ SDFH* || ref_name =~ DFFH* || ref_name =~ DFFASRH*"]
   set clock_nets [dict create]
   foreach flop $flops {
@@ -20,9 +21,14 @@ proc write_arrivals {out} {
       set widest_fanout $fanout
     }
   }
-  puts $out "flops [llength $flops]"
-  puts $out "clock_nets [dict size $clock_nets]"
-  puts $out "widest_clock_net $widest_fanout $widest"
+  if {$scope eq ""} {
+    puts $out "flops [llength $flops]"
+    puts $out "clock_nets [dict size $clock_nets]"
+    puts $out "widest_clock_net $widest_fanout $widest"
+    set label clock
+  } else {
+    set label "instance $scope clock"
+  }
 
   # ARRIVALS
   # Latest arrival of the rising edge at each flop, derates included.
@@ -33,6 +39,7 @@ proc write_arrivals {out} {
     set latest {}
     foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
       if {![regexp {^(SDFH|DFFH|DFFASRH)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      if {$scope ne "" && ![string match $scope/* [get_full_name $pin]]} continue
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival]} continue
       incr count
@@ -44,9 +51,9 @@ proc write_arrivals {out} {
       }
     }
     if {$count == 0} continue
-    puts $out [format "clock %s flops %d earliest %.1f latest %.1f skew %.1f" $name $count \
+    puts $out [format "%s %s flops %d earliest %.1f latest %.1f skew %.1f" $label $name $count \
       [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
-    puts $out "earliest_pin $name [lindex $earliest 1]"
-    puts $out "latest_pin $name [lindex $latest 1]"
+    puts $out "$label earliest_pin $name [lindex $earliest 1]"
+    puts $out "$label latest_pin $name [lindex $latest 1]"
   }
 }

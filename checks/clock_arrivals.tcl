@@ -1,4 +1,3 @@
-# Clock arrival at every flop of one level, with the level's own tree.
 source $::env(FLOW_DIR)/load.tcl
 source [file dirname [info script]]/arrivals.tcl
 

@@ -1,5 +1,3 @@
-# Flat timing of the cluster: the top's netlist and parasitics, and the
-# engine's netlist and parasitics read into each of its four instances.
 set platform_dir $::env(PLATFORM_DIR)
 set corner $::env(FLAT_CORNER)
 source [file dirname [info script]]/arrivals.tcl
@@ -41,6 +39,9 @@ set out [open $::env(FLAT_REPORT) w]
 puts $out "level dbf_cluster flat"
 puts $out "parasitics spef $::env(FLAT_TOP_SPEF), $::env(FLAT_ENGINE_SPEF) in [llength $engines] engines"
 write_arrivals $out
+foreach engine $engines {
+  write_arrivals $out [get_full_name $engine]
+}
 puts $out [format "setup_wns %s %.1f" $corner [worst_slack -max]]
 puts $out [format "setup_tns %s %.1f" $corner [total_negative_slack -max]]
 puts $out [format "hold_wns %s %.1f" $corner [worst_slack -min]]

@@ -89,6 +89,17 @@ def check_skew(report, arrivals, limit, label):
         raise Unreadable("no arrivals of clock %s" % CORE_CLOCK)
 
 
+# Each engine's own skew, within the flat cluster.
+def check_engine_skew(report, path):
+    text = open(path).read()
+    found = re.findall(r"^instance (\S+) clock %s flops (\d+) earliest \S+ latest \S+ skew (\S+)$" % CORE_CLOCK, text, re.M)
+    if len(found) != ENGINES:
+        raise Unreadable("flat timing report %s gives the skew of %d engines" % (path, len(found)))
+    for instance, flops, skew in found:
+        report.check("clock skew %s flat %s" % (instance, CORE_CLOCK), float(skew) <= SKEW_LIMIT_PS["dbf_engine"],
+                     "%s ps over %s flops, at most %.0f" % (skew, flops, SKEW_LIMIT_PS["dbf_engine"]))
+
+
 def read_flat(path):
     try:
         text = open(path).read()
@@ -175,6 +186,7 @@ def main():
                     continue
                 flat = read_arrivals(path)
                 check_skew(report, flat, SKEW_LIMIT_PS["dbf_cluster"], "cluster flat")
+                check_engine_skew(report, path)
                 slacks, unannotated = read_flat(path)
                 report.check("flat parasitics %s" % slacks[0][1], unannotated == 0, "%d drivers without parasitics" % unannotated)
                 for kind, corner, slack in slacks:

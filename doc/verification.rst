@@ -1,6 +1,6 @@
-===========================
-Dillon-DBF own layout checks
-===========================
+=========================
+Dillon-DBF project checks
+=========================
 
 Sign-off judges the benches, equivalence, timing, the layout and the power
 grid at each level. The checks here cover what it does not: scan shift
@@ -29,9 +29,9 @@ are simulated at gate level. The macros run on their models in
 The simulator runs four-state from X with the kit's cell models and without
 their specify blocks. The models stand in a run-time copy
 (``build/gate/asap7_cells.v``) in all three Vt flavours, with 10 ps on every
-register and latch output. Without that delay a flop behind a deeper clock
-branch could sample data that its neighbours launched on the same edge, which
-matters once the clock tree is in the netlist.
+register and latch output. A flop behind a deeper clock branch then samples
+the value from before the edge, whatever order the simulator takes the edge's
+events in.
 
 Scan shift
 ----------
@@ -129,7 +129,7 @@ every rising-edge flop of a level (``checks/clock_arrivals.tcl``), and
    * - ``clk`` skew within an engine
      - 60 ps, latest minus earliest arrival
      - the engine's arrival report, routed parasitics once they exist,
-       else placement parasitics
+       else placement parasitics, and each engine instance in flat timing
    * - ``clk`` skew across the cluster
      - 120 ps, over the flops of the top and all four engines
      - flat timing
@@ -194,7 +194,7 @@ build threads.
      - fails (macro 37 reports a fail)
    * - physical, ``dbf_engine``
      - fails: no clock tree (the clock port drives 8,081 pins), so skew and
-       hold buffers are not judged; utilization 60.16% passes
+       hold buffers are not judged, and utilization 60.16% passes
      - 10 s
      - fails on all three limits
    * - physical, ``dbf_cluster``
@@ -202,9 +202,10 @@ build threads.
      - 25 s
      - none of its own beyond the engine's
 
-The physical script was also run, outside make, on the engine after clock
-tree synthesis in a parallel layout run (``7_clock_tree``, placement
-parasitics): the tree passed (widest clock net 51 pins), skew 33.4 ps over
+The checks were also run, outside make, on the engine of the same netlist
+taken through clock tree synthesis (``7_clock_tree``). Scan shift of the
+engine, and the unknown-output and BIST runs with that engine under the
+placed top, passed. With placement parasitics the tree passed (widest clock net 51 pins), skew 33.4 ps over
 13,364 flops passed, hold buffers 1.50% (1,949 buffers, 160.3 of
 10,668.9 um2) passed, and utilization 62.68% failed against 61%. With the
 negative limits, skew, hold buffers and utilization all failed.

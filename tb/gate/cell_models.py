@@ -9,10 +9,10 @@ CLOCK_TO_OUTPUT_NS = "0.01"
 
 
 # Every register and latch output gets a small delay, because the netlist's
-# cells have none. Without it a flop behind a deeper clock branch (a clock
-# gate, later the tree) samples data that its neighbours launched on the
-# same edge. Clock gates keep a zero delay so that every branch stays on
-# one edge.
+# cells have none. A flop behind a deeper clock branch (a clock gate, the
+# tree) then samples the value from before the edge, whatever order the
+# simulator takes the edge's events in. Clock gates keep a zero delay so
+# that every branch stays on one edge.
 def delay_outputs(text):
     return re.sub(r"\bbuf \((QN?), ", r"buf #(%s) (\1, " % CLOCK_TO_OUTPUT_NS, text)
 

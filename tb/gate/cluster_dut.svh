@@ -1,5 +1,3 @@
-// The cluster netlist and its port signals, shared by the cluster benches.
-
 // CLOCKS AND RESETS
 logic clk;
 logic rst_n;

@@ -1,7 +1,3 @@
-// Clocks, the AHB-Lite master and the TAP driver of the functional cluster
-// benches. TMS and TDI change on the falling edge of tck, and TDO is read
-// on the rising edge.
-
 localparam real CLK_PERIOD_NS = 0.6803;
 localparam real HCLK_SKEW = 0.1;
 localparam int RESET_CYCLES = 40;
@@ -61,6 +57,8 @@ task automatic ahb_transfer(input bit write, input logic [7:0] addr, input logic
 endtask
 
 // TAP DRIVER
+// TMS and TDI change on the falling edge of tck, and TDO is read on the
+// rising edge.
 bit tdo_enabled;                           // Shift-IR or Shift-DR, as driven
 
 task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);

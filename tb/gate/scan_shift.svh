@@ -1,6 +1,3 @@
-// Shared by the scan benches. The including module declares clk, scan_en,
-// test_mode, scan_in and scan_out, and calls run_scan().
-
 localparam int CHAINS = 8;
 localparam real SHIFT_PERIOD_NS = 10.0;
 
@@ -90,6 +87,7 @@ task automatic shift_chains(output int failures);
   end
 endtask
 
+// The including bench declares clk, scan_en, test_mode, scan_in and scan_out.
 task automatic run_scan();
   int failures;
   clk = 1'b0;
