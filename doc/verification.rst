@@ -182,7 +182,7 @@ build threads.
      - fails on chain 3 alone (869 of 1,735 bits wrong)
    * - scan shift, ``dbf_cluster``
      - pass: 8 chains of 8,710 to 8,711 flops, 8,775 bits each
-     - 2 min
+     - 90 s
      - fails on chain 3 alone
    * - unknown control outputs
      - pass
@@ -207,8 +207,10 @@ taken through clock tree synthesis (``7_clock_tree``). Scan shift of the
 engine, and the unknown-output and BIST runs with that engine under the
 placed top, passed. With placement parasitics the tree passed (widest clock net 51 pins), skew 33.4 ps over
 13,364 flops passed, hold buffers 1.50% (1,949 buffers, 160.3 of
-10,668.9 um2) passed, and utilization 62.68% failed against 61%. With the
-negative limits, skew, hold buffers and utilization all failed.
+10,668.9 um2) passed, and utilization 62.68% failed against 61%. After global
+routing (``8_global_route``) the figures were 33.4 ps, 2.53% (3,308 buffers)
+and 63.42%. With the negative limits, skew, hold buffers and utilization all
+failed.
 
 Flat timing was run once with parasitics estimated from the placed layouts
 of both levels, to test the script. It read the engine's parasitics into all
