@@ -1,0 +1,169 @@
+# The latest stage whose database exists, unless GATE_STAGE names one.
+latest_stage    = $(or $(GATE_STAGE),$(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))))
+ENGINE_GATE    := $(BUILD)/dbf_engine/gate
+CLUSTER_GATE   := $(BUILD)/dbf_cluster/gate
+BROKEN_CHAIN   ?= 3
+INJECT_MACRO   ?= 37
+
+ENGINE_GATE_FILES  = $(GATESIM_CELLS) rtl/macros/fakeregfile_64x64.v $(ENGINE_GATE)/netlist.v
+CLUSTER_GATE_FILES = $(GATESIM_CELLS) rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x128.v \
+                     $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v
+
+# NETLISTS
+# Written afresh from the layout for every check, so that no check reads a
+# netlist older than its layout.
+$(BUILD)/%/gate/netlist.v: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test -s "$(BUILD)/$*/$(call latest_stage,$*).odb" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
+	@echo "netlist of $* from $(call latest_stage,$*)"
+	@env NETLIST_DB=$(BUILD)/$*/$(call latest_stage,$*).odb NETLIST_OUT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/netlist.log checks/write_netlist.tcl > /dev/null
+	@test -s $@ || { echo "FAIL unreadable: no netlist written, see $(@D)/netlist.log"; exit 2; }
+
+$(ENGINE_GATE)/scan_plan.f: $(ENGINE_GATE)/netlist.v FORCE
+	@$(PYTHON) checks/scan_plan.py --chains $(BUILD)/dbf_engine/scan_chains.json --netlist $< --out $@ > $(@D)/scan_plan.log \
+	  || { cat $(@D)/scan_plan.log; rm -f $@; exit 1; }
+
+$(CLUSTER_GATE)/scan_plan.f: $(CLUSTER_GATE)/netlist.v $(ENGINE_GATE)/netlist.v FORCE
+	@$(PYTHON) checks/scan_plan.py --chains $(BUILD)/dbf_cluster/scan_chains.json --netlist $< \
+	  --engine-chains $(BUILD)/dbf_engine/scan_chains.json --engine-netlist $(ENGINE_GATE)/netlist.v --out $@ > $(@D)/scan_plan.log \
+	  || { cat $(@D)/scan_plan.log; rm -f $@; exit 1; }
+
+# $(call judge,LOG,WORD,WHAT): the run passed, with exit status in $$status
+judge = grep -v -e '^- ' $(1) | tail -n 10; \
+	if [ $$status -eq 0 ] && $(call gatesim_passed,$(1),$(2)); then echo "PASS $(3)"; \
+	else echo "FAIL $(3) (exit $$status), see $(1)"; exit 1; fi
+
+# $(call judge_negative,LOG,PATTERN,WHAT): the run failed as intended
+judge_negative = grep -v -e '^- ' $(1) | tail -n 10; \
+	if grep -q -e '$(2)' $(1); then echo "PASS negative test: $(3) was caught"; \
+	else echo "FAIL negative test: $(3) was not caught (exit $$status), see $(1)"; exit 1; fi
+
+# SCAN SHIFT
+# Every chain is loaded and unloaded whole, so that every cell passes a
+# pattern longer than its chain. The negative run leaves one flop out of
+# chain $(BROKEN_CHAIN), which must then be the only chain that fails.
+check-scan-engine: $(ENGINE_GATE)/scan_plan.f $(GATESIM_CELLS)
+	@printf '%s\n' $(ENGINE_GATE_FILES) tb/gate/engine_scan_tb.sv > $(ENGINE_GATE)/scan.f
+	@$(call gatesim,$(ENGINE_GATE)/scan.f,engine_scan_tb,$(ENGINE_GATE)/scan.log,$$(cat $<) $(SCAN_ARGS)); \
+	  status=$$?; $(call judge,$(ENGINE_GATE)/scan.log,SCAN,scan shift of dbf_engine)
+
+check-scan-cluster: $(CLUSTER_GATE)/scan_plan.f $(GATESIM_CELLS)
+	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_scan_tb.sv > $(CLUSTER_GATE)/scan.f
+	@$(call gatesim,$(CLUSTER_GATE)/scan.f,cluster_scan_tb,$(CLUSTER_GATE)/scan.log,$$(cat $<) $(SCAN_ARGS)); \
+	  status=$$?; $(call judge,$(CLUSTER_GATE)/scan.log,SCAN,scan shift of dbf_cluster)
+
+check-scan-engine-broken: $(ENGINE_GATE)/scan_plan.f $(GATESIM_CELLS)
+	@$(PYTHON) tb/gate/break_chain.py --netlist $(ENGINE_GATE)/netlist.v --chains $(BUILD)/dbf_engine/scan_chains.json \
+	  --chain $(BROKEN_CHAIN) --out $(ENGINE_GATE)/netlist_broken.v
+	@printf '%s\n' $(subst netlist.v,netlist_broken.v,$(ENGINE_GATE_FILES)) tb/gate/engine_scan_tb.sv > $(ENGINE_GATE)/scan_broken.f
+	@$(call gatesim,$(ENGINE_GATE)/scan_broken.f,engine_scan_tb,$(ENGINE_GATE)/scan_broken.log,$$(cat $<)); \
+	  status=$$?; $(call judge_negative,$(ENGINE_GATE)/scan_broken.log,^SCAN FAIL: 1 chains wrong,a broken link in engine chain $(BROKEN_CHAIN))
+	@grep -q '^chain $(BROKEN_CHAIN): .*, [1-9][0-9]* wrong' $(ENGINE_GATE)/scan_broken.log \
+	  || { echo "FAIL negative test: the failing chain is not chain $(BROKEN_CHAIN)"; exit 1; }
+
+check-scan-cluster-broken: $(CLUSTER_GATE)/scan_plan.f $(GATESIM_CELLS)
+	@$(PYTHON) tb/gate/break_chain.py --netlist $(CLUSTER_GATE)/netlist.v --chains $(BUILD)/dbf_cluster/scan_chains.json \
+	  --chain $(BROKEN_CHAIN) --out $(CLUSTER_GATE)/netlist_broken.v
+	@printf '%s\n' $(subst $(CLUSTER_GATE)/netlist.v,$(CLUSTER_GATE)/netlist_broken.v,$(CLUSTER_GATE_FILES)) \
+	  tb/gate/cluster_scan_tb.sv > $(CLUSTER_GATE)/scan_broken.f
+	@$(call gatesim,$(CLUSTER_GATE)/scan_broken.f,cluster_scan_tb,$(CLUSTER_GATE)/scan_broken.log,$$(cat $<)); \
+	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/scan_broken.log,^SCAN FAIL: 1 chains wrong,a broken link in cluster chain $(BROKEN_CHAIN))
+	@grep -q '^chain $(BROKEN_CHAIN): .*, [1-9][0-9]* wrong' $(CLUSTER_GATE)/scan_broken.log \
+	  || { echo "FAIL negative test: the failing chain is not chain $(BROKEN_CHAIN)"; exit 1; }
+
+# UNKNOWN CONTROL OUTPUTS
+# The negative run drives X onto hsel and htrans for one hclk cycle.
+check-xprop: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
+	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_xprop_tb.sv > $(CLUSTER_GATE)/xprop.f
+	@$(call gatesim,$(CLUSTER_GATE)/xprop.f,cluster_xprop_tb,$(CLUSTER_GATE)/xprop.log,); \
+	  status=$$?; $(call judge,$(CLUSTER_GATE)/xprop.log,XPROP,no unknown control output after reset)
+
+check-xprop-inject: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
+	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_xprop_tb.sv > $(CLUSTER_GATE)/xprop.f
+	@$(call gatesim,$(CLUSTER_GATE)/xprop.f,cluster_xprop_tb,$(CLUSTER_GATE)/xprop_inject.log,+inject_x); \
+	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/xprop_inject.log,^unknown hreadyout,an X on hsel and htrans)
+
+# TAP-DRIVEN BIST
+# The negative run marks macro $(INJECT_MACRO), which must then be reported.
+check-bist-gate: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
+	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_bist_tb.sv > $(CLUSTER_GATE)/bist.f
+	@$(call gatesim,$(CLUSTER_GATE)/bist.f,cluster_bist_tb,$(CLUSTER_GATE)/bist.log,$(BIST_ARGS)); \
+	  status=$$?; $(call judge,$(CLUSTER_GATE)/bist.log,BIST,TAP-driven BIST on the cluster netlist)
+
+check-bist-gate-inject: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
+	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_bist_tb.sv > $(CLUSTER_GATE)/bist.f
+	@$(call gatesim,$(CLUSTER_GATE)/bist.f,cluster_bist_tb,$(CLUSTER_GATE)/bist_inject.log,+inject_macro=$(INJECT_MACRO)); \
+	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/bist_inject.log,^macro $(INJECT_MACRO) reports 1,a failing macro $(INJECT_MACRO))
+
+# PHYSICAL TARGETS
+# Skew and hold buffers need the clock tree, so both fail on a layout
+# without one. The engine's skew is read with placement parasitics until a
+# level's routed parasitics exist. The cluster's skew and the flat timing
+# need the routed parasitics of both levels, each engine's read into its
+# own instance, and fail without them.
+ENGINE_SPEF   ?= $(BUILD)/dbf_engine/final.spef
+CLUSTER_SPEF  ?= $(BUILD)/dbf_cluster/final.spef
+FLAT_CORNERS  ?= SS FF
+FLAT_REPORTS   = $(foreach corner,$(FLAT_CORNERS),$(CLUSTER_CHECKS)/flat_$(corner).rpt)
+ENGINE_CHECKS := $(BUILD)/dbf_engine/checks
+CLUSTER_CHECKS := $(BUILD)/dbf_cluster/checks
+
+$(BUILD)/%/checks/clock_arrivals.rpt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test -s "$(BUILD)/$*/$(call latest_stage,$*).odb" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
+	@echo "clock arrivals of $* at $(call latest_stage,$*)"
+	@env LEVEL=$* LEVEL_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CONSTRAINTS)/$*_func.sdc \
+	  STAGE_INPUT=$(BUILD)/$*/$(call latest_stage,$*).odb ARRIVAL_REPORT=$@ \
+	  ARRIVAL_SPEF=$(wildcard $(if $(filter dbf_engine,$*),$(ENGINE_SPEF),$(CLUSTER_SPEF))) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/clock_arrivals.log checks/clock_arrivals.tcl > /dev/null
+	@test -s $@ || { echo "FAIL unreadable: no arrival report, see $(@D)/clock_arrivals.log"; exit 2; }
+
+$(CLUSTER_CHECKS)/flat_%.rpt: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test -s $(ENGINE_SPEF) -a -s $(CLUSTER_SPEF) \
+	  || { echo "FAIL flat timing $*: waits for routed parasitics $(ENGINE_SPEF) and $(CLUSTER_SPEF)"; exit 1; }
+	@env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$* SDC_FILE=$(CONSTRAINTS)/dbf_cluster_func.sdc \
+	  FLAT_ENGINE_NETLIST=$(ENGINE_GATE)/netlist.v FLAT_TOP_NETLIST=$(CLUSTER_GATE)/netlist.v \
+	  FLAT_ENGINE_SPEF=$(ENGINE_SPEF) FLAT_TOP_SPEF=$(CLUSTER_SPEF) FLAT_REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/flat_$*.log checks/flat_timing.tcl > /dev/null
+	@test -s $@ || { echo "FAIL unreadable: no flat timing report, see $(@D)/flat_$*.log"; exit 2; }
+
+check-physical-engine: $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@$(PYTHON) checks/physical.py --level dbf_engine --build $(BUILD) \
+	  --def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --arrivals $<
+
+# The flat reports are made first, and physical.py fails a missing one.
+check-physical-cluster: $(CLUSTER_CHECKS)/clock_arrivals.rpt $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@-$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(FLAT_REPORTS)
+	@$(PYTHON) checks/physical.py --level dbf_cluster --build $(BUILD) \
+	  --def $(BUILD)/dbf_cluster/$(call latest_stage,dbf_cluster).def --arrivals $(CLUSTER_CHECKS)/clock_arrivals.rpt \
+	  --engine-def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --engine-arrivals $(ENGINE_CHECKS)/clock_arrivals.rpt \
+	  $(foreach report,$(FLAT_REPORTS),--flat $(report))
+
+check-physical: check-physical-engine check-physical-cluster
+
+# The negative run sets the engine's limits below its figures. Where the
+# layout has no tree, the tree's own miss stands for the skew.
+check-physical-engine-limits: $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@$(PYTHON) checks/physical.py --level dbf_engine --build $(BUILD) \
+	  --def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --arrivals $< \
+	  --skew-limit-ps 20 --hold-buffer-limit 0.01 --utilization 0.50 > $(ENGINE_CHECKS)/limits.log; \
+	  status=$$?; cat $(ENGINE_CHECKS)/limits.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL engine utilization' $(ENGINE_CHECKS)/limits.log \
+	    && grep -q '^FAIL hold buffers dbf_engine' $(ENGINE_CHECKS)/limits.log \
+	    && grep -q -e '^FAIL clock skew dbf_engine' -e '^FAIL clock tree' $(ENGINE_CHECKS)/limits.log; \
+	  then echo "PASS negative test: crossed limits were caught"; \
+	  else echo "FAIL negative test: crossed limits were not all caught (exit $$status)"; exit 1; fi
+
+# GROUPS
+check-gate: check-scan-engine check-scan-cluster check-xprop check-bist-gate
+check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject
+check-negative: check-gate-negative check-physical-engine-limits
+checks: check-gate check-physical
+
+.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-engine-limits check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
+	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-gate check-gate-negative check-negative checks

@@ -1,0 +1,219 @@
+=========================
+Dillon-DBF project checks
+=========================
+
+Sign-off judges the benches, equivalence, timing, the layout and the power
+grid at each level. The checks here cover what it does not: scan shift
+through the stitched chains, unknown control outputs after reset, the
+TAP-driven BIST on the gate netlist, and the physical targets that the plan
+gives to a project script. Each one reads the layout of a level as the flow
+left it, so that it runs on the placed databases now and on the final ones
+later, and each has a negative run that must fail.
+
+A check passes only on a line that says so. A missing file, tool or report
+line, a crash or a time-out fails it, and a script that cannot read its input
+exits 2.
+
+Netlists
+--------
+
+Every check reads a level at the latest flow stage whose database exists
+(``6_detail_place`` today), unless ``GATE_STAGE`` names another. The
+gate-level checks write the netlist of each level from that database with the
+router's ``write_verilog``, afresh on every run, into
+``build/LEVEL/gate/netlist.v``. The cluster netlist holds ``dbf_engine`` as a
+block, and the engine's netlist is read beside it, so that all four copies
+are simulated at gate level. The macros run on their models in
+``rtl/macros``.
+
+The simulator runs four-state from X with the kit's cell models and without
+their specify blocks. The models stand in a run-time copy
+(``build/gate/asap7_cells.v``) in all three Vt flavours, with 10 ps on every
+register and latch output. A flop behind a deeper clock branch then samples
+the value from before the edge, whatever order the simulator takes the edge's
+events in.
+
+Scan shift
+----------
+
+``make check-scan-engine`` and ``make check-scan-cluster``.
+
+We first trace every chain of ``build/LEVEL/scan_chains.json`` against the
+netlist (``checks/scan_plan.py``). Each cell must exist and be of its stated
+kind: a flop is an SDFH, which shifts out of QN and inverts, a lockup latch a
+DLL and a chain end an AND gate, neither of which inverts. At the cluster each
+partition segment takes the engine's chain of that number, whose length must
+match the engine's own chain file. The trace gives each chain's length and
+polarity.
+
+The bench then holds ``scan_en`` and ``test_mode`` at 1 and shifts at
+100 MHz. Bit c entered at ``scan_in[k]`` must leave ``scan_out[k]`` after
+exactly as many clocks as the chain has flops, inverted once per flop. Every
+chain is loaded and unloaded whole, with the longest chain plus 64 bits
+compared on each, so every cell passes both values many times and an X
+anywhere on a chain fails. ``clk`` and ``hclk`` are one clock in shift, so
+the lockup latch between the two head groups sees a single edge.
+
+The negative runs (``check-scan-engine-broken``, ``check-scan-cluster-broken``)
+take a copy of the netlist in which the middle flop of chain 3 (the last top
+segment at the cluster) takes its scan input from the net before its
+predecessor. That chain is then one flop short, and it must be the only chain
+that fails.
+
+Unknown control outputs after reset
+-----------------------------------
+
+``make check-xprop``.
+
+A short four-state run of the cluster netlist starts with every register and
+memory at X and every reset asserted for 40 ``clk`` cycles. It releases
+``hresetn``, then ``rst_n``, then ``trst_n``, and later asserts and releases
+each reset alone. AHB-Lite reads and writes and TAP scans of IDCODE and
+BIST_STATUS run between the releases. From the first release of a domain's
+reset, these must never be X:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - sampled
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - every ``hclk`` cycle after ``hresetn``
+   * - ``pix<e>_ready``, ``wb<e>_valid``
+     - every ``clk`` cycle after ``rst_n``
+   * - each engine's ``pix_ready``, ``wb_valid``, ``ar_wr_valid``,
+       ``ar_rd_valid``, ``ar_rsp_ready``, ``sts_*``, ``bist_fail``
+     - every ``clk`` cycle after ``rst_n``, at the engine's pins
+   * - ``tdo``
+     - every shifted bit after ``trst_n``
+   * - ``scan_out`` (must read 0 while ``scan_en`` is 0)
+     - every ``clk`` cycle from the start
+
+``check-xprop-inject`` drives X onto ``hsel`` and ``htrans`` for one ``hclk``
+cycle after all resets are released, and ``hreadyout`` must then be reported
+unknown.
+
+TAP-driven BIST
+---------------
+
+``make check-bist-gate``.
+
+With the cluster out of reset, the bench releases ``trst_n``, reads IDCODE
+after Test-Logic-Reset, writes BIST_CTRL with ``start`` set, and polls
+BIST_STATUS until ``done``. The final BIST_STATUS must read ``done`` 1,
+``running`` 0 and all 80 fail flags 0, with IDCODE 0x1DBF0001, within 50,000
+``clk`` cycles from the release of ``trst_n`` to the last status bit. Only the
+TAP pins drive the run.
+
+``check-bist-gate-inject`` starts the run with ``inject`` set on macro 37, and
+the check must report that macro's fail flag. ``BIST_ARGS=+cycle_limit=N``
+lowers the cycle limit, which 5,000 crosses.
+
+Physical targets
+----------------
+
+``make check-physical`` (``check-physical-engine``,
+``check-physical-cluster``). The router's timer writes the clock arrival at
+every rising-edge flop of a level (``checks/clock_arrivals.tcl``), and
+``checks/physical.py`` holds the layout and the reports to these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - read from
+   * - clock tree present
+     - no clock net drives more than 64 pins
+     - the arrival report
+   * - ``clk`` skew within an engine
+     - 60 ps, latest minus earliest arrival
+     - the engine's arrival report, routed parasitics once they exist,
+       else placement parasitics, and each engine instance in flat timing
+   * - ``clk`` skew across the cluster
+     - 120 ps, over the flops of the top and all four engines
+     - flat timing
+   * - engine utilization
+     - 57% to 61% (58% planned), as the floorplan check holds it
+     - the engine's DEF
+   * - hold buffers
+     - under 7% of standard cell area (taps, fill and decaps left out) at
+       each level, and over the top and four engines together
+     - the DEFs, instances named ``hold*``
+   * - flat timing
+     - no negative setup or hold slack at SS and FF, and every driver
+       annotated
+     - flat timing
+
+Skew and hold buffers need the clock tree, so both fail on a layout without
+one. A hold-buffer count of zero proves nothing before the hold repair has
+run. The limits apply to ``clk``. The skew of ``hclk`` and ``tck`` is printed
+only, because the TAP has flops on the falling edge of ``tck``, whose rising
+arrival lies half a period later.
+
+Flat timing (``checks/flat_timing.tcl``) reads both netlists, links
+``dbf_cluster`` with its hierarchy, reads the top's parasitics and the engine's
+into each of ``u_engine0`` to ``u_engine3`` with ``read_spef -path``, and
+times the func mode with propagated clocks, one session for each corner. The
+engine's register files keep the engine's own 10% derate there. It waits for
+the routed parasitics of both levels (``ENGINE_SPEF`` and ``CLUSTER_SPEF``,
+``build/LEVEL/final.spef`` by default), and fails while either is missing.
+
+``check-physical-engine-limits`` sets the engine's skew limit to 20 ps, the
+hold-buffer limit to 1% and the utilization target to 50%, and each of the
+three must then fail.
+
+Results on the placed layouts
+-----------------------------
+
+Run on the placed databases of commit ``97f3a17`` (no clock tree), with four
+build threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run time
+     - negative run
+   * - scan shift, ``dbf_engine``
+     - pass: 8 chains of 1,670 to 1,671 flops, 1,735 bits each
+     - 8 s
+     - fails on chain 3 alone (869 of 1,735 bits wrong)
+   * - scan shift, ``dbf_cluster``
+     - pass: 8 chains of 8,710 to 8,711 flops, 8,775 bits each
+     - 90 s
+     - fails on chain 3 alone
+   * - unknown control outputs
+     - pass
+     - 25 s
+     - fails (154 unknown samples)
+   * - TAP-driven BIST
+     - pass: 7,338 ``clk`` cycles, no fail flag
+     - 25 s
+     - fails (macro 37 reports a fail)
+   * - physical, ``dbf_engine``
+     - fails: no clock tree (the clock port drives 8,081 pins), so skew and
+       hold buffers are not judged, and utilization 60.16% passes
+     - 10 s
+     - fails on all three limits
+   * - physical, ``dbf_cluster``
+     - fails: no clock tree at either level, no routed parasitics
+     - 25 s
+     - none of its own beyond the engine's
+
+The checks were also run, outside make, on the engine of the same netlist
+taken through clock tree synthesis (``7_clock_tree``). Scan shift of the
+engine, and the unknown-output and BIST runs with that engine under the
+placed top, passed. With placement parasitics the tree passed (widest clock net 51 pins), skew 33.4 ps over
+13,364 flops passed, hold buffers 1.50% (1,949 buffers, 160.3 of
+10,668.9 um2) passed, and utilization 62.68% failed against 61%. After global
+routing (``8_global_route``) the figures were 33.4 ps, 2.53% (3,308 buffers)
+and 63.42%. With the negative limits, skew, hold buffers and utilization all
+failed.
+
+Flat timing was run once with parasitics estimated from the placed layouts
+of both levels, to test the script. It read the engine's parasitics into all
+four instances and timed 69,602 ``clk`` flops in 23 s a corner, and failed, as
+it must without a tree or routed parasitics (14,399 drivers without
+parasitics). No result of flat timing stands yet.
