@@ -30,6 +30,7 @@ CLUSTER_FINAL := $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.gds
 
 include $(wildcard tools/*.mk)
 include $(wildcard $(FLOW_DIR)/flow.mk)
+include $(wildcard checks/checks.mk)
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -98,7 +99,7 @@ early: early-engine early-cluster
 early-engine: $(ENGINE_NETLIST)
 	signoff run signoff/dbf_engine.toml --early $(firstword $(wildcard $(ENGINE_DIR)/6_detail_place.def) $(ENGINE_NETLIST))
 
-early-cluster: $(CLUSTER_NETLIST)
+early-cluster: $(CLUSTER_NETLIST) abstract-dbf_engine
 	signoff run signoff/dbf_cluster.toml --early $(firstword $(wildcard $(CLUSTER_DIR)/6_detail_place.def) $(CLUSTER_NETLIST))
 
 check-bench:
