@@ -394,8 +394,15 @@ module dbf_cluster (
       .out_data  ({spine_rd_row[e], spine_rd_col[e], spine_rd_tag[e]})
     );
 
-    top_reg_slice #(
-      .WIDTH (135)
+    // ar_rsp_ready leaves the engine late, so the response stage is a
+    // queue whose pop is registered and applied a cycle later, and whose
+    // entries load whenever there is room. Neither handshake then enables
+    // any of the 135 data bits.
+    top_head_queue #(
+      .WIDTH     (135),
+      .COPY_BITS (16),
+      .LOAD_FREE (1'b1),
+      .LATE_POP  (1'b1)
     ) u_rsp_slice (
       .clk       (clk),
       .rst       (engine_rst[e]),
@@ -404,7 +411,9 @@ module dbf_cluster (
       .in_data   ({spine_rsp_tag[e], spine_rsp_block[e], spine_rsp_data[e]}),
       .out_valid (eng_rsp_valid[e]),
       .out_ready (eng_rsp_ready[e]),
-      .out_data  ({eng_rsp_tag[e], eng_rsp_block[e], eng_rsp_data[e]})
+      .out_data  ({eng_rsp_tag[e], eng_rsp_block[e], eng_rsp_data[e]}),
+      .next_keep (),
+      .next_pop  ()
     );
   end
 
@@ -453,15 +462,29 @@ module dbf_cluster (
   );
 
   // PICTURE BARRIER
-  // The engines' view is two cycles old and the store's is current. A write
-  // that has left an engine's ports is therefore seen in the spine or the
-  // store, and one still at the ports is seen in quiet. A response on its
-  // way back is counted by its engine, which is busy until it arrives, and
-  // by the response slices, which are seen here as well.
-  logic paths_idle;
-  logic picture_done;
+  // The engines, the store and the response slices are each seen through
+  // two registers, all sampled in the same cycle, so the barrier reads one
+  // consistent view two cycles old. A write that has left an engine's ports
+  // is therefore seen in the spine or the store, and one still at the ports
+  // is seen in quiet. A response on its way back is counted by its engine,
+  // which is busy until it arrives, and by the response slices, which are
+  // seen here as well.
+  logic [3:0] rsp_lane_idle;
+  logic       rsp_idle;
+  logic       paths_idle;
+  logic       picture_done;
 
-  assign paths_idle = store_idle && (&sts_quiet) && !(|eng_rsp_valid);
+  always_ff @(posedge clk) begin
+    if (top_rst[0]) begin
+      rsp_lane_idle <= 4'hF;
+      rsp_idle <= 1'b1;
+    end else begin
+      rsp_lane_idle <= ~eng_rsp_valid;
+      rsp_idle <= &rsp_lane_idle;
+    end
+  end
+
+  assign paths_idle = store_idle && (&sts_quiet) && rsp_idle;
 
   top_picture_barrier u_picture_barrier (
     .clk           (clk),
@@ -477,10 +500,13 @@ module dbf_cluster (
   // WRITEBACK STAGES
   // wb<e>_ready arrives late from the pins, so each stage is a two-entry
   // queue whose pop moves a pointer and never enables the 282 data bits.
+  // Its entries load whenever there is room, so that the engine's wb_valid
+  // enables no data bit either and the entries can be placed near the pins.
 
   top_head_queue #(
     .WIDTH     (282),
-    .COPY_BITS (16)
+    .COPY_BITS (16),
+    .LOAD_FREE (1'b1)
   ) u_wb_skid0 (
     .clk       (clk),
     .rst       (engine_rst[0]),
@@ -496,7 +522,8 @@ module dbf_cluster (
 
   top_head_queue #(
     .WIDTH     (282),
-    .COPY_BITS (16)
+    .COPY_BITS (16),
+    .LOAD_FREE (1'b1)
   ) u_wb_skid1 (
     .clk       (clk),
     .rst       (engine_rst[1]),
@@ -512,7 +539,8 @@ module dbf_cluster (
 
   top_head_queue #(
     .WIDTH     (282),
-    .COPY_BITS (16)
+    .COPY_BITS (16),
+    .LOAD_FREE (1'b1)
   ) u_wb_skid2 (
     .clk       (clk),
     .rst       (engine_rst[2]),
@@ -528,7 +556,8 @@ module dbf_cluster (
 
   top_head_queue #(
     .WIDTH     (282),
-    .COPY_BITS (16)
+    .COPY_BITS (16),
+    .LOAD_FREE (1'b1)
   ) u_wb_skid3 (
     .clk       (clk),
     .rst       (engine_rst[3]),

@@ -33,16 +33,18 @@ module top_above_store (
 
   // STORE-END STAGES
   // The arbiter's grant is late in the cycle, so these stages are queues
-  // whose pop moves a pointer and not 146 data bits. The macro of a write is
-  // decoded before the queue and kept in the lowest 16 bits, which have a
-  // copy of the read pointer of their own, and the queue also gives the
-  // macro of its next head. The row above a read is found before the queue
-  // alike. The response buffer of the arbiter is the store-end stage of the
-  // response path.
+  // whose pop moves a pointer and not 146 data bits. The write queue takes
+  // the grant a cycle late from a register in the arbiter, so the late grant
+  // never leaves the arbiter. The macro of a write is decoded before the
+  // queue and kept in the lowest 16 bits, which have a copy of the read
+  // pointer of their own, and the queue also gives the macro of its next
+  // head. The row above a read is found before the queue alike. The response
+  // buffer of the arbiter is the store-end stage of the response path.
   logic [3:0][15:0]  wr_macro;
   logic [3:0][8:0]   rd_prev_row;
   logic [3:0]        head_wr_valid;
   logic [3:0]        head_wr_ready;
+  logic [3:0]        head_wr_taken;
   logic [3:0][8:0]   head_wr_row;
   logic [3:0][8:0]   head_wr_col;
   logic [3:0][127:0] head_wr_data;
@@ -60,20 +62,22 @@ module top_above_store (
     assign wr_macro[e] = 16'(1) << {wr_block[e], wr_col[e][0]};
 
     top_head_queue #(
-      .WIDTH     (162),
-      .COPY_BITS (16),
-      .NEXT_BITS (16)
+      .WIDTH            (162),
+      .COPY_BITS        (16),
+      .NEXT_BITS        (16),
+      .LATE_POP         (1'b1),
+      .READY_REGISTERED (1'b1)
     ) u_wr_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .in_valid  (wr_valid[e]),
-      .in_ready  (wr_ready[e]),
-      .in_data   ({wr_col[e], wr_data[e], wr_row[e], wr_macro[e]}),
-      .out_valid (head_wr_valid[e]),
-      .out_ready (head_wr_ready[e]),
-      .out_data  ({head_wr_col[e], head_wr_data[e], head_wr_row[e], head_wr_macro[e]}),
-      .next_keep (next_wr_keep[e]),
-      .next_pop  (next_wr_pop[e])
+      .clk              (clk),
+      .rst              (rst),
+      .in_valid         (wr_valid[e]),
+      .in_ready         (wr_ready[e]),
+      .in_data          ({wr_col[e], wr_data[e], wr_row[e], wr_macro[e]}),
+      .out_valid        (head_wr_valid[e]),
+      .out_ready        (head_wr_taken[e]),
+      .out_data         ({head_wr_col[e], head_wr_data[e], head_wr_row[e], head_wr_macro[e]}),
+      .next_keep        (next_wr_keep[e]),
+      .next_pop         (next_wr_pop[e])
     );
 
     assign rd_prev_row[e] = rd_row[e] - 9'd1;
@@ -110,6 +114,7 @@ module top_above_store (
     .clear        (clear),
     .wr_valid     (head_wr_valid),
     .wr_ready     (head_wr_ready),
+    .wr_taken     (head_wr_taken),
     .wr_row       (head_wr_row),
     .wr_col       (head_wr_col),
     .wr_data      (head_wr_data),
@@ -136,8 +141,27 @@ module top_above_store (
     .idle         (arbiter_idle)
   );
 
-  assign idle = arbiter_idle && !(|wr_valid) && !(|rd_valid) && !(|head_wr_valid)
-             && !(|head_rd_valid) && !(|rsp_valid);
+  // IDLE
+  // The flag is reduced in two registered steps, first per engine beside
+  // its queues and beside the arbiter, then over all of them, because the
+  // queues are spread along the spine. Every part is sampled in the same
+  // cycle, so idle is a consistent view of the store two cycles old.
+  logic [3:0] lane_idle;
+  logic       core_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_idle <= 4'hF;
+      core_idle <= 1'b1;
+      idle <= 1'b1;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        lane_idle[e] <= !wr_valid[e] && !rd_valid[e] && !head_wr_valid[e] && !head_rd_valid[e];
+      end
+      core_idle <= arbiter_idle && !(|rsp_valid);
+      idle <= (&lane_idle) && core_idle;
+    end
+  end
 
   // PAIR STAGES
   // Pair p holds macros 2p and 2p+1 and is placed beside them, so that the

@@ -5,6 +5,7 @@ module top_arbiter (
   input  logic               clear,
   input  logic [3:0]         wr_valid,
   output logic [3:0]         wr_ready,
+  output logic [3:0]         wr_taken,     // wr_ready registered, for the queues
   input  logic [3:0][8:0]    wr_row,
   input  logic [3:0][8:0]    wr_col,
   input  logic [3:0][127:0]  wr_data,
@@ -43,17 +44,17 @@ module top_arbiter (
   localparam int READ_LATENCY = ISSUE_STAGES + 1 + RETURN_STAGES;
   localparam int RSP_DEPTH = READ_LATENCY + 1;
 
+  // A requester is granted unless one that comes before it, counting from
+  // first, also asks. Every term is taken from the inputs at once, so no
+  // chain runs through the four positions.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
     logic [3:0] grant;
-    logic       found;
-    logic [1:0] index;
-    grant = 4'd0;
-    found = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      index = first + 2'(k);
-      if (request[index] && !found) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      grant[i] = request[i];
+      for (int j = 0; j < 4; j++) begin
+        if ((j != i) && ((2'(j) - first) < (2'(i) - first))) begin
+          grant[i] = grant[i] && !request[j];
+        end
       end
     end
     return grant;
@@ -77,49 +78,63 @@ module top_arbiter (
   logic [3:0][3:0]  seq_tag;
   logic [3:0][2:0]  seq_block;
   logic [3:0][2:0]  reserved;      // reads in flight plus responses held
+  logic [3:0][15:0] read_request;  // seq_macro while active with room, else zero
   logic [3:0]       rd_grant;
 
   // WAVEFRONT RULE
-  // The rule takes two registered steps on the head request: the slot of row
-  // r-1 is sampled, then compared. The head is granted only once both steps
-  // have seen it. Within a picture a slot only advances, so the late answer
-  // is never too permissive.
+  // The rule takes three registered steps on the head request: the head is
+  // sampled beside the slots, each of the four slots that can hold row r-1
+  // is compared with it, and the one of row r-1 is selected. The read queue
+  // is placed near the spine slices, so the first step keeps its wires out
+  // of the compare. The head is granted only once all three steps have seen
+  // it. Within a picture a slot only advances, so the late answer is never
+  // too permissive.
+  localparam logic [1:0] RULE_STEPS = 2'd3;
+
   logic [3:0][1:0] rule_stage;
   logic [3:0]      above_written_q;
 
   for (genvar e = 0; e < 4; e++) begin : gen_wavefront
-    localparam logic [1:0] PREV_ENGINE = 2'((e + 3) % 4);
+    localparam int PREV_ENGINE = (e + 3) % 4;
 
-    logic [8:0] prev_row;
-    logic [3:0] prev_slot;
-    logic       held_valid_q;
-    logic [8:0] held_row_q;
-    logic [8:0] held_col_q;
     logic [8:0] head_prev_row_q;
     logic [8:0] head_col_q;
     logic       head_first_q;
-
-    assign prev_row = rd_prev_row[e];
-    assign prev_slot = {prev_row[3:2], PREV_ENGINE};
+    logic [3:0] candidate_written;
+    logic [3:0] candidate_written_q;
+    logic [1:0] prev_quarter_q;
+    logic       compared_first_q;
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         rule_stage[e] <= 2'd0;
       end else if (!rd_valid[e] || rd_ready[e]) begin
         rule_stage[e] <= 2'd0;
-      end else if (rule_stage[e] != 2'd2) begin
+      end else if (rule_stage[e] != RULE_STEPS) begin
         rule_stage[e] <= rule_stage[e] + 2'd1;
       end
     end
 
-    // Slot sample
+    // Head sample
     always_ff @(posedge clk) begin
-      held_valid_q <= slot_valid[prev_slot];
-      held_row_q <= slot_row[prev_slot];
-      held_col_q <= slot_col[prev_slot];
-      head_prev_row_q <= prev_row;
+      head_prev_row_q <= rd_prev_row[e];
       head_col_q <= rd_col[e];
       head_first_q <= rd_row[e] == 9'd0;
+    end
+
+    // Slot compare
+    for (genvar k = 0; k < 4; k++) begin : gen_candidate
+      localparam int SLOT = 4 * k + PREV_ENGINE;
+
+      assign candidate_written[k] = slot_valid[SLOT]
+                                 && (((slot_row[SLOT] == head_prev_row_q) && (slot_col[SLOT] >= head_col_q))
+                                     || (slot_row[SLOT] > head_prev_row_q));
+    end
+
+    always_ff @(posedge clk) begin
+      candidate_written_q <= candidate_written;
+      prev_quarter_q <= head_prev_row_q[3:2];
+      compared_first_q <= head_first_q;
     end
 
     // Row 0 never reads, and a request from it is granted at once so that it
@@ -128,30 +143,41 @@ module top_arbiter (
       if (rst || clear) begin
         above_written_q[e] <= 1'b0;
       end else begin
-        above_written_q[e] <= head_first_q
-                           || (held_valid_q && (held_row_q == head_prev_row_q) && (held_col_q >= head_col_q))
-                           || (held_valid_q && (held_row_q > head_prev_row_q));
+        above_written_q[e] <= compared_first_q || candidate_written_q[prev_quarter_q];
       end
     end
 
-    assign rd_ready[e] = !seq_active[e] && (rule_stage[e] == 2'd2) && above_written_q[e];
+    assign rd_ready[e] = !seq_active[e] && (rule_stage[e] == RULE_STEPS) && above_written_q[e];
   end
 
   // WRITE FLAGS
-  // Each write head's macro is registered from the queue's next head, so
-  // that the writes-first decision starts from flops. The late grant only
-  // chooses between the two prepared values.
+  // Each write head's macro is registered from the queue's next head for
+  // both outcomes of the grant, and the grant itself is registered alone.
+  // The late grant then loads one flop per engine beside the arbitration,
+  // and the choice is made from flops at the start of the next cycle. The
+  // write queues take that flop as their pop, a cycle after the grant.
   logic [3:0][15:0] write_flag;
+  logic [3:0][15:0] flag_kept;
+  logic [3:0][15:0] flag_taken;
+  logic [3:0]       write_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_flag <= '0;
+      flag_kept <= '0;
+      flag_taken <= '0;
+      write_taken <= 4'd0;
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        write_flag[e] <= wr_ready[e] ? wr_next_pop[e] : wr_next_keep[e];
-      end
+      flag_kept <= wr_next_keep;
+      flag_taken <= wr_next_pop;
+      write_taken <= wr_ready;
     end
   end
+
+  for (genvar e = 0; e < 4; e++) begin : gen_flag
+    assign write_flag[e] = write_taken[e] ? flag_taken[e] : flag_kept[e];
+  end
+
+  assign wr_taken = write_taken;
 
   for (genvar e = 0; e < 4; e++) begin : gen_flag_check
     always_ff @(posedge clk) begin
@@ -165,27 +191,22 @@ module top_arbiter (
   // Reads and writes are arbitrated apart, and the write heads only choose
   // between the two results. The read side then comes from registers alone.
   logic [15:0][3:0] write_request;
-  logic [15:0][3:0] read_request;
+  logic [15:0][3:0] macro_read_request;
   logic [15:0][3:0] write_pick;
   logic [15:0][3:0] read_pick;
   logic [15:0]      pick_write;
   logic [15:0][1:0] pointer;
-  logic [3:0]       read_room;
-
-  for (genvar e = 0; e < 4; e++) begin : gen_room
-    assign read_room[e] = seq_active[e] && (reserved[e] < 3'(RSP_DEPTH));
-  end
 
   for (genvar m = 0; m < 16; m++) begin : gen_macro_pick
     for (genvar e = 0; e < 4; e++) begin : gen_request
       assign write_request[m][e] = write_flag[e][m];
-      assign read_request[m][e] = read_room[e] && seq_macro[e][m];
+      assign macro_read_request[m][e] = read_request[e][m];
     end
 
     // Writes go first because they advance the wavefront that waiting reads need.
     assign pick_write[m] = |write_request[m];
     assign write_pick[m] = round_robin(write_request[m], pointer[m]);
-    assign read_pick[m] = round_robin(read_request[m], pointer[m]);
+    assign read_pick[m] = round_robin(macro_read_request[m], pointer[m]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -234,26 +255,50 @@ module top_arbiter (
     end
   end
 
-  // Writes granted but not yet in their macro, for the idle flag
+  // Writes granted but not yet in their macro, for the idle flag. A write
+  // head is granted whenever any head is waiting, because some engine wins
+  // every macro that is asked for.
   logic [ISSUE_STAGES-1:0] write_flight;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_flight <= '0;
     end else begin
-      write_flight <= {write_flight[ISSUE_STAGES-2:0], |wr_ready};
+      write_flight <= {write_flight[ISSUE_STAGES-2:0], |write_flag};
     end
   end
 
   // SLOT UPDATE
   // A column counts as written by a row once its block 7 (macro 14 or 15)
-  // has been granted.
+  // has been granted. The grant of block 7 is registered with its row and
+  // column and reaches the slot one cycle later, which keeps the late write
+  // grant off the slot registers. A slot that advances later is only more
+  // cautious.
+  logic [3:0]      last_granted;
+  logic [3:0][8:0] last_row;
+  logic [3:0][8:0] last_col;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      last_granted <= 4'd0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        last_granted[e] <= wr_ready[e] && (write_flag[e][14] || write_flag[e][15]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= wr_row;
+    last_col <= wr_col;
+  end
+
   for (genvar s = 0; s < 16; s++) begin : gen_slot
     localparam int E = s % 4;
 
     logic hit;
 
-    assign hit = wr_ready[E] && (write_flag[E][14] || write_flag[E][15]) && (wr_row[E][3:2] == 2'(s / 4));
+    assign hit = last_granted[E] && (last_row[E][3:2] == 2'(s / 4));
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
@@ -265,8 +310,8 @@ module top_arbiter (
 
     always_ff @(posedge clk) begin
       if (hit) begin
-        slot_row[s] <= wr_row[E];
-        slot_col[s] <= wr_col[E];
+        slot_row[s] <= last_row[E];
+        slot_col[s] <= last_col[E];
       end
     end
   end
@@ -282,20 +327,54 @@ module top_arbiter (
   end
 
   // READ SEQUENCE
+  logic [3:0]                         rsp_present;  // local copy of rsp_valid
   logic [3:0][READ_LATENCY-1:0]       flight_valid;
   logic [3:0][READ_LATENCY-1:0][15:0] flight_select;
   logic [3:0][READ_LATENCY-1:0][2:0]  flight_block;
   logic [3:0][READ_LATENCY-1:0][3:0]  flight_tag;
 
   for (genvar e = 0; e < 4; e++) begin : gen_sequence
-    logic       rsp_pop;
-    logic [2:0] reserved_kept;
-    logic [2:0] reserved_added;
+    logic        rsp_pop;
+    logic        accept;
+    logic [2:0]  reserved_kept;
+    logic [2:0]  reserved_added;
+    logic        room_kept;
+    logic        room_added;
+    logic [15:0] macro_kept;
+    logic [15:0] macro_added;
 
     // Both counts are ready before the late grant, which only selects one.
-    assign rsp_pop = rsp_valid[e] && rsp_ready[e];
+    assign rsp_pop = rsp_present[e] && rsp_ready[e];
+    assign accept = rd_valid[e] && rd_ready[e];
     assign reserved_kept = reserved[e] - 3'(rsp_pop);
     assign reserved_added = reserved[e] + 3'd1 - 3'(rsp_pop);
+
+    // READ REQUEST
+    // The request of the next cycle is prepared for both outcomes of the
+    // grant, and the grant only chooses. The room check and its fanout onto
+    // sixteen macros are then out of the loop from a grant to the next one.
+    // A read is accepted only while no sequence is active, so accept and the
+    // grant never meet. After block 7 the shifted macro is zero.
+    assign macro_kept = accept ? 16'(1) << rd_col[e][0] : seq_macro[e];
+    assign macro_added = {seq_macro[e][13:0], 2'b00};
+    assign room_kept = (seq_active[e] || accept) && (reserved_kept < 3'(RSP_DEPTH));
+    assign room_added = reserved_added < 3'(RSP_DEPTH);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_request[e] <= 16'd0;
+      end else if (rd_grant[e]) begin
+        read_request[e] <= room_added ? macro_added : 16'd0;
+      end else begin
+        read_request[e] <= room_kept ? macro_kept : 16'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        read_request_room: assert (read_request[e] == ((seq_active[e] && (reserved[e] < 3'(RSP_DEPTH))) ? seq_macro[e] : 16'd0));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -343,6 +422,9 @@ module top_arbiter (
   end
 
   // RESPONSE BUFFERS
+  // rsp_valid goes out to the response slice near its engine, so it has a
+  // register of its own and the count, the pop and the reservation use
+  // rsp_present beside them.
   logic [3:0][RSP_DEPTH-1:0][134:0] rsp_entry;
   logic [3:0][2:0]                  rsp_wr_ptr;
   logic [3:0][2:0]                  rsp_rd_ptr;
@@ -351,10 +433,11 @@ module top_arbiter (
   for (genvar e = 0; e < 4; e++) begin : gen_response
     logic         rsp_pop;
     logic         fill;
+    logic [2:0]   count_next;
     logic [15:0]  fill_select;
     logic [127:0] fill_data;
 
-    assign rsp_pop = rsp_valid[e] && rsp_ready[e];
+    assign rsp_pop = rsp_present[e] && rsp_ready[e];
     assign fill = flight_valid[e][READ_LATENCY-1];
     assign fill_select = flight_select[e][READ_LATENCY-1];
 
@@ -378,7 +461,18 @@ module top_arbiter (
         if (rsp_pop) begin
           rsp_rd_ptr[e] <= (rsp_rd_ptr[e] == 3'(RSP_DEPTH - 1)) ? 3'd0 : rsp_rd_ptr[e] + 3'd1;
         end
-        rsp_count[e] <= rsp_count[e] + 3'(fill) - 3'(rsp_pop);
+        rsp_count[e] <= count_next;
+      end
+    end
+
+    assign count_next = rsp_count[e] + 3'(fill) - 3'(rsp_pop);
+    assign rsp_present[e] = rsp_count[e] != 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rsp_valid[e] <= 1'b0;
+      end else begin
+        rsp_valid[e] <= count_next != 3'd0;
       end
     end
 
@@ -388,7 +482,6 @@ module top_arbiter (
       end
     end
 
-    assign rsp_valid[e] = rsp_count[e] != 3'd0;
     assign {rsp_tag[e], rsp_block[e], rsp_data[e]} = rsp_entry[e][rsp_rd_ptr[e]];
 
     always_ff @(posedge clk) begin

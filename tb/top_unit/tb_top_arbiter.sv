@@ -102,6 +102,8 @@ module tb_top_arbiter;
   int            write_grants [4];
   int            responses [4];
   int            random_ready = 1;
+  bit [1:0]      held_before = 2'b00;
+  int            idle_checks = 0;
 
   function automatic int key(input int row, input int col);
     return row * 1024 + col;
@@ -118,6 +120,24 @@ module tb_top_arbiter;
   endtask
 
   always @(posedge clk) begin
+    // IDLE FLAG
+    // idle passes two registers, so it speaks for the cycle two before this
+    // one, when the store must have held no request, write or response.
+    if (!rst && idle) begin
+      idle_checks++;
+      if (held_before[1]) begin
+        $display("error: cycle %0d: idle while the store held traffic two cycles before", cycle);
+        errors++;
+      end
+    end
+    held_before[1] = held_before[0];
+    held_before[0] = (wr_valid != 4'd0) || (rd_valid != 4'd0);
+    for (int e = 0; e < 4; e++) begin
+      if (write_queued[e].size() != 0 || read_queued[e].size() != 0 || read_pending[e].size() != 0) begin
+        held_before[0] = 1'b1;
+      end
+    end
+
     for (int e = 0; e < 4; e++) begin
       if (write_grant[e]) begin
         write_grants[e]++;
@@ -358,6 +378,10 @@ module tb_top_arbiter;
     end
 
     $display("responses %0d %0d %0d %0d", responses[0], responses[1], responses[2], responses[3]);
+    if (idle_checks < 100) begin
+      $display("error: only %0d cycles checked with idle set", idle_checks);
+      errors++;
+    end
     $display("tb_top_arbiter errors %0d", errors);
     if (errors != 0) begin
       $error("tb_top_arbiter FAILED");

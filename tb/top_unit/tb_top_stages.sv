@@ -1,4 +1,4 @@
-// Unit testbench of the register slice and the head queue under random valid and ready.
+// Unit testbench of the register slice and the head queues under random valid and ready.
 `timescale 1ns/1ps
 module tb_top_stages;
 
@@ -6,19 +6,19 @@ module tb_top_stages;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
-  logic [1:0]  in_valid = '0;
-  logic [1:0]  in_ready;
-  logic [1:0][15:0] in_data = '0;
-  logic [1:0]  out_valid;
-  logic [1:0]  out_ready = '0;
-  logic [1:0][15:0] out_data;
+  logic [4:0]  in_valid = '0;
+  logic [4:0]  in_ready;
+  logic [4:0][15:0] in_data = '0;
+  logic [4:0]  out_valid;
+  logic [4:0]  out_ready = '0;
+  logic [4:0][15:0] out_data;
   int          errors = 0;
-  int          sent [2];
-  int          received [2];
+  int          sent [5];
+  int          received [5];
   int          cycles = 0;
-  logic [15:0] next_keep;
-  logic [15:0] next_pop;
-  logic [15:0] next_expected;
+  logic [1:0][15:0] next_keep;
+  logic [1:0][15:0] next_pop;
+  logic [1:0][15:0] next_expected;
   logic        next_checked = 1'b0;
   int          next_checks = 0;
 
@@ -47,8 +47,74 @@ module tb_top_stages;
     .out_valid (out_valid[1]),
     .out_ready (out_ready[1]),
     .out_data  (out_data[1]),
-    .next_keep (next_keep),
-    .next_pop  (next_pop)
+    .next_keep (next_keep[0]),
+    .next_pop  (next_pop[0])
+  );
+
+  // The free entry of this queue loads in every cycle with room, and
+  // in_data is random while in_valid is low, so a load that overwrote a
+  // held beat would show as a wrong sequence number.
+  top_head_queue #(
+    .WIDTH     (16),
+    .COPY_BITS (4),
+    .LOAD_FREE (1'b1)
+  ) u_free_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (in_valid[2]),
+    .in_ready  (in_ready[2]),
+    .in_data   (in_data[2]),
+    .out_valid (out_valid[2]),
+    .out_ready (out_ready[2]),
+    .out_data  (out_data[2]),
+    .next_keep (),
+    .next_pop  ()
+  );
+
+  // This queue applies its pop a cycle late, behind the same ports.
+  top_head_queue #(
+    .WIDTH     (16),
+    .COPY_BITS (4),
+    .NEXT_BITS (16),
+    .LOAD_FREE (1'b1),
+    .LATE_POP  (1'b1)
+  ) u_late_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (in_valid[3]),
+    .in_ready  (in_ready[3]),
+    .in_data   (in_data[3]),
+    .out_valid (out_valid[3]),
+    .out_ready (out_ready[3]),
+    .out_data  (out_data[3]),
+    .next_keep (next_keep[1]),
+    .next_pop  (next_pop[1])
+  );
+
+  // This one is given the registered pop in place of out_ready, as the
+  // arbiter gives its write queues.
+  logic taken = 1'b0;
+
+  always @(posedge clk) begin
+    taken <= !rst && out_valid[4] && out_ready[4];
+  end
+
+  top_head_queue #(
+    .WIDTH            (16),
+    .COPY_BITS        (4),
+    .LATE_POP         (1'b1),
+    .READY_REGISTERED (1'b1)
+  ) u_taken_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (in_valid[4]),
+    .in_ready  (in_ready[4]),
+    .in_data   (in_data[4]),
+    .out_valid (out_valid[4]),
+    .out_ready (taken),
+    .out_data  (out_data[4]),
+    .next_keep (),
+    .next_pop  ()
   );
 
   always #0.34 clk = ~clk;
@@ -60,15 +126,20 @@ module tb_top_stages;
     if (rst) begin
       next_checked <= 1'b0;
     end else begin
-      if (next_checked) begin
-        next_checks++;
-        if (next_expected !== (out_valid[1] ? out_data[1] : 16'd0)) begin
-          $display("error: queue next head %0d, head %0d valid %0d", next_expected, out_data[1], out_valid[1]);
-          errors++;
+      for (int q = 0; q < 2; q++) begin
+        int i;
+        i = 2 * q + 1;
+        if (next_checked) begin
+          next_checks++;
+          if (next_expected[q] !== (out_valid[i] ? out_data[i] : 16'd0)) begin
+            $display("error: stage %0d next head %0d, head %0d valid %0d", i, next_expected[q], out_data[i],
+                     out_valid[i]);
+            errors++;
+          end
         end
+        next_expected[q] <= (out_valid[i] && out_ready[i]) ? next_pop[q] : next_keep[q];
       end
       next_checked <= 1'b1;
-      next_expected <= (out_valid[1] && out_ready[1]) ? next_pop : next_keep;
     end
   end
 
@@ -77,7 +148,7 @@ module tb_top_stages;
   always @(posedge clk) begin
     if (!rst) begin
       cycles++;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 5; i++) begin
         if (in_valid[i] && in_ready[i]) begin
           sent[i]++;
         end
@@ -90,10 +161,12 @@ module tb_top_stages;
         end
       end
     end
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (!(in_valid[i] && !in_ready[i])) begin
-        in_valid[i] <= (sent[i] < BEATS) && (cycles < 1000 || $urandom_range(0, 2) != 0);
-        in_data[i] <= 16'(sent[i]);
+        logic next_valid;
+        next_valid = (sent[i] < BEATS) && (cycles < 1000 || $urandom_range(0, 2) != 0);
+        in_valid[i] <= next_valid;
+        in_data[i] <= next_valid ? 16'(sent[i]) : 16'($urandom);
       end
       out_ready[i] <= cycles < 1000 || $urandom_range(0, 2) != 0;
     end
@@ -103,21 +176,23 @@ module tb_top_stages;
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     repeat (1000) @(posedge clk);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (received[i] < 990) begin
         $display("error: stage %0d passed %0d beats in 1000 cycles with both sides willing", i, received[i]);
         errors++;
       end
     end
-    while (received[0] < BEATS || received[1] < BEATS) begin
+    while (received[0] < BEATS || received[1] < BEATS || received[2] < BEATS || received[3] < BEATS
+           || received[4] < BEATS) begin
       @(posedge clk);
       if (cycles > 40 * BEATS) begin
-        $display("error: beats lost, received %0d and %0d", received[0], received[1]);
+        $display("error: beats lost, received %0d, %0d, %0d, %0d and %0d", received[0], received[1],
+                 received[2], received[3], received[4]);
         errors++;
         break;
       end
     end
-    if (next_checks < 1000) begin
+    if (next_checks < 2000) begin
       $display("error: only %0d next-head checks", next_checks);
       errors++;
     end
