@@ -395,14 +395,12 @@ module dbf_cluster (
     );
 
     // ar_rsp_ready leaves the engine late, so the response stage is a
-    // queue whose pop is registered and applied a cycle later, and whose
-    // entries load whenever there is room. Neither handshake then enables
-    // any of the 135 data bits.
+    // queue whose pop moves a pointer, and whose entries load whenever there
+    // is room. Neither handshake then enables any of the 135 data bits.
     top_head_queue #(
       .WIDTH     (135),
       .COPY_BITS (16),
-      .LOAD_FREE (1'b1),
-      .LATE_POP  (1'b1)
+      .LOAD_FREE (1'b1)
     ) u_rsp_slice (
       .clk       (clk),
       .rst       (engine_rst[e]),

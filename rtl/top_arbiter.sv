@@ -44,24 +44,26 @@ module top_arbiter (
   localparam int READ_LATENCY = ISSUE_STAGES + 1 + RETURN_STAGES;
   localparam int RSP_DEPTH = READ_LATENCY + 1;
 
-  // A requester is granted unless one that comes before it, counting from
-  // first, also asks. Every term is taken from the inputs at once, so no
+  // A requester is granted unless one that comes before it also asks. With
+  // first one-hot, j comes before i when first lies after i and no further
+  // than j, going up. Every term is taken from the inputs at once, so no
   // chain runs through the four positions.
-  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [3:0] first);
     logic [3:0] grant;
+    logic [3:0] ahead;
     for (int i = 0; i < 4; i++) begin
       grant[i] = request[i];
       for (int j = 0; j < 4; j++) begin
-        if ((j != i) && ((2'(j) - first) < (2'(i) - first))) begin
-          grant[i] = grant[i] && !request[j];
+        if (j != i) begin
+          ahead = 4'd0;
+          for (int k = 1; k <= (j - i + 4) % 4; k++) begin
+            ahead[(i + k) % 4] = 1'b1;
+          end
+          grant[i] = grant[i] && !(request[j] && (|(first & ahead)));
         end
       end
     end
     return grant;
-  endfunction
-
-  function automatic logic [1:0] encode(input logic [3:0] onehot);
-    return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
   endfunction
 
   // ROW SLOTS
@@ -153,23 +155,27 @@ module top_arbiter (
   // WRITE FLAGS
   // Each write head's macro is registered from the queue's next head for
   // both outcomes of the grant, and the grant itself is registered alone.
-  // The late grant then loads one flop per engine beside the arbitration,
-  // and the choice is made from flops at the start of the next cycle. The
-  // write queues take that flop as their pop, a cycle after the grant.
+  // The late grant then loads flops beside the arbitration only, and the
+  // choice is made from flops at the start of the next cycle. The write
+  // queues take a copy of the registered grant as their pop, a cycle after
+  // the grant, and that copy alone drives the wires along the spine.
   logic [3:0][15:0] write_flag;
   logic [3:0][15:0] flag_kept;
   logic [3:0][15:0] flag_taken;
   logic [3:0]       write_taken;
+  logic [3:0]       queue_taken;   // copy of write_taken for the queues
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flag_kept <= '0;
       flag_taken <= '0;
       write_taken <= 4'd0;
+      queue_taken <= 4'd0;
     end else begin
       flag_kept <= wr_next_keep;
       flag_taken <= wr_next_pop;
       write_taken <= wr_ready;
+      queue_taken <= wr_ready;
     end
   end
 
@@ -177,7 +183,7 @@ module top_arbiter (
     assign write_flag[e] = write_taken[e] ? flag_taken[e] : flag_kept[e];
   end
 
-  assign wr_taken = write_taken;
+  assign wr_taken = queue_taken;
 
   for (genvar e = 0; e < 4; e++) begin : gen_flag_check
     always_ff @(posedge clk) begin
@@ -195,7 +201,7 @@ module top_arbiter (
   logic [15:0][3:0] write_pick;
   logic [15:0][3:0] read_pick;
   logic [15:0]      pick_write;
-  logic [15:0][1:0] pointer;
+  logic [15:0][3:0] pointer;       // one-hot first position of the round robin
 
   for (genvar m = 0; m < 16; m++) begin : gen_macro_pick
     for (genvar e = 0; e < 4; e++) begin : gen_request
@@ -208,13 +214,23 @@ module top_arbiter (
     assign write_pick[m] = round_robin(write_request[m], pointer[m]);
     assign read_pick[m] = round_robin(macro_read_request[m], pointer[m]);
 
+    // One requester at most, and one whenever any asks
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        pick_one: assert ($onehot0(write_pick[m]) && $onehot0(read_pick[m])
+                          && ((|write_request[m]) == (|write_pick[m]))
+                          && ((|macro_read_request[m]) == (|read_pick[m])));
+      end
+    end
+
+    // The position after the one granted comes first next time.
     always_ff @(posedge clk) begin
       if (rst) begin
-        pointer[m] <= 2'd0;
+        pointer[m] <= 4'b0001;
       end else if (pick_write[m]) begin
-        pointer[m] <= encode(write_pick[m]) + 2'd1;
+        pointer[m] <= {write_pick[m][2:0], write_pick[m][3]};
       end else if (|read_pick[m]) begin
-        pointer[m] <= encode(read_pick[m]) + 2'd1;
+        pointer[m] <= {read_pick[m][2:0], read_pick[m][3]};
       end
     end
   end
@@ -270,25 +286,18 @@ module top_arbiter (
 
   // SLOT UPDATE
   // A column counts as written by a row once its block 7 (macro 14 or 15)
-  // has been granted. The grant of block 7 is registered with its row and
-  // column and reaches the slot one cycle later, which keeps the late write
-  // grant off the slot registers. A slot that advances later is only more
-  // cautious.
-  logic [3:0]      last_granted;
+  // has been granted. The head's row, column and block 7 flag are registered
+  // in every cycle, and the slot takes them one cycle later with the
+  // registered grant, which keeps the late write grant off the slot
+  // registers. A slot that advances later is only more cautious.
+  logic [3:0]      last_block;
   logic [3:0][8:0] last_row;
   logic [3:0][8:0] last_col;
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      last_granted <= 4'd0;
-    end else begin
-      for (int e = 0; e < 4; e++) begin
-        last_granted[e] <= wr_ready[e] && (write_flag[e][14] || write_flag[e][15]);
-      end
+    for (int e = 0; e < 4; e++) begin
+      last_block[e] <= write_flag[e][14] || write_flag[e][15];
     end
-  end
-
-  always_ff @(posedge clk) begin
     last_row <= wr_row;
     last_col <= wr_col;
   end
@@ -298,7 +307,7 @@ module top_arbiter (
 
     logic hit;
 
-    assign hit = last_granted[E] && (last_row[E][3:2] == 2'(s / 4));
+    assign hit = write_taken[E] && last_block[E] && (last_row[E][3:2] == 2'(s / 4));
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
