@@ -90,7 +90,9 @@ module top_arbiter (
   // is placed near the spine slices, so the first step keeps its wires out
   // of the compare. The head is granted only once all three steps have seen
   // it. Within a picture a slot only advances, so the late answer is never
-  // too permissive.
+  // too permissive. A slot holds only rows whose low four bits name it, and
+  // the one selected is the slot of row r-1, so the rows are compared above
+  // bit 3.
   localparam logic [1:0] RULE_STEPS = 2'd3;
 
   logic [3:0][1:0] rule_stage;
@@ -102,8 +104,9 @@ module top_arbiter (
     logic [8:0] head_prev_row_q;
     logic [8:0] head_col_q;
     logic       head_first_q;
-    logic [3:0] candidate_written;
-    logic [3:0] candidate_written_q;
+    logic [3:0] row_equal_q;
+    logic [3:0] row_later_q;
+    logic [3:0] col_reached_q;
     logic [1:0] prev_quarter_q;
     logic       compared_first_q;
 
@@ -128,13 +131,14 @@ module top_arbiter (
     for (genvar k = 0; k < 4; k++) begin : gen_candidate
       localparam int SLOT = 4 * k + PREV_ENGINE;
 
-      assign candidate_written[k] = slot_valid[SLOT]
-                                 && (((slot_row[SLOT] == head_prev_row_q) && (slot_col[SLOT] >= head_col_q))
-                                     || (slot_row[SLOT] > head_prev_row_q));
+      always_ff @(posedge clk) begin
+        row_equal_q[k] <= slot_valid[SLOT] && (slot_row[SLOT][8:4] == head_prev_row_q[8:4]);
+        row_later_q[k] <= slot_valid[SLOT] && (slot_row[SLOT][8:4] > head_prev_row_q[8:4]);
+        col_reached_q[k] <= slot_col[SLOT] >= head_col_q;
+      end
     end
 
     always_ff @(posedge clk) begin
-      candidate_written_q <= candidate_written;
       prev_quarter_q <= head_prev_row_q[3:2];
       compared_first_q <= head_first_q;
     end
@@ -145,7 +149,9 @@ module top_arbiter (
       if (rst || clear) begin
         above_written_q[e] <= 1'b0;
       end else begin
-        above_written_q[e] <= compared_first_q || candidate_written_q[prev_quarter_q];
+        above_written_q[e] <= compared_first_q
+                           || (row_equal_q[prev_quarter_q] && col_reached_q[prev_quarter_q])
+                           || row_later_q[prev_quarter_q];
       end
     end
 
@@ -155,15 +161,16 @@ module top_arbiter (
   // WRITE FLAGS
   // Each write head's macro is registered from the queue's next head for
   // both outcomes of the grant, and the grant itself is registered alone.
-  // The late grant then loads flops beside the arbitration only, and the
-  // choice is made from flops at the start of the next cycle. The write
-  // queues take a copy of the registered grant as their pop, a cycle after
-  // the grant, and that copy alone drives the wires along the spine.
+  // The registers of the next heads take the wires from the queues, the late
+  // grant loads flops beside the arbitration only, and the choice is made
+  // at the start of the next cycle. The write queues and the slot update
+  // take a copy of the registered grant, and that copy alone drives the
+  // wires along the spine.
   logic [3:0][15:0] write_flag;
   logic [3:0][15:0] flag_kept;
   logic [3:0][15:0] flag_taken;
   logic [3:0]       write_taken;
-  logic [3:0]       queue_taken;   // copy of write_taken for the queues
+  logic [3:0]       queue_taken;   // copy of write_taken for the queues and slots
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -307,7 +314,7 @@ module top_arbiter (
 
     logic hit;
 
-    assign hit = write_taken[E] && last_block[E] && (last_row[E][3:2] == 2'(s / 4));
+    assign hit = queue_taken[E] && last_block[E] && (last_row[E][3:2] == 2'(s / 4));
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
