@@ -77,8 +77,4 @@ that run 1 missed by 18 to 70 ps.
 Not checked in this run: clock trees, routing, hold and IR drop. The
 floorplan check passed at both levels.
 
-.. image:: dbf_cluster_placed.png
-   :alt: run 2, dbf_cluster placed: four engines along the north edge, eight SRAM pairs about the arbiter region in the middle
-
-.. image:: dbf_engine_placed.png
-   :alt: run 2, dbf_engine placed
+The layout pictures in runs/ show the latest run (run 3).

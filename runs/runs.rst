@@ -58,9 +58,31 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not run
      - not run
      - top only; engines as blocks
+   * - 3
+     - e92a448
+     - dbf_engine
+     - detailed placement
+     - +11.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,982 placed
+   * - 3
+     - e92a448
+     - dbf_cluster
+     - detailed placement
+     - +22.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - top only; engines as blocks
 
 Records of the runs that decided something:
 
 - Run 1: first placement of both levels.
 - Run 2: two filter units, the packed SRAM band and gated chain ends
   (flow of commit ``97f3a17``).
+- Run 3: the retimed arbiter and drain barrier, both levels met at
+  placement.

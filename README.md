@@ -10,28 +10,29 @@ bit in the standard's macroblock order.
 
 ![Placed cluster](runs/dbf_cluster_placed.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and the sign-off command's whole run are still to come.
+The design is **not signed off**. Both levels are placed and meet the period
+at placement; clock trees, routing, GDS and the sign-off command's whole run
+are still to come.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 680.3 ps at SS, 0.63 V, 100 C | placed WNS -304 ps (engine), -397 ps (cluster) | run 1 |
-| throughput at 2 filter units | 32 cycles per MB or fewer | 25.3 | sign-off bench, commit 27d4082 |
+| core clock | 680.3 ps at SS, 0.63 V, 100 C | placed WNS +11.5 ps (engine), +22.2 ps (cluster), before clock trees | run 3, commit e92a448 |
+| throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | bench run workload, commit e92a448 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
-| BIST through the TAP | within 50,000 cycles | 24,549 clk cycles (three runs) | bench run bist, RTL |
-| cluster size | nearest 285,000 placed instances | 269,000 synthesized cells at 2 units (4 x 55,233 + 48,027) | synthesis, commits f46b67a and 27d4082 |
-| engine utilization | 58% | 58.0% at floorplan, 60.4% placed | run 1 |
-| outline | 3:1 | 967.7 x 322.4 um, 3.00:1 | run 1 |
-| SLVT | 28% of cells or fewer | 12.4% (engine), 0.2% (top) | run 1 |
-| scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 1 |
+| BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the placed gate netlists (24,549 in the RTL bench) | `make check-bist-gate` on the run 2 layouts |
+| cluster size | nearest 285,000 placed instances | 380,714 placed instances at the smallest allowed `FILTER_UNITS` (2); 276,241 synthesized cells | run 3 |
+| engine utilization | 58% | 58.0% at floorplan, 60.2% placed | run 3 |
+| outline | 3:1 | 838.1 x 279.2 um, 3.00:1 | run 2 |
+| SLVT | 28% of cells or fewer | 10.7% (engine), 9.9% (top) | run 3 |
+| scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
+| mutants | 85% of 30, 70% of 20 in control | 22 of 30, 15 of 20 | sign-off mutants on the bench of commit 97f3a17 |
 | clock skew | 60 ps in a partition, 120 ps across | not measured (no clock tree yet) | |
 | hold buffers | under 7% of cell area | not measured | |
 | static IR drop | 0.8% engine, 1.6% top | not measured | |
 
-Figures from run 1 rest on the netlists with four filter units; the runs are
-recorded in `runs/`.
+The runs are recorded in `runs/`.
 
 ## Using it
 
@@ -43,6 +44,9 @@ recorded in `runs/`.
 | `make place-engine`, `make place-cluster` | floorplan, power grid, scan, placement |
 | `make equiv-engine` | equivalence of the engine's last netlist with its RTL |
 | `make early` | the sign-off command's early checks at both levels |
+| `make check-floorplan-dbf_engine`, `make check-floorplan-dbf_cluster` | the floorplan and scan targets of each level |
+| `make check-gate`, `make check-gate-negative` | scan shift, unknown outputs after reset and BIST through the TAP on the layout's netlists, and each on a bad input |
+| `make check-physical` | clock skew, utilization, hold buffers and flat timing (needs the clock tree and routed parasitics) |
 | `make signoff` | the whole sign-off at both levels |
 | `bash .ci/run` | what CI runs on every landing |
 
@@ -58,10 +62,13 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 - `doc/design_review.rst`: the review table.
 - `doc/protocol_models.rst`: the protocol models and what they found.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/verification.rst`: the project's own gate-level and physical checks.
 - `runs/`: the table of runs and their records.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The main ones are
-placed timing at both levels, the clock trees, routing, GDS, and every
-sign-off check that reads the final layout.
+the clock trees, routing, GDS and every sign-off check that reads the final
+layout. The mutation score is below its bar (22 of 30 caught, 26 needed).
+Placed slack moves by tens of picoseconds between placements of the same top
+RTL (see run 3), so the timing margin after the clock tree is not yet known.
