@@ -6,7 +6,8 @@ PYTHON         ?= python3
 PICTURE_LEFS   ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-STAGES         := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+STAGES         := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+                  7_clock_tree 8_global_route 9_detail_route 10_final
 LEVEL_SCRIPTS   = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings_$(1).tcl \
                   $(CONSTRAINTS)/$(1)_func.sdc $(CONSTRAINTS)/$(1)_common.sdc
 ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_engine_ss.lib
@@ -21,6 +22,11 @@ inputs_4_global_place = $(BUILD)/$(1)/3_scan_swap.def $(FLOW_DIR)/global_place.t
 inputs_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.def $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/chain_file.tcl $(FLOW_DIR)/area.tcl \
                         $(if $(filter dbf_cluster,$(1)),$(BUILD)/dbf_engine/scan_chains.json)
 inputs_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.def $(FLOW_DIR)/detail_place.tcl
+inputs_7_clock_tree   = $(BUILD)/$(1)/6_detail_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_taps.tcl \
+                        $(FLOW_DIR)/reports.tcl
+inputs_8_global_route = $(BUILD)/$(1)/7_clock_tree.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/reports.tcl
+inputs_9_detail_route = $(BUILD)/$(1)/8_global_route.def $(FLOW_DIR)/detail_route.tcl
+inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/reports.tcl
 
 previous_1_floorplan    = $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
 previous_2_pdn          = $(BUILD)/$(1)/1_floorplan.odb
@@ -28,6 +34,10 @@ previous_3_scan_swap    = $(BUILD)/$(1)/2_pdn.odb
 previous_4_global_place = $(BUILD)/$(1)/3_scan_swap.odb
 previous_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.odb
 previous_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.odb
+previous_7_clock_tree   = $(BUILD)/$(1)/6_detail_place.odb
+previous_8_global_route = $(BUILD)/$(1)/7_clock_tree.odb
+previous_9_detail_route = $(BUILD)/$(1)/8_global_route.odb
+previous_10_final       = $(BUILD)/$(1)/9_detail_route.odb
 
 script_1_floorplan    = floorplan_$(1).tcl
 script_2_pdn          = pdn_$(1).tcl
@@ -35,6 +45,10 @@ script_3_scan_swap    = scan_swap.tcl
 script_4_global_place = global_place.tcl
 script_5_scan_stitch  = scan_stitch.tcl
 script_6_detail_place = detail_place.tcl
+script_7_clock_tree   = clock_tree.tcl
+script_8_global_route = global_route.tcl
+script_9_detail_route = detail_route.tcl
+script_10_final       = final.tcl
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its inputs change, so a stage

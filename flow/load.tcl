@@ -12,17 +12,27 @@ foreach lef $extra_lefs {
   read_lef $lef
 }
 
+# A stage that repairs hold sets corners to {SS FF} before sourcing this
+# file. Views are written one corner a session, so VIEW_CORNER loads one.
 set lib_dir $platform_dir/lib/NLDM
-set corner [expr {[info exists ::env(VIEW_CORNER)] ? [string toupper $::env(VIEW_CORNER)] : "SS"}]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-                 OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-                 SEQ_${vt}_${corner}_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[subst $group]
-  }
+if {![info exists corners]} {
+  set corners [expr {[info exists ::env(VIEW_CORNER)] ? [string toupper $::env(VIEW_CORNER)] : "SS"}]
 }
-foreach lib $extra_libs {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+                   SEQ_${vt}_${corner}_nldm_220123.lib} {
+      read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_[subst $group]
+    }
+  }
+  foreach lib $extra_libs {
+    read_liberty {*}$corner_args $lib
+  }
 }
 
 # DESIGN

@@ -64,3 +64,16 @@ set repair_setup_margin 0
 set port_buffer     BUFx4_ASAP7_75t_R
 set case_ports      {scan_en test_mode}
 set repair_passes   40
+
+# CLOCK TREE
+# The tree is built from buffers alone, so that any net above the clock
+# gates can feed a macro's clock pins with the clock's own polarity.
+set macro_clock_names {rclk wclk}
+set clock_tap_lead  25.0          ;# macro clock pins ahead of their registers, ps at SS
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew  40            ;# the rest of 60 ps is left to routing
+set clock_ndr       root_only
+set repair_hold_margin 5
