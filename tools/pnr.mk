@@ -1,5 +1,6 @@
 # PLACE AND ROUTE TOOL
 PNR_TOOL    ?= laypnr
-PNR_THREADS ?= 4
+# Results repeat exactly only at one thread count, so the count is fixed.
+PNR_THREADS ?= 8
 PNR_RUN      = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_LOG      = -log
