@@ -89,6 +89,12 @@ $(CLUSTER_DIR)/1_floorplan.sum: $(CLUSTER_NETLIST)
 
 place-engine: place-dbf_engine
 place-cluster: place-dbf_cluster
+clock-engine: clock-dbf_engine
+clock-cluster: clock-dbf_cluster
+route-engine: route-dbf_engine
+route-cluster: route-dbf_cluster
+final-engine: final-dbf_engine abstract-dbf_engine
+final-cluster: final-dbf_cluster
 
 # SIGN-OFF
 # Early checks read the placed DEF where the flow has made one, else the
@@ -118,4 +124,5 @@ ci:
 	bash .ci/run
 
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
+	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
 	early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci

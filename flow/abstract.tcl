@@ -1,9 +1,27 @@
 source $::env(FLOW_DIR)/load.tcl
 
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# PARASITICS
+# A routed block is timed with its built tree and extracted wires, a placed
+# one by estimates.
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
 # TIMING VIEW
 # One corner a session, so that each view keeps its own clock-to-output.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $level_dir/${design}_$::env(VIEW_CORNER).lib
 
 # PHYSICAL VIEW

@@ -76,13 +76,29 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each macro gets a clock buffer at its clock pins, fed from the tree net
-# that brings the pins nearest to lead ps before the mean of the macro's
-# free-running launch registers. Candidates are the nets above the launch
-# registers nearest the pins, tried in turn with the buffer in place. The
-# wire to a far tree net costs more than its buffers, so every level is tried.
-proc attach_macro_clocks {block detached lead buffer_master delay_masters} {
-  set master [[ord::get_db] findMaster $buffer_master]
+# Location of a net's driver, in database units: its cell, else its port.
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+
+# Each macro gets two clock buffers: a tap beside the driver of a tree net,
+# so that the tree sees one more input and not a long wire, and a buffer at
+# the macro's clock pins. The net is the latest one that brings the pins at
+# least lead ps before the mean of the macro's free-running launch
+# registers, found by trying the nets above the launch registers nearest the
+# pins. The tap's size then trims the lead.
+proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
+  set db [ord::get_db]
+  set master [$db findMaster $buffer_master]
   set macros {}
   foreach pair $detached {
     lassign $pair iterm net
@@ -124,25 +140,34 @@ proc attach_macro_clocks {block detached lead buffer_master delay_masters} {
       }
     }
 
-    # Buffer at the pins
+    # Buffers
     incr count
     set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block "macro_clock_$count"]
-    $tap_net setSigType CLOCK
-    [$buffer findITerm Y] connect $tap_net
+    set pin_net [odb::dbNet_create $block "macro_clock_$count"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm Y] connect $pin_net
     foreach pair $pairs {
-      [lindex $pair 0] connect $tap_net
+      [lindex $pair 0] connect $pin_net
     }
-    set input [$buffer findITerm A]
+    set tap [odb::dbInst_create $block $master "macro_clock_tap_$count"]
+    $tap setPlacementStatus PLACED
+    set wire_net [odb::dbNet_create $block "macro_clock_wire_$count"]
+    $wire_net setSigType CLOCK
+    [$tap findITerm Y] connect $wire_net
+    [$buffer findITerm A] connect $wire_net
+    set input [$tap findITerm A]
 
-    # Trial of each candidate
-    # The latest net that still brings the pins early enough is taken, and a
-    # buffer in series at the pins then gives back what it has too much.
-    set best_net [lindex $pairs 0 1]
+    # Trial of each net
+    set best_net ""
     set best_lead ""
+    set earliest_net ""
+    set earliest_lead ""
     foreach net $candidates {
+      set location [driver_location $net]
+      if {$location eq ""} continue
+      $tap setLocation {*}$location
       $input connect $net
       set got [macro_lead $macro_pin $mean]
       $input disconnect
@@ -151,36 +176,30 @@ proc attach_macro_clocks {block detached lead buffer_master delay_masters} {
         set best_lead $got
         set best_net $net
       }
-    }
-    $input connect $best_net
-    if {$best_lead eq "" || $best_lead <= $lead + 5} continue
-    set inner [odb::dbNet_create $block "macro_clock_${count}_delay"]
-    $inner setSigType CLOCK
-    set delay [odb::dbInst_create $block $master "macro_clock_delay_$count"]
-    $delay setLocation $pin_x $pin_y
-    $delay setPlacementStatus PLACED
-    $input disconnect
-    [$delay findITerm A] connect $best_net
-    [$delay findITerm Y] connect $inner
-    $input connect $inner
-    set best_master ""
-    foreach delay_master $delay_masters {
-      $delay swapMaster [[ord::get_db] findMaster $delay_master]
-      set got [macro_lead $macro_pin $mean]
-      puts [format "macro %s: lead %.1f ps behind %s" $name $got $delay_master]
-      if {abs($got - $lead) < abs($best_lead - $lead)} {
-        set best_lead $got
-        set best_master $delay_master
+      if {$earliest_lead eq "" || $got > $earliest_lead} {
+        set earliest_lead $got
+        set earliest_net $net
       }
     }
-    if {$best_master ne ""} {
-      $delay swapMaster [[ord::get_db] findMaster $best_master]
-    } else {
-      $input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $inner
-      $input connect $best_net
+    if {$best_net eq ""} {
+      set best_net $earliest_net
+      set best_lead $earliest_lead
     }
+    $tap setLocation {*}[driver_location $best_net]
+    $input connect $best_net
+
+    # Tap size
+    set best_master $buffer_master
+    foreach tap_master $tap_masters {
+      $tap swapMaster [$db findMaster $tap_master]
+      set got [macro_lead $macro_pin $mean]
+      puts [format "macro %s: lead %.1f ps with a %s tap" $name $got $tap_master]
+      if {abs($got - $lead) < abs($best_lead - $lead)} {
+        set best_lead $got
+        set best_master $tap_master
+      }
+    }
+    $tap swapMaster [$db findMaster $best_master]
   }
   estimate_parasitics -placement
 }

@@ -19,7 +19,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 estimate_parasitics -placement
 
 # EARLY MACRO TAPS
-attach_macro_clocks $block $macro_clock_pins $clock_tap_lead $macro_clock_buffer $macro_delay_buffers
+attach_macro_clocks $block $macro_clock_pins $clock_tap_lead $macro_clock_buffer $macro_tap_buffers
 report_macro_taps $block $macro_clock_pins $level_dir/reports/macro_taps.rpt
 detailed_placement
 

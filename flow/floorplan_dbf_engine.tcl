@@ -29,10 +29,15 @@ set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width  [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 
+# The macros' M4 pins must land on M4 tracks, and 28 um is no whole number
+# of tracks, so stacked macros stand a whole number of tracks apart, with
+# a small gap for the spacing of their edge shapes.
+set macro_pitch [expr {ceil(($macro_height + $macro_gap) / $pin_track_pitch - 1e-6) * $pin_track_pitch}]
+
 # CORE SIZE
 # The core is sized for the cells after the scan swap and the taps, so
 # that the placed design starts at the target utilization.
-set core_height [expr {$band_south + 4 * $macro_height + $band_north}]
+set core_height [expr {$band_south + 3 * $macro_pitch + $macro_height + $band_north}]
 set core_height [expr {ceil($core_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
 set areas [design_areas $block $scan_flop_map $scan_exclude]
 set cell_area  [dict get $areas cells]
@@ -69,7 +74,7 @@ foreach column {0 1 2 3} banks $bank_columns {
   foreach bank $banks {
     foreach half {0 1} {
       set inst [dict get $macros $bank $half]
-      set y [expr {$band_south + $slot * $macro_height}]
+      set y [expr {$band_south + $slot * $macro_pitch}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
       $inst setPlacementStatus FIRM
       incr slot
@@ -100,7 +105,17 @@ set_io_pin_constraint -pin_names [port_names $pins_south_centre] \
   -region bottom:[expr {$middle - $centre_span / 2}]-[expr {$middle + $centre_span / 2}]
 set_io_pin_constraint -pin_names [port_names $pins_west] -region left:0-$band_south
 set_io_pin_constraint -pin_names [port_names $pins_east] -region right:0-$band_south
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# The M5 straps of the grid run to the north and south edges, where the pins
+# stand on M5 too, so pins keep clear of each strap pair.
+set strap_excludes {}
+set strap_span [expr {2 * $m5_width + $m5_spacing}]
+for {set x $m5_offset} {$x < $core_width} {set x [expr {$x + $m5_pitch}]} {
+  set low [format %.3f [expr {max(0.0, $x - $strap_clearance)}]]
+  set high [format %.3f [expr {min($core_width, $x + $strap_span + $strap_clearance)}]]
+  lappend strap_excludes -exclude top:$low-$high -exclude bottom:$low-$high
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$strap_excludes
 
 # REPORT
 set report [open $level_dir/reports/floorplan.rpt w]

@@ -3,11 +3,17 @@ BUILD          ?= build
 CONSTRAINTS    ?= constraints
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PYTHON         ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TECH_LEF       ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS       ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS    ?= ^fake(regfile|ram)_.*$$
 PICTURE_LEFS   ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
+FINAL_STAGE    ?= 11_eco
+ECO_SPEF_DIR   ?=
 STAGES         := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-                  7_clock_tree 8_global_route 9_detail_route 10_final
+                  7_clock_tree 8_global_route 9_detail_route 10_final 11_eco
 LEVEL_SCRIPTS   = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings_$(1).tcl \
                   $(CONSTRAINTS)/$(1)_func.sdc $(CONSTRAINTS)/$(1)_common.sdc
 ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_engine_ss.lib
@@ -26,7 +32,9 @@ inputs_7_clock_tree   = $(BUILD)/$(1)/6_detail_place.def $(FLOW_DIR)/clock_tree.
                         $(FLOW_DIR)/reports.tcl
 inputs_8_global_route = $(BUILD)/$(1)/7_clock_tree.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/reports.tcl
 inputs_9_detail_route = $(BUILD)/$(1)/8_global_route.def $(FLOW_DIR)/detail_route.tcl
-inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/reports.tcl
+inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl
+inputs_11_eco         = $(BUILD)/$(1)/10_final.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl \
+                        $(wildcard $(ECO_SPEF_DIR)/ss.spef $(ECO_SPEF_DIR)/ff.spef)
 
 previous_1_floorplan    = $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
 previous_2_pdn          = $(BUILD)/$(1)/1_floorplan.odb
@@ -38,6 +46,7 @@ previous_7_clock_tree   = $(BUILD)/$(1)/6_detail_place.odb
 previous_8_global_route = $(BUILD)/$(1)/7_clock_tree.odb
 previous_9_detail_route = $(BUILD)/$(1)/8_global_route.odb
 previous_10_final       = $(BUILD)/$(1)/9_detail_route.odb
+previous_11_eco         = $(BUILD)/$(1)/10_final.odb
 
 script_1_floorplan    = floorplan_$(1).tcl
 script_2_pdn          = pdn_$(1).tcl
@@ -49,6 +58,7 @@ script_7_clock_tree   = clock_tree.tcl
 script_8_global_route = global_route.tcl
 script_9_detail_route = detail_route.tcl
 script_10_final       = final.tcl
+script_11_eco         = eco.tcl
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its inputs change, so a stage
@@ -63,7 +73,7 @@ $(BUILD)/%/$(1).sum: $$$$(call previous_$(1),$$$$*) FORCE
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
 	@echo "stage $(1) of $$*"
 	@env LEVEL=$$* LEVEL_DIR=$(BUILD)/$$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$(CONSTRAINTS)/$$*_func.sdc \
+	  SDC_FILE=$(CONSTRAINTS)/$$*_func.sdc $$(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) \
 	  $$(if $$(call previous_$(1),$$*),$$(if $$(filter %.odb,$$(call previous_$(1),$$*)),STAGE_INPUT=$$(call previous_$(1),$$*))) \
 	  /usr/bin/time -f "$(1) %e s %M kB" -o $(BUILD)/$$*/logs/$(1).time \
 	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/$$*/logs/$(1).log $(FLOW_DIR)/$$(call script_$(1),$$*) > /dev/null
@@ -74,10 +84,15 @@ endef
 .SECONDEXPANSION:
 $(foreach stage,$(STAGES),$(eval $(call stamp_rules,$(stage))))
 
-.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sum $(BUILD)/%/$(stage).odb) $(BUILD)/%/layout.png
+.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sum $(BUILD)/%/$(stage).odb) $(BUILD)/%/layout.png \
+  $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds
 FORCE:
 
 # ENGINE ABSTRACT
+# The views are taken from the routed and filled engine, with extracted
+# wires and its built tree.
+ABSTRACT_STAGE ?= $(FINAL_STAGE)
+
 # The views are written from the func constraints without set_driving_cell,
 # because the port's driver would otherwise be counted into every arc. The
 # scan enable is left free, so that the views keep the arcs to the chain
@@ -89,20 +104,38 @@ $(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
 	@test $$(grep -c set_case_analysis $@) -eq $$(($$(grep -c set_case_analysis $<) - 1)) \
 	  || { rm -f $@; echo "no scan_en case line in $<"; exit 1; }
 
-$(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/6_detail_place.odb $(BUILD)/dbf_engine/abstract.sdc FORCE
-	@md5sum $(BUILD)/dbf_engine/6_detail_place.def $(BUILD)/dbf_engine/abstract.sdc \
+$(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb $(BUILD)/dbf_engine/abstract.sdc FORCE
+	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(BUILD)/dbf_engine/abstract.sdc \
 	  $(FLOW_DIR)/abstract.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/dbf_engine/dbf_engine_%.lib: $(BUILD)/dbf_engine/abstract.sum
 	env LEVEL=dbf_engine LEVEL_DIR=$(BUILD)/dbf_engine FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$(BUILD)/dbf_engine/abstract.sdc STAGE_INPUT=$(BUILD)/dbf_engine/6_detail_place.odb \
+	  SDC_FILE=$(BUILD)/dbf_engine/abstract.sdc STAGE_INPUT=$(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb \
 	  VIEW_CORNER=$* \
 	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/dbf_engine/logs/abstract_$*.log $(FLOW_DIR)/abstract.tcl > /dev/null
 	@test -s $@
 
 $(BUILD)/dbf_engine/dbf_engine.lef: $(BUILD)/dbf_engine/dbf_engine_ss.lib
 	@test -s $@
+
+# FINAL FILES
+# Sign-off reads the final DEF and GDS, which are those of the ECO stage.
+# That stage repairs on sign-off's parasitics where ECO_SPEF_DIR names a
+# run's parasitics folder, else on its own extraction. The netlist is
+# written by the last stage, without fill.
+$(BUILD)/%/final.def: $(BUILD)/%/$(FINAL_STAGE).odb
+	cp $(BUILD)/$*/$(FINAL_STAGE).def $@
+
+$(BUILD)/%/final.v: $(BUILD)/%/$(FINAL_STAGE).odb
+	@test -s $@
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/stream.py
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream.py --def $< --top $* --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(EMPTY_CELLS)' \
+	  $(foreach lef,$(TECH_LEF) $(PICTURE_LEFS) $(if $(filter dbf_cluster,$*),$(BUILD)/dbf_engine/dbf_engine.lef),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(if $(filter dbf_cluster,$*),$(BUILD)/dbf_engine/final.gds),--gds $(gds)) \
+	  > $(BUILD)/$*/logs/stream.log 2>&1 || { tail -20 $(BUILD)/$*/logs/stream.log; exit 1; }
 
 # PICTURES AND CHECKS
 $(BUILD)/%/layout.png: $(BUILD)/%/6_detail_place.odb $(FLOW_DIR)/picture.py
@@ -113,6 +146,10 @@ check-floorplan-%: $(BUILD)/%/6_detail_place.odb
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $* --build $(BUILD) --flow $(FLOW_DIR)
 
 place-%: $(BUILD)/%/6_detail_place.odb ;
+clock-%: $(BUILD)/%/7_clock_tree.odb ;
+route-%: $(BUILD)/%/9_detail_route.odb ;
+eco-%: $(BUILD)/%/11_eco.odb ;
+final-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v ;
 abstract-dbf_engine: $(ENGINE_VIEWS) $(BUILD)/dbf_engine/dbf_engine_tt.lib $(BUILD)/dbf_engine/dbf_engine_ff.lib ;
 picture-%: $(BUILD)/%/layout.png ;
 

@@ -43,6 +43,9 @@ if {[info exists ::env(STAGE_INPUT)]} {
   link_design $design
 }
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 

@@ -10,7 +10,9 @@ set macro_master    fakeregfile_64x64
 set bank_pattern    {u_bank([0-7])_([01])}   ;# bank and half of u_store.u_bank<b>_<h>.u_macro
 set bank_columns    {{0 1} {2 3} {4 5} {6 7}}   ;# west outer, west inner, east inner, east outer
 set collar_channel  12.0          ;# between outer and inner column of each side
-set band_south      2.16          ;# rows under the macro columns, for the scan pins
+set band_south      2.16          ;# rows under the macro columns, for the scan pins; puts the macro pins on M4 tracks
+set pin_track_pitch 0.048         ;# M4
+set macro_gap       0.08          ;# least space between stacked macros, for M4 spacing at their edges
 set band_north      1.08
 set macro_halo_x    1.08
 set macro_halo_y    0.54
@@ -28,6 +30,7 @@ set centre_span     6.0           ;# width of the clock and reset group
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer   M4
 set max_clock_layer   M6
 
 # POWER
@@ -38,6 +41,8 @@ set row_pitch       0.54
 set m5_width        0.12
 set m5_spacing      0.072
 set m5_pitch        5.4
+set m5_offset       1.5           ;# keeps the outer straps' via stacks clear of the west and east pins
+set strap_clearance 0.2           ;# pins stay this far from an M5 strap pair
 set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
@@ -71,9 +76,25 @@ set repair_passes   40
 set macro_clock_names {rclk wclk}
 set clock_tap_lead  25.0          ;# macro clock pins ahead of their registers, ps at SS
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  40            ;# the rest of 60 ps is left to routing
 set clock_ndr       root_only
-set repair_hold_margin 5
+set repair_hold_margin 15          ;# extraction after routing read hold 15 to 20 ps worse than the estimates
+
+# ROUTE
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set antenna_diode   ""
+
+# FINAL
+set fill_masters    {}
+foreach vt {R L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${fill}_ASAP7_75t_$vt
+  }
+}
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 10
