@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 # Sign-off's own parasitics are read where a run has left them, else the
 # routed wires are extracted here.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/ss.spef] && [file exists $spef_dir/ff.spef]} {
-  read_spef -corner ss $spef_dir/ss.spef
-  read_spef -corner ff $spef_dir/ff.spef
+if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+  read_spef -corner ss $spef_dir/SS.spef
+  read_spef -corner ff $spef_dir/FF.spef
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }

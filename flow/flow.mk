@@ -34,7 +34,7 @@ inputs_8_global_route = $(BUILD)/$(1)/7_clock_tree.def $(FLOW_DIR)/global_route.
 inputs_9_detail_route = $(BUILD)/$(1)/8_global_route.def $(FLOW_DIR)/detail_route.tcl
 inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl
 inputs_11_eco         = $(BUILD)/$(1)/10_final.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl \
-                        $(wildcard $(ECO_SPEF_DIR)/ss.spef $(ECO_SPEF_DIR)/ff.spef)
+                        $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 previous_1_floorplan    = $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
 previous_2_pdn          = $(BUILD)/$(1)/1_floorplan.odb
@@ -121,9 +121,10 @@ $(BUILD)/dbf_engine/dbf_engine.lef: $(BUILD)/dbf_engine/dbf_engine_ss.lib
 
 # FINAL FILES
 # Sign-off reads the final DEF and GDS, which are those of the ECO stage.
-# That stage repairs on sign-off's parasitics where ECO_SPEF_DIR names a
-# run's parasitics folder, else on its own extraction. The netlist is
-# written by the last stage, without fill.
+# That stage repairs on its own extraction, or on sign-off's parasitics
+# where ECO_SPEF_DIR names the parasitics folder of a run made on the
+# layout before it (FINAL_STAGE=10_final). The netlist is written by the
+# last stage, without fill.
 $(BUILD)/%/final.def: $(BUILD)/%/$(FINAL_STAGE).odb
 	cp $(BUILD)/$*/$(FINAL_STAGE).def $@
 
