@@ -78,6 +78,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not run
      - not run
      - top only; engines as blocks
+   * - 4
+     - e99f59c
+     - dbf_engine
+     - ECO on the routed layout, GDS
+     - -7.0
+     - -286
+     - -5.0
+     - 0
+     - 0
+     - 63% utilization
 
 Records of the runs that decided something:
 
@@ -86,3 +96,5 @@ Records of the runs that decided something:
   (flow of commit ``97f3a17``).
 - Run 3: the retimed arbiter and drain barrier, both levels met at
   placement.
+- Run 4: the engine through clock tree, routing and GDS (flow of commit
+  ``ee97c95``).
