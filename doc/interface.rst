@@ -510,5 +510,6 @@ BIST command bus
 The top's March C- sequencer of each engine drives ``bist_`` through three
 register stages. Every macro of the engine performs the same operation. A read
 compares in the macro's collar one cycle after the read, and a mismatch sets
-that macro's flag until ``bist_clear``. While ``bist_active`` is high the
-engine accepts no header.
+that macro's flag until ``bist_clear``. The collars of the above-row store
+compare in two steps, so there a mismatch sets the flag two cycles after the
+read. While ``bist_active`` is high the engine accepts no header.

@@ -15,7 +15,33 @@ set gap_right [expr {[lindex $srams 8 0] - $sram_channel}]
 set band_low [lindex $srams 0 1]
 set band_high [lindex $srams 0 3]
 
-# ARBITER DATA REGISTERS
+proc make_region {name boxes pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no instance matches $pattern"
+  }
+  return $members
+}
+
+set report [open $level_dir/reports/regions.rpt w]
+
+# ARBITER REGISTERS
 # Every engine's write head, addresses, grants and response buffer reach all
 # sixteen SRAMs, so these registers are held between pairs 3 and 4, clear of
 # their pin channels. Left free, wire length draws each engine's registers
@@ -23,22 +49,69 @@ set band_high [lindex $srams 0 3]
 # inside the span of its loads. The region holds registers alone: the placer
 # keeps every other cell out of it and repair buffers join no group, so logic
 # between two members would be buffered the long way round.
-set region [odb::dbRegion_create $block arbiter]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($gap_left * $dbu)}] [expr {round($band_low * $dbu)}] \
-  [expr {round($gap_right * $dbu)}] [expr {round($band_high * $dbu)}]
-set group [odb::dbGroup_create $region arbiter]
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp $arbiter_registers [$inst getName]]} {
-    $group addInst $inst
-    incr members
+# The registers of the grant loops (round-robin pointers, read requests,
+# read sequences, reservations, write flags and the response pointers) join
+# them in a second box just above the SRAM band, because left free they
+# spread up the channel between engines 1 and 2. So do the halfway status
+# stages of the engines east of the arbiter: the register block and the
+# picture barrier lie at the west end, and the status and enable of engine 3
+# would otherwise cross 620 um in one cycle.
+set arbiter_loops {^u_above_store\.u_arbiter\.(pointer|read_request|reserved|seq_(active|block|macro)|write_taken|flag_(kept|taken)|rsp_(rd_select|count))}
+set far_status {^gen_status\\?\[[23]\\?\]\.u_status_spine\.}
+set loop_top [expr {$band_high + 16.0}]
+set members [make_region arbiter [list [list $gap_left $band_low $gap_right $band_high] \
+  [list $gap_left $band_high $gap_right $loop_top]] "$arbiter_registers|$arbiter_loops|$far_status"]
+puts $report [format "arbiter %d registers in %.2f %.2f %.2f %.2f and up to %.2f" \
+  $members $gap_left $band_low $gap_right $band_high $loop_top]
+
+# ENGINE STAGES
+# An engine's spine stages belong 50 to 150 um from its south pins, where
+# the port budgets assume them. Left free, the spine slices drift towards the
+# arbiter, and engine 0's response stage ended 380 um of wire from its late
+# ar_rsp_ready pin.
+# Each engine's spine slices and status stage are held in a box under the
+# engine, moved towards the arbiter by spine_shift, and its writeback queue
+# in a box over the wb<e>_ pins of the die. Both boxes leave channels to the
+# engine, the SRAM band and the die edge for port and repair buffers.
+set spine_width 70.0
+set spine_depth 20.0
+set spine_shift 30.0
+set engine_clearance 4.0
+set wb_depth 20.0
+set wb_clearance 6.0
+set arbiter_centre [expr {($gap_left + $gap_right) / 2.0}]
+
+for {set e 0} {$e < [llength $partitions]} {incr e} {
+  set engine [$block findInst [lindex $partitions $e]]
+  set engine_south [expr {[[$engine getBBox] yMin] / double($dbu)}]
+
+  set pins {}
+  foreach iterm [$engine getITerms] {
+    if {[string match ar_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
   }
-}
-if {$members == 0} {
-  error "no register matches $arbiter_registers"
+  set pins [lsort -real $pins]
+  set centre [expr {([lindex $pins 0] + [lindex $pins end]) / 2.0}]
+  set centre [expr {$centre < $arbiter_centre ? $centre + $spine_shift : $centre - $spine_shift}]
+  set spine_box [list [expr {$centre - $spine_width / 2.0}] [expr {$engine_south - $engine_clearance - $spine_depth}] \
+    [expr {$centre + $spine_width / 2.0}] [expr {$engine_south - $engine_clearance}]]
+  set spine_pattern [format {^(gen_spine\\?\[%d\\?\]\.|gen_status\\?\[%d\\?\]\.u_status_stage\.)} $e $e]
+  set members [make_region spine$e [list $spine_box] $spine_pattern]
+  puts $report [format "spine%d %d registers in %.2f %.2f %.2f %.2f" $e $members {*}$spine_box]
+
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[string match wb${e}_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set pins [lsort -real $pins]
+  set wb_box [list [lindex $pins 0] $wb_clearance [lindex $pins end] [expr {$wb_clearance + $wb_depth}]]
+  set members [make_region writeback$e [list $wb_box] "^u_wb_skid$e\\."]
+  puts $report [format "writeback%d %d registers in %.2f %.2f %.2f %.2f" $e $members {*}$wb_box]
 }
 
-set report [open $level_dir/reports/regions.rpt w]
-puts $report [format "arbiter %d registers in %.2f %.2f %.2f %.2f" $members $gap_left $band_low $gap_right $band_high]
 close $report

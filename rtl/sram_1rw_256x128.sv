@@ -41,26 +41,45 @@ module sram_1rw_256x128 (
   );
 
   // COLLAR
-  logic compare_pending;
-  logic compare_expected;
-  logic fail_flag;
+  // The compare takes two cycles, because the read data arrives late from
+  // the macro and spreads along its pin edge. Each 16-bit group has its own
+  // copy of the expected bit and a registered result beside its pins, and
+  // the OR of the groups sets the sticky flag in the next cycle.
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 128 / GROUPS;
+
+  logic              compare_pending;   // read data on the macro pins
+  logic              group_pending;     // group results registered
+  logic [GROUPS-1:0] compare_expected;  // one copy per group
+  logic [GROUPS-1:0] group_mismatch;
+  logic              fail_flag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_pending <= 1'b0;
+      group_pending <= 1'b0;
     end else begin
       compare_pending <= bist_active && bist_valid && !bist_write;
+      group_pending <= compare_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_expected <= bist_data ^ bist_invert;
+    compare_expected <= {GROUPS{bist_data ^ bist_invert}};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    always_ff @(posedge clk) begin
+      if (compare_pending) begin
+        group_mismatch[g] <= macro_rdata[g*GROUP_BITS +: GROUP_BITS] != {GROUP_BITS{compare_expected[g]}};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin
       fail_flag <= 1'b0;
-    end else if (compare_pending && (macro_rdata != {128{compare_expected}})) begin
+    end else if (group_pending && (|group_mismatch)) begin
       fail_flag <= 1'b1;
     end
   end

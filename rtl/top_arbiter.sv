@@ -440,18 +440,25 @@ module top_arbiter (
   // RESPONSE BUFFERS
   // rsp_valid goes out to the response slice near its engine, so it has a
   // register of its own and the count, the pop and the reservation use
-  // rsp_present beside them.
-  logic [3:0][RSP_DEPTH-1:0][134:0] rsp_entry;
-  logic [3:0][2:0]                  rsp_wr_ptr;
-  logic [3:0][2:0]                  rsp_rd_ptr;
-  logic [3:0][2:0]                  rsp_count;
+  // rsp_present beside them. The read pointer is one-hot, in one copy per
+  // RSP_COPY_BITS output bits, so that each data bit is selected straight
+  // from flops and no decode fans out onto 135 bits.
+  localparam int RSP_BITS = 135;
+  localparam int RSP_COPY_BITS = 16;
+  localparam int RSP_COPIES = (RSP_BITS + RSP_COPY_BITS - 1) / RSP_COPY_BITS;
+
+  logic [3:0][RSP_DEPTH-1:0][RSP_BITS-1:0]   rsp_entry;
+  logic [3:0][2:0]                           rsp_wr_ptr;
+  logic [3:0][RSP_COPIES-1:0][RSP_DEPTH-1:0] rsp_rd_select;  // identical copies
+  logic [3:0][2:0]                           rsp_count;
 
   for (genvar e = 0; e < 4; e++) begin : gen_response
-    logic         rsp_pop;
-    logic         fill;
-    logic [2:0]   count_next;
-    logic [15:0]  fill_select;
-    logic [127:0] fill_data;
+    logic                rsp_pop;
+    logic                fill;
+    logic [2:0]          count_next;
+    logic [15:0]         fill_select;
+    logic [127:0]        fill_data;
+    logic [RSP_BITS-1:0] rsp_head;
 
     assign rsp_pop = rsp_present[e] && rsp_ready[e];
     assign fill = flight_valid[e][READ_LATENCY-1];
@@ -468,14 +475,16 @@ module top_arbiter (
     always_ff @(posedge clk) begin
       if (rst) begin
         rsp_wr_ptr[e] <= 3'd0;
-        rsp_rd_ptr[e] <= 3'd0;
+        rsp_rd_select[e] <= {RSP_COPIES{RSP_DEPTH'(1)}};
         rsp_count[e] <= 3'd0;
       end else begin
         if (fill) begin
           rsp_wr_ptr[e] <= (rsp_wr_ptr[e] == 3'(RSP_DEPTH - 1)) ? 3'd0 : rsp_wr_ptr[e] + 3'd1;
         end
         if (rsp_pop) begin
-          rsp_rd_ptr[e] <= (rsp_rd_ptr[e] == 3'(RSP_DEPTH - 1)) ? 3'd0 : rsp_rd_ptr[e] + 3'd1;
+          for (int c = 0; c < RSP_COPIES; c++) begin
+            rsp_rd_select[e][c] <= {rsp_rd_select[e][c][RSP_DEPTH-2:0], rsp_rd_select[e][c][RSP_DEPTH-1]};
+          end
         end
         rsp_count[e] <= count_next;
       end
@@ -498,11 +507,23 @@ module top_arbiter (
       end
     end
 
-    assign {rsp_tag[e], rsp_block[e], rsp_data[e]} = rsp_entry[e][rsp_rd_ptr[e]];
+    // Every entry is read through its own select bit, so no read passes the
+    // end of the five entries.
+    always_comb begin
+      for (int b = 0; b < RSP_BITS; b++) begin
+        rsp_head[b] = 1'b0;
+        for (int i = 0; i < RSP_DEPTH; i++) begin
+          rsp_head[b] = rsp_head[b] | (rsp_rd_select[e][b / RSP_COPY_BITS][i] & rsp_entry[e][i][b]);
+        end
+      end
+    end
+
+    assign {rsp_tag[e], rsp_block[e], rsp_data[e]} = rsp_head;
 
     always_ff @(posedge clk) begin
       if (!rst) begin
         response_room: assert (!fill || (rsp_count[e] != 3'(RSP_DEPTH)) || rsp_pop);
+        response_select: assert ($onehot(rsp_rd_select[e][0]) && (rsp_rd_select[e] == {RSP_COPIES{rsp_rd_select[e][0]}}));
       end
     end
   end

@@ -54,6 +54,19 @@ module top_bist_ctrl (
   assign start = start_req_sync && !start_seen;
   assign start_ack = start_seen;
 
+  // START COPIES
+  // The sequencers are spread along the spine, so each takes start from a
+  // register of its own and the start logic drives five flops alone.
+  logic [4:0] start_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_copy <= 5'd0;
+    end else begin
+      start_copy <= {5{start}};
+    end
+  end
+
   // INJECT FIELDS
   logic       inject_q;
   logic [6:0] inject_macro_q;
@@ -75,14 +88,15 @@ module top_bist_ctrl (
   localparam int COMMAND_STAGES = 2;       // stage1 and the bus registers here
   localparam int ENGINE_INPUT_STAGES = 1;  // the engine's port registers
   localparam int STORE_INPUT_STAGES = 1;   // the stage beside each SRAM pair
-  localparam int READ_TO_FLAG = 2;         // macro read, then the collar compare
+  localparam int ENGINE_READ_TO_FLAG = 2;  // macro read, then the collar compare
+  localparam int STORE_READ_TO_FLAG = 3;   // macro read, then the compare in two steps
   localparam int ENGINE_OUTPUT_STAGES = 1; // the engine's registered bist_fail
   localparam int STORE_OUTPUT_STAGES = 1;  // the pair stage's fail registers
   localparam int RETURN_STAGES = 2;        // fail_return and fail_flags
   localparam int DONE_STAGES = 2;
-  localparam int ENGINE_DRAIN = COMMAND_STAGES + ENGINE_INPUT_STAGES + READ_TO_FLAG + ENGINE_OUTPUT_STAGES
+  localparam int ENGINE_DRAIN = COMMAND_STAGES + ENGINE_INPUT_STAGES + ENGINE_READ_TO_FLAG + ENGINE_OUTPUT_STAGES
                               + RETURN_STAGES - DONE_STAGES;
-  localparam int STORE_DRAIN = COMMAND_STAGES + STORE_INPUT_STAGES + READ_TO_FLAG + STORE_OUTPUT_STAGES
+  localparam int STORE_DRAIN = COMMAND_STAGES + STORE_INPUT_STAGES + STORE_READ_TO_FLAG + STORE_OUTPUT_STAGES
                              + RETURN_STAGES - DONE_STAGES;
 
   // SEQUENCERS
@@ -108,7 +122,7 @@ module top_bist_ctrl (
     ) u_seq (
       .clk         (clk),
       .rst         (rst),
-      .start       (start),
+      .start       (start_copy[e]),
       .bist_active (seq_active[e]),
       .bist_valid  (seq_valid[e]),
       .bist_write  (seq_write[e]),
@@ -125,7 +139,7 @@ module top_bist_ctrl (
   ) u_store_seq (
     .clk         (clk),
     .rst         (rst),
-    .start       (start),
+    .start       (start_copy[4]),
     .bist_active (store_seq_active),
     .bist_valid  (store_seq_valid),
     .bist_write  (store_seq_write),

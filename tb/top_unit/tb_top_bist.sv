@@ -17,10 +17,10 @@ module tb_top_bist;
   logic [127:0] rdata;
   int           errors = 0;
 
-  // One stage, the macro read and the collar compare follow the last read.
+  // One stage, the macro read and the two compare steps follow the last read.
   top_bist_seq #(
     .ADDR_BITS    (8),
-    .DRAIN_CYCLES (2)
+    .DRAIN_CYCLES (3)
   ) dut (
     .clk         (clk),
     .rst         (rst),
@@ -120,6 +120,25 @@ module tb_top_bist;
     cycles = run_cycles;
   endtask
 
+  // A clean run in which one cell is forced once the given element begins,
+  // so the macro must report a fail.
+  task automatic run_with_fault(input logic [2:0] element, input int address, input int bit_index,
+                                input logic value, input string message);
+    int fault_cycles;
+    fork
+      run(1'b0, fault_cycles);
+      begin
+        wait (dut.element == element);
+        @(negedge clk);
+        u_sram.u_macro.memory[address][bit_index] = value;
+      end
+    join
+    if (bist_fail !== 1'b1) begin
+      $display("error: %s", message);
+      errors++;
+    end
+  endtask
+
   // TESTS
   int cycles;
 
@@ -155,20 +174,11 @@ module tb_top_bist;
     end
 
     // A cell that loses its 1 after element 1 is found by the r1 of element 2
-    fork
-      begin
-        run(1'b0, cycles);
-      end
-      begin
-        wait (dut.element == 3'd2);
-        @(negedge clk);
-        u_sram.u_macro.memory[77][5] = 1'b0;
-      end
-    join
-    if (bist_fail !== 1'b1) begin
-      $display("error: corrupted cell not found");
-      errors++;
-    end
+    run_with_fault(3'd2, 77, 5, 1'b0, "corrupted cell not found");
+
+    // A cell lost in the last element fails only the last read, so the flag
+    // must already be set when done is seen
+    run_with_fault(3'd5, 255, 120, 1'b1, "cell lost in the last element not found by done");
 
     $display("tb_top_bist errors %0d", errors);
     if (errors != 0) begin
