@@ -1,4 +1,4 @@
-// Unit testbench of the BIST control with engine port models, so that done is checked against the last fail flag.
+// Unit testbench of the BIST control with engine and pair stage models, so that done is checked against the last fail flag.
 `timescale 1ns/1ps
 module tb_top_bist_ctrl;
 
@@ -113,6 +113,28 @@ module tb_top_bist_ctrl;
   end
 
   // ABOVE-ROW MACROS
+  // As in the store: the pair stage registers the commands and the fail
+  // flags once on either side of the wrappers.
+  logic        pair_active;
+  logic        pair_valid;
+  logic        pair_write;
+  logic [7:0]  pair_addr;
+  logic        pair_data;
+  logic [15:0] pair_invert;
+  logic        pair_clear;
+  logic [15:0] pair_fail;
+
+  always_ff @(posedge clk) begin
+    pair_active <= store_active;
+    pair_valid <= store_valid;
+    pair_write <= store_write;
+    pair_addr <= store_addr;
+    pair_data <= store_data;
+    pair_invert <= store_invert;
+    pair_clear <= store_clear;
+    store_fail <= rst ? 16'd0 : pair_fail;
+  end
+
   for (genvar n = 0; n < 16; n++) begin : gen_store
     logic [127:0] unused_rdata;
 
@@ -125,14 +147,14 @@ module tb_top_bist_ctrl;
       .addr        (8'd0),
       .wdata       (128'd0),
       .rdata       (unused_rdata),
-      .bist_active (store_active),
-      .bist_valid  (store_valid),
-      .bist_write  (store_write),
-      .bist_addr   (store_addr),
-      .bist_data   (store_data),
-      .bist_invert (store_invert[n]),
-      .bist_clear  (store_clear),
-      .bist_fail   (store_fail[n])
+      .bist_active (pair_active),
+      .bist_valid  (pair_valid),
+      .bist_write  (pair_write),
+      .bist_addr   (pair_addr),
+      .bist_data   (pair_data),
+      .bist_invert (pair_invert[n]),
+      .bist_clear  (pair_clear),
+      .bist_fail   (pair_fail[n])
     );
   end
 
