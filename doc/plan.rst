@@ -636,8 +636,11 @@ Registers, BIST and TAP
 - One March C- sequencer per engine (64 words) and one for the top macros (256
   words) run at ``clk``: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
   down(r1,w0), up(r0), which is 10N operations. Each macro's collar compares
-  the read data one cycle after the read and keeps a sticky fail flag, so 80
-  flags come back.
+  the read data after the read and keeps a sticky fail flag, so 80 flags come
+  back. An engine collar sets its flag one cycle after the read. The store's
+  collars compare 128 bits in eight registered groups and set the flag two
+  cycles after the read, because one compare of the whole word missed the
+  period at placement.
 - The TAP runs on ``tck`` with ``trst_n`` as its asynchronous reset. Its
   4-bit instruction register selects IDCODE, BYPASS, BIST_CTRL and
   BIST_STATUS. ``start`` crosses to ``clk`` as a toggle through ``dbf_sync2``
