@@ -41,6 +41,7 @@ sim-poppy:
 
 # VERILATOR, WITH THE SIGN-OFF BUILD OPTIONS
 $(SIM_DIR)/verilator/bench: $(SIM_RTL) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	  --x-initial unique --x-assign unique -j $(SIM_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator -o bench $(SIM_RTL) $(SIM_BENCH)
