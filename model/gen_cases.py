@@ -310,10 +310,11 @@ def build_cases(seed):
     case("r1", [lambda rng: r1_pictures(), last_column_picture])
     case("tall", [lambda rng: random_picture(rng, 6, 34)])
     case("pictures", [lambda rng: random_picture(rng, 9, 7), lambda rng: random_picture(rng, 6, 3)])
-    # Each engine in turn ends a picture in its first row slot with every context, then
-    # starts a narrow picture there and one more, so that its contexts come round again
-    # with stale last-row marks.
-    sizes = [(5, 1), (2, 2), (4, 2), (3, 3), (4, 3), (1, 4), (4, 4), (2, 5), (3, 4), (1, 6)]
+    # Picture h ends in row h-1, so the last rows walk through row slots 0 to 13 of
+    # the four engines. Widths alternate between 3 and 1, so that the next picture
+    # leaves the slot's write pointer on a context that still carries a stale
+    # last-row mark, and the picture after it allocates there again.
+    sizes = [(5, 1)] + [(1 if height % 2 == 0 else 3, height) for height in range(2, 15)] + [(3, 16), (2, 16)]
     case("edges", [lambda rng, size=size: random_picture(rng, *size) for size in sizes])
     case("slice", [slice_picture])
     case("interrupted", [lambda rng: random_picture(rng, 10, 8)])

@@ -171,6 +171,9 @@ module dbf_cluster_tb;
   int burst_pct;                           // chance per cycle of holding ready low for a long burst
   int burst_left [4];
   int pause_pct;                           // chance per MB of a long pause before its header
+  int hold_mb [4];                         // MB of each port held back before its header, 0 for none
+  bit [3:0] held;
+  bit hold_release;
   bit wb_pattern;                          // periodic ready pattern, a different period on every port
 
   // writeback protocol tracking
@@ -181,10 +184,10 @@ module dbf_cluster_tb;
 
   // REPORTING
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     errors++;
     if (errors <= 40) $display("ERROR: %s (at %0t, clk cycle %0d)", message, $realtime, clk_cycles);
-  endtask
+  endfunction
 
   task automatic finish_bench();
     if (errors == 0) $display("BENCH PASS");
@@ -308,6 +311,15 @@ module dbf_cluster_tb;
         beat_last[e] = 1'b0;
         repeat (50 + int'(random_word() % 350)) @(posedge clk);
       end
+      // a held header is driven just after the first edge that sees the release
+      if (m == hold_mb[e]) begin
+        #(CLK_SKEW);
+        pix_valid[e] = 1'b0;
+        beat_last[e] = 1'b0;
+        held[e] = 1'b1;
+        while (!hold_release && !abort_drivers) @(posedge clk);
+        held[e] = 1'b0;
+      end
       for (int b = 0; b < 13 && !abort_drivers; b++) begin
         while (gap_pct > 0 && chance(gap_pct)) begin
           #(CLK_SKEW);
@@ -359,6 +371,17 @@ module dbf_cluster_tb;
       fail($sformatf("pix%0d took a header of picture %0d while %0d pairs of picture %0d had not left", e, picture, outstanding, picture - 1));
     end
   endtask
+
+  // Number of the MB at (row, col) among the MBs of port e, 1 for the first.
+  function automatic int find_mb(input int e, input int row, input int col);
+    for (int m = 1; m <= int'(meta_mem[e * MAX_MBS][15:0]); m++) begin
+      logic [255:0] header;
+      header = pix_mem[e * MAX_BEATS + 1 + 13 * (m - 1)];
+      if (int'(header[49:41]) == row && int'(header[40:32]) == col) return m;
+    end
+    fail($sformatf("no MB (%0d,%0d) on pix%0d", row, col, e));
+    return 0;
+  endfunction
 
   task automatic start_drivers();
     abort_drivers = 0;
@@ -800,7 +823,7 @@ module dbf_cluster_tb;
     ahb_write(REG_CTRL, 32'h1);
     gap_pct = 25;
     stall_pct = 40;
-    play_case("edges", 10, 86);
+    play_case("edges", 16, 285);
   endtask
 
   task automatic test_random();
@@ -817,11 +840,11 @@ module dbf_cluster_tb;
     longint release_cycle;
     ahb_write(REG_CTRL, 32'h1);
     stall_pct = 20;
-    load_case("interrupted");
+    load_case("restart");
     start_drivers();
     traffic_pending = 1;
     last_progress = clk_cycles;
-    wait (arrived_count >= 30 && received_count >= 100);
+    wait (arrived_count >= 20 && received_count >= 60);
     traffic_pending = 0;
     delivered = arrived_count;
     #(clk_period_ns * 0.29);
@@ -835,7 +858,16 @@ module dbf_cluster_tb;
       if (pix_ready !== 4'b0 || wb_valid !== 4'b0) fail($sformatf("pix_ready %b wb_valid %b while rst_n is asserted", pix_ready, wb_valid));
     end
     wait (drivers_running == 0);
-    load_case("restart");
+
+    // Each port is held before a header of rows 4 to 7, which the last case
+    // lacks, with the rows above far enough ahead that every engine takes it
+    // at once.
+    load_case("interrupted");
+    hold_mb[0] = find_mb(0, 4, 6);
+    hold_mb[1] = find_mb(1, 5, 4);
+    hold_mb[2] = find_mb(2, 6, 2);
+    hold_mb[3] = find_mb(3, 7, 0);
+    hold_release = 0;
     stall_pct = 0;
     #(clk_period_ns * 0.41);
     rst_n = 1'b1;
@@ -846,25 +878,33 @@ module dbf_cluster_tb;
     $display("first header after rst_n taken %0d clk edges after release", clk_cycles - release_cycle);
     // ready may first rise after the engine's own reset, at most eight edges on
     if (clk_cycles - release_cycle > 9) fail("the first header after rst_n waited more than nine clk edges");
+    traffic_pending = 1;
+    last_progress = clk_cycles;
+    wait (held == 4'hF);
+    traffic_pending = 0;
+    repeat (200) @(posedge clk);
 
-    // A reset that exactly one clk edge samples, while the first rows still
-    // wait for their above blocks, so that above-row requests stand queued.
-    wait (arrived_count >= 14);
+    // A reset that exactly one clk edge samples, timed so that the engines
+    // see the held headers in the cycle before their own reset and allocate
+    // as the reset reaches their ports. None of these MBs may leave an
+    // above-row request behind.
     delivered = arrived_count;
     @(posedge clk);
     #(clk_period_ns * 0.29);
     rst_n = 1'b0;
-    abort_drivers = 1;
-    checking = 0;
-    #(clk_period_ns);
+    @(posedge clk);
+    #(clk_period_ns * 0.29);
     rst_n = 1'b1;
+    hold_release = 1;
+    checking = 0;
     release_cycle = clk_cycles;
+    repeat (2) @(posedge clk);
+    #(CLK_SKEW);
+    abort_drivers = 1;
     $display("one-cycle rst_n pulse after %0d MBs and %0d pairs", delivered, received_count);
     wait (drivers_running == 0);
-    // the pulse reaches the engines through three flops, and beats may still
-    // transfer until then
-    repeat (6) @(posedge clk);
-    load_case("restart");
+    for (int e = 0; e < 4; e++) hold_mb[e] = 0;
+    load_case("small");
     checking = 1;
     start_drivers();
     wait (headers_taken[0] > 0);
@@ -872,7 +912,7 @@ module dbf_cluster_tb;
     if (clk_cycles - release_cycle > 9) fail("the first header after the rst_n pulse waited more than nine clk edges");
     wait_received();
     check_missing();
-    check_counters(1, 35);
+    check_counters(1, 16);
   endtask
 
   task automatic test_rst_ahb();
@@ -1129,7 +1169,10 @@ module dbf_cluster_tb;
       wb_last_pos[e] = '0;
       headers_taken[e] = 0;
       burst_left[e] = 0;
+      hold_mb[e] = 0;
     end
+    held = 4'b0;
+    hold_release = 0;
     beat_last = 4'b0;
     wb_ready = 4'b0;
     wb_stalled = 4'b0;
