@@ -289,6 +289,14 @@ def random_picture(rng, width, height, qp_range=(20, 45)):
     return pic
 
 
+def low_qp_picture(rng, width, height):
+    """QP near 0 with the most negative offsets, so that every QP sum clips at 0."""
+    pic = dbf_ref.Picture(width, height)
+    fill_content(pic, rng)
+    random_params(pic, rng, (0, 24), (-12, -11), (-12, 4))
+    return pic
+
+
 def workload_picture(rng):
     pic = dbf_ref.Picture(48, 16)
     fill_content(pic, rng, (0.5, 0.0, 0.0))
@@ -309,7 +317,7 @@ def build_cases(seed):
     case("workload", [workload_picture])
     case("r1", [lambda rng: r1_pictures(), last_column_picture])
     case("tall", [lambda rng: random_picture(rng, 6, 34)])
-    case("pictures", [lambda rng: random_picture(rng, 9, 7), lambda rng: random_picture(rng, 6, 3)])
+    case("pictures", [lambda rng: random_picture(rng, 9, 7), lambda rng: low_qp_picture(rng, 6, 3)])
     # Picture h ends in row h-1, so the last rows walk through row slots 0 to 13 of
     # the four engines. Widths alternate between 3 and 1, so that the next picture
     # leaves the slot's write pointer on a context that still carries a stale

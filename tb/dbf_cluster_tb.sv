@@ -617,6 +617,52 @@ module dbf_cluster_tb;
     for (int n = 0; n < cycles; n++) tap_step(0, 0, unused);
   endtask
 
+  // Shift length bits from Shift-DR or Shift-IR, leaving in Exit1 with the last.
+  task automatic tap_shift_bits(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    for (int n = 0; n < length; n++) begin
+      tap_step(n == length - 1, data_in[n], bit_out);
+      data_out[n] = bit_out;
+    end
+  endtask
+
+  // Step through the TAP states with the TMS values of path, first character first.
+  task automatic tap_walk(input string path);
+    bit unused;
+    for (int n = 0; n < path.len(); n++) tap_step(path[n] == "1", 0, unused);
+  endtask
+
+  // Scans through Pause-IR and Pause-DR, and captures left at once through Exit1.
+  task automatic tap_pauses();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [127:0] value;
+
+    // BYPASS loaded in two halves around Pause-IR
+    tap_walk("1100");
+    tap_shift_bits(2, 32'h3, low);
+    tap_walk("0010");
+    tap_shift_bits(2, 32'h3, high);
+    tap_walk("10");
+    if ({high[1:0], low[1:0]} !== 4'b0001) fail($sformatf("Capture-IR through Pause-IR gave %b", {high[1:0], low[1:0]}));
+    tap_shift(0, 9, 128'h0B5, value);
+    if (value[8:0] !== {8'hB5, 1'b0}) fail($sformatf("BYPASS loaded through Pause-IR shifted %b", value[8:0]));
+
+    // Capture-IR straight to Exit1-IR loads the captured 0001, which is IDCODE,
+    // and a Capture-DR straight to Exit1-DR shifts nothing
+    tap_walk("110110");
+    tap_walk("10110");
+
+    // IDCODE read in two halves around Pause-DR
+    tap_walk("100");
+    tap_shift_bits(16, 32'h0, low);
+    tap_walk("00010");
+    tap_shift_bits(16, 32'h0, high);
+    tap_walk("10");
+    if ({high[15:0], low[15:0]} !== IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR read %h", {high[15:0], low[15:0]}));
+  endtask
+
   task automatic bist_start(input bit inject, input int macro);
     logic [127:0] unused;
     tap_ir(IR_BIST_CTRL);
@@ -958,6 +1004,7 @@ module dbf_cluster_tb;
     logic [31:0] data;
     logic [31:0] id;
     bit error;
+    int caught;
     ahb_read(REG_ID, id);
     if (id[31:4] !== 28'h1DBF010 || id[3:0] < 2 || id[3:0] > 4) fail($sformatf("ID reset value %h", id));
     ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
@@ -1060,6 +1107,38 @@ module dbf_cluster_tb;
     ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS after rst_n");
     ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0000_7777, "SCRATCH kept through rst_n");
 
+    // Two STATUS reads back to back, with rst_n falling a little later each
+    // time, so that the second read meets the reset while it waits for the
+    // first one's acknowledge to fall, then while it waits for its own.
+    caught = 0;
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] first_data;
+      bit first_error;
+      fork
+        begin
+          ahb_transfer(0, REG_STATUS, 3'b010, 32'h0, first_data, first_error);
+          ahb_transfer(0, REG_STATUS, 3'b010, 32'h0, data, error);
+        end
+        begin
+          wait (hsel === 1'b1);
+          #(1.0 * k + 0.25);
+          rst_n = 1'b0;
+          checking = 0;
+        end
+      join
+      if (error) caught++;
+      if (!first_error && first_data !== 32'h0000_000F) fail($sformatf("STATUS read %h as rst_n fell", first_data));
+      if (!error && data !== 32'h0000_000F) fail($sformatf("STATUS read %h as rst_n fell", data));
+      repeat (4) @(posedge hclk);
+      rst_n = 1'b1;
+      repeat (12) @(posedge clk);
+      checking = 1;
+      repeat (4) @(posedge hclk);
+    end
+    $display("%0d of 16 second STATUS reads ended with ERROR as rst_n fell", caught);
+    if (caught == 0) fail("no STATUS read under way when rst_n fell ended with ERROR");
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS after the caught reads");
+
     // counters after one picture
     play_case("small", 1, 16);
   endtask
@@ -1078,6 +1157,7 @@ module dbf_cluster_tb;
     tap_read_idcode("after trst_n");
 
     if (tap_reset_mid_run) begin
+      tap_pauses();
       // injected run, with trst_n in the middle of an IR shift
       bist_start(1, 45);
       bist_window = 1;
