@@ -289,6 +289,14 @@ def random_picture(rng, width, height, qp_range=(20, 45)):
     return pic
 
 
+def low_qp_picture(rng, width, height):
+    """QP near 0 with the most negative offsets, so that every QP sum clips at 0."""
+    pic = dbf_ref.Picture(width, height)
+    fill_content(pic, rng)
+    random_params(pic, rng, (0, 24), (-12, -11), (-12, 4))
+    return pic
+
+
 def workload_picture(rng):
     pic = dbf_ref.Picture(48, 16)
     fill_content(pic, rng, (0.5, 0.0, 0.0))
@@ -309,11 +317,12 @@ def build_cases(seed):
     case("workload", [workload_picture])
     case("r1", [lambda rng: r1_pictures(), last_column_picture])
     case("tall", [lambda rng: random_picture(rng, 6, 34)])
-    case("pictures", [lambda rng: random_picture(rng, 9, 7), lambda rng: random_picture(rng, 6, 3)])
-    # Each engine in turn ends a picture in its first row slot with every context, then
-    # starts a narrow picture there and one more, so that its contexts come round again
-    # with stale last-row marks.
-    sizes = [(5, 1), (2, 2), (4, 2), (3, 3), (4, 3), (1, 4), (4, 4), (2, 5), (3, 4), (1, 6)]
+    case("pictures", [lambda rng: random_picture(rng, 9, 7), lambda rng: low_qp_picture(rng, 6, 3)])
+    # Picture h ends in row h-1, so the last rows walk through row slots 0 to 13 of
+    # the four engines. Widths alternate between 3 and 1, so that the next picture
+    # leaves the slot's write pointer on a context that still carries a stale
+    # last-row mark, and the picture after it allocates there again.
+    sizes = [(5, 1)] + [(1 if height % 2 == 0 else 3, height) for height in range(2, 15)] + [(3, 16), (2, 16)]
     case("edges", [lambda rng, size=size: random_picture(rng, *size) for size in sizes])
     case("slice", [slice_picture])
     case("interrupted", [lambda rng: random_picture(rng, 10, 8)])

@@ -171,6 +171,9 @@ module dbf_cluster_tb;
   int burst_pct;                           // chance per cycle of holding ready low for a long burst
   int burst_left [4];
   int pause_pct;                           // chance per MB of a long pause before its header
+  int hold_mb [4];                         // MB of each port held back before its header, 0 for none
+  bit [3:0] held;
+  bit hold_release;
   bit wb_pattern;                          // periodic ready pattern, a different period on every port
 
   // writeback protocol tracking
@@ -181,10 +184,10 @@ module dbf_cluster_tb;
 
   // REPORTING
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     errors++;
     if (errors <= 40) $display("ERROR: %s (at %0t, clk cycle %0d)", message, $realtime, clk_cycles);
-  endtask
+  endfunction
 
   task automatic finish_bench();
     if (errors == 0) $display("BENCH PASS");
@@ -308,6 +311,15 @@ module dbf_cluster_tb;
         beat_last[e] = 1'b0;
         repeat (50 + int'(random_word() % 350)) @(posedge clk);
       end
+      // a held header is driven just after the first edge that sees the release
+      if (m == hold_mb[e]) begin
+        #(CLK_SKEW);
+        pix_valid[e] = 1'b0;
+        beat_last[e] = 1'b0;
+        held[e] = 1'b1;
+        while (!hold_release && !abort_drivers) @(posedge clk);
+        held[e] = 1'b0;
+      end
       for (int b = 0; b < 13 && !abort_drivers; b++) begin
         while (gap_pct > 0 && chance(gap_pct)) begin
           #(CLK_SKEW);
@@ -359,6 +371,17 @@ module dbf_cluster_tb;
       fail($sformatf("pix%0d took a header of picture %0d while %0d pairs of picture %0d had not left", e, picture, outstanding, picture - 1));
     end
   endtask
+
+  // Number of the MB at (row, col) among the MBs of port e, 1 for the first.
+  function automatic int find_mb(input int e, input int row, input int col);
+    for (int m = 1; m <= int'(meta_mem[e * MAX_MBS][15:0]); m++) begin
+      logic [255:0] header;
+      header = pix_mem[e * MAX_BEATS + 1 + 13 * (m - 1)];
+      if (int'(header[49:41]) == row && int'(header[40:32]) == col) return m;
+    end
+    fail($sformatf("no MB (%0d,%0d) on pix%0d", row, col, e));
+    return 0;
+  endfunction
 
   task automatic start_drivers();
     abort_drivers = 0;
@@ -594,6 +617,52 @@ module dbf_cluster_tb;
     for (int n = 0; n < cycles; n++) tap_step(0, 0, unused);
   endtask
 
+  // Shift length bits from Shift-DR or Shift-IR, leaving in Exit1 with the last.
+  task automatic tap_shift_bits(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    for (int n = 0; n < length; n++) begin
+      tap_step(n == length - 1, data_in[n], bit_out);
+      data_out[n] = bit_out;
+    end
+  endtask
+
+  // Step through the TAP states with the TMS values of path, first character first.
+  task automatic tap_walk(input string path);
+    bit unused;
+    for (int n = 0; n < path.len(); n++) tap_step(path[n] == "1", 0, unused);
+  endtask
+
+  // Scans through Pause-IR and Pause-DR, and captures left at once through Exit1.
+  task automatic tap_pauses();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [127:0] value;
+
+    // BYPASS loaded in two halves around Pause-IR
+    tap_walk("1100");
+    tap_shift_bits(2, 32'h3, low);
+    tap_walk("0010");
+    tap_shift_bits(2, 32'h3, high);
+    tap_walk("10");
+    if ({high[1:0], low[1:0]} !== 4'b0001) fail($sformatf("Capture-IR through Pause-IR gave %b", {high[1:0], low[1:0]}));
+    tap_shift(0, 9, 128'h0B5, value);
+    if (value[8:0] !== {8'hB5, 1'b0}) fail($sformatf("BYPASS loaded through Pause-IR shifted %b", value[8:0]));
+
+    // Capture-IR straight to Exit1-IR loads the captured 0001, which is IDCODE,
+    // and a Capture-DR straight to Exit1-DR shifts nothing
+    tap_walk("110110");
+    tap_walk("10110");
+
+    // IDCODE read in two halves around Pause-DR
+    tap_walk("100");
+    tap_shift_bits(16, 32'h0, low);
+    tap_walk("00010");
+    tap_shift_bits(16, 32'h0, high);
+    tap_walk("10");
+    if ({high[15:0], low[15:0]} !== IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR read %h", {high[15:0], low[15:0]}));
+  endtask
+
   task automatic bist_start(input bit inject, input int macro);
     logic [127:0] unused;
     tap_ir(IR_BIST_CTRL);
@@ -800,7 +869,7 @@ module dbf_cluster_tb;
     ahb_write(REG_CTRL, 32'h1);
     gap_pct = 25;
     stall_pct = 40;
-    play_case("edges", 10, 86);
+    play_case("edges", 16, 285);
   endtask
 
   task automatic test_random();
@@ -817,11 +886,11 @@ module dbf_cluster_tb;
     longint release_cycle;
     ahb_write(REG_CTRL, 32'h1);
     stall_pct = 20;
-    load_case("interrupted");
+    load_case("restart");
     start_drivers();
     traffic_pending = 1;
     last_progress = clk_cycles;
-    wait (arrived_count >= 30 && received_count >= 100);
+    wait (arrived_count >= 20 && received_count >= 60);
     traffic_pending = 0;
     delivered = arrived_count;
     #(clk_period_ns * 0.29);
@@ -835,7 +904,16 @@ module dbf_cluster_tb;
       if (pix_ready !== 4'b0 || wb_valid !== 4'b0) fail($sformatf("pix_ready %b wb_valid %b while rst_n is asserted", pix_ready, wb_valid));
     end
     wait (drivers_running == 0);
-    load_case("restart");
+
+    // Each port is held before a header of rows 4 to 7, which the last case
+    // lacks, with the rows above far enough ahead that every engine takes it
+    // at once.
+    load_case("interrupted");
+    hold_mb[0] = find_mb(0, 4, 6);
+    hold_mb[1] = find_mb(1, 5, 4);
+    hold_mb[2] = find_mb(2, 6, 2);
+    hold_mb[3] = find_mb(3, 7, 0);
+    hold_release = 0;
     stall_pct = 0;
     #(clk_period_ns * 0.41);
     rst_n = 1'b1;
@@ -846,25 +924,33 @@ module dbf_cluster_tb;
     $display("first header after rst_n taken %0d clk edges after release", clk_cycles - release_cycle);
     // ready may first rise after the engine's own reset, at most eight edges on
     if (clk_cycles - release_cycle > 9) fail("the first header after rst_n waited more than nine clk edges");
+    traffic_pending = 1;
+    last_progress = clk_cycles;
+    wait (held == 4'hF);
+    traffic_pending = 0;
+    repeat (200) @(posedge clk);
 
-    // A reset that exactly one clk edge samples, while the first rows still
-    // wait for their above blocks, so that above-row requests stand queued.
-    wait (arrived_count >= 14);
+    // A reset that exactly one clk edge samples, timed so that the engines
+    // see the held headers in the cycle before their own reset and allocate
+    // as the reset reaches their ports. None of these MBs may leave an
+    // above-row request behind.
     delivered = arrived_count;
     @(posedge clk);
     #(clk_period_ns * 0.29);
     rst_n = 1'b0;
-    abort_drivers = 1;
-    checking = 0;
-    #(clk_period_ns);
+    @(posedge clk);
+    #(clk_period_ns * 0.29);
     rst_n = 1'b1;
+    hold_release = 1;
+    checking = 0;
     release_cycle = clk_cycles;
+    repeat (2) @(posedge clk);
+    #(CLK_SKEW);
+    abort_drivers = 1;
     $display("one-cycle rst_n pulse after %0d MBs and %0d pairs", delivered, received_count);
     wait (drivers_running == 0);
-    // the pulse reaches the engines through three flops, and beats may still
-    // transfer until then
-    repeat (6) @(posedge clk);
-    load_case("restart");
+    for (int e = 0; e < 4; e++) hold_mb[e] = 0;
+    load_case("small");
     checking = 1;
     start_drivers();
     wait (headers_taken[0] > 0);
@@ -872,7 +958,7 @@ module dbf_cluster_tb;
     if (clk_cycles - release_cycle > 9) fail("the first header after the rst_n pulse waited more than nine clk edges");
     wait_received();
     check_missing();
-    check_counters(1, 35);
+    check_counters(1, 16);
   endtask
 
   task automatic test_rst_ahb();
@@ -918,6 +1004,7 @@ module dbf_cluster_tb;
     logic [31:0] data;
     logic [31:0] id;
     bit error;
+    int caught;
     ahb_read(REG_ID, id);
     if (id[31:4] !== 28'h1DBF010 || id[3:0] < 2 || id[3:0] > 4) fail($sformatf("ID reset value %h", id));
     ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
@@ -1020,6 +1107,38 @@ module dbf_cluster_tb;
     ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS after rst_n");
     ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0000_7777, "SCRATCH kept through rst_n");
 
+    // Two STATUS reads back to back, with rst_n falling a little later each
+    // time, so that the second read meets the reset while it waits for the
+    // first one's acknowledge to fall, then while it waits for its own.
+    caught = 0;
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] first_data;
+      bit first_error;
+      fork
+        begin
+          ahb_transfer(0, REG_STATUS, 3'b010, 32'h0, first_data, first_error);
+          ahb_transfer(0, REG_STATUS, 3'b010, 32'h0, data, error);
+        end
+        begin
+          wait (hsel === 1'b1);
+          #(1.0 * k + 0.25);
+          rst_n = 1'b0;
+          checking = 0;
+        end
+      join
+      if (error) caught++;
+      if (!first_error && first_data !== 32'h0000_000F) fail($sformatf("STATUS read %h as rst_n fell", first_data));
+      if (!error && data !== 32'h0000_000F) fail($sformatf("STATUS read %h as rst_n fell", data));
+      repeat (4) @(posedge hclk);
+      rst_n = 1'b1;
+      repeat (12) @(posedge clk);
+      checking = 1;
+      repeat (4) @(posedge hclk);
+    end
+    $display("%0d of 16 second STATUS reads ended with ERROR as rst_n fell", caught);
+    if (caught == 0) fail("no STATUS read under way when rst_n fell ended with ERROR");
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_000F, "STATUS after the caught reads");
+
     // counters after one picture
     play_case("small", 1, 16);
   endtask
@@ -1038,6 +1157,7 @@ module dbf_cluster_tb;
     tap_read_idcode("after trst_n");
 
     if (tap_reset_mid_run) begin
+      tap_pauses();
       // injected run, with trst_n in the middle of an IR shift
       bist_start(1, 45);
       bist_window = 1;
@@ -1129,7 +1249,10 @@ module dbf_cluster_tb;
       wb_last_pos[e] = '0;
       headers_taken[e] = 0;
       burst_left[e] = 0;
+      hold_mb[e] = 0;
     end
+    held = 4'b0;
+    hold_release = 0;
     beat_last = 4'b0;
     wb_ready = 4'b0;
     wb_stalled = 4'b0;
