@@ -29,9 +29,12 @@ set scan_outputs [get_ports {scan_out[*]}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# A north-band buffer of the top (BUFx4, at least 12 ps at FF) drives
+# every pixel input, so the hold budget counts 10 ps of it.
 set pixel_budget [expr {0.72 * $clk_period}]
+set pixel_hold_budget 10.0
 set_input_delay {*}$outside -max $pixel_budget $pixel_inputs
-set_input_delay {*}$outside -min 0 $pixel_inputs
+set_input_delay {*}$outside -min $pixel_hold_budget $pixel_inputs
 set_output_delay {*}$outside -max $pixel_budget $pixel_outputs
 set_output_delay {*}$outside -min 0 $pixel_outputs
 

@@ -13,8 +13,8 @@ foreach net [$block getNets] {
 # A routed block is timed with its built tree and extracted wires, a placed
 # one by estimates.
 if {$routed} {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  source $::env(FLOW_DIR)/reports.tcl
+  time_extracted_wires $level_dir/abstract_$::env(VIEW_CORNER).spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

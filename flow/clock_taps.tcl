@@ -7,6 +7,18 @@ proc clock_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# A placed buffer at x, y in database units, driving a new clock net;
+# returns the cell and the net.
+proc clock_cell {block master name net_name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
 # Take the clock pins of the macros off their nets; returns {iterm net} pairs.
 proc detach_macro_clocks {block master_name pin_names} {
   set detached {}
@@ -92,13 +104,14 @@ proc driver_location {net} {
 
 # Each macro gets two clock buffers: a tap beside the driver of a tree net,
 # so that the tree sees one more input and not a long wire, and a buffer at
-# the macro's clock pins. The net is the latest one that brings the pins at
-# least lead ps before the mean of the macro's free-running launch
-# registers, found by trying the nets above the launch registers nearest the
-# pins. The tap's size then trims the lead.
+# the macro's clock pins. The lead is taken over the mean of the macro's
+# free-running launch registers at both corners. A tap with a long wire
+# loses lead at FF, where its wire counts for more than the tree's cells, so
+# each net above the launch registers nearest the pins is tried, and then
+# every tap size on the two best nets. The pair whose leads at SS and FF
+# both lie nearest the aim is kept.
 proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
   set db [ord::get_db]
-  set master [$db findMaster $buffer_master]
   set macros {}
   foreach pair $detached {
     lassign $pair iterm net
@@ -118,95 +131,82 @@ proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
       set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
       set chain [free_clock_nets $iterm ss]
       if {[llength $chain] == 0 || [lindex $chain 0 0] ne [$iterm getNet]} continue
-      lappend arrivals [clock_arrival $pin ss]
+      dict lappend arrivals ss [clock_arrival $pin ss]
+      dict lappend arrivals ff [clock_arrival $pin ff]
       lassign [iterm_centre $iterm] x y
       lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain]
     }
-    if {[llength $arrivals] == 0} {
+    if {[llength $ranked] == 0} {
       puts "macro $name has no free-running launch register, so it keeps its old net"
       foreach pair $pairs {
         [lindex $pair 0] connect [lindex $pair 1]
       }
       continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "macro %s: %d free launch registers at %.1f ps" $name [llength $arrivals] $mean]
+    set means [dict map {corner values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    puts [format "macro %s: %d free launch registers at %.1f ps (SS), %.1f ps (FF)" $name [llength $ranked] \
+      [dict get $means ss] [dict get $means ff]]
     set candidates {}
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
       foreach step [lindex $entry 1] {
         lassign $step net arrival
-        if {$arrival eq "" || $net in $candidates || $arrival > $mean - $lead} continue
+        if {$arrival eq "" || $net in $candidates || $arrival > [dict get $means ss] - $lead} continue
         lappend candidates $net
       }
     }
 
     # Buffers
     incr count
-    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block "macro_clock_$count"]
-    $pin_net setSigType CLOCK
-    [$buffer findITerm Y] connect $pin_net
+    lassign [clock_cell $block $buffer_master macro_clock_buffer_$count macro_clock_$count $pin_x $pin_y] buffer pin_net
     foreach pair $pairs {
       [lindex $pair 0] connect $pin_net
     }
-    set tap [odb::dbInst_create $block $master "macro_clock_tap_$count"]
-    $tap setPlacementStatus PLACED
-    set wire_net [odb::dbNet_create $block "macro_clock_wire_$count"]
-    $wire_net setSigType CLOCK
-    [$tap findITerm Y] connect $wire_net
+    lassign [clock_cell $block $buffer_master macro_clock_tap_$count macro_clock_wire_$count $pin_x $pin_y] tap wire_net
     [$buffer findITerm A] connect $wire_net
     set input [$tap findITerm A]
 
     # Trial of each net
-    set best_net ""
-    set best_lead ""
-    set earliest_net ""
-    set earliest_lead ""
+    set tried {}
     foreach net $candidates {
       set location [driver_location $net]
       if {$location eq ""} continue
       $tap setLocation {*}$location
       $input connect $net
-      set got [macro_lead $macro_pin $mean]
+      set got [macro_lead $macro_pin $means]
       $input disconnect
-      puts [format "macro %s: lead %.1f ps from net %s" $name $got [$net getName]]
-      if {$got >= $lead && ($best_lead eq "" || $got < $best_lead)} {
-        set best_lead $got
-        set best_net $net
-      }
-      if {$earliest_lead eq "" || $got > $earliest_lead} {
-        set earliest_lead $got
-        set earliest_net $net
-      }
+      puts [format "macro %s: lead %.1f ps (SS), %.1f ps (FF) from net %s" $name {*}$got [$net getName]]
+      lappend tried [list [lead_miss $got $lead] $net]
     }
-    if {$best_net eq ""} {
-      set best_net $earliest_net
-      set best_lead $earliest_lead
+    if {[llength $tried] == 0} {
+      error "macro $name: no tree net to tap"
     }
-    $tap setLocation {*}[driver_location $best_net]
-    $input connect $best_net
 
-    # Tap size
-    set best_master $buffer_master
-    foreach tap_master $tap_masters {
-      $tap swapMaster [$db findMaster $tap_master]
-      set got [macro_lead $macro_pin $mean]
-      puts [format "macro %s: lead %.1f ps with a %s tap" $name $got $tap_master]
-      if {abs($got - $lead) < abs($best_lead - $lead)} {
-        set best_lead $got
-        set best_master $tap_master
-      }
-    }
-    $tap swapMaster [$db findMaster $best_master]
+    # Tap size on the best nets
+    set nets [lmap entry [lrange [lsort -real -index 0 $tried] 0 1] {lindex $entry 1}]
+    lassign [best_tap $tap $nets [concat $buffer_master $tap_masters] \
+      [list macro_lead $macro_pin $means] $lead 1] miss net tap_master got
+    puts [format "macro %s: lead %.1f ps (SS), %.1f ps (FF) with a %s tap on net %s" $name {*}$got $tap_master [$net getName]]
+    $tap setLocation {*}[driver_location $net]
+    $tap swapMaster [$db findMaster $tap_master]
+    $input connect $net
   }
   estimate_parasitics -placement
 }
 
-proc macro_lead {macro_pin mean} {
+# Leads at SS and FF over the means of the launch registers.
+proc macro_lead {macro_pin means} {
   estimate_parasitics -placement
-  return [expr {$mean - [clock_arrival $macro_pin ss]}]
+  return [list [expr {[dict get $means ss] - [clock_arrival $macro_pin ss]}] \
+    [expr {[dict get $means ff] - [clock_arrival $macro_pin ff]}]]
+}
+
+# Worst distance of the leads from the aim, which is one figure for both
+# corners or one for each.
+proc lead_miss {leads aim} {
+  if {[llength $aim] == 1} {
+    set aim [list $aim $aim]
+  }
+  return [tcl::mathfunc::max {*}[lmap value $leads target $aim {expr {abs($value - $target)}}]]
 }
 
 # Lead of each macro's clock pins over the mean of its launch registers at
@@ -233,4 +233,158 @@ proc report_macro_taps {block detached file} {
     puts $report [format "%-32s %8.1f %8.1f %9.1f" [$inst getName] {*}$figures]
   }
   close $report
+}
+
+# Clock pins of the registers that capture the given input ports.
+proc port_capture_clocks {block ports} {
+  set iterms {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && $iterm ni $iterms} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Port registers are taken off their leaves in groups along the edge, and
+# each group gets its own buffer beside it, tapped from the net and sized so
+# that the group's mean arrival lies nearest the leads (SS, FF) before the
+# mean of all registers.
+proc attach_port_clocks {block iterms lead group_size tap_masters} {
+  set db [ord::get_db]
+  set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+  set domains {}
+  foreach iterm $iterms {
+    dict lappend domains [[lindex [buffered_clock_nets $iterm] end] getName] \
+      [list [lindex [iterm_centre $iterm] 0] $iterm]
+  }
+  set groups {}
+  dict for {domain entries} $domains {
+    set by_x [lmap entry [lsort -real -index 0 $entries] {lindex $entry 1}]
+    for {set start 0} {$start < [llength $by_x]} {incr start $group_size} {
+      lappend groups [lrange $by_x $start [expr {$start + $group_size - 1}]]
+    }
+  }
+  set count 0
+  set report {}
+  foreach group $groups {
+    set xs [lmap iterm $group {lindex [iterm_centre $iterm] 0}]
+    set ys [lmap iterm $group {lindex [iterm_centre $iterm] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set candidates [lrange [buffered_clock_nets [lindex $group 0]] 1 end]
+
+    incr count
+    lassign [clock_cell $block [lindex $tap_masters 0] port_clock_buffer_$count port_clock_$count $x $y] buffer net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+
+    lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0] \
+      miss candidate master got
+    [$buffer findITerm A] connect $candidate
+    $buffer swapMaster [$db findMaster $master]
+    lappend report [format "port_clock_buffer_%d %2d registers %s on %s lead_ss %.1f lead_ff %.1f" \
+      $count [llength $group] $master [$candidate getName] {*}$got]
+  }
+  estimate_parasitics -placement
+  return $report
+}
+
+proc placed_group_lead {pins means} {
+  estimate_parasitics -placement
+  return [group_lead $pins $means]
+}
+
+# Every net and master for a tap cell, measured by a command that gives the
+# leads; returns the miss, net, master and leads of the best. With move, the
+# cell stands beside each net's driver in turn.
+proc best_tap {cell nets masters measure aim move} {
+  set db [ord::get_db]
+  set input [$cell findITerm A]
+  set best ""
+  foreach net $nets {
+    if {$move} {
+      $cell setLocation {*}[driver_location $net]
+    }
+    $input connect $net
+    foreach master $masters {
+      $cell swapMaster [$db findMaster $master]
+      set got [{*}$measure]
+      set miss [lead_miss $got $aim]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $master $got]
+      }
+    }
+    $input disconnect
+  }
+  return $best
+}
+
+proc group_lead {pins means} {
+  set leads {}
+  foreach corner {ss ff} {
+    set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+    lappend leads [expr {[dict get $means $corner] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $leads
+}
+
+# The port registers' clock buffers are sized again on the wires as they
+# stand, for the leads (SS, FF) over the mean of all registers.
+proc trim_port_clocks {block lead masters file} {
+  set db [ord::get_db]
+  set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+  set report [open $file w]
+  foreach buffer [$block getInsts] {
+    if {![string match port_clock_buffer_* [$buffer getName]]} continue
+    set pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set old_master [[$buffer getMaster] getName]
+    set old [group_lead $pins $means]
+    set best [list [lead_miss $old $lead] $old_master $old]
+    foreach master $masters {
+      $buffer swapMaster [$db findMaster $master]
+      set got [group_lead $pins $means]
+      set miss [lead_miss $got $lead]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $master $got]
+      }
+    }
+    lassign $best miss master got
+    $buffer swapMaster [$db findMaster $master]
+    puts $report [format "%s %2d registers %s to %s lead_ss %.1f to %.1f lead_ff %.1f to %.1f" \
+      [$buffer getName] [llength $pins] $old_master $master [lindex $old 0] [lindex $got 0] [lindex $old 1] [lindex $got 1]]
+  }
+  close $report
+}
+
+# Clock nets from a register's clock pin up through tree buffers, ending
+# with the net of the first driver that is no buffer (a clock gate or the
+# port), so that a tap on any of them keeps the register's gating.
+proc buffered_clock_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
 }

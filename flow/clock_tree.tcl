@@ -13,10 +13,49 @@ estimate_parasitics -placement
 # again below, early by the tap lead.
 set macro_clock_pins [detach_macro_clocks $block $macro_master $macro_clock_names]
 
+# TRUNK
+# Where the level has partitions, an H trunk takes the clock from its port to
+# a leaf beside each partition's clock pin, on wires of double width and
+# spacing. The tree is then built below the leaves, so that the top's
+# registers are balanced to the insertion delay in the partitions' views.
+set tree_args {}
+if {[info exists partitions]} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+  lassign [build_clock_trunk $block $clock_port $partitions $partition_clock_pin \
+    $clock_bar_drop $clock_trunk_buffer] trunk_nets leaves
+  create_ndr -name clock_trunk -width *2 -spacing *2
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  set tree_nets [concat [lmap net $leaves {$net getName}] $other_clock_ports]
+  foreach net [clock_nets_below [concat $leaves [lmap port $other_clock_ports {$block findNet $port}]]] {
+    lappend tree_nets [$net getName]
+  }
+  set tree_args [list -clk_nets $tree_nets]
+}
+
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -no_inverters -apply_ndr $clock_ndr
+  -max_skew $clock_max_skew -no_inverters -apply_ndr $clock_ndr {*}$tree_args
+set ::clock_tree_built 1
 estimate_parasitics -placement
+if {[info exists partitions]} {
+  set_dont_touch [get_cells {clock_trunk_* clock_leaf_*}]
+  report_clock_balance $block $partitions $partition_clock_pin $clock_views $level_dir/reports/clock_balance.rpt
+}
+
+# PORT REGISTER CLOCKS
+# The input delay's reference pin gets no common-path credit against the
+# capturing register, so the 5% derates act on the whole latency. Registers
+# that capture the pixel inputs are clocked a little early, so that hold at
+# FF closes without delay cells, which would cost two and a half times
+# their FF delay in setup at SS.
+if {[info exists port_clock_ports]} {
+  set report [open $level_dir/reports/port_clocks.rpt w]
+  puts $report [join [attach_port_clocks $block [port_capture_clocks $block $port_clock_ports] \
+    $port_clock_lead $port_clock_group $port_clock_buffers] \n]
+  close $report
+}
 
 # EARLY MACRO TAPS
 attach_macro_clocks $block $macro_clock_pins $clock_tap_lead $macro_clock_buffer $macro_tap_buffers
@@ -26,7 +65,6 @@ detailed_placement
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again so that its port delays count from the mean clock
 # arrival of the built tree.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

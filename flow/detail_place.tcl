@@ -5,16 +5,19 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Ports under case analysis are skipped by the port buffering, so the test
-# controls get their buffer by hand: they switch in the test modes.
+# Ports under case analysis, and the scan outputs behind their enable gates,
+# are constant in this mode and skipped by the port buffering, so they get
+# their buffer by hand: they switch in the test modes.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port $case_ports {
-  set net [[$block findBTerm $port] getNet]
-  set location [[$block findBTerm $port] getBBox]
-  set x [expr {([$location xMin] + [$location xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$location yMin] + [$location yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-    -buffer_name port_buffer_$port -net_name port_net_$port
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports $case_ports] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name port_buffer_$name -net_name port_net_$name
 }
 
 # ELECTRICAL REPAIR

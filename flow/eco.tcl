@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/finish.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
 
 set block [ord::get_db_block]
 
@@ -13,8 +14,10 @@ set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "
 if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
   read_spef -corner ss $spef_dir/SS.spef
   read_spef -corner ff $spef_dir/FF.spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  time_extracted_wires $level_dir/eco_before.spef
 }
 report_stage_timing $level_dir/reports/eco_before.rpt
 
@@ -29,8 +32,51 @@ foreach inst [$block getInsts] {
 # EDIT
 remove_fillers
 global_route -start_incremental
+set neighbours {}
+
+# INPUT HOLD BUFFERS
+# Hold buffers that earlier stages put between an input port and its
+# registers were sized on estimates, and each costs about two and a half
+# times its FF delay in setup at SS. They are taken out, and hold there is
+# repaired again on the extracted wires.
+set port_holds {}
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {$net ne "NULL"} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[string match hold* [$inst getName]]} {
+      lappend port_holds $inst
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+foreach inst $port_holds {
+  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+    if {[$iterm getInst] ni $port_holds} {
+      dict set neighbours [[$iterm getInst] getName] 1
+    }
+  }
+}
+puts "eco: [llength $port_holds] hold buffers off the inputs"
+if {[llength $port_holds] > 0} {
+  remove_buffers {*}[lmap inst $port_holds {$inst getName}]
+}
+
+# PORT REGISTER CLOCKS
+# The port registers' leads came 3 to 5 ps short of the tree's estimates
+# once extracted, so their clock buffers are sized again.
+if {[info exists port_clock_ports]} {
+  trim_port_clocks $block $port_clock_lead $port_clock_buffers $level_dir/reports/port_clocks_eco.rpt
+}
+
+# REPAIR
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 
 # Cells that kept their size are locked, so that only new and resized cells
 # move in legalization.
@@ -48,12 +94,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new, resized or moved cells lose their wires and are routed again.
+# Nets of new, resized or moved cells, and of the cells beside a removed
+# buffer, lose their wires and are routed again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && ![dict exists $neighbours $name]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -14,9 +14,13 @@ FINAL_STAGE    ?= 11_eco
 ECO_SPEF_DIR   ?=
 STAGES         := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
                   7_clock_tree 8_global_route 9_detail_route 10_final 11_eco
+# The top is timed by the engine's views at every stage, so each of its
+# stages follows them.
 LEVEL_SCRIPTS   = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings_$(1).tcl \
-                  $(CONSTRAINTS)/$(1)_func.sdc $(CONSTRAINTS)/$(1)_common.sdc
-ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_engine_ss.lib
+                  $(CONSTRAINTS)/$(1)_func.sdc $(CONSTRAINTS)/$(1)_common.sdc \
+                  $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
+ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_engine_ss.lib \
+                  $(BUILD)/dbf_engine/dbf_engine_ff.lib
 
 # STAGE INPUTS
 inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(FLOW_DIR)/area.tcl \
@@ -29,11 +33,11 @@ inputs_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.def $(FLOW_DIR)/scan_stitch
                         $(if $(filter dbf_cluster,$(1)),$(BUILD)/dbf_engine/scan_chains.json)
 inputs_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.def $(FLOW_DIR)/detail_place.tcl
 inputs_7_clock_tree   = $(BUILD)/$(1)/6_detail_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_taps.tcl \
-                        $(FLOW_DIR)/reports.tcl
+                        $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/reports.tcl
 inputs_8_global_route = $(BUILD)/$(1)/7_clock_tree.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/reports.tcl
 inputs_9_detail_route = $(BUILD)/$(1)/8_global_route.def $(FLOW_DIR)/detail_route.tcl
 inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl
-inputs_11_eco         = $(BUILD)/$(1)/10_final.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl \
+inputs_11_eco         = $(BUILD)/$(1)/10_final.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_taps.tcl \
                         $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 previous_1_floorplan    = $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
@@ -84,7 +88,7 @@ endef
 .SECONDEXPANSION:
 $(foreach stage,$(STAGES),$(eval $(call stamp_rules,$(stage))))
 
-.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sum $(BUILD)/%/$(stage).odb) $(BUILD)/%/layout.png \
+.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sum $(BUILD)/%/$(stage).odb) $(BUILD)/%/layout.png $(BUILD)/%/routed.png \
   $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds
 FORCE:
 
@@ -106,7 +110,7 @@ $(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
 
 $(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb $(BUILD)/dbf_engine/abstract.sdc FORCE
 	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(BUILD)/dbf_engine/abstract.sdc \
-	  $(FLOW_DIR)/abstract.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
+	  $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/reports.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/dbf_engine/dbf_engine_%.lib: $(BUILD)/dbf_engine/abstract.sum
@@ -143,6 +147,10 @@ $(BUILD)/%/layout.png: $(BUILD)/%/6_detail_place.odb $(FLOW_DIR)/picture.py
 	$(PYTHON) $(FLOW_DIR)/picture.py --def $(BUILD)/$*/6_detail_place.def --out $@ \
 	  $(foreach lef,$(PICTURE_LEFS) $(if $(filter dbf_cluster,$*),$(BUILD)/dbf_engine/dbf_engine.lef),--lef $(lef))
 
+$(BUILD)/%/routed.png: $(BUILD)/%/final.def $(FLOW_DIR)/picture.py
+	$(PYTHON) $(FLOW_DIR)/picture.py --def $< --out $@ \
+	  $(foreach lef,$(PICTURE_LEFS) $(if $(filter dbf_cluster,$*),$(BUILD)/dbf_engine/dbf_engine.lef),--lef $(lef))
+
 check-floorplan-%: $(BUILD)/%/6_detail_place.odb
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $* --build $(BUILD) --flow $(FLOW_DIR)
 
@@ -153,5 +161,6 @@ eco-%: $(BUILD)/%/11_eco.odb ;
 final-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v ;
 abstract-dbf_engine: $(ENGINE_VIEWS) $(BUILD)/dbf_engine/dbf_engine_tt.lib $(BUILD)/dbf_engine/dbf_engine_ff.lib ;
 picture-%: $(BUILD)/%/layout.png ;
+picture-routed-%: $(BUILD)/%/routed.png ;
 
 .PHONY: FORCE abstract-dbf_engine

@@ -31,7 +31,7 @@ foreach corner $corners {
     }
   }
   foreach lib $extra_libs {
-    read_liberty {*}$corner_args $lib
+    read_liberty {*}$corner_args [string map [list %corner% [string tolower $corner]] $lib]
   }
 }
 

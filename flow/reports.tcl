@@ -35,3 +35,15 @@ proc report_hold_buffers {block file} {
   puts $out [format "hold_buffer_area_um2 %.1f of %.1f (%.2f%%)" $hold $cells [expr {100.0 * $hold / $cells}]]
   close $out
 }
+
+# The extraction reaches the timer only through a SPEF file. The SDC is then
+# read again, so that the port budgets count from the mean clock arrival
+# over the extracted wires.
+proc time_extracted_wires {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}

@@ -2,7 +2,7 @@
 set design          dbf_cluster
 set engine_dir      [file join [file dirname $level_dir] dbf_engine]
 set extra_lefs      [list $platform_dir/lef/fakeram_256x128.lef $engine_dir/dbf_engine.lef]
-set extra_libs      [list $platform_dir/lib/NLDM/fakeram_256x128.lib $engine_dir/dbf_engine_ss.lib]
+set extra_libs      [list $platform_dir/lib/NLDM/fakeram_256x128.lib $engine_dir/dbf_engine_%corner%.lib]   ;# %corner% is ss or ff
 set site            asap7sc7p5t
 
 # FLOORPLAN
@@ -34,6 +34,7 @@ set centre_span     6.0
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer   M4
 set max_clock_layer   M7
 
 # POWER
@@ -84,6 +85,34 @@ set place_density   0.5
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set late_cells      {*_ASAP7_75t_SL}
 set port_buffer     BUFx4_ASAP7_75t_R
-set case_ports      {scan_en test_mode}
+set case_ports      {scan_en test_mode scan_out*}
 set repair_setup_margin 0
 set repair_passes   40
+
+# CLOCK TREE
+set clock_port      clk
+set partition_clock_pin clk
+set clock_bar_drop  10.8          ;# bar under the engines' south edge, in the gap above the SRAM band
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set other_clock_ports {hclk tck}
+set clock_views     [dict create ss $engine_dir/dbf_engine_ss.lib ff $engine_dir/dbf_engine_ff.lib]
+set macro_master    $sram_master
+set macro_clock_names {clk}
+set clock_tap_lead  25.0          ;# SRAM clock pins ahead of their registers, ps at SS
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                       BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew  40
+set clock_ndr       root_only
+set repair_hold_margin 5
+
+# ROUTE
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_diode   ""
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 10

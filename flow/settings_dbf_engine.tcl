@@ -67,7 +67,7 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set late_cells      {}
 set repair_setup_margin 0
 set port_buffer     BUFx4_ASAP7_75t_R
-set case_ports      {scan_en test_mode}
+set case_ports      {scan_en test_mode scan_out*}
 set repair_passes   40
 
 # CLOCK TREE
@@ -76,25 +76,29 @@ set repair_passes   40
 set macro_clock_names {rclk wclk}
 set clock_tap_lead  25.0          ;# macro clock pins ahead of their registers, ps at SS
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+# The top macro of each column lies about 200 um of wire from the clock
+# port, which a BUFx4 tap leaves late even from the root net.
+set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                       BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set port_clock_ports {pix_valid pix_data*}
+# Hold on the pixel inputs at FF needs about 11 ps of lead without delay
+# cells, each of which costs about two and a half times its FF delay in
+# setup at SS. A lead scales with the latency, so SS gets about 1.7 times as
+# much, and must stay inside sign-off's port skew window of 30 ps.
+set port_clock_lead {24.0 14.0}   ;# pixel input registers ahead of the mean clock, ps at SS and FF
+set port_clock_group 16
+set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  40            ;# the rest of 60 ps is left to routing
 set clock_ndr       root_only
-set repair_hold_margin 15          ;# extraction after routing read hold 15 to 20 ps worse than the estimates
+set repair_hold_margin 5          ;# estimates came within 8 ps of the extracted wires at the final stage
 
 # ROUTE
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set antenna_diode   ""
 
-# FINAL
-set fill_masters    {}
-foreach vt {R L SL} {
-  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${fill}_ASAP7_75t_$vt
-  }
-}
-
 # ECO
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 5             ;# hold inside a block reads 4 to 6 ps worse in flat timing of the top
