@@ -96,6 +96,8 @@ route-engine: route-dbf_engine
 route-cluster: route-dbf_cluster
 final-engine: final-dbf_engine abstract-dbf_engine
 final-cluster: final-dbf_cluster
+gate-engine: gate-dbf_engine
+gate-cluster: gate-dbf_cluster
 
 # SIGN-OFF
 # Early checks read the placed DEF where the flow has made one, else the
@@ -126,4 +128,4 @@ ci:
 
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
-	early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci
+	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci

@@ -155,3 +155,37 @@ abstract-dbf_engine: $(ENGINE_VIEWS) $(BUILD)/dbf_engine/dbf_engine_tt.lib $(BUI
 picture-%: $(BUILD)/%/layout.png ;
 
 .PHONY: FORCE abstract-dbf_engine
+
+# FLOW GATE
+# Run on the last database that a level reached, in every mode. The first
+# mode's session also judges the layout. A router DRC violation or negative
+# slack passes only where the pending list has the level's drc or slack row.
+GATE_PENDING ?= signoff/pending
+gate_modes    = $(if $(filter dbf_engine,$(1)),$(ENGINE_MODES),$(CLUSTER_MODES))
+gate_drc      = $(BUILD)/$(1)/reports/$(if $(filter 11_eco,$(2)),eco_)route_drc.rpt
+
+# $(call gate_sessions,LEVEL,DATABASE,OUT,SDC_DIR,MODES)
+define gate_sessions
+	@test -s $(2) || { echo "FAIL unreadable: no layout of $(1) at $(2)"; exit 2; }
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@echo "gate of $(1) on $(2)"
+	@layout=1; for mode in $(5); do \
+	  env LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=/dev/null \
+	    STAGE_INPUT=$(2) GATE_MODE=$$mode GATE_SDC=$(4)/$(1)_$$mode.sdc GATE_LAYOUT=$$layout \
+	    GATE_DIR=$(3) GATE_REPORT=$(3)/$$mode.rpt \
+	    /usr/bin/time -f "gate $$mode %e s %M kB" -o $(3)/$$mode.time \
+	    $(PNR_RUN) $(PNR_LOG) $(3)/$$mode.log $(FLOW_DIR)/gate.tcl > /dev/null \
+	    || echo "session of mode $$mode failed, see $(3)/$$mode.log"; \
+	  layout=0; \
+	done
+endef
+
+# $(call gate_judge,LEVEL,OUT,MODES,PENDING,DRC_REPORT)
+gate_judge = $(PYTHON) $(FLOW_DIR)/gate.py --level $(1) --pending $(4) --drc $(5) $(foreach mode,$(3),$(2)/$(mode).rpt)
+
+$(addprefix gate-,dbf_engine dbf_cluster): gate-%: FORCE
+	$(call gate_sessions,$*,$(BUILD)/$*/$(call latest_stage,$*).odb,$(BUILD)/$*/flow_gate,$(CONSTRAINTS),$(call gate_modes,$*))
+	@$(call gate_judge,$*,$(BUILD)/$*/flow_gate,$(call gate_modes,$*),$(GATE_PENDING),$(call gate_drc,$*,$(call latest_stage,$*)))
+
+.PHONY: gate-dbf_engine gate-dbf_cluster

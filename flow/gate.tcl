@@ -1,0 +1,89 @@
+set corners {SS FF}
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set mode $::env(GATE_MODE)
+set stage [file rootname [file tail $::env(STAGE_INPUT)]]
+scan $stage %d stage_number
+set out [open $::env(GATE_REPORT) w]
+puts $out "level $level"
+puts $out "stage $stage"
+puts $out "mode $mode"
+
+if {$::env(GATE_LAYOUT)} {
+  source $::env(FLOW_DIR)/gate_layout.tcl
+}
+
+# CONSTRAINTS
+# The stage scripts read the SDC in load.tcl, where its messages only reach
+# the log. The gate is given an empty file there and reads the mode's SDC
+# here, so that every warning of the reading is kept. The timing graph is
+# built first, because the libraries' own warnings come with it.
+set ::clock_tree_built [expr {$stage_number >= 7}]
+worst_slack -max
+if {[catch {tee -variable sdc_messages [list read_sdc $::env(GATE_SDC)]} message]} {
+  puts $out "sdc_error [string map {\n { }} $message]"
+  set sdc_messages ""
+}
+puts $out "sdc_file $::env(GATE_SDC)"
+foreach line [split $sdc_messages \n] {
+  if {[regexp {^\[(WARNING|ERROR)} $line] || [regexp {^(Warning|Error):} $line]} {
+    puts $out "sdc_message $line"
+  }
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# The timer sees an extraction only once it is written and read back as SPEF.
+# A placed level is timed on placement estimates. Extraction refuses a layout
+# with open pins, which leaves that mode untimed.
+set timed 1
+if {$stage_number >= 9} {
+  set spef $::env(GATE_DIR)/$mode.spef
+  if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+    puts $out "parasitics_error [string map {\n { }} $message]"
+    set timed 0
+  } else {
+    write_spef $spef
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      read_spef -corner $scene $spef
+    }
+    file delete $spef
+    puts $out "parasitics extracted"
+  }
+} else {
+  estimate_parasitics -placement
+  puts $out "parasitics placement"
+}
+
+# SLACK
+if {$timed} {
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts $out [format "setup %s %.1f" $scene [worst_slack -max -scene $scene]]
+    puts $out [format "hold %s %.1f" $scene [worst_slack -min -scene $scene]]
+  }
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $::env(GATE_DIR)/paths_$mode.rpt
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $::env(GATE_DIR)/paths_$mode.rpt
+}
+
+# UNCONSTRAINED ENDPOINTS
+# The timer lists every endpoint that no clocked path reaches, also one that
+# a set_max_delay alone bounds (the reset synchronizer's first stage). Each
+# listed endpoint is written with its setup slack, and a finite one is timed.
+tee -quiet -variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+foreach line [split [string trim $unconstrained] \n] {
+  if {[string trim $line] eq ""} continue
+  puts $out "unconstrained $line"
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports -quiet $name]
+    }
+    puts $out "endpoint_slack $name [expr {$endpoint eq {} ? {unknown} : [get_property $endpoint slack_max]}]"
+  }
+}
+
+puts $out "end"
+close $out
