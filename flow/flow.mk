@@ -188,4 +188,61 @@ $(addprefix gate-,dbf_engine dbf_cluster): gate-%: FORCE
 	$(call gate_sessions,$*,$(BUILD)/$*/$(call latest_stage,$*).odb,$(BUILD)/$*/flow_gate,$(CONSTRAINTS),$(call gate_modes,$*))
 	@$(call gate_judge,$*,$(BUILD)/$*/flow_gate,$(call gate_modes,$*),$(GATE_PENDING),$(call gate_drc,$*,$(call latest_stage,$*)))
 
-.PHONY: gate-dbf_engine gate-dbf_cluster
+# NEGATIVE TEST
+# The engine's last database is copied with one macro unplaced, one power
+# pin taken off its net, the power rails cut from their straps and one signal
+# net without wires. The good database is then read with an SDC that names a
+# missing port and one with a 100 ps clock and no port delays, against a
+# pending list without the engine's rows and a router report with one
+# violation. Last, the judge is given a missing pending list, a report cut
+# short and a DRC report with an unknown line. Every fault must fail its own
+# check, and the routed engine is needed for the net without wires.
+GATE_CASES := tests/cases/gate
+GATE_BAD   := $(BUILD)/dbf_engine/flow_gate_bad
+
+# $(call gate_caught,OUTPUT,PATTERN,NAME,WHAT): a line that matches PATTERN holds NAME
+gate_caught = grep -e "$(2)" $(1) | grep -q -F -e "$(3)" && echo "PASS negative test: $(4) was caught" \
+	|| { echo "FAIL negative test: $(4) was not caught, see $(1)"; exit 1; }
+
+gate-negative: FORCE
+	@rm -rf $(GATE_BAD)
+	@mkdir -p $(GATE_BAD)/database
+	@test -s $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).odb \
+	  || { echo "FAIL unreadable: no layout of dbf_engine"; exit 2; }
+	@env DEFECT_INPUT=$(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).odb \
+	  DEFECT_OUTPUT=$(GATE_BAD)/database/$(call latest_stage,dbf_engine).odb DEFECT_LIST=$(GATE_BAD)/defects.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(GATE_BAD)/defects.log $(GATE_CASES)/defects.tcl > /dev/null
+	@cat $(GATE_BAD)/defects.txt
+	@test $$(wc -l < $(GATE_BAD)/defects.txt) -eq 4
+
+	$(call gate_sessions,dbf_engine,$(GATE_BAD)/database/$(call latest_stage,dbf_engine).odb,$(GATE_BAD)/layout,$(CONSTRAINTS),func)
+	@$(call gate_judge,dbf_engine,$(GATE_BAD)/layout,func,$(GATE_PENDING),$(call gate_drc,dbf_engine,$(call latest_stage,dbf_engine))) \
+	  > $(GATE_BAD)/layout.out; test $$? -eq 1 || { cat $(GATE_BAD)/layout.out; echo "FAIL negative test: the judge did not fail"; exit 1; }
+	@grep FAIL $(GATE_BAD)/layout.out
+	@$(call gate_caught,$(GATE_BAD)/layout.out,^FAIL macros: .* status UNPLACED,$$(sed -n 's/^macro //p' $(GATE_BAD)/defects.txt),an unplaced macro)
+	@$(call gate_caught,$(GATE_BAD)/layout.out,^FAIL supply: .* unconnected,$$(sed -n 's/^supply //p' $(GATE_BAD)/defects.txt) unconnected,a power pin off its net)
+	@$(call gate_caught,$(GATE_BAD)/layout.out,^FAIL supply: ,VDD grid not connected,a cut in the power grid)
+	@$(call gate_caught,$(GATE_BAD)/layout.out,^FAIL routing: 1 nets without wires: ,$$(sed -n 's/^net //p' $(GATE_BAD)/defects.txt),a net without wires)
+
+	$(call gate_sessions,dbf_engine,$(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).odb,$(GATE_BAD)/constraints,$(GATE_CASES),func bare)
+	@grep -v -e '^dbf_engine:slack' -e '^dbf_engine:drc' $(GATE_PENDING) > $(GATE_BAD)/pending
+	@$(call gate_judge,dbf_engine,$(GATE_BAD)/constraints,func bare,$(GATE_BAD)/pending,$(GATE_CASES)/route_drc.rpt) \
+	  > $(GATE_BAD)/constraints.out; test $$? -eq 1 || { cat $(GATE_BAD)/constraints.out; echo "FAIL negative test: the judge did not fail"; exit 1; }
+	@grep FAIL $(GATE_BAD)/constraints.out
+	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL sdc/func: ,port 'pix_parity' not found,an SDC line on a missing port)
+	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL constrained/bare: [0-9]* unconstrained endpoints,,an unconstrained endpoint)
+	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL slack: .*setup/bare/ss -,dbf_engine:slack is not in the pending list,negative slack without its pending row)
+	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL drc: 1 violations ,dbf_engine:drc is not in the pending list,a router violation without its pending row)
+
+	@$(call gate_judge,dbf_engine,$(GATE_BAD)/constraints,func bare,$(GATE_BAD)/no_such_pending,$(GATE_CASES)/route_drc.rpt) \
+	  > $(GATE_BAD)/unreadable.out; test $$? -eq 2 || { cat $(GATE_BAD)/unreadable.out; echo "FAIL negative test: the judge read it"; exit 1; }
+	@$(call gate_caught,$(GATE_BAD)/unreadable.out,^FAIL unreadable: pending list,,a missing pending list)
+	@sed '$$d' $(GATE_BAD)/constraints/bare.rpt > $(GATE_BAD)/cut.rpt
+	@$(call gate_judge,dbf_engine,$(GATE_BAD)/constraints,func,$(GATE_PENDING),$(GATE_CASES)/route_drc.rpt) $(GATE_BAD)/cut.rpt \
+	  > $(GATE_BAD)/unreadable.out; test $$? -eq 2 || { cat $(GATE_BAD)/unreadable.out; echo "FAIL negative test: the judge read it"; exit 1; }
+	@$(call gate_caught,$(GATE_BAD)/unreadable.out,^FAIL unreadable: gate report .*: the session did not finish,cut.rpt,a report cut short)
+	@$(call gate_judge,dbf_engine,$(GATE_BAD)/constraints,func,$(GATE_BAD)/pending,$(GATE_CASES)/route_drc_unknown.rpt) \
+	  > $(GATE_BAD)/unreadable.out; test $$? -eq 2 || { cat $(GATE_BAD)/unreadable.out; echo "FAIL negative test: the judge read it"; exit 1; }
+	@$(call gate_caught,$(GATE_BAD)/unreadable.out,^FAIL unreadable: router DRC report .* unparsed,,an unknown line in the DRC report)
+
+.PHONY: gate-dbf_engine gate-dbf_cluster gate-negative
