@@ -163,6 +163,92 @@ the routed parasitics of both levels (``ENGINE_SPEF`` and ``CLUSTER_SPEF``,
 hold-buffer limit to 1% and the utilization target to 50%, and each of the
 three must then fail.
 
+Flow gate
+---------
+
+CI ends the flow of each level with ``make gate-engine`` and
+``make gate-cluster``. The gate reads the latest stage whose database exists
+(``GATE_STAGE`` can name another), so it judges the engine's ECO stage and the
+cluster's detailed placement today, and the routed cluster once the flow
+reaches it. One router session runs for each mode of the level with that
+mode's SDC (``flow/gate.tcl``), the first session also judges the layout
+(``flow/gate_layout.tcl``), and ``flow/gate.py`` reads their reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails on
+   * - ``sdc/MODE``
+     - any warning or error while the mode's SDC is read, such as a port,
+       pin or cell that matches nothing
+   * - ``constrained/MODE``
+     - an endpoint that ``check_setup -unconstrained_endpoints`` lists and
+       that has no finite setup slack
+   * - ``slack``
+     - negative setup or hold slack in any mode at SS or FF
+   * - ``placement``
+     - a fault of ``check_placement``
+   * - ``macros``
+     - a block that is not fixed, is rotated, lies off the manufacturing
+       grid or outside the core, or overlaps another block
+   * - ``supply``
+     - a supply pin of any instance that is not on a supply net of its own
+       kind, or a supply grid that ``check_power_grid`` finds apart
+   * - ``routing``
+     - a signal net of two or more pins without wires (routed levels)
+   * - ``drc``
+     - a violation in the router's report of its last detailed route,
+       ``route_drc.rpt``, or ``eco_route_drc.rpt`` after the ECO (routed
+       levels)
+
+A DRC or slack miss passes only while ``signoff/pending`` holds the row
+``LEVEL:drc`` or ``LEVEL:slack``, and the gate prints it as pending. A
+missing or unreadable pending list, report or mode, an unknown report line or
+a session that did not finish fails the gate. Routing and DRC are printed as
+not run on a level that is not routed yet.
+
+A routed level is timed on its extraction, written and read back as SPEF,
+because the timer does not see an extraction otherwise. A placed level is
+timed on placement estimates, and clocks are propagated from the clock tree
+on. The timer lists an endpoint that only a ``set_max_delay`` bounds as
+unconstrained (the first stage of the ``rst_n`` synchronizer), so such an
+endpoint counts as timed and is named in the output. Opens inside a net's
+wires are not traced here, but extraction refuses a layout with open pins,
+which then fails that mode's timing.
+
+``make gate-negative`` copies the engine's database with one macro unplaced,
+one power pin taken off its net, the M2 to M3 vias of ``VDD`` removed and one
+net without wires, and reads the good database with an SDC naming a missing
+port and one with a 100 ps clock and no port delays, against a pending list
+without the engine's rows and a router report with one violation
+(``tests/cases/gate``). Each fault must fail its own check. A missing pending
+list, a report cut short and an unknown line in the DRC report must stop the
+judge as unreadable.
+
+We ran the gate on the engine built through its ECO stage and the cluster
+built through detailed placement from commit ``a5a9fe5``, with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - run time
+   * - ``dbf_engine`` at ``11_eco``
+     - passes, with slack pending: setup -18.9 ps at SS in func and bist and
+       -33.0 ps in capture, hold -9.4 ps at FF in every mode. 73,234 nets
+       routed, no router violation, 283,248 supply pins, 16 macros
+     - 63 s
+   * - ``dbf_cluster`` at ``6_detail_place``
+     - passes, with slack pending: setup -187.4 ps at SS in bist and jtag,
+       from ``trst_n`` to the TAP flops against its 2 ns bound. 16 SRAMs and
+       four engines legal, 222,248 supply pins
+     - 28 s
+   * - negative run
+     - every fault caught
+     - 50 s
+
 Results on the placed layouts
 -----------------------------
 

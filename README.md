@@ -46,6 +46,7 @@ The runs are recorded in `runs/`.
 | `make early` | the sign-off command's early checks at both levels |
 | `make check-floorplan-dbf_engine`, `make check-floorplan-dbf_cluster` | the floorplan and scan targets of each level |
 | `make check-gate`, `make check-gate-negative` | scan shift, unknown outputs after reset and BIST through the TAP on the layout's netlists, and each on a bad input |
+| `make gate-engine`, `make gate-cluster`, `make gate-negative` | the flow's own gate on each level's last database (constraints, placement, supply, routing, router DRC and slack against the pending list), and its bad inputs |
 | `make check-physical` | clock skew, utilization, hold buffers and flat timing (needs the clock tree and routed parasitics) |
 | `make signoff` | the whole sign-off at both levels |
 | `bash .ci/run` | what CI runs on every landing |
