@@ -12,6 +12,7 @@
     "rtl/eng_write_xbar.sv",
     "rtl/dbf_filter_unit.sv",
     "rtl/macros/fakeregfile_64x64.v",
+    "rtl/dbf_clock_gate.sv",
     "rtl/sram_1r1w_64x64.sv",
     "rtl/eng_block_store.sv",
     "rtl/dbf_engine.sv"
@@ -32,7 +33,6 @@
   "bench": {
     "top": "dbf_cluster_tb",
     "files": [
-      "rtl/dbf_clock_gate.sv",
       "rtl/dbf_sync2.sv",
       "rtl/macros/fakeram_256x128.v",
       "rtl/sram_1rw_256x128.sv",

@@ -337,6 +337,7 @@ module dbf_engine #(
     .clk(clk),
     .rst(rst_core),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .rd_en(store_read_enable),
     .rd_addr(store_read_address),
     .rd_data(store_read_data),

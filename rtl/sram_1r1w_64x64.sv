@@ -1,8 +1,9 @@
-// Bank-half memory wrapper with the BIST port mux, read-compare collar and scan bypass of read data.
+// Bank-half memory wrapper with the BIST port mux, read-compare collar and registered scan bypass of read data.
 module sram_1r1w_64x64 (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ren,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata,
@@ -74,9 +75,32 @@ module sram_1r1w_64x64 (
   assign bist_fail = fail_flag;
 
   // SCAN BYPASS
-  // Macro outputs are unknown at scan capture, so in test mode the read data
-  // is taken from the write data, which comes from scan flops in the caller.
-  // The read path behind the wrapper then stays testable without extra flops.
-  assign rdata = test_mode ? wdata : macro_rdata;
+  // Macro contents are unknown at scan capture, so in test mode the read data
+  // comes from a copy of the write data registered beside the macro. Muxing
+  // in the write data itself made a capture path from the bank write register
+  // out to the macro and back into the read crossbar in one cycle. The copy's
+  // clock is gated off outside test mode. The gate takes test_mode through a
+  // register, because case analysis holds the port in functional timing and
+  // would leave the copy unclocked there and its tree unbalanced.
+  logic        bypass_enable;  // test_mode, one cycle late
+  logic        bypass_clk;
+  logic [63:0] bypass_data;
+
+  always_ff @(posedge clk) begin
+    bypass_enable <= test_mode;
+  end
+
+  dbf_clock_gate u_bypass_gate (
+    .clk       (clk),
+    .enable    (bypass_enable),
+    .scan_en   (scan_en),
+    .gated_clk (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_data <= wdata;
+  end
+
+  assign rdata = test_mode ? bypass_data : macro_rdata;
 
 endmodule

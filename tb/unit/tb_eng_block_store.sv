@@ -4,6 +4,7 @@ module tb_eng_block_store;
   logic             clk = 1'b0;
   logic             rst = 1'b1;
   logic             test_mode = 1'b0;
+  logic             scan_en = 1'b0;
   logic [7:0]       rd_en = '0;
   logic [8*6-1:0]   rd_addr = '0;
   logic [8*128-1:0] rd_data;
@@ -23,6 +24,7 @@ module tb_eng_block_store;
     .clk         (clk),
     .rst         (rst),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .rd_en       (rd_en),
     .rd_addr     (rd_addr),
     .rd_data     (rd_data),

@@ -4,6 +4,7 @@ module tb_sram_wrappers;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic bist_active = 1'b0;
   logic bist_valid = 1'b0;
   logic bist_write = 1'b0;
@@ -25,6 +26,7 @@ module tb_sram_wrappers;
     .clk         (clk),
     .rst         (rst),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .ren         (ren),
     .raddr       (raddr),
     .rdata       (rdata),
@@ -97,6 +99,7 @@ module tb_sram_wrappers;
 
   logic [63:0]  words_1r1w [64];
   logic [127:0] words_1rw [256];
+  logic [63:0]  bypass_word;
 
   initial begin
     tick();
@@ -182,11 +185,14 @@ module tb_sram_wrappers;
     expect_bits("1R1W BIST read data", 128'(rdata), 128'({64{1'b1}}));
     expect_bits("1RW BIST read data", rdata_1rw, {128{1'b1}});
 
-    // Planted mismatch through the inverted expectation
+    // Planted mismatch through the inverted expectation. The 1RW collar
+    // compares in registered groups and sets its flag a cycle later.
     bist_op(1'b0, 17, 1'b1, 1'b1);
     expect_bits("1R1W fail flag one cycle after the read", 128'(fail_1r1w), 128'd0);
     tick();
     expect_bits("1R1W fail flag after an inverted compare", 128'(fail_1r1w), 128'd1);
+    expect_bits("1RW fail flag two cycles after the read", 128'(fail_1rw), 128'd0);
+    tick();
     expect_bits("1RW fail flag after an inverted compare", 128'(fail_1rw), 128'd1);
     for (int a = 0; a < 4; a++) begin
       bist_op(1'b0, a, 1'b1, 1'b0);
@@ -202,6 +208,7 @@ module tb_sram_wrappers;
     // A write by BIST of zeros read back as ones fails, as a stuck cell would
     bist_op(1'b1, 40, 1'b0, 1'b0);
     bist_op(1'b0, 40, 1'b1, 1'b0);
+    tick();
     tick();
     expect_bits("1R1W fail flag on a data mismatch", 128'(fail_1r1w), 128'd1);
     expect_bits("1RW fail flag on a data mismatch", 128'(fail_1rw), 128'd1);
@@ -227,17 +234,53 @@ module tb_sram_wrappers;
     expect_bits("1RW word 3 after BIST", rdata_1rw, {128{1'b1}});
 
     // SCAN BYPASS
+    // The 1R1W copy is registered, so it takes the write data at the clock
+    // edge as the macro's read data would, and the 1RW bypass is a mux. Its
+    // clock gate sees test_mode a cycle late, as test_mode is static.
     test_mode = 1'b1;
+    tick();
+    wdata = {$urandom, $urandom};
+    tick();
+    expect_bits("1R1W bypass, first word", 128'(rdata), 128'(wdata));
     for (int n = 0; n < 8; n++) begin
+      bypass_word = wdata;
       wdata = {$urandom, $urandom};
       wdata_1rw = {$urandom, $urandom, $urandom, $urandom};
+      #1;
+      expect_bits("1R1W bypass held until the edge", 128'(rdata), 128'(bypass_word));
+      expect_bits("1RW bypass", rdata_1rw, wdata_1rw);
       tick();
       expect_bits("1R1W bypass", 128'(rdata), 128'(wdata));
-      expect_bits("1RW bypass", rdata_1rw, wdata_1rw);
     end
+
+    // The copy keeps its word while test mode is low
+    bypass_word = wdata;
     test_mode = 1'b0;
     #1;
     expect_bits("1R1W macro output after test mode", 128'(rdata), 128'({64{1'b1}}));
+    tick();
+    for (int n = 0; n < 4; n++) begin
+      wdata = {$urandom, $urandom};
+      tick();
+      expect_bits("1R1W read data with the write data moving", 128'(rdata), 128'({64{1'b1}}));
+    end
+    test_mode = 1'b1;
+    #1;
+    expect_bits("1R1W copy kept through functional cycles", 128'(rdata), 128'(bypass_word));
+    test_mode = 1'b0;
+
+    // Functional write and read after test mode
+    wen = 1'b1;
+    waddr = 6'd5;
+    wdata = {$urandom, $urandom};
+    words_1r1w[5] = wdata;
+    tick();
+    wen = 1'b0;
+    ren = 1'b1;
+    raddr = 6'd5;
+    tick();
+    ren = 1'b0;
+    expect_bits("1R1W functional read after test mode", 128'(rdata), 128'(words_1r1w[5]));
 
     $display("memory wrappers: errors %0d", errors);
     if (errors != 0) begin
