@@ -17,18 +17,26 @@ EQUIV_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVB
 	$(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
 # $(call run_equivalence,DESIGN_JSON,TOP,NETLIST,HINTS_DIR,WORK_DIR,CLOCKS,RESETS,BLACKBOXES,REMOVED_PORTS)
-# RESETS is a map body such as 'rst: 1'.
+# RESETS is a map body such as 'rst: 1'. REMOVED_PORTS are outputs that the
+# RTL does not carry as the netlist does, such as stitched scan outputs. The
+# checker has no option to leave a port out and refuses ports that only one
+# side has, so they are taken off the reference by gatesyn ref and off the
+# copy of the netlist by a script. gatesyn ref only warns of a name that is no
+# output, so that warning fails the recipe.
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the resolved work folder with every input copied one level below.
 # Where the reference holds x (reads past an end, undriven nets), any value of
 # the netlist is accepted there, as the RTL leaves it open.
-run_equivalence = rm -rf $(5) && mkdir -p $(5)/reference $(5)/netlist && \
+run_equivalence = echo "equivalence of $(3) against the RTL" && \
+	rm -rf $(5) && mkdir -p $(5)/reference $(5)/netlist && \
 	work=$$(realpath $(5)) && \
 	cp $(3) $$work/netlist/netlist.v && cp -r $(4) $$work/netlist/hints && \
+	$(if $(strip $(9)),{ $(PYTHON) checks/remove_ports.py --top $(2) $$work/netlist/netlist.v $(9) || exit 1; } &&) \
 	$(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(8)) \
 		$(addprefix --remove-port ,$(9)) --findings $$work/reference/findings.txt \
 		-o $$work/reference/reference.v $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)) \
 		> $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; } && \
+	{ ! grep -- '--remove-port names no output' $$work/reference.log || exit 1; } && \
 	golden_x=free && \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/reference/findings.txt; then golden_x=dont_care; fi && \
 	{ echo "input_paths:"; \
