@@ -17,10 +17,10 @@ CLUSTER_SDC   := $(foreach mode,$(CLUSTER_MODES),$(CONSTRAINTS)/dbf_cluster_$(mo
 ENGINE_NETLIST  := $(ENGINE_DIR)/synth.v
 CLUSTER_NETLIST := $(CLUSTER_DIR)/synth.v
 
-# The last netlist of the flow, proved against the RTL in CI. Until the layout
-# writes one, it is the synthesized netlist.
-ENGINE_LAST_NETLIST  ?= $(ENGINE_NETLIST)
-CLUSTER_LAST_NETLIST ?= $(CLUSTER_NETLIST)
+# The last netlist of the flow, proved against the RTL. It is the routed
+# netlist where the layout has written one, else the synthesized netlist.
+ENGINE_LAST_NETLIST  ?= $(firstword $(wildcard $(ENGINE_DIR)/final.v) $(ENGINE_NETLIST))
+CLUSTER_LAST_NETLIST ?= $(firstword $(wildcard $(CLUSTER_DIR)/final.v) $(CLUSTER_NETLIST))
 
 # The final layout that sign-off reads, as signoff/*.toml name it.
 ENGINE_FINAL  := $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
@@ -77,11 +77,15 @@ synth-engine: $(ENGINE_NETLIST)
 synth-cluster: $(CLUSTER_NETLIST)
 
 # EQUIVALENCE
-equiv-engine: $(ENGINE_NETLIST)
-	$(call run_equivalence,$(ENGINE_JSON),dbf_engine,$(ENGINE_LAST_NETLIST),$(ENGINE_DIR)/hints,$(ENGINE_DIR)/equiv,clk,rst: 1,,)
+# The RTL ties scan_out low and the layout stitches the chains to it, so the
+# proof holds scan_en low and leaves the scan outputs out on both sides.
+SCAN_OUTPUTS ?= scan_out
 
-equiv-cluster: $(CLUSTER_NETLIST)
-	$(call run_equivalence,$(CLUSTER_JSON),dbf_cluster,$(CLUSTER_LAST_NETLIST),$(CLUSTER_DIR)/hints,$(CLUSTER_DIR)/equiv,clk hclk tck,rst_n: 0$(comma) hresetn: 0$(comma) trst_n: 0,dbf_engine,)
+equiv-engine: $(ENGINE_LAST_NETLIST)
+	$(call run_equivalence,$(ENGINE_JSON),dbf_engine,$(ENGINE_LAST_NETLIST),$(ENGINE_DIR)/hints,$(ENGINE_DIR)/equiv,clk,rst: 1,,$(SCAN_OUTPUTS))
+
+equiv-cluster: $(CLUSTER_LAST_NETLIST)
+	$(call run_equivalence,$(CLUSTER_JSON),dbf_cluster,$(CLUSTER_LAST_NETLIST),$(CLUSTER_DIR)/hints,$(CLUSTER_DIR)/equiv,clk hclk tck,rst_n: 0$(comma) hresetn: 0$(comma) trst_n: 0,dbf_engine,$(SCAN_OUTPUTS))
 
 # LAYOUT
 # The floorplan stage reads the synthesized netlist, so it waits for synthesis.
