@@ -6,7 +6,8 @@ working concrete cases through it. Each row below is a case that failed on the
 plan as it then stood, with what changed. Rows R10 to R13 come from a second
 review of the plan. Rows R14 to R17 are faults that the first synthesis, the
 first placement (run 1) and the testbenches showed once design work had
-begun.
+begun, and R18 one that the first sign-off run on the routed engine showed
+(run 4).
 
 Bench runs are named by their plusarg. Every run named here exists and all of
 them pass at commit ``27d4082``. Both protocol models exist and pass under
@@ -180,7 +181,8 @@ marked planned.
        counted.
      - medium
      - The bypass takes the wrapper's write data, which already comes from
-       scan flops, so it adds no flop.
+       scan flops, so it adds no flop. R18 gives the engine's wrappers their
+       flops back.
      - the wrappers' unit bench
    * - R16
      - A row slot's above-row write pointer came round again to contexts
@@ -203,3 +205,17 @@ marked planned.
        cluster to about 269,000 synthesized cells, nearest the
        specification's 285,000 placed instances.
      - synthesis at commits ``f46b67a`` and ``27d4082``
+   * - R18
+     - With the bypass of R15, a capture-mode path ran from a bank write
+       register in ``eng_bank_ports`` out to the macro's wrapper and back
+       into the read crossbar in one cycle. Capture mode missed setup at SS
+       by 36.2 ps on 83 ends of the routed engine, while the functional read
+       from the macro met it.
+     - medium
+     - Each ``sram_1r1w_64x64`` registers its write data in 64 flops behind a
+       clock gate on ``test_mode``, so the bypass launches beside the macro
+       as the macro's read data does. This costs 1,040 flops and 2,379 cells
+       per engine (run 5). The above-row store keeps the mux, because its
+       write and read registers stand together in the pair stage.
+     - the wrappers' unit bench, capture-mode setup in sign-off (run 5 has
+       the flow's timing only)

@@ -685,15 +685,37 @@ Each wrapper contains three parts:
   ``bist_active`` is high. It lengthens each macro input path by one mux.
 - The collar compares read data against the expected value (inverted for a
   marked macro) and keeps the fail flag until ``bist_clear``.
-- The test bypass drives the read data with the wrapper's write data while
+- The test bypass drives the read data with a copy of the write data while
   ``test_mode`` is high. Macro contents are unknown at scan capture, so
   without the bypass the read crossbar and the above-row response path could
   not be tested by scan, and BIST compares ahead of them.
 
-The write data already comes from scan flops, so the bypass adds no flop. It
-costs one 2:1 mux per read data bit, which is counted in the RD and above-row
-read budgets below. An earlier form with flops of its own would have added
-1,024 flops per engine and 2,048 at the top (row R15 of
+The two wrappers take the copy differently, because their write registers sit
+in different places.
+
+- In the engine the bank write registers are in ``eng_bank_ports``, and the
+  read data goes back to the crossbar in the centre. Taking the write data
+  itself made a capture path from those registers out to the macro and back
+  into the crossbar in one cycle, which missed setup at SS by 36.2 ps (run 4).
+  Each ``sram_1r1w_64x64`` therefore registers the write data in 64 flops of
+  its own, which launch at the clock edge as the macro's read data does. A
+  ``dbf_clock_gate`` clocks them, so they never toggle in functional
+  operation, and they become scan flops like the rest. The gate's enable is
+  ``test_mode`` delayed by one register (``bypass_enable``). Case analysis
+  holds the port itself in functional timing, which would leave the copy
+  unclocked there, and the clock tree, which is built in that mode, would
+  not balance it. ``test_mode`` is static, so the delay costs nothing, and
+  like the copy the enable register is a scan flop that each pattern loads.
+  This adds 1,040 flops, 16 clock gates and 2,379 cells in all to each
+  engine, and the engine's core grows from 200.7 to 207.8 um wide (run 5).
+- In the above-row store the pair stage holds the macro's write register and
+  its read register side by side next to the macro, so the capture path is
+  one mux between neighbouring registers and is far shorter than the
+  functional read. ``sram_1rw_256x128`` keeps the plain mux on its write data
+  and adds no flop.
+
+In both, the functional read passes one 2:1 mux per bit, which is counted in
+the RD and above-row read budgets below (rows R15 and R18 of
 :doc:`design_review`).
 
 Each macro input needs 50 ps of hold at all corners. The macros' clock pins

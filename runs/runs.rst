@@ -88,6 +88,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 0
      - 0
      - 63% utilization
+   * - 5
+     - aceac74
+     - dbf_engine
+     - ECO on the routed layout, GDS
+     - -20.2
+     - -1,944
+     - -9.8
+     - 48 congested gcells after repair
+     - 0
+     - 15,223, 63% utilization
 
 Records of the runs that decided something:
 
@@ -98,3 +108,5 @@ Records of the runs that decided something:
   placement.
 - Run 4: the engine through clock tree, routing and GDS (flow of commit
   ``ee97c95``).
+- Run 5: the registered scan bypass in the bank wrappers, against the old
+  bypass in the same flow.
