@@ -13,8 +13,10 @@ foreach net [$block getNets] {
 # A routed block is timed with its built tree and extracted wires, a placed
 # one by estimates.
 if {$routed} {
-  source $::env(FLOW_DIR)/reports.tcl
-  time_extracted_wires $level_dir/abstract_$::env(VIEW_CORNER).spef
+  set ::clock_tree_built 1
+  read_spef [file rootname $::env(STAGE_INPUT)].spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -27,4 +29,13 @@ write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $level_dir/${desi
 # PHYSICAL VIEW
 if {$::env(VIEW_CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+}
+
+# CLOCK INSERTION
+# The mean clock arrival at the registers from the clock pin, to which the
+# top balances its own registers.
+if {$routed} {
+  set out [open $level_dir/${design}_$::env(VIEW_CORNER).insertion w]
+  puts $out [format "clk %.1f" [mean_clock_arrival clk]]
+  close $out
 }

@@ -251,9 +251,10 @@ proc port_capture_clocks {block ports} {
 }
 
 # Port registers are taken off their leaves in groups along the edge, and
-# each group gets its own buffer beside it, tapped from the net and sized so
-# that the group's mean arrival lies nearest the leads (SS, FF) before the
-# mean of all registers.
+# each group gets its own buffer beside it, tapped from the net one or two
+# levels above their leaf and sized so that the group's mean arrival lies
+# nearest the leads (SS, FF) before the mean of all registers. Taps higher up
+# drew long wires whose lead grew by 15 ps at SS once extracted.
 proc attach_port_clocks {block iterms lead group_size tap_masters} {
   set db [ord::get_db]
   set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
@@ -276,7 +277,7 @@ proc attach_port_clocks {block iterms lead group_size tap_masters} {
     set ys [lmap iterm $group {lindex [iterm_centre $iterm] 1}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    set candidates [lrange [buffered_clock_nets [lindex $group 0]] 1 end]
+    set candidates [lrange [buffered_clock_nets [lindex $group 0]] 1 2]
 
     incr count
     lassign [clock_cell $block [lindex $tap_masters 0] port_clock_buffer_$count port_clock_$count $x $y] buffer net

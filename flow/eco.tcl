@@ -74,9 +74,12 @@ if {[info exists port_clock_ports]} {
 }
 
 # REPAIR
+# Setup and hold meet on the pixel inputs with a few picoseconds to spare
+# at each corner, so each repair runs twice, hold last.
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Cells that kept their size are locked, so that only new and resized cells
 # move in legalization.

@@ -20,7 +20,8 @@ LEVEL_SCRIPTS   = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings_$(1).tcl \
                   $(CONSTRAINTS)/$(1)_func.sdc $(CONSTRAINTS)/$(1)_common.sdc \
                   $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
 ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_engine_ss.lib \
-                  $(BUILD)/dbf_engine/dbf_engine_ff.lib
+                  $(BUILD)/dbf_engine/dbf_engine_ff.lib $(BUILD)/dbf_engine/dbf_engine_ss.insertion \
+                  $(BUILD)/dbf_engine/dbf_engine_ff.insertion
 
 # STAGE INPUTS
 inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(FLOW_DIR)/area.tcl \
@@ -89,7 +90,7 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stamp_rules,$(stage))))
 
 .PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sum $(BUILD)/%/$(stage).odb) $(BUILD)/%/layout.png $(BUILD)/%/routed.png \
-  $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds
+  $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/final.spef
 FORCE:
 
 # ENGINE ABSTRACT
@@ -109,8 +110,8 @@ $(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
 	  || { rm -f $@; echo "no scan_en case line in $<"; exit 1; }
 
 $(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb $(BUILD)/dbf_engine/abstract.sdc FORCE
-	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(BUILD)/dbf_engine/abstract.sdc \
-	  $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/reports.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
+	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).spef \
+	  $(BUILD)/dbf_engine/abstract.sdc $(FLOW_DIR)/abstract.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/dbf_engine/dbf_engine_%.lib: $(BUILD)/dbf_engine/abstract.sum
@@ -123,17 +124,24 @@ $(BUILD)/dbf_engine/dbf_engine_%.lib: $(BUILD)/dbf_engine/abstract.sum
 $(BUILD)/dbf_engine/dbf_engine.lef: $(BUILD)/dbf_engine/dbf_engine_ss.lib
 	@test -s $@
 
+$(BUILD)/dbf_engine/dbf_engine_%.insertion: $(BUILD)/dbf_engine/dbf_engine_%.lib
+	@test -s $@
+
 # FINAL FILES
 # Sign-off reads the final DEF and GDS, which are those of the ECO stage.
 # That stage repairs on its own extraction, or on sign-off's parasitics
 # where ECO_SPEF_DIR names the parasitics folder of a run made on the
-# layout before it (FINAL_STAGE=10_final). The netlist is written by the
-# last stage, without fill.
+# layout before it (FINAL_STAGE=10_final). The netlist, without fill, and
+# the parasitics that the physical checks read are written by the last
+# stage.
 $(BUILD)/%/final.def: $(BUILD)/%/$(FINAL_STAGE).odb
 	cp $(BUILD)/$*/$(FINAL_STAGE).def $@
 
 $(BUILD)/%/final.v: $(BUILD)/%/$(FINAL_STAGE).odb
 	@test -s $@
+
+$(BUILD)/%/final.spef: $(BUILD)/%/$(FINAL_STAGE).odb
+	cp $(BUILD)/$*/$(FINAL_STAGE).spef $@
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/stream.py
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream.py --def $< --top $* --out $@ \
@@ -158,7 +166,7 @@ place-%: $(BUILD)/%/6_detail_place.odb ;
 clock-%: $(BUILD)/%/7_clock_tree.odb ;
 route-%: $(BUILD)/%/9_detail_route.odb ;
 eco-%: $(BUILD)/%/11_eco.odb ;
-final-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v ;
+final-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%/final.spef ;
 abstract-dbf_engine: $(ENGINE_VIEWS) $(BUILD)/dbf_engine/dbf_engine_tt.lib $(BUILD)/dbf_engine/dbf_engine_ff.lib ;
 picture-%: $(BUILD)/%/layout.png ;
 picture-routed-%: $(BUILD)/%/routed.png ;

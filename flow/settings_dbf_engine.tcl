@@ -59,6 +59,10 @@ set scan_enable_port scan_en
 set scan_band_rows  3             ;# serpentine passes inside each chain's band
 
 # PLACEMENT
+set pixel_pin_pattern pix_*
+set pixel_registers {^u_input\.port_(data|valid)}
+set pixel_band_depth 4.32         ;# 16 rows under the north pins
+set pixel_band_margin 2.0
 set slvt_limit      0.28          ;# share of cells
 set place_density   0.66
 # Scan flops are only barred in synthesis. Here repair may size them and
@@ -88,7 +92,8 @@ set port_clock_ports {pix_valid pix_data*}
 # much, and must stay inside sign-off's port skew window of 30 ps.
 set port_clock_lead {24.0 14.0}   ;# pixel input registers ahead of the mean clock, ps at SS and FF
 set port_clock_group 16
-set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
+                        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  40            ;# the rest of 60 ps is left to routing
