@@ -34,7 +34,7 @@ set_output_delay {*}$core -max $writeback_budget $writeback_outputs
 set_output_delay {*}$core -min 0 $writeback_outputs
 
 set scan_budget [expr {0.40 * $clk_period}]
-set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set scan_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out[*]]
@@ -49,6 +49,13 @@ set_input_delay {*}$bus -max $bus_budget $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs
 set_output_delay {*}$bus -max $bus_budget $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
+
+# Every chain's head begins with hclk registers, so the scan inputs are
+# timed against hclk, as a crossing to clk would count the reference pin's
+# latency against a bound that ignores latency.
+set scan_in_budget [expr {0.40 * $hclk_period}]
+set_input_delay {*}$bus -max $scan_in_budget [get_ports scan_in[*]]
+set_input_delay {*}$bus -min 0 [get_ports scan_in[*]]
 
 # TCK PORTS
 # TDO leaves on the falling edge and is captured outside on the next rising

@@ -39,9 +39,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_inverters -apply_ndr $clock_ndr {*}$tree_args
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
 if {[info exists partitions]} {
   set_dont_touch [get_cells {clock_trunk_* clock_leaf_*}]
-  report_clock_balance $block $partitions $partition_clock_pin $clock_views $level_dir/reports/clock_balance.rpt
+  set report [open $level_dir/reports/partition_clocks.rpt w]
+  puts $report [join [delay_partition_clocks $block $partitions $partition_clock_pin $partition_insertions \
+    $partition_delay_buffers $partition_delay_most] \n]
+  close $report
+  report_clock_balance $partitions $partition_clock_pin $partition_insertions $level_dir/reports/clock_balance.rpt
 }
 
 # PORT REGISTER CLOCKS

@@ -119,34 +119,25 @@ proc clock_nets_below {nets} {
   return $found
 }
 
-# Insertion delay of a partition's clock pin from its timing view: the
-# middle of the min and max clock tree paths, at the first slew of the table.
-proc view_insertion {lib_file pin_name} {
-  set in [open $lib_file]
-  set text [read $in]
+# A partition's mean register clock arrival from its clock pin, as its
+# routed views give it.
+proc read_insertion {file} {
+  set in [open $file]
+  set words [split [string trim [read $in]]]
   close $in
-  set at [string first "pin(\"$pin_name\")" $text]
-  if {$at < 0} {
-    set at [string first "pin($pin_name)" $text]
+  if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
+    error "no insertion delay in $file"
   }
-  set figures {}
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path" $text $at]
-    if {$start < 0 || ![regexp -start $start {values\("([-0-9.]+)} $text -> value]} {
-      error "no ${kind}_clock_tree_path on $pin_name in $lib_file"
-    }
-    lappend figures $value
-  }
-  return [expr {([lindex $figures 0] + [lindex $figures 1]) / 2.0}]
+  return [lindex $words 1]
 }
 
-# Each partition's register clock, its pin arrival plus its view's insertion
-# delay, against the mean arrival at the level's own registers.
-proc report_clock_balance {block partitions pin_name views file} {
+# Each partition's registers, its pin arrival plus its insertion delay,
+# against the mean arrival at the level's own registers.
+proc report_clock_balance {partitions pin_name insertions file} {
   set out [open $file w]
   puts $out [format "%-12s %6s %8s %9s %8s %8s" partition corner pin_ps insertion engine top_mean]
-  dict for {corner lib} $views {
-    set insertion [view_insertion $lib $pin_name]
+  dict for {corner insertion_file} $insertions {
+    set insertion [read_insertion $insertion_file]
     set mean [mean_clock_arrival clk $corner]
     foreach name $partitions {
       set arrival [clock_arrival [get_pins $name/$pin_name] $corner]
@@ -155,4 +146,67 @@ proc report_clock_balance {block partitions pin_name views file} {
     }
   }
   close $out
+}
+
+# The tree balances the top's registers to the latest register of each
+# partition, which lies 20 to 60 ps after their mean. A chain of buffers at
+# each partition's clock pin then brings the mean of its registers onto the
+# mean of the top's, at both corners as nearly as the cells allow.
+proc delay_partition_clocks {block partitions pin_name insertions masters most} {
+  set means [dict map {corner file} $insertions {mean_clock_arrival clk $corner}]
+  set delays [dict map {corner file} $insertions {read_insertion $file}]
+  set report {}
+  foreach name $partitions {
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    set pin [get_pins $name/$pin_name]
+    set source [$iterm getNet]
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    foreach master $masters {
+      set chain {}
+      for {set count 0} {$count <= $most} {incr count} {
+        if {$count > 0} {
+          set chain [grow_clock_chain $block $iterm $source $chain $master $name $x $y]
+        }
+        estimate_parasitics -placement
+        set offsets [lmap corner [dict keys $means] {
+          expr {[dict get $means $corner] - [clock_arrival $pin $corner] - [dict get $delays $corner]}}]
+        set miss [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $master $count $offsets]
+        }
+      }
+      remove_clock_chain $iterm $source $chain
+    }
+    lassign $best miss master count offsets
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+      set chain [grow_clock_chain $block $iterm $source $chain $master $name $x $y]
+    }
+    lappend report [format "%s %d x %s, top mean minus registers %s ps" $name $count $master \
+      [join [lmap offset $offsets {format %.1f $offset}] " / "]]
+  }
+  estimate_parasitics -placement
+  return $report
+}
+
+# One more buffer between a pin and its clock source; returns the chain of
+# {cell net} pairs from the source.
+proc grow_clock_chain {block iterm source chain master name x y} {
+  set index [llength $chain]
+  lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_$index $x $y] cell net
+  $iterm disconnect
+  [$cell findITerm A] connect [expr {$index == 0 ? $source : [lindex $chain end 1]}]
+  $iterm connect $net
+  return [concat $chain [list [list $cell $net]]]
+}
+
+proc remove_clock_chain {iterm source chain} {
+  $iterm disconnect
+  $iterm connect $source
+  foreach link $chain {
+    lassign $link cell net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
 }

@@ -95,7 +95,9 @@ set partition_clock_pin clk
 set clock_bar_drop  10.8          ;# bar under the engines' south edge, in the gap above the SRAM band
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set other_clock_ports {hclk tck}
-set clock_views     [dict create ss $engine_dir/dbf_engine_ss.lib ff $engine_dir/dbf_engine_ff.lib]
+set partition_insertions [dict create ss $engine_dir/dbf_engine_ss.insertion ff $engine_dir/dbf_engine_ff.insertion]
+set partition_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L}
+set partition_delay_most 4
 set macro_master    $sram_master
 set macro_clock_names {clk}
 set clock_tap_lead  25.0          ;# SRAM clock pins ahead of their registers, ps at SS
@@ -115,4 +117,4 @@ set antenna_diode   ""
 
 # ECO
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 5
