@@ -1057,6 +1057,10 @@ uncertainty.
      - 6 ns
      - head and tail segments
 
+Outside the shift mode, ``scan_in`` is timed against ``hclk``, because every
+chain's head begins with ``hclk`` registers, and the other scan ports
+against ``clk``.
+
 All port drivers and loads are BUFx4_ASAP7_75t_R and 5 fF.
 
 The engine's port budgets are the project's own and stand in the engine's
@@ -1069,9 +1073,9 @@ SDC. They follow from the top floorplan.
      - outside, in and out
      - reason
    * - ``pix_``
-     - 72% (490 ps)
+     - 72% (490 ps), and at least 10 ps for the inputs' hold
      - the top's die-pin budget of 442 ps plus 48 ps for the north-band
-       buffer and its wire
+       buffer and its wire, and at least the buffer's delay at FF (12 ps)
    * - ``rst``, ``wb_``, ``ar_``, ``bist_``, ``cfg_``, ``sts_``
      - 50% (340 ps)
      - register to register with the top's spine, 50 to 150 um away

@@ -99,6 +99,17 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 0
      - 15,223, 63% utilization
 
+   * - 6
+     - ebc0d23
+     - dbf_engine
+     - ECO on the routed layout, GDS
+     - +0.1
+     - 0
+     - -1.5 (FF)
+     - 67 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 15,318, 64% utilization
+
 Records of the runs that decided something:
 
 - Run 1: first placement of both levels.
@@ -110,3 +121,6 @@ Records of the runs that decided something:
   ``ee97c95``).
 - Run 5: the registered scan bypass in the bank wrappers, against the old
   bypass in the same flow.
+- Run 6: the extracted wires handed to the timer, early clocks and a band
+  for the pixel input registers, and the top's H trunk (flow of commit
+  ``d17e5d0``).
