@@ -110,7 +110,7 @@ $(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
 	  || { rm -f $@; echo "no scan_en case line in $<"; exit 1; }
 
 $(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb $(BUILD)/dbf_engine/abstract.sdc FORCE
-	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).spef \
+	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(if $(filter 10_final 11_eco,$(ABSTRACT_STAGE)),$(BUILD)/dbf_engine/$(ABSTRACT_STAGE).spef) \
 	  $(BUILD)/dbf_engine/abstract.sdc $(FLOW_DIR)/abstract.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -112,7 +112,10 @@ set clock_ndr       root_only
 set repair_hold_margin 5
 
 # ROUTE
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The arbiter's buses cross the SRAM band on M4 to M7, where a quarter held
+# back left 30,633 tracks of overflow after the router's rounds, and a tenth
+# left 1,663 on the same tree (run 6).
+set route_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 set antenna_diode   ""
 
 # ECO
