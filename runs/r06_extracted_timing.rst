@@ -201,6 +201,14 @@ and 4.
      - 51%
      - 51%
 
+Global routing reserved a quarter of every layer from M2 to M7. On the tree
+of the second pass, a router run outside the flow without timing, with a
+tenth reserved on M4 to M6 and a twentieth on M7, left 1,663 tracks over on
+1,562 gcell edges after 177 s, still round the arbiter. The flow now reserves
+those shares. On the first pass's layout, which the flow rebuilt the same to
+the clock tree, they left 9,487 tracks over on 7,723 edges (131 s, GRT-0116),
+nearly all up the channel between engines 1 and 2.
+
 In the first pass the pixel inputs missed setup and hold at SS together
 (-9.7 and -17.9 ps), because the input delay counts from a reference
 register at 544 ps of latency at SS and the engine's pixel registers sit at

@@ -109,6 +109,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 67 gcell edges over the adjusted capacity, all with free tracks
      - 0
      - 15,318, 64% utilization
+   * - 6
+     - ebc0d23
+     - dbf_cluster
+     - global route, stopped with overflow
+     - -9.9 (tree)
+     - -671 (tree)
+     - -17.9 (tree)
+     - 9,487 tracks on 7,723 gcell edges
+     - not run
+     - top only, 51% utilization
 
 Records of the runs that decided something:
 
