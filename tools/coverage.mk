@@ -31,3 +31,28 @@ coverage: $(COV_DIR)/obj/bench
 	verilator_coverage --annotate $(COV_DIR)/annotated --annotate-min 1 $(COV_DIR)/merged.dat > /dev/null
 	python3 tb/coverage/report.py --data $(COV_DIR)/merged.dat --exclude tb/coverage/exclusions.toml \
 	  --uncovered $(COV_DIR)/uncovered.txt $(filter rtl/%,$(SIM_RTL))
+
+# BAD INPUTS
+# The ahb run alone stays under the bar, and an exclusion that matches
+# nothing must fail the report even where the figures pass.
+COV_NEGATIVE := $(COV_DIR)/negative
+
+.PHONY: coverage-negative
+
+coverage-negative: coverage
+	@rm -rf $(COV_NEGATIVE)
+	@mkdir -p $(COV_NEGATIVE)
+	@if python3 tb/coverage/report.py --data $(COV_DIR)/runs/ahb.dat --exclude tb/coverage/exclusions.toml \
+	    --uncovered $(COV_NEGATIVE)/ahb_uncovered.txt $(filter rtl/%,$(SIM_RTL)) > $(COV_NEGATIVE)/bar.log 2>&1; then \
+	  echo "coverage-negative: the ahb run alone passed the bar"; exit 1; \
+	elif grep -q '^coverage under' $(COV_NEGATIVE)/bar.log; then \
+	  echo "coverage-negative: the ahb run alone fails the bar: pass"; \
+	else echo "coverage-negative: the report failed for another reason, see $(COV_NEGATIVE)/bar.log"; exit 1; fi
+	@cp tb/coverage/exclusions.toml $(COV_NEGATIVE)/stale.toml
+	@printf '\n[[exclude]]\nmodule = "top_tap"\ntext = ["no line holds this"]\nreason = "stale entry"\n' >> $(COV_NEGATIVE)/stale.toml
+	@if python3 tb/coverage/report.py --data $(COV_DIR)/merged.dat --exclude $(COV_NEGATIVE)/stale.toml \
+	    --uncovered $(COV_NEGATIVE)/stale_uncovered.txt $(filter rtl/%,$(SIM_RTL)) > $(COV_NEGATIVE)/stale.log 2>&1; then \
+	  echo "coverage-negative: a stale exclusion passed"; exit 1; \
+	elif grep -q '^exclusion matches nothing' $(COV_NEGATIVE)/stale.log && ! grep -q '^coverage under' $(COV_NEGATIVE)/stale.log; then \
+	  echo "coverage-negative: a stale exclusion fails the report: pass"; \
+	else echo "coverage-negative: the report failed for another reason, see $(COV_NEGATIVE)/stale.log"; exit 1; fi
