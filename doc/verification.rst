@@ -8,7 +8,9 @@ through the stitched chains, unknown control outputs after reset, the
 TAP-driven BIST on the gate netlist, and the physical targets that the plan
 gives to a project script. Each one reads the layout of a level as the flow
 left it, so that it runs on the placed databases now and on the final ones
-later, and each has a negative run that must fail.
+later, and each has a negative run that must fail. The last two sections
+cover the cluster testbench itself: its line and branch coverage, and why
+the mutants that it does not catch show at no port.
 
 A check passes only on a line that says so. A missing file, tool or report
 line, a crash or a time-out fails it, and a script that cannot read its input
@@ -217,3 +219,139 @@ of both levels, to test the script. It read the engine's parasitics into all
 four instances and timed 69,602 ``clk`` flops in 23 s a corner, and failed, as
 it must without a tree or routed parasitics (14,399 drivers without
 parasitics). No result of flat timing stands yet.
+
+Bench coverage
+--------------
+
+``make coverage`` builds the cluster testbench in Verilator with line and
+branch points, runs the twelve runs of ``design.json`` and merges them.
+``tb/coverage/report.py`` then counts each module once, whatever its
+parameters, and fails when lines or branches over all modules are under 90%.
+The exclusions in ``tb/coverage/exclusions.toml`` each carry their reason,
+and one that matches no point fails the report as well. They take out the
+constant functions that build the scoreboard's and the output's tables at
+elaboration, one package function that nothing calls, the arms of the
+assertion helpers that are reached only when an assertion fails, two
+conditions on a localparam of each generated edge or pair, and the bank
+wrappers' scan read bypass, which the functional runs hold off.
+
+``make coverage-negative`` repeats the report on the ``ahb`` run alone,
+which must fail the bar, and on the merged runs with one added exclusion
+that matches nothing, which must fail for that reason alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, commit ``f61f2d2``
+     - lines
+     - branches
+     - time
+   * - ``make coverage`` from an empty ``build/coverage``
+     - 1,706 of 1,706 (100.0%)
+     - 695 of 695 (100.0%)
+     - 167 s to build with 4 jobs, 33 s for the runs and the report
+   * - sign-off coverage (``--only coverage``), no exclusions
+     - 1,704 of 1,709 (99.7%)
+     - 695 of 698 (99.6%)
+     - 187 s
+   * - ``make coverage-negative``, the ``ahb`` run alone
+     - 1,584 of 1,706 (92.8%)
+     - 554 of 695 (79.7%), fails
+     - 32 s with the merged runs
+
+The five lines and three branches that sign-off finds unreached are the
+assertion helpers of the scoreboard and the scan read bypass, the same points
+that the project's exclusions name.
+
+Mutant survivors
+----------------
+
+Sign-off's mutants run (``--only mutants``) on commit ``f61f2d2`` caught 23
+of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the
+20 in control logic, against 14. It took 1,394 s. The draw is the one that
+the bench of commit ``97f3a17`` met, with its survivors at the same places
+and numbers, except that the writeback stage's mutant moved from bit 131 to
+bit 1 with a change to ``top_head_queue``. Mutant 25 (the above-row store's
+idle flag) and control mutants 93 and 97 are now caught, so 22 and 15 became
+23 and 17.
+
+We traced each of the ten survivors through the RTL. None of them changes
+what the ports show under any input that the interface allows, so no test
+can catch them, and the draw over all modules cannot reach its bar on this
+design. Sign-off would replace a mutant of this kind once a proof shows that
+no output changes, but its run reported that it did not try, because the
+design is too large.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 4
+     - ``eng_input`` of engine 0: entry 3 keeps asking for its low block's
+       bank after the block is written
+     - The entry writes the same data into the same slot again. The last
+       such write is granted in the cycle that reports the pair to the
+       scoreboard, so it lands before any edge on the block can issue. Only
+       the order of input grants can change.
+   * - 8
+     - ``eng_fifo``, the response FIFO of engine 1's above client:
+       ``pointer + 1`` stuck at 1
+     - With a depth of 2 the store behind the head has one entry, so the
+       pointer is always 0 and the sum is never selected.
+   * - 11
+     - ``dbf_engine`` of engine 3: the registered BIST data bit inverted
+     - The bit feeds both the written and the expected data, so March C- runs
+       on the complement and a fault-free macro passes either way, injected
+       runs included. Only the contents left after a run differ, and the
+       interface leaves them undefined.
+   * - 18
+     - ``top_head_queue``, writeback stage 1: bit 1 of entry 1 at the head
+       select
+     - In the design as sign-off reads it, head bit 2 comes from a three-bit
+       select of which only the top bit is used. The mutant is on bit 1,
+       which drives nothing.
+   * - 20
+     - macro model of engine 3, bank 2, low half: read enable stuck at 1
+     - Every reader of a bank (read crossbar, writeback and above-row reads,
+       BIST collar) takes the macro output in the cycle after its read. A
+       read at the next edge changes the output only after that edge has
+       sampled it.
+   * - 24
+     - macro model of store macro 3: ``rd_out[125]`` set in cycles without a
+       read
+     - The pair stage and the collar take the macro output only in the cycle
+       after a read, before the bit can change.
+   * - 28
+     - ``dbf_cluster``: engine 3's quiet flag ignores ``ar_wr_valid``
+     - The engine's own idle flag already includes its ``ar_wr_valid``, a
+       cycle earlier, and a write reaches the port only from an engine that
+       was busy in the cycle before. Every above-row write of a picture is
+       also read by the row below before the picture's last MB is freed.
+   * - 100
+     - ``eng_output`` of engine 2: a lane may not claim any pair of the
+       context whose pair it holds
+     - The lane claims its next pair of that context one cycle later. No
+       pair is lost or sent twice.
+   * - 103
+     - bank wrapper, engine 0, bank 3, low half: ``bist_valid`` stuck at 1
+       in the read enable
+     - The macro may also read in the cycles of a run that carry no
+       operation (clear and drain), and no collar compares those reads.
+   * - 106
+     - ``top_pair_stage`` of pair 5: ``read_pending`` of macro 1 stuck at 1
+     - The stage loads the macro output in every cycle, but the macro holds
+       it between reads, and the arbiter takes the data exactly four cycles
+       after its grant, in the cycle after the read.
+
+Mutants 4 and 100 change only timing, and the workload run gave the same
+cycles per MB on every port with each of them as without (25.80 on the
+slowest). We also ran the mutated bench of that sign-off run by hand: mutants
+4 and 100 on seeds 2 to 4 of the ``workload``, ``random``, ``edges`` and
+``pictures`` runs, and mutants 8, 11, 18, 20, 24, 28, 103 and 106 on seeds 2
+and 5 of ``random`` and ``bist``. Every run passed. This supports the reasons
+above but does not prove them. A bounded check of mutant 8 on the FIFO alone
+(Yosys's SAT prover, 40 cycles from a zero start, 8 data bits) found no
+difference. Induction did not close there, because it starts from states with
+the pointer at 1, which no run reaches. No proof was run for the other nine.

@@ -27,7 +27,8 @@ are still to come.
 | outline | 3:1 | 838.1 x 279.2 um, 3.00:1 | run 2 |
 | SLVT | 28% of cells or fewer | 10.7% (engine), 9.9% (top) | run 3 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
-| mutants | 85% of 30, 70% of 20 in control | 22 of 30, 15 of 20 | sign-off mutants on the bench of commit 97f3a17 |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30, 17 of 20; by a trace of the RTL, the 10 survivors change no port | sign-off mutants on commit f61f2d2 |
+| line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | sign-off coverage on commit f61f2d2 |
 | clock skew | 60 ps in a partition, 120 ps across | not measured (no clock tree yet) | |
 | hold buffers | under 7% of cell area | not measured | |
 | static IR drop | 0.8% engine, 1.6% top | not measured | |
@@ -39,6 +40,7 @@ The runs are recorded in `runs/`.
 | command | what it does |
 |---|---|
 | `make test` | the testbench's twelve runs on the RTL, in the simulator and in Verilator |
+| `make coverage`, `make coverage-negative` | line and branch coverage of the twelve runs, and the report on bad inputs |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make synth-engine`, `make synth-cluster` | synthesis of each level |
 | `make place-engine`, `make place-cluster` | floorplan, power grid, scan, placement |
@@ -62,13 +64,16 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 - `doc/design_review.rst`: the review table.
 - `doc/protocol_models.rst`: the protocol models and what they found.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/verification.rst`: the project's own gate-level and physical checks.
+- `doc/verification.rst`: the project's own gate-level and physical checks,
+  bench coverage and the mutant survivors.
 - `runs/`: the table of runs and their records.
 
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The main ones are
 the clock trees, routing, GDS and every sign-off check that reads the final
-layout. The mutation score is below its bar (22 of 30 caught, 26 needed).
+layout. The mutation score is below its bar (23 of 30 caught, 26 needed),
+and by a trace of the RTL the seven survivors of that draw change no port
+(Dillon-DBF project checks, Mutant survivors), so no test can raise it.
 Placed slack moves by tens of picoseconds between placements of the same top
 RTL (see run 3), so the timing margin after the clock tree is not yet known.
