@@ -273,7 +273,8 @@ the bench of commit ``97f3a17`` met, with its survivors at the same places
 and numbers, except that the writeback stage's mutant moved from bit 131 to
 bit 1 with a change to ``top_head_queue``. Mutant 25 (the above-row store's
 idle flag) and control mutants 93 and 97 are now caught, so 22 and 15 became
-23 and 17.
+23 and 17. The run was repeated on commit ``098b2a7``, whose RTL and bench
+are the same, and gave the same verdict for every mutant in 1,465 s.
 
 We traced each of the ten survivors through the RTL. None of them changes
 what the ports show under any input that the interface allows, so no test
