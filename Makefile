@@ -118,7 +118,15 @@ check-bench:
 	signoff run signoff/dbf_engine.toml --only lock,design,bench
 	signoff run signoff/dbf_cluster.toml --only lock,design,bench
 
-signoff: signoff-engine signoff-cluster
+# The whole sign-off at both levels and the project's own checks on the same
+# layouts. A failing level does not stop the rest, and any failure fails the
+# target.
+signoff: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
+	status=0; \
+	signoff run signoff/dbf_engine.toml || status=1; \
+	signoff run signoff/dbf_cluster.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL)
 	signoff run signoff/dbf_engine.toml
