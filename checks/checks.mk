@@ -83,7 +83,7 @@ check-xprop: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
 check-xprop-inject: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
 	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_xprop_tb.sv > $(CLUSTER_GATE)/xprop.f
 	@$(call gatesim,$(CLUSTER_GATE)/xprop.f,cluster_xprop_tb,$(CLUSTER_GATE)/xprop_inject.log,+inject_x); \
-	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/xprop_inject.log,^unknown hreadyout,an X on hsel and htrans)
+	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/xprop_inject.log,^unknown h\(readyout\|resp\|rdata\) ,an X on hsel and htrans)
 
 # TAP-DRIVEN BIST
 # The negative run marks macro $(INJECT_MACRO), which must then be reported.

@@ -92,8 +92,11 @@ reset, these must never be X:
      - every ``clk`` cycle from the start
 
 ``check-xprop-inject`` drives X onto ``hsel`` and ``htrans`` for one ``hclk``
-cycle after all resets are released, and ``hreadyout`` must then be reported
-unknown.
+cycle after all resets are released, and one of the AHB-Lite outputs
+(``hreadyout``, ``hresp`` or ``hrdata``) must then be reported unknown. Which
+one shows the X depends on how synthesis shares the decode logic: on the run 2
+netlists it was ``hreadyout``, and on the layout of commit ``f61f2d2`` it was
+``hrdata``.
 
 TAP-driven BIST
 ---------------
