@@ -1215,6 +1215,11 @@ module dbf_cluster_tb;
     end
     bist_start(0, 0);
     bist_window = 1;
+    // Power window while all 80 macros run. It opens 16 cycles after
+    // Update-DR, past the start's synchronizer and the command registers, and
+    // closes 600 cycles later, before the engines' 640-cycle March ends.
+    $display("FIGURE bist_from_ns %0.1f", real'(bist_start_cycle + 16) * clk_period_ns);
+    $display("FIGURE bist_to_ns %0.1f", real'(bist_start_cycle + 616) * clk_period_ns);
     bist_check_running("clean run");
     bist_finish(0, 0, "clean BIST");
     bist_window = 0;
