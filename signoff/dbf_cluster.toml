@@ -1,5 +1,11 @@
-include = "signoff/dbf_cluster.limits.toml"
+include = ["signoff/dbf_cluster.limits.toml", "signoff/dbf_cluster_bumps.toml", "signoff/load_$load.toml"]
 design = "design.json"
+
+# The power load is a variant. For the BIST load, -D load=bist and the
+# engine's own BIST run in engine_report.
+[vars]
+load = "filter"
+engine_report = "build/signoff/dbf_engine"
 
 [files]
 synth = "build/dbf_cluster/synth.v"
@@ -20,6 +26,7 @@ name = "dbf_engine"
 lef = "build/dbf_engine/dbf_engine.lef"
 gds = "build/dbf_engine/final.gds"
 lib = { slow = "build/dbf_engine/dbf_engine_ss.lib", typical = "build/dbf_engine/dbf_engine_tt.lib", fast = "build/dbf_engine/dbf_engine_ff.lib" }
+report = "$engine_report/report.json"
 
 # MODES
 [[mode]]
@@ -41,6 +48,16 @@ sdc = ["constraints/dbf_cluster_bist.sdc"]
 [[mode]]
 name = "jtag"
 sdc = ["constraints/dbf_cluster_jtag.sdc"]
+
+# POWER
+# Power and drop are taken at SS (0.63 V, 100 C), as in the engine, and its
+# comment gives the reason and the load margin. The bump feed points come from
+# the included list. Each engine copy counts with the power of its own run,
+# register files included.
+[power]
+mode = "func"
+corner = "SS"
+macro_mw.fakeram_256x128 = 2.5
 
 # SCAN
 [[inserted]]

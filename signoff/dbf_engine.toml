@@ -1,5 +1,9 @@
-include = "signoff/dbf_engine.limits.toml"
+include = ["signoff/dbf_engine.limits.toml", "signoff/load_$load.toml"]
 design = "designs/dbf_engine.json"
+
+# The power load is a variant: -D load=bist gives the BIST load.
+[vars]
+load = "filter"
 
 [files]
 synth = "build/dbf_engine/synth.v"
@@ -66,3 +70,15 @@ reason = "scan flops are swapped in and chains stitched after placement; scan_ou
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latch at the end of each chain, where it leaves the engine"
+
+# POWER
+# Power and drop are taken at SS (0.63 V, 100 C). The limit is a share of the
+# supply, and SS has the lowest supply and the most leakage, so the same grid
+# shows its largest drop there. It is also the corner of the clock target.
+# The locked drop limits already hold the 1.25 load margin (0.8% here and
+# 1.6% at the top make 3% / 1.25), so no [limits] entry tightens them. The
+# engine is fed over its M6 block pins and needs no sources.
+[power]
+mode = "func"
+corner = "SS"
+macro_mw.fakeregfile_64x64 = 1.2
