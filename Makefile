@@ -122,10 +122,31 @@ signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL)
 signoff-cluster: signoff-engine $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
 	signoff run signoff/dbf_cluster.toml
 
+# POWER AND IR
+# One run for each level and load (filter or bist), each in its own folder. The
+# top counts each engine copy with the engine's run of the same load.
+IR_LOADS   := filter bist
+IR_ENGINE  := $(foreach load,$(IR_LOADS),ir-engine-$(load))
+IR_CLUSTER := $(foreach load,$(IR_LOADS),ir-cluster-$(load))
+
+ir: $(IR_ENGINE) $(IR_CLUSTER)
+
+$(IR_ENGINE): ir-engine-%: $(ENGINE_NETLIST) $(ENGINE_FINAL)
+	signoff run signoff/dbf_engine.toml -D load=$* --only power,ir --out $(BUILD)/signoff/ir_engine_$*
+
+$(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
+	signoff run signoff/dbf_cluster.toml -D load=$* -D engine_report=$(BUILD)/signoff/ir_engine_$* \
+		--only power,ir --out $(BUILD)/signoff/ir_cluster_$*
+
+# The bump feed points follow the grid settings and the cluster's die.
+bumps: $(CLUSTER_DIR)/1_floorplan.def
+	$(PYTHON) $(FLOW_DIR)/bump_sources.py --grid $(CLUSTER_DIR)/2_pdn.def
+
 # CI
 ci:
 	bash .ci/run
 
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
-	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci
+	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
+	ir $(IR_ENGINE) $(IR_CLUSTER) bumps
