@@ -1161,6 +1161,15 @@ every edge, and all 80 macros under BIST. We take 1.2 mW per 1R1W macro and
      - 162 mW
      - 86 mW
      - 732 mW
+   * - routed engine of commit ``a5a9fe5``, full-rate filtering, sign-off at
+       SS (estimate)
+     - 201.8 mW, of which 149.5 mW in macros
+     - not run
+     - not run
+   * - the same engine, BIST, sign-off at SS (estimate)
+     - 176.5 mW, of which 148.5 mW in macros
+     - not run
+     - not run
 
 The plan's filtering figure for an engine assumed 12,000 flops at 1.5 fJ per
 clock, 65,000 cells at 15% activity and 1 fJ per toggle, and banks near the
@@ -1191,9 +1200,50 @@ The estimates have three consequences for the split:
   and M7 straps at each engine's M6 pins.
 
 The grid drawn in run 1 is the plan's grid, built before any synthesized
-estimate was checked against the split. The split must be checked again with
-the workload run's activity on the two-unit netlist before the grid is final,
-and no IR run has been made yet.
+estimate was checked against the split.
+
+IR drop on the routed engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran sign-off's power and ir checks on the routed engine built from commit
+``a5a9fe5`` with four threads, with the commands of ``make ir-engine-filter``
+and ``make ir-engine-bist`` and the settings of commit ``d4aa8ad``. The power figures in
+the table above and the drops below come from these runs. Both rest on the
+typical-only register file views, so they are estimates. The cluster is only
+placed, so its power and ir checks have not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and load
+     - VDD
+     - VSS
+     - limit
+   * - engine, full-rate filtering
+     - 2.73% (17.2 mV)
+     - 2.26% (14.3 mV)
+     - 0.8%
+   * - engine, BIST
+     - 2.72% (17.1 mV)
+     - 2.24% (14.1 mV)
+     - 0.8%
+   * - cluster, either load
+     - not run
+     - not run
+     - 1.6%
+
+- The register files dominate both loads. Their kit Liberty gives each one
+  1.345 pJ on every edge of each of its two clocks, about 7.9 mW at
+  1.47 GHz whether it is accessed or not, and sign-off adds the 1.2 mW
+  estimate to that. The 16 macros therefore draw 149 mW, against the
+  19.2 mW of the plan, and the two loads differ by under 0.03 points.
+- The worst points lie on register files, ``u_bank3_0`` at (24.54, 72.24)
+  on VDD and ``u_bank6_1`` at (196.48, 44.16) on VSS.
+- Filtering is the worse load for the engine on both rails, by a small
+  margin.
+- The engine misses its 0.8% by a factor of 3.4 on VDD. The miss stands in
+  the pending list until the macro power is settled and the grid is
+  revised.
 
 Protocol models
 ---------------

@@ -249,6 +249,53 @@ built through detailed placement from commit ``a5a9fe5``, with four threads.
      - every fault caught
      - 50 s
 
+Power and IR loads
+------------------
+
+Sign-off's power and ir checks take one load a run, and the requirement
+holds the worse of two. The variable ``load`` selects
+``signoff/load_filter.toml`` or ``signoff/load_bist.toml``, which name the
+bench run and the window over which its activity is averaged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - bench run
+     - window
+   * - ``filter`` (the default)
+     - ``test=workload``, strong filtering on every edge at full rate
+     - ``window_from_ns`` to ``window_to_ns``, MBs one third to two thirds
+       of the slowest port
+   * - ``bist``
+     - ``test=bist``, all 80 macros under March C-
+     - ``bist_from_ns`` to ``bist_to_ns``, 600 ``clk`` cycles from 16
+       cycles after the Update-DR that starts the clean run
+
+``make ir-engine-filter``, ``ir-engine-bist``, ``ir-cluster-filter`` and
+``ir-cluster-bist`` run ``signoff run signoff/LEVEL.toml -D load=LOAD --only
+power,ir`` into ``build/signoff/ir_LEVEL_LOAD``. The cluster's runs count each
+engine copy with the engine's run of the same load (``engine_report``). A
+whole sign-off run takes the filtering load only, so the BIST load rests on
+these targets.
+
+The drop is linear in the load current, so both loads are held to the same
+limits and the worse load is the one with the larger drop on a rail. A level
+meets its target only when both runs pass on both rails, and the figure we
+record for a rail is the larger of the two. The locked limits of 0.8% in the
+engine and 1.6% at the top already hold the 1.25 margin, since together they
+are 2.4% = 3% / 1.25. No further factor is applied. Sign-off would not take
+one either, because it refuses a second value for a locked key
+(``limits.ir_drop_pct is already set, to another value, by an included
+file``).
+
+The cluster is fed at its bumps. ``make bumps`` writes
+``signoff/dbf_cluster_bumps.toml`` with ``flow/bump_sources.py``, from the
+grid settings in ``flow/settings_dbf_cluster.tcl`` and the die of the
+floorplan, and then checks that every point lies on an M9 strap of its own
+net in the placed grid. On the grid of commit ``a5a9fe5`` the check fails,
+because each bump bundle has only 3 of its 6 straps on M8 and M9.
+
 Results on the placed layouts
 -----------------------------
 

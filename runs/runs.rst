@@ -98,3 +98,4 @@ Records of the runs that decided something:
   placement.
 - Run 4: the engine through clock tree, routing and GDS (flow of commit
   ``ee97c95``).
+- Run 5: power and IR drop on the routed engine, under both loads.
