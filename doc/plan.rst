@@ -1241,8 +1241,12 @@ placed, so its power and ir checks have not run.
   on VDD and ``u_bank6_1`` at (196.48, 44.16) on VSS.
 - Filtering is the worse load for the engine on both rails, by a small
   margin.
-- The engine misses its 0.8% by a factor of 3.4 on VDD. The miss stands in
-  the pending list until the macro power is settled and the grid is
+- The engine misses its 0.8% by a factor of 3.4 on VDD. With the
+  Liberty's internal power taken out of the register files, so that each
+  counts the 1.2 mW estimate and its leakage, one filtering run gave
+  74.9 mW and 1.24% on VDD and 1.19% on VSS, still over the limit, with the
+  worst points in the logic beside the inner west macro column. The miss stands
+  in the pending list until the macro power is settled and the grid is
   revised.
 
 Protocol models

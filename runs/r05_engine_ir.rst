@@ -46,6 +46,21 @@ engine's power, and the worst points of both rails lie on macros. Because
 that charge does not depend on access, the two loads come out within
 0.03 points of each other.
 
+To separate the two, we repeated the filtering run once with a run-time
+copy of the register file's Liberty without its internal power, named in an
+uncommitted copy of the settings, so that each macro counts its leakage and
+the 1.2 mW estimate alone.
+
+.. code-block:: text
+
+   pass total: 74.94 mW on the run test=workload, mode func, corner SS
+   fail drop/VDD: 1.2392 % (at most 0.8), 7.81 mV at _068128_ (30.132, 83.97)
+   fail drop/VSS: 1.1932 % (at most 0.8), 7.52 mV at _068405_ (30.132, 84.24)
+
+The macros then draw 22.6 mW, and the worst points move to the logic just east
+of the inner west macro column. The engine still misses its 0.8% by
+half, so the grid needs work at either macro power.
+
 The power check passed under its pending row, so the row was removed. The
 ir row stays, with these figures. Left open:
 
