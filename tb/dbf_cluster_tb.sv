@@ -741,6 +741,7 @@ module dbf_cluster_tb;
     rst_n = 1'b1;
     repeat (12) @(posedge clk);
     checking = 1;
+    $asserton;
   endtask
 
   task automatic wait_received();
@@ -1234,6 +1235,11 @@ module dbf_cluster_tb;
   // MAIN
 
   initial begin
+    // The design's own assertions wait for the first reset. A netlist
+    // simulation that starts from random state has the top's reset
+    // registers released for the first clk edges, and garbage on the
+    // engine outputs would fail them before reset has acted.
+    $assertoff;
     clk = 1'b0;
     hclk = 1'b0;
     tck = 1'b0;
