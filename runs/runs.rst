@@ -98,6 +98,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 48 congested gcells after repair
      - 0
      - 15,223, 63% utilization
+   * - 7
+     - c266cc4
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - -12.8 (sign-off, SS)
+     - -27.7 (sign-off, SS)
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's deck and router check)
+     - 11,321, 63.2% utilization
 
 Records of the runs that decided something:
 
@@ -111,3 +121,4 @@ Records of the runs that decided something:
 - Run 5: the registered scan bypass in the bank wrappers, against the old
   bypass in the same flow.
 - Run 6: power and IR drop on the routed engine, under both loads.
+- Run 7: the first whole sign-off of the routed engine.
