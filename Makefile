@@ -103,35 +103,54 @@ final-cluster: final-dbf_cluster
 gate-engine: gate-dbf_engine
 gate-cluster: gate-dbf_cluster
 
+# MACRO VIEWS
+# Sign-off reads these copies of the kit's macro Liberty, without its power.
+MACRO_VIEW_DIR := $(BUILD)/macro_views
+MACRO_VIEWS    := $(MACRO_VIEW_DIR)/fakeregfile_64x64.lib $(MACRO_VIEW_DIR)/fakeram_256x128.lib
+KIT_MACRO_LIB   = $(PLATFORM_DIR)/lib/NLDM/$(1).lib
+
+$(MACRO_VIEW_DIR)/%.lib: $(call KIT_MACRO_LIB,%) $(FLOW_DIR)/macro_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/macro_views.py --lib $< --out $@
+
+macro-views: $(MACRO_VIEWS)
+
+# A copy with one changed delay, and the kit's file with its power, must fail.
+macro-views-negative: $(MACRO_VIEW_DIR)/fakeregfile_64x64.lib
+	@mkdir -p $(BUILD)/macro_views_bad
+	sed '0,/"0.218, 0.218"/s//"0.219, 0.218"/' $< > $(BUILD)/macro_views_bad/changed_delay.lib
+	! $(PYTHON) $(FLOW_DIR)/macro_views.py --lib $(call KIT_MACRO_LIB,fakeregfile_64x64) --check $(BUILD)/macro_views_bad/changed_delay.lib
+	! $(PYTHON) $(FLOW_DIR)/macro_views.py --lib $(call KIT_MACRO_LIB,fakeregfile_64x64) --check $(call KIT_MACRO_LIB,fakeregfile_64x64)
+
 # SIGN-OFF
 # Early checks read the placed DEF where the flow has made one, else the
 # synthesized netlist.
 early: early-engine early-cluster
 
-early-engine: $(ENGINE_NETLIST)
+early-engine: $(ENGINE_NETLIST) $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml --early $(firstword $(wildcard $(ENGINE_DIR)/6_detail_place.def) $(ENGINE_NETLIST))
 
-early-cluster: $(CLUSTER_NETLIST) abstract-dbf_engine
+early-cluster: $(CLUSTER_NETLIST) abstract-dbf_engine $(MACRO_VIEWS)
 	signoff run signoff/dbf_cluster.toml --early $(firstword $(wildcard $(CLUSTER_DIR)/6_detail_place.def) $(CLUSTER_NETLIST))
 
-check-bench:
+check-bench: $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml --only lock,design,bench
 	signoff run signoff/dbf_cluster.toml --only lock,design,bench
 
 # The whole sign-off at both levels and the project's own checks on the same
 # layouts. A failing level does not stop the rest, and any failure fails the
 # target.
-signoff: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
+signoff: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(MACRO_VIEWS)
 	status=0; \
 	signoff run signoff/dbf_engine.toml || status=1; \
 	signoff run signoff/dbf_cluster.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL)
+signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml
 
-signoff-cluster: signoff-engine $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
+signoff-cluster: signoff-engine $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(MACRO_VIEWS)
 	signoff run signoff/dbf_cluster.toml
 
 # POWER AND IR
@@ -143,10 +162,10 @@ IR_CLUSTER := $(foreach load,$(IR_LOADS),ir-cluster-$(load))
 
 ir: $(IR_ENGINE) $(IR_CLUSTER)
 
-$(IR_ENGINE): ir-engine-%: $(ENGINE_NETLIST) $(ENGINE_FINAL)
+$(IR_ENGINE): ir-engine-%: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml -D load=$* --only power,ir --out $(BUILD)/signoff/ir_engine_$*
 
-$(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL)
+$(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(MACRO_VIEWS)
 	signoff run signoff/dbf_cluster.toml -D load=$* -D engine_report=$(BUILD)/signoff/ir_engine_$* \
 		--only power,ir --out $(BUILD)/signoff/ir_cluster_$*
 
@@ -161,4 +180,4 @@ ci:
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
 	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
-	ir $(IR_ENGINE) $(IR_CLUSTER) bumps
+	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative

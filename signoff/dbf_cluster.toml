@@ -13,13 +13,18 @@ def = "build/dbf_cluster/final.def"
 gds = "build/dbf_cluster/final.gds"
 
 # MACROS
+# Both memories use the kit's Liberty without its power (make macro-views),
+# as in the engine, because power.macro_mw gives the whole macro. The kit's
+# SRAM view charges 1.345 pJ on each edge of its clock, about 4 mW a macro.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+lib = "build/macro_views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib = "build/macro_views/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "dbf_engine"

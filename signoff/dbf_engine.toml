@@ -11,9 +11,14 @@ def = "build/dbf_engine/final.def"
 gds = "build/dbf_engine/final.gds"
 
 # MACROS
+# The register file is timed and measured by a copy of the kit's Liberty
+# without its power (make macro-views). The kit's view charges 1.345 pJ on
+# every clock edge, about 7.9 mW a macro at 1.47 GHz whether it is accessed
+# or not, and power.macro_mw below already stands for the whole macro.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib = "build/macro_views/fakeregfile_64x64.lib"
 
 # MODES
 [[mode]]
