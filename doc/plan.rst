@@ -1184,12 +1184,23 @@ every edge, and all 80 macros under BIST. We take 1.2 mW per 1R1W macro and
      - 86 mW
      - 732 mW
    * - routed engine of commit ``a5a9fe5``, full-rate filtering, sign-off at
-       SS (estimate)
+       SS with the kit's macro power as well (estimate)
      - 201.8 mW, of which 149.5 mW in macros
      - not run
      - not run
-   * - the same engine, BIST, sign-off at SS (estimate)
+   * - the same engine, BIST, sign-off at SS with the kit's macro power as
+       well (estimate)
      - 176.5 mW, of which 148.5 mW in macros
+     - not run
+     - not run
+   * - the same engine, full-rate filtering, sign-off at SS with the macro
+       views of commit ``c54ef10`` (estimate)
+     - 72.9 mW, of which 20.6 mW in macros
+     - not run
+     - not run
+   * - the same engine, BIST, sign-off at SS with the macro views of commit
+       ``c54ef10`` (estimate)
+     - 47.3 mW, of which 19.2 mW in macros
      - not run
      - not run
 
@@ -1228,11 +1239,12 @@ IR drop on the routed engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We ran sign-off's power and ir checks on the routed engine built from commit
-``a5a9fe5`` with four threads, with the commands of ``make ir-engine-filter``
-and ``make ir-engine-bist`` and the settings of commit ``d4aa8ad``. The power figures in
-the table above and the drops below come from these runs. Both rest on the
-typical-only register file views, so they are estimates. The cluster is only
-placed, so its power and ir checks have not run.
+``a5a9fe5``, with the commands of ``make ir-engine-filter`` and ``make
+ir-engine-bist`` and the settings of commit ``c54ef10``. The power figures in
+the table above and the drops below come from these runs (run 6, second
+pass). They rest on the typical-only register file views, so they are
+estimates. The cluster is only placed, so its power and ir checks have not
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1242,34 +1254,75 @@ placed, so its power and ir checks have not run.
      - VSS
      - limit
    * - engine, full-rate filtering
-     - 2.73% (17.2 mV)
-     - 2.26% (14.3 mV)
+     - 1.24% (7.81 mV)
+     - 1.19% (7.52 mV)
      - 0.8%
    * - engine, BIST
-     - 2.72% (17.1 mV)
-     - 2.24% (14.1 mV)
+     - 1.10% (6.94 mV)
+     - 1.12% (7.04 mV)
      - 0.8%
    * - cluster, either load
      - not run
      - not run
      - 1.6%
 
-- The register files dominate both loads. Their kit Liberty gives each one
-  1.345 pJ on every edge of each of its two clocks, about 7.9 mW at
-  1.47 GHz whether it is accessed or not, and sign-off adds the 1.2 mW
-  estimate to that. The 16 macros therefore draw 149 mW, against the
-  19.2 mW of the plan, and the two loads differ by under 0.03 points.
-- The worst points lie on register files, ``u_bank3_0`` at (24.54, 72.24)
-  on VDD and ``u_bank6_1`` at (196.48, 44.16) on VSS.
-- Filtering is the worse load for the engine on both rails, by a small
-  margin.
-- The engine misses its 0.8% by a factor of 3.4 on VDD. With the
-  Liberty's internal power taken out of the register files, so that each
-  counts the 1.2 mW estimate and its leakage, one filtering run gave
-  74.9 mW and 1.24% on VDD and 1.19% on VSS, still over the limit, with the
-  worst points in the logic beside the inner west macro column. The miss stands
-  in the pending list until the macro power is settled and the grid is
-  revised.
+- Sign-off reads copies of the kit's macro Liberty without power, so each
+  register file counts the 1.2 mW estimate alone. The kit's view also
+  charges about 7.9 mW a macro for its clock pins, and the first pass of
+  run 6, which counted both, read 2.73% on VDD and 2.26% on VSS. The 20.6 mW
+  of the macros is the 19.2 mW estimate and 1.4 mW of switching on the nets
+  that they drive.
+- The drop is low over most of the engine. Only 52 of the 141,624 supply
+  points of each rail exceed 0.8%, and all of them lie in two places. The
+  worst is at the west ends of the rows east of the inner west macro
+  column (x 29.9 to 31.7 um), where the macro clock buffers sit beside the
+  macros' clock pins. The other is the lowest rows at the south centre
+  (x 101.2 to 103.5 um), where the macro clock taps gather by the ``clk``
+  pin.
+- The worst points are ``_068128_`` at (30.13, 83.97) on VDD and
+  ``_068405_`` at (30.13, 84.24) on VSS, both next to
+  ``macro_clock_buffer_7``. Away from the two places the drop stays under
+  0.72%.
+- Filtering is the worse load on both rails. Under BIST the same two places
+  exceed the limit (32 points on VDD and 31 on VSS), and the worst point on
+  both rails is ``macro_clock_buffer_6`` at (30.11, 55.89) and
+  (30.11, 56.16).
+- The rows beside the inner west column start at the halo edge (29.8 um),
+  but the nearest M5 pair (28.5 um) lies over the macro and misses them, so
+  their west ends hang 4.2 um from the pair at 33.9 um. The drop at each
+  column's clock buffers follows that distance:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - column
+       - buffers at x (um)
+       - to the nearest M5 pair (um)
+       - worst VDD drop
+     * - west inner
+       - 29.9
+       - 4.2
+       - 1.24%
+     * - west outer
+       - 9.6
+       - 2.9
+       - 0.72%
+     * - east inner
+       - 170.4
+       - 1.3
+       - 0.49%
+     * - east outer
+       - 190.7
+       - 0
+       - 0.24%
+
+- The 16 macro clock taps fill the lowest five rows between x 102.1 and
+  104.3 um, 3 to 4 um from the pair at 98.7 um and up to 2 um from the one
+  at 104.1 um, and read up to 1.06% (6.66 mV).
+- The figures point to an M5 pair at each row end beside a macro column,
+  within about 1 um of the halo, and an added pair through the clock taps
+  at the south centre. The grid is not changed yet, and the miss stands in
+  the pending list.
 
 Protocol models
 ---------------

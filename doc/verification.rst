@@ -284,6 +284,23 @@ engine copy with the engine's run of the same load (``engine_report``). A
 whole sign-off run takes the filtering load only, so the BIST load rests on
 these targets.
 
+Both memories are timed and measured by copies of the kit's Liberty that
+carry no power. ``make macro-views`` writes them into ``build/macro_views``
+with ``flow/macro_views.py``, which removes every ``internal_power`` and
+``leakage_power`` group and the cell leakage, and the ``[[macro]]`` entries of
+both levels name these copies. Each macro then counts its ``power.macro_mw``
+alone, 1.2 mW for a register file and 2.5 mW for an SRAM. The kit's views would
+add 1.345 pJ on every edge of each clock pin whether the macro is accessed or
+not (7.9 mW per register file and 4.0 mW per SRAM at 1.47 GHz) and 0.13 mW of
+leakage. The timer still charges the switching of the nets that a macro
+drives to the macro.
+
+The script compares each copy with the kit's file and fails unless every
+timing arc is equal, no power is left and nothing else differs. The register
+file has 13 arcs and the SRAM 9. ``make macro-views-negative``, which CI runs,
+must see it fail on a copy with one read delay changed and on the kit's own
+file.
+
 The drop is linear in the load current, so both loads are held to the same
 limits and the worse load is the one with the larger drop on a rail. A level
 meets its target only when both runs pass on both rails, and the figure we

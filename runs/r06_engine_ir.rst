@@ -32,6 +32,16 @@ filtering run took 35 minutes and the BIST run 63, of which 17 were its
      - 148.5
      - 2.72%
      - 2.24%
+   * - full-rate filtering, second pass (macro views of commit ``c54ef10``)
+     - 72.9
+     - 20.6
+     - 1.24%
+     - 1.19%
+   * - BIST, second pass (macro views of commit ``c54ef10``)
+     - 47.3
+     - 19.2
+     - 1.10%
+     - 1.12%
    * - limit
      -
      -
@@ -62,13 +72,75 @@ of the inner west macro column. The engine still misses its 0.8% by
 half, so the grid needs work at either macro power.
 
 The power check passed under its pending row, so the row was removed. The
-ir row stays, with these figures. Left open:
+ir row stays, with these figures.
 
-- The macro power. The estimate and the Liberty's clock charge are counted
-  together, so if 1.2 mW stands for the whole macro, each one is counted
-  about 7.9 mW too high.
-- The grid. The M5 and M6 straps over the macro columns were sized for
-  19 mW of macro power.
+Second pass
+-----------
+
+If 1.2 mW stands for the whole macro, the first pass counted each register
+file about 7.9 mW too high. The settings of commit ``c54ef10`` therefore time
+and measure both memories by copies of the kit's Liberty without their
+internal power and leakage (``make macro-views``), with every timing arc
+checked equal to the kit's. The kit's SRAM view charges the same 1.345 pJ per
+clock edge on its single clock, about 4 mW a macro, and is treated the same
+way at the top. We reran both loads on the same engine database with the
+commands of ``make ir-engine-filter`` and ``make ir-engine-bist``, each into
+its own folder, side by side on a loaded machine. The database predates the
+registered scan bypass of commit ``aceac74``, which the checkout's engine RTL
+holds. These checks simulate the routed netlist and read none of that RTL,
+and the bench is the one of the first pass. The filtering run took
+35 minutes and the BIST run 62, and each peaked at 3.2 GB. The filtering
+run reported:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.2392 % (at most 0.8), 7.81 mV at _068128_ (30.132, 83.97)
+   fail drop/VSS: 1.1932 % (at most 0.8), 7.52 mV at _068405_ (30.132, 84.24)
+   figures: power_mw=72.881
+
+and the BIST run:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.1008 % (at most 0.8), 6.94 mV at macro_clock_buffer_6 (30.105, 55.89)
+   fail drop/VSS: 1.117 % (at most 0.8), 7.04 mV at macro_clock_buffer_6 (30.105, 56.16)
+   figures: power_mw=47.325
+
+The macros now draw 19.2 mW of estimate and 1.4 mW of switching on the nets
+that they drive, which the timer charges to them. The drop is the trial's to
+the last digit, because the worst points are not on the macros and the 2 mW
+of leakage that left the macros changes only the drop at their own pins, by
+0.24 mV.
+
+Filtering stays the worse load on both rails. Under BIST the macros draw
+their estimate and almost nothing else, while the clock tree still runs at
+full rate, so the worst points stay at the same clock buffers.
+
+We read ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the filtering
+run. Only 52 of 141,624 points per rail exceed 0.8%, and none of them is away
+from two places:
+
+- the west ends of the rows east of the inner west macro column
+  (x 29.9 to 31.7 um), at ``macro_clock_buffer_5`` to ``_8`` and their
+  neighbours (33 points on VDD, 40 on VSS)
+- the lowest rows at the south centre (x 101.2 to 103.5 um), at the 16
+  macro clock taps by the ``clk`` pin (19 points on VDD, 12 on VSS)
+
+The rows beside the inner west column start at the halo edge, 29.8 um,
+while the nearest M5 pair, at 28.5 um, lies over the macro. Those row ends
+are 4.2 um from the pair at 33.9 um, and the macro clock buffers there read
+1.24%. The same buffers of the west outer, east inner and east outer columns
+are 2.9, 1.3 and 0 um from a pair and read 0.72%, 0.49% and 0.24%. The grid
+change that this points to is an M5 pair at every row end beside a macro
+column and an added pair through the clock taps. It was not made in this
+run.
+
+Left open:
+
+- The grid, as above. The engine misses its 0.8% by half on both rails.
+- Only the power and ir checks have read the Liberty copies. No timing run
+  has read them yet, so their timing rests on the script's comparison with
+  the kit's files.
 - The cluster, which is only placed, so its power and ir checks were not
   run. ``make bumps`` found half its feed points on no strap, because each
   bump bundle has 3 of its 6 straps on M8 and M9.

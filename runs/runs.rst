@@ -110,4 +110,5 @@ Records of the runs that decided something:
   ``ee97c95``).
 - Run 5: the registered scan bypass in the bank wrappers, against the old
   bypass in the same flow.
-- Run 6: power and IR drop on the routed engine, under both loads.
+- Run 6: power and IR drop on the routed engine, under both loads, and a
+  second pass with the macros at their estimate alone.
