@@ -138,9 +138,12 @@ run.
 Left open:
 
 - The grid, as above. The engine misses its 0.8% by half on both rails.
-- Only the power and ir checks have read the Liberty copies. No timing run
-  has read them yet, so their timing rests on the script's comparison with
-  the kit's files.
+- Of the other checks, only sign-off's macros check has read the register
+  file's copy, and found its pins equal to the LEF's
+  (``liberty/fakeregfile_64x64``, 0 differences, ``--only macros`` on the
+  same database). No timing run has read the copies yet, so their timing
+  rests on the script's comparison with the kit's files, and the SRAM's copy
+  has been read by no check.
 - The cluster, which is only placed, so its power and ir checks were not
   run. ``make bumps`` found half its feed points on no strap, because each
   bump bundle has 3 of its 6 straps on M8 and M9.
