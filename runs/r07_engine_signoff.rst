@@ -61,7 +61,9 @@ Open items
   maximum of at least 0.4898 ns (72% of the period).
 - ir. 1.92% on VDD (13.5 mV at ``u_store.u_bank3_0.u_macro``) and 1.28% on
   VSS, against 0.8%. The power is 183.1 mW at TT, of which 129.5 mW is in the
-  register files (estimate, typical-only views).
+  register files (estimate, typical-only views). These settings still counted
+  the kit's register-file power beside the specification's 1.2 mW a macro;
+  the second pass of run 6 takes the estimate alone.
 - gatesim. Every run failed at 2 ns from every start, on the arbiter's
   row-check assertion in the top's RTL, before reset had acted. With the
   testbench of commit ``0119756``, whose assertions wait for the first reset,
