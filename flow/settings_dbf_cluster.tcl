@@ -114,7 +114,7 @@ set repair_hold_margin 5
 # ROUTE
 # The arbiter's buses cross the SRAM band on M4 to M7, where a quarter held
 # back left 30,633 tracks of overflow after the router's rounds, and a tenth
-# left 1,663 on the same tree (run 6).
+# left 1,663 on the same tree (run 8).
 set route_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 set antenna_diode   ""
 

@@ -98,8 +98,17 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 48 congested gcells after repair
      - 0
      - 15,223, 63% utilization
-
-   * - 6
+   * - 7
+     - c266cc4
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - -12.8 (sign-off, SS)
+     - -27.7 (sign-off, SS)
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's deck and router check)
+     - 11,321, 63.2% utilization
+   * - 8
      - ebc0d23
      - dbf_engine
      - ECO on the routed layout, GDS
@@ -109,7 +118,7 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 67 gcell edges over the adjusted capacity, all with free tracks
      - 0
      - 15,318, 64% utilization
-   * - 6
+   * - 8
      - ebc0d23
      - dbf_cluster
      - global route, stopped with overflow
@@ -131,6 +140,9 @@ Records of the runs that decided something:
   ``ee97c95``).
 - Run 5: the registered scan bypass in the bank wrappers, against the old
   bypass in the same flow.
-- Run 6: the extracted wires handed to the timer, early clocks and a band
-  for the pixel input registers, and the top's H trunk (flow of commit
-  ``d17e5d0``).
+- Run 6: power and IR drop on the routed engine, under both loads, and a
+  second pass with the macros at their estimate alone.
+- Run 7: the first whole sign-off of the routed engine.
+- Run 8: the extracted wires handed to the timer, early clocks and a band
+  for the pixel input registers, and the top's H trunk to global route
+  (flow of commits ``d17e5d0`` to ``eef16f7``).

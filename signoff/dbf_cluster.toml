@@ -1,5 +1,11 @@
-include = "signoff/dbf_cluster.limits.toml"
+include = ["signoff/dbf_cluster.limits.toml", "signoff/dbf_cluster_bumps.toml", "signoff/load_$load.toml"]
 design = "design.json"
+
+# The power load is a variant. For the BIST load, -D load=bist and the
+# engine's own BIST run in engine_report.
+[vars]
+load = "filter"
+engine_report = "build/signoff/dbf_engine"
 
 [files]
 synth = "build/dbf_cluster/synth.v"
@@ -7,19 +13,25 @@ def = "build/dbf_cluster/final.def"
 gds = "build/dbf_cluster/final.gds"
 
 # MACROS
+# Both memories use the kit's Liberty without its power (make macro-views),
+# as in the engine, because power.macro_mw gives the whole macro. The kit's
+# SRAM view charges 1.345 pJ on each edge of its clock, about 4 mW a macro.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+lib = "build/macro_views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib = "build/macro_views/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "dbf_engine"
 lef = "build/dbf_engine/dbf_engine.lef"
 gds = "build/dbf_engine/final.gds"
 lib = { slow = "build/dbf_engine/dbf_engine_ss.lib", typical = "build/dbf_engine/dbf_engine_tt.lib", fast = "build/dbf_engine/dbf_engine_ff.lib" }
+report = "$engine_report/report.json"
 
 # MODES
 [[mode]]
@@ -41,6 +53,16 @@ sdc = ["constraints/dbf_cluster_bist.sdc"]
 [[mode]]
 name = "jtag"
 sdc = ["constraints/dbf_cluster_jtag.sdc"]
+
+# POWER
+# Power and drop are taken at SS (0.63 V, 100 C), as in the engine, and its
+# comment gives the reason and the load margin. The bump feed points come from
+# the included list. Each engine copy counts with the power of its own run,
+# register files included.
+[power]
+mode = "func"
+corner = "SS"
+macro_mw.fakeram_256x128 = 2.5
 
 # SCAN
 [[inserted]]

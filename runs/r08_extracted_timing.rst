@@ -1,4 +1,4 @@
-Run 6: extracted wires in the timer, early pixel input clocks, the top's trunk
+Run 8: extracted wires in the timer, early pixel input clocks, the top's trunk
 ==============================================================================
 
 The final, ECO and view stages of the engine extracted the routed wires but
@@ -122,6 +122,16 @@ repair had sized up, for example::
      - not measured
      - 209.8 / 125.8
 
+Run 7, sign-off on the layout of commit ``c266cc4`` (this flow before the
+band and the tap change), read setup -12.8 ps at SS on ``pix_data[49]``, whose
+register the placer had drawn south, pixel registers up to 48.1 ps ahead of
+the mean at SS against 34 ps, 96.7 ps of clock slew at TT behind the group
+buffers against 60 ps, and a pixel hold budget of 10 ps where the sign-off
+configuration allows none. The band and the taps one or two levels up answer
+the first two. After the ECO of this run every group buffer is a BUFx8 or a
+BUFx12f, but the tree stage may still pick a slow one, and the configuration
+does not yet follow the plan's hold budget.
+
 The project's physical check on the ECO database passed the clock tree,
 the hold buffers (2.31%) and the skew (48.7 ps over 14,404 flops, limit 60),
 and failed the utilization: 63.8% against 57% to 61%. Placement ends at 60%,
@@ -238,5 +248,5 @@ Not run on the cluster: detailed routing, fill, extraction, the GDS merge,
 the ECO and every sign-off check. The engine's whole sign-off run was not
 started.
 
-.. image:: dbf_engine_routed_r06.png
-   :alt: run 6, dbf_engine after the ECO (cells only, drawn by flow/picture.py from final.def)
+.. image:: dbf_engine_routed_r08.png
+   :alt: run 8, dbf_engine after the ECO (cells only, drawn by flow/picture.py from final.def)
