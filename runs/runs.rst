@@ -108,6 +108,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 0
      - 0 (sign-off's deck and router check)
      - 11,321, 63.2% utilization
+   * - 8
+     - ebc0d23
+     - dbf_engine
+     - ECO on the routed layout, GDS
+     - +0.1
+     - 0
+     - -1.5 (FF)
+     - 67 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 15,318, 64% utilization
+   * - 8
+     - ebc0d23
+     - dbf_cluster
+     - global route, stopped with overflow
+     - -9.9 (tree)
+     - -671 (tree)
+     - -17.9 (tree)
+     - 9,487 tracks on 7,723 gcell edges
+     - not run
+     - top only, 51% utilization
 
 Records of the runs that decided something:
 
@@ -123,3 +143,6 @@ Records of the runs that decided something:
 - Run 6: power and IR drop on the routed engine, under both loads, and a
   second pass with the macros at their estimate alone.
 - Run 7: the first whole sign-off of the routed engine.
+- Run 8: the extracted wires handed to the timer, early clocks and a band
+  for the pixel input registers, and the top's H trunk to global route
+  (flow of commits ``d17e5d0`` to ``eef16f7``).

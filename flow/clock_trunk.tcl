@@ -1,0 +1,212 @@
+# One buffer of the trunk at x, y in microns, driven from a net; returns the
+# net that it drives.
+proc trunk_buffer {block master name x y input} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_cell $block $master $name $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] inst output
+  [$inst findITerm A] connect $input
+  return $output
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# H trunk from the clock port to one leaf beside each partition's clock pin.
+# The root climbs from the port to the bar, which runs bar_drop um under the
+# partitions; the bar is split at the die's middle and again between each
+# pair, with a repeater halfway along every long piece. Each leaf then drives
+# its partition's pin and the sinks of its quarter of the die, on which the
+# tree is built. Returns the trunk nets and the leaf nets from west to east.
+proc build_clock_trunk {block port partitions pin_name bar_drop master} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+  set pins {}
+  set south {}
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    lappend south [[$inst getBBox] yMin]
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] ne $root} {
+      error "$name/$pin_name is not on the $port net"
+    }
+    lappend pins [list [pin_x $iterm] $iterm]
+  }
+  set pins [lsort -real -index 0 $pins]
+  if {[llength $pins] != 4} {
+    error "the trunk needs four partitions, found [llength $pins]"
+  }
+  set bar_y [expr {[tcl::mathfunc::min {*}$south] / double($dbu) - $bar_drop}]
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set middle [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}]
+  set west [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set east [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]
+
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+
+  # Root and bar
+  set net [trunk_buffer $block $master clock_trunk_root $port_x [expr {$port_y + 1.0}] $root]
+  set net [trunk_buffer $block $master clock_trunk_rise $port_x [expr {$bar_y / 2}] $net]
+  set centre [trunk_buffer $block $master clock_trunk_centre $middle $bar_y $net]
+  set trunk_nets [list clock_trunk_root clock_trunk_rise clock_trunk_centre]
+  set halves {}
+  foreach side {west east} x [list $west $east] {
+    set net [trunk_buffer $block $master clock_trunk_${side}_bar [expr {($middle + $x) / 2}] $bar_y $centre]
+    lappend halves [trunk_buffer $block $master clock_trunk_$side $x $bar_y $net]
+    lappend trunk_nets clock_trunk_${side}_bar clock_trunk_$side
+  }
+
+  # Leaves
+  set leaves {}
+  foreach pin $pins index {0 1 2 3} {
+    set half [lindex $halves [expr {$index / 2}]]
+    lappend leaves [trunk_buffer $block $master clock_leaf_$index [lindex $pin 0] $bar_y $half]
+  }
+
+  # Sinks to the leaf of their quarter
+  set bounds [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $middle \
+    [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]]
+  foreach iterm $sinks {
+    set quarter 0
+    set x [pin_x $iterm]
+    foreach bound $bounds {
+      if {$x > $bound} {
+        incr quarter
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $leaves $quarter]
+  }
+  puts "clock trunk: [llength $sinks] sinks on four leaves"
+  return [list $trunk_nets $leaves]
+}
+
+# Clock nets that a gate or an inverter drives, below the given nets. The
+# TAP's falling-edge registers hang on an inverter, and an unlisted net gets
+# no tree.
+proc clock_nets_below {nets} {
+  set found {}
+  set queue $nets
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[string match INV* $master] || [string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL" && $output ni $found} {
+        lappend found $output
+        lappend queue $output
+      }
+    }
+  }
+  return $found
+}
+
+# A partition's mean register clock arrival from its clock pin, as its
+# routed views give it.
+proc read_insertion {file} {
+  set in [open $file]
+  set words [split [string trim [read $in]]]
+  close $in
+  if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
+    error "no insertion delay in $file"
+  }
+  return [lindex $words 1]
+}
+
+# Each partition's registers, its pin arrival plus its insertion delay,
+# against the mean arrival at the level's own registers.
+proc report_clock_balance {partitions pin_name insertions file} {
+  set out [open $file w]
+  puts $out [format "%-12s %6s %8s %9s %8s %8s" partition corner pin_ps insertion engine top_mean]
+  dict for {corner insertion_file} $insertions {
+    set insertion [read_insertion $insertion_file]
+    set mean [mean_clock_arrival clk $corner]
+    foreach name $partitions {
+      set arrival [clock_arrival [get_pins $name/$pin_name] $corner]
+      puts $out [format "%-12s %6s %8.1f %9.1f %8.1f %8.1f" $name $corner $arrival $insertion \
+        [expr {$arrival + $insertion}] $mean]
+    }
+  }
+  close $out
+}
+
+# The tree balances the top's registers to the latest register of each
+# partition, which lies 20 to 60 ps after their mean. A chain of buffers at
+# each partition's clock pin then brings the mean of its registers onto the
+# mean of the top's, at both corners as nearly as the cells allow.
+proc delay_partition_clocks {block partitions pin_name insertions masters most} {
+  set means [dict map {corner file} $insertions {mean_clock_arrival clk $corner}]
+  set delays [dict map {corner file} $insertions {read_insertion $file}]
+  set report {}
+  foreach name $partitions {
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    set pin [get_pins $name/$pin_name]
+    set source [$iterm getNet]
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    foreach master $masters {
+      set chain {}
+      for {set count 0} {$count <= $most} {incr count} {
+        if {$count > 0} {
+          set chain [grow_clock_chain $block $iterm $source $chain $master $name $x $y]
+        }
+        estimate_parasitics -placement
+        set offsets [lmap corner [dict keys $means] {
+          expr {[dict get $means $corner] - [clock_arrival $pin $corner] - [dict get $delays $corner]}}]
+        set miss [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $master $count $offsets]
+        }
+      }
+      remove_clock_chain $iterm $source $chain
+    }
+    lassign $best miss master count offsets
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+      set chain [grow_clock_chain $block $iterm $source $chain $master $name $x $y]
+    }
+    lappend report [format "%s %d x %s, top mean minus registers %s ps" $name $count $master \
+      [join [lmap offset $offsets {format %.1f $offset}] " / "]]
+  }
+  estimate_parasitics -placement
+  return $report
+}
+
+# One more buffer between a pin and its clock source; returns the chain of
+# {cell net} pairs from the source.
+proc grow_clock_chain {block iterm source chain master name x y} {
+  set index [llength $chain]
+  lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_$index $x $y] cell net
+  $iterm disconnect
+  [$cell findITerm A] connect [expr {$index == 0 ? $source : [lindex $chain end 1]}]
+  $iterm connect $net
+  return [concat $chain [list [list $cell $net]]]
+}
+
+proc remove_clock_chain {iterm source chain} {
+  $iterm disconnect
+  $iterm connect $source
+  foreach link $chain {
+    lassign $link cell net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
