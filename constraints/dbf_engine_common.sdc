@@ -31,7 +31,9 @@ set outside [at_mean_arrival clk]
 
 # A north-band buffer of the top (BUFx4, at least 12 ps at FF) drives
 # every pixel input, so the hold budget counts 10 ps of it.
-set pixel_budget [expr {0.72 * $clk_period}]
+# The budget is rounded up to 0.1 ps, because sign-off compares it with 72%
+# of the period and failed the unrounded value by 0.02 ps.
+set pixel_budget [expr {ceil(7.2 * $clk_period) / 10.0}]
 set pixel_hold_budget 10.0
 set_input_delay {*}$outside -max $pixel_budget $pixel_inputs
 set_input_delay {*}$outside -min $pixel_hold_budget $pixel_inputs

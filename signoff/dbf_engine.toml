@@ -40,10 +40,12 @@ sdc = ["constraints/dbf_engine_bist.sdc"]
 # PORT BUDGETS
 # Pixel ports reach the die pins through one buffer in the top's north band,
 # and the other ports meet top registers in the spine.
+# Every pixel input arrives through a north-band buffer of the top, at least
+# 12 ps at FF, so 10 ps of it (1.5% of the period) is the inputs' hold budget.
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func", "shift", "capture", "bist"]
-input_pct = [0.0, 72.0]
+input_pct = [1.5, 72.0]
 output_pct = [0.0, 72.0]
 
 [[timing.port]]
