@@ -921,31 +921,33 @@ Floorplan
 ---------
 
 The outline is derived from the synthesized area by the rules below. The
-figures are those of run 2, which placed the two-unit netlists of commit
-``97f3a17``. Run 1 had placed the four-unit netlists in a 967.7 x 322.4 um die
-with engines of 227.7 x 115.6 um, and the plan's first outline, engines of
-156 x 113 um in a 665 x 222 um die, rested on the estimate of 65,000
-instances. Both are replaced.
+figures are those of run 8, which placed the netlists of commit ``ebc0d23``
+with the registered scan bypass, and they are the outline of the RTL freeze
+(see the README). Run 2 had given engines of 200.448 x 115.560 um in an
+838.080 x 279.180 um die before the bypass added 1,040 flops to each engine.
+Run 1 had placed the four-unit netlists in a 967.7 x 322.4 um die, and the
+plan's first outline, engines of 156 x 113 um in a 665 x 222 um die, rested
+on the estimate of 65,000 instances.
 
 Engine
 ~~~~~~
 
-- Cells. Synthesis gave 8,588 um2 of standard cells, the scan flop swap adds
-  974 um2 and the taps an estimated 125 um2, so 9,687 um2 in all.
+- Cells. Synthesis gave 9,002 um2 of standard cells, the scan flop swap adds
+  1,050 um2 and the taps an estimated 129 um2, so 10,181 um2 in all.
 - Macros. 16 x 8.36 x 28.0 um = 3,745 um2.
-- Core. At 58% utilization, (9,687 + 3,745) / 0.58 = 23,159 um2.
+- Core. At 58% utilization, (10,181 + 3,745) / 0.58 = 24,010 um2.
 - Height. The 16 macros stand in four columns of four, 4 x 28.0 = 112 um. A
   2.16 um band of rows under them takes the scan pins and a 1.08 um band
   lies above them, and the sum is rounded up to an even number of rows, so
   the engine is 115.560 um high.
-- Width. 23,159 / 115.56 = 200.41 um, rounded up to four sites, so the
-  engine is 200.448 x 115.560 um at 58.0%.
+- Width. 24,010 / 115.56 = 207.77 um, rounded up to four sites, so the
+  engine is 207.792 x 115.560 um at 58.0%.
 
 Two macro columns stand near the west edge and two near the east edge. West
 macros are flipped (MY) so that all pin edges face the centre. A bank is the
 two macros stacked in one column. A 12 um channel between the outer and inner
 column of each side holds the outer macros' bank registers and wrappers. The
-four columns and two channels take 57.4 um, which leaves about 143 um in the
+four columns and two channels take 57.4 um, which leaves about 150 um in the
 centre for the crossbars and filter units. ``eng_input`` runs under the north
 edge, and ``eng_output`` and the above-row client run along the south edge.
 
@@ -963,11 +965,11 @@ Cluster
   it, because sign-off wants a buffer at every switching port and no top
   layer but M7 crosses an engine.
 - Engine row. Engines are placed on a 1.728 um pitch common to the sites and
-  the M4 to M7 tracks. The channel is the largest multiple of that pitch
-  under 10 um, 8.640 um, so four engines of 200.448 um with three channels
-  take 827.712 um. Their lower edge is at y = 155.52 um.
+  the M4 to M7 tracks. The engine pitch is the largest multiple of it within
+  the engine width plus 10 um, 217.728 um, so the channels are 9.936 um and
+  the row takes 4 x 207.792 + 3 x 9.936 = 860.976 um.
 - Spine. The SRAM band holds the 16 SRAMs as eight back-to-back pairs with
-  10 um pin channels, at y = 41.28 to 125.28 um. Every engine reaches every
+  10 um pin channels, at y = 58.56 to 142.56 um. Every engine reaches every
   SRAM through the arbiter, so the pairs are packed about the die's middle,
   four on each side of a 51.84 um gap that holds the arbiter's registers
   (two pin channels and the arbiter region). The farthest pin channel then
@@ -979,10 +981,14 @@ Cluster
 - Gap. A 30.24 um band between the engines and the SRAM band holds the
   spine logic that serves the engines' south pins and its wiring. A first
   trial global route with a 4.3 um gap overflowed 4,894 edges.
-- Die. The height is 155.52 + 115.56 + 8.1 = 279.18 um, and a 3:1 outline
-  rounded up to the 1.728 um pitch gives 838.080 um of width, 5.184 um beyond
-  the engine row at each end. The die is 838.080 x 279.180 um (3.00:1),
-  0.234 mm2.
+- Die. The row with at least 5 um to each side edge needs 870.98 um, and a
+  3:1 outline of that width is 290.3 um high. The engines' lower edge is
+  placed on the 8.64 um grid at y = 172.80 um, the first step that gives
+  that height, so the height is 172.80 + 115.56 + 8.1 = 296.46 um and the
+  3:1 width, rounded up to the 1.728 um pitch, is 889.920 um. The row then
+  starts 13.824 um from the west edge and ends 15.120 um from the east edge,
+  and the band under the SRAMs is 58.56 um high. The die is 889.920 x
+  296.460 um (3.00:1), 0.264 mm2.
 
 Layers, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~
