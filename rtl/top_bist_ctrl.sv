@@ -32,8 +32,12 @@ module top_bist_ctrl (
   logic start_seen;
   logic start;
 
+  // The synchronizer and start_seen both reset to 1, so that a request still
+  // high when clk leaves reset is acknowledged without starting a run. With
+  // the synchronizer at 0, start_seen fell on the first edge after reset and
+  // the request then started a run.
   dbf_sync2 #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_start_sync (
     .clk (clk),
     .rst (rst),
@@ -41,8 +45,6 @@ module top_bist_ctrl (
     .q   (start_req_sync)
   );
 
-  // start_seen resets to 1 so that a request still high from before a clk
-  // reset is acknowledged without starting a run.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_seen <= 1'b1;
