@@ -7,7 +7,7 @@ plan as it then stood, with what changed. Rows R10 to R13 come from a second
 review of the plan. Rows R14 to R17 are faults that the first synthesis, the
 first placement (run 1) and the testbenches showed once design work had
 begun, and R18 one that the first sign-off run on the routed engine showed
-(run 4).
+(run 4). R19 came from sign-off's netlist simulation from random state.
 
 Bench runs are named by their plusarg. Every run named here exists and all of
 them pass at commit ``27d4082``. Both protocol models exist and pass under
@@ -219,3 +219,17 @@ marked planned.
        write and read registers stand together in the pair stage.
      - the wrappers' unit bench, capture-mode setup in sign-off (run 5 has
        the flow's timing only)
+   * - R19
+     - From one random start (sign-off's netlist simulation, seed 1) the
+       TAP's ``bist_start_req`` came up at 1 and kept it until the first
+       falling ``tck`` edge with ``trst_n`` low. The BIST start synchronizer
+       reset to 0, so ``start_seen`` fell on the first ``clk`` edge after
+       reset and the request started a run. ``STATUS`` then read 0x1F after
+       ``rst_n`` and every traffic run lost its pairs. The same happens to
+       a request made just before ``rst_n``.
+     - high
+     - The start synchronizer resets to 1 like ``start_seen``, so a request
+       still high when ``clk`` leaves reset is acknowledged without a run
+       (Dillon-DBF interface, TAP).
+     - bench run ``rst_tap`` (a start whose Update-DR falls inside a short
+       ``rst_n`` pulse), every bench run from random state

@@ -356,6 +356,12 @@ is under way every ``pix<e>_ready`` is low. A run should only be started while
 the cluster is idle and ``CTRL.enable`` is 0; it leaves the block stores and
 the above-row store with undefined contents, so a new picture must follow.
 
+A start request that is still high when the ``clk`` domain leaves reset is
+acknowledged without a run. This holds for a request made while ``rst_n`` is
+asserted and for one left high by TAP registers that have not yet been reset,
+so after ``rst_n`` no run is under way until the next Update-DR with
+``start`` set.
+
 Resets
 ------
 
