@@ -723,6 +723,29 @@ module dbf_cluster_tb;
     if (status[81:2] !== expected) fail($sformatf("%s: fail flags %h, expected %h", what, status[81:2], expected));
   endtask
 
+  // A start request still high when the clk domain leaves reset must be
+  // acknowledged without a run. rst_n falls 3 ns before the Update-DR edge, so
+  // the clk side is in reset when the request rises, and rises again about
+  // 20 ns before the acknowledge can reach the TAP.
+  task automatic bist_start_across_reset();
+    bit unused;
+    logic [81:0] status;
+    tap_ir(IR_BIST_CTRL);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int n = 0; n < 9; n++) tap_step(n == 8, n == 0, unused);
+    tap_step(1, 0, unused);
+    #7.0;
+    rst_n = 1'b0;
+    tap_step(0, 0, unused);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    ahb_expect(REG_STATUS, 32'h0000_0010, 32'h0, "STATUS after a start across rst_n");
+    bist_status(status);
+    if (status[1:0] !== 2'b00) fail($sformatf("start across rst_n: status %b, expected neither running nor done", status[1:0]));
+  endtask
+
   bit bist_window;
   always @(posedge clk) begin
     if (bist_window && pix_ready !== 4'b0) fail($sformatf("pix_ready %b during a BIST run", pix_ready));
@@ -1184,6 +1207,11 @@ module dbf_cluster_tb;
       bist_start(0, 0);
       bist_window = 1;
       bist_finish(0, 0, "clean BIST after trst_n");
+      bist_window = 0;
+      bist_start_across_reset();
+      bist_start(0, 0);
+      bist_window = 1;
+      bist_finish(0, 0, "clean BIST after a start across rst_n");
       bist_window = 0;
       return;
     end
