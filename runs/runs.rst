@@ -129,6 +129,12 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not run
      - top only, 51% utilization
 
+RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
+were the registered scan bypass of run 5 and the BIST start fix that the
+gate-level runs of run 7 called for. That fix touched only the top, so the
+engine netlist and the outline of run 8 (the plan's Floorplan section) stand
+for the frozen RTL.
+
 Records of the runs that decided something:
 
 - Run 1: first placement of both levels.

@@ -8,30 +8,40 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Placed cluster](runs/dbf_cluster_placed.png)
+![Routed engine, run 8](runs/dbf_engine_routed_r08.png)
 
-The design is **not signed off**. Both levels are placed and meet the period
-at placement; clock trees, routing, GDS and the sign-off command's whole run
-are still to come.
+The design is **not signed off**. The engine is routed to GDS and has had one
+whole sign-off run (run 7), whose open items are the pixel inputs' timing and
+clocks, static IR drop and a gate-level run from one random start. The
+cluster is placed, has its clock tree and stops at global route with
+overflow, so its routing, GDS and whole sign-off run are still to come.
+
+RTL freeze is declared at commit `7833dd7`, the fix of the BIST start request that gate-level runs from random state found after the first whole engine sign-off. The outline that it
+gives is derived in the plan (Floorplan): engines of 207.792 x 115.560 um in
+an 889.920 x 296.460 um die. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 680.3 ps at SS, 0.63 V, 100 C | placed WNS +11.5 ps (engine), +22.2 ps (cluster), before clock trees | run 3, commit e92a448 |
-| throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | bench run workload, commit e92a448 |
+| core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
+| core clock, engine (later layout) | | flow timer +0.1 ps setup at SS, -1.5 ps hold at FF (6 pixel ends) | run 8, commit d17e5d0 |
+| core clock, cluster | | flow timer after the clock tree: setup -9.9 ps at SS, hold -17.9 ps at SS and -16.8 ps at FF | run 8, commit 844f99a |
+| throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the placed gate netlists (24,549 in the RTL bench) | `make check-bist-gate` on the run 2 layouts |
 | cluster size | nearest 285,000 placed instances | 380,714 placed instances at the smallest allowed `FILTER_UNITS` (2); 276,241 synthesized cells | run 3 |
-| engine utilization | 58% | 58.0% at floorplan, 60.2% placed | run 3 |
-| outline | 3:1 | 838.1 x 279.2 um, 3.00:1 | run 2 |
-| SLVT | 28% of cells or fewer | 10.7% (engine), 9.9% (top) | run 3 |
+| engine utilization | 58% | 58.0% at floorplan, 63.2% routed | run 7 |
+| outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
+| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: not routed (global route overflow) | run 7, run 8 |
+| SLVT | 28% of cells or fewer | 10.8% (engine), 9.9% (top) | run 8, run 3 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
-| mutants | 85% of 30, 70% of 20 in control | 23 of 30, 17 of 20; by a trace of the RTL, the 10 survivors change no port | sign-off mutants on commit f61f2d2 |
-| line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | sign-off coverage on commit f61f2d2 |
-| clock skew | 60 ps in a partition, 120 ps across | not measured (no clock tree yet) | |
-| hold buffers | under 7% of cell area | not measured | |
-| static IR drop | 0.8% engine, 1.6% top | not measured | |
+| mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 23 of 30, 17 of 20 | run 7; sign-off mutants on commit f61f2d2 |
+| line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
+| clock skew | 60 ps in a partition, 120 ps across | engine 65.6 ps (sign-off, extracted); cluster not measured | run 7 |
+| hold buffers | under 7% of cell area | engine 2.3% | run 8 |
+| static IR drop | 0.8% engine, 1.6% top | engine 1.24% VDD, 1.19% VSS (estimate, macros at the specification's power); cluster not run | run 6, second pass |
 
 The runs are recorded in `runs/`.
 
@@ -49,8 +59,10 @@ The runs are recorded in `runs/`.
 | `make check-floorplan-dbf_engine`, `make check-floorplan-dbf_cluster` | the floorplan and scan targets of each level |
 | `make check-gate`, `make check-gate-negative` | scan shift, unknown outputs after reset and BIST through the TAP on the layout's netlists, and each on a bad input |
 | `make gate-engine`, `make gate-cluster`, `make gate-negative` | the flow's own gate on each level's last database (constraints, placement, supply, routing, router DRC and slack against the pending list), and its bad inputs |
+| `make clock-engine`, `make route-engine`, `make final-engine`, and the same for `cluster` | clock tree, global and detailed routing, and the final stage with fill, extraction, GDS, the ECO and (for the engine) its abstracts |
+| `make macro-views`, `make ir`, `make ir-engine-bist` | the macros' Liberty copies at the specification's power, and sign-off's power and IR checks under each load |
 | `make check-physical` | clock skew, utilization, hold buffers and flat timing (needs the clock tree and routed parasitics) |
-| `make signoff` | the whole sign-off at both levels |
+| `make signoff` | the whole sign-off at both levels, then the project's own checks |
 | `bash .ci/run` | what CI runs on every landing |
 
 The test command is `make test`. The project needs the machine's `signoff`
@@ -71,10 +83,18 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures. The main ones are
-the clock trees, routing, GDS and every sign-off check that reads the final
-layout. The mutation score is below its bar (23 of 30 caught, 26 needed),
-and by a trace of the RTL the seven survivors of that draw change no port
-(Dillon-DBF project checks, Mutant survivors), so no test can raise it.
-Placed slack moves by tens of picoseconds between placements of the same top
-RTL (see run 3), so the timing margin after the clock tree is not yet known.
+Open items stand in `signoff/pending` with their figures. The main ones are:
+
+- the cluster's global route, which overflows in the channel between
+  engines 1 and 2, and everything after it at the top (routing, GDS, the
+  whole sign-off run, flat timing and the cluster's IR drop);
+- the engine's pixel inputs (setup, hold at FF, port skew and clock slew of
+  their early clocks) and its utilization after routing (63.2%);
+- static IR drop in the engine, which the plan traces to the row ends beside
+  the inner west macro column;
+- the gate-level runs from one random start (see the plan's reset rules);
+- the cluster's mutation score, 23 of 30 against 26. By a trace of the RTL,
+  six of the seven survivors over all modules change nothing that a port
+  shows and one only delays a beat (Dillon-DBF project checks, Mutant
+  survivors), and the command could not try the proofs that would replace
+  them.
