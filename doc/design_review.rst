@@ -152,7 +152,9 @@ marked planned.
      - In test mode each macro's read data comes from scan flops through a
        bypass mux in its wrapper. The mux delay is counted in the RD and
        above-row read budgets. See R15 for the source of the bypass data.
-     - the wrappers' unit bench, sign-off's capture-mode timing (planned)
+     - the wrappers' unit bench, sign-off's capture-mode timing (run 7: the
+       bypass paths meet setup, and only the pixel inputs miss, as in
+       functional mode)
    * - R13
      - ``hresetn`` may be asserted asynchronously. Falling inside the setup
        window of an ``hclk`` edge, it cleared the address of a register
