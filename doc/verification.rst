@@ -429,6 +429,13 @@ idle flag) and control mutants 93 and 97 are now caught, so 22 and 15 became
 23 and 17. The run was repeated on commit ``098b2a7``, whose RTL and bench
 are the same, and gave the same verdict for every mutant in 1,465 s.
 
+The CI run on commit ``7ce656d``, after the registered scan bypass, drew
+again where the RTL had changed. It caught 22 of 30 and 17 of 20, with the
+same survivors but one. The new survivor (29) inverts the clock of an
+engine's bypass clock gate. It is a test gap, not an equivalent mutant: the
+bypass loads only in scan mode, and no bench run drives ``test_mode``, so a
+capture-mode check of the read bypass is still to be written.
+
 We traced each of the ten survivors through the RTL. None of them changes
 what the ports show under any input that the interface allows, so no test
 can catch them, and the draw over all modules cannot reach its bar on this

@@ -37,7 +37,7 @@ a review or a failing test.
 | routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: not routed (global route overflow) | run 7, run 8 |
 | SLVT | 28% of cells or fewer | 10.8% (engine), 9.9% (top) | run 8, run 3 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
-| mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 23 of 30, 17 of 20 | run 7; sign-off mutants on commit f61f2d2 |
+| mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; CI run on commit 7ce656d |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
 | clock skew | 60 ps in a partition, 120 ps across | engine 65.6 ps (sign-off, extracted); cluster not measured | run 7 |
 | hold buffers | under 7% of cell area | engine 2.3% | run 8 |
@@ -93,8 +93,9 @@ Open items stand in `signoff/pending` with their figures. The main ones are:
 - static IR drop in the engine, which the plan traces to the row ends beside
   the inner west macro column;
 - the gate-level runs from one random start (see the plan's reset rules);
-- the cluster's mutation score, 23 of 30 against 26. By a trace of the RTL,
-  six of the seven survivors over all modules change nothing that a port
-  shows and one only delays a beat (Dillon-DBF project checks, Mutant
-  survivors), and the command could not try the proofs that would replace
-  them.
+- the cluster's mutation score, 22 of 30 against 26. One survivor, in the
+  clock gate of the engines' scan bypass, needs a capture-mode bench check.
+  By a trace of the RTL, six of the other seven survivors over all modules
+  change nothing that a port shows and one only delays a beat (Dillon-DBF
+  project checks, Mutant survivors), and the command could not try the
+  proofs that would replace them.
