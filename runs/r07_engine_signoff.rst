@@ -70,6 +70,10 @@ Open items
   4 of 24 items pass (a separate ``--only gatesim`` run): the runs from seed
   2, seed 3 and all ones pass, and from seed 1 every run fails with STATUS
   reading 0x1F after reset (BIST running), so some state survives reset.
+  The cause was the BIST start synchronizer, which reset to 0 while the
+  TAP's request could still be high, so a run started after the clk reset.
+  With the fix of commit ``592930c`` the gatesim check on an engine rebuilt
+  at commit ``136c376`` passed 48 of 48 runs on each netlist.
 - record. ``runs/signoff.csv`` needs a run with ``--record``.
 
 Passed

@@ -12,12 +12,15 @@ bit in the standard's macroblock order.
 
 The design is **not signed off**. The engine is routed to GDS and has had one
 whole sign-off run (run 7), whose open items are the pixel inputs' timing and
-clocks, static IR drop and a gate-level run from one random start. The
+clocks and static IR drop. The gate-level runs from random state that it
+failed pass since the BIST start fix (sign-off's gatesim check on an engine
+rebuilt at commit 136c376, 48 of 48 runs on each netlist). The
 cluster is placed, has its clock tree and stops at global route with
 overflow, so its routing, GDS and whole sign-off run are still to come.
 
-RTL freeze is declared at commit `7833dd7`, the fix of the BIST start request that gate-level runs from random state found after the first whole engine sign-off. The outline that it
-gives is derived in the plan (Floorplan): engines of 207.792 x 115.560 um in
+RTL freeze is declared at commit `7833dd7`, after the fix of the BIST start
+request that gate-level runs from random state found in the first whole
+engine sign-off. The outline that it gives is derived in the plan (Floorplan): engines of 207.792 x 115.560 um in
 an 889.920 x 296.460 um die. Later RTL changes need a reason from a report,
 a review or a failing test.
 
@@ -92,7 +95,9 @@ Open items stand in `signoff/pending` with their figures. The main ones are:
   their early clocks) and its utilization after routing (63.2%);
 - static IR drop in the engine, which the plan traces to the row ends beside
   the inner west macro column;
-- the gate-level runs from one random start (see the plan's reset rules);
+- the cluster's placed timing, -34.3 ps at SS on an SRAM read into its pair
+  stage before the clock tree gives the SRAMs their early taps (-9.9 ps after
+  the tree, run 8);
 - the cluster's mutation score, 22 of 30 against 26. One survivor, in the
   clock gate of the engines' scan bypass, needs a capture-mode bench check.
   By a trace of the RTL, six of the other seven survivors over all modules
