@@ -33,7 +33,7 @@ a review or a failing test.
 | core clock, cluster | | flow timer after the clock tree: setup -9.9 ps at SS, hold -17.9 ps at SS and -16.8 ps at FF | run 8, commit 844f99a |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
-| BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the placed gate netlists (24,549 in the RTL bench) | `make check-bist-gate` on the run 2 layouts |
+| BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the gate netlists of the routed engine and the placed top (24,549 in the RTL bench) | `make check-bist-gate` in the CI run on commit 7ce656d |
 | cluster size | nearest 285,000 placed instances | 380,714 placed instances at the smallest allowed `FILTER_UNITS` (2); 276,241 synthesized cells | run 3 |
 | engine utilization | 58% | 58.0% at floorplan, 63.2% routed | run 7 |
 | outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
