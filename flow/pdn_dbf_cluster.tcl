@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/taps.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -27,14 +26,19 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $row_pitch -offset
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+
+# Each bundle is one strap set with its net repeated, because straps of
+# separate sets are kept more than 2 um apart (twice the wide-metal spacing)
+# and every other strap at the bundle's 1.28 um gaps would be dropped. The
+# offset is the centre line of the first strap.
 foreach layer {M8 M9} {
   foreach net {VDD VSS} shift {0 0.5} {
-    for {set k 0} {$k < $bundle_straps} {incr k} {
-      add_pdn_stripe -grid core -layer $layer -nets $net -width $bundle_width -pitch $bump_pitch \
-        -offset [expr {$bump_offset + $shift * $bump_pitch + $k * $bundle_step}]
-    }
+    add_pdn_stripe -grid core -layer $layer -nets [lrepeat $bundle_straps $net] -width $bundle_width \
+      -spacing [expr {$bundle_step - $bundle_width}] -pitch $bump_pitch \
+      -offset [expr {$bump_offset + $shift * $bump_pitch + $bundle_width / 2}]
   }
 }
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -57,33 +61,5 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# BUMP SOURCES
-# Each bump is given as points under its pad, on the centre lines of the
-# M9 straps of its own net. VSS bumps sit half a pitch from VDD both ways.
-set die [$block getDieArea]
-set width  [expr {[$die xMax] / double($dbu)}]
-set height [expr {[$die yMax] / double($dbu)}]
-set sources [open $level_dir/bump_sources.toml w]
-puts $sources "\[power\]"
-foreach net {VDD VSS} shift {0 0.5} {
-  set points {}
-  set bumps 0
-  for {set x0 [expr {$bump_offset + $shift * $bump_pitch}]} {$x0 + $bump_pad <= $width} {set x0 [expr {$x0 + $bump_pitch}]} {
-    for {set y0 [expr {$bump_offset + $shift * $bump_pitch}]} {$y0 + $bump_pad <= $height} {set y0 [expr {$y0 + $bump_pitch}]} {
-      incr bumps
-      for {set k 0} {$k < $bundle_straps} {incr k} {
-        set x [expr {$x0 + $k * $bundle_step + $bundle_width / 2}]
-        for {set j 1} {$j <= $bump_points} {incr j} {
-          set y [expr {$y0 + $j * $bump_pad / ($bump_points + 1)}]
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        }
-      }
-    }
-  }
-  puts $sources "# $net: $bumps bumps"
-  puts $sources "sources.$net = \[\n  [join $points ",\n  "]\n\]"
-}
-close $sources
 
 save_stage 2_pdn
