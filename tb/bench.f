@@ -1,1 +1,2 @@
 tb/dbf_cluster_tb.sv
+tb/bypass_check.sv

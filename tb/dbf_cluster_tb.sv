@@ -176,7 +176,7 @@ module dbf_cluster_tb;
   bit hold_release;
   bit wb_pattern;                          // periodic ready pattern, a different period on every port
 
-  // capture mode, with the read bypass of both memory wrappers checked by the binds below
+  // capture mode, and the counts of the read bypass checkers that tb/bypass_check.sv binds
   bit capture_window;
   int bypass_compares;
   int bypass_wrappers [2];                 // bank wrappers and store wrappers that saw moving write data
@@ -1270,7 +1270,8 @@ module dbf_cluster_tb;
 
   // A picture in capture mode (test_mode high, scan_en low), after a reset
   // so that pic_id starts again at 0. Every pair must still leave once on
-  // its port, and the binds check the read data of every memory wrapper.
+  // its port. The read data of the memory wrappers is checked only where
+  // tb/bypass_check.sv is compiled beside the bench.
   task automatic capture_picture();
     #(clk_period_ns * 0.6);
     rst_n = 1'b0;
@@ -1288,8 +1289,9 @@ module dbf_cluster_tb;
     capture_window = 0;
     #(CLK_SKEW);
     test_mode = 1'b0;
-    $display("capture mode: %0d read bypass compares, on %0d bank wrappers and %0d store wrappers with moving write data",
-             bypass_compares, bypass_wrappers[0], bypass_wrappers[1]);
+    if (bypass_compares == 0) $display("capture mode: no read bypass checker bound, so only the pair positions were checked");
+    else $display("capture mode: %0d read bypass compares, on %0d bank wrappers and %0d store wrappers with moving write data",
+                  bypass_compares, bypass_wrappers[0], bypass_wrappers[1]);
   endtask
 
   // MAIN
@@ -1388,54 +1390,3 @@ module dbf_cluster_tb;
 
 endmodule
 
-// READ BYPASS CHECKERS
-// While test_mode is high, the bank wrapper returns a copy of its write data
-// registered at each edge, so its read data after an edge is the write data
-// that the edge sampled, as a macro read would be. The store wrapper passes
-// its write data straight through. A compare counts as moving when the write
-// data changed at the next edge, where a copy taken on the wrong edge or not
-// taken at all would differ. Each wrapper must see such a compare.
-
-module bypass_check #(
-  parameter int WIDTH = 64,
-  parameter bit REGISTERED = 1'b1         // the bank wrapper's copy, else the store wrapper's mux
-) (
-  input logic             clk,
-  input logic             test_mode,
-  input logic [WIDTH-1:0] wdata,
-  input logic [WIDTH-1:0] rdata
-);
-
-  logic [1:0]       mode_before = 2'b00;  // test_mode at the last two edges
-  logic [WIDTH-1:0] wdata_before;
-  logic [WIDTH-1:0] expected;
-  int moving = 0;
-
-  // The copy's clock gate takes test_mode through a register, so the first
-  // copy is loaded at the second edge with test_mode high.
-  always @(posedge clk) begin
-    expected = REGISTERED ? wdata_before : wdata;
-    if (dbf_cluster_tb.capture_window && test_mode && (!REGISTERED || mode_before == 2'b11)) begin
-      dbf_cluster_tb.bypass_compares++;
-      if (wdata !== wdata_before) moving++;
-      if (rdata !== expected) dbf_cluster_tb.fail($sformatf("%m: read data %h in test mode, expected %h", rdata, expected));
-    end
-    mode_before = {mode_before[0], test_mode};
-    wdata_before = wdata;
-  end
-
-  always @(negedge dbf_cluster_tb.capture_window) begin
-    if (moving == 0) dbf_cluster_tb.fail($sformatf("%m: no bypass compare with moving write data in test mode"));
-    else dbf_cluster_tb.bypass_wrappers[REGISTERED ? 0 : 1]++;
-    moving = 0;
-  end
-
-endmodule
-
-bind sram_1r1w_64x64 bypass_check #(.WIDTH(64), .REGISTERED(1'b1)) u_bypass_check (
-  .clk(clk), .test_mode(test_mode), .wdata(wdata), .rdata(rdata)
-);
-
-bind sram_1rw_256x128 bypass_check #(.WIDTH(128), .REGISTERED(1'b0)) u_bypass_check (
-  .clk(clk), .test_mode(test_mode), .wdata(wdata), .rdata(rdata)
-);
