@@ -152,9 +152,9 @@ marked planned.
      - In test mode each macro's read data comes from scan flops through a
        bypass mux in its wrapper. The mux delay is counted in the RD and
        above-row read budgets. See R15 for the source of the bypass data.
-     - the wrappers' unit bench, sign-off's capture-mode timing (run 7: the
-       bypass paths meet setup, and only the pixel inputs miss, as in
-       functional mode)
+     - the wrappers' unit bench, the capture picture of bench run ``bist``,
+       sign-off's capture-mode timing (run 7: the bypass paths meet setup,
+       and only the pixel inputs miss, as in functional mode)
    * - R13
      - ``hresetn`` may be asserted asynchronously. Falling inside the setup
        window of an ``hclk`` edge, it cleared the address of a register
@@ -185,7 +185,7 @@ marked planned.
      - The bypass takes the wrapper's write data, which already comes from
        scan flops, so it adds no flop. R18 gives the engine's wrappers their
        flops back.
-     - the wrappers' unit bench
+     - the wrappers' unit bench, the capture picture of bench run ``bist``
    * - R16
      - A row slot's above-row write pointer came round again to contexts
        held by a stalled writeback port and re-sent their bottom blocks. The
@@ -219,8 +219,8 @@ marked planned.
        as the macro's read data does. This costs 1,040 flops and 2,379 cells
        per engine (run 5). The above-row store keeps the mux, because its
        write and read registers stand together in the pair stage.
-     - the wrappers' unit bench, capture-mode setup in sign-off (run 5 has
-       the flow's timing only)
+     - the wrappers' unit bench, the capture picture of bench run ``bist``,
+       capture-mode setup in sign-off (run 5 has the flow's timing only)
    * - R19
      - From one random start (sign-off's netlist simulation, seed 1) the
        TAP's ``bist_start_req`` came up at 1 and kept it until the first

@@ -8,9 +8,9 @@ through the stitched chains, unknown control outputs after reset, the
 TAP-driven BIST on the gate netlist, and the physical targets that the plan
 gives to a project script. Each one reads the layout of a level as the flow
 left it, so that it runs on the placed databases now and on the final ones
-later, and each has a negative run that must fail. The last two sections
-cover the cluster testbench itself: its line and branch coverage, and why
-the mutants that it does not catch show at no port.
+later, and each has a negative run that must fail. The last three sections
+cover the cluster testbench itself: its runs, its line and branch coverage,
+and the mutants that it does not catch.
 
 A check passes only on a line that says so. A missing file, tool or report
 line, a crash or a time-out fails it, and a script that cannot read its input
@@ -373,20 +373,148 @@ four instances and timed 69,602 ``clk`` flops in 23 s a corner, and failed, as
 it must without a tree or routed parasitics (14,399 drivers without
 parasitics). No result of flat timing stands yet.
 
+Cluster testbench runs
+----------------------
+
+``tb/dbf_cluster_tb.sv`` drives the cluster at its ports. The pixel drivers
+play the cases of ``tests/cases``, which ``model/gen_cases.py`` writes from
+the reference model, in an order that keeps the delivery rules. The
+writeback checker takes every pair exactly once, on the port that the
+interface names, and compares it with the model's pixels. A run that plays
+pictures ends by reading STATUS, PICTURES and MBS over AHB-Lite. A watchdog
+fails a run that makes no transfer for 20,000 ``clk`` cycles. These are the
+twelve runs of ``design.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - a 48 x 16 MB picture with strong filtering on every edge at full rate.
+       It prints ``mb_cycles``, the slowest port's cycles per MB over the
+       middle third of its MBs, and fails above 48 / ``FILTER_UNITS`` + 8.
+       It also gives the window of the filtering power load.
+   * - ``r1``
+     - the pixels and bS of review case R1, where sample (15,3) must read
+       104, and a picture with the same step in the last column of every row
+   * - ``tall``
+     - a 6 x 34 MB picture, taller than the sixteen row slots, with a
+       periodic writeback ready pattern
+   * - ``pictures``
+     - two pictures of different sizes back to back, the second at QP near 0,
+       with pauses before headers, and STATUS.pic_id while the second runs
+   * - ``edges``
+     - 16 pictures from 5 x 1 to 3 x 16 MBs, whose last rows fall in row
+       slots 0 to 13, with input gaps and writeback stalls
+   * - ``slice``
+     - three slices with their own filter offsets, one that does not filter
+       across its boundary and one with filtering off, and bS 0 inside MBs
+   * - ``rst_core``
+     - ``rst_n`` in mid-traffic, with no ready or valid during reset and the
+       first header taken within nine edges of the release, then a reset
+       that exactly one edge samples while the engines take held headers
+   * - ``rst_ahb``
+     - ``hresetn`` in mid-traffic, a write in the first ``hclk`` cycle after
+       its release, and no header taken while ``CTRL.enable`` is 0
+   * - ``rst_tap``
+     - TAP scans through Pause-IR and Pause-DR, ``trst_n`` in the middle of an
+       IR shift during an injected BIST run, and a BIST start that meets
+       ``rst_n``
+   * - ``ahb``
+     - the register map and reset values, other transfer sizes, BUSY, hsel
+       and hready low, and ``clk`` registers while ``rst_n`` is asserted
+   * - ``bist``
+     - BYPASS and unused codes, IDCODE, injected fails on nine macros and a
+       clean run within 50,000 ``clk`` cycles with the window of the BIST
+       load, then a picture in functional mode and one in capture mode
+   * - ``random``
+     - two pictures in random delivery order, with gaps, stalls, long bursts
+       of ready low and pauses
+
+Capture mode
+~~~~~~~~~~~~
+
+The ``bist`` run ends with a reset of the ``clk`` domain while ``test_mode``
+rises, with ``scan_en`` held low, and then plays the 4 x 4 MB picture
+``small`` again. Every pair must leave exactly once on its own port and the
+counters must count the picture, but the pixels are not compared, because in
+test mode every memory read returns write data through the bypass.
+
+``tb/bypass_check.sv`` binds a checker into each memory wrapper, which
+compares the read data at every ``clk`` edge of that picture with what the
+plan gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - instances
+     - read data while ``test_mode`` is high
+   * - ``sram_1r1w_64x64``
+     - 64
+     - the write data that the previous edge sampled, from the third edge
+       with ``test_mode`` high, since the copy's clock gate takes
+       ``test_mode`` through one register
+   * - ``sram_1rw_256x128``
+     - 16
+     - the write data of the same cycle
+
+A compare counts as moving when the write data changes at the next edge,
+where a copy taken on the falling edge or not taken at all would differ.
+Every wrapper must see at least one moving compare, and all 80 must have
+been checked, or the run fails. The run prints the count: 88,080 compares
+in Verilator and 88,320 in the simulator.
+
+The binds are kept out of ``tb/dbf_cluster_tb.sv``, because sign-off runs
+that file as the bench and fails one that reaches inside the design. With
+the binds in it, ``signoff run --only design,bench,coverage`` on commit
+``87da778`` failed ``design`` on ``bench/inside`` and passed the bench and
+coverage. ``make test`` and ``make coverage`` compile both files
+(``tb/bench.f``). Sign-off's own runs of the bench therefore judge only the
+positions of the capture picture, and say so in the line ``capture mode: no
+read bypass checker bound``.
+
+We showed the checkers failing on scratch copies of the RTL and of the
+checker file (not committed), one change each, with the ``bist`` run in
+Verilator on commit ``9ac1549``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch change
+     - result
+   * - the bypass clock gate of every bank wrapper on the inverted clock
+     - fails, 1,414 errors, from the first compare in engine 0
+   * - the same in engine 3, bank 5, low half alone (sign-off's mutant 29)
+     - fails, 25 errors, all in that wrapper
+   * - the bank wrappers' gate enable tied low, so the copy is never loaded
+     - fails, 989 errors
+   * - the store wrappers' bypass mux removed
+     - fails, 234 errors, in the store wrappers
+   * - none, but the store wrappers' bind left out of ``tb/bypass_check.sv``
+     - fails, 64 bank and 0 store wrappers checked
+   * - none (the committed RTL)
+     - passes
+
+With the gate of engine 3, bank 5, low half inverted alone, the 192 pairs of
+the capture picture left with the same pixels as from the committed RTL, so
+no port showed the 25 wrong reads.
+
 Bench coverage
 --------------
 
-``make coverage`` builds the cluster testbench in Verilator with line and
-branch points, runs the twelve runs of ``design.json`` and merges them.
+``make coverage`` builds the cluster testbench and ``tb/bypass_check.sv`` in
+Verilator with line and branch points, runs the twelve runs of
+``design.json`` and merges them.
 ``tb/coverage/report.py`` then counts each module once, whatever its
 parameters, and fails when lines or branches over all modules are under 90%.
 The exclusions in ``tb/coverage/exclusions.toml`` each carry their reason,
 and one that matches no point fails the report as well. They take out the
 constant functions that build the scoreboard's and the output's tables at
 elaboration, one package function that nothing calls, the arms of the
-assertion helpers that are reached only when an assertion fails, two
-conditions on a localparam of each generated edge or pair, and the bank
-wrappers' scan read bypass, which the functional runs hold off.
+assertion helpers that are reached only when an assertion fails, and two
+conditions on a localparam of each generated edge or pair.
 
 ``make coverage-negative`` repeats the report on the ``ahb`` run alone,
 which must fail the bar, and on the merged runs with one added exclusion
@@ -395,26 +523,28 @@ that matches nothing, which must fail for that reason alone.
 .. list-table::
    :header-rows: 1
 
-   * - run, commit ``f61f2d2``
+   * - run, commit ``9ac1549``
      - lines
      - branches
      - time
-   * - ``make coverage`` from an empty ``build/coverage``
-     - 1,706 of 1,706 (100.0%)
-     - 695 of 695 (100.0%)
-     - 167 s to build with 4 jobs, 33 s for the runs and the report
+   * - ``make coverage``
+     - 1,710 of 1,710 (100.0%)
+     - 696 of 696 (100.0%)
+     - 219 s with the build, 4 jobs
    * - sign-off coverage (``--only coverage``), no exclusions
-     - 1,704 of 1,709 (99.7%)
-     - 695 of 698 (99.6%)
-     - 187 s
+     - 1,708 of 1,713 (99.7%)
+     - 696 of 698 (99.7%)
+     - 264 s
    * - ``make coverage-negative``, the ``ahb`` run alone
-     - 1,584 of 1,706 (92.8%)
-     - 554 of 695 (79.7%), fails
-     - 32 s with the merged runs
+     - 1,586 of 1,710 (92.7%)
+     - 554 of 696 (79.6%), fails
+     - under a minute with the merged runs
 
-The five lines and three branches that sign-off finds unreached are the
-assertion helpers of the scoreboard and the scan read bypass, the same points
-that the project's exclusions name.
+The five lines and two branches that sign-off finds unreached are the
+assertion helpers of the scoreboard, which the project's exclusions name.
+The bank wrappers' read bypass, which sign-off found unreached and the
+project excluded on commit ``f61f2d2``, is now reached by the capture
+picture, and its exclusion is gone.
 
 Mutant survivors
 ----------------
