@@ -551,34 +551,57 @@ Mutant survivors
 
 Sign-off's mutants run (``--only mutants``) on commit ``f61f2d2`` caught 23
 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the
-20 in control logic, against 14. It took 1,394 s. The draw is the one that
-the bench of commit ``97f3a17`` met, with its survivors at the same places
-and numbers, except that the writeback stage's mutant moved from bit 131 to
-bit 1 with a change to ``top_head_queue``. Mutant 25 (the above-row store's
-idle flag) and control mutants 93 and 97 are now caught, so 22 and 15 became
-23 and 17. The run was repeated on commit ``098b2a7``, whose RTL and bench
-are the same, and gave the same verdict for every mutant in 1,465 s.
+20 in control logic, against 14. The CI run on commit ``7ce656d``, after the
+registered scan bypass, drew again where the RTL had changed and caught 22
+of 30 and 17 of 20. Its one new survivor (29) inverts the clock of the
+bypass clock gate in engine 3, bank 5, low half, which no run could reach
+while no run drove ``test_mode``.
 
-The CI run on commit ``7ce656d``, after the registered scan bypass, drew
-again where the RTL had changed. It caught 22 of 30 and 17 of 20, with the
-same survivors but one. The new survivor (29) inverts the clock of an
-engine's bypass clock gate. It is a test gap, not an equivalent mutant: the
-bypass loads only in scan mode, and no bench run drives ``test_mode``, so a
-capture-mode check of the read bypass is still to be written.
+The capture picture of the ``bist`` run was written for it. We then ran the
+mutants on commit ``9ac1549`` (``build/signoff/mutants_tb2``, 1,529 s with
+four jobs), and on commit ``87da778``, whose bench still held the binds
+(``build/signoff/mutants_tb``, 1,767 s). Both gave the draw and every verdict
+of the CI run on ``7ce656d``, whose RTL is the same:
 
-We traced each of the ten survivors through the RTL. None of them changes
-what the ports show under any input that the interface allows, so no test
-can catch them, and the draw over all modules cannot reach its bar on this
-design. Sign-off would replace a mutant of this kind once a proof shows that
-no output changes, but its run reported that it did not try, because the
-design is too large.
+.. list-table::
+   :header-rows: 1
+
+   * - mutants run
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+   * - CI, commit ``7ce656d``
+     - 22 of 30
+     - 17 of 20
+   * - commit ``87da778``
+     - 22 of 30
+     - 17 of 20
+   * - commit ``9ac1549``
+     - 22 of 30
+     - 17 of 20
+
+Mutant 29 still survives, although the capture picture fails on an RTL copy
+with that one gate inverted. Sign-off's mutant runs simulate the design as
+one flattened netlist, in which the wrapper is no module, so no checker is
+bound there, and the bench of ``87da778`` printed ``capture mode: 0 read
+bypass compares, on 0 bank wrappers and 0 store wrappers`` in its run of
+that netlist. Only the port checks of the picture meet the mutant, and the
+pixels that it can change in test mode are ones that the interface does not
+define. With that gate inverted in an RTL copy, no pixel of the capture
+picture changed at a port.
+
+We traced each of the other ten survivors through the RTL. None of them
+changes what the ports show under any input that the interface allows, so no
+test can catch them, and the draw over all modules cannot reach its bar on
+this design even with mutant 29 caught. Sign-off would replace a mutant of
+this kind once a proof shows that no output changes, but its runs reported
+that they did not try, because the design is too large.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no port shows it
+     - what the ports show
    * - 4
      - ``eng_input`` of engine 0: entry 3 keeps asking for its low block's
        bank after the block is written
@@ -586,18 +609,18 @@ design is too large.
        such write is granted in the cycle that reports the pair to the
        scoreboard, so it lands before any edge on the block can issue. Only
        the order of input grants can change.
-   * - 8
+   * - 7
      - ``eng_fifo``, the response FIFO of engine 1's above client:
        ``pointer + 1`` stuck at 1
      - With a depth of 2 the store behind the head has one entry, so the
        pointer is always 0 and the sum is never selected.
-   * - 11
+   * - 10
      - ``dbf_engine`` of engine 3: the registered BIST data bit inverted
      - The bit feeds both the written and the expected data, so March C- runs
        on the complement and a fault-free macro passes either way, injected
        runs included. Only the contents left after a run differ, and the
        interface leaves them undefined.
-   * - 18
+   * - 17
      - ``top_head_queue``, writeback stage 1: bit 1 of entry 1 at the head
        select
      - In the design as sign-off reads it, head bit 2 comes from a three-bit
@@ -620,6 +643,14 @@ design is too large.
        cycle earlier, and a write reaches the port only from an engine that
        was busy in the cycle before. Every above-row write of a picture is
        also read by the row below before the picture's last MB is freed.
+   * - 29
+     - bank wrapper, engine 3, bank 5, low half: the clock of the bypass
+       clock gate inverted, so the copy loads on the falling edge
+     - The copy is clocked only while ``test_mode`` is high, so no port shows
+       it in any other mode. In capture mode the bank's reads return the
+       next cycle's write data where that moves (25 reads in the capture
+       picture), and the pixels that leave are not defined there. In an RTL
+       copy with this change no pixel of the capture picture changed.
    * - 100
      - ``eng_output`` of engine 2: a lane may not claim any pair of the
        context whose pair it holds
@@ -638,11 +669,12 @@ design is too large.
 
 Mutants 4 and 100 change only timing, and the workload run gave the same
 cycles per MB on every port with each of them as without (25.80 on the
-slowest). We also ran the mutated bench of that sign-off run by hand: mutants
-4 and 100 on seeds 2 to 4 of the ``workload``, ``random``, ``edges`` and
-``pictures`` runs, and mutants 8, 11, 18, 20, 24, 28, 103 and 106 on seeds 2
-and 5 of ``random`` and ``bist``. Every run passed. This supports the reasons
-above but does not prove them. A bounded check of mutant 8 on the FIFO alone
+slowest). We also ran the mutated bench of the run on commit ``f61f2d2`` by
+hand, in whose draw mutants 7, 10 and 17 had the numbers 8, 11 and 18:
+mutants 4 and 100 on seeds 2 to 4 of the ``workload``, ``random``, ``edges``
+and ``pictures`` runs, and mutants 7, 10, 17, 20, 24, 28, 103 and 106 on
+seeds 2 and 5 of ``random`` and ``bist``. Every run passed. This supports the reasons
+above but does not prove them. A bounded check of mutant 7 on the FIFO alone
 (Yosys's SAT prover, 40 cycles from a zero start, 8 data bits) found no
 difference. Induction did not close there, because it starts from states with
-the pointer at 1, which no run reaches. No proof was run for the other nine.
+the pointer at 1, which no run reaches. No proof was run for the others.

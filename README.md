@@ -40,7 +40,7 @@ a review or a failing test.
 | routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: not routed (global route overflow) | run 7, run 8 |
 | SLVT | 28% of cells or fewer | 10.8% (engine), 9.9% (top) | run 8, run 3 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
-| mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; CI run on commit 7ce656d |
+| mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; mutants run on commit 9ac1549 |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
 | clock skew | 60 ps in a partition, 120 ps across | engine 65.6 ps (sign-off, extracted); cluster not measured | run 7 |
 | hold buffers | under 7% of cell area | engine 2.3% | run 8 |
@@ -52,7 +52,7 @@ The runs are recorded in `runs/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the testbench's twelve runs on the RTL, in the simulator and in Verilator |
+| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator |
 | `make coverage`, `make coverage-negative` | line and branch coverage of the twelve runs, and the report on bad inputs |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make synth-engine`, `make synth-cluster` | synthesis of each level |
@@ -99,8 +99,9 @@ Open items stand in `signoff/pending` with their figures. The main ones are:
   stage before the clock tree gives the SRAMs their early taps (-9.9 ps after
   the tree, run 8);
 - the cluster's mutation score, 22 of 30 against 26. One survivor, in the
-  clock gate of the engines' scan bypass, needs a capture-mode bench check.
-  By a trace of the RTL, six of the other seven survivors over all modules
-  change nothing that a port shows and one only delays a beat (Dillon-DBF
-  project checks, Mutant survivors), and the command could not try the
-  proofs that would replace them.
+  clock gate of an engine's scan bypass, fails the bench's capture-mode
+  checker on the RTL, but sign-off's mutant runs use a flattened netlist in
+  which that checker has no instance. By a trace of the RTL, six of the
+  other seven survivors over all modules change nothing that a port shows
+  and one only delays a beat (Dillon-DBF project checks, Mutant survivors),
+  and the command could not try the proofs that would replace them.
