@@ -176,6 +176,11 @@ module dbf_cluster_tb;
   bit hold_release;
   bit wb_pattern;                          // periodic ready pattern, a different period on every port
 
+  // capture mode, and the counts of the read bypass checkers that tb/bypass_check.sv binds
+  bit capture_window;
+  int bypass_compares;
+  int bypass_wrappers [2];                 // bank wrappers and store wrappers that saw moving write data
+
   // writeback protocol tracking
   bit [3:0] wb_stalled;
   logic [255:0] wb_last_data [4];
@@ -432,7 +437,9 @@ module dbf_cluster_tb;
     received_count++;
     picture_received[pos[25:22]]++;
     last_progress = clk_cycles;
-    if (data !== expected_mem[n][255:0]) begin
+    // In test mode every memory read returns write data through the bypass,
+    // so the pixels are not the filtered ones and only the positions are judged.
+    if (!capture_window && data !== expected_mem[n][255:0]) begin
       fail($sformatf("wb%0d: pair %0d of MB (%0d,%0d) picture %0d differs", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
       if (errors <= 40) $display("  got      %h\n  expected %h", data, expected_mem[n][255:0]);
     end
@@ -1258,6 +1265,33 @@ module dbf_cluster_tb;
     trst_n = 1'b0;
     ahb_write(REG_CTRL, 32'h1);
     play_case("small", 1, 16);
+    capture_picture();
+  endtask
+
+  // A picture in capture mode (test_mode high, scan_en low), after a reset
+  // so that pic_id starts again at 0. Every pair must still leave once on
+  // its port. The read data of the memory wrappers is checked only where
+  // tb/bypass_check.sv is compiled beside the bench.
+  task automatic capture_picture();
+    #(clk_period_ns * 0.6);
+    rst_n = 1'b0;
+    checking = 0;
+    test_mode = 1'b1;
+    repeat (20) @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    repeat (12) @(posedge clk);
+    checking = 1;
+    bypass_compares = 0;
+    bypass_wrappers = '{0, 0};
+    capture_window = 1;
+    play_case("small", 1, 16);
+    capture_window = 0;
+    #(CLK_SKEW);
+    test_mode = 1'b0;
+    if (bypass_compares == 0) $display("capture mode: no read bypass checker bound, so only the pair positions were checked");
+    else $display("capture mode: %0d read bypass compares, on %0d bank wrappers and %0d store wrappers with moving write data",
+                  bypass_compares, bypass_wrappers[0], bypass_wrappers[1]);
   endtask
 
   // MAIN
@@ -1321,6 +1355,9 @@ module dbf_cluster_tb;
     pause_pct = 0;
     wb_pattern = 0;
     bist_window = 0;
+    capture_window = 0;
+    bypass_compares = 0;
+    bypass_wrappers = '{0, 0};
     r1_seen = 0;
 
     clk_period_ns = 0.6803;
@@ -1352,3 +1389,4 @@ module dbf_cluster_tb;
   end
 
 endmodule
+
