@@ -47,6 +47,10 @@ set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
 set power_pin_layers {M5 M6}
+set row_end_reach   2.0           ;# a row end farther than this from an M5 pair gets its own
+set row_end_inset   0.27
+set pair_edge_clearance 1.08      ;# row end pairs stop this far from the north and south pins
+set clock_port      clk
 
 # SCAN
 set scan_chains     8
