@@ -251,11 +251,15 @@ proc port_capture_clocks {block ports} {
 }
 
 # Port registers are taken off their leaves in groups along the edge, and
-# each group gets its own buffer beside it, tapped from the net one or two
-# levels above their leaf and sized so that the group's mean arrival lies
-# nearest the leads (SS, FF) before the mean of all registers. Taps higher up
-# drew long wires whose lead grew by 15 ps at SS once extracted.
-proc attach_port_clocks {block iterms lead group_size tap_masters} {
+# each group gets its own buffer beside it, tapped from a net up to levels
+# above their leaf and sized so that the group's mean arrival lies nearest
+# the leads (SS, FF) before the mean of all registers. Taps higher up drew
+# long wires whose lead grew by 15 ps at SS once extracted, and the ECO
+# sizes the buffers again on the extracted wires.
+# Groups along one edge often share a tap net, and each buffer that joins
+# it later slows the groups chosen before, so every group is chosen again
+# with all the others in place.
+proc attach_port_clocks {block iterms lead group_size tap_masters {levels 2} {passes 2}} {
   set db [ord::get_db]
   set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
   set domains {}
@@ -271,13 +275,13 @@ proc attach_port_clocks {block iterms lead group_size tap_masters} {
     }
   }
   set count 0
-  set report {}
+  set taps {}
   foreach group $groups {
     set xs [lmap iterm $group {lindex [iterm_centre $iterm] 0}]
     set ys [lmap iterm $group {lindex [iterm_centre $iterm] 1}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    set candidates [lrange [buffered_clock_nets [lindex $group 0]] 1 2]
+    set candidates [lrange [buffered_clock_nets [lindex $group 0]] 1 $levels]
 
     incr count
     lassign [clock_cell $block [lindex $tap_masters 0] port_clock_buffer_$count port_clock_$count $x $y] buffer net
@@ -286,13 +290,31 @@ proc attach_port_clocks {block iterms lead group_size tap_masters} {
       $iterm connect $net
     }
     set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+    lappend taps [list $buffer $candidates $pins]
 
     lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0] \
       miss candidate master got
     [$buffer findITerm A] connect $candidate
     $buffer swapMaster [$db findMaster $master]
-    lappend report [format "port_clock_buffer_%d %2d registers %s on %s lead_ss %.1f lead_ff %.1f" \
-      $count [llength $group] $master [$candidate getName] {*}$got]
+  }
+
+  # Second choice
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach tap $taps {
+      lassign $tap buffer candidates pins
+      [$buffer findITerm A] disconnect
+      lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0] \
+        miss candidate master got
+      [$buffer findITerm A] connect $candidate
+      $buffer swapMaster [$db findMaster $master]
+    }
+  }
+
+  set report {}
+  foreach tap $taps {
+    lassign $tap buffer candidates pins
+    lappend report [format "%s %2d registers %s on %s lead_ss %.1f lead_ff %.1f" [$buffer getName] [llength $pins] \
+      [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] {*}[placed_group_lead $pins $means]]
   }
   estimate_parasitics -placement
   return $report

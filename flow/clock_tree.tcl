@@ -59,7 +59,7 @@ if {[info exists partitions]} {
 if {[info exists port_clock_ports]} {
   set report [open $level_dir/reports/port_clocks.rpt w]
   puts $report [join [attach_port_clocks $block [port_capture_clocks $block $port_clock_ports] \
-    $port_clock_lead $port_clock_group $port_clock_buffers] \n]
+    $port_clock_lead $port_clock_group $port_clock_buffers $port_clock_levels] \n]
   close $report
 }
 

@@ -68,9 +68,12 @@ if {[llength $port_holds] > 0} {
 
 # PORT REGISTER CLOCKS
 # The port registers' leads came 3 to 5 ps short of the tree's estimates
-# once extracted, so their clock buffers are sized again.
+# once extracted, so their clock buffers are sized again. On the extracted
+# wires hold at FF binds first, so the aim at SS is raised to 28 ps, inside
+# sign-off's port window of 34 ps.
 if {[info exists port_clock_ports]} {
-  trim_port_clocks $block $port_clock_lead $port_clock_buffers $level_dir/reports/port_clocks_eco.rpt
+  set trim_lead [list 28.0 [lindex $port_clock_lead 1]]
+  trim_port_clocks $block $trim_lead $port_clock_buffers $level_dir/reports/port_clocks_eco.rpt
 }
 
 # REPAIR

@@ -96,6 +96,7 @@ set port_clock_ports {pix_valid pix_data*}
 # much, and must stay inside sign-off's port skew window of 30 ps.
 set port_clock_lead {24.0 14.0}   ;# pixel input registers ahead of the mean clock, ps at SS and FF
 set port_clock_group 16
+set port_clock_levels 3           ;# highest tap net above the registers' leaf
 set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
