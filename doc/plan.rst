@@ -1003,7 +1003,10 @@ Layers, clock and power
   feed M9 and M8 straps as wide as the bump pads. M7 straps reach the engines'
   M6 straps, which are the engine's power pins. Sign-off takes each bump as
   the source points under its pad. Inside the engine, rails on M1 and M2 and
-  straps on M5 and M6 cover the macros' M4 supply stripes.
+  straps on M5 and M6 cover the macros' M4 supply stripes. The M5 pairs over
+  a macro meet no rail, so a row end beside a macro column more than 2 um
+  from a pair gets a pair of its own, and a pair runs beside the ``clk`` pin
+  through the macro clock taps.
 
 Budgets
 -------
@@ -1331,8 +1334,32 @@ run.
   at 104.1 um, and read up to 1.06% (6.66 mV).
 - The figures point to an M5 pair at each row end beside a macro column,
   within about 1 um of the halo, and an added pair through the clock taps
-  at the south centre. The grid is not changed yet, and the miss stands in
-  the pending list.
+  at the south centre.
+
+Run 9 made that change. The grid script adds an M5 pair 0.27 um inside
+every row end that lies more than 2.0 um from a pair, over the rows that end
+there only, and a full-height pair in the gap between edge pins nearest the
+``clk`` pin. On the engine rebuilt with it, the same commands read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - VDD
+     - VSS
+     - limit
+   * - full-rate filtering
+     - 0.76% (4.80 mV)
+     - 0.63% (3.94 mV)
+     - 0.8%
+   * - BIST
+     - 0.71% (4.49 mV)
+     - 0.64% (4.01 mV)
+     - 0.8%
+
+The row ends beside the macros now read 0.32% at most. The worst points
+are the macro clock taps in the second row by the ``clk`` pin, which leave
+0.04 points of the engine's share.
 
 Protocol models
 ---------------

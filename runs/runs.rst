@@ -128,6 +128,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 9,487 tracks on 7,723 gcell edges
      - not run
      - top only, 51% utilization
+   * - 9
+     - 7833dd7
+     - dbf_engine
+     - ECO on the routed layout, GDS, sign-off slack, clocks and IR
+     - +3.5 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +0.5 (sign-off, FF)
+     - 190 gcell edges over the adjusted capacity, all routed clean
+     - 0
+     - 15,129, 63.0% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -152,3 +162,6 @@ Records of the runs that decided something:
 - Run 8: the extracted wires handed to the timer, early clocks and a band
   for the pixel input registers, and the top's H trunk to global route
   (flow of commits ``d17e5d0`` to ``eef16f7``).
+- Run 9: M5 pairs at the engine's row ends beside the macro columns and by
+  the clock port, and pixel register clock taps up to three levels above
+  their leaf (flow of commits ``2ea53a8`` and ``9ce6077``).

@@ -11,8 +11,10 @@ bit in the standard's macroblock order.
 ![Routed engine, run 8](runs/dbf_engine_routed_r08.png)
 
 The design is **not signed off**. The engine is routed to GDS and has had one
-whole sign-off run (run 7), whose open items are the pixel inputs' timing and
-clocks and static IR drop. The gate-level runs from random state that it
+whole sign-off run (run 7), whose open items were the pixel inputs' timing
+and clocks and static IR drop. Run 9 rebuilt it with a denser grid at the
+macro columns and new pixel clock taps, and sign-off's slack and IR checks
+pass on that layout, which has not had a whole run yet. The gate-level runs from random state that it
 failed pass since the BIST start fix (sign-off's gatesim check on an engine
 rebuilt at commit 136c376, 48 of 48 runs on each netlist). The
 cluster is placed, has its clock tree and stops at global route with
@@ -29,22 +31,22 @@ a review or a failing test.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
-| core clock, engine (later layout) | | flow timer +0.1 ps setup at SS, -1.5 ps hold at FF (6 pixel ends) | run 8, commit d17e5d0 |
+| core clock, engine (later layout) | | sign-off (slack check alone) setup +3.5 ps at SS, hold +0.5 ps at FF, in every mode | run 9, commit 9ce6077 |
 | core clock, cluster | | flow timer after the clock tree: setup -9.9 ps at SS, hold -17.9 ps at SS and -16.8 ps at FF | run 8, commit 844f99a |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the gate netlists of the routed engine and the placed top (24,549 in the RTL bench) | `make check-bist-gate` in the CI run on commit 7ce656d |
 | cluster size | nearest 285,000 placed instances | 380,714 placed instances at the smallest allowed `FILTER_UNITS` (2); 276,241 synthesized cells | run 3 |
-| engine utilization | 58% | 58.0% at floorplan, 63.2% routed | run 7 |
+| engine utilization | 58% | 58.0% at floorplan, 63.0% routed | run 9 |
 | outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
 | routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: not routed (global route overflow) | run 7, run 8 |
 | SLVT | 28% of cells or fewer | 10.8% (engine), 9.9% (top) | run 8, run 3 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
 | mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; CI run on commit 7ce656d |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
-| clock skew | 60 ps in a partition, 120 ps across | engine 65.6 ps (sign-off, extracted); cluster not measured | run 7 |
-| hold buffers | under 7% of cell area | engine 2.3% | run 8 |
-| static IR drop | 0.8% engine, 1.6% top | engine 1.24% VDD, 1.19% VSS (estimate, macros at the specification's power); cluster not run | run 6, second pass |
+| clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check); cluster not measured | run 9 |
+| hold buffers | under 7% of cell area | engine 2.4% | run 9 |
+| static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster not run | run 9 |
 
 The runs are recorded in `runs/`.
 
@@ -91,10 +93,8 @@ Open items stand in `signoff/pending` with their figures. The main ones are:
 - the cluster's global route, which overflows in the channel between
   engines 1 and 2, and everything after it at the top (routing, GDS, the
   whole sign-off run, flat timing and the cluster's IR drop);
-- the engine's pixel inputs (setup, hold at FF, port skew and clock slew of
-  their early clocks) and its utilization after routing (63.2%);
-- static IR drop in the engine, which the plan traces to the row ends beside
-  the inner west macro column;
+- the engine's pixel inputs, whose early clocks lead the mean by up to
+  35.8 ps at SS against 34 ps, and its utilization after routing (63.0%);
 - the cluster's placed timing, -34.3 ps at SS on an SRAM read into its pair
   stage before the clock tree gives the SRAMs their early taps (-9.9 ps after
   the tree, run 8);
