@@ -47,6 +47,10 @@ set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
 set power_pin_layers {M5 M6}
+set row_end_reach   2.0           ;# a row end farther than this from an M5 pair gets its own
+set row_end_inset   0.27
+set pair_edge_clearance 1.08      ;# row end pairs stop this far from the north and south pins
+set clock_port      clk
 
 # SCAN
 set scan_chains     8
@@ -92,6 +96,7 @@ set port_clock_ports {pix_valid pix_data*}
 # much, and must stay inside sign-off's port skew window of 30 ps.
 set port_clock_lead {24.0 14.0}   ;# pixel input registers ahead of the mean clock, ps at SS and FF
 set port_clock_group 16
+set port_clock_levels 3           ;# highest tap net above the registers' leaf
 set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
