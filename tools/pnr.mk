@@ -4,3 +4,5 @@ PNR_TOOL    ?= laypnr
 PNR_THREADS ?= 8
 PNR_RUN      = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_LOG      = -log
+# Tool settings that the top's first stage sources after its constraints.
+PNR_HOOK     = tools/pnr_hook.tcl
