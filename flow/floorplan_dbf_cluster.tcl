@@ -1,5 +1,12 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# TOOL SETTINGS
+# The place and route tool's own settings, kept in the database for every
+# later stage.
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,6 +57,50 @@ for {set e 0} {$e < 4} {incr e} {
   }
   place_macro -macro_name [$inst getName] -location [list $x $engine_y] -orientation R0 -exact
 }
+
+# ENGINE CHANNELS
+# The rows in the channels between engines are cut away, so that no cell
+# and no tap goes there. Left open, the placer filled the middle channel
+# with 3,000 cells of the arbiter's logic, and 1,278 nets then had to climb
+# into it across 999 tracks.
+set channels {}
+for {set e 0} {$e < 3} {incr e} {
+  lappend channels [list [expr {round(([lindex $engine_x $e] + $engine_width) * $dbu)}] \
+    [expr {round([lindex $engine_x [expr {$e + 1}]] * $dbu)}]]
+}
+set channel_low [expr {round($engine_y * $dbu)}]
+set channel_high [expr {round(($engine_y + $engine_height) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set pieces {}
+  set from [$box xMin]
+  foreach channel $channels {
+    lassign $channel low high
+    if {$low >= [$box xMax] || $high <= $from} continue
+    lappend pieces [list $from [expr {$from + (($low - $from) / $site_width) * $site_width}]]
+    set from [expr {$from + (($high - $from + $site_width - 1) / $site_width) * $site_width}]
+  }
+  if {[llength $pieces] == 0} continue
+  lappend pieces [list $from [$box xMax]]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set sites [expr {($high - $low) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_[incr index] $site $low $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+  incr cut
+}
+puts "cut $cut rows at the engine channels"
 
 # ABOVE-ROW SRAMS
 # Every engine reaches every SRAM through the arbiter, so the eight

@@ -25,7 +25,7 @@ ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_eng
 
 # STAGE INPUTS
 inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(FLOW_DIR)/area.tcl \
-                        $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))
+                        $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS) $(PNR_HOOK))
 inputs_2_pdn          = $(BUILD)/$(1)/1_floorplan.def $(FLOW_DIR)/pdn_$(1).tcl $(FLOW_DIR)/taps.tcl
 inputs_3_scan_swap    = $(BUILD)/$(1)/2_pdn.def $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/area.tcl
 inputs_4_global_place = $(BUILD)/$(1)/3_scan_swap.def $(FLOW_DIR)/global_place.tcl \
@@ -77,7 +77,7 @@ $(BUILD)/%/$(1).sum: $$$$(call previous_$(1),$$$$*) FORCE
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sum
 	@echo "stage $(1) of $$*"
-	@env LEVEL=$$* LEVEL_DIR=$(BUILD)/$$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@env LEVEL=$$* LEVEL_DIR=$(BUILD)/$$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) \
 	  SDC_FILE=$(CONSTRAINTS)/$$*_func.sdc $$(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) \
 	  $$(if $$(call previous_$(1),$$*),$$(if $$(filter %.odb,$$(call previous_$(1),$$*)),STAGE_INPUT=$$(call previous_$(1),$$*))) \
 	  /usr/bin/time -f "$(1) %e s %M kB" -o $(BUILD)/$$*/logs/$(1).time \

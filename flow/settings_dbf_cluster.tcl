@@ -16,7 +16,7 @@ set engine_gap      30.24         ;# room between the engines and the SRAM band 
 set sram_master     fakeram_256x128
 set sram_pattern    {gen_macro\\?\[([0-9]+)\\?\]}   ;# index n of u_above_store.gen_macro[n].u_sram.u_macro
 set sram_channel    10.0          ;# pin channel on the outer side of each pair
-set sram_centre_gap 51.84         ;# two pin channels and the arbiter between pairs 3 and 4
+set sram_centre_gap 86.4          ;# two pin channels and the arbiter between pairs 3 and 4
 set sram_halo_x     1.08
 set sram_halo_y     0.54
 set engine_halo     0.54
@@ -98,6 +98,7 @@ set other_clock_ports {hclk tck}
 set partition_insertions [dict create ss $engine_dir/dbf_engine_ss.insertion ff $engine_dir/dbf_engine_ff.insertion]
 set partition_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L}
 set partition_delay_most 4
+set level_delay_most 6          ;# buffers ahead of the level leaf
 set macro_master    $sram_master
 set macro_clock_names {clk}
 set clock_tap_lead  25.0          ;# SRAM clock pins ahead of their registers, ps at SS
@@ -116,6 +117,10 @@ set repair_hold_margin 5
 # back left 30,633 tracks of overflow after the router's rounds, and a tenth
 # left 1,663 on the same tree (run 8).
 set route_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
+# Electrical repair on the global routes asks sharper edges of every net
+# into or over the SRAMs and engines than sign-off does, and buffered 44,125
+# nets, which cost 2.4 ns of setup. The tree stage's repair stands.
+set route_repair_design 0
 set antenna_diode   ""
 
 # ECO
