@@ -46,12 +46,14 @@ puts $report [format "arbiter %d registers in %.2f %.2f %.2f %.2f and up to %.2f
 # arbiter, and engine 0's response stage ended 380 um of wire from its late
 # ar_rsp_ready pin.
 # Each engine's spine slices and status stage are held in a box under the
-# engine, moved towards the arbiter by spine_shift, and its writeback queue
+# engine, moved towards the arbiter by its spine_shift, and its writeback queue
 # in a box over the wb<e>_ pins of the die. Both boxes leave channels to the
 # engine, the SRAM band and the die edge for port and repair buffers.
 set spine_width 70.0
 set spine_depth 20.0
-set spine_shift 30.0
+# The outer engines' slices sit further in, so that the arbiter's responses
+# to them, 300 um away, are split more evenly across the two cycles.
+set spine_shift {90.0 30.0 30.0 90.0}
 set engine_clearance 4.0
 set wb_depth 20.0
 set wb_clearance 6.0
@@ -70,7 +72,8 @@ for {set e 0} {$e < [llength $partitions]} {incr e} {
   }
   set pins [lsort -real $pins]
   set centre [expr {([lindex $pins 0] + [lindex $pins end]) / 2.0}]
-  set centre [expr {$centre < $arbiter_centre ? $centre + $spine_shift : $centre - $spine_shift}]
+  set shift [lindex $spine_shift $e]
+  set centre [expr {$centre < $arbiter_centre ? $centre + $shift : $centre - $shift}]
   set spine_box [list [expr {$centre - $spine_width / 2.0}] [expr {$engine_south - $engine_clearance - $spine_depth}] \
     [expr {$centre + $spine_width / 2.0}] [expr {$engine_south - $engine_clearance}]]
   set spine_pattern [format {^(gen_spine\\?\[%d\\?\]\.|gen_status\\?\[%d\\?\]\.u_status_stage\.)} $e $e]
