@@ -125,14 +125,18 @@ proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
     set macro_pin [get_pins $name/[[$first getMTerm] getName]]
 
     # Launch registers and the free nets above them
+    # The lead counts from the mean of every launch register, gated ones
+    # too, and the tap goes on a free net above one of them. Gated
+    # registers sit later on the tree, and leads taken from the free ones
+    # alone came out 50 to 75 ps longer than aimed at the top.
     set arrivals {}
     set ranked {}
     foreach pin [macro_launch_flops $block $macro] {
+      dict lappend arrivals ss [clock_arrival $pin ss]
+      dict lappend arrivals ff [clock_arrival $pin ff]
       set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
       set chain [free_clock_nets $iterm ss]
       if {[llength $chain] == 0 || [lindex $chain 0 0] ne [$iterm getNet]} continue
-      dict lappend arrivals ss [clock_arrival $pin ss]
-      dict lappend arrivals ff [clock_arrival $pin ff]
       lassign [iterm_centre $iterm] x y
       lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain]
     }
@@ -144,8 +148,8 @@ proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
       continue
     }
     set means [dict map {corner values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-    puts [format "macro %s: %d free launch registers at %.1f ps (SS), %.1f ps (FF)" $name [llength $ranked] \
-      [dict get $means ss] [dict get $means ff]]
+    puts [format "macro %s: %d launch registers, %d free, at %.1f ps (SS), %.1f ps (FF)" $name \
+      [llength [dict get $arrivals ss]] [llength $ranked] [dict get $means ss] [dict get $means ff]]
     set candidates {}
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
       foreach step [lindex $entry 1] {

@@ -16,19 +16,20 @@ set macro_clock_pins [detach_macro_clocks $block $macro_master $macro_clock_name
 # TRUNK
 # Where the level has partitions, an H trunk takes the clock from its port to
 # a leaf beside each partition's clock pin, on wires of double width and
-# spacing. The tree is then built below the leaves, so that the top's
-# registers are balanced to the insertion delay in the partitions' views.
+# spacing. The level's own registers get one tree below a leaf at the trunk's
+# middle, and are balanced to the insertion delay in the partitions' views
+# after it is built.
 set tree_args {}
 if {[info exists partitions]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
   lassign [build_clock_trunk $block $clock_port $partitions $partition_clock_pin \
-    $clock_bar_drop $clock_trunk_buffer] trunk_nets leaves
+    $clock_bar_drop $clock_trunk_buffer] trunk_nets level_leaf
   create_ndr -name clock_trunk -width *2 -spacing *2
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
-  set tree_nets [concat [lmap net $leaves {$net getName}] $other_clock_ports]
-  foreach net [clock_nets_below [concat $leaves [lmap port $other_clock_ports {$block findNet $port}]]] {
+  set tree_nets [concat [list [$level_leaf getName]] $other_clock_ports]
+  foreach net [clock_nets_below [concat [list $level_leaf] [lmap port $other_clock_ports {$block findNet $port}]]] {
     lappend tree_nets [$net getName]
   }
   set tree_args [list -clk_nets $tree_nets]
@@ -42,11 +43,13 @@ estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
 if {[info exists partitions]} {
-  set_dont_touch [get_cells {clock_trunk_* clock_leaf_*}]
   set report [open $level_dir/reports/partition_clocks.rpt w]
+  puts $report [delay_level_clock $block $partitions $partition_clock_pin $partition_insertions \
+    $partition_delay_buffers $level_delay_most]
   puts $report [join [delay_partition_clocks $block $partitions $partition_clock_pin $partition_insertions \
     $partition_delay_buffers $partition_delay_most] \n]
   close $report
+  set_dont_touch [get_cells {clock_trunk_* clock_leaf_*}]
   report_clock_balance $partitions $partition_clock_pin $partition_insertions $level_dir/reports/clock_balance.rpt
 }
 

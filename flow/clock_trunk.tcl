@@ -15,9 +15,12 @@ proc pin_x {iterm} {
 # H trunk from the clock port to one leaf beside each partition's clock pin.
 # The root climbs from the port to the bar, which runs bar_drop um under the
 # partitions; the bar is split at the die's middle and again between each
-# pair, with a repeater halfway along every long piece. Each leaf then drives
-# its partition's pin and the sinks of its quarter of the die, on which the
-# tree is built. Returns the trunk nets and the leaf nets from west to east.
+# pair, with a repeater halfway along every long piece. Each leaf drives its
+# partition's pin alone. The level's own sinks hang on one more leaf at the
+# bar's middle, on which the tree is built, so that every register of the
+# level is balanced by one tree. With a tree below each partition's leaf,
+# the arbiter's registers either side of the middle were 92 ps apart.
+# Returns the trunk nets and the leaf of the level's own sinks.
 proc build_clock_trunk {block port partitions pin_name bar_drop master} {
   set dbu [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $port]
@@ -66,29 +69,62 @@ proc build_clock_trunk {block port partitions pin_name bar_drop master} {
     lappend trunk_nets clock_trunk_${side}_bar clock_trunk_$side
   }
 
-  # Leaves
-  set leaves {}
+  # Partition leaves
   foreach pin $pins index {0 1 2 3} {
     set half [lindex $halves [expr {$index / 2}]]
-    lappend leaves [trunk_buffer $block $master clock_leaf_$index [lindex $pin 0] $bar_y $half]
+    set leaf [trunk_buffer $block $master clock_leaf_$index [lindex $pin 0] $bar_y $half]
+    set iterm [lindex $pin 1]
+    $iterm disconnect
+    $iterm connect $leaf
+    lappend trunk_nets [$leaf getName]
   }
 
-  # Sinks to the leaf of their quarter
-  set bounds [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $middle \
-    [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]]
+  # Level sinks
+  set level_leaf [trunk_buffer $block $master clock_leaf_level $middle $bar_y $centre]
   foreach iterm $sinks {
-    set quarter 0
-    set x [pin_x $iterm]
-    foreach bound $bounds {
-      if {$x > $bound} {
-        incr quarter
+    if {[[$iterm getInst] getName] in [lmap pin $pins {[[lindex $pin 1] getInst] getName}]} continue
+    $iterm disconnect
+    $iterm connect $level_leaf
+  }
+  puts "clock trunk: [expr {[llength $sinks] - 4}] sinks on the level leaf"
+  return [list $trunk_nets $level_leaf]
+}
+
+# A chain of buffers ahead of the level leaf, as long as it takes to bring
+# the mean of the level's registers no earlier than the latest partition's
+# registers at either corner, so that the partitions' own chains can close
+# the rest. Returns a line for the report.
+proc delay_level_clock {block partitions pin_name insertions masters most} {
+  set leaf [$block findInst clock_leaf_level]
+  set input [$leaf findITerm A]
+  set source [$input getNet]
+  lassign [iterm_centre $input] x y
+  set delays [dict map {corner file} $insertions {read_insertion $file}]
+  set best ""
+  foreach master $masters {
+    set chain {}
+    for {set count 0} {$count <= $most} {incr count} {
+      if {$count > 0} {
+        set chain [grow_clock_chain $block $input $source $chain $master clock_leaf_level $x $y]
+      }
+      estimate_parasitics -placement
+      set lags [lmap corner [dict keys $delays] {
+        set latest [tcl::mathfunc::max {*}[lmap name $partitions {
+          expr {[clock_arrival [get_pins $name/$pin_name] $corner] + [dict get $delays $corner]}}]]
+        expr {$latest - [mean_clock_arrival clk $corner]}}]
+      set lag [tcl::mathfunc::max {*}$lags]
+      set score [expr {$lag > 0 ? $lag + 1000 : -$lag}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $master $count $lags]
       }
     }
-    $iterm disconnect
-    $iterm connect [lindex $leaves $quarter]
+    remove_clock_chain $input $source $chain
   }
-  puts "clock trunk: [llength $sinks] sinks on four leaves"
-  return [list $trunk_nets $leaves]
+  lassign $best score master count lags
+  build_clock_chain $block $input $source $master clock_leaf_level $x $y $count
+  estimate_parasitics -placement
+  return [format "clock_leaf_level %d x %s, latest partition register minus level mean %s ps" $count $master \
+    [join [lmap lag $lags {format %.1f $lag}] " / "]]
 }
 
 # Clock nets that a gate or an inverter drives, below the given nets. The
@@ -179,10 +215,7 @@ proc delay_partition_clocks {block partitions pin_name insertions masters most} 
       remove_clock_chain $iterm $source $chain
     }
     lassign $best miss master count offsets
-    set chain {}
-    for {set index 0} {$index < $count} {incr index} {
-      set chain [grow_clock_chain $block $iterm $source $chain $master $name $x $y]
-    }
+    build_clock_chain $block $iterm $source $master $name $x $y $count
     lappend report [format "%s %d x %s, top mean minus registers %s ps" $name $count $master \
       [join [lmap offset $offsets {format %.1f $offset}] " / "]]
   }
@@ -199,6 +232,14 @@ proc grow_clock_chain {block iterm source chain master name x y} {
   [$cell findITerm A] connect [expr {$index == 0 ? $source : [lindex $chain end 1]}]
   $iterm connect $net
   return [concat $chain [list [list $cell $net]]]
+}
+
+proc build_clock_chain {block iterm source master name x y count} {
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [grow_clock_chain $block $iterm $source $chain $master $name $x $y]
+  }
+  return $chain
 }
 
 proc remove_clock_chain {iterm source chain} {
