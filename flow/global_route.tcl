@@ -18,7 +18,9 @@ report_stage_timing $level_dir/reports/global_route_before_repair.rpt
 # Wire lengths are now those of the routes, so setup and hold are repaired
 # again and the moved cells routed afresh.
 global_route -start_incremental
-repair_design
+if {![info exists route_repair_design] || $route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
