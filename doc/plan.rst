@@ -967,13 +967,18 @@ Cluster
 - Engine row. Engines are placed on a 1.728 um pitch common to the sites and
   the M4 to M7 tracks. The engine pitch is the largest multiple of it within
   the engine width plus 10 um, 217.728 um, so the channels are 9.936 um and
-  the row takes 4 x 207.792 + 3 x 9.936 = 860.976 um.
+  the row takes 4 x 207.792 + 3 x 9.936 = 860.976 um. The rows in the
+  channels are cut away, so no cell is placed there. Left open, the middle
+  channel drew 3,000 cells of the arbiter's logic, and global routing
+  overflowed up it (run 8).
 - Spine. The SRAM band holds the 16 SRAMs as eight back-to-back pairs with
   10 um pin channels, at y = 58.56 to 142.56 um. Every engine reaches every
   SRAM through the arbiter, so the pairs are packed about the die's middle,
-  four on each side of a 51.84 um gap that holds the arbiter's registers
-  (two pin channels and the arbiter region). The farthest pin channel then
-  lies 226 um from the middle, where two pairs under each engine put it
+  four on each side of an 86.4 um gap that holds the arbiter's registers
+  (two pin channels and the arbiter region). In run 8, with a 51.84 um gap
+  and the middle channel closed, global routing overflowed the vertical
+  tracks round the arbiter by 1,663 tracks. The farthest pin channel then
+  lies 243 um from the middle, where two pairs under each engine put it
   about 350 um away. The band below the SRAMs holds the writeback stages
   under each engine and the BIST sequencers, and the AHB-Lite, TAP and scan
   logic stand at the west end. Engine signals cross the SRAM band in the
@@ -997,8 +1002,13 @@ Layers, clock and power
   carry power only.
 - Clock. ``clk`` enters at the south centre. The top trunk is an H whose four
   leaves are the engines' ``clk`` pins at their south centres. The top's own
-  flops are balanced to the engines' insertion delay, and the SRAM clock pins
-  hang on the register tree with their early taps.
+  registers hang on one tree below a fifth leaf at the middle of the bar, so
+  that registers on either side of the arbiter are balanced by the same
+  tree. Trees below each engine's leaf left the arbiter's registers 92 ps
+  apart (run 8). A chain of buffers at each engine pin then brings the
+  engines' mean register onto the mean of the top's, and the SRAM clock pins
+  hang on the register tree with their early taps, counted from the mean of
+  all their launch registers.
 - Power. Bumps at 50 um pitch per rail (the VDD and VSS grids offset by 25 um)
   feed M9 and M8 straps as wide as the bump pads. M7 straps reach the engines'
   M6 straps, which are the engine's power pins. Sign-off takes each bump as
