@@ -27,8 +27,12 @@ if {$routed} {
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $level_dir/${design}_$::env(VIEW_CORNER).lib
 
 # PHYSICAL VIEW
+# Shapes within a micron of the edge are kept as drawn and the rest is
+# closed. Closing each layer whole also covered the pins, because the grid's
+# M5 straps end 23 nm past the south edge and the blockage took their
+# extent, so the top's router shorted to it at every south pin.
 if {$::env(VIEW_CORNER) eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+  write_abstract_lef -edge_detail 1.0 $level_dir/$design.lef
 }
 
 # CLOCK INSERTION
