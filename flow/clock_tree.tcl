@@ -80,6 +80,30 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# NETS KEPT FROM REPAIR
+# Hold into the partitions' pixel pins misses by about 20 ps at FF while
+# their setup at SS is only a few picoseconds clear, so hold buffers there
+# trade one miss for the other (7,712 of them at global route). The nets
+# from those ports through their port buffers are left as they are, here
+# and in later stages.
+if {[info exists repair_kept_ports]} {
+  set kept 0
+  foreach port [get_ports $repair_kept_ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr kept
+      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+      if {[llength $loads] != 1} break
+      set load [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} break
+      set net [[$load findITerm Y] getNet]
+    }
+  }
+  puts "$kept nets kept from repair"
+}
+
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes

@@ -111,6 +111,7 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  40
 set clock_ndr       root_only
 set repair_hold_margin 5
+set repair_kept_ports {pix*_data[*] pix*_valid}   ;# see the clock tree stage
 
 # ROUTE
 # The arbiter's buses cross the SRAM band on M4 to M7, where a quarter held
