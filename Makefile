@@ -170,7 +170,7 @@ $(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(M
 		--only power,ir --out $(BUILD)/signoff/ir_cluster_$*
 
 # The bump feed points follow the grid settings and the cluster's die.
-bumps: $(CLUSTER_DIR)/1_floorplan.def
+bumps: $(CLUSTER_DIR)/2_pdn.odb
 	$(PYTHON) $(FLOW_DIR)/bump_sources.py --grid $(CLUSTER_DIR)/2_pdn.def
 
 # CI
