@@ -45,6 +45,8 @@ set row_pitch       0.54
 set m5_width        0.12
 set m5_spacing      0.072
 set m5_pitch        5.4
+set m5_offset       0.3
+set strap_clearance 0.2           ;# pins stay this far from an M5 strap pair
 set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
