@@ -165,16 +165,11 @@ set_io_pin_constraint -pin_names [port_names scan_out*] -region left:0-$scan_pin
 set_io_pin_constraint -pin_names [port_names $pins_south_centre] \
   -region bottom:[expr {$middle - $centre_span / 2}]-[expr {$middle + $centre_span / 2}]
 
-# The grid's M5 straps run to the north and south edges, where the pins
-# stand on M5 too, so pins keep clear of each strap pair. Without this the
-# router left 209 shorts and spacing faults between pins and VSS straps.
-set strap_excludes {}
-set strap_span [expr {2 * $m5_width + $m5_spacing}]
-for {set x $m5_offset} {$x < $die_width} {set x [expr {$x + $m5_pitch}]} {
-  set low [format %.3f [expr {max(0.0, $x - $strap_clearance)}]]
-  set high [format %.3f [expr {min($die_width, $x + $strap_span + $strap_clearance)}]]
-  lappend strap_excludes -exclude top:$low-$high -exclude bottom:$low-$high
-}
+# Pins keep clear of the M5 strap pairs at the north and south edges.
+# Without this the router left 209 shorts and spacing faults between pins
+# and VSS straps.
+source $::env(FLOW_DIR)/pins.tcl
+set strap_excludes [strap_pin_excludes $die_width $m5_offset $m5_pitch $m5_width $m5_spacing $strap_clearance]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$strap_excludes
 
 # REPORT

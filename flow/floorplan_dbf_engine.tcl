@@ -106,15 +106,8 @@ set_io_pin_constraint -pin_names [port_names $pins_south_centre] \
 set_io_pin_constraint -pin_names [port_names $pins_west] -region left:0-$band_south
 set_io_pin_constraint -pin_names [port_names $pins_east] -region right:0-$band_south
 
-# The M5 straps of the grid run to the north and south edges, where the pins
-# stand on M5 too, so pins keep clear of each strap pair.
-set strap_excludes {}
-set strap_span [expr {2 * $m5_width + $m5_spacing}]
-for {set x $m5_offset} {$x < $core_width} {set x [expr {$x + $m5_pitch}]} {
-  set low [format %.3f [expr {max(0.0, $x - $strap_clearance)}]]
-  set high [format %.3f [expr {min($core_width, $x + $strap_span + $strap_clearance)}]]
-  lappend strap_excludes -exclude top:$low-$high -exclude bottom:$low-$high
-}
+source $::env(FLOW_DIR)/pins.tcl
+set strap_excludes [strap_pin_excludes $core_width $m5_offset $m5_pitch $m5_width $m5_spacing $strap_clearance]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$strap_excludes
 
 # REPORT

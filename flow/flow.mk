@@ -24,7 +24,7 @@ ENGINE_VIEWS    = $(BUILD)/dbf_engine/dbf_engine.lef $(BUILD)/dbf_engine/dbf_eng
                   $(BUILD)/dbf_engine/dbf_engine_ff.insertion
 
 # STAGE INPUTS
-inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(FLOW_DIR)/area.tcl \
+inputs_1_floorplan    = $(BUILD)/$(1)/synth.v $(FLOW_DIR)/floorplan_$(1).tcl $(FLOW_DIR)/area.tcl $(FLOW_DIR)/pins.tcl \
                         $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS) $(PNR_HOOK))
 inputs_2_pdn          = $(BUILD)/$(1)/1_floorplan.def $(FLOW_DIR)/pdn_$(1).tcl $(FLOW_DIR)/taps.tcl
 inputs_3_scan_swap    = $(BUILD)/$(1)/2_pdn.def $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/area.tcl
