@@ -1,0 +1,178 @@
+Run 10: the top through global and detailed routing
+====================================================
+
+Run 8 left the top at global route with 9,487 tracks of overflow, nearly all
+up the 10 um channel between engines 1 and 2, where the placer had put some
+3,000 cells of the arbiter's logic. This run is the top of the frozen RTL
+(commit ``7833dd7``) through trials of its floorplan, clock tree and routing.
+The trials ran in a scratch build with the engine of run 8. The last build
+(layout of commit ``095c249``, engine of run 9) is reported at the end.
+
+Floorplan and placement
+-----------------------
+
+The rows in the three channels between engines are now cut away, so no cell
+is placed there. Each trial below was judged by a global route of the placed
+database, before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - arbiter gap (um)
+     - spine slices of engines 0 and 3
+     - placed setup WNS at SS (ps)
+     - edges over the adjusted capacity (tracks)
+   * - A
+     - 86.4
+     - 30 um towards the arbiter
+     - -186.7
+     - 74 (74)
+   * - C
+     - 51.84
+     - 90 um towards the arbiter
+     - +24.0
+     - 197 (201)
+   * - D
+     - 86.4
+     - 90 um towards the arbiter
+     - +23.9
+     - 139 (139)
+
+Trial A's worst paths ran from the arbiter's response registers to the spine
+slices of engines 0 and 3, 300 um away, through 25 repair buffers along the
+south edge, because the response multiplexers had moved under the SRAM band
+once the middle channel was closed. Moving those slices 90 um in splits the
+distance over the two cycles. We kept trial D, whose wider gap leaves more
+vertical tracks round the arbiter and needed 0.8% SLVT cells against 10.5%.
+
+Clock tree
+----------
+
+With a tree below each engine's trunk leaf (run 8), the arbiter's registers
+either side of the die's middle sat on different trees. The top's registers
+now hang on one tree below a fifth leaf at the middle of the bar, and each
+engine's leaf drives its clock pin alone. The SRAM taps now count their lead
+from every launch register, where the gated ones had been left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree
+     - flow of commit ``7ce656d``
+     - trial D
+   * - setup WNS at SS (ps)
+     - -41.0
+     - -1.5
+   * - hold WNS at FF (ps)
+     - -16.8
+     - -20.2, all on pixel ports
+   * - mean register clock arrival at SS / FF (ps)
+     - 570.2 / 348.1
+     - 536.5 / 324.7
+   * - SRAM clock lead at SS (ps)
+     - 84.9 to 103.1
+     - 17.4 to 33.1 (mean 26.6)
+
+Global routing
+--------------
+
+The router's timing and repairs count crosstalk by default, which sign-off
+does not time. On trial D's global routes they read setup at -163.9 ps, and
+its electrical repair buffered 66,456 nets, mostly those into or over the
+SRAMs and engines, after which setup stood at -3.6 ns. The top now sets the
+router to time by the cell tables alone (see ``tools/``), and leaves the
+electrical repair out at global route, which still buffered 44,125 nets
+with that setting. Global routing then ended with 124 tracks of overflow,
+one edge short of tracks, where run 8 stopped at 9,487.
+
+Detailed routing
+----------------
+
+The first detailed route left 13,093 violations, 8,800 of them shorts and
+spacing faults on M5 and M6 at the engines' south edges. The engine's
+abstract closed each layer whole over the bounding box of its shapes, and
+the engine grid's M5 straps end 23 nm past the south edge, so the blockage
+covered every south pin. The abstract now keeps the shapes within a micron
+of the edge. The next route left 279 violations, 209 of them between top pins
+and the top grid's M5 VSS straps at the north and south die edges, where
+the pins had been placed before the grid. The top's pins now keep clear of
+the strap pairs, as the engine's do. The final stage would not extract
+either layout, because the extraction keeps no parasitics while shorts
+remain.
+
+Hold into the engines' pixel pins misses by about 20 ps at FF with setup
+only a few picoseconds clear at SS, so the hold repair at global route traded
+it for a 55 ps setup miss and took hold buffers to 7.9% of the top's cell
+area. The nets from the pixel ports to the engines are now kept from repair.
+
+Last build
+----------
+
+The top of commit ``095c249`` went from synthesis to GDS at 8 threads on the
+engine of run 9, in 26 minutes from the floorplan, of which the clock tree
+took 640 s, global routing 189 s and detailed routing 220 s. Setup and hold
+are the flow's own timer, on placement estimates up to the tree, the global
+routes at global route and the extracted wires after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS / FF (ps)
+     - setup TNS SS (ps)
+     - hold WNS SS / FF (ps)
+     - other
+   * - detailed placement
+     - +23.9 / not timed
+     - 0
+     - not timed
+     - 51% utilization, 13.1% SLVT, 114,996 instances
+   * - clock tree
+     - +0.1 / +92.3
+     - 0
+     - -21.7 / -18.4
+     - SRAM leads 23.6 to 37.9 ps at SS (mean 28.9)
+   * - global route
+     - -175.0 / +81.1
+     - -18,318
+     - -30.3 / -38.7
+     - 245 tracks over capacity after repair
+   * - final, extracted
+     - -87.5 / +71.7
+     - -3,404
+     - -53.8 / -50.2
+     - 4 router violations (M5 spacing)
+   * - ECO, extracted
+     - -19.5 / +72.6
+     - -146.7
+     - -53.8 / -50.5
+     - 4 router violations, 52% utilization, hold buffers 7.45%
+
+Every hold miss at the ECO lies on the engines' pixel pins. The top's
+registers have a mean clock arrival of 507.7 ps at SS and 315.4 ps at FF,
+and the engines' registers lie within 6 ps of it. At 5% early and late, the
+derates on the 290 to 301 ps from the clock port to the engines' clock pins
+cost the pixel paths about 30 ps at SS and 18 ps at FF that the engine's own
+budgets do not count, because the port budget counts from a top register
+that shares no credited clock path with the capturing register.
+The window that the cluster's pixel budget and the engine's pixel capture
+leave is too narrow for both setup and hold, so the split of the pixel
+budget between the levels, and the top's clock latency, are open items.
+
+The setup misses at the ECO run from the arbiter to the SRAM pair stages and
+to the spine slices of engines 0 and 1. In a scratch build of the same flow
+on the engine of run 8, the tree builder gave the registers behind one clock
+gate a tree of its own with 384 ps of latency, so 35 of the 16,758 top
+registers were clocked up to 861 ps against a median of 529 ps, and setup
+after the tree read -114.5 ps. The tree builder does not balance a gated
+branch that is listed for it against the main tree, and this build was
+spared only by its placement. Balancing the gated branches is open.
+
+The router leaves 4 metal spacing faults on M5 at the engines' south pins.
+The project's flow gate, run on this layout, fails its sdc check in the
+capture, bist and jtag modes, where reading the constraints warns of the
+engines' tied scan pins, and its constrained check in the same modes, where
+ten AHB-Lite inputs are unconstrained and the reset synchronizer's input is
+timed by a path delay alone. Neither failed on the placed layout, so CI
+still takes the cluster only through placement.

@@ -8,17 +8,22 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Routed engine, run 8](runs/dbf_engine_routed_r08.png)
+![Routed cluster, run 10](runs/dbf_cluster_routed_r10.png)
 
-The design is **not signed off**. The engine is routed to GDS and has had one
-whole sign-off run (run 7), whose open items were the pixel inputs' timing
-and clocks and static IR drop. Run 9 rebuilt it with a denser grid at the
-macro columns and new pixel clock taps, and sign-off's slack and IR checks
-pass on that layout, which has not had a whole run yet. The gate-level runs from random state that it
-failed pass since the BIST start fix (sign-off's gatesim check on an engine
-rebuilt at commit 136c376, 48 of 48 runs on each netlist). The
-cluster is placed, has its clock tree and stops at global route with
-overflow, so its routing, GDS and whole sign-off run are still to come.
+The design is **not signed off**. Both levels are routed to GDS.
+
+- The engine had its first whole sign-off run in run 7. Run 9 rebuilt it
+  with a denser grid at the macro columns and new pixel clock taps, and
+  sign-off's slack and IR checks pass on that layout. The gate-level runs
+  from random state that it failed pass since the BIST start fix (sign-off's
+  gatesim check on an engine rebuilt at commit 136c376, 48 of 48 runs on
+  each netlist).
+- The cluster reached global routing in run 8 and overflowed. In run 10 it
+  routes with the channels between engines closed, a wider arbiter gap in
+  the SRAM band and one clock tree for the top's registers. The router
+  leaves 4 spacing faults, and the flow timer reads setup -19.5 ps at SS and
+  hold -53.8 ps on the engines' pixel pins, whose budget split between the
+  levels is an open item.
 
 RTL freeze is declared at commit `7833dd7`, after the fix of the BIST start
 request that gate-level runs from random state found in the first whole
@@ -32,20 +37,20 @@ a review or a failing test.
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
 | core clock, engine (later layout) | | sign-off (slack check alone) setup +3.5 ps at SS, hold +0.5 ps at FF, in every mode | run 9, commit 9ce6077 |
-| core clock, cluster | | flow timer after the clock tree: setup -9.9 ps at SS, hold -17.9 ps at SS and -16.8 ps at FF | run 8, commit 844f99a |
+| core clock, cluster | | flow timer on the extracted ECO layout: setup -19.5 ps at SS (TNS -146.7 ps), +72.6 ps at FF; hold -53.8 ps at SS and -50.5 ps at FF, every miss on the engines' pixel pins | run 10, commit 095c249 |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the gate netlists of the routed engine and the placed top (24,549 in the RTL bench) | `make check-bist-gate` in the CI run on commit 7ce656d |
-| cluster size | nearest 285,000 placed instances | 380,714 placed instances at the smallest allowed `FILTER_UNITS` (2); 276,241 synthesized cells | run 3 |
+| cluster size | nearest 285,000 placed instances | 392,064 placed instances (top 114,996 with its 20 macros, and 4 x 69,267) at the smallest allowed `FILTER_UNITS` (2); 284,884 synthesized cells | run 10 |
 | engine utilization | 58% | 58.0% at floorplan, 63.0% routed | run 9 |
 | outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
-| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: not routed (global route overflow) | run 7, run 8 |
-| SLVT | 28% of cells or fewer | 10.8% (engine), 9.9% (top) | run 8, run 3 |
+| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: 4 router violations (M5 spacing at the engines' south pins) | run 7, run 9, run 10 |
+| SLVT | 28% of cells or fewer | 10.8% (engine), 13.1% (top, placed) | run 8, run 10 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
 | mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; mutants run on commit 9ac1549 |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
 | clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check); cluster not measured | run 9 |
-| hold buffers | under 7% of cell area | engine 2.4% | run 9 |
+| hold buffers | under 7% of cell area | engine 2.4%, top 7.45% | run 9, run 10 |
 | static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster not run | run 9 |
 
 The runs are recorded in `runs/`.
@@ -90,14 +95,21 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 
 Open items stand in `signoff/pending` with their figures. The main ones are:
 
-- the cluster's global route, which overflows in the channel between
-  engines 1 and 2, and everything after it at the top (routing, GDS, the
-  whole sign-off run, flat timing and the cluster's IR drop);
+- the pixel path into the engines at the top, which misses hold by about
+  50 ps while its setup has only a few picoseconds to spare, because the
+  derates on the top's 290 to 301 ps of clock latency to the engine pins are
+  not in the engine's pixel budgets (run 10);
+- the top's clock gates, whose own trees the tree builder does not balance
+  against the main tree (a scratch build of run 10 clocked 35 registers up
+  to 861 ps against a median of 529 ps);
+- the cluster's whole sign-off run, flat timing, skew across the cluster and
+  the cluster's IR drop, and the flow gate on the routed top, which fails its
+  sdc and constrained checks in the capture, bist and jtag modes, so CI
+  still takes the cluster only through placement;
+- equivalence of the routed top against the RTL, which stops at the engines'
+  scan inputs that the stitched chains now drive;
 - the engine's pixel inputs, whose early clocks lead the mean by up to
   35.8 ps at SS against 34 ps, and its utilization after routing (63.0%);
-- the cluster's placed timing, -34.3 ps at SS on an SRAM read into its pair
-  stage before the clock tree gives the SRAMs their early taps (-9.9 ps after
-  the tree, run 8);
 - the cluster's mutation score, 22 of 30 against 26. One survivor, in the
   clock gate of an engine's scan bypass, fails the bench's capture-mode
   checker on the RTL, but sign-off's mutant runs use a flattened netlist in
