@@ -1,8 +1,9 @@
 # One buffer of the trunk at x, y in microns, driven from a net; returns the
-# net that it drives.
+# net that it drives, which is named after the buffer with _net added. A net
+# and a cell of one name stop the netlist readers of sign-off.
 proc trunk_buffer {block master name x y input} {
   set dbu [$block getDbUnitsPerMicron]
-  lassign [clock_cell $block $master $name $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] inst output
+  lassign [clock_cell $block $master $name ${name}_net [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] inst output
   [$inst findITerm A] connect $input
   return $output
 }
@@ -61,12 +62,12 @@ proc build_clock_trunk {block port partitions pin_name bar_drop master} {
   set net [trunk_buffer $block $master clock_trunk_root $port_x [expr {$port_y + 1.0}] $root]
   set net [trunk_buffer $block $master clock_trunk_rise $port_x [expr {$bar_y / 2}] $net]
   set centre [trunk_buffer $block $master clock_trunk_centre $middle $bar_y $net]
-  set trunk_nets [list clock_trunk_root clock_trunk_rise clock_trunk_centre]
+  set trunk_nets [list clock_trunk_root_net clock_trunk_rise_net clock_trunk_centre_net]
   set halves {}
   foreach side {west east} x [list $west $east] {
     set net [trunk_buffer $block $master clock_trunk_${side}_bar [expr {($middle + $x) / 2}] $bar_y $centre]
     lappend halves [trunk_buffer $block $master clock_trunk_$side $x $bar_y $net]
-    lappend trunk_nets clock_trunk_${side}_bar clock_trunk_$side
+    lappend trunk_nets clock_trunk_${side}_bar_net clock_trunk_${side}_net
   }
 
   # Partition leaves
@@ -227,7 +228,7 @@ proc delay_partition_clocks {block partitions pin_name insertions masters most} 
 # {cell net} pairs from the source.
 proc grow_clock_chain {block iterm source chain master name x y} {
   set index [llength $chain]
-  lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_$index $x $y] cell net
+  lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_${index}_net $x $y] cell net
   $iterm disconnect
   [$cell findITerm A] connect [expr {$index == 0 ? $source : [lindex $chain end 1]}]
   $iterm connect $net
