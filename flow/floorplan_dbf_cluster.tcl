@@ -123,14 +123,17 @@ set sram_y [format %.3f [expr {$engine_y - $engine_gap - $sram_height}]]
 set pair_width [expr {2 * $sram_width}]
 set pair_pitch [snap [expr {$pair_width + 2 * $sram_channel}] $x_grid]
 set middle [expr {$die_width / 2}]
+# The pairs next to the gap are snapped to the grid, and the others keep the
+# pitch from them, so that rounding cannot close a channel.
+set west_last [expr {round(($middle - $sram_centre_gap / 2 - $pair_width) / $x_grid) * $x_grid}]
+set east_first [expr {round(($middle + $sram_centre_gap / 2) / $x_grid) * $x_grid}]
 set pair_x {}
 for {set pair 0} {$pair < 8} {incr pair} {
   if {$pair < 4} {
-    set left [expr {$middle - $sram_centre_gap / 2 - $pair_width - (3 - $pair) * $pair_pitch}]
+    set left [expr {$west_last - (3 - $pair) * $pair_pitch}]
   } else {
-    set left [expr {$middle + $sram_centre_gap / 2 + ($pair - 4) * $pair_pitch}]
+    set left [expr {$east_first + ($pair - 4) * $pair_pitch}]
   }
-  set left [expr {round($left / $x_grid) * $x_grid}]
   lappend pair_x [format %.3f $left]
   place_macro -macro_name [[dict get $srams [expr {2 * $pair}]] getName] \
     -location [list $left $sram_y] -orientation R0 -exact
