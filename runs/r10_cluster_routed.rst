@@ -5,8 +5,8 @@ Run 8 left the top at global route with 9,487 tracks of overflow, nearly all
 up the 10 um channel between engines 1 and 2, where the placer had put some
 3,000 cells of the arbiter's logic. This run is the top of the frozen RTL
 (commit ``7833dd7``) through trials of its floorplan, clock tree and routing.
-The trials ran in a scratch build with the engine of run 8. The last build
-(layout of commit ``095c249``, engine of run 9) is reported at the end.
+The trials ran in a scratch build with the engine of run 8. Two builds of
+the committed flow on the engine of run 9 are reported at the end.
 
 Floorplan and placement
 -----------------------
@@ -106,73 +106,113 @@ only a few picoseconds clear at SS, so the hold repair at global route traded
 it for a 55 ps setup miss and took hold buffers to 7.9% of the top's cell
 area. The nets from the pixel ports to the engines are now kept from repair.
 
-Last build
-----------
+Builds of the committed flow
+----------------------------
 
-The top of commit ``095c249`` went from synthesis to GDS at 8 threads on the
-engine of run 9, in 26 minutes from the floorplan, of which the clock tree
-took 640 s, global routing 189 s and detailed routing 220 s. Setup and hold
-are the flow's own timer, on placement estimates up to the tree, the global
-routes at global route and the extracted wires after routing.
+Two builds went through to GDS at 8 threads on the engine of run 9. The
+first was the flow of commit ``095c249``. The second, the flow of commit
+``abfef73``, also names the trunk's nets apart from its buffers and keeps the
+SRAM pairs on their pitch, which moved pairs 6 and 7 by 1.728 um and so
+changed the whole placement. Setup and hold are the flow's own timer, on
+placement estimates up to the tree, the global routes at global route and
+the extracted wires after routing. TNS is at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup WNS SS / FF (ps)
-     - setup TNS SS (ps)
-     - hold WNS SS / FF (ps)
-     - other
+     - ``095c249``: setup SS / FF, TNS (ps)
+     - ``095c249``: hold SS / FF (ps)
+     - ``abfef73``: setup SS / FF, TNS (ps)
+     - ``abfef73``: hold SS / FF (ps)
    * - detailed placement
-     - +23.9 / not timed
-     - 0
+     - +23.9 / not timed, 0
      - not timed
-     - 51% utilization, 13.1% SLVT, 114,996 instances
+     - +23.1 / not timed, 0
+     - not timed
    * - clock tree
-     - +0.1 / +92.3
-     - 0
+     - +0.1 / +92.3, 0
      - -21.7 / -18.4
-     - SRAM leads 23.6 to 37.9 ps at SS (mean 28.9)
+     - -76.9 / +87.7, -949
+     - -21.8 / -21.6
    * - global route
-     - -175.0 / +81.1
-     - -18,318
+     - -175.0 / +81.1, -18,318
      - -30.3 / -38.7
-     - 245 tracks over capacity after repair
+     - -122.3 / +67.4, -65,835
+     - +6.9 / -22.3
    * - final, extracted
-     - -87.5 / +71.7
-     - -3,404
+     - -87.5 / +71.7, -3,404
      - -53.8 / -50.2
-     - 4 router violations (M5 spacing)
+     - -77.3 / +49.7, -43,129
+     - -54.6 / -56.4
    * - ECO, extracted
-     - -19.5 / +72.6
-     - -146.7
+     - -19.5 / +72.6, -147
      - -53.8 / -50.5
-     - 4 router violations, 52% utilization, hold buffers 7.45%
+     - -34.9 / +56.6, -23,903
+     - -54.6 / -56.2
 
-Every hold miss at the ECO lies on the engines' pixel pins. The top's
-registers have a mean clock arrival of 507.7 ps at SS and 315.4 ps at FF,
-and the engines' registers lie within 6 ps of it. At 5% early and late, the
-derates on the 290 to 301 ps from the clock port to the engines' clock pins
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``095c249``
+     - ``abfef73``
+   * - placed instances of the top (with its 20 macros)
+     - 114,996
+     - 116,768
+   * - SLVT share at placement
+     - 13.1%
+     - 4.8%
+   * - SRAM clock lead at SS (ps)
+     - 23.6 to 37.9 (mean 28.9)
+     - 23.0 to 34.1 (mean 28.1)
+   * - mean register clock arrival of the top, SS / FF (ps)
+     - 507.7 / 315.4
+     - 544.2 / 335.2
+   * - engine pin arrivals at SS (ps)
+     - 289.7 to 301.0
+     - 331.0 to 335.2
+   * - router violations after the ECO
+     - 4 (M5 spacing)
+     - 4 (M5 spacing)
+   * - hold buffers, share of the top's cell area
+     - 7.45%
+     - 10.15%
+   * - utilization after the ECO
+     - 52%
+     - 52%
+
+The clock tree took 640 s and 500 s, global routing 189 s and 135 s,
+detailed routing 220 s and 141 s.
+
+Every hold miss at the ECO lies on the engines' pixel pins. The engines'
+registers lie within 6 ps of the top's mean. At 5% early and late, the
+derates on the 290 to 335 ps from the clock port to the engines' clock pins
 cost the pixel paths about 30 ps at SS and 18 ps at FF that the engine's own
 budgets do not count, because the port budget counts from a top register
-that shares no credited clock path with the capturing register.
-The window that the cluster's pixel budget and the engine's pixel capture
-leave is too narrow for both setup and hold, so the split of the pixel
-budget between the levels, and the top's clock latency, are open items.
+that shares no credited clock path with the capturing register. The window
+that the cluster's pixel budget and the engine's pixel capture leave is too
+narrow for both setup and hold, so the split of the pixel budget between the
+levels, and the top's clock latency, are open items.
 
-The setup misses at the ECO run from the arbiter to the SRAM pair stages and
-to the spine slices of engines 0 and 1. In a scratch build of the same flow
-on the engine of run 8, the tree builder gave the registers behind one clock
-gate a tree of its own with 384 ps of latency, so 35 of the 16,758 top
-registers were clocked up to 861 ps against a median of 529 ps, and setup
-after the tree read -114.5 ps. The tree builder does not balance a gated
-branch that is listed for it against the main tree, and this build was
-spared only by its placement. Balancing the gated branches is open.
+The setup misses at the ECO of ``095c249`` run from the arbiter to the SRAM
+pair stages and to the spine slices of engines 0 and 1. Those of
+``abfef73`` are outputs to the ``wb1_`` and ``pix1_ready`` pins, whose budgets
+count from the later mean clock arrival of that build. The tree builder gives
+the registers behind each clock gate a tree of its own, which it does not
+balance against the main tree. In a scratch build on the engine of run 8
+one such tree had 384 ps of latency, so 35 of the 16,758 top registers were
+clocked up to 861 ps against a median of 529 ps, and setup after the tree
+read -114.5 ps. The two builds above differ mostly through this, so
+balancing the gated branches is the first open item of the top's clock.
 
 The router leaves 4 metal spacing faults on M5 at the engines' south pins.
-The project's flow gate, run on this layout, fails its sdc check in the
-capture, bist and jtag modes, where reading the constraints warns of the
-engines' tied scan pins, and its constrained check in the same modes, where
-ten AHB-Lite inputs are unconstrained and the reset synchronizer's input is
-timed by a path delay alone. Neither failed on the placed layout, so CI
-still takes the cluster only through placement.
+The project's flow gate, run by hand on the layout of ``095c249``, fails its
+sdc check in the capture, bist and jtag modes, where reading the constraints
+warns of the engines' tied scan pins, and its constrained check in the same
+modes, where ten AHB-Lite inputs are unconstrained and the reset
+synchronizer's input is timed by a path delay alone. Neither failed on the
+placed layout, so CI still takes the cluster only through placement. The
+project's equivalence of that routed netlist against the RTL found the
+engines' scan inputs different, because the stitched chains now drive them
+and the job does not set them aside as it does the scan outputs.

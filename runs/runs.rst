@@ -143,12 +143,12 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 7833dd7
      - dbf_cluster
      - ECO on the routed layout, GDS
-     - -19.5 (flow, SS)
-     - -146.7 (flow, SS)
-     - -53.8 (SS), -50.5 (FF), pixel pins
-     - 245 tracks after global route repair
+     - -34.9 (flow, SS)
+     - -23,903 (flow, SS)
+     - -54.6 (SS), -56.2 (FF), pixel pins
+     - 124 to 245 tracks after global routing
      - 4 (router, M5 spacing)
-     - 136,141 top, 52% utilization
+     - 136,520 top, 52% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -176,5 +176,5 @@ Records of the runs that decided something:
 - Run 9: M5 pairs at the engine's row ends beside the macro columns and by
   the clock port, and pixel register clock taps up to three levels above
   their leaf (flow of commits ``2ea53a8`` and ``9ce6077``).
-- Run 10: the top through global and detailed routing to GDS (flow of commit
-  ``095c249``).
+- Run 10: the top through global and detailed routing to GDS (flows of
+  commits ``095c249`` and ``abfef73``).

@@ -21,8 +21,8 @@ The design is **not signed off**. Both levels are routed to GDS.
 - The cluster reached global routing in run 8 and overflowed. In run 10 it
   routes with the channels between engines closed, a wider arbiter gap in
   the SRAM band and one clock tree for the top's registers. The router
-  leaves 4 spacing faults, and the flow timer reads setup -19.5 ps at SS and
-  hold -53.8 ps on the engines' pixel pins, whose budget split between the
+  leaves 4 spacing faults, and the flow timer reads setup -34.9 ps at SS and
+  hold -56.2 ps on the engines' pixel pins, whose budget split between the
   levels is an open item.
 
 RTL freeze is declared at commit `7833dd7`, after the fix of the BIST start
@@ -37,20 +37,20 @@ a review or a failing test.
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
 | core clock, engine (later layout) | | sign-off (slack check alone) setup +3.5 ps at SS, hold +0.5 ps at FF, in every mode | run 9, commit 9ce6077 |
-| core clock, cluster | | flow timer on the extracted ECO layout: setup -19.5 ps at SS (TNS -146.7 ps), +72.6 ps at FF; hold -53.8 ps at SS and -50.5 ps at FF, every miss on the engines' pixel pins | run 10, commit 095c249 |
+| core clock, cluster | | flow timer on the extracted ECO layout: setup -34.9 ps at SS (TNS -23.9 ns), +56.6 ps at FF; hold -54.6 ps at SS and -56.2 ps at FF, every hold miss on the engines' pixel pins | run 10, commit abfef73 |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the gate netlists of the routed engine and the placed top (24,549 in the RTL bench) | `make check-bist-gate` in the CI run on commit 7ce656d |
-| cluster size | nearest 285,000 placed instances | 392,064 placed instances (top 114,996 with its 20 macros, and 4 x 69,267) at the smallest allowed `FILTER_UNITS` (2); 284,884 synthesized cells | run 10 |
+| cluster size | nearest 285,000 placed instances | 393,836 placed instances (top 116,768 with its 20 macros, and 4 x 69,267) at the smallest allowed `FILTER_UNITS` (2); 284,884 synthesized cells | run 10 |
 | engine utilization | 58% | 58.0% at floorplan, 63.0% routed | run 9 |
 | outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
 | routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: 4 router violations (M5 spacing at the engines' south pins) | run 7, run 9, run 10 |
-| SLVT | 28% of cells or fewer | 10.8% (engine), 13.1% (top, placed) | run 8, run 10 |
+| SLVT | 28% of cells or fewer | 10.8% (engine), 4.8% (top, placed) | run 8, run 10 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
 | mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; mutants run on commit 9ac1549 |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
 | clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check); cluster not measured | run 9 |
-| hold buffers | under 7% of cell area | engine 2.4%, top 7.45% | run 9, run 10 |
+| hold buffers | under 7% of cell area | engine 2.4%, top 10.15% | run 9, run 10 |
 | static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster not run | run 9 |
 
 The runs are recorded in `runs/`.
@@ -96,8 +96,8 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 Open items stand in `signoff/pending` with their figures. The main ones are:
 
 - the pixel path into the engines at the top, which misses hold by about
-  50 ps while its setup has only a few picoseconds to spare, because the
-  derates on the top's 290 to 301 ps of clock latency to the engine pins are
+  55 ps while its setup has only a few picoseconds to spare, because the
+  derates on the top's 290 to 335 ps of clock latency to the engine pins are
   not in the engine's pixel budgets (run 10);
 - the top's clock gates, whose own trees the tree builder does not balance
   against the main tree (a scratch build of run 10 clocked 35 registers up
