@@ -180,12 +180,48 @@ constrained and sdc on the placed DEF. The project's physical
 check passed the tree, the hold buffers and the skew (58.1 ps against 60)
 and failed the utilization (63.0%), which stays pending.
 
+Whole sign-off run
+------------------
+
+The engine was built again from synthesis on main at commit ``095c249``, the
+flow of this run with the top's changes of run 10 (which leave the engine's
+layout as it was, and its abstract with the shapes within a micron of the
+edge), and sign-off ran on it whole (``signoff run signoff/dbf_engine.toml
+--record -j 4``). It took 114 minutes at 4 cores beside a CI trial and the
+top's layout runs. The verdict was SIGNOFF FAIL, because two pending rows
+were stale, and clocks stayed open::
+
+  SIGNOFF FAIL dbf_engine (not signed off): 26 passed; failed: slack, record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+  fail pending/*: nothing fails under the pending row dbf_engine:slack: remove the row
+  fail pending/*: nothing fails under the pending row dbf_engine:record: remove the row
+  fail port_skew/func/SS/clk: 0.035756 ns (at most 0.034015), u_input.port_data[100]$_DFF_P_/CLK at 0.2205, mean 0.2563; 16 of 926 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup and hold slack, worst of every mode and corner
+     - +3.5 ps and +0.5 ps
+   * - power at the filtering load
+     - 73.5 mW
+   * - synthesized cells
+     - 58,691
+   * - cell area
+     - 11,278 um2
+   * - wire length
+     - 674,250 um
+   * - drc
+     - passed; 32,210 markers in 11 rules that stock blocks also break are not judged
+   * - ir, gatesim (24 runs), mutants, coverage, equiv, rtl, lvs
+     - passed
+
+The record row is removed, since the run wrote ``runs/signoff.csv``. The slack
+row stays, because the flow gate in CI still reads the small misses above.
+
 Not run
 -------
 
-- The sdc check on the layout after. The constraints did not change, and it
-  passed on the layout before.
-- The whole sign-off run.
-- The cluster with the new engine views. Their LEF has the same size and
-  signal pins as before, and its VDD and VSS pins gain the five M5 pairs.
+- The sdc check on the layout after, before the whole run. The constraints
+  did not change, and it passed on the layout before.
 - The BIST load on the layout before.

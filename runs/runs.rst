@@ -131,7 +131,7 @@ counts are filled in once the flow reaches the clock tree and routing.
    * - 9
      - 7833dd7
      - dbf_engine
-     - ECO on the routed layout, GDS, sign-off slack, clocks and IR
+     - ECO on the routed layout, GDS, whole sign-off
      - +3.5 (sign-off, SS)
      - 0 (sign-off, SS)
      - +0.5 (sign-off, FF)
@@ -178,3 +178,7 @@ Records of the runs that decided something:
   their leaf (flow of commits ``2ea53a8`` and ``9ce6077``).
 - Run 10: the top through global and detailed routing to GDS (flows of
   commits ``095c249`` and ``abfef73``).
+
+``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
+holds the figures that its record check compares. The engine's figures come
+from its whole run of run 9; the top has none yet.

@@ -13,11 +13,12 @@ bit in the standard's macroblock order.
 The design is **not signed off**. Both levels are routed to GDS.
 
 - The engine had its first whole sign-off run in run 7. Run 9 rebuilt it
-  with a denser grid at the macro columns and new pixel clock taps, and
-  sign-off's slack and IR checks pass on that layout. The gate-level runs
-  from random state that it failed pass since the BIST start fix (sign-off's
-  gatesim check on an engine rebuilt at commit 136c376, 48 of 48 runs on
-  each netlist).
+  with a denser grid at the macro columns and new pixel clock taps, and its
+  whole sign-off run (commit 095c249) passes 26 checks, among them slack,
+  IR drop, DRC, LVS, gate-level simulation and mutants. The clocks check is
+  open on the port skew of one group of pixel input registers (35.8 ps
+  against 34 ps), and the slack row stays pending only for the flow gate in
+  CI, whose own extraction reads hold 1.3 ps short at FF.
 - The cluster reached global routing in run 8 and overflowed. In run 10 it
   routes with the channels between engines closed, a wider arbiter gap in
   the SRAM band and one clock tree for the top's registers. The router
@@ -36,7 +37,7 @@ a review or a failing test.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
-| core clock, engine (later layout) | | sign-off (slack check alone) setup +3.5 ps at SS, hold +0.5 ps at FF, in every mode | run 9, commit 9ce6077 |
+| core clock, engine (later layout) | | sign-off whole run: setup +3.5 ps, hold +0.5 ps, worst of every mode and corner | run 9, whole sign-off at commit 095c249 |
 | core clock, cluster | | flow timer on the extracted ECO layout: setup -34.9 ps at SS (TNS -23.9 ns), +56.6 ps at FF; hold -54.6 ps at SS and -56.2 ps at FF, every hold miss on the engines' pixel pins | run 10, commit abfef73 |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
