@@ -72,6 +72,11 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL"
 
 [[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
+reason = "the AHB-Lite slave takes word transfers only, so haddr[1:0] select nothing; it treats SEQ and NONSEQ alike, so only htrans[1] is read; hburst and hprot are ignored, as the interface states"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain changes clock branch or crosses a partition"
