@@ -67,9 +67,9 @@ macro_mw.fakeram_256x128 = 2.5
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL, and the engines' scan inputs are tied in the RTL and driven by the top's chains after stitching"
+reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL"
 
 [[allow]]
 what = "unread_input"
