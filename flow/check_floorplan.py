@@ -413,7 +413,7 @@ def check_chains(report, level, settings, design, chains, engine_chains):
             master = components[instance]["master"]
             if re.match(r"(BUF|HB)", master):
                 stage_of[net] = (instance, 0)
-            elif re.match(r"INV", master):
+            elif re.match(r"(CK)?INV", master):
                 stage_of[net] = (instance, 1)
 
     def source(net):
