@@ -216,3 +216,39 @@ placed layout, so CI still takes the cluster only through placement. The
 project's equivalence of that routed netlist against the RTL found the
 engines' scan inputs different, because the stitched chains now drive them
 and the job does not set them aside as it does the scan outputs.
+
+Sign-off on the routed top
+--------------------------
+
+A whole sign-off run of the top of ``095c249`` was killed by the machine
+running out of memory after 25 minutes, while the engine's whole run and a
+CI trial shared it; its driver alone held 18 GB. Before that it had passed
+placement, grid, antenna and size, and its rtl, structure, crossings and
+equiv checks had stopped in their netlist reader on nets and cells of one
+name in the trunk (fixed in commit ``ca71a3a``). On the top of ``abfef73``
+two partial runs followed at 2 cores each: the timing checks, and the logic,
+layout and deck checks other than drc and gatesim::
+
+  OPEN  slack        77 of 96 items passed, 3571 s
+        fail setup/func/SS: -0.042369 ns (at least 0), u_engine3/bist_fail[15] to u_bist_ctrl.fail_return[63]$_SDFF_PP0_/D; 62 of 40255 endpoints miss
+        fail hold/func/SS: -0.065137 ns (at least 0), pix1_data[141] to u_engine1/pix_data[141]; 1028 of 40208 endpoints miss
+        fail hold/func/FF: -0.062052 ns (at least 0), pix1_data[19] to u_engine1/pix_data[19]; 1028 of 40208 endpoints miss
+        fail hold/shift/SS: -0.44802 ns (at least 0), u_ahb_regs.clk_select[0]$_SDFFE_PP0P_/QN to u_clk_regs.clk_rdata[2]$_DFFE_PP_/D; 1062 of 40291 endpoints miss
+  OPEN  electrical   26 of 31 items passed, 3558 s
+        fail slew/func/SS: 2 pins over; worst gen_spine[2].u_wr_slice.out_data[96]$_DFFE_PP_/D 0.351 ns (at most 0.32)
+  OPEN  equiv        5 of 6 items passed, 628 s
+        fail macros: 24 of 3984 macro inputs differ from the synthesised netlist: u_engine3/scan_in[0], ...
+  OPEN  rtl          5 of 6 items passed, 1831 s
+  OPEN  structure    6 of 7 items passed, 89 s
+        fail unread_input: 10 unread inputs not listed under [[allow]] what = "unread_input": haddr[0], haddr[1], hburst[0], ...
+
+Corners, parasitics, crossings, macros, power and lvs passed under stale
+pending rows, which are removed. Structure passed in a third run once the
+ten AHB-Lite input bits that the slave never reads were listed with their
+reason. The equiv and rtl misses are the engines' scan inputs, which the
+RTL ties to 0 and the stitched chains drive; the configuration can set
+aside only the top's own ports (a trial naming the engines' pins was
+refused), so they stay open. The shift-mode hold misses cross from the
+``hclk`` register block to the ``clk`` one with both clocks at 100 MHz, and
+were not looked into. Not run on the top: drc, gatesim, ir, mutants
+(CI runs them on the RTL), coverage, and a whole run.
