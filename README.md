@@ -24,7 +24,10 @@ The design is **not signed off**. Both levels are routed to GDS.
   the SRAM band and one clock tree for the top's registers. The router
   leaves 4 spacing faults, and the flow timer reads setup -34.9 ps at SS and
   hold -56.2 ps on the engines' pixel pins, whose budget split between the
-  levels is an open item.
+  levels is an open item. Partial sign-off runs on it pass placement, grid,
+  structure, crossings, macros, power, lvs, corners and parasitics, and read
+  setup -42.4 ps at SS and hold -65.1 ps on the pixel pins (run 10). It has
+  had no whole run.
 
 RTL freeze is declared at commit `7833dd7`, after the fix of the BIST start
 request that gate-level runs from random state found in the first whole
@@ -103,12 +106,15 @@ Open items stand in `signoff/pending` with their figures. The main ones are:
 - the top's clock gates, whose own trees the tree builder does not balance
   against the main tree (a scratch build of run 10 clocked 35 registers up
   to 861 ps against a median of 529 ps);
-- the cluster's whole sign-off run, flat timing, skew across the cluster and
-  the cluster's IR drop, and the flow gate on the routed top, which fails its
-  sdc and constrained checks in the capture, bist and jtag modes, so CI
-  still takes the cluster only through placement;
-- equivalence of the routed top against the RTL, which stops at the engines'
-  scan inputs that the stitched chains now drive;
+- the cluster's whole sign-off run, its drc, gatesim and IR drop, flat
+  timing and skew across the cluster, and the flow gate on the routed top,
+  which fails its sdc and constrained checks in the capture, bist and jtag
+  modes, so CI still takes the cluster only through placement;
+- hold in shift mode between the top's hclk and clk register blocks
+  (-448 ps at SS), and two slew misses at the top;
+- equivalence of the routed top against the RTL, in sign-off and in the
+  project's own job, which differ at the engines' scan inputs that the RTL
+  ties to 0 and the stitched chains drive;
 - the engine's pixel inputs, whose early clocks lead the mean by up to
   35.8 ps at SS against 34 ps, and its utilization after routing (63.0%);
 - the cluster's mutation score, 22 of 30 against 26. One survivor, in the
