@@ -16,7 +16,7 @@ ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
 	$(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
-# $(call run_equivalence,DESIGN_JSON,TOP,NETLIST,HINTS_DIR,WORK_DIR,CLOCKS,RESETS,BLACKBOXES,REMOVED_PORTS)
+# $(call run_equivalence,DESIGN_JSON,TOP,NETLIST,HINTS_DIR,WORK_DIR,CLOCKS,RESETS,BLACKBOXES,REMOVED_PORTS,TIED_PINS)
 # RESETS is a map body such as 'rst: 1'. REMOVED_PORTS are outputs that the
 # RTL does not carry as the netlist does, such as stitched scan outputs. The
 # checker has no option to leave a port out and refuses ports that only one
@@ -25,6 +25,9 @@ EQUIV_LIBS = $(sort $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVB
 # output, so that warning fails the recipe.
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the resolved work folder with every input copied one level below.
+# TIED_PINS are pins of boxed instances (INSTANCE/PIN) that the RTL ties to 0
+# and stitching drives, such as the partitions' scan inputs; the copy of the
+# netlist ties them to 0 again, as the proof holds scan_en at 0.
 # Where the reference holds x (reads past an end, undriven nets), any value of
 # the netlist is accepted there, as the RTL leaves it open.
 run_equivalence = echo "equivalence of $(3) against the RTL" && \
@@ -32,6 +35,7 @@ run_equivalence = echo "equivalence of $(3) against the RTL" && \
 	work=$$(realpath $(5)) && \
 	cp $(3) $$work/netlist/netlist.v && cp -r $(4) $$work/netlist/hints && \
 	$(if $(strip $(9)),{ $(PYTHON) checks/remove_ports.py --top $(2) $$work/netlist/netlist.v $(9) || exit 1; } &&) \
+	$(if $(strip $(10)),{ $(PYTHON) checks/tie_pins.py $$work/netlist/netlist.v $(10) || exit 1; } &&) \
 	$(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(8)) \
 		$(addprefix --remove-port ,$(9)) --findings $$work/reference/findings.txt \
 		-o $$work/reference/reference.v $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)) \
