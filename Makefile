@@ -78,14 +78,17 @@ synth-cluster: $(CLUSTER_NETLIST)
 
 # EQUIVALENCE
 # The RTL ties scan_out low and the layout stitches the chains to it, so the
-# proof holds scan_en low and leaves the scan outputs out on both sides.
+# proof holds scan_en low and leaves the scan outputs out on both sides. The
+# RTL also ties the engines' scan inputs low, which the top's chains drive
+# after stitching; the top's netlist copy ties them low again.
 SCAN_OUTPUTS ?= scan_out
+ENGINE_SCAN_INPUTS ?= u_engine?/scan_in
 
 equiv-engine: $(ENGINE_LAST_NETLIST)
 	$(call run_equivalence,$(ENGINE_JSON),dbf_engine,$(ENGINE_LAST_NETLIST),$(ENGINE_DIR)/hints,$(ENGINE_DIR)/equiv,clk,rst: 1,,$(SCAN_OUTPUTS))
 
 equiv-cluster: $(CLUSTER_LAST_NETLIST)
-	$(call run_equivalence,$(CLUSTER_JSON),dbf_cluster,$(CLUSTER_LAST_NETLIST),$(CLUSTER_DIR)/hints,$(CLUSTER_DIR)/equiv,clk hclk tck,rst_n: 0$(comma) hresetn: 0$(comma) trst_n: 0,dbf_engine,$(SCAN_OUTPUTS))
+	$(call run_equivalence,$(CLUSTER_JSON),dbf_cluster,$(CLUSTER_LAST_NETLIST),$(CLUSTER_DIR)/hints,$(CLUSTER_DIR)/equiv,clk hclk tck,rst_n: 0$(comma) hresetn: 0$(comma) trst_n: 0,dbf_engine,$(SCAN_OUTPUTS),$(ENGINE_SCAN_INPUTS))
 
 # LAYOUT
 # The floorplan stage reads the synthesized netlist, so it waits for synthesis.
