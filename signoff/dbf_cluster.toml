@@ -66,10 +66,10 @@ macro_mw.fakeram_256x128 = 2.5
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL"
+reason = "scan flops are swapped in and chains stitched after placement; scan_out is tied low in the RTL; the RTL ties the engines' scan inputs to 0 and the stitched chains drive them, which the engines read only while scan_en is 1"
 
 [[allow]]
 what = "unread_input"
