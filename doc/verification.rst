@@ -209,7 +209,10 @@ mode's SDC (``flow/gate.tcl``), the first session also judges the layout
        levels)
 
 A DRC or slack miss passes only while ``signoff/pending`` holds the row
-``LEVEL:drc`` or ``LEVEL:slack``, and the gate prints it as pending. A
+``flow_drc_LEVEL`` or ``flow_slack_LEVEL``, and the gate prints it as
+pending. These rows are the project's own and apart from sign-off's
+``LEVEL:drc`` and ``LEVEL:slack``, because the gate times the router's
+extraction, which can differ from sign-off's by a few picoseconds. A
 missing or unreadable pending list, report or mode, an unknown report line or
 a session that did not finish fails the gate. Routing and DRC are printed as
 not run on a level that is not routed yet.
@@ -219,7 +222,13 @@ because the timer does not see an extraction otherwise. A placed level is
 timed on placement estimates, and clocks are propagated from the clock tree
 on. The timer lists an endpoint that only a ``set_max_delay`` bounds as
 unconstrained (the first stage of the ``rst_n`` synchronizer), so such an
-endpoint counts as timed and is named in the output. Opens inside a net's
+endpoint counts as timed and is named in the output. It also lists an
+input port that no pin reads; the gate marks each such port, counts it as no
+endpoint and names it in the output (the AHB-Lite bits that the slave
+ignores). A timer notice that case analysis holds pins of a partition, whose
+timing view has no conditional arcs (STA-3793), is printed as a note and does
+not fail the ``sdc`` check: the partition's own sign-off times each mode
+inside it. Opens inside a net's
 wires are not traced here, but extraction refuses a layout with open pins,
 which then fails that mode's timing.
 

@@ -242,14 +242,14 @@ gate-negative: FORCE
 	@$(call gate_caught,$(GATE_BAD)/layout.out,^FAIL routing: 1 nets without wires: ,$$(sed -n 's/^net //p' $(GATE_BAD)/defects.txt),a net without wires)
 
 	$(call gate_sessions,dbf_engine,$(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).odb,$(GATE_BAD)/constraints,$(GATE_CASES),func bare)
-	@grep -v -e '^dbf_engine:slack' -e '^dbf_engine:drc' $(GATE_PENDING) > $(GATE_BAD)/pending
+	@grep -v -e '^flow_slack_dbf_engine' -e '^flow_drc_dbf_engine' $(GATE_PENDING) > $(GATE_BAD)/pending
 	@$(call gate_judge,dbf_engine,$(GATE_BAD)/constraints,func bare,$(GATE_BAD)/pending,$(GATE_CASES)/route_drc.rpt) \
 	  > $(GATE_BAD)/constraints.out; test $$? -eq 1 || { cat $(GATE_BAD)/constraints.out; echo "FAIL negative test: the judge did not fail"; exit 1; }
 	@grep FAIL $(GATE_BAD)/constraints.out
 	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL sdc/func: ,port 'pix_parity' not found,an SDC line on a missing port)
 	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL constrained/bare: [0-9]* unconstrained endpoints,,an unconstrained endpoint)
-	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL slack: .*setup/bare/ss -,dbf_engine:slack is not in the pending list,negative slack without its pending row)
-	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL drc: 1 violations ,dbf_engine:drc is not in the pending list,a router violation without its pending row)
+	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL slack: .*setup/bare/ss -,flow_slack_dbf_engine is not in the pending list,negative slack without its pending row)
+	@$(call gate_caught,$(GATE_BAD)/constraints.out,^FAIL drc: 1 violations ,flow_drc_dbf_engine is not in the pending list,a router violation without its pending row)
 
 	@$(call gate_judge,dbf_engine,$(GATE_BAD)/constraints,func bare,$(GATE_BAD)/no_such_pending,$(GATE_CASES)/route_drc.rpt) \
 	  > $(GATE_BAD)/unreadable.out; test $$? -eq 2 || { cat $(GATE_BAD)/unreadable.out; echo "FAIL negative test: the judge read it"; exit 1; }

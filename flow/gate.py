@@ -31,8 +31,8 @@ def read_pending(path):
 # MODE REPORTS
 # Each session of the gate writes one report per mode, and the main mode's
 # also holds the layout. Every line must be known, and the last one is end.
-KEYS = {"level", "stage", "mode", "sdc_file", "sdc_error", "sdc_message", "parasitics", "parasitics_error",
-        "setup", "hold", "unconstrained", "endpoint_slack", "placement_error", "placement_report", "macro", "macro_fault", "macros",
+KEYS = {"level", "stage", "mode", "sdc_file", "sdc_error", "sdc_message", "sdc_notice", "parasitics", "parasitics_error",
+        "setup", "hold", "unconstrained", "endpoint_slack", "unread_input", "placement_error", "placement_report", "macro", "macro_fault", "macros",
         "supply_fault", "supply_pins", "unrouted", "routed_nets", "end"}
 
 
@@ -99,6 +99,8 @@ def judge_mode(verdict, report):
     verdict.check("sdc/%s" % mode, not faults,
                   "%s read with no warning" % report["sdc_file"] if not faults
                   else "%s: %s" % (report["sdc_file"], "; ".join(faults[:10])))
+    for notice in report["sdc_notice"]:
+        print("NOTE sdc/%s: %s" % (mode, notice))
 
     lines = report["unconstrained"]
     if not lines:
@@ -111,10 +113,16 @@ def judge_mode(verdict, report):
     if len(endpoints) != int(match.group(1)):
         raise Unreadable("unconstrained endpoints of %s: %s counted, %d listed" % (mode, match.group(1), len(endpoints)))
     slacks = dict(entry.split(" ", 1) for entry in report["endpoint_slack"])
+    unread = set(report["unread_input"])
+    stray = unread - set(endpoints)
+    if stray:
+        raise Unreadable("unconstrained endpoints of %s: unread inputs not listed: %s" % (mode, " ".join(sorted(stray))))
     bounded = []
     unconstrained = []
     for endpoint in endpoints:
         slack = slacks.get(endpoint, "unknown")
+        if endpoint in unread:
+            continue
         if slack.lower() == "inf":
             unconstrained.append(endpoint)
         elif re.fullmatch(NUMBER, slack):
@@ -128,6 +136,8 @@ def judge_mode(verdict, report):
         detail = "no unconstrained endpoint"
     if bounded:
         detail += "; timed by a path delay alone: %s" % " ".join(bounded)
+    if unread:
+        detail += "; inputs that nothing reads, so no path ends there: %s" % " ".join(sorted(unread))
     verdict.check("constrained/%s" % mode, not unconstrained, detail)
 
 
@@ -142,7 +152,7 @@ def judge_slack(verdict, level, reports, pending):
             figures.append("%s/%s/%s %.1f" % (kind, report["mode"], scene, slack))
             if slack < 0:
                 misses.append(figures[-1])
-    key = "%s:slack" % level
+    key = "flow_slack_%s" % level
     if not misses:
         verdict.check("slack", True, "worst %s" % ", ".join(figures))
     elif key in pending:
@@ -179,7 +189,7 @@ def judge_layout(verdict, level, report, routed, drc_path, pending):
     detail = "%d violations in %s" % (count, drc_path)
     if types:
         detail += " (%s)" % ", ".join("%s %d" % item for item in sorted(types.items()))
-    key = "%s:drc" % level
+    key = "flow_drc_%s" % level
     if count and key in pending:
         print("PENDING drc: %s; listed as %s" % (detail, key))
     else:

@@ -14,32 +14,15 @@ if {$::env(GATE_LAYOUT)} {
   source $::env(FLOW_DIR)/gate_layout.tcl
 }
 
-# CONSTRAINTS
-# The stage scripts read the SDC in load.tcl, where its messages only reach
-# the log. The gate is given an empty file there and reads the mode's SDC
-# here, so that every warning of the reading is kept. The timing graph is
-# built first, because the libraries' own warnings come with it.
-set ::clock_tree_built [expr {$stage_number >= 7}]
-worst_slack -max
-if {[catch {tee -variable sdc_messages [list read_sdc $::env(GATE_SDC)]} message]} {
-  puts $out "sdc_error [string map {\n { }} $message]"
-  set sdc_messages ""
-}
-puts $out "sdc_file $::env(GATE_SDC)"
-foreach line [split $sdc_messages \n] {
-  if {[regexp {^\[(WARNING|ERROR)} $line] || [regexp {^(Warning|Error):} $line]} {
-    puts $out "sdc_message $line"
-  }
-}
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
 # PARASITICS
-# The timer sees an extraction only once it is written and read back as SPEF.
+# The wires come before the constraints, because the SDC's port budgets
+# count from the register nearest the mean clock arrival, and that register
+# is chosen when the SDC is read. The timer sees an extraction only once it
+# is written and read back as SPEF.
 # A placed level is timed on placement estimates. Extraction refuses a layout
 # with open pins, which leaves that mode untimed.
 set timed 1
+set ::clock_tree_built [expr {$stage_number >= 7}]
 if {$stage_number >= 9} {
   set spef $::env(GATE_DIR)/$mode.spef
   if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
@@ -56,6 +39,31 @@ if {$stage_number >= 9} {
 } else {
   estimate_parasitics -placement
   puts $out "parasitics placement"
+}
+
+# CONSTRAINTS
+# The stage scripts read the SDC in load.tcl, where its messages only reach
+# the log. The gate is given an empty file there and reads the mode's SDC
+# here, so that every warning of the reading is kept. The timing graph is
+# built first, because the libraries' own warnings come with it.
+worst_slack -max
+if {[catch {tee -variable sdc_messages [list read_sdc $::env(GATE_SDC)]} message]} {
+  puts $out "sdc_error [string map {\n { }} $message]"
+  set sdc_messages ""
+}
+puts $out "sdc_file $::env(GATE_SDC)"
+# STA-3793 says that case analysis holds some of a partition's pins, whose
+# timing view has no conditional arcs. It is a notice about the view, which
+# the partition's own sign-off times in each mode, and is kept apart.
+foreach line [split $sdc_messages \n] {
+  if {[regexp {^\[WARNING STA-3793\]} $line]} {
+    puts $out "sdc_notice $line"
+  } elseif {[regexp {^\[(WARNING|ERROR)} $line] || [regexp {^(Warning|Error):} $line]} {
+    puts $out "sdc_message $line"
+  }
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # SLACK
@@ -82,6 +90,16 @@ foreach line [split [string trim $unconstrained] \n] {
       set endpoint [get_ports -quiet $name]
     }
     puts $out "endpoint_slack $name [expr {$endpoint eq {} ? {unknown} : [get_property $endpoint slack_max]}]"
+    # An input port that no pin reads is listed too, though no path ends
+    # there; it is marked, so that the judge can tell it from an endpoint.
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+      set net [$bterm getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
+      if {$loads == 0} {
+        puts $out "unread_input $name"
+      }
+    }
   }
 }
 
