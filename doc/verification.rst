@@ -168,6 +168,28 @@ the routed parasitics of both levels (``ENGINE_SPEF`` and ``CLUSTER_SPEF``,
 hold-buffer limit to 1% and the utilization target to 50%, and each of the
 three must then fail.
 
+Equivalence
+-----------
+
+``make equiv-engine`` and ``make equiv-cluster`` prove each level's last
+netlist (``final.v`` once the level is routed, else the synthesized one)
+equal to its RTL, with ``scan_en`` held at 0 and the engines boxed at the
+top. Two differences come from scan stitching, and the netlist copy is
+edited for them before the proof:
+
+- ``scan_out``, which the RTL ties low and the chains drive, is taken off
+  both sides (``checks/remove_ports.py``);
+- at the top, the engines' ``scan_in`` pins, which the RTL ties low and the
+  top's chains drive, are tied low again (``checks/tie_pins.py``). An engine
+  reads them only while ``scan_en`` is 1.
+
+``tie_pins.py`` fails when a pattern matches no connected pin, or a pin has
+other than one connection; it was run by hand with ``u_engine*/scan_in``,
+which also matches the engines' clock buffers and failed, and with a pin name
+that does not exist, which failed. With the tie, the job proved the routed top
+of run 10 equal to its RTL; before it, the job stopped at
+``u_engine1.scan_in[5]``.
+
 Flow gate
 ---------
 
