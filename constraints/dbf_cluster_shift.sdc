@@ -19,3 +19,16 @@ set_case_analysis 0 [get_ports trst_n]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source constraints/dbf_cluster_common.sdc
+
+# HCLK CROSSINGS IN SHIFT
+# The register request, the enable and the register select cross from hclk
+# to clk into two-flop synchronizers or as data qualified by one, and the
+# functional modes drop their hold check as asynchronous. In shift the tester
+# drives both clocks alike, so the timer compares hclk's short tree with
+# clk's, which runs out to the engines, and reads their latencies apart as a
+# hold miss on those crossings. Shift moves data through scan inputs alone:
+# scan_en is 1, so a scan flop does not sample D, and a synchronizer's first
+# stage is not judged by the cycle it samples. The hold check of these three
+# crossings goes; setup stays. The chains cross between the two clocks
+# through lockup latches and keep both checks.
+set_false_path -hold -from [get_cells {u_ahb_regs.clk_req* u_ahb_regs.ctrl_enable* u_ahb_regs.clk_select*}] -to [get_clocks clk]
