@@ -1009,6 +1009,22 @@ Layers, clock and power
   engines' mean register onto the mean of the top's, and the SRAM clock pins
   hang on the register tree with their early taps, counted from the mean of
   all their launch registers.
+- Clock gates. Synthesis gives each enable one ICG, which the placer leaves
+  near its enable logic, since it does not pull a gate towards the registers
+  of its clock output. The tree builder balances a gate like a register, so
+  the tree below a gate whose registers spread over the die came on top of
+  the main tree: up to 250 ps, and registers up to 745 ps against a mean of
+  544 ps at placement estimates (run 10). Before the tree is built, each gate
+  moves to the middle of its registers, and a gate whose registers span more
+  than one 50 um square gets a copy, on the same clock, enable and test
+  enable, for each further square. The trees below the gates then take at
+  most 65 ps, and the registers' clocks spread from 452 to 538 ps (5th to
+  95th percentile) with a latest of 559 ps, on the placement of run 10.
+- Engine pins after routing. The routed trunk is 40 to 60 ps slower than its
+  placement estimate, which left the engines' registers late against the
+  top's. The ECO stage measures each engine's offset on the extracted wires
+  and takes buffers off the end of its pin chain, or adds copies of the last
+  one, to bring it nearest zero at SS and FF.
 - Power. Bumps at 50 um pitch per rail (the VDD and VSS grids offset by 25 um)
   feed M9 and M8 straps as wide as the bump pads. M7 straps reach the engines'
   M6 straps, which are the engine's power pins. Sign-off takes each bump as

@@ -415,3 +415,102 @@ proc buffered_clock_nets {iterm} {
   }
   return $nets
 }
+
+# Mean location of the instances of the given pins, in database units.
+proc iterm_centroid {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# The nets from each given port through its chain of buffers, as far as the
+# chain has one load a net.
+proc port_buffer_nets {block ports} {
+  set nets {}
+  foreach port [get_ports $ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+      lappend nets $net
+      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+      if {[llength $loads] != 1} break
+      set load [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} break
+      set net [[$load findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+# CLOCK GATE CLONES
+# Synthesis gives each enable one clock gate, however far apart its
+# registers lie, and the tree below a gate whose registers span the die took
+# up to 250 ps where the main tree's leaves are balanced within 40 (run 10).
+# Before the tree is built, the registers of each gate are split by a
+# square grid of the given pitch; the gate keeps the largest group and moves
+# to its middle, and a copy in the middle of each other group takes that
+# group, on the same clock, enable and test enable. Returns a line for the
+# report.
+proc clone_clock_gates {block pitch_um} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set pitch [expr {round($pitch_um * $dbu)}]
+  set gates 0
+  set clones 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set groups {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $pitch}] [expr {$y / $pitch}]" $iterm
+    }
+    if {[dict size $groups] == 0} continue
+    set ranked [lsort -integer -decreasing -index 1 [lmap {key iterms} $groups {list $key [llength $iterms]}]]
+    set first 1
+    foreach entry $ranked {
+      set key [lindex $entry 0]
+      set iterms [dict get $groups $key]
+      lassign [iterm_centroid $iterms] cx cy
+      # The gate itself goes to the middle of its largest group: the placer
+      # does not pull a gate towards the registers that its clock output
+      # reaches, and left some 120 um away.
+      if {$first} {
+        set first 0
+        $inst setLocation $cx $cy
+        incr moved
+        continue
+      }
+      if {[llength $ranked] > 1 && $key eq [lindex $ranked 1 0]} {
+        incr gates
+      }
+      set name [$inst getName]_clone_$clones
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+  }
+  return "$moved clock gates moved to their registers, and $clones copies for $gates gates whose registers span more than one ${pitch_um} um square"
+}
+

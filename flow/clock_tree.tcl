@@ -13,6 +13,13 @@ estimate_parasitics -placement
 # again below, early by the tap lead.
 set macro_clock_pins [detach_macro_clocks $block $macro_master $macro_clock_names]
 
+# CLOCK GATE COPIES
+if {[info exists clock_gate_clone_pitch]} {
+  set report [open $level_dir/reports/clock_gate_clones.rpt w]
+  puts $report [clone_clock_gates $block $clock_gate_clone_pitch]
+  close $report
+}
+
 # TRUNK
 # Where the level has partitions, an H trunk takes the clock from its port to
 # a leaf beside each partition's clock pin, on wires of double width and
@@ -88,18 +95,9 @@ report_worst_slack -min -digits 1
 # and in later stages.
 if {[info exists repair_kept_ports]} {
   set kept 0
-  foreach port [get_ports $repair_kept_ports] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    while {$net ne "NULL"} {
-      $net setDoNotTouch 1
-      incr kept
-      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-      if {[llength $loads] != 1} break
-      set load [[lindex $loads 0] getInst]
-      if {![string match BUF* [[$load getMaster] getName]]} break
-      set net [[$load findITerm Y] getNet]
-    }
+  foreach net [port_buffer_nets $block $repair_kept_ports] {
+    $net setDoNotTouch 1
+    incr kept
   }
   puts "$kept nets kept from repair"
 }

@@ -252,3 +252,91 @@ proc remove_clock_chain {iterm source chain} {
     odb::dbNet_destroy $net
   }
 }
+
+# TRIM ON THE EXTRACTED WIRES
+# The chains at the partitions' clock pins are sized on placement estimates,
+# which the routed trunk exceeds by 40 to 60 ps at SS. On the extracted
+# wires each chain loses buffers from its end, or gains copies of its last
+# one, so that the mean of the partition's registers comes nearest the mean
+# of the level's at both corners. A buffer's delay is read from its own pins.
+# Returns the nets to route again and a line a partition for the report.
+proc trim_partition_clocks {block partitions pin_name insertions most_added} {
+  set corners [dict keys $insertions]
+  set delays [dict map {corner file} $insertions {read_insertion $file}]
+  set means [dict map {corner file} $insertions {mean_clock_arrival clk $corner}]
+  set nets {}
+  set report {}
+  foreach name $partitions {
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    set pin [get_pins $name/$pin_name]
+    set chain {}
+    for {set index 0} {[set cell [$block findInst ${name}_clock_delay_$index]] ne "NULL"} {incr index} {
+      lappend chain $cell
+    }
+    if {[llength $chain] > 0 && [[[lindex $chain end] findITerm Y] getNet] ne [$iterm getNet]} {
+      error "trim_partition_clocks: $name/$pin_name is not at the end of its chain"
+    }
+    set offsets [dict map {corner delay} $delays {
+      expr {[dict get $means $corner] - [clock_arrival $pin $corner] - $delay}}]
+    # Delay of each chain buffer at each corner, from its input to its output.
+    set stage {}
+    foreach cell $chain {
+      set cell_name [$cell getName]
+      lappend stage [dict map {corner delay} $delays {
+        expr {[clock_arrival [get_pins $cell_name/Y] $corner] - [clock_arrival [get_pins $cell_name/A] $corner]}}]
+    }
+    # Candidates: k < 0 removes -k buffers from the end, k > 0 adds k copies.
+    set candidates {0}
+    for {set step 1} {$step <= max([llength $chain], $most_added)} {incr step} {
+      if {$step <= [llength $chain]} { lappend candidates -$step }
+      if {$step <= $most_added && [llength $chain] > 0} { lappend candidates $step }
+    }
+    set best ""
+    foreach k $candidates {
+      set moved [dict map {corner offset} $offsets {
+        set shift 0.0
+        if {$k < 0} {
+          foreach link [lrange $stage end+[expr {$k + 1}] end] { set shift [expr {$shift + [dict get $link $corner]}] }
+        } else {
+          set shift [expr {-$k * [dict get [lindex $stage end] $corner]}]
+        }
+        expr {$offset + $shift}}]
+      set miss [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $moved $corner])}}]]
+      if {$best eq "" || $miss < [lindex $best 0] - 0.5} {
+        set best [list $miss $k $moved]
+      }
+    }
+    lassign $best miss k moved
+    if {$k < 0} {
+      set keep [expr {[llength $chain] + $k}]
+      set source [expr {$keep == 0 ? [[[lindex $chain 0] findITerm A] getNet] : [[[lindex $chain $keep-1] findITerm Y] getNet]}]
+      $iterm disconnect
+      foreach cell [lrange $chain $keep end] {
+        set out [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+      }
+      $iterm connect $source
+      lappend nets $source
+    } elseif {$k > 0} {
+      set last [lindex $chain end]
+      set master [[$last getMaster] getName]
+      lassign [$last getLocation] x y
+      set out [[$last findITerm Y] getNet]
+      $iterm disconnect
+      set source $out
+      lappend nets $out
+      for {set index [llength $chain]} {$index < [llength $chain] + $k} {incr index} {
+        lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_${index}_net $x $y] cell net
+        [$cell findITerm A] connect $source
+        set source $net
+        lappend nets $net
+      }
+      $iterm connect $source
+    }
+    lappend report [format "%s %+d buffers (%d before), top mean minus registers %s ps before, %s ps after" $name $k \
+      [llength $chain] [join [lmap corner $corners {format %.1f [dict get $offsets $corner]}] " / "] \
+      [join [lmap corner $corners {format %.1f [dict get $moved $corner]}] " / "]]
+  }
+  return [list $nets $report]
+}

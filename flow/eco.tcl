@@ -34,6 +34,34 @@ remove_fillers
 global_route -start_incremental
 set neighbours {}
 
+# PARTITION CLOCK CHAINS
+# The chains at the partitions' clock pins were sized on placement
+# estimates; they are trimmed here on the extracted wires.
+set reroute {}
+if {[info exists partitions]} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+  lassign [trim_partition_clocks $block $partitions $partition_clock_pin $partition_insertions 2] reroute lines
+  set report [open $level_dir/reports/partition_clocks_eco.rpt w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+}
+
+# NETS KEPT FROM REPAIR
+# Earlier stages kept these nets from repair, because on estimates their
+# hold and setup could not both be met. On the extracted wires hold is
+# repaired there too, which inserts no buffer that would break setup.
+if {[info exists repair_kept_ports]} {
+  set released 0
+  foreach net [port_buffer_nets $block $repair_kept_ports] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+  puts "eco: $released nets released for repair"
+}
+
 # INPUT HOLD BUFFERS
 # Hold buffers that earlier stages put between an input port and its
 # registers were sized on estimates, and each costs about two and a half
@@ -78,7 +106,9 @@ if {[info exists port_clock_ports]} {
 
 # REPAIR
 # Setup and hold meet on the pixel inputs with a few picoseconds to spare
-# at each corner, so each repair runs twice, hold last.
+# at each corner, so each repair runs twice, hold last. Electrical repair is
+# left out: on the extracted top of run 10 it buffered 1,086 nets and took
+# setup from -34.9 to -269.8 ps, for two slew misses.
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
@@ -115,6 +145,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $reroute {
+  if {[$net getWire] ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   odb::dbWire_destroy [$net getWire]
 }
@@ -123,6 +158,44 @@ global_route -end_incremental
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 detailed_route -output_drc $level_dir/reports/eco_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# SHORTS
+# Extraction refuses a layout with a short, and the router left two on M6
+# between rerouted nets in a trial on the run 10 top. The nets of each short
+# lose their wires and are routed again, in up to two rounds.
+proc short_nets {report} {
+  set nets {}
+  set in_short 0
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+      set in_short [expr {[string trim $kind] eq "Short"}]
+    } elseif {$in_short && [regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set names [short_nets $level_dir/reports/eco_route_drc.rpt]
+  if {[llength $names] == 0} break
+  puts "eco: round $round, [llength $names] nets in shorts routed again: [join $names]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $level_dir/reports/eco_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+}
 check_antennas -report_file $level_dir/reports/antenna_eco.rpt
 
 finish_stage $block 11_eco

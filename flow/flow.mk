@@ -39,6 +39,7 @@ inputs_8_global_route = $(BUILD)/$(1)/7_clock_tree.def $(FLOW_DIR)/global_route.
 inputs_9_detail_route = $(BUILD)/$(1)/8_global_route.def $(FLOW_DIR)/detail_route.tcl
 inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl
 inputs_11_eco         = $(BUILD)/$(1)/10_final.def $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_taps.tcl \
+                        $(if $(filter dbf_cluster,$(1)),$(FLOW_DIR)/clock_trunk.tcl) \
                         $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 previous_1_floorplan    = $(if $(filter dbf_cluster,$(1)),$(ENGINE_VIEWS))

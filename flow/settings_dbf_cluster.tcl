@@ -111,6 +111,14 @@ set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  40
+# A clock gate whose registers span more than one square of this pitch gets
+# a copy for each further square, and every gate moves to its registers (see
+# the clock tree stage). At placement estimates the registers' clock spread
+# from 478 to 589 ps (5th to 95th percentile) with a latest of 745 ps, and
+# then from 452 to 538 ps with a latest of 559 ps. A buffer for each square
+# of free registers as well narrowed it to 548 to 620 ps, 75 ps later in all,
+# and was left out.
+set clock_gate_clone_pitch 50
 set clock_ndr       root_only
 set repair_hold_margin 5
 set repair_kept_ports {pix*_data[*] pix*_valid}   ;# see the clock tree stage
