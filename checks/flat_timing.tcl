@@ -17,21 +17,29 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_verilog $::env(FLAT_ENGINE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier dbf_cluster
-read_sdc $::env(SDC_FILE)
-# The engine's register files carry the engine's own 10% derate, which the
-# top's constraints do not state.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-
 # PARASITICS
+# The wires come before the constraints, because the SDC's port budgets
+# count from the register nearest the mean clock arrival of the built tree,
+# chosen when the SDC is read.
 read_spef $::env(FLAT_TOP_SPEF)
-set engines [lsort [get_cells u_engine*]]
+# The engines are the instances of dbf_engine; their pin chains' buffers
+# share the name's start.
+set engines [lsort [get_cells -filter "ref_name == dbf_engine" *]]
 if {[llength $engines] != 4} {
   error "expected four engine instances, found [llength $engines]"
 }
 foreach engine $engines {
   read_spef -path [get_full_name $engine] $::env(FLAT_ENGINE_SPEF)
 }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+# The engine's register files carry the engine's own 10% derate, which the
+# top's constraints do not state.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
 set_propagated_clock [all_clocks]
 
 # REPORT
@@ -47,6 +55,33 @@ puts $out [format "setup_tns %s %.1f" $corner [total_negative_slack -max]]
 puts $out [format "hold_wns %s %.1f" $corner [worst_slack -min]]
 puts $out [format "hold_tns %s %.1f" $corner [total_negative_slack -min]]
 close $out
-report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation
+# A driver whose net has no load (an adder's unused carry, a clock leaf left
+# empty) has no wire to annotate, and is listed apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set loaded {}
+set loadless {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "unannotated driver $name is no pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  if {[llength $loads] == 0 && ($net eq "" || [llength [get_ports -quiet -of_objects $net]] == 0)} {
+    lappend loadless $name
+  } else {
+    lappend loaded $name
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> found] || $found != [llength $loaded] + [llength $loadless]} {
+  error "unparsed annotation report"
+}
+set handle [open $::env(FLAT_REPORT).annotation w]
+puts $handle "Found [llength $loaded] unannotated drivers."
+foreach name $loaded { puts $handle " $name" }
+puts $handle "Left out, as their nets have no load: [llength $loadless]"
+foreach name $loadless { puts $handle " $name" }
+close $handle
 report_checks -path_delay max -group_path_count 5 -format end > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 5 -format end > $::env(FLAT_REPORT).hold

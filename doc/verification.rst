@@ -163,6 +163,17 @@ times the func mode with propagated clocks, one session for each corner. The
 engine's register files keep the engine's own 10% derate there. It waits for
 the routed parasitics of both levels (``ENGINE_SPEF`` and ``CLUSTER_SPEF``,
 ``build/LEVEL/final.spef`` by default), and fails while either is missing.
+The engines are found as the instances of ``dbf_engine``, since the buffers
+of their clock pin chains share the start of their names. The parasitics
+are read before the SDC, with the tree taken as built, so that the port
+budgets count from the register nearest the mean of the routed clock, as
+sign-off's do; the flat mean counts the engines' registers too. A driver
+whose net has no load (an adder's unused carry, or a clock leaf that the
+tree left empty, 13 in each engine) has no wire and is listed apart; every
+other driver without parasitics fails the check. With 50 of the engine's
+nets cut from its SPEF, the check read 200 drivers without parasitics and
+failed; with an engine SPEF cut short, the session stopped and no report was
+written, which fails too.
 
 ``check-physical-engine-limits`` sets the engine's skew limit to 20 ps, the
 hold-buffer limit to 1% and the utilization target to 50%, and each of the
@@ -403,7 +414,8 @@ Flat timing was run once with parasitics estimated from the placed layouts
 of both levels, to test the script. It read the engine's parasitics into all
 four instances and timed 69,602 ``clk`` flops in 23 s a corner, and failed, as
 it must without a tree or routed parasitics (14,399 drivers without
-parasitics). No result of flat timing stands yet.
+parasitics). Its first results on routed layouts are those of run 11
+(the run record, The project's checks).
 
 Cluster testbench runs
 ----------------------
