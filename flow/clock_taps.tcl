@@ -447,6 +447,34 @@ proc port_buffer_nets {block ports} {
   return $nets
 }
 
+# The nets of the buffer and inverter trees below the given ports.
+proc buffer_tree_nets {block ports} {
+  set found {}
+  set queue {}
+  foreach port [get_ports $ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # CLOCK GATE CLONES
 # Synthesis gives each enable one clock gate, however far apart its
 # registers lie, and the tree below a gate whose registers span the die took

@@ -104,6 +104,31 @@ if {[info exists port_clock_ports]} {
   trim_port_clocks $block $trim_lead $port_clock_buffers $level_dir/reports/port_clocks_eco.rpt
 }
 
+# SCAN ENABLE AND TEST MODE NETS
+# The functional SDC holds these ports by case analysis, and electrical
+# repair passes held nets by; on the tree stage's estimates their nets also
+# met their limits. Once extracted, the scan enable reached 1.06 ns of slew
+# at clock gates that had moved to their registers (run 11). Their trees are
+# repaired here alone: the case analysis is lifted, every other net is kept
+# from the repair, and the SDC is read again after it.
+if {[info exists electrical_free_ports]} {
+  set free_nets [buffer_tree_nets $block $electrical_free_ports]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  unset_case_analysis [get_ports $electrical_free_ports]
+  puts "eco: [dict size $free_nets] scan enable and test mode nets repaired alone"
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # REPAIR
 # Setup and hold meet on the pixel inputs with a few picoseconds to spare
 # at each corner, so each repair runs twice, hold last. Electrical repair is

@@ -119,6 +119,11 @@ set clock_max_skew  40
 # of free registers as well narrowed it to 548 to 620 ps, 75 ps later in all,
 # and was left out.
 set clock_gate_clone_pitch 50
+# The scan enable and test mode reach every clock gate and scan flop. Moved
+# gates left 631 scan enable pins over the slew limit in run 11, since
+# electrical repair passes nets held by case analysis; the ECO repairs these
+# nets alone with the case analysis lifted.
+set electrical_free_ports {scan_en test_mode}
 set clock_ndr       root_only
 set repair_hold_margin 5
 set repair_kept_ports {pix*_data[*] pix*_valid}   ;# see the clock tree stage
