@@ -1025,6 +1025,11 @@ Layers, clock and power
   top's. The ECO stage measures each engine's offset on the extracted wires
   and takes buffers off the end of its pin chain, or adds copies of the last
   one, to bring it nearest zero at SS and FF.
+- Scan enable. The functional SDC holds ``scan_en`` and ``test_mode`` by
+  case analysis, and electrical repair passes held nets by, so the moved
+  clock gates left the scan enable's nets long (run 11). The ECO repairs
+  those two buffer trees alone on the extracted wires, with the case
+  analysis lifted.
 - Power. Bumps at 50 um pitch per rail (the VDD and VSS grids offset by 25 um)
   feed M9 and M8 straps as wide as the bump pads. M7 straps reach the engines'
   M6 straps, which are the engine's power pins. Sign-off takes each bump as

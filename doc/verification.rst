@@ -206,10 +206,11 @@ Flow gate
 
 CI ends the flow of each level with ``make gate-engine`` and
 ``make gate-cluster``. The gate reads the latest stage whose database exists
-(``GATE_STAGE`` can name another), so in CI it judges the engine's ECO stage
-and the cluster's detailed placement. Run by hand on the routed cluster of
-run 10, it fails its sdc and constrained checks in the capture, bist and
-jtag modes, so CI does not take the cluster past placement yet. One router session runs for each mode of the level with that
+(``GATE_STAGE`` can name another), so in CI it judges the ECO stage of both
+levels, which CI builds through routing and GDS. On the routed cluster of
+run 10 it first failed its sdc and constrained checks, on the timer's notice
+about the engines' held pins and on the inputs that nothing reads, which it
+now sets apart (below). One router session runs for each mode of the level with that
 mode's SDC (``flow/gate.tcl``), the first session also judges the layout
 (``flow/gate_layout.tcl``), and ``flow/gate.py`` reads their reports.
 

@@ -149,6 +149,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 124 to 245 tracks after global routing
      - 4 (router, M5 spacing)
      - 136,520 top, 52% utilization
+   * - 11
+     - 7833dd7
+     - dbf_cluster
+     - ECO on the routed layout, GDS
+     - +3.4 (flow, SS)
+     - 0 (flow, SS)
+     - -21.5 (SS), -37.5 (FF), pixel pins; sign-off -30.5 (SS), -43.3 (FF)
+     - 81 tracks after global routing
+     - 4 (router, M5 spacing)
+     - 136,013 top, 52% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -178,6 +188,9 @@ Records of the runs that decided something:
   their leaf (flow of commits ``2ea53a8`` and ``9ce6077``).
 - Run 10: the top through global and detailed routing to GDS (flows of
   commits ``095c249`` and ``abfef73``).
+- Run 11: the top's clock gates moved to their registers and copied, the
+  engine pin chains trimmed on the extracted wires, and the top's first
+  sign-off run that went past timing (flow of commit ``b421fc1``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come

@@ -8,26 +8,26 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Routed cluster, run 10](runs/dbf_cluster_routed_r10.png)
+![Routed cluster, run 11](runs/dbf_cluster_routed_r11.png)
 
-The design is **not signed off**. Both levels are routed to GDS.
+The design is **not signed off**. Both levels are routed to GDS, and CI
+builds both through routing and GDS on every landing.
 
-- The engine had its first whole sign-off run in run 7. Run 9 rebuilt it
-  with a denser grid at the macro columns and new pixel clock taps, and its
-  whole sign-off run (commit 095c249) passes 26 checks, among them slack,
-  IR drop, DRC, LVS, gate-level simulation and mutants. The clocks check is
-  open on the port skew of one group of pixel input registers (35.8 ps
-  against 34 ps), and the slack row stays pending only for the flow gate in
-  CI, whose own extraction reads hold 1.3 ps short at FF.
-- The cluster reached global routing in run 8 and overflowed. In run 10 it
-  routes with the channels between engines closed, a wider arbiter gap in
-  the SRAM band and one clock tree for the top's registers. The router
-  leaves 4 spacing faults, and the flow timer reads setup -34.9 ps at SS and
-  hold -56.2 ps on the engines' pixel pins, whose budget split between the
-  levels is an open item. Partial sign-off runs on it pass placement, grid,
-  structure, crossings, macros, power, lvs, corners and parasitics, and read
-  setup -42.4 ps at SS and hold -65.1 ps on the pixel pins (run 10). It has
-  had no whole run.
+- The engine's whole sign-off run (run 9, commit 095c249) passes 26 checks,
+  among them slack, IR drop, DRC, LVS, gate-level simulation and mutants.
+  Its clocks check is open on the port skew of one group of pixel input
+  registers (35.8 ps against 34 ps), and its utilization after routing is
+  63.0% against 58%.
+- The cluster (run 11) moves each clock gate of the top to its registers,
+  with copies where they spread, and trims the engines' clock pin chains on
+  the extracted wires. The flow then meets setup at the ECO stage (+3.4 ps at
+  SS) and misses hold only on the engines' pixel pins (-37.5 ps at FF). Its
+  first sign-off run past timing passes placement, grid, structure, bench,
+  coverage, crossings, equivalence to the RTL, gate-level simulation, power,
+  macros, corners and parasitics; setup is met in every mode, and hold
+  misses by 30.5 ps at SS and 43.3 ps at FF on the pixel pins. Electrical
+  (slew on the scan enable nets of the moved gates), IR drop (2.5% and 2.7%
+  against 1.6%) and the top's DRC, which did not finish, are open.
 
 RTL freeze is declared at commit `7833dd7`, after the fix of the BIST start
 request that gate-level runs from random state found in the first whole
@@ -41,21 +41,21 @@ a review or a failing test.
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
 | core clock, engine (later layout) | | sign-off whole run: setup +3.5 ps, hold +0.5 ps, worst of every mode and corner | run 9, whole sign-off at commit 095c249 |
-| core clock, cluster | | flow timer on the extracted ECO layout: setup -34.9 ps at SS (TNS -23.9 ns), +56.6 ps at FF; hold -54.6 ps at SS and -56.2 ps at FF, every hold miss on the engines' pixel pins | run 10, commit abfef73 |
+| core clock, cluster | | sign-off: setup met in every mode and corner; hold -30.5 ps at SS, -35.2 ps at TT, -43.3 ps at FF, every miss on the engines' pixel pins. Flow timer at the ECO: setup +3.4 ps at SS, hold -21.5 ps at SS and -37.5 ps at FF. Flat timing: setup -16.2 ps at SS, hold -13.4 ps at SS and -24.5 ps at FF | run 11, flow of commit b421fc1 |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the gate netlists of the routed engine and the placed top (24,549 in the RTL bench) | `make check-bist-gate` in the CI run on commit 7ce656d |
-| cluster size | nearest 285,000 placed instances | 393,836 placed instances (top 116,768 with its 20 macros, and 4 x 69,267) at the smallest allowed `FILTER_UNITS` (2); 284,884 synthesized cells | run 10 |
+| cluster size | nearest 285,000 placed instances | 393,836 placed instances (top 116,768 with its 20 macros, and 4 x 69,267) at the smallest allowed `FILTER_UNITS` (2); 284,884 synthesized cells | run 10 (placement unchanged in run 11) |
 | engine utilization | 58% | 58.0% at floorplan, 63.0% routed | run 9 |
 | outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
-| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: 4 router violations (M5 spacing at the engines' south pins) | run 7, run 9, run 10 |
-| SLVT | 28% of cells or fewer | 10.8% (engine), 4.8% (top, placed) | run 8, run 10 |
+| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: 4 router violations (M5 spacing at one pin of each engine); sign-off's deck did not finish on the top | run 7, run 9, run 11 |
+| SLVT | 28% of cells or fewer | 10.8% (engine), 4.75% (top) | run 8, run 11 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
 | mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; mutants run on commit 9ac1549 |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
-| clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check); cluster not measured | run 9 |
-| hold buffers | under 7% of cell area | engine 2.4%, top 10.15% | run 9, run 10 |
-| static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster not run | run 9 |
+| clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check, alone and in the flat cluster); cluster 186.8 ps at SS and 104.7 ps at FF (flat timing) | run 9, run 11 |
+| hold buffers | under 7% of cell area | engine 2.4%, top 4.12%, cluster 2.87% | run 9, run 11 |
+| static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster 2.52% VDD, 2.69% VSS at the filtering load, worst inside the engines; the BIST load not run at the top | run 9, run 11 |
 
 The runs are recorded in `runs/`.
 
@@ -99,22 +99,26 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 
 Open items stand in `signoff/pending` with their figures. The main ones are:
 
-- the pixel path into the engines at the top, which misses hold by about
-  55 ps while its setup has only a few picoseconds to spare, because the
-  derates on the top's 290 to 335 ps of clock latency to the engine pins are
-  not in the engine's pixel budgets (run 10);
-- the top's clock gates, whose own trees the tree builder does not balance
-  against the main tree (a scratch build of run 10 clocked 35 registers up
-  to 861 ps against a median of 529 ps);
-- the cluster's whole sign-off run, its drc, gatesim and IR drop, flat
-  timing and skew across the cluster, and the flow gate on the routed top,
-  which fails its sdc and constrained checks in the capture, bist and jtag
-  modes, so CI still takes the cluster only through placement;
-- hold in shift mode between the top's hclk and clk register blocks
-  (-448 ps at SS), and two slew misses at the top;
-- equivalence of the routed top against the RTL, in sign-off and in the
-  project's own job, which differ at the engines' scan inputs that the RTL
-  ties to 0 and the stitched chains drive;
+- hold on the pixel path into the engines at the top: -30.5 ps at SS and
+  -43.3 ps at FF at sign-off (run 11). The window between the top's 442 ps
+  input budget and the engines' pixel capture is narrower than the 5%
+  derates on some 500 ps of clock latency at each end, and the flow's hold
+  repair stops where a buffer would break setup. Closing it needs less
+  clock latency at the top, or a new split of the pixel budget between the
+  levels;
+- IR drop at the top, 2.52% on VDD and 2.69% on VSS against 1.6% at the
+  filtering load, worst inside the engines (run 11), and the BIST load at
+  the top, which has not been run;
+- the top's DRC: sign-off's deck read 59 of 534 windows in 100 minutes
+  before its run was stopped, so the top has no whole run and no row in
+  `runs/signoff.csv`; the router leaves one M5 spacing fault at one pin of
+  each engine, next to the engine abstract's M5 blockage;
+- slew on the scan enable nets to the moved clock gates (631 pins at SS in
+  run 11), which the ECO now repairs (run 12, checked by the flow's own
+  extraction; sign-off has not read run 12);
+- clock skew across the flat cluster, 186.8 ps at SS against 120 ps
+  (run 11): the arbiter's response entries are clocked latest, the spine's
+  status stages earliest;
 - the engine's pixel inputs, whose early clocks lead the mean by up to
   35.8 ps at SS against 34 ps, and its utilization after routing (63.0%);
 - the cluster's mutation score, 22 of 30 against 26. One survivor, in the
