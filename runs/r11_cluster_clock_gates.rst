@@ -250,6 +250,8 @@ that had finished, from its log:
        (16.9 mV, inside ``u_engine0``) at the filtering load, against 1.6%
    * - antenna
      - N/A: the kit has no antenna rules
+   * - routing (a second run of the checks left, ``--only``)
+     - pass; the check failed only on its stale pending row
    * - drc
      - stopped: the 59 windows read held 118,447 markers, 94% of them in
        the via rules V5.M6.AUX.2, V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2 and
@@ -308,3 +310,14 @@ flow leaves out again, as it did nothing) and the ECO of commit ``bbffde6``.
      - 4 (M5 spacing)
 
 Sign-off has not read run 12.
+
+The CI steps that follow the cluster's flow were run on the layout of run 12
+by hand (a CI trial on a clean clone of commit ``cca9973`` passed its first
+12 steps and was stopped at the cluster's flow to give the sign-off runs
+the memory): the flow gate passes with its pending rows (setup -1.0 ps at
+SS, hold -25.5 ps at SS and -43.8 ps at FF, 4 router violations); the
+equivalence job proves the routed netlist equal to the RTL; the scan shift
+through every chain of both levels, the unknown-output run and the
+TAP-driven BIST (7,338 ``clk`` cycles) pass on the routed netlists, and
+each of their bad inputs fails as it must; the cluster's floorplan check
+finds no miss.
