@@ -250,8 +250,13 @@ that had finished, from its log:
        (16.9 mV, inside ``u_engine0``) at the filtering load, against 1.6%
    * - antenna
      - N/A: the kit has no antenna rules
-   * - routing (a second run of the checks left, ``--only``)
-     - pass; the check failed only on its stale pending row
+   * - routing, lvs (a second run of the checks left, ``--only``)
+     - pass; routing failed only on its stale pending row
+   * - mutants (the same run)
+     - 22 of 30 caught, 17 of 20 in control, as on commit ``9ac1549``
+   * - clocks, sdc, constrained, exceptions
+     - no result: the timing audits of func and shift at SS ran more than
+       80 minutes in both runs and were stopped with them
    * - drc
      - stopped: the 59 windows read held 118,447 markers, 94% of them in
        the via rules V5.M6.AUX.2, V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2 and

@@ -24,7 +24,7 @@ builds both through routing and GDS on every landing.
   SS) and misses hold only on the engines' pixel pins (-37.5 ps at FF). Its
   first sign-off run past timing passes placement, grid, structure, bench,
   coverage, crossings, equivalence to the RTL, gate-level simulation, power,
-  macros, corners and parasitics; setup is met in every mode, and hold
+  macros, corners, parasitics, routing and LVS; setup is met in every mode, and hold
   misses by 30.5 ps at SS and 43.3 ps at FF on the pixel pins. Electrical
   (slew on the scan enable nets of the moved gates), IR drop (2.5% and 2.7%
   against 1.6%) and the top's DRC, which did not finish, are open.
