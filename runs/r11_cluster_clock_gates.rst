@@ -255,8 +255,9 @@ that had finished, from its log:
    * - mutants (the same run)
      - 22 of 30 caught, 17 of 20 in control, as on commit ``9ac1549``
    * - clocks, sdc, constrained, exceptions
-     - no result: the timing audits of func and shift at SS ran more than
-       80 minutes in both runs and were stopped with them
+     - no result: the timing audits of func and shift at SS ran about 50
+       minutes in the whole run and more than 80 in the second, and were
+       stopped with them
    * - drc
      - stopped: the 59 windows read held 118,447 markers, 94% of them in
        the via rules V5.M6.AUX.2, V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2 and
