@@ -1,6 +1,10 @@
 include = ["signoff/dbf_cluster.limits.toml", "signoff/dbf_cluster_bumps.toml", "signoff/load_$load.toml"]
 design = "design.json"
 
+# The top holds four engines and some 50,000 cells of its own: its timing
+# audits and deck take several times a block's time.
+patience = 4
+
 # The power load is a variant. For the BIST load, -D load=bist and the
 # engine's own BIST run in engine_report.
 [vars]
