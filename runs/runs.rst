@@ -159,6 +159,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 81 tracks after global routing
      - 4 (router, M5 spacing)
      - 136,013 top, 52% utilization
+   * - 13
+     - 7833dd7
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - +3.5 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +0.5 (sign-off, FF)
+     - as run 9
+     - 0
+     - 11,278, 63.0% utilization
+   * - 13
+     - 7833dd7
+     - dbf_cluster
+     - ECO on the routed layout, GDS, whole sign-off
+     - +4.9 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - -36.9 (SS), -49.8 (FF), pixel pins (sign-off)
+     - 81 tracks after global routing
+     - 0 judged (sign-off); 4 (router, M5 spacing)
+     - 17,119 top, 51.6% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -191,7 +211,10 @@ Records of the runs that decided something:
 - Run 11: the top's clock gates moved to their registers and copied, the
   engine pin chains trimmed on the extracted wires, and the top's first
   sign-off run that went past timing (flow of commit ``b421fc1``).
+- Run 13: the committed flow rebuilt from a clean folder, the top's first
+  whole sign-off run and the engine's third (flow of commit ``b979d0e``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
-from its whole run of run 9; the top has none yet.
+from its whole run of run 9, which run 13 repeats; the top's from its whole
+run of run 13.

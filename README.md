@@ -8,7 +8,7 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Routed cluster, run 11](runs/dbf_cluster_routed_r11.png)
+![Routed cluster, run 13](runs/dbf_cluster_routed_r13.png)
 
 The design is **not signed off**. Both levels are routed to GDS, and CI
 builds both through routing and GDS on every landing.
@@ -41,21 +41,21 @@ a review or a failing test.
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup -12.8 ps at SS on 5 pixel inputs, +67.4 ps at FF; hold +2.6 ps at SS, +0.9 ps at FF, in every mode | run 7, whole sign-off, commit c266cc4 |
 | core clock, engine (later layout) | | sign-off whole run: setup +3.5 ps, hold +0.5 ps, worst of every mode and corner | run 9, whole sign-off at commit 095c249 |
-| core clock, cluster | | sign-off: setup met in every mode and corner; hold -30.5 ps at SS, -35.2 ps at TT, -43.3 ps at FF, every miss on the engines' pixel pins. Flow timer at the ECO: setup +3.4 ps at SS, hold -21.5 ps at SS and -37.5 ps at FF. Flat timing: setup -16.2 ps at SS, hold -13.4 ps at SS and -24.5 ps at FF | run 11, flow of commit b421fc1 |
+| core clock, cluster | | sign-off, whole run: setup +4.9 ps at SS in every mode; hold -36.9 ps at SS, -42.7 ps at TT, -49.8 ps at FF, every miss on the engines' pixel pins. Flow timer at the ECO: setup +2.2 ps at SS, hold -23.8 ps at SS and -41.1 ps at FF. Flat timing: setup -14.2 ps at SS, hold -13.5 ps at SS and -27.0 ps at FF | run 13, flow of commit b979d0e |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.80 | sign-off bench, run 7 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the gate netlists of the routed engine and the placed top (24,549 in the RTL bench) | `make check-bist-gate` in the CI run on commit 7ce656d |
 | cluster size | nearest 285,000 placed instances | 393,836 placed instances (top 116,768 with its 20 macros, and 4 x 69,267) at the smallest allowed `FILTER_UNITS` (2); 284,884 synthesized cells | run 10 (placement unchanged in run 11) |
 | engine utilization | 58% | 58.0% at floorplan, 63.0% routed | run 9 |
 | outline | 3:1 | 889.9 x 296.5 um, 3.00:1 | run 8 |
-| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: 4 router violations (M5 spacing at one pin of each engine); sign-off's deck did not finish on the top | run 7, run 9, run 11 |
+| routing | no DRC | engine: 0 router violations, 0 judged DRC violations; cluster: 4 router violations (M5 spacing at one pin of each engine), 0 judged DRC violations in sign-off's 534 windows | run 7, run 9, run 13 |
 | SLVT | 28% of cells or fewer | 10.8% (engine), 4.75% (top) | run 8, run 11 |
 | scan balance | within 2% | 0.06% (engine), 0.01% (cluster) | run 3 |
 | mutants | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; cluster 22 of 30, 17 of 20 | run 7; mutants run on commit 9ac1549 |
 | line and branch coverage | 90% | 99.3% of lines, 99.2% of branches | run 7 |
-| clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check, alone and in the flat cluster); cluster 186.8 ps at SS and 104.7 ps at FF (flat timing) | run 9, run 11 |
-| hold buffers | under 7% of cell area | engine 2.4%, top 4.12%, cluster 2.87% | run 9, run 11 |
-| static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster 2.52% VDD, 2.69% VSS at the filtering load, worst inside the engines; the BIST load not run at the top | run 9, run 11 |
+| clock skew | 60 ps in a partition, 120 ps across | engine 51.3 ps (sign-off, extracted), 58.1 ps (project check, alone and in the flat cluster); cluster 190.8 ps at SS and 106.6 ps at FF (flat timing) | run 9, run 13 |
+| hold buffers | under 7% of cell area | engine 2.4%, top 4.09%, cluster 2.87% | run 9, run 13 |
+| static IR drop | 0.8% engine, 1.6% top | engine 0.76% VDD, 0.63% VSS at the filtering load, 0.71% and 0.64% under BIST (estimate, macros at the specification's power); cluster 2.52% VDD, 2.69% VSS at the filtering load, worst inside the engines; 1.10% and 1.27% under BIST | run 9, run 13 |
 
 The runs are recorded in `runs/`.
 
@@ -99,26 +99,20 @@ equivalence tools, whose versions and roles are listed in `tools/README.rst`.
 
 Open items stand in `signoff/pending` with their figures. The main ones are:
 
-- hold on the pixel path into the engines at the top: -30.5 ps at SS and
-  -43.3 ps at FF at sign-off (run 11). The window between the top's 442 ps
-  input budget and the engines' pixel capture is narrower than the 5%
-  derates on some 500 ps of clock latency at each end, and the flow's hold
-  repair stops where a buffer would break setup. Closing it needs less
-  clock latency at the top, or a new split of the pixel budget between the
-  levels;
-- IR drop at the top, 2.52% on VDD and 2.69% on VSS against 1.6% at the
-  filtering load, worst inside the engines (run 11), and the BIST load at
-  the top, which has not been run;
-- the top's DRC: sign-off's deck read 59 of 534 windows in 100 minutes
-  before its run was stopped, so the top has no whole run and no row in
-  `runs/signoff.csv`; the router leaves one M5 spacing fault at one pin of
-  each engine, next to the engine abstract's M5 blockage;
-- slew on the scan enable nets to the moved clock gates (631 pins at SS in
-  run 11), which the ECO now repairs (run 12, checked by the flow's own
-  extraction; sign-off has not read run 12);
-- clock skew across the flat cluster, 186.8 ps at SS against 120 ps
-  (run 11): the arbiter's response entries are clocked latest, the spine's
-  status stages earliest;
+- hold on the pixel path into the engines at the top: -36.9 ps at SS and
+  -49.8 ps at FF at sign-off (run 13), with setup +4.9 ps at SS. The pixel
+  budget launches from a top register that shares only the trunk's first
+  buffers with the engines' clocks, so the derates act on most of both
+  clock paths, and the balance between the two trees moves by some 40 ps
+  from SS to FF. Flat timing misses both setup and hold at SS on these
+  registers, so closing it needs a change at the top (a shallower tree, or
+  a register stage on the pixel inputs);
+- IR drop at the top at the filtering load, 2.52% on VDD and 2.69% on VSS
+  against 1.6%, worst inside the engines (run 13); the BIST load passes
+  with 1.10% and 1.27%;
+- port skew at the top, up to 69.0 ps from the mean at SS against 34 ps
+  (run 13), worst in the writeback skid buffers, and clock skew across the
+  flat cluster, 190.8 ps at SS against 120 ps;
 - the engine's pixel inputs, whose early clocks lead the mean by up to
   35.8 ps at SS against 34 ps, and its utilization after routing (63.0%);
 - the cluster's mutation score, 22 of 30 against 26. One survivor, in the
