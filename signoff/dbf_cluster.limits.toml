@@ -74,3 +74,9 @@ load_ff = 5.0
 figure = "mb_cycles_over_budget"
 value = "bench_mb_cycles - 48 / bench_filter_units - 8"
 max = 0.0
+
+# Outline at RTL freeze: 889.920 x 296.460 um (3:1), engines of
+# 207.792 x 115.560 um at 58% utilization, derived in the plan (Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 263826.0

@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.020]
 figure = "mb_cycles_over_budget"
 value = "bench_mb_cycles - 48 / bench_filter_units - 8"
 max = 0.0
+
+# Outline at RTL freeze: 207.792 x 115.560 um at 58% utilization, derived in
+# the plan (Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 24013.0
