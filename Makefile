@@ -30,6 +30,7 @@ CLUSTER_FINAL := $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.gds
 
 include $(wildcard tools/*.mk)
 include $(wildcard $(FLOW_DIR)/flow.mk)
+include $(wildcard $(FLOW_DIR)/views.mk)
 include $(wildcard checks/checks.mk)
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -183,4 +184,4 @@ ci:
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
 	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
-	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative
+	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative views views-negative
