@@ -106,7 +106,7 @@ $(addprefix views-,$(VIEW_LEVELS)): views-%: $$(call view_files,%) $$(call view_
 	@echo "read-back of the views of $*"
 	@$(call view_stream,$*,$(VIEWS_DIR)/$*/$*.gds)
 	@$(PYTHON) $(FLOW_DIR)/views_check.py timing $(call view_timing,$*)
-	@echo "PASS views of $*: $(notdir $(call view_files,$*))"
+	@echo "PASS views of $*: $(notdir $(call view_files,$*))$(if $(filter dbf_engine,$*), (the LEF and Liberty are read back at the top))"
 
 views: $(addprefix views-,$(VIEW_LEVELS))
 
