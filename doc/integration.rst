@@ -10,63 +10,123 @@ the design in :doc:`plan`.
 Hand-off views
 --------------
 
+``make views`` copies the views of each level from the final layout into
+``build/views/dbf_engine/`` and ``build/views/dbf_cluster/``, running the
+layout stages first where they are out of date. None of these files is
+committed.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - per
-     - note
+     - files in ``build/views/<level>/``
+     - read back by
    * - GDS
-     - ``dbf_cluster``
-     -
-     - engines merged in
-   * - LEF
-     - ``dbf_cluster``, ``dbf_engine``
-     -
-     - the engine's abstract is for reference inside the cluster
-   * - Liberty
-     - ``dbf_cluster``, ``dbf_engine``
-     - corner (SS, FF, TT)
-     - one corner a session
-   * - Verilog netlist
-     - ``dbf_cluster``, ``dbf_engine``
-     -
-     - final, with scan stitched
+     - ``<level>.gds``
+     - the stream reader
+   * - Verilog netlist, final, with scan stitched
+     - ``<level>.v``
+     - the timer, which links it
    * - SPEF
-     - ``dbf_cluster``, ``dbf_engine``
-     - corner
-     - the engine's to be read under each engine instance
-   * - SDC
-     - ``dbf_cluster``
-     - mode (func, shift, capture, bist, jtag)
-     - ``dbf_engine`` has the first four
+     - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - the timer, on the linked netlist at that corner
+   * - SDC, one file a mode and a common file
+     - ``constraints/<level>_<mode>.sdc``
+     - the timer, func mode at every corner
+   * - LEF of the engine
+     - ``dbf_engine.lef``
+     - the timer at the top, with the top's netlist
+   * - Liberty of the engine at SS, TT and FF
+     - ``dbf_engine_ss.lib``, ``dbf_engine_tt.lib``, ``dbf_engine_ff.lib``
+     - the timer at the top, one corner a session
    * - scan chain definition
-     - ``dbf_cluster``, ``dbf_engine``
-     -
-     - ``build/<level>/scan_chains.json``
+     - ``scan_chains.txt``, ``scan_chains.json``
+     - traced in the netlist
    * - TAP instruction list
-     - ``dbf_cluster``
-     -
      - the TAP section of :doc:`interface`
+     -
 
-The engine's abstract is a LEF and one Liberty view per corner. Each Liberty
-view is written in a session with its corner alone, so that it keeps its own
-clock-to-output times. The views are written from the engine's functional
-SDC without ``set_driving_cell``, because the port's driver would otherwise
-be counted into every arc. The scan enable is left free in that SDC, so the
-views keep the arcs to the chain ends, which the cluster's modes hold at the
-engine's pins. Until the engine is routed, the views rest on parasitics
-estimated from placement.
+The cluster's GDS holds the top with the engine's layout merged in, placed
+four times, and the kit's cell layouts. The kit ships ``fakeram_256x128``
+and ``fakeregfile_64x64`` as LEF abstracts only, so both GDS files
+reference them by name without a structure. Chip integration must merge its
+own macro layouts under these names. The cluster's netlist instantiates
+``dbf_engine``, whose netlist is in the engine's folder, and the engine's
+SPEF is read under each engine instance (``read_spef -path``).
 
-The scan chain definition is a JSON file that lists every chain with its scan
-input and output ports, its flop and lockup latch counts, and its cells in
-shift order from the scan input. At the cluster, an engine's part of a chain
-is named by instance and engine chain, and its cells are listed in the
-engine's own file.
+The kit's extraction has one rule set, so the three SPEF files of a level
+hold the same extraction. A corner differs only in the cell, macro and
+engine timing views that are read with it. The macros have a typical view
+only, which serves every corner with the 10% derate of the constraints.
 
-The SRAM views are typical only (0.7 V, 25 C). Every timing figure of the
-Liberty views that rests on them carries a 10% derate and is an estimate.
+Each mode file sources its common file by the path
+``constraints/<level>_common.sdc``, so a timing session reads them from the
+level's views folder. The common file sources the sign-off command's port
+budget helper, which sets each port delay from the mean clock arrival at the
+registers. A chip flow must provide it or replace those lines by the delays
+it reports.
+
+The engine's abstract is its LEF and one Liberty view per corner. Each
+Liberty view is written in a session with its corner alone, so that it keeps
+its own clock-to-output times. The views are written from the engine's
+functional SDC without ``set_driving_cell``, because the port's driver would
+otherwise be counted into every arc. The scan enable is left free in that
+SDC, so the views keep the arcs to the chain ends, which the cluster's modes
+hold at the engine's pins.
+
+No LEF or Liberty view of the cluster itself is written.
+
+Scan chain definition
+~~~~~~~~~~~~~~~~~~~~~
+
+``scan_chains.txt`` is written by ``flow/scan_definitions.py`` from the chain
+file of the stitched layout. It gives the shift frequency (100 MHz), the
+values of ``test_mode``, ``scan_en`` and ``trst_n`` in each mode as the
+mode's SDC holds them, and for each chain its scan input and output, its
+length in flops, its lockup latches, its clocks, whether the scan output is
+inverted against the scan input, and its segments in shift order. At the
+cluster a chain runs from a head segment through chain k of engines 0 to 3
+to a tail segment. Every engine chain ends in a lockup latch, and every head
+ends in one, so a latch sits at each of the five partition crossings.
+``scan_chains.json`` lists every cell of each chain in shift order, and names
+an engine's part by instance and engine chain.
+
+Read-back
+~~~~~~~~~
+
+Each view is read once by the tool that consumes it, and a view that does not
+read back fails ``make views``:
+
+- GDS: the stream reader must find the level as the only top cell, a
+  definition and a layout for every cell that is placed (the kit's macros
+  aside), and each master of the netlist placed as often as the netlist
+  instantiates it.
+- Netlist, SPEF and SDC: the timer reads the netlist, links it, reads the
+  SPEF of each corner with that corner's libraries, then the func SDC from
+  the views folder, and reports setup and hold. Every reading must be free
+  of warnings and errors. No driver that has a load may be left without
+  parasitics. Drivers without any load have no wire and are counted apart.
+  Tap cells, which have no timing view, and case analysis on the engines'
+  scan pins are kept as notices.
+- LEF and Liberty: at the top, the timer links the cluster's netlist with the
+  engine's LEF and the Liberty of the corner. Each signal pin of the LEF must
+  have a Liberty port, each engine instance a timing cell, and a timed path
+  must pass through the engines' inputs and through their outputs. The
+  read-back asks for timed paths, not for positive slack.
+- Scan chains: each chain is traced in the netlist from its scan input
+  through buffers and inverters to its scan output, and its order of cells
+  and engine chains, their clocks and its length must match the chain file.
+
+``make views-negative`` gives each read-back one damaged copy, which must
+fail it: a GDS with one standard cell emptied, an engine LEF without
+``pix_valid``, an engine Liberty with ``pix_valid`` renamed, an engine SPEF
+with one net renamed in its name map, and an engine netlist with one flop cut
+out of chain 3.
+
+The cluster's GDS carries the layout of every standard cell that both levels
+use twice, once from the kit and once from the engine's GDS, as identical
+shapes in one cell. The read-back does not compare shapes, so it does not
+catch this.
 
 Placement on the chip
 ---------------------

@@ -314,7 +314,12 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0b0001. Test-Logic-Reset selects IDCODE.
+loads 0b0001, and Test-Logic-Reset selects IDCODE. The instruction and the
+``BIST_CTRL`` fields are updated on the falling edge of ``tck`` in Update-IR
+and Update-DR. ``tdo`` changes on the falling edge and is always driven: it
+shows the shift register's bit 0 in Shift-IR and Shift-DR and reads 0 in
+every other state, so the chip's chain needs no output enable from the
+cluster.
 
 .. list-table::
    :header-rows: 1
@@ -322,19 +327,36 @@ loads 0b0001. Test-Logic-Reset selects IDCODE.
    * - code
      - instruction
      - data register
+     - length
+     - Capture-DR
+     - Update-DR
    * - 0x1
      - ``IDCODE``
-     - 32 bits, 0x1DBF0001 (version 1, part 0xDBF0, manufacturer field 0
-       until the chip assigns one)
+     - identification
+     - 32
+     - loads 0x1DBF0001 (version 1, part 0xDBF0, manufacturer field 0
+       until the chip assigns one, bit 0 set)
+     - nothing
    * - 0x8
      - ``BIST_CTRL``
-     - 9 bits, written at Update-DR
+     - BIST control
+     - 9
+     - loads ``inject`` and ``inject_macro`` as last written, with
+       ``start`` read as 0
+     - writes ``inject`` and ``inject_macro``, and requests a run if
+       ``start`` is 1
    * - 0x9
      - ``BIST_STATUS``
-     - 82 bits, loaded at Capture-DR
+     - BIST status
+     - 82
+     - loads ``done``, ``running`` and the 80 fail flags
+     - nothing
    * - 0xF and every other code
      - ``BYPASS``
-     - 1 bit, captures 0
+     - bypass
+     - 1
+     - loads 0
+     - nothing
 
 ``BIST_CTRL``: bit 0 ``start`` (an Update-DR with this bit set starts a run),
 bits 7:1 ``inject_macro`` and bit 8 ``inject``. With ``inject`` set, the run
@@ -361,6 +383,65 @@ acknowledged without a run. This holds for a request made while ``rst_n`` is
 asserted and for one left high by TAP registers that have not yet been reset,
 so after ``rst_n`` no run is under way until the next Update-DR with
 ``start`` set.
+
+An Update-DR with ``start`` set while the previous request is still being
+acknowledged (about three ``tck`` cycles) starts no second run, though it
+still writes ``inject`` and ``inject_macro``. ``running`` and ``done`` pass
+two-flop synchronizers on ``tck``, so ``BIST_STATUS`` shows them two ``tck``
+cycles late.
+
+BIST run through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run is started and read from Run-Test/Idle by the steps below. A DR scan
+of n bits takes n + 5 ``tck`` cycles from Run-Test/Idle back to it (TMS 1, 0,
+0, then n shift cycles whose last has TMS 1, then 1 and 0). An IR scan takes
+one more, through Select-IR-Scan. TDI and TMS change on the falling edge of
+``tck``, and TDO is sampled on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP operation
+     - shifted in, and read (bit 0 first)
+     - ``tck`` cycles
+   * - 1
+     - TMS high for five cycles, then low, to Run-Test/Idle
+     -
+     - 6
+   * - 2
+     - DR scan of IDCODE, which reset selected
+     - 0, read 0x1DBF0001
+     - 37
+   * - 3
+     - IR scan
+     - 0x8 (``BIST_CTRL``), read 0b0001
+     - 10
+   * - 4
+     - DR scan; the request rises in Update-DR
+     - 0x001 (``start`` set, no injection)
+     - 14
+   * - 5
+     - IR scan
+     - 0x9 (``BIST_STATUS``), read 0b0001
+     - 10
+   * - 6
+     - DR scan of 2 bits, repeated until bit 0 (``done``) reads 1
+     - 0
+     - 7 a scan
+   * - 7
+     - DR scan of the whole status
+     - 0, read ``done`` 1, ``running`` 0 and every fail flag 0
+     - 87
+
+With ``clk`` at 680.3 ps and ``tck`` at 20 ns, the run takes about 2,570
+``clk`` cycles (1.75 us, 88 ``tck`` cycles) from the request, and ``done``
+reaches ``BIST_STATUS`` two ``tck`` cycles later. The gate-level BIST
+testbench on the routed cluster netlist (``make check-bist-gate``) read
+``done`` on the 12th scan of step 6 and took 7,338 ``clk`` cycles, about 250
+``tck`` cycles, from the release of ``trst_n`` to the end of step 7. Its
+reset holds TMS high for six cycles, one more than step 1 needs.
 
 Resets
 ------

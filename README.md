@@ -77,6 +77,7 @@ The runs are recorded in `runs/`.
 | `make macro-views`, `make ir`, `make ir-engine-bist` | the macros' Liberty copies at the specification's power, and sign-off's power and IR checks under each load |
 | `make check-physical` | clock skew, utilization, hold buffers and flat timing (needs the clock tree and routed parasitics) |
 | `make signoff` | the whole sign-off at both levels, then the project's own checks |
+| `make views`, `make views-negative` | the hand-off views of both levels in `build/views/` (GDS, netlist, SPEF, SDC, the engine's LEF and Liberty, scan chain definitions), each read back, and each read-back on a damaged copy |
 | `bash .ci/run` | what CI runs on every landing |
 
 The test command is `make test`. The project needs the machine's `signoff`
