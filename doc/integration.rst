@@ -32,7 +32,7 @@ committed.
      - the timer, on the linked netlist at that corner
    * - SDC, one file a mode and a common file
      - ``constraints/<level>_<mode>.sdc``
-     - the timer, func mode at every corner
+     - the timer, every mode at SS and func at every corner
    * - LEF of the engine
      - ``dbf_engine.lef``
      - the timer at the top, with the top's netlist
@@ -102,8 +102,9 @@ read back fails ``make views``:
   aside), and each master of the netlist placed as often as the netlist
   instantiates it.
 - Netlist, SPEF and SDC: the timer reads the netlist, links it, reads the
-  SPEF of each corner with that corner's libraries, then the func SDC from
-  the views folder, and reports setup and hold. Every reading must be free
+  SPEF of the corner with that corner's libraries, then one mode's SDC from
+  the views folder, and reports setup and hold. Every mode is read at SS,
+  and func at TT and FF as well. Every reading must be free
   of warnings and errors. No driver that has a load may be left without
   parasitics. Drivers without any load have no wire and are counted apart.
   Tap cells, which have no timing view, and case analysis on the engines'

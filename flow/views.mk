@@ -10,7 +10,8 @@ VIEW_MACRO_LEF = $(if $(filter dbf_engine,$(1)),fakeregfile_64x64,fakeram_256x12
 view_modes     = $(if $(filter dbf_engine,$(1)),$(ENGINE_MODES),$(CLUSTER_MODES))
 view_sdc       = $(foreach mode,$(call view_modes,$(1)) common,$(VIEWS_DIR)/$(1)/constraints/$(1)_$(mode).sdc)
 view_spef      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef)
-view_timing    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/readback/timing_$(corner).rpt)
+view_timing    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/readback/timing_$(corner)_func.rpt) \
+                 $(foreach mode,$(filter-out func,$(call view_modes,$(1))),$(VIEWS_DIR)/$(1)/readback/timing_ss_$(mode).rpt)
 ENGINE_ABSTRACT = $(VIEWS_DIR)/dbf_engine/dbf_engine.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_engine/dbf_engine_$(corner).lib)
 view_files     = $(VIEWS_DIR)/$(1)/$(1).gds $(VIEWS_DIR)/$(1)/$(1).v $(call view_spef,$(1)) $(call view_sdc,$(1)) \
                  $(VIEWS_DIR)/$(1)/scan_chains.json $(VIEWS_DIR)/$(1)/scan_chains.txt \
@@ -65,38 +66,42 @@ $(VIEWS_DIR)/dbf_cluster/scan_chains.txt: $(BUILD)/dbf_cluster/scan_chains.json 
 	  --constraints $(CONSTRAINTS) --out $@
 
 # READ-BACK
-# The stream reader opens each GDS. The timer reads each level's netlist,
-# its SPEF and its func constraints at every corner, and at the top the
-# engine's LEF and Liberty of that corner as well.
+# The stream reader opens each GDS. The timer reads each level's netlist and
+# SPEF with the func constraints at every corner and with every other mode's
+# at SS, and at the top the engine's LEF and Liberty of that corner as well.
 view_macro_lefs = $(PLATFORM_DIR)/lef/$(call VIEW_MACRO_LEF,$(1)).lef
 view_macro_libs = $(PLATFORM_DIR)/lib/NLDM/$(call VIEW_MACRO_LEF,$(1)).lib
 
-# $(call view_command,LEVEL,CORNER,NETLIST,SPEF,LEF,LIB,REPORT,VIEW_DIR)
-view_command = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) VIEW_DIR=$(8) VIEW_CORNER=$(2) \
+# $(call view_command,LEVEL,CORNER,NETLIST,SPEF,LEF,LIB,REPORT,VIEW_DIR,MODE)
+view_command = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) VIEW_DIR=$(8) VIEW_CORNER=$(2) VIEW_MODE=$(or $(9),func) \
 	VIEW_NETLIST=$(3) VIEW_SPEF=$(4) VIEW_MACRO_LEFS="$(call view_macro_lefs,$(1))" \
 	VIEW_MACRO_LIBS="$(call view_macro_libs,$(1))" VIEW_REPORT=$(7) \
 	$(if $(5),VIEW_PARTITION=dbf_engine VIEW_LEF=$(5) VIEW_LIB=$(6)) \
 	$(PNR_RUN) $(PNR_LOG) $(7:.rpt=.log) $(FLOW_DIR)/views.tcl > /dev/null \
 	|| { echo "FAIL unreadable: the timer stopped reading $(1) at $(2), see $(7:.rpt=.log)"; rm -f $(7); exit 2; }
 
-# $(call view_session,LEVEL,CORNER,NETLIST,SPEF,LEF,LIB,REPORT)
+# $(call view_session,LEVEL,CORNER,NETLIST,SPEF,LEF,LIB,REPORT,MODE)
 define view_session
 	@mkdir -p $(dir $(7))
 	@rm -f $(7)
-	@$(call view_command,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(VIEWS_DIR)/$(1))
+	@$(call view_command,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(VIEWS_DIR)/$(1),$(8))
 endef
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_engine/readback/timing_$(corner).rpt): \
-  $(VIEWS_DIR)/dbf_engine/readback/timing_%.rpt: $(VIEWS_DIR)/dbf_engine/dbf_engine.v $(VIEWS_DIR)/dbf_engine/dbf_engine_%.spef \
-  $(call view_sdc,dbf_engine) $(FLOW_DIR)/views.tcl
-	@echo "timer read-back of dbf_engine at $*"
-	$(call view_session,dbf_engine,$*,$<,$(VIEWS_DIR)/dbf_engine/dbf_engine_$*.spef,,,$@)
+# Every mode is read at SS, and func at every corner.
+view_reports = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(call view_modes,$(1)),$(VIEWS_DIR)/$(1)/readback/timing_$(corner)_$(mode).rpt))
+view_corner  = $(word 1,$(subst _, ,$(1)))
+view_mode    = $(word 2,$(subst _, ,$(1)))
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_cluster/readback/timing_$(corner).rpt): \
-  $(VIEWS_DIR)/dbf_cluster/readback/timing_%.rpt: $(VIEWS_DIR)/dbf_cluster/dbf_cluster.v $(VIEWS_DIR)/dbf_cluster/dbf_cluster_%.spef \
-  $(VIEWS_DIR)/dbf_engine/dbf_engine.lef $(VIEWS_DIR)/dbf_engine/dbf_engine_%.lib $(call view_sdc,dbf_cluster) $(FLOW_DIR)/views.tcl
-	@echo "timer read-back of dbf_cluster at $*"
-	$(call view_session,dbf_cluster,$*,$<,$(VIEWS_DIR)/dbf_cluster/dbf_cluster_$*.spef,$(VIEWS_DIR)/dbf_engine/dbf_engine.lef,$(VIEWS_DIR)/dbf_engine/dbf_engine_$*.lib,$@)
+$(call view_reports,dbf_engine): $(VIEWS_DIR)/dbf_engine/readback/timing_%.rpt: $(VIEWS_DIR)/dbf_engine/dbf_engine.v \
+  $$(VIEWS_DIR)/dbf_engine/dbf_engine_$$(call view_corner,$$*).spef $(call view_sdc,dbf_engine) $(FLOW_DIR)/views.tcl
+	@echo "timer read-back of dbf_engine at $(call view_corner,$*) in $(call view_mode,$*)"
+	$(call view_session,dbf_engine,$(call view_corner,$*),$<,$(VIEWS_DIR)/dbf_engine/dbf_engine_$(call view_corner,$*).spef,,,$@,$(call view_mode,$*))
+
+$(call view_reports,dbf_cluster): $(VIEWS_DIR)/dbf_cluster/readback/timing_%.rpt: $(VIEWS_DIR)/dbf_cluster/dbf_cluster.v \
+  $$(VIEWS_DIR)/dbf_cluster/dbf_cluster_$$(call view_corner,$$*).spef $(VIEWS_DIR)/dbf_engine/dbf_engine.lef \
+  $$(VIEWS_DIR)/dbf_engine/dbf_engine_$$(call view_corner,$$*).lib $(call view_sdc,dbf_cluster) $(FLOW_DIR)/views.tcl
+	@echo "timer read-back of dbf_cluster at $(call view_corner,$*) in $(call view_mode,$*)"
+	$(call view_session,dbf_cluster,$(call view_corner,$*),$<,$(VIEWS_DIR)/dbf_cluster/dbf_cluster_$(call view_corner,$*).spef,$(VIEWS_DIR)/dbf_engine/dbf_engine.lef,$(VIEWS_DIR)/dbf_engine/dbf_engine_$(call view_corner,$*).lib,$@,$(call view_mode,$*))
 
 # $(call view_stream,LEVEL,GDS)
 view_stream = $(KLAYOUT_PYTHON) $(FLOW_DIR)/views_check.py gds --gds $(2) --top $(1) --netlist $(VIEWS_DIR)/$(1)/$(1).v \

@@ -2,6 +2,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set level        $::env(VIEW_LEVEL)
 set view_dir     [file normalize $::env(VIEW_DIR)]
 set corner       $::env(VIEW_CORNER)
+set mode         $::env(VIEW_MODE)
 set netlist      [file normalize $::env(VIEW_NETLIST)]
 set spef         [file normalize $::env(VIEW_SPEF)]
 set partition    [expr {[info exists ::env(VIEW_PARTITION)] ? $::env(VIEW_PARTITION) : ""}]
@@ -9,6 +10,7 @@ set report       [file normalize $::env(VIEW_REPORT)]
 set out [open $report w]
 puts $out "level $level"
 puts $out "corner $corner"
+puts $out "mode $mode"
 
 # Each message of a reading goes to the report, so that the check can hold
 # the view to an empty list. A Tcl error in a reading ends the session. Two
@@ -144,7 +146,7 @@ puts $out "loadless_drivers $loadless"
 # file finds its common file, as it does from the project's root.
 set ::clock_tree_built 1
 cd $view_dir
-read_view sdc [list read_sdc constraints/${level}_func.sdc]
+read_view sdc [list read_sdc constraints/${level}_$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # TIMING

@@ -102,7 +102,7 @@ def check_timing(path, problems):
             raise Unreadable("timing report %s: no reading of %s" % (path, reading))
         if count:
             problems.append("%s: %d messages reading the %s" % (path, count, reading))
-    required = ["level", "corner", "instances", "unannotated_drivers", "loadless_drivers", "setup_slack", "hold_slack"]
+    required = ["level", "corner", "mode", "instances", "unannotated_drivers", "loadless_drivers", "setup_slack", "hold_slack"]
     if partition:
         required += ["partition_lib_cells", "partition_pins_without_timing", "partition_instances",
                      "partition_instances_without_timing", "partition_inputs_setup_paths", "partition_outputs_setup_paths"]
@@ -125,9 +125,9 @@ def check_timing(path, problems):
         for key in ("partition_inputs", "partition_outputs"):
             if int(values[key + "_setup_paths"]) == 0:
                 problems.append("%s: no timed path through the %s" % (path, key.replace("_", " ")))
-    print("%s: %s at %s, %s instances, setup %s ps, hold %s ps, %s drivers without a load left unannotated" %
-          (path, values["level"], values["corner"], values["instances"], values["setup_slack"], values["hold_slack"],
-           values["loadless_drivers"]))
+    print("%s: %s at %s in %s, %s instances, setup %s ps, hold %s ps, %s drivers without a load left unannotated" %
+          (path, values["level"], values["corner"], values["mode"], values["instances"], values["setup_slack"],
+           values["hold_slack"], values["loadless_drivers"]))
 
 
 # Exits 1 when a view does not read back, 2 when a report cannot be read.
