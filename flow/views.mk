@@ -47,6 +47,10 @@ $(VIEWS_DIR)/%.sdc: $$(CONSTRAINTS)/$$(*F).sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The stitching stage writes each level's chain file.
+$(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/scan_chains.json): $(BUILD)/%/scan_chains.json: $(BUILD)/%/5_scan_stitch.odb
+	@test -s $@
+
 $(VIEWS_DIR)/%/scan_chains.json: $(BUILD)/%/scan_chains.json
 	@mkdir -p $(@D)
 	cp $< $@
