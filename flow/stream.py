@@ -1,8 +1,28 @@
 import argparse
+import math
 import re
 import sys
 
 import klayout.db as db
+
+
+def fill_cell(layout, source, name):
+    """Copy the layout of cell name from source into the empty cell of that
+    name, and the cells below it that layout does not hold yet."""
+    target = layout.cell(name)
+    if target is None:
+        target = layout.create_cell(name)
+    elif not target.is_empty():
+        return target
+    cell = source.cell(name)
+    for index in source.layer_indexes():
+        target.shapes(layout.layer(source.get_info(index))).insert(cell.shapes(index))
+    for instance in cell.each_inst():
+        child = fill_cell(layout, source, source.cell(instance.cell_index).name)
+        array = instance.cell_inst.dup()
+        array.cell_index = child.cell_index()
+        target.insert(array)
+    return target
 
 
 def main():
@@ -30,11 +50,25 @@ def main():
 
     # CELL LAYOUTS
     # Cells made from LEF are emptied so that the GDS cells take their place.
+    # A cell that an earlier GDS filled keeps that layout: the kit's cells
+    # come again inside a hardened block's GDS, and reading it over them
+    # would draw every shape twice.
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
     for path in arguments.gds:
-        layout.read(path)
+        source = db.Layout()
+        source.read(path)
+        if source.dbu != layout.dbu:
+            numerator = round(source.dbu * 1e6)
+            denominator = round(layout.dbu * 1e6)
+            divisor = math.gcd(numerator, denominator)
+            for top in list(source.each_top_cell()):
+                source.scale_and_snap(source.cell(top), 1, numerator // divisor, denominator // divisor)
+            source.dbu = layout.dbu
+        for cell in source.each_cell():
+            if layout.has_cell(cell.name):
+                fill_cell(layout, source, cell.name)
 
     result = db.Layout()
     result.dbu = layout.dbu

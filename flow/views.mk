@@ -109,7 +109,7 @@ $(call view_reports,dbf_cluster): $(VIEWS_DIR)/dbf_cluster/readback/timing_%.rpt
 
 # $(call view_stream,LEVEL,GDS)
 view_stream = $(KLAYOUT_PYTHON) $(FLOW_DIR)/views_check.py gds --gds $(2) --top $(1) --netlist $(VIEWS_DIR)/$(1)/$(1).v \
-	--allow-empty '$(EMPTY_CELLS)'
+	--allow-empty '$(EMPTY_CELLS)' $(foreach gds,$(CELL_GDS),--library $(gds))
 
 $(addprefix views-,$(VIEW_LEVELS)): views-%: $$(call view_files,%) $$(call view_timing,%) $(FLOW_DIR)/views_check.py FORCE
 	@echo "read-back of the views of $*"
@@ -121,7 +121,7 @@ views: $(addprefix views-,$(VIEW_LEVELS))
 
 # NEGATIVE TEST
 # Each read-back is given one damaged copy, which must fail it: a GDS with
-# one cell emptied, an engine LEF without one pin, an engine Liberty with
+# one cell emptied, a GDS with one cell drawn twice, an engine LEF without one pin, an engine Liberty with
 # one pin renamed, an engine SPEF with one net renamed, and an engine
 # netlist with one flop cut out of chain $(BROKEN_CHAIN).
 VIEWS_BAD   := $(VIEWS_DIR)/negative
@@ -139,6 +139,9 @@ views-negative: $(call view_files,dbf_engine) $(call view_files,dbf_cluster) $(V
 
 	$(KLAYOUT_PYTHON) $(VIEW_DAMAGE) gds $(VIEWS_DIR)/dbf_engine/dbf_engine.gds $(VIEWS_BAD)/dbf_engine.gds
 	@$(call view_caught,$(call view_stream,dbf_engine,$(VIEWS_BAD)/dbf_engine.gds),1,has no layout,a GDS cell without layout)
+
+	$(KLAYOUT_PYTHON) $(VIEW_DAMAGE) double $(VIEWS_DIR)/dbf_cluster/dbf_cluster.gds $(VIEWS_BAD)/dbf_cluster.gds
+	@$(call view_caught,$(call view_stream,dbf_cluster,$(VIEWS_BAD)/dbf_cluster.gds),1,shapes$(comma) its library,a GDS cell drawn twice)
 
 	$(PYTHON) $(VIEW_DAMAGE) lef $(VIEWS_DIR)/dbf_engine/dbf_engine.lef $(VIEWS_BAD)/dbf_engine.lef --pin $(VIEW_BAD_PIN)
 	@$(call view_caught,$(call view_command,dbf_cluster,ss,$(VIEWS_DIR)/dbf_cluster/dbf_cluster.v,$(VIEWS_DIR)/dbf_cluster/dbf_cluster_ss.spef,$(VIEWS_BAD)/dbf_engine.lef,$(VIEWS_DIR)/dbf_engine/dbf_engine_ss.lib,$(VIEWS_BAD)/lef.rpt,$(VIEWS_DIR)/dbf_cluster) \

@@ -51,6 +51,23 @@ def check_gds(arguments, problems):
         else:
             problems.append("cell %s has no layout" % cell.name)
 
+    # Each cell that a library GDS also holds must hold the same shapes, so
+    # that no merge has drawn a cell twice or left part of it out.
+    for path in arguments.library:
+        library = db.Layout()
+        try:
+            library.read(path)
+        except RuntimeError as error:
+            raise Unreadable("library GDS %s: %s" % (path, error))
+        for cell in library.each_cell():
+            ours = layout.cell(cell.name)
+            if ours is None:
+                continue
+            expected = sum(cell.shapes(index).size() for index in library.layer_indexes())
+            found = sum(ours.shapes(index).size() for index in layout.layer_indexes())
+            if found != expected:
+                problems.append("cell %s holds %d shapes, its library %d" % (cell.name, found, expected))
+
     masters = read_masters(arguments.netlist)
     placed = Counter()
     top = layout.cell(arguments.top)
@@ -139,6 +156,7 @@ def main():
     gds.add_argument("--top", required=True)
     gds.add_argument("--netlist", required=True)
     gds.add_argument("--allow-empty", default="")
+    gds.add_argument("--library", action="append", default=[], help="a GDS whose cells must match")
     timing = commands.add_parser("timing")
     timing.add_argument("reports", nargs="+")
     arguments = parser.parse_args()

@@ -18,6 +18,23 @@ def damage_gds(source, target, pin):
     return None
 
 
+def double_gds(source, target, pin):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    names = sorted(cell.name for cell in layout.each_cell()
+                   if "_ASAP7_75t_" in cell.name and not cell.is_empty() and cell.parent_cells())
+    if not names:
+        return "no standard cell with layout"
+    cell = layout.cell(names[0])
+    for index in layout.layer_indexes():
+        cell.shapes(index).insert(cell.shapes(index).dup())
+    layout.write(target)
+    print("cell %s drawn twice" % names[0])
+    return None
+
+
 def damage_lef(source, target, pin):
     text = open(source).read()
     pattern = re.compile(r"^\s*PIN %s\n.*?^\s*END %s\n" % (re.escape(pin), re.escape(pin)), re.M | re.S)
@@ -58,12 +75,12 @@ def damage_spef(source, target, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["gds", "lef", "lib", "spef"])
+    parser.add_argument("view", choices=["gds", "double", "lef", "lib", "spef"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--pin", default="pix_valid")
     arguments = parser.parse_args()
-    damage = {"gds": damage_gds, "lef": damage_lef, "lib": damage_lib, "spef": damage_spef}[arguments.view]
+    damage = {"gds": damage_gds, "double": double_gds, "lef": damage_lef, "lib": damage_lib, "spef": damage_spef}[arguments.view]
     problem = damage(arguments.source, arguments.target, arguments.pin)
     if problem:
         print("no damage made: %s" % problem)
