@@ -30,6 +30,7 @@ module tb_top_ahb;
   logic [3:0]  pic_id = '0;
   logic        picture_done = 1'b0;
   int          errors = 0;
+  bit          break_expected = $test$plusargs("break_expected");  // negative run
 
   top_ahb_regs u_ahb (
     .hclk        (hclk),
@@ -186,7 +187,7 @@ module tb_top_ahb;
       $display("error: first write after release not completed with OKAY");
       errors++;
     end
-    expect_read("SCRATCH after first write", 8'h14, 32'hA5A5_0001);
+    expect_read("SCRATCH after first write", 8'h14, 32'hA5A5_0001 ^ 32'(break_expected));
 
     // hclk registers
     expect_read("ID", 8'h00, ID_VALUE);

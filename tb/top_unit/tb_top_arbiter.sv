@@ -24,6 +24,7 @@ module tb_top_arbiter;
   logic [15:0]        bist_fail;
   logic               idle;
   int                 errors = 0;
+  bit                 break_expected = $test$plusargs("break_expected");  // negative run
   int                 cycle = 0;
 
   top_above_store dut (
@@ -166,7 +167,7 @@ module tb_top_arbiter;
         end else begin
           read_request_t request;
           request = read_pending[e][0];
-          if (rsp_tag[e] != 4'(request.tag) || rsp_block[e] != 3'(response_block[e])
+          if (rsp_tag[e] != 4'(request.tag + int'(break_expected && responses[e] == 0)) || rsp_block[e] != 3'(response_block[e])
               || (request.check_data && rsp_data[e] != block_data(request.row - 1, request.col, response_block[e]))) begin
             $display("error: engine %0d row %0d col %0d: tag %0d block %0d data %h, expected tag %0d block %0d",
                      e, request.row, request.col, rsp_tag[e], rsp_block[e], rsp_data[e], request.tag,

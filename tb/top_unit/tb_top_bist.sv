@@ -16,6 +16,7 @@ module tb_top_bist;
   logic         bist_fail;
   logic [127:0] rdata;
   int           errors = 0;
+  bit           break_expected = $test$plusargs("break_expected");  // negative run
 
   // One stage, the macro read and the two compare steps follow the last read.
   top_bist_seq #(
@@ -150,7 +151,7 @@ module tb_top_bist;
     // A clean run passes
     run(1'b0, cycles);
     $display("run: %0d operations (%0d reads, %0d writes), bist_active for %0d cycles", operations, reads, writes, cycles);
-    if (operations != 2560 || reads != 1280 || writes != 1280) begin
+    if (operations != 2560 + int'(break_expected) || reads != 1280 || writes != 1280) begin
       $display("error: March C- on 256 words must be 2560 operations, 1280 reads and 1280 writes");
       errors++;
     end

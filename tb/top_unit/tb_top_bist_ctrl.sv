@@ -28,6 +28,7 @@ module tb_top_bist_ctrl;
   logic              done;
   logic [79:0]       fail_flags;
   int                errors = 0;
+  bit                break_expected = $test$plusargs("break_expected");  // negative run
 
   top_bist_ctrl dut (
     .clk           (clk),
@@ -214,7 +215,7 @@ module tb_top_bist_ctrl;
     repeat (4) @(posedge clk);
 
     run(1'b0, 0, flags);
-    expect_flags("clean run", flags, 80'd0);
+    expect_flags("clean run", flags, 80'(break_expected));
 
     run(1'b1, 16 * 2 + 15, flags);
     expect_flags("inject on engine macro 47", flags, 80'd1 << 47);

@@ -16,6 +16,7 @@ module tb_top_tap;
   logic        running = 1'b0;
   logic [79:0] flags = '0;
   int          errors = 0;
+  bit          break_expected = $test$plusargs("break_expected");  // negative run
 
   top_tap dut (
     .tck               (tck),
@@ -133,7 +134,7 @@ module tb_top_tap;
 
     // IDCODE is selected from Test-Logic-Reset
     scan_dr(32, '0, result);
-    check("IDCODE after reset", result[31:0], 32'h1DBF0001);
+    check("IDCODE after reset", result[31:0], 32'h1DBF0001 ^ 32'(break_expected));
 
     // Capture-IR and an explicit IDCODE
     scan_ir(4'h1, ir_captured);

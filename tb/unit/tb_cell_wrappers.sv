@@ -34,6 +34,7 @@ module tb_cell_wrappers;
   always #5 clk = ~clk;
 
   int errors = 0;
+  bit break_expected = $test$plusargs("break_expected");  // negative run
   int gated_edges = 0;
 
   always @(posedge gated_clk) begin
@@ -74,7 +75,7 @@ module tb_cell_wrappers;
     @(negedge clk);
     enable = 1'b1;
     repeat (4) tick();
-    check("four gated edges while enabled", gated_edges == 4);
+    check("four gated edges while enabled", gated_edges == 4 + int'(break_expected));
     @(negedge clk);
     enable = 1'b0;
     scan_en = 1'b1;

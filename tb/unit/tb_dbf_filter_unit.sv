@@ -182,6 +182,7 @@ module tb_dbf_filter_unit;
 
   // STIMULUS
   int errors = 0;
+  bit break_expected = $test$plusargs("break_expected");  // negative run
   int checked = 0;
 
   function automatic int pick_index();
@@ -494,7 +495,7 @@ module tb_dbf_filter_unit;
       if (out_valid === 1'b1) begin
         expected = expected_queue.pop_front();
         checked++;
-        if (checked == 1 && ({out_q, out_p} !== {{4{8'd110, 8'd109, 8'd108, 8'd106}}, {4{8'd100, 8'd101, 8'd103, 8'd104}}})) begin
+        if (checked == 1 && ({out_q, out_p} !== ({{4{8'd110, 8'd109, 8'd108, 8'd106}}, {4{8'd100, 8'd101, 8'd103, 8'd104}}} ^ 256'(break_expected)))) begin
           $error("100/110 step at QP 36: p %h q %h", out_p, out_q);
           errors++;
         end

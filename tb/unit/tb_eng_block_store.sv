@@ -44,6 +44,7 @@ module tb_eng_block_store;
   always #5 clk = ~clk;
 
   int errors = 0;
+  bit break_expected = $test$plusargs("break_expected");  // negative run
   logic [127:0] words [8][64];
 
   task automatic tick();
@@ -98,7 +99,7 @@ module tb_eng_block_store;
       bist_valid = 1'b0;
       bist_invert = '0;
       tick();
-      if (bist_fail !== 16'(1 << m)) begin
+      if (bist_fail !== 16'((1 << m) ^ int'(break_expected && m == 0))) begin
         $error("macro %0d: bist_fail %b", m, bist_fail);
         errors++;
       end

@@ -45,6 +45,7 @@ module tb_eng_xbar;
   always #5 clk = ~clk;
 
   int errors = 0;
+  bit break_expected = $test$plusargs("break_expected");  // negative run
 
   function automatic logic [7:0] sample(logic [127:0] block, int column, int row);
     return block[8*(4*row+column) +: 8];
@@ -134,7 +135,7 @@ module tb_eng_xbar;
           end
         end
       end
-      if (bank_wen !== expected_wen) begin
+      if (bank_wen !== (expected_wen ^ 8'(break_expected && round == 0))) begin
         $error("bank_wen %b, expected %b", bank_wen, expected_wen);
         errors++;
       end

@@ -73,6 +73,7 @@ module tb_sram_wrappers;
   always #5 clk = ~clk;
 
   int errors = 0;
+  bit break_expected = $test$plusargs("break_expected");  // negative run
 
   task automatic expect_bits(string what, logic [127:0] actual, logic [127:0] expected);
     if (actual !== expected) begin
@@ -132,7 +133,7 @@ module tb_sram_wrappers;
       raddr = 6'(63 - a);
       tick();
       ren = 1'b0;
-      expect_bits("1R1W functional read", 128'(rdata), 128'(words_1r1w[63 - a]));
+      expect_bits("1R1W functional read", 128'(rdata), 128'(words_1r1w[63 - a]) ^ 128'(break_expected && a == 0));
     end
     for (int a = 0; a < 256; a++) begin
       en = 1'b1;
