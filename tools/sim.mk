@@ -57,3 +57,43 @@ sim-verilator: $(SIM_DIR)/verilator/bench
 	  if $(call sim_passed,$$log); then echo "verilator $$run: pass, $$took s"; \
 	  else echo "verilator $$run: FAIL after $$took s, see $$log"; exit 1; fi; \
 	done
+
+# UNIT BENCHES
+# One target a file list in tb/unit and tb/top_unit, whose bench top is the
+# list's name after tb_. Its negative run spoils one expected value with
+# +break_expected, and passes only where the bench then reaches its own
+# FAIL verdict.
+SIM_UNIT_LISTS := $(wildcard tb/unit/*.f tb/top_unit/*.f)
+SIM_UNITS      := $(basename $(notdir $(SIM_UNIT_LISTS)))
+SIM_UNIT_DIR   := $(SIM_DIR)/unit
+SIM_UNIT_WALL_S ?= 300
+
+unit_list  = $(filter %/$(1).f,$(SIM_UNIT_LISTS))
+unit_cells = $(if $(shell grep -l '_ASAP7_75t_' $(filter rtl/%,$(shell cat $(call unit_list,$(1)))) 2>/dev/null),$(SIM_KIT_CELLS))
+
+# $(call sim_unit,NAME,LOG,PLUSARGS), with the exit status in $$status
+sim_unit = timeout $(SIM_UNIT_WALL_S) poppy sim -f $(call unit_list,$(1)) $(call unit_cells,$(1)) --top tb_$(1) \
+	--seed $(SIM_SEED) --cache $(SIM_UNIT_DIR)/cache/$(notdir $(basename $(2))) --build-threads $(SIM_JOBS) $(3) > $(2) 2>&1; \
+	status=$$?
+
+# the verdict lines of both bench styles
+unit_passed = grep -qx -e 'PASS' -e 'tb_$(2) PASSED' $(1) && ! grep -q -e 'FAIL' $(1)
+unit_failed = grep -q -e '^FATAL: .*: FAIL$$' -e '^ERROR: .*: tb_$(2) FAILED$$' $(1)
+
+.PHONY: sim-unit sim-unit-negative $(addprefix sim-unit-,$(SIM_UNITS)) $(addsuffix -negative,$(addprefix sim-unit-,$(SIM_UNITS)))
+
+sim-unit: $(addprefix sim-unit-,$(SIM_UNITS))
+	@test -n "$(SIM_UNITS)" || { echo "unit benches: FAIL, no file list in tb/unit or tb/top_unit"; exit 1; }
+sim-unit-negative: $(addsuffix -negative,$(addprefix sim-unit-,$(SIM_UNITS)))
+
+$(addprefix sim-unit-,$(SIM_UNITS)): sim-unit-%:
+	@mkdir -p $(SIM_UNIT_DIR)
+	@$(call sim_unit,$*,$(SIM_UNIT_DIR)/$*.log,); \
+	  if [ $$status -eq 0 ] && $(call unit_passed,$(SIM_UNIT_DIR)/$*.log,$*); then echo "unit $*: pass"; \
+	  else echo "unit $*: FAIL (exit $$status), see $(SIM_UNIT_DIR)/$*.log"; exit 1; fi
+
+$(addsuffix -negative,$(addprefix sim-unit-,$(SIM_UNITS))): sim-unit-%-negative:
+	@mkdir -p $(SIM_UNIT_DIR)
+	@$(call sim_unit,$*,$(SIM_UNIT_DIR)/$*_negative.log,+break_expected); \
+	  if [ $$status -ne 0 ] && $(call unit_failed,$(SIM_UNIT_DIR)/$*_negative.log,$*); then echo "unit $* on a spoiled expectation: caught"; \
+	  else echo "unit $* on a spoiled expectation: NOT CAUGHT (exit $$status), see $(SIM_UNIT_DIR)/$*_negative.log"; exit 1; fi
