@@ -46,7 +46,7 @@ endef
 FORCE:
 
 # SIMULATION
-test: sim-rtl
+test: sim-rtl sim-unit sim-unit-negative
 
 # MODELS
 model:
