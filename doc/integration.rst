@@ -4,8 +4,8 @@ Integration notes
 ``dbf_cluster`` is placed in the chip once per encoder core, four times in
 all, as a hard block with its own power grid up to M9. It contains four
 placements of the hardened ``dbf_engine`` and the top logic and SRAMs of the
-spine. Ports, registers and formats are specified in :doc:`interface`, and
-the design in :doc:`plan`.
+spine. Ports, registers and formats are specified in *Dillon-DBF interface*, and
+the design in *Dillon-DBF design plan*.
 
 Hand-off views
 --------------
@@ -48,7 +48,7 @@ Hand-off views
    * - TAP instruction list
      - ``dbf_cluster``
      -
-     - the TAP section of :doc:`interface`
+     - the TAP section of *Dillon-DBF interface*
 
 The engine's abstract is a LEF and one Liberty view per corner. Each Liberty
 view is written in a session with its corner alone, so that it keeps its own
@@ -142,7 +142,7 @@ tools. The TAP is not on any chain.
 The TAP is IEEE 1149.1 with a 4-bit instruction register, and it joins the
 chip's JTAG chain between ``tdi`` and ``tdo``. Its instructions and data
 registers (IDCODE, BYPASS, BIST_CTRL and BIST_STATUS) and the BIST run
-sequence are given in :doc:`interface`. A BIST run leaves the block stores
+sequence are given in *Dillon-DBF interface*. A BIST run leaves the block stores
 and the above-row store undefined, so a new picture must follow it.
 
 Still open

@@ -40,7 +40,7 @@ value to the first synthesis. That synthesis and the reasons for two units
 are given under `Filter units and size`_.
 
 The ports, registers, header and writeback formats, delivery order and reset
-behaviour are specified in :doc:`interface`, and this note does not repeat
+behaviour are specified in *Dillon-DBF interface*, and this note does not repeat
 them.
 
 Function and wavefront
@@ -57,7 +57,7 @@ needs the bottom blocks of (r-1, c) after (r-1, c+1) has filtered its left
 edge. Row r-1 always lives in another engine, so those bottom blocks travel
 through the above-row store in the top.
 
-We rely on the four delivery rules of :doc:`interface`. Each one closes a way
+We rely on the four delivery rules of *Dillon-DBF interface*. Each one closes a way
 to stall:
 
 - Rows arrive in column order and an MB's 13 beats are contiguous, because
@@ -89,7 +89,7 @@ Contexts and block slots
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A context holds the header fields and 32 block slots. Slots 0 to 23 are the
-MB's own blocks with the block numbers of :doc:`interface`, and slots 24 to
+MB's own blocks with the block numbers of *Dillon-DBF interface*, and slots 24 to
 31 hold the 8 above blocks, which are the bottom blocks of MB (r-1, c).
 
 .. list-table::
@@ -343,7 +343,7 @@ then filters four lines per cycle: luma normal (bS 1 to 3), luma strong (bS 4)
 and chroma. Line l holds sample i of P at bits ``8*(4l+i)+7 : 8*(4l+i)`` of
 the P operand, with i = 0 nearest the edge, and Q alike. A vertical edge's
 line l is block row l and a horizontal edge's is block column l. bS is applied
-as given, and chroma takes bS per line as :doc:`interface`
+as given, and chroma takes bS per line as *Dillon-DBF interface*
 states. indexA and indexB come from the rounded mean QP of the two sides, with
 the left MB's QP on the left edge and ``qp_above`` on the top edge.
 ``eng_write_xbar`` undoes the transpose and returns both results to their
@@ -561,7 +561,7 @@ above the specification's 285,000 at the smallest allowed ``FILTER_UNITS``.
 The engine's control logic (everything but the filter units and their
 crossbar ports) came to about 38,700 cells at four units, about 2.5 times the
 plan's 15,000, and the top to about twice its 25,000. The difference is
-recorded as row R17 of :doc:`design_review`. It changes no architecture.
+recorded as row R17 of *Design review*. It changes no architecture.
 
 Top data flow
 -------------
@@ -620,7 +620,7 @@ Register stages
 
 The last two stages follow run 1, where the central store reached all 16
 SRAMs over 500 to 700 um and the picture barrier sat 567 um from engine 3
-(row R14 of :doc:`design_review`). A 680 ps cycle carries about 350 um of
+(row R14 of *Design review*). A 680 ps cycle carries about 350 um of
 repeated wire at SS. The arbiter's reservations and credits count the added
 cycles, and the picture barrier sees each engine's status one cycle later.
 
@@ -632,7 +632,7 @@ Registers, BIST and TAP
   raises a new request only while the synchronized acknowledge is low, so
   that a handshake left open by ``hresetn`` cannot complete the next access.
   A synchronized copy of the ``clk`` reset state gives the ERROR response of
-  :doc:`interface`.
+  *Dillon-DBF interface*.
 - One March C- sequencer per engine (64 words) and one for the top macros (256
   words) run at ``clk``: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
   down(r1,w0), up(r0), which is 10N operations. Each macro's collar compares
@@ -716,7 +716,7 @@ in different places.
 
 In both, the functional read passes one 2:1 mux per bit, which is counted in
 the RD and above-row read budgets below (rows R15 and R18 of
-:doc:`design_review`).
+*Design review*).
 
 Each macro input needs 50 ps of hold at all corners. The macros' clock pins
 are tapped 20 to 30 ps earlier than the registers around them, so that this
@@ -839,7 +839,7 @@ stage, and a transfer whose address phase is in the first ``hclk`` cycle
 after the release is accepted. A plain two-flop synchronizer would delay the
 release and lose that transfer. ``hresetn`` must be held low for at least two
 ``hclk`` rising edges, so that both flops hold 0. What a reset of one domain
-alone does at the ports is given in :doc:`interface`.
+alone does at the ports is given in *Dillon-DBF interface*.
 
 Test
 ----
@@ -1254,7 +1254,7 @@ BIST figure. The first synthesis replaced it with a power estimate of the
 four-unit netlists under random activity, without a clock tree and with the
 typical-only macro views, so it is an estimate too. It puts an engine at
 about 6 W/mm2 over its run 1 outline (0.158 W on 227.7 x 115.6 um), far above
-the 2.5 to 3 W/mm2 that row R8 of :doc:`design_review` assumed, and the
+the 2.5 to 3 W/mm2 that row R8 of *Design review* assumed, and the
 cluster at about 2.3 W/mm2 over the run 1 die.
 
 The two-unit netlists give nearly the same figures, because the engine's

@@ -1,6 +1,3 @@
-Protocol models
-===============
-
 Two small Murphi models check the parts of the cluster where requests from
 different engines and pipeline stages meet: the wavefront messages between the
 pixel ports, the engines and the above-row arbiter, and the scoreboard's issue
@@ -19,7 +16,7 @@ queue entry, a cleared arbiter slot, an idle port, a retired issue group) is
 undefined, so that it does not multiply the states.
 
 Wavefront model
----------------
+~~~~~~~~~~~~~~~
 
 The model (``wavefront.m``) is the cluster cut down to the smallest size at
 which rows reuse row slots across two pictures.
@@ -94,7 +91,7 @@ It checks:
   every reachable state a state with both pictures finished is reachable).
 
 Scoreboard model
-----------------
+~~~~~~~~~~~~~~~~
 
 The model (``scoreboard.m``) is the scoreboard and the issue pipeline of one
 row slot, cycle by cycle. It uses a 2x2 block cut-down of the luma MB, which
@@ -154,7 +151,7 @@ It checks:
   applied) from every reachable state.
 
 Results
--------
+~~~~~~~
 
 Command: ``MODEL_THREADS=1 model/murphi/run_models.sh`` (rumur 2025.02.02,
 gcc 12.4, one verifier thread). Times are wall-clock seconds of the verifier
@@ -245,7 +242,7 @@ a compiler that fails, and reported every case as unparsed (exit 1) with a
 generator whose verifier printed no summary.
 
 What the models leave out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The wavefront model:
 
@@ -270,7 +267,7 @@ The scoreboard model:
 - More than two MBs, and a first or last row.
 
 Decisions the specification must state
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We had to settle the following points to write the models. Each is a rule that
 the RTL must keep.
@@ -306,7 +303,7 @@ the RTL must keep.
   result uses in that cycle.
 
 Findings
---------
+~~~~~~~~
 
 - ``ar_wr_`` carries no last-column flag, so the arbiter cannot tell whether a
   slot's old row "has written its last column" as the interface requires. The
@@ -339,7 +336,7 @@ Findings
   or the 6-cycle pipeline with two units and a turn every four cycles.
 
 Bench cases
------------
+~~~~~~~~~~~
 
 Each failing case is a sequence that the testbench can drive. The expected
 behaviour of the correct design is given with it.

@@ -1,5 +1,5 @@
 Run 3: retimed arbiter and drain barrier, both levels met at placement
-=====================================================================
+======================================================================
 
 The RTL of commit ``e92a448`` went through the placement flow at both levels.
 It brings the top's retimed arbiter, the drain barrier that reads the spine
