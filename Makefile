@@ -176,6 +176,41 @@ $(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(M
 bumps: $(CLUSTER_DIR)/2_pdn.odb
 	$(PYTHON) $(FLOW_DIR)/bump_sources.py --grid $(CLUSTER_DIR)/2_pdn.def
 
+# DOCUMENTS
+# Every reStructuredText document and README is built with any warning
+# failing the target. Markdown goes through the Markdown reader of the same
+# package. The negative run feeds in the broken documents of tests/cases.
+DOC_SOURCES  := $(filter-out $(BUILD)/%,$(wildcard README.md README.rst */README.md */README.rst doc/*.rst runs/*.rst))
+DOC_BAD      := $(wildcard tests/cases/docs_*.rst tests/cases/docs_*.md)
+DOC_DIR      := $(BUILD)/docs
+RST_TO_HTML  ?= rst2html
+MD_TO_HTML   ?= myst-docutils-html5
+
+# $(call doc_build,SOURCE,HTML,LOG), with the exit status in $$status
+doc_build = case $(1) in *.md) reader=$(MD_TO_HTML);; *) reader=$(RST_TO_HTML);; esac; \
+	$$reader --exit-status=warning --report=warning $(1) $(2) > $(3) 2>&1; status=$$?
+
+docs:
+	@test -n "$(DOC_SOURCES)" || { echo "docs: FAIL, no document found"; exit 1; }
+	@mkdir -p $(DOC_DIR)
+	@failed=0; for source in $(DOC_SOURCES); do \
+	  name=$$(echo $$source | tr / _); \
+	  $(call doc_build,$$source,$(DOC_DIR)/$$name.html,$(DOC_DIR)/$$name.log); \
+	  if [ $$status -eq 0 ] && [ ! -s $(DOC_DIR)/$$name.log ]; then echo "doc $$source: pass"; \
+	  else echo "doc $$source: FAIL (exit $$status)"; cat $(DOC_DIR)/$$name.log; failed=1; fi; \
+	done; exit $$failed
+
+docs-negative:
+	@test -n "$(DOC_BAD)" || { echo "docs on bad inputs: FAIL, no broken document in tests/cases"; exit 1; }
+	@mkdir -p $(DOC_DIR)/bad
+	@failed=0; for source in $(DOC_BAD); do \
+	  name=$$(basename $$source); \
+	  $(call doc_build,$$source,$(DOC_DIR)/bad/$$name.html,$(DOC_DIR)/bad/$$name.log); \
+	  if [ $$status -ne 0 ] && grep -q -e '(WARNING/2)' -e '(ERROR/3)' -e '(SEVERE/4)' $(DOC_DIR)/bad/$$name.log; then \
+	    echo "doc $$source: caught, $$(grep -m 1 -o '(\(WARNING\|ERROR\|SEVERE\)/[0-9]) .*' $(DOC_DIR)/bad/$$name.log)"; \
+	  else echo "doc $$source: NOT CAUGHT (exit $$status)"; cat $(DOC_DIR)/bad/$$name.log; failed=1; fi; \
+	done; exit $$failed
+
 # CI
 ci:
 	bash .ci/run
@@ -183,4 +218,4 @@ ci:
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
 	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
-	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative
+	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative docs docs-negative

@@ -1,0 +1,3 @@
+# Dillon-DBF
+
+Ports are specified in {doc}`interface`.
