@@ -8,14 +8,23 @@ module cluster_bist_tb;
   localparam int POLLS = 200;
 
   longint clk_cycles;
+  longint start_cycle = -1;                // trst_n release, once the sequence starts
+  int cycle_limit;
   always @(posedge clk) clk_cycles <= clk_cycles + 1;
+
+  // Stop at the cycle bound itself, so that a sequence that never ends fails
+  // with its count rather than at the time limit.
+  always @(posedge clk) begin
+    if (start_cycle >= 0 && clk_cycles - start_cycle > cycle_limit) begin
+      $display("BIST FAIL: TAP sequence still running after %0d clk cycles, limit %0d", clk_cycles - start_cycle, cycle_limit);
+      $finish;
+    end
+  end
 
   initial begin
     logic [127:0] value;
     logic [79:0] expected;
-    longint start_cycle;
     longint cycles;
-    int cycle_limit;
     int inject_macro;
     int errors;
     int polls;
