@@ -97,12 +97,22 @@ check-bist-gate-inject: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GAT
 	@$(call gatesim,$(CLUSTER_GATE)/bist.f,cluster_bist_tb,$(CLUSTER_GATE)/bist_inject.log,+inject_macro=$(INJECT_MACRO)); \
 	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/bist_inject.log,^macro $(INJECT_MACRO) reports 1,a failing macro $(INJECT_MACRO))
 
+# The negative run gives the sequence a bound it cannot meet, and the bench
+# must stop at that bound and say how many cycles had passed.
+BIST_SHORT_LIMIT ?= 5000
+
+check-bist-gate-bound: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v $(GATESIM_CELLS)
+	@printf '%s\n' $(CLUSTER_GATE_FILES) tb/gate/cluster_bist_tb.sv > $(CLUSTER_GATE)/bist.f
+	@$(call gatesim,$(CLUSTER_GATE)/bist.f,cluster_bist_tb,$(CLUSTER_GATE)/bist_bound.log,+cycle_limit=$(BIST_SHORT_LIMIT)); \
+	  status=$$?; $(call judge_negative,$(CLUSTER_GATE)/bist_bound.log,^BIST FAIL: TAP sequence still running after [0-9]* clk cycles$(comma) limit $(BIST_SHORT_LIMIT)$$,a sequence past $(BIST_SHORT_LIMIT) clk cycles)
+
 # PHYSICAL TARGETS
 # Skew and hold buffers need the clock tree, so both fail on a layout
-# without one. The engine's skew is read with placement parasitics until a
-# level's routed parasitics exist. The cluster's skew and the flat timing
-# need the routed parasitics of both levels, each engine's read into its
-# own instance, and fail without them.
+# without one. Skew is read only from the extracted parasitics of the
+# routed layout, so a level's skew check fails while its SPEF is missing,
+# and the tree, utilization and hold buffers are judged all the same. The
+# cluster's skew and the flat timing need the routed parasitics of both
+# levels, each engine's read into its own instance, and fail without them.
 ENGINE_SPEF   ?= $(BUILD)/dbf_engine/final.spef
 CLUSTER_SPEF  ?= $(BUILD)/dbf_cluster/final.spef
 FLAT_CORNERS  ?= SS FF
@@ -110,16 +120,20 @@ FLAT_REPORTS   = $(foreach corner,$(FLAT_CORNERS),$(CLUSTER_CHECKS)/flat_$(corne
 ENGINE_CHECKS := $(BUILD)/dbf_engine/checks
 CLUSTER_CHECKS := $(BUILD)/dbf_cluster/checks
 
+# $(call clock_arrivals,LEVEL,REPORT,SPEF): no SPEF gives a report without arrivals
+define clock_arrivals
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	@test -s "$(BUILD)/$(1)/$(call latest_stage,$(1)).odb" || { echo "FAIL unreadable: no layout of $(1) at $(call latest_stage,$(1))"; exit 2; }
+	@echo "clock arrivals of $(1) at $(call latest_stage,$(1)), parasitics $(or $(3),none)"
+	@env LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CONSTRAINTS)/$(1)_func.sdc \
+	  STAGE_INPUT=$(BUILD)/$(1)/$(call latest_stage,$(1)).odb ARRIVAL_REPORT=$(2) ARRIVAL_SPEF=$(3) \
+	  $(PNR_RUN) $(PNR_LOG) $(basename $(2)).log checks/clock_arrivals.tcl > /dev/null
+	@test -s $(2) || { echo "FAIL unreadable: no arrival report, see $(basename $(2)).log"; exit 2; }
+endef
+
 $(BUILD)/%/checks/clock_arrivals.rpt: FORCE
-	@mkdir -p $(@D)
-	@rm -f $@
-	@test -s "$(BUILD)/$*/$(call latest_stage,$*).odb" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
-	@echo "clock arrivals of $* at $(call latest_stage,$*)"
-	@env LEVEL=$* LEVEL_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(CONSTRAINTS)/$*_func.sdc \
-	  STAGE_INPUT=$(BUILD)/$*/$(call latest_stage,$*).odb ARRIVAL_REPORT=$@ \
-	  ARRIVAL_SPEF=$(wildcard $(if $(filter dbf_engine,$*),$(ENGINE_SPEF),$(CLUSTER_SPEF))) \
-	  $(PNR_RUN) $(PNR_LOG) $(@D)/clock_arrivals.log checks/clock_arrivals.tcl > /dev/null
-	@test -s $@ || { echo "FAIL unreadable: no arrival report, see $(@D)/clock_arrivals.log"; exit 2; }
+	$(call clock_arrivals,$*,$@,$(wildcard $(if $(filter dbf_engine,$*),$(ENGINE_SPEF),$(CLUSTER_SPEF))))
 
 $(CLUSTER_CHECKS)/flat_%.rpt: $(ENGINE_GATE)/netlist.v $(CLUSTER_GATE)/netlist.v FORCE
 	@mkdir -p $(@D)
@@ -159,11 +173,35 @@ check-physical-engine-limits: $(ENGINE_CHECKS)/clock_arrivals.rpt
 	  then echo "PASS negative test: crossed limits were caught"; \
 	  else echo "FAIL negative test: crossed limits were not all caught (exit $$status)"; exit 1; fi
 
+# The negative run reads the engine's layout without its parasitics, and
+# the skew check must then fail rather than fall back to an estimate. It
+# needs a layout with its clock tree, since skew is judged only there.
+check-physical-engine-unrouted: FORCE
+	$(call clock_arrivals,dbf_engine,$(ENGINE_CHECKS)/unrouted/clock_arrivals.rpt,)
+	@$(PYTHON) checks/physical.py --level dbf_engine --build $(BUILD) \
+	  --def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --arrivals $(ENGINE_CHECKS)/unrouted/clock_arrivals.rpt \
+	  > $(ENGINE_CHECKS)/unrouted/physical.log; \
+	  status=$$?; cat $(ENGINE_CHECKS)/unrouted/physical.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL clock skew dbf_engine clk: no routed parasitics' $(ENGINE_CHECKS)/unrouted/physical.log; \
+	  then echo "PASS negative test: skew without routed parasitics was failed"; \
+	  else echo "FAIL negative test: skew without routed parasitics was not failed (exit $$status)"; exit 1; fi
+
+# FLOORPLAN AND SCAN TARGETS, ROUTED
+# CI's floorplan check, on the layout that the other checks read: Vt mix,
+# chains and their balance, layers, pin sides and keep-outs, after the
+# tree, repair and ECO have changed the placed design.
+check-routed-%: FORCE
+	@test -s "$(BUILD)/$*/$(call latest_stage,$*).def" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
+	@echo "floorplan and scan targets of $* at $(call latest_stage,$*)"
+	@$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $* --build $(BUILD) --flow $(FLOW_DIR) --def $(BUILD)/$*/$(call latest_stage,$*).def
+
+check-routed: check-routed-dbf_engine check-routed-dbf_cluster
+
 # GROUPS
 check-gate: check-scan-engine check-scan-cluster check-xprop check-bist-gate
-check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject
-check-negative: check-gate-negative check-physical-engine-limits
-checks: check-gate check-physical
+check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject check-bist-gate-bound
+check-negative: check-gate-negative check-physical-engine-limits check-physical-engine-unrouted
+checks: check-gate check-physical check-routed
 
-.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-engine-limits check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
-	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-gate check-gate-negative check-negative checks
+.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-engine-limits check-physical-engine-unrouted check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
+	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-bist-gate-bound check-routed check-gate check-gate-negative check-negative checks

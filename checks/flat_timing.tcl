@@ -46,6 +46,7 @@ set_propagated_clock [all_clocks]
 set out [open $::env(FLAT_REPORT) w]
 puts $out "level dbf_cluster flat"
 puts $out "parasitics spef $::env(FLAT_TOP_SPEF), $::env(FLAT_ENGINE_SPEF) in [llength $engines] engines"
+write_tree $out
 write_arrivals $out
 foreach engine $engines {
   write_arrivals $out [get_full_name $engine]

@@ -11,6 +11,7 @@ CORE_CLOCK = "clk"
 HOLD_BUFFER_LIMIT = 0.07
 HOLD_BUFFER_PATTERN = r"^hold\d"
 ENGINES = 4
+EDGE_NAMES = {"rise": "rising-edge", "fall": "falling-edge"}
 
 # A clock net that still drives more pins than this has no tree under it.
 # The tree builder's leaves drive a few dozen.
@@ -58,12 +59,17 @@ def read_arrivals(path):
     except OSError as error:
         raise Unreadable("arrival report %s: %s" % (path, error))
     widest = re.search(r"^widest_clock_net (\d+) (\S*)$", text, re.M)
-    clocks = re.findall(r"^clock (\S+) flops (\d+) earliest (\S+) latest (\S+) skew (\S+)$", text, re.M)
+    clocks = re.findall(r"^clock (\S+) (rise|fall) flops (\d+) earliest (\S+) latest (\S+) skew (\S+)$", text, re.M)
     parasitics = re.search(r"^parasitics (.+)$", text, re.M)
-    if not widest or not clocks or not parasitics:
-        raise Unreadable("arrival report %s lacks its tree, clock or parasitics lines" % path)
-    return {"widest": (int(widest.group(1)), widest.group(2)), "parasitics": parasitics.group(1),
-            "clocks": [(name, int(flops), float(skew)) for name, flops, earliest, latest, skew in clocks]}
+    if not widest or not parasitics:
+        raise Unreadable("arrival report %s lacks its tree or parasitics lines" % path)
+    routed = parasitics.group(1).startswith("spef ")
+    if routed and not clocks:
+        raise Unreadable("arrival report %s has routed parasitics but no clock lines" % path)
+    if not routed and clocks:
+        raise Unreadable("arrival report %s gives arrivals without routed parasitics" % path)
+    return {"widest": (int(widest.group(1)), widest.group(2)), "parasitics": parasitics.group(1), "routed": routed,
+            "clocks": [(name, edge, int(flops), float(skew)) for name, edge, flops, earliest, latest, skew in clocks]}
 
 
 def check_tree(report, arrivals, label):
@@ -74,17 +80,24 @@ def check_tree(report, arrivals, label):
     return built
 
 
-# The limits are the core clock's. hclk and tck are printed, because the
-# TAP has flops on the falling edge, whose rising arrival is half a period on.
+# The limits are the core clock's, held against the flops of each edge
+# apart. hclk and tck are printed, each edge on its own line, because the
+# TAP's falling-edge flops arrive half a period after its rising-edge ones.
+# Skew is read only from the routed layout's extracted parasitics.
 def check_skew(report, arrivals, limit, label):
+    if not arrivals["routed"]:
+        report.check("clock skew %s %s" % (label, CORE_CLOCK), False,
+                     "no routed parasitics, so no skew figure (parasitics %s)" % arrivals["parasitics"])
+        return
     found = False
-    for name, flops, skew in arrivals["clocks"]:
+    for name, edge, flops, skew in arrivals["clocks"]:
         if name != CORE_CLOCK:
-            print("NOTE %s: clock %s skew %.1f ps over %d flops" % (label, name, skew, flops))
+            print("NOTE %s: clock %s %s skew %.1f ps over %d flops" % (label, name, EDGE_NAMES[edge], skew, flops))
             continue
         found = True
-        report.check("clock skew %s %s" % (label, name), skew <= limit,
-                     "%.1f ps over %d flops, at most %.0f (%s)" % (skew, flops, limit, arrivals["parasitics"]))
+        report.check("clock skew %s %s%s" % (label, name, "" if edge == "rise" else " falling edge"), skew <= limit,
+                     "%.1f ps over %d %s flops, at most %.0f (%s)" %
+                     (skew, flops, EDGE_NAMES[edge], limit, arrivals["parasitics"]))
     if not found:
         raise Unreadable("no arrivals of clock %s" % CORE_CLOCK)
 
@@ -92,12 +105,15 @@ def check_skew(report, arrivals, limit, label):
 # Each engine's own skew, within the flat cluster.
 def check_engine_skew(report, path):
     text = open(path).read()
-    found = re.findall(r"^instance (\S+) clock %s flops (\d+) earliest \S+ latest \S+ skew (\S+)$" % CORE_CLOCK, text, re.M)
-    if len(found) != ENGINES:
-        raise Unreadable("flat timing report %s gives the skew of %d engines" % (path, len(found)))
-    for instance, flops, skew in found:
-        report.check("clock skew %s flat %s" % (instance, CORE_CLOCK), float(skew) <= SKEW_LIMIT_PS["dbf_engine"],
-                     "%s ps over %s flops, at most %.0f" % (skew, flops, SKEW_LIMIT_PS["dbf_engine"]))
+    found = re.findall(r"^instance (\S+) clock %s (rise|fall) flops (\d+) earliest \S+ latest \S+ skew (\S+)$" % CORE_CLOCK,
+                       text, re.M)
+    rising = set(instance for instance, edge, flops, skew in found if edge == "rise")
+    if len(rising) != ENGINES:
+        raise Unreadable("flat timing report %s gives the skew of %d engines" % (path, len(rising)))
+    for instance, edge, flops, skew in found:
+        report.check("clock skew %s flat %s%s" % (instance, CORE_CLOCK, "" if edge == "rise" else " falling edge"),
+                     float(skew) <= SKEW_LIMIT_PS["dbf_engine"],
+                     "%s ps over %s %s flops, at most %.0f" % (skew, flops, EDGE_NAMES[edge], SKEW_LIMIT_PS["dbf_engine"]))
 
 
 def read_flat(path):
@@ -176,8 +192,10 @@ def main():
                          "%d buffers, %.1f of %.1f um2 (%.2f%%), under %.0f%%%s" %
                          (count + ENGINES * engine_count, total_hold, total, 100 * total_hold / total, 100 * limit,
                           "" if built and engine_built else ", but a level has no clock tree"))
-            for name, flops, skew in arrivals["clocks"]:
-                print("NOTE top alone: clock %s skew %.1f ps over %d flops" % (name, skew, flops))
+            for name, edge, flops, skew in arrivals["clocks"]:
+                print("NOTE top alone: clock %s %s skew %.1f ps over %d flops" % (name, EDGE_NAMES[edge], skew, flops))
+            if not arrivals["routed"]:
+                print("NOTE top alone: no skew, as the top has no routed parasitics")
             if not arguments.flat:
                 report.check("clock skew cluster", False, "no flat timing report given")
             for path in arguments.flat:
