@@ -140,15 +140,26 @@ check-bench: $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml --only lock,design,bench
 	signoff run signoff/dbf_cluster.toml --only lock,design,bench
 
-# The whole sign-off at both levels and the project's own checks on the same
-# layouts. A failing level does not stop the rest, and any failure fails the
-# target.
-signoff: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(MACRO_VIEWS)
-	status=0; \
-	signoff run signoff/dbf_engine.toml || status=1; \
-	signoff run signoff/dbf_cluster.toml || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+# The whole sign-off at both levels, then the project's own checks on the
+# same final layouts (GATE_STAGE is the final stage): flat timing and skew,
+# utilization, hold buffers, the floorplan and scan targets with the Vt mix
+# and chain balance, and the gate-level scan shift, unknown outputs after
+# reset and TAP-driven BIST. A failing level or check does not stop the
+# rest, and any failure fails the target.
+SIGNOFF_FINAL := $(ENGINE_FINAL) $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef \
+                 $(CLUSTER_FINAL) $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef
+
+# Each step is a line of its own, so that make -n prints the sign-off runs
+# rather than starting them with the recursive make.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+signoff: $(ENGINE_NETLIST) $(CLUSTER_NETLIST) $(SIGNOFF_FINAL) abstract-dbf_engine $(MACRO_VIEWS)
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/dbf_engine.toml || echo "sign-off of dbf_engine" >> $(SIGNOFF_FAILED)
+	signoff run signoff/dbf_cluster.toml || echo "sign-off of dbf_cluster" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k checks GATE_STAGE=$(FINAL_STAGE) || echo "project checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml
