@@ -28,9 +28,9 @@ CLUSTER_FINAL := $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.gds
 
 .DEFAULT_GOAL := test
 
-include $(wildcard tools/*.mk)
-include $(wildcard $(FLOW_DIR)/flow.mk)
-include $(wildcard checks/checks.mk)
+include tools/*.mk
+include $(FLOW_DIR)/flow.mk
+include checks/checks.mk
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
