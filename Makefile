@@ -28,10 +28,10 @@ CLUSTER_FINAL := $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.gds
 
 .DEFAULT_GOAL := test
 
-include $(wildcard tools/*.mk)
-include $(wildcard $(FLOW_DIR)/flow.mk)
-include $(wildcard $(FLOW_DIR)/views.mk)
-include $(wildcard checks/checks.mk)
+include tools/*.mk
+include $(FLOW_DIR)/flow.mk
+include $(FLOW_DIR)/views.mk
+include checks/checks.mk
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -47,7 +47,7 @@ endef
 FORCE:
 
 # SIMULATION
-test: sim-rtl
+test: sim-rtl sim-unit sim-unit-negative
 
 # MODELS
 model:
@@ -141,15 +141,26 @@ check-bench: $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml --only lock,design,bench
 	signoff run signoff/dbf_cluster.toml --only lock,design,bench
 
-# The whole sign-off at both levels and the project's own checks on the same
-# layouts. A failing level does not stop the rest, and any failure fails the
-# target.
-signoff: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(MACRO_VIEWS)
-	status=0; \
-	signoff run signoff/dbf_engine.toml || status=1; \
-	signoff run signoff/dbf_cluster.toml || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+# The whole sign-off at both levels, then the project's own checks on the
+# same final layouts (GATE_STAGE is the final stage): flat timing and skew,
+# utilization, hold buffers, the floorplan and scan targets with the Vt mix
+# and chain balance, and the gate-level scan shift, unknown outputs after
+# reset and TAP-driven BIST. A failing level or check does not stop the
+# rest, and any failure fails the target.
+SIGNOFF_FINAL := $(ENGINE_FINAL) $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef \
+                 $(CLUSTER_FINAL) $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef
+
+# Each step is a line of its own, so that make -n prints the sign-off runs
+# rather than starting them with the recursive make.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+signoff: $(ENGINE_NETLIST) $(CLUSTER_NETLIST) $(SIGNOFF_FINAL) abstract-dbf_engine $(MACRO_VIEWS)
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/dbf_engine.toml || echo "sign-off of dbf_engine" >> $(SIGNOFF_FAILED)
+	signoff run signoff/dbf_cluster.toml || echo "sign-off of dbf_cluster" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k checks GATE_STAGE=$(FINAL_STAGE) || echo "project checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml
@@ -177,6 +188,41 @@ $(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(M
 bumps: $(CLUSTER_DIR)/2_pdn.odb
 	$(PYTHON) $(FLOW_DIR)/bump_sources.py --grid $(CLUSTER_DIR)/2_pdn.def
 
+# DOCUMENTS
+# Every reStructuredText document and README is built with any warning
+# failing the target. Markdown goes through the Markdown reader of the same
+# package. The negative run feeds in the broken documents of tests/cases.
+DOC_SOURCES  := $(filter-out $(BUILD)/%,$(wildcard README.md README.rst */README.md */README.rst doc/*.rst runs/*.rst))
+DOC_BAD      := $(wildcard tests/cases/docs_*.rst tests/cases/docs_*.md)
+DOC_DIR      := $(BUILD)/docs
+RST_TO_HTML  ?= rst2html
+MD_TO_HTML   ?= myst-docutils-html5
+
+# $(call doc_build,SOURCE,HTML,LOG), with the exit status in $$status
+doc_build = case $(1) in *.md) reader=$(MD_TO_HTML);; *) reader=$(RST_TO_HTML);; esac; \
+	$$reader --exit-status=warning --report=warning $(1) $(2) > $(3) 2>&1; status=$$?
+
+docs:
+	@test -n "$(DOC_SOURCES)" || { echo "docs: FAIL, no document found"; exit 1; }
+	@mkdir -p $(DOC_DIR)
+	@failed=0; for source in $(DOC_SOURCES); do \
+	  name=$$(echo $$source | tr / _); \
+	  $(call doc_build,$$source,$(DOC_DIR)/$$name.html,$(DOC_DIR)/$$name.log); \
+	  if [ $$status -eq 0 ] && [ ! -s $(DOC_DIR)/$$name.log ]; then echo "doc $$source: pass"; \
+	  else echo "doc $$source: FAIL (exit $$status)"; cat $(DOC_DIR)/$$name.log; failed=1; fi; \
+	done; exit $$failed
+
+docs-negative:
+	@test -n "$(DOC_BAD)" || { echo "docs on bad inputs: FAIL, no broken document in tests/cases"; exit 1; }
+	@mkdir -p $(DOC_DIR)/bad
+	@failed=0; for source in $(DOC_BAD); do \
+	  name=$$(basename $$source); \
+	  $(call doc_build,$$source,$(DOC_DIR)/bad/$$name.html,$(DOC_DIR)/bad/$$name.log); \
+	  if [ $$status -ne 0 ] && grep -q -e '(WARNING/2)' -e '(ERROR/3)' -e '(SEVERE/4)' $(DOC_DIR)/bad/$$name.log; then \
+	    echo "doc $$source: caught, $$(grep -m 1 -o '(\(WARNING\|ERROR\|SEVERE\)/[0-9]) .*' $(DOC_DIR)/bad/$$name.log)"; \
+	  else echo "doc $$source: NOT CAUGHT (exit $$status)"; cat $(DOC_DIR)/bad/$$name.log; failed=1; fi; \
+	done; exit $$failed
+
 # CI
 ci:
 	bash .ci/run
@@ -184,4 +230,4 @@ ci:
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
 	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
-	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative views views-negative
+	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative views views-negative docs docs-negative

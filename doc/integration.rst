@@ -4,8 +4,8 @@ Integration notes
 ``dbf_cluster`` is placed in the chip once per encoder core, four times in
 all, as a hard block with its own power grid up to M9. It contains four
 placements of the hardened ``dbf_engine`` and the top logic and SRAMs of the
-spine. Ports, registers and formats are specified in :doc:`interface`, and
-the design in :doc:`plan`.
+spine. Ports, registers and formats are specified in *Dillon-DBF interface*, and
+the design in *Dillon-DBF design plan*.
 
 Hand-off views
 --------------
@@ -43,7 +43,7 @@ committed.
      - ``scan_chains.txt``, ``scan_chains.json``
      - traced in the netlist
    * - TAP instruction list
-     - the TAP section of :doc:`interface`
+     - the TAP section of *Dillon-DBF interface*
      -
 
 The cluster's GDS holds the top with the engine's layout merged in, placed
@@ -203,7 +203,7 @@ tools. The TAP is not on any chain.
 The TAP is IEEE 1149.1 with a 4-bit instruction register, and it joins the
 chip's JTAG chain between ``tdi`` and ``tdo``. Its instructions and data
 registers (IDCODE, BYPASS, BIST_CTRL and BIST_STATUS) and the BIST run
-sequence are given in :doc:`interface`. A BIST run leaves the block stores
+sequence are given in *Dillon-DBF interface*. A BIST run leaves the block stores
 and the above-row store undefined, so a new picture must follow it.
 
 Still open
