@@ -397,6 +397,59 @@ an assertion takes effect in the same cycle for every flop of the slave, and
 a transfer whose address phase is in the first ``hclk`` cycle after the
 release is accepted. ``trst_n`` resets the TAP asynchronously.
 
+Outputs between transfers
+-------------------------
+
+The outputs below hold these values in every cycle, and not only where a
+transfer takes place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - cycles
+     - value
+   * - ``pix<e>_ready``
+     - between MBs, where the next beat is a header
+     - high at a ``clk`` edge only if ``pix<e>_valid`` is high at that edge
+       and was high at the edge before, so a header is never taken at the
+       first edge that sees it
+   * - ``wb<e>_data``
+     - ``wb<e>_valid`` low, from the end of a BIST run until engine e takes
+       its next header or the next run starts
+     - 0
+   * - ``wb<e>_data``, ``wb<e>_pos``
+     - ``wb<e>_valid`` low, at any other time
+     - undefined
+   * - ``hrdata``
+     - every ``hclk`` cycle except the last one of a read's data phase
+     - 0
+   * - ``tdo``
+     - outside Shift-IR and Shift-DR, and while ``trst_n`` is low
+     - 0
+
+While no beat is valid, a writeback port shows the read data of its
+engine's block store, and March C- ends by reading 0 from every word of a
+fault-free macro. An injected run leaves the same contents.
+
+Test mode
+---------
+
+``test_mode`` is high for scan shift and capture, and ``scan_en`` is high
+while the chains shift. In capture mode (``test_mode`` high, ``scan_en``
+low) every memory read returns write data instead of the macro's contents.
+A register-file read returns the write data that its bank took at the edge
+before, from the third ``clk`` edge with ``test_mode`` high, and an
+above-row store read returns the write data of its own cycle. The cluster
+runs pictures as in functional mode, and every pair leaves once on its
+port, but the pixels are not the filtered ones.
+
+Both 64-bit halves of a memory word are copied at the same edge. A picture
+whose blocks all have rows 2 and 3 equal to rows 0 and 1, with bS 0 on
+every horizontal edge and the same bS on the four segments of each vertical
+edge, therefore leaves with rows 2 and 3 of every block equal to rows 0
+and 1.
+
 Engine ports
 ------------
 

@@ -472,7 +472,8 @@ twelve runs of ``design.json``:
    * - ``bist``
      - BYPASS and unused codes, IDCODE, injected fails on nine macros and a
        clean run within 50,000 ``clk`` cycles with the window of the BIST
-       load, then a picture in functional mode and one in capture mode
+       load, then a picture in functional mode and one in capture mode,
+       with ``wb<e>_data`` checked for 0 between the runs
    * - ``random``
      - two pictures in random delivery order, with gaps, stalls, long bursts
        of ready low and pauses
@@ -481,10 +482,15 @@ Capture mode
 ~~~~~~~~~~~~
 
 The ``bist`` run ends with a reset of the ``clk`` domain while ``test_mode``
-rises, with ``scan_en`` held low, and then plays the 4 x 4 MB picture
-``small`` again. Every pair must leave exactly once on its own port and the
-counters must count the picture, but the pixels are not compared, because in
-test mode every memory read returns write data through the bypass.
+rises, with ``scan_en`` held low, and then plays the 6 x 34 MB picture
+``tall`` with its rows folded. The bench copies rows 0 and 1 of every block
+into rows 2 and 3, sets bS 0 on every horizontal edge and gives the four
+segments of each vertical edge the bS of the first. Every pair must leave
+exactly once on its own port, the counters must count the picture, and
+every block must leave with rows 2 and 3 equal to rows 0 and 1, as the
+interface gives for capture mode. The pixels are not compared with the
+model, because in test mode every memory read returns write data through
+the bypass.
 
 ``tb/bypass_check.sv`` binds a checker into each memory wrapper, which
 compares the read data at every ``clk`` edge of that picture with what the
@@ -508,8 +514,10 @@ plan gives:
 A compare counts as moving when the write data changes at the next edge,
 where a copy taken on the falling edge or not taken at all would differ.
 Every wrapper must see at least one moving compare, and all 80 must have
-been checked, or the run fails. The run prints the count: 88,080 compares
-in Verilator and 88,320 in the simulator.
+been checked, or the run fails. The run prints the count: 479,360 compares
+in Verilator and 479,600 in the simulator (``make test``, folded ``tall``
+picture). The 4 x 4 MB picture ``small`` that the run played in capture
+mode until then gave 88,080 and 88,320.
 
 The binds are kept out of ``tb/dbf_cluster_tb.sv``, because sign-off runs
 that file as the bench and fails one that reaches inside the design. With
@@ -517,8 +525,8 @@ the binds in it, ``signoff run --only design,bench,coverage`` on commit
 ``87da778`` failed ``design`` on ``bench/inside`` and passed the bench and
 coverage. ``make test`` and ``make coverage`` compile both files
 (``tb/bench.f``). Sign-off's own runs of the bench therefore judge only the
-positions of the capture picture, and say so in the line ``capture mode: no
-read bypass checker bound``.
+positions and the folded rows of the capture picture, and say so in the
+line ``capture mode: no read bypass checker bound``.
 
 We showed the checkers failing on scratch copies of the RTL and of the
 checker file (not committed), one change each, with the ``bist`` run in
@@ -543,8 +551,58 @@ Verilator on commit ``9ac1549``:
      - passes
 
 With the gate of engine 3, bank 5, low half inverted alone, the 192 pairs of
-the capture picture left with the same pixels as from the committed RTL, so
-no port showed the 25 wrong reads.
+the ``small`` capture picture left with the same pixels as from the committed
+RTL, so no port showed the 25 wrong reads. The folded ``tall`` picture shows
+that change at a port: in the mutated netlist of sign-off's mutants run, 12
+pairs of engine 3 left with rows 2 and 3 unlike rows 0 and 1, and the
+unchanged netlist passed. The pictures ``random`` and ``edges`` folded the
+same way gave 2 and 0 such pairs, and ``small`` none.
+
+Outputs between transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check counts every output in every cycle, valid or not,
+so the bench also checks the outputs that the interface defines between
+transfers (the interface, Outputs between transfers), in every cycle of
+every run:
+
+- between MBs, ``pix<e>_ready`` is high only with ``pix<e>_valid`` high at
+  that edge and the one before;
+- from the end of each BIST run until the scan that starts the next one or
+  the engine's next header, ``wb<e>_data`` reads 0 while ``wb<e>_valid`` is
+  low;
+- ``hrdata`` reads 0 except in the last cycle of a read's data phase;
+- ``tdo`` reads 0 outside Shift-IR and Shift-DR, as a TAP model in the bench
+  follows ``tms``.
+
+Each was seen to fail once on a scratch copy of the RTL (not committed), in
+Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch change
+     - run
+     - result
+   * - ``hrdata`` gives SCRATCH outside read data phases
+     - ``ahb``
+     - fails, ``hrdata ffffffff outside a read's last data cycle`` from clk
+       cycle 116
+   * - ``tdo`` driven 1 outside the shift states
+     - ``rst_tap``
+     - fails, ``tdo 1 outside Shift-IR and Shift-DR`` from clk cycle 44
+   * - ``pix_ready`` high between MBs whenever enabled and no valid was seen
+     - ``r1``
+     - fails, ``pix1_ready high between MBs without a header presented
+       since the edge before`` from clk cycle 37
+   * - ``bist_data`` of engine 3 inverted (sign-off's mutant 10, mutated
+       netlist)
+     - ``bist``, ``rst_tap``
+     - fails, ``wb3_data reads ffff...ffff after a BIST run, expected 0``
+
+At other times a writeback port with no valid beat shows the block store's
+read data, which the interface leaves undefined, so ``wb<e>_data`` and
+``wb<e>_pos`` are not checked there.
 
 Bench coverage
 --------------

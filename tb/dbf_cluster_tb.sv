@@ -183,6 +183,7 @@ module dbf_cluster_tb;
 
   // writeback protocol tracking
   bit [3:0] wb_stalled;
+  bit [3:0] wb_zero;                       // a BIST run has finished and the engine has taken no header since
   logic [255:0] wb_last_data [4];
   logic [25:0] wb_last_pos [4];
   bit r1_seen;
@@ -345,6 +346,7 @@ module dbf_cluster_tb;
         if (abort_drivers) break;
         last_progress = clk_cycles;
         if (b == 0) begin
+          wb_zero[e] = 1'b0;
           header_cycle[e][headers_taken[e]] = clk_cycles;
           headers_taken[e]++;
           if (clk_cycles > no_header_after) fail($sformatf("pix%0d took a header while CTRL.enable was 0", e));
@@ -438,7 +440,12 @@ module dbf_cluster_tb;
     picture_received[pos[25:22]]++;
     last_progress = clk_cycles;
     // In test mode every memory read returns write data through the bypass,
-    // so the pixels are not the filtered ones and only the positions are judged.
+    // so the pixels are not the filtered ones. The capture picture has rows 2
+    // and 3 of every block equal to rows 0 and 1, which every block must keep.
+    if (capture_window && (data[127:64] !== data[63:0] || data[255:192] !== data[191:128])) begin
+      fail($sformatf("wb%0d: pair %0d of MB (%0d,%0d) picture %0d left capture mode with rows 2 and 3 unlike rows 0 and 1", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
+      if (errors <= 40) $display("  got      %h", data);
+    end
     if (!capture_window && data !== expected_mem[n][255:0]) begin
       fail($sformatf("wb%0d: pair %0d of MB (%0d,%0d) picture %0d differs", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
       if (errors <= 40) $display("  got      %h\n  expected %h", data, expected_mem[n][255:0]);
@@ -459,6 +466,9 @@ module dbf_cluster_tb;
           fail($sformatf("wb%0d dropped or changed a beat that waited for ready", e));
         end
         if (wb_valid[e] === 1'b1 && $isunknown(wb_pos[e])) fail($sformatf("wb%0d_pos unknown while valid", e));
+        if (wb_zero[e] && wb_valid[e] !== 1'b1 && wb_data[e] !== '0) begin
+          fail($sformatf("wb%0d_data reads %h after a BIST run, expected 0", e, wb_data[e]));
+        end
         if (wb_valid[e] === 1'b1 && wb_ready[e]) check_beat(e, wb_pos[e], wb_data[e]);
         wb_stalled[e] = (wb_valid[e] === 1'b1) && !wb_ready[e];
         wb_last_data[e] = wb_data[e];
@@ -466,6 +476,25 @@ module dbf_cluster_tb;
       end
     end
     else wb_stalled = 4'b0;
+  end
+
+  // HEADER READY
+  // Between MBs pix_ready rises only for a header that was already presented
+  // at the edge before.
+  int port_beats [4];                      // beats of the current MB taken on each port
+  bit [3:0] valid_before;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!checking) port_beats[e] = 0;
+      else begin
+        if (port_beats[e] == 0 && pix_ready[e] === 1'b1 && !(pix_valid[e] && valid_before[e])) begin
+          fail($sformatf("pix%0d_ready high between MBs without a header presented since the edge before", e));
+        end
+        if (pix_valid[e] && pix_ready[e] === 1'b1) port_beats[e] = (port_beats[e] + 1) % 13;
+      end
+    end
+    valid_before = pix_valid;
   end
 
   // WATCHDOG
@@ -562,6 +591,54 @@ module dbf_cluster_tb;
     ahb_transfer(write, addr, size, 32'h5A5A_0F0F, data, error);
     if (!error) fail($sformatf("%s: OKAY where ERROR was expected", what));
   endtask
+
+  // IDLE OUTPUTS OF THE REGISTER SLAVE AND THE TAP
+  // hrdata is 0 outside the last cycle of a read's data phase, and tdo is 0
+  // outside Shift-IR and Shift-DR.
+  bit idle_checks;
+  bit ahb_read_phase;
+
+  always @(posedge hclk) begin
+    if (idle_checks) begin
+      if (hrdata !== 32'h0 && !(ahb_read_phase && hreadyout === 1'b1)) fail($sformatf("hrdata %h outside a read's last data cycle", hrdata));
+      if (hreadyout === 1'b1) ahb_read_phase = 1'b0;
+      if (hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1) ahb_read_phase = !hwrite;
+    end
+  end
+
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR, TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR, TAP_UPDATE_IR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR, TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      default: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+    endcase
+  endfunction
+
+  // tdo was last driven at the falling edge in the state that this edge leaves
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) tap_state = TAP_RESET;
+    else begin
+      if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0) fail($sformatf("tdo %b outside Shift-IR and Shift-DR", tdo));
+      tap_state = tap_next(tap_state, tms);
+    end
+  end
 
   // TAP DRIVER
 
@@ -675,6 +752,9 @@ module dbf_cluster_tb;
     tap_ir(IR_BIST_CTRL);
     tap_shift(0, 9, {119'b0, inject, macro[6:0], 1'b1}, unused);
     bist_start_cycle = update_cycle;
+    // The run reads nothing for some 70 clk cycles after Update-DR, and the
+    // scan returns half a tck period after it.
+    wb_zero = 4'b0;
   endtask
 
   task automatic bist_status(output logic [81:0] status);
@@ -728,6 +808,7 @@ module dbf_cluster_tb;
     if (status[0] !== 1'b1) fail($sformatf("%s: done not held", what));
     if (status[1] !== 1'b0) fail($sformatf("%s: BIST still running with done set", what));
     if (status[81:2] !== expected) fail($sformatf("%s: fail flags %h, expected %h", what, status[81:2], expected));
+    wb_zero = 4'hF;
   endtask
 
   // A start request still high when the clk domain leaves reset must be
@@ -771,6 +852,7 @@ module dbf_cluster_tb;
     rst_n = 1'b1;
     repeat (12) @(posedge clk);
     checking = 1;
+    idle_checks = 1;
     $asserton;
   endtask
 
@@ -1268,9 +1350,34 @@ module dbf_cluster_tb;
     capture_picture();
   endtask
 
+  // Rows 2 and 3 of every block are made equal to rows 0 and 1, with bS 0 on
+  // every horizontal edge and one bS on the four segments of each vertical
+  // edge, so that each line of a vertical edge has a twin two lines on. Both
+  // halves of a memory word are copied at the same edge in test mode, so
+  // every block must leave with its twin rows, and a half copied at another
+  // edge shows where the write data moves.
+  task automatic fold_rows();
+    for (int e = 0; e < 4; e++) begin
+      for (int m = 0; m < int'(meta_mem[e * MAX_MBS][15:0]); m++) begin
+        int beat;
+        beat = e * MAX_BEATS + 1 + 13 * m;
+        for (int edge_number = 0; edge_number < 4; edge_number++) begin
+          for (int segment = 1; segment < 4; segment++) begin
+            pix_mem[beat][64 + 3 * (4 * edge_number + segment) +: 3] = pix_mem[beat][64 + 12 * edge_number +: 3];
+          end
+        end
+        pix_mem[beat][159:112] = '0;
+        for (int k = 1; k <= 12; k++) begin
+          pix_mem[beat + k][127:64] = pix_mem[beat + k][63:0];
+          pix_mem[beat + k][255:192] = pix_mem[beat + k][191:128];
+        end
+      end
+    end
+  endtask
+
   // A picture in capture mode (test_mode high, scan_en low), after a reset
   // so that pic_id starts again at 0. Every pair must still leave once on
-  // its port. The read data of the memory wrappers is checked only where
+  // its port, with rows 2 and 3 of each block equal to rows 0 and 1. The read data of the memory wrappers is checked only where
   // tb/bypass_check.sv is compiled beside the bench.
   task automatic capture_picture();
     #(clk_period_ns * 0.6);
@@ -1285,11 +1392,16 @@ module dbf_cluster_tb;
     bypass_compares = 0;
     bypass_wrappers = '{0, 0};
     capture_window = 1;
-    play_case("small", 1, 16);
+    load_case("tall");
+    fold_rows();
+    start_drivers();
+    wait_received();
+    check_missing();
+    check_counters(1, 204);
     capture_window = 0;
     #(CLK_SKEW);
     test_mode = 1'b0;
-    if (bypass_compares == 0) $display("capture mode: no read bypass checker bound, so only the pair positions were checked");
+    if (bypass_compares == 0) $display("capture mode: no read bypass checker bound, so only the pair positions and rows were checked");
     else $display("capture mode: %0d read bypass compares, on %0d bank wrappers and %0d store wrappers with moving write data",
                   bypass_compares, bypass_wrappers[0], bypass_wrappers[1]);
   endtask
@@ -1329,6 +1441,12 @@ module dbf_cluster_tb;
     beat_last = 4'b0;
     wb_ready = 4'b0;
     wb_stalled = 4'b0;
+    wb_zero = 4'b0;
+    idle_checks = 0;
+    ahb_read_phase = 0;
+    tap_state = TAP_RESET;
+    valid_before = 4'b0;
+    for (int e = 0; e < 4; e++) port_beats[e] = 0;
     hsel = 1'b0;
     haddr = 8'h0;
     htrans = 2'b00;
