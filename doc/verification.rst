@@ -657,14 +657,8 @@ of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the
 20 in control logic, against 14. The CI run on commit ``7ce656d``, after the
 registered scan bypass, drew again where the RTL had changed and caught 22
 of 30 and 17 of 20. Its one new survivor (29) inverts the clock of the
-bypass clock gate in engine 3, bank 5, low half, which no run could reach
-while no run drove ``test_mode``.
-
-The capture picture of the ``bist`` run was written for it. We then ran the
-mutants on commit ``9ac1549`` (``build/signoff/mutants_tb2``, 1,529 s with
-four jobs), and on commit ``87da778``, whose bench still held the binds
-(``build/signoff/mutants_tb``, 1,767 s). Both gave the draw and every verdict
-of the CI run on ``7ce656d``, whose RTL is the same:
+bypass clock gate in engine 3, bank 5, low half. The runs below all have the
+draw of that CI run, since the RTL has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -675,29 +669,46 @@ of the CI run on ``7ce656d``, whose RTL is the same:
    * - CI, commit ``7ce656d``
      - 22 of 30
      - 17 of 20
-   * - commit ``87da778``
+   * - commit ``87da778``, ``build/signoff/mutants_tb`` (1,767 s)
      - 22 of 30
      - 17 of 20
-   * - commit ``9ac1549``
+   * - commit ``9ac1549``, ``build/signoff/mutants_tb2`` (1,529 s)
      - 22 of 30
      - 17 of 20
+   * - commit ``2a53823``, ``build/signoff/mutants_0`` (939 s)
+     - 22 of 30
+     - 17 of 20
+   * - commit ``1a78142``, ``build/signoff/mutants_1`` (1,013 s)
+     - 24 of 30
+     - 17 of 20
 
-Mutant 29 still survives, although the capture picture fails on an RTL copy
-with that one gate inverted. Sign-off's mutant runs simulate the design as
-one flattened netlist, in which the wrapper is no module, so no checker is
-bound there, and the bench of ``87da778`` printed ``capture mode: 0 read
-bypass compares, on 0 bank wrappers and 0 store wrappers`` in its run of
-that netlist. Only the port checks of the picture meet the mutant, and the
-pixels that it can change in test mode are ones that the interface does not
-define. With that gate inverted in an RTL copy, no pixel of the capture
-picture changed at a port.
+Every run used four jobs. The bench of commit ``1a78142`` catches mutant 10
+in the ``rst_tap`` run, where engine 3's ``wb3_data`` reads all ones after a
+BIST run, and mutant 29 in the ``bist`` run, where 12 pairs of the folded
+capture picture leave engine 3 with rows 2 and 3 unlike rows 0 and 1. Both
+checks are described above (Capture mode, Outputs between transfers).
 
-We traced each of the other ten survivors through the RTL. None of them
-changes what the ports show under any input that the interface allows, so no
-test can catch them, and the draw over all modules cannot reach its bar on
-this design even with mutant 29 caught. Sign-off would replace a mutant of
-this kind once a proof shows that no output changes, but its runs reported
-that they did not try, because the design is too large.
+Nine survivors remain: 4, 7, 17, 20, 24, 28 and 100, 103, 106 in control.
+We replayed them on the mutated netlist of ``build/signoff/mutants_0``, with
+the simulator command of its bench build and a copy of the bench (not
+committed) that prints every port of the cluster in each cycle where one
+changes, and compared each survivor's output with the run without a mutant.
+The replays covered the twelve runs, and variants with long stalls:
+
+- ``workload``, ``tall`` and ``random`` with 3% to 6% a cycle of a
+  ``wb<e>_ready`` low burst of up to 3,100 cycles, 50% to 70% of the other
+  cycles with ready low and 20% to 40% input gaps (``workload`` then misses
+  its cycle budget, with and without a mutant);
+- ``edges`` with ready held low in every cycle, which ends on the watchdog
+  once the engines are full;
+- ``bist`` with one more BIST run after its functional picture, which no
+  committed run has (its capture picture then took no header, because the
+  variant left ``CTRL.enable`` at 0).
+
+Mutant 4 alone changed a port, and only the cycles in which ``pix0_ready``
+is high (22 changed lines in ``workload``, 3 with stalls). No other survivor
+changed any port in any cycle of these replays. We then traced each one
+through the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -706,78 +717,84 @@ that they did not try, because the design is too large.
      - change
      - what the ports show
    * - 4
-     - ``eng_input`` of engine 0: entry 3 keeps asking for its low block's
-       bank after the block is written
-     - The entry writes the same data into the same slot again. The last
-       such write is granted in the cycle that reports the pair to the
-       scoreboard, so it lands before any edge on the block can issue. Only
-       the order of input grants can change.
+     - ``eng_input`` of engine 0: entry 3 of 5 keeps asking for its low
+       block's bank after the block is written
+     - The entry writes the same data into the same slot again until it is
+       released, and the last such write is granted in the cycle that
+       reports the pair to the scoreboard, before any edge on the block can
+       issue. An entry 4 that wants the same bank waits meanwhile, so only
+       the timing of input grants and of ``pix0_ready`` changes, which the
+       interface leaves free.
    * - 7
      - ``eng_fifo``, the response FIFO of engine 1's above client:
        ``pointer + 1`` stuck at 1
-     - With a depth of 2 the store behind the head has one entry, so the
-       pointer is always 0 and the sum is never selected.
-   * - 10
-     - ``dbf_engine`` of engine 3: the registered BIST data bit inverted
-     - The bit feeds both the written and the expected data, so March C- runs
-       on the complement and a fault-free macro passes either way, injected
-       runs included. Only the contents left after a run differ, and the
-       interface leaves them undefined.
+     - With a depth of 2 the store behind the head has one entry. The read
+       pointer is 0 from reset on and selects nothing, so neither the
+       pointer nor the sum drives any other logic. A bounded check of the
+       FIFO alone (Yosys's SAT prover, 40 cycles from a zero start, 8 data
+       bits) found no difference.
    * - 17
-     - ``top_head_queue``, writeback stage 1: bit 1 of entry 1 at the head
-       select
-     - In the design as sign-off reads it, head bit 2 comes from a three-bit
-       select of which only the top bit is used. The mutant is on bit 1,
-       which drives nothing.
+     - ``top_head_queue``, writeback stage 1: bit 1 of entry 0 in the head
+       select of ``wb1_data[2]``
+     - Sign-off reads that select (with Yosys) as a three-bit multiplexer of
+       which only the top bit is used. In ``rtl.json`` of
+       ``build/signoff/mutants_0`` the two lower output bits of that cell
+       have no load, and the mutant is on one of them.
    * - 20
      - macro model of engine 3, bank 2, low half: read enable stuck at 1
-     - Every reader of a bank (read crossbar, writeback and above-row reads,
-       BIST collar) takes the macro output in the cycle after its read. A
-       read at the next edge changes the output only after that edge has
-       sampled it.
+     - The macro reads its address in every cycle. Every reader (read
+       crossbar, writeback and above-row reads, BIST collar) takes the
+       output at the edge after its own read, before the extra read has
+       changed it. The change can show only in the block-store read data that
+       ``wb3_data`` carries while no beat is valid, which the interface leaves
+       undefined.
    * - 24
      - macro model of store macro 3: ``rd_out[125]`` set in cycles without a
        read
-     - The pair stage and the collar take the macro output only in the cycle
-       after a read, before the bit can change.
+     - The pair stage and the collar take the macro output only at the edge
+       after a read, before the bit can change, and in test mode the store
+       returns write data. No output reads the bit under any input.
    * - 28
      - ``dbf_cluster``: engine 3's quiet flag ignores ``ar_wr_valid``
-     - The engine's own idle flag already includes its ``ar_wr_valid``, a
-       cycle earlier, and a write reaches the port only from an engine that
-       was busy in the cycle before. Every above-row write of a picture is
-       also read by the row below before the picture's last MB is freed.
-   * - 29
-     - bank wrapper, engine 3, bank 5, low half: the clock of the bypass
-       clock gate inverted, so the copy loads on the falling edge
-     - The copy is clocked only while ``test_mode`` is high, so no port shows
-       it in any other mode. In capture mode the bank's reads return the
-       next cycle's write data where that moves (25 reads in the capture
-       picture), and the pixels that leave are not defined there. In an RTL
-       copy with this change no pixel of the capture picture changed.
+     - The barrier needs engine 3's idle flag as well, which covers its
+       above-row write port one cycle earlier, and an engine that was idle
+       cannot raise ``ar_wr_valid`` in the next cycle. The barrier therefore
+       decides alike in every cycle.
    * - 100
      - ``eng_output`` of engine 2: a lane may not claim any pair of the
        context whose pair it holds
      - The lane claims its next pair of that context one cycle later. No
-       pair is lost or sent twice.
+       pair is lost or sent twice, and in the replays the ports did not
+       change at all.
    * - 103
      - bank wrapper, engine 0, bank 3, low half: ``bist_valid`` stuck at 1
        in the read enable
-     - The macro may also read in the cycles of a run that carry no
-       operation (clear and drain), and no collar compares those reads.
+     - The macro also reads in the cycles of a run that carry no operation:
+       the clear cycle, at address 0 (except in the first run after
+       ``rst_n``, where it writes), and the drain, where every word is 0.
+       Only a run that follows a picture can differ, in the macro output
+       until the run's first read, which shows nowhere but in the undefined
+       ``wb0_data`` with no valid beat. The replay with that sequence showed
+       no difference.
    * - 106
      - ``top_pair_stage`` of pair 5: ``read_pending`` of macro 1 stuck at 1
      - The stage loads the macro output in every cycle, but the macro holds
        it between reads, and the arbiter takes the data exactly four cycles
-       after its grant, in the cycle after the read.
+       after its grant, in the cycle after the read, when both versions
+       have loaded the same word.
 
-Mutants 4 and 100 change only timing, and the workload run gave the same
-cycles per MB on every port with each of them as without (25.80 on the
-slowest). We also ran the mutated bench of the run on commit ``f61f2d2`` by
-hand, in whose draw mutants 7, 10 and 17 had the numbers 8, 11 and 18:
-mutants 4 and 100 on seeds 2 to 4 of the ``workload``, ``random``, ``edges``
-and ``pictures`` runs, and mutants 7, 10, 17, 20, 24, 28, 103 and 106 on
-seeds 2 and 5 of ``random`` and ``bist``. Every run passed. This supports the reasons
-above but does not prove them. A bounded check of mutant 7 on the FIFO alone
-(Yosys's SAT prover, 40 cycles from a zero start, 8 data bits) found no
-difference. Induction did not close there, because it starts from states with
-the pointer at 1, which no run reaches. No proof was run for the others.
+So five survivors (7, 17, 24, 28, 106) change no output under any input,
+two (4, 100) change only handshake timing, and two (20, 103) can change
+only the writeback data of cycles without a valid beat, which the interface
+leaves undefined because it is the block store's read data. No allowed
+input and no defined output catches them, and the draw over all modules
+stays at 24 of 30 against its bar of 26. Sign-off would replace the first
+five once a proof shows that no output changes, but its runs reported that
+they did not try, because the design is too large.
+
+Earlier, on the bench of commit ``f61f2d2``, whose draw numbered mutants 7,
+10 and 17 as 8, 11 and 18, mutants 4 and 100 were run by hand on seeds 2 to
+4 of the ``workload``, ``random``, ``edges`` and ``pictures`` runs, and
+mutants 7, 10, 17, 20, 24, 28, 103 and 106 on seeds 2 and 5 of ``random`` and
+``bist``. Every run passed, and the workload gave the same cycles per MB on
+every port with mutants 4 and 100 as without (25.80 on the slowest).
