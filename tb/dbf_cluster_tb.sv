@@ -1377,7 +1377,8 @@ module dbf_cluster_tb;
 
   // A picture in capture mode (test_mode high, scan_en low), after a reset
   // so that pic_id starts again at 0. Every pair must still leave once on
-  // its port, with rows 2 and 3 of each block equal to rows 0 and 1. The read data of the memory wrappers is checked only where
+  // its port, with rows 2 and 3 of each block equal to rows 0 and 1. The
+  // read data of the memory wrappers is checked only where
   // tb/bypass_check.sv is compiled beside the bench.
   task automatic capture_picture();
     #(clk_period_ns * 0.6);
