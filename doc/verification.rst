@@ -643,6 +643,11 @@ that matches nothing, which must fail for that reason alone.
      - 554 of 696 (79.6%), fails
      - under a minute with the merged runs
 
+Sign-off's coverage of the bench of commit ``a5c01d7``, with the folded
+capture picture and the checks between transfers, is the same: 1,708 of
+1,713 lines and 696 of 698 branches (``build/signoff/coverage_1``, 130 s).
+``make coverage`` was not repeated on it.
+
 The five lines and two branches that sign-off finds unreached are the
 assertion helpers of the scoreboard, which the project's exclusions name.
 The bank wrappers' read bypass, which sign-off found unreached and the
@@ -681,8 +686,12 @@ draw of that CI run, since the RTL has not changed since.
    * - commit ``1a78142``, ``build/signoff/mutants_1`` (1,013 s)
      - 24 of 30
      - 17 of 20
+   * - commit ``a5c01d7``, ``build/signoff/mutants_2`` (944 s)
+     - 24 of 30
+     - 17 of 20
 
-Every run used four jobs. The bench of commit ``1a78142`` catches mutant 10
+Every run used four jobs. The bench of commit ``1a78142`` (and of
+``a5c01d7``, which only rewraps a comment) catches mutant 10
 in the ``rst_tap`` run, where engine 3's ``wb3_data`` reads all ones after a
 BIST run, and mutant 29 in the ``bist`` run, where 12 pairs of the folded
 capture picture leave engine 3 with rows 2 and 3 unlike rows 0 and 1. Both
