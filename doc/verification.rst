@@ -140,7 +140,8 @@ every rising-edge flop of a level (``checks/clock_arrivals.tcl``), and
      - flat timing
    * - engine utilization
      - 57% to 61% (58% planned), as the floorplan check holds it
-     - the engine's DEF
+     - the placed engine's DEF (``6_detail_place``), before the clock
+       tree; the figure of the last stage is printed beside it
    * - hold buffers
      - under 7% of standard cell area (taps, fill and decaps left out) at
        each level, and over the top and four engines together
