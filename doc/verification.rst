@@ -169,9 +169,8 @@ of their clock pin chains share the start of their names. The parasitics
 are read before the SDC, with the tree taken as built, so that the port
 budgets count from the register nearest the mean of the routed clock, as
 sign-off's do; the flat mean counts the engines' registers too. A driver
-whose net has no load (an adder's unused carry, or a clock leaf that the
-tree left empty, 13 in each engine) has no wire and is listed apart; every
-other driver without parasitics fails the check. With 50 of the engine's
+whose net has no load (an adder's unused carry) has no wire and is listed
+apart; every other driver without parasitics fails the check. With 50 of the engine's
 nets cut from its SPEF, the check read 200 drivers without parasitics and
 failed; with an engine SPEF cut short, the session stopped and no report was
 written, which fails too.

@@ -204,13 +204,24 @@ proc macro_lead {macro_pin means} {
     [expr {[dict get $means ff] - [clock_arrival $macro_pin ff]}]]
 }
 
-# Worst distance of the leads from the aim, which is one figure for both
-# corners or one for each.
-proc lead_miss {leads aim} {
+# Worst distance of the leads (SS, FF) from the aim, which is one figure for
+# both corners or one for each. Where the leads also give the earliest
+# register at each corner, one past the limit costs far more than any miss
+# of the aim, since sign-off bounds every port register's distance from the
+# mean.
+proc lead_miss {leads aim {limit ""}} {
   if {[llength $aim] == 1} {
     set aim [list $aim $aim]
   }
-  return [tcl::mathfunc::max {*}[lmap value $leads target $aim {expr {abs($value - $target)}}]]
+  set miss [tcl::mathfunc::max {*}[lmap value [lrange $leads 0 1] target $aim {expr {abs($value - $target)}}]]
+  if {$limit ne ""} {
+    foreach earliest [lrange $leads 2 3] {
+      if {$earliest > $limit} {
+        set miss [expr {$miss + 100.0 + $earliest - $limit}]
+      }
+    }
+  }
+  return $miss
 }
 
 # Lead of each macro's clock pins over the mean of its launch registers at
@@ -257,13 +268,14 @@ proc port_capture_clocks {block ports} {
 # Port registers are taken off their leaves in groups along the edge, and
 # each group gets its own buffer beside it, tapped from a net up to levels
 # above their leaf and sized so that the group's mean arrival lies nearest
-# the leads (SS, FF) before the mean of all registers. Taps higher up drew
+# the leads (SS, FF) before the mean of all registers, with no register of
+# the group more than limit ahead of that mean. Taps higher up drew
 # long wires whose lead grew by 15 ps at SS once extracted, and the ECO
 # sizes the buffers again on the extracted wires.
 # Groups along one edge often share a tap net, and each buffer that joins
 # it later slows the groups chosen before, so every group is chosen again
 # with all the others in place.
-proc attach_port_clocks {block iterms lead group_size tap_masters {levels 2} {passes 2}} {
+proc attach_port_clocks {block iterms lead limit group_size tap_masters {levels 2} {passes 2}} {
   set db [ord::get_db]
   set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
   set domains {}
@@ -294,30 +306,35 @@ proc attach_port_clocks {block iterms lead group_size tap_masters {levels 2} {pa
       $iterm connect $net
     }
     set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
-    lappend taps [list $buffer $candidates $pins]
+    lappend taps [list $buffer [lmap candidate $candidates {$candidate getName}] $pins]
 
-    lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0] \
+    lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0 $limit] \
       miss candidate master got
     [$buffer findITerm A] connect $candidate
     $buffer swapMaster [$db findMaster $master]
   }
 
   # Second choice
+  # The leaves that lost all their registers go first, since each still
+  # loads the net above it, and a net above them may go with them.
+  set removed [lindex [remove_unloaded_clock_buffers $block] 0]
   for {set pass 0} {$pass < $passes} {incr pass} {
     foreach tap $taps {
-      lassign $tap buffer candidates pins
+      lassign $tap buffer names pins
+      set candidates [lsearch -all -inline -not [lmap name $names {$block findNet $name}] NULL]
       [$buffer findITerm A] disconnect
-      lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0] \
+      lassign [best_tap $buffer $candidates $tap_masters [list placed_group_lead $pins $means] $lead 0 $limit] \
         miss candidate master got
       [$buffer findITerm A] connect $candidate
       $buffer swapMaster [$db findMaster $master]
     }
   }
 
-  set report {}
+  set report [list "[llength $removed] emptied leaves removed: [join $removed]"]
   foreach tap $taps {
-    lassign $tap buffer candidates pins
-    lappend report [format "%s %2d registers %s on %s lead_ss %.1f lead_ff %.1f" [$buffer getName] [llength $pins] \
+    lassign $tap buffer names pins
+    lappend report [format "%s %2d registers %s on %s lead_ss %.1f lead_ff %.1f earliest_ss %.1f earliest_ff %.1f" \
+      [$buffer getName] [llength $pins] \
       [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] {*}[placed_group_lead $pins $means]]
   }
   estimate_parasitics -placement
@@ -332,7 +349,7 @@ proc placed_group_lead {pins means} {
 # Every net and master for a tap cell, measured by a command that gives the
 # leads; returns the miss, net, master and leads of the best. With move, the
 # cell stands beside each net's driver in turn.
-proc best_tap {cell nets masters measure aim move} {
+proc best_tap {cell nets masters measure aim move {limit ""}} {
   set db [ord::get_db]
   set input [$cell findITerm A]
   set best ""
@@ -344,7 +361,7 @@ proc best_tap {cell nets masters measure aim move} {
     foreach master $masters {
       $cell swapMaster [$db findMaster $master]
       set got [{*}$measure]
-      set miss [lead_miss $got $aim]
+      set miss [lead_miss $got $aim $limit]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net $master $got]
       }
@@ -354,18 +371,22 @@ proc best_tap {cell nets masters measure aim move} {
   return $best
 }
 
+# Leads of a group's mean and of its earliest register, at SS and FF.
 proc group_lead {pins means} {
   set leads {}
+  set earliest {}
   foreach corner {ss ff} {
     set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
     lappend leads [expr {[dict get $means $corner] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend earliest [expr {[dict get $means $corner] - [tcl::mathfunc::min {*}$arrivals]}]
   }
-  return $leads
+  return [concat $leads $earliest]
 }
 
 # The port registers' clock buffers are sized again on the wires as they
-# stand, for the leads (SS, FF) over the mean of all registers.
-proc trim_port_clocks {block lead masters file} {
+# stand, for the leads (SS, FF) over the mean of all registers, and the
+# limit on the earliest register.
+proc trim_port_clocks {block lead limit masters file} {
   set db [ord::get_db]
   set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
   set report [open $file w]
@@ -379,21 +400,63 @@ proc trim_port_clocks {block lead masters file} {
     }
     set old_master [[$buffer getMaster] getName]
     set old [group_lead $pins $means]
-    set best [list [lead_miss $old $lead] $old_master $old]
+    set best [list [lead_miss $old $lead $limit] $old_master $old]
     foreach master $masters {
       $buffer swapMaster [$db findMaster $master]
       set got [group_lead $pins $means]
-      set miss [lead_miss $got $lead]
+      set miss [lead_miss $got $lead $limit]
       if {$miss < [lindex $best 0]} {
         set best [list $miss $master $got]
       }
     }
     lassign $best miss master got
     $buffer swapMaster [$db findMaster $master]
-    puts $report [format "%s %2d registers %s to %s lead_ss %.1f to %.1f lead_ff %.1f to %.1f" \
-      [$buffer getName] [llength $pins] $old_master $master [lindex $old 0] [lindex $got 0] [lindex $old 1] [lindex $got 1]]
+    puts $report [format "%s %2d registers %s to %s lead_ss %.1f to %.1f lead_ff %.1f to %.1f earliest_ss %.1f earliest_ff %.1f" \
+      [$buffer getName] [llength $pins] $old_master $master [lindex $old 0] [lindex $got 0] [lindex $old 1] [lindex $got 1] \
+      [lindex $got 2] [lindex $got 3]]
   }
   close $report
+}
+
+# Clock buffers whose net reaches no pin, once their loads have moved to
+# taps, are deleted with their nets, again and again, since a parent can be
+# left empty in turn. Returns the names of the cells and the nets that fed
+# them, which lose a pin.
+proc remove_unloaded_clock_buffers {block} {
+  set removed {}
+  set inputs {}
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+      if {[llength $loads] == 0} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {[llength $found] == 0} break
+    foreach pair $found {
+      lassign $pair inst net
+      lappend removed [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        dict set inputs [$input getName] 1
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set nets {}
+  foreach name [dict keys $inputs] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return [list $removed $nets]
 }
 
 # Clock nets from a register's clock pin up through tree buffers, ending

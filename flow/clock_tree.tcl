@@ -20,6 +20,20 @@ if {[info exists clock_gate_clone_pitch]} {
   close $report
 }
 
+# CLOCK GATE SIZE
+if {[info exists clock_gate_master]} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && $master ne $clock_gate_master} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+      incr resized
+    }
+  }
+  detailed_placement
+  puts "$resized clock gates resized to $clock_gate_master"
+}
+
 # TRUNK
 # Where the level has partitions, an H trunk takes the clock from its port to
 # a leaf beside each partition's clock pin, on wires of double width and
@@ -69,13 +83,22 @@ if {[info exists partitions]} {
 if {[info exists port_clock_ports]} {
   set report [open $level_dir/reports/port_clocks.rpt w]
   puts $report [join [attach_port_clocks $block [port_capture_clocks $block $port_clock_ports] \
-    $port_clock_lead $port_clock_group $port_clock_buffers $port_clock_levels] \n]
+    $port_clock_lead $port_clock_lead_limit $port_clock_group $port_clock_buffers $port_clock_levels] \n]
   close $report
 }
 
 # EARLY MACRO TAPS
 attach_macro_clocks $block $macro_clock_pins $clock_tap_lead $macro_clock_buffer $macro_tap_buffers
 report_macro_taps $block $macro_clock_pins $level_dir/reports/macro_taps.rpt
+
+# EMPTY CLOCK LEAVES
+# Leaves whose registers all went to the port taps drive nothing.
+if {$level eq "dbf_engine"} {
+  set removed [lindex [remove_unloaded_clock_buffers $block] 0]
+  set report [open $level_dir/reports/clock_buffers_removed.rpt w]
+  puts $report "after the taps: [llength $removed] [join $removed]"
+  close $report
+}
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
@@ -106,6 +129,12 @@ if {[info exists repair_kept_ports]} {
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $repair_hold_margin
+if {$level eq "dbf_engine"} {
+  set removed [lindex [remove_unloaded_clock_buffers $block] 0]
+  set report [open $level_dir/reports/clock_buffers_removed.rpt a]
+  puts $report "after repair: [llength $removed] [join $removed]"
+  close $report
+}
 detailed_placement
 check_placement -verbose
 

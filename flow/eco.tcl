@@ -96,12 +96,11 @@ if {[llength $port_holds] > 0} {
 
 # PORT REGISTER CLOCKS
 # The port registers' leads came 3 to 5 ps short of the tree's estimates
-# once extracted, so their clock buffers are sized again. On the extracted
-# wires hold at FF binds first, so the aim at SS is raised to 28 ps, inside
-# sign-off's port window of 34 ps.
+# once extracted, so their clock buffers are sized again, within the same
+# limit on the earliest register.
 if {[info exists port_clock_ports]} {
-  set trim_lead [list 28.0 [lindex $port_clock_lead 1]]
-  trim_port_clocks $block $trim_lead $port_clock_buffers $level_dir/reports/port_clocks_eco.rpt
+  trim_port_clocks $block $eco_port_clock_lead $port_clock_lead_limit $port_clock_buffers \
+    $level_dir/reports/port_clocks_eco.rpt
 }
 
 # SCAN ENABLE AND TEST MODE NETS
@@ -138,6 +137,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair may move clock pins too, so a clock buffer left without loads is
+# taken out and the net that fed it is routed again.
+if {$level eq "dbf_engine"} {
+  lassign [remove_unloaded_clock_buffers $block] removed fed
+  puts "eco: [llength $removed] clock buffers without loads removed [join $removed]"
+  set reroute [concat $reroute $fed]
+}
 
 # Cells that kept their size are locked, so that only new and resized cells
 # move in legalization.

@@ -83,7 +83,10 @@ set repair_passes   40
 # gates can feed a macro's clock pins with the clock's own polarity.
 set macro_clock_names {rclk wclk}
 set clock_tap_lead  25.0          ;# macro clock pins ahead of their registers, ps at SS
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# The two clock pins of a register file load its buffer with 50 fF, which a
+# BUFx4 took 158 ps to drive at SS, so the far macros could not lead the
+# faster tree below.
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 # The top macro of each column lies about 200 um of wire from the clock
 # port, which a BUFx4 tap leaves late even from the root net.
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -92,15 +95,23 @@ set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUF
 set port_clock_ports {pix_valid pix_data*}
 # Hold on the pixel inputs at FF needs about 11 ps of lead without delay
 # cells, each of which costs about two and a half times its FF delay in
-# setup at SS. A lead scales with the latency, so SS gets about 1.7 times as
-# much, and must stay inside sign-off's port skew window of 30 ps.
-set port_clock_lead {24.0 14.0}   ;# pixel input registers ahead of the mean clock, ps at SS and FF
+# setup at SS. A lead scales with the latency, so SS gets about 1.6 times as
+# much. Sign-off holds every port register within 34 ps of the mean, and
+# read the earliest about 1 ps further out than the flow's timer (run 9).
+set port_clock_lead {24.0 15.0}   ;# pixel input registers ahead of the mean clock, ps at SS and FF
+set port_clock_lead_limit 28.0    ;# earliest pixel register ahead of the mean, ps at either corner
 set port_clock_group 16
 set port_clock_levels 3           ;# highest tap net above the registers' leaf
 set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Synthesis leaves every clock gate at ICGx1, which took a buffer of its own
+# to drive its registers, so the gated branches set the depth of the whole
+# tree. An ICGx2 drives them itself. The tree and the gates are SLVT, whose
+# delay leans less on the corner, so the 5% derates act on a shorter
+# latency at SS.
+set clock_gate_master ICGx2_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew  40            ;# the rest of 60 ps is left to routing
 set clock_ndr       root_only
 set repair_hold_margin 5          ;# estimates came within 8 ps of the extracted wires at the final stage
@@ -110,5 +121,6 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set antenna_diode   ""
 
 # ECO
+set eco_port_clock_lead {26.0 15.0}   ;# on the extracted wires, where hold at SS and FF binds
 set eco_setup_margin 5
 set eco_hold_margin 5             ;# hold inside a block reads 4 to 6 ps worse in flat timing of the top
