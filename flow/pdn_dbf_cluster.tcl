@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M8 and M9 carry only power. The layers allow 2 um at most, so each rail is
 # a bundle of straps that spans the bump pad, and VSS lies half a bump pitch
-# from VDD. M7 crosses the engines and lands on their M6 straps.
+# from VDD. M7 runs the whole height of the die, over the engines too.
 set bump_offset [expr {$bump_pitch / 4 - $bump_pad / 2}]
 set bundle_step [expr {($bump_pad - $bundle_width) / ($bundle_straps - 1)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -47,12 +47,29 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRIDS
-define_pdn_grid -name engines -voltage_domains CORE -macro -cells $partition_master \
-  -halo "$engine_halo $engine_halo $engine_halo $engine_halo"
-add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master \
   -halo "$sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y"
 add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# ENGINE STRAPS
+# M7 over the engines is five times as dense as elsewhere, because the
+# engines draw three quarters of the power through it. A macro grid with
+# straps of its own would take the core grid's M7 off the engines, and with
+# it the feed of the north band and of the rows under each engine, so the
+# dense straps are added in a second pass that keeps the first grid. The
+# first pass warns that the engines are cut off, since only the second joins
+# their pins.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core_straps -existing
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells $partition_master \
+  -halo "$engine_halo $engine_halo $engine_halo $engine_halo"
+add_pdn_stripe -grid engines -layer M7 -width $m7_width -spacing $m7_spacing -pitch $engine_m7_pitch \
+  -offset $engine_m7_offset
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid engines -layers {M7 M8}
 
 pdngen
 

@@ -53,6 +53,8 @@ set m6_pitch        5.4
 set m7_width        0.544
 set m7_spacing      0.544
 set m7_pitch        10.8
+set engine_m7_pitch 2.176         ;# over the engines, a quarter of M7 for each net
+set engine_m7_offset 0.5
 set bump_pitch      50.0          ;# per rail, the other rail offset by half
 set bump_pad        16.0          ;# M8 and M9 bundles are as wide as the pads
 set bundle_width    1.6
