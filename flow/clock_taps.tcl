@@ -605,3 +605,25 @@ proc clone_clock_gates {block pitch_um} {
   return "$moved clock gates moved to their registers, and $clones copies for $gates gates whose registers span more than one ${pitch_um} um square"
 }
 
+
+# Each clock gate takes the smallest master whose load limit covers its
+# registers; returns a line for the report.
+proc size_clock_gates {block sizes} {
+  set db [ord::get_db]
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$output getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]]
+    foreach {most master} $sizes {
+      if {$loads <= $most} break
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [$db findMaster $master]
+    }
+    dict incr counts $master
+  }
+  return "clock gates by master: $counts"
+}

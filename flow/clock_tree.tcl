@@ -13,64 +13,63 @@ estimate_parasitics -placement
 # again below, early by the tap lead.
 set macro_clock_pins [detach_macro_clocks $block $macro_master $macro_clock_names]
 
-# CLOCK GATE COPIES
+# CLOCK GATES
+# Each gate drives its registers without a tree of its own, sized for their
+# number, so that a gated register is not a buffer level deeper than a free
+# one. At the top, a gate is first copied for each square of its registers.
 if {[info exists clock_gate_clone_pitch]} {
   set report [open $level_dir/reports/clock_gate_clones.rpt w]
   puts $report [clone_clock_gates $block $clock_gate_clone_pitch]
   close $report
 }
-
-# CLOCK GATE SIZE
-if {[info exists clock_gate_master]} {
-  set resized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && $master ne $clock_gate_master} {
-      $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
-      incr resized
-    }
-  }
+if {[info exists clock_gate_sizes]} {
+  set report [open $level_dir/reports/clock_gate_sizes.rpt w]
+  puts $report [size_clock_gates $block $clock_gate_sizes]
+  close $report
   detailed_placement
-  puts "$resized clock gates resized to $clock_gate_master"
 }
 
 # TRUNK
 # Where the level has partitions, an H trunk takes the clock from its port to
 # a leaf beside each partition's clock pin, on wires of double width and
-# spacing. The level's own registers get one tree below a leaf at the trunk's
-# middle, and are balanced to the insertion delay in the partitions' views
-# after it is built.
+# spacing. Each leaf also drives a column buffer, under which a tree takes
+# the level's own registers nearest that leaf. The columns are balanced to
+# each other and to the insertion delay in the partitions' views after the
+# trees are built.
 set tree_args {}
 if {[info exists partitions]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
   lassign [build_clock_trunk $block $clock_port $partitions $partition_clock_pin \
-    $clock_bar_drop $clock_trunk_buffer] trunk_nets level_leaf
+    $clock_bar_drop $clock_trunk_buffer $clock_column_buffer] trunk_nets columns
   create_ndr -name clock_trunk -width *2 -spacing *2
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
-  set tree_nets [concat [list [$level_leaf getName]] $other_clock_ports]
-  foreach net [clock_nets_below [concat [list $level_leaf] [lmap port $other_clock_ports {$block findNet $port}]]] {
+  set tree_nets [concat [lmap net $columns {$net getName}] $other_clock_ports]
+  foreach net [clock_nets_below [lmap port $other_clock_ports {$block findNet $port}]] {
     lappend tree_nets [$net getName]
   }
   set tree_args [list -clk_nets $tree_nets]
 }
 
 # TREE
+# The tree's cells may be of a Vt that the level keeps from repair.
+unset_dont_use [concat $clock_buffers [list $clock_root_buffer]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_inverters -apply_ndr $clock_ndr {*}$tree_args
+set_dont_use $dont_use
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
 if {[info exists partitions]} {
   set report [open $level_dir/reports/partition_clocks.rpt w]
-  puts $report [delay_level_clock $block $partitions $partition_clock_pin $partition_insertions \
-    $partition_delay_buffers $level_delay_most]
+  puts $report [join [delay_column_clocks $block $columns $partitions $partition_clock_pin $partition_insertions \
+    $partition_delay_buffers $column_delay_most] \n]
   puts $report [join [delay_partition_clocks $block $partitions $partition_clock_pin $partition_insertions \
-    $partition_delay_buffers $partition_delay_most] \n]
+    $partition_delay_buffers $partition_delay_most $partition_clock_aim] \n]
   close $report
-  set_dont_touch [get_cells {clock_trunk_* clock_leaf_*}]
+  set_dont_touch [get_cells {clock_trunk_* clock_leaf_* clock_column_*}]
   report_clock_balance $partitions $partition_clock_pin $partition_insertions $level_dir/reports/clock_balance.rpt
 }
 

@@ -17,12 +17,13 @@ proc pin_x {iterm} {
 # The root climbs from the port to the bar, which runs bar_drop um under the
 # partitions; the bar is split at the die's middle and again between each
 # pair, with a repeater halfway along every long piece. Each leaf drives its
-# partition's pin alone. The level's own sinks hang on one more leaf at the
-# bar's middle, on which the tree is built, so that every register of the
-# level is balanced by one tree. With a tree below each partition's leaf,
-# the arbiter's registers either side of the middle were 92 ps apart.
-# Returns the trunk nets and the leaf of the level's own sinks.
-proc build_clock_trunk {block port partitions pin_name bar_drop master} {
+# partition's pin and a column buffer beside it.
+# The level's own sinks join the column of the nearest leaf, and a tree is
+# built below each column buffer, so that a partition's registers and the
+# top's registers under it share the trunk down to the leaf and differ only
+# in trees of the same kind below it. Returns the trunk nets and the column
+# nets.
+proc build_clock_trunk {block port partitions pin_name bar_drop master column_master} {
   set dbu [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $port]
   set root [$bterm getNet]
@@ -51,11 +52,12 @@ proc build_clock_trunk {block port partitions pin_name bar_drop master} {
   set west [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
   set east [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]
 
+  set partition_insts [lmap pin $pins {[[lindex $pin 1] getInst] getName}]
   set sinks {}
   foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getInst] getName] in $partition_insts} continue
+    lappend sinks $iterm
   }
 
   # Root and bar
@@ -70,62 +72,138 @@ proc build_clock_trunk {block port partitions pin_name bar_drop master} {
     lappend trunk_nets clock_trunk_${side}_bar_net clock_trunk_${side}_net
   }
 
-  # Partition leaves
+  # Partition leaves and column buffers
+  set columns {}
   foreach pin $pins index {0 1 2 3} {
     set half [lindex $halves [expr {$index / 2}]]
-    set leaf [trunk_buffer $block $master clock_leaf_$index [lindex $pin 0] $bar_y $half]
+    set x [lindex $pin 0]
+    set leaf [trunk_buffer $block $master clock_leaf_$index $x $bar_y $half]
     set iterm [lindex $pin 1]
     $iterm disconnect
     $iterm connect $leaf
     lappend trunk_nets [$leaf getName]
+    lappend columns [trunk_buffer $block $column_master clock_column_$index $x [expr {$bar_y - 3.0}] $leaf]
   }
 
-  # Level sinks
-  set level_leaf [trunk_buffer $block $master clock_leaf_level $middle $bar_y $centre]
+  # Level sinks by column
+  set counts {0 0 0 0}
   foreach iterm $sinks {
-    if {[[$iterm getInst] getName] in [lmap pin $pins {[[lindex $pin 1] getInst] getName}]} continue
-    $iterm disconnect
-    $iterm connect $level_leaf
-  }
-  puts "clock trunk: [expr {[llength $sinks] - 4}] sinks on the level leaf"
-  return [list $trunk_nets $level_leaf]
-}
-
-# A chain of buffers ahead of the level leaf, as long as it takes to bring
-# the mean of the level's registers no earlier than the latest partition's
-# registers at either corner, so that the partitions' own chains can close
-# the rest. Returns a line for the report.
-proc delay_level_clock {block partitions pin_name insertions masters most} {
-  set leaf [$block findInst clock_leaf_level]
-  set input [$leaf findITerm A]
-  set source [$input getNet]
-  lassign [iterm_centre $input] x y
-  set delays [dict map {corner file} $insertions {read_insertion $file}]
-  set best ""
-  foreach master $masters {
-    set chain {}
-    for {set count 0} {$count <= $most} {incr count} {
-      if {$count > 0} {
-        set chain [grow_clock_chain $block $input $source $chain $master clock_leaf_level $x $y]
-      }
-      estimate_parasitics -placement
-      set lags [lmap corner [dict keys $delays] {
-        set latest [tcl::mathfunc::max {*}[lmap name $partitions {
-          expr {[clock_arrival [get_pins $name/$pin_name] $corner] + [dict get $delays $corner]}}]]
-        expr {$latest - [mean_clock_arrival clk $corner]}}]
-      set lag [tcl::mathfunc::max {*}$lags]
-      set score [expr {$lag > 0 ? $lag + 1000 : -$lag}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $master $count $lags]
+    set x [expr {[lindex [[$iterm getInst] getLocation] 0] / double($dbu)}]
+    set nearest 0
+    foreach index {1 2 3} {
+      if {abs($x - [lindex $xs $index]) < abs($x - [lindex $xs $nearest])} {
+        set nearest $index
       }
     }
-    remove_clock_chain $input $source $chain
+    $iterm disconnect
+    $iterm connect [lindex $columns $nearest]
+    lset counts $nearest [expr {[lindex $counts $nearest] + 1}]
   }
-  lassign $best score master count lags
-  build_clock_chain $block $input $source $master clock_leaf_level $x $y $count
+  puts "clock trunk: sinks by column [join $counts { / }]"
+  return [list $trunk_nets $columns]
+}
+
+# Mean clock arrival at the level's own registers of each column, by the
+# column of the nearest leaf, as a dict of corner to a list of four means.
+proc column_means {block columns corners} {
+  set dbu [$block getDbUnitsPerMicron]
+  set xs [lmap net $columns {expr {[lindex [driver_location $net] 0] / double($dbu)}}]
+  set groups {{} {} {} {}}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    set nearest 0
+    foreach index {1 2 3} {
+      if {abs($x - [lindex $xs $index]) < abs($x - [lindex $xs $nearest])} {
+        set nearest $index
+      }
+    }
+    lset groups $nearest [concat [lindex $groups $nearest] [list $pin]]
+  }
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [lmap group $groups {
+      set sum 0.0
+      set count 0
+      foreach pin $group {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+      expr {$count > 0 ? $sum / $count : 0.0}
+    }]
+  }
+  return $means
+}
+
+# A chain of buffers ahead of each column buffer brings the column's mean
+# register onto the latest of the column means and the partitions' register
+# means, at both corners as nearly as the cells allow. The stage delay of
+# each master is measured once on column 0. Returns lines for the report.
+proc delay_column_clocks {block columns partitions pin_name insertions masters most} {
+  set corners [dict keys $insertions]
+  set delays [dict map {corner file} $insertions {read_insertion $file}]
+  set means [column_means $block $columns $corners]
+  set targets {}
+  foreach corner $corners {
+    set latest [tcl::mathfunc::max {*}[dict get $means $corner]]
+    foreach name $partitions {
+      set engine [expr {[clock_arrival [get_pins $name/$pin_name] $corner] + [dict get $delays $corner]}]
+      set latest [expr {max($latest, $engine)}]
+    }
+    dict set targets $corner $latest
+  }
+
+  # Stage delay of each master
+  set probe_cell [regsub {_net$} [[lindex $columns 0] getName] {}]
+  set probe [[$block findInst $probe_cell] findITerm A]
+  set probe_source [$probe getNet]
+  lassign [iterm_centre $probe] x y
+  set before [dict create]
+  foreach corner $corners {
+    dict set before $corner [clock_arrival [get_pins $probe_cell/Y] $corner]
+  }
+  set stages {}
+  foreach master $masters {
+    set chain [grow_clock_chain $block $probe $probe_source {} $master clock_probe $x $y]
+    set chain [grow_clock_chain $block $probe $probe_source $chain $master clock_probe $x $y]
+    estimate_parasitics -placement
+    dict set stages $master [dict map {corner value} $before {
+      expr {([clock_arrival [get_pins $probe_cell/Y] $corner] - $value) / 2.0}}]
+    remove_clock_chain $probe $probe_source $chain
+  }
   estimate_parasitics -placement
-  return [format "clock_leaf_level %d x %s, latest partition register minus level mean %s ps" $count $master \
-    [join [lmap lag $lags {format %.1f $lag}] " / "]]
+
+  set lines {}
+  foreach column $columns index {0 1 2 3} {
+    set best ""
+    dict for {master stage} $stages {
+      for {set count 0} {$count <= $most} {incr count} {
+        set misses [lmap corner $corners {
+          expr {[lindex [dict get $means $corner] $index] + $count * [dict get $stage $corner] - [dict get $targets $corner]}}]
+        set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $master $count $misses]
+        }
+      }
+    }
+    lassign $best miss master count misses
+    set name [$column getName]
+    set iterm [[$block findInst [regsub {_net$} $name {}]] findITerm A]
+    lassign [iterm_centre $iterm] x y
+    build_clock_chain $block $iterm [$iterm getNet] $master [regsub {_net$} $name {}] $x $y $count
+    lappend lines [format "%s %d x %s, column mean minus target %s ps (expected)" $name $count $master \
+      [join [lmap value $misses {format %.1f $value}] " / "]]
+  }
+  estimate_parasitics -placement
+  set after [column_means $block $columns $corners]
+  foreach corner $corners {
+    lappend lines [format "%s: target %.1f ps, column means %s ps" $corner [dict get $targets $corner] \
+      [join [lmap value [dict get $after $corner] {format %.1f $value}] " / "]]
+  }
+  return $lines
 }
 
 # Clock nets that a gate or an inverter drives, below the given nets. The
@@ -185,11 +263,17 @@ proc report_clock_balance {partitions pin_name insertions file} {
   close $out
 }
 
+# The offset that a partition's registers aim at, the top's mean minus
+# theirs, in ps at a corner; 0 where none is set.
+proc aim_of {aims corner} {
+  return [expr {[dict exists $aims $corner] ? [dict get $aims $corner] : 0.0}]
+}
+
 # The tree balances the top's registers to the latest register of each
 # partition, which lies 20 to 60 ps after their mean. A chain of buffers at
 # each partition's clock pin then brings the mean of its registers onto the
 # mean of the top's, at both corners as nearly as the cells allow.
-proc delay_partition_clocks {block partitions pin_name insertions masters most} {
+proc delay_partition_clocks {block partitions pin_name insertions masters most {aims {}}} {
   set means [dict map {corner file} $insertions {mean_clock_arrival clk $corner}]
   set delays [dict map {corner file} $insertions {read_insertion $file}]
   set report {}
@@ -208,7 +292,8 @@ proc delay_partition_clocks {block partitions pin_name insertions masters most} 
         estimate_parasitics -placement
         set offsets [lmap corner [dict keys $means] {
           expr {[dict get $means $corner] - [clock_arrival $pin $corner] - [dict get $delays $corner]}}]
-        set miss [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+        set miss [tcl::mathfunc::max {*}[lmap offset $offsets corner [dict keys $means] {
+          expr {abs($offset - [aim_of $aims $corner])}}]]
         if {$best eq "" || $miss < [lindex $best 0]} {
           set best [list $miss $master $count $offsets]
         }
@@ -260,7 +345,7 @@ proc remove_clock_chain {iterm source chain} {
 # one, so that the mean of the partition's registers comes nearest the mean
 # of the level's at both corners. A buffer's delay is read from its own pins.
 # Returns the nets to route again and a line a partition for the report.
-proc trim_partition_clocks {block partitions pin_name insertions most_added} {
+proc trim_partition_clocks {block partitions pin_name insertions most_added {aims {}}} {
   set corners [dict keys $insertions]
   set delays [dict map {corner file} $insertions {read_insertion $file}]
   set means [dict map {corner file} $insertions {mean_clock_arrival clk $corner}]
@@ -297,11 +382,11 @@ proc trim_partition_clocks {block partitions pin_name insertions most_added} {
         set shift 0.0
         if {$k < 0} {
           foreach link [lrange $stage end+[expr {$k + 1}] end] { set shift [expr {$shift + [dict get $link $corner]}] }
-        } else {
+        } elseif {$k > 0} {
           set shift [expr {-$k * [dict get [lindex $stage end] $corner]}]
         }
         expr {$offset + $shift}}]
-      set miss [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $moved $corner])}}]]
+      set miss [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $moved $corner] - [aim_of $aims $corner])}}]]
       if {$best eq "" || $miss < [lindex $best 0] - 0.5} {
         set best [list $miss $k $moved]
       }

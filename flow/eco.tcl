@@ -40,7 +40,8 @@ set neighbours {}
 set reroute {}
 if {[info exists partitions]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
-  lassign [trim_partition_clocks $block $partitions $partition_clock_pin $partition_insertions 2] reroute lines
+  lassign [trim_partition_clocks $block $partitions $partition_clock_pin $partition_insertions 2 \
+    $partition_clock_aim] reroute lines
   set report [open $level_dir/reports/partition_clocks_eco.rpt w]
   puts $report [join $lines \n]
   close $report

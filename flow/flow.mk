@@ -34,7 +34,7 @@ inputs_5_scan_stitch  = $(BUILD)/$(1)/4_global_place.def $(FLOW_DIR)/scan_stitch
                         $(if $(filter dbf_cluster,$(1)),$(BUILD)/dbf_engine/scan_chains.json)
 inputs_6_detail_place = $(BUILD)/$(1)/5_scan_stitch.def $(FLOW_DIR)/detail_place.tcl
 inputs_7_clock_tree   = $(BUILD)/$(1)/6_detail_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_taps.tcl \
-                        $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/reports.tcl
+                        $(if $(filter dbf_cluster,$(1)),$(FLOW_DIR)/clock_trunk.tcl) $(FLOW_DIR)/reports.tcl
 inputs_8_global_route = $(BUILD)/$(1)/7_clock_tree.def $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/reports.tcl
 inputs_9_detail_route = $(BUILD)/$(1)/8_global_route.def $(FLOW_DIR)/detail_route.tcl
 inputs_10_final       = $(BUILD)/$(1)/9_detail_route.def $(FLOW_DIR)/final.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl

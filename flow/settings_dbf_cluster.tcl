@@ -34,7 +34,7 @@ set centre_span     6.0
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer   M4
+set min_clock_layer   M6            ;# nets above the last buffer of a tree; the others keep the signal layers
 set max_clock_layer   M7
 
 # POWER
@@ -97,12 +97,17 @@ set repair_passes   40
 set clock_port      clk
 set partition_clock_pin clk
 set clock_bar_drop  10.8          ;# bar under the engines' south edge, in the gap above the SRAM band
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set other_clock_ports {hclk tck}
 set partition_insertions [dict create ss $engine_dir/dbf_engine_ss.insertion ff $engine_dir/dbf_engine_ff.insertion]
 set partition_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L}
 set partition_delay_most 4
-set level_delay_most 6          ;# buffers ahead of the level leaf
+# The engines' registers are clocked a little after the top's mean, because
+# setup into their pixel pins binds at SS while hold at FF has room once the
+# pixel nets are repaired (run 16: -9.9 ps setup against +0.6 ps hold).
+set partition_clock_aim {ss -6.0 ff -4.0}   ;# top mean minus engine registers, ps
+set column_delay_most 6         ;# buffers ahead of a column buffer
+set clock_column_buffer BUFx16f_ASAP7_75t_SL
 set macro_master    $sram_master
 set macro_clock_names {clk}
 set clock_tap_lead  25.0          ;# SRAM clock pins ahead of their registers, ps at SS
@@ -110,8 +115,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
                        BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL
                        BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew  40
 # A clock gate whose registers span more than one square of this pitch gets
 # a copy for each further square, and every gate moves to its registers (see
@@ -121,6 +126,7 @@ set clock_max_skew  40
 # of free registers as well narrowed it to 548 to 620 ps, 75 ps later in all,
 # and was left out.
 set clock_gate_clone_pitch 50
+set clock_gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 64 ICGx4_ASAP7_75t_SL}   ;# most registers, master
 # The scan enable and test mode reach every clock gate and scan flop. Moved
 # gates left 631 scan enable pins over the slew limit in run 11, since
 # electrical repair passes nets held by case analysis; the ECO repairs these

@@ -109,7 +109,7 @@ set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BU
 # tree. An ICGx2 drives them itself. The tree and the gates are SLVT, whose
 # delay leans less on the corner, so the 5% derates act on a shorter
 # latency at SS.
-set clock_gate_master ICGx2_ASAP7_75t_SL
+set clock_gate_sizes {64 ICGx2_ASAP7_75t_SL}   ;# most registers, master
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew  40            ;# the rest of 60 ps is left to routing
