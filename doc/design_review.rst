@@ -8,6 +8,8 @@ review of the plan. Rows R14 to R17 are faults that the first synthesis, the
 first placement (run 1) and the testbenches showed once design work had
 begun, and R18 one that the first sign-off run on the routed engine showed
 (run 4). R19 came from sign-off's netlist simulation from random state.
+Rows R20 to R27 come from a review of the column clock plan and the pixel
+window (run 16), given only the requirements and the plan.
 
 Bench runs are named by their plusarg. Every run named here exists and all of
 them pass at commit ``27d4082``. Both protocol models exist and pass under
@@ -235,3 +237,79 @@ marked planned.
        (Dillon-DBF interface, TAP).
      - bench run ``rst_tap`` (a start whose Update-DR falls inside a short
        ``rst_n`` pulse), every bench run from random state
+   * - R20
+     - The plan claimed that a register stage on the pixel inputs gives
+       setup and hold windows over 80 ps each. Its register must stay within
+       34 ps of the top's mean, and no common path is credited from a port,
+       so at SS the two windows sum to 680.3 - 442.2 - 28 - 0.145 x 2 x 508
+       = 62.8 ps before the register's own setup and hold.
+     - high
+     - The plan derives the stage's window, its hold padding (about 60 ps
+       at SS and 34 ps at FF on each input) and its cross-corner margin
+       (about 58 ps less the register's setup and hold). The stage still
+       gains over the engine pins, so it stays the next change. It is not
+       built yet.
+     - none yet: the stage is not built (Dillon-DBF plan, Pixel window)
+   * - R21
+     - The plan's gain per picosecond of latency was 0.22 ps and its need
+       about 60 ps. With 0.145 at SS and 1.8 x 0.07 at FF the gain is 0.27,
+       and the worst pin (-17.5 ps) needs 65 ps off both latencies. Run 13's
+       window is 21.4 ps, not 21.6.
+     - low
+     - Figures corrected in the plan.
+     - the pixel pin table of run 16's record
+   * - R22
+     - Sizing every gate for at most 8 registers does not hold where one
+       gate clocks a whole bank's 64 bypass registers in one 50 um square.
+     - medium
+     - Gates drive their registers without a tree at the top only, where
+       after the copies every gate drives 16 registers or fewer (run 16).
+       The engines' gates keep their trees.
+     - clock gate report of the clock tree stage (run 16)
+   * - R23
+     - The ECO trims only the engines' pin chains. A slower routed trunk to
+       one leaf moves that engine and its column together, so trimming the
+       pin alone would leave the column off the top's mean, and a wire
+       offset corrected with cells leaves about 0.4 of it at FF.
+     - medium
+     - The ECO's report gives each engine's offset against the top's mean
+       at SS and FF, and run 16 reports the column means on the extracted
+       wires beside it. Column chains are not yet retuned at the ECO.
+     - partition and column reports of run 16
+   * - R24
+     - A stage whose ready were the engine's ready registered once would
+       take a beat in the cycle after the engine entered reset and hand it
+       to the fresh engine as a pixel beat with no header.
+     - medium
+     - The planned stage is a two-entry slice whose ready comes from its own
+       registers and which resets with its engine's reset copy, so it takes
+       nothing while the engine is in reset.
+     - none yet: the stage is not built
+   * - R25
+     - The cluster's port table still listed the engine port register for
+       the pixel inputs, the engine's 490 ps budget still rests on the die
+       pin, and ``pix_ready`` has no hold budget stated.
+     - low
+     - To be updated with the stage, whose register takes the die pin's
+       budget.
+     - none yet
+   * - R26
+     - The limit on registers on port paths (5% of the period from the
+       mean, 34.0 ps, at every corner) was not in the plan, and the plan
+       gives no TT figures for the pixel window.
+     - low
+     - The limit is the specification's and is checked by sign-off at SS,
+       TT and FF. TT lies between the SS and FF figures in every run so far;
+       the plan gives SS and FF.
+     - sign-off's clocks check
+   * - R27
+     - The corner argument "the trunk holds most of the wire" applies to
+       the balance under one leaf, where the trunk cancels, but not to the
+       pixel window, where the trunk's wire keeps more of its SS delay at
+       FF than the 0.07 estimate assumes. A column tree also spans about
+       250 um of wire below its leaf.
+     - low
+     - The plan marks the FF coefficient as an estimate, and run 16 gives
+       the measured drift of the balance (a few ps between SS and FF
+       against 20 ps in run 13).
+     - partition reports of run 16

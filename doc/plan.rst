@@ -1000,31 +1000,50 @@ Layers, clock and power
 
 - Layers. Engines route signals on M1 to M6, the top adds M7, and M8 and M9
   carry power only.
-- Clock. ``clk`` enters at the south centre. The top trunk is an H whose four
-  leaves are the engines' ``clk`` pins at their south centres. The top's own
-  registers hang on one tree below a fifth leaf at the middle of the bar, so
-  that registers on either side of the arbiter are balanced by the same
-  tree. Trees below each engine's leaf left the arbiter's registers 92 ps
-  apart (run 8). A chain of buffers at each engine pin then brings the
-  engines' mean register onto the mean of the top's, and the SRAM clock pins
-  hang on the register tree with their early taps, counted from the mean of
-  all their launch registers.
+- Clock. ``clk`` enters at the south centre. A trunk of BUFx16f buffers
+  takes it up to a bar 10.8 um under the engines, splits it at the die's
+  middle and again between each pair, with a repeater halfway along each
+  long piece, and ends in one leaf under each engine's ``clk`` pin. Each leaf
+  drives its engine's pin and a column buffer beside it. The top's own
+  registers and clock gates join the column of the nearest leaf, and a tree
+  is built below each column buffer. An engine's registers and the top's
+  registers under it therefore share the trunk down to the leaf, and below
+  it each has a tree of cells of about the same depth: the engine's own
+  (162.6 ps at SS and 109.1 ps at FF from its pin, run 15) and the
+  column's. Both trees, the trunk and the gates are SLVT cells, whose delay
+  leans less on the corner. The trunk
+  holds most of the wire, so the balance between the levels moves little
+  from SS to FF. Run 13 hung the top's registers on one tree below a fifth
+  leaf at the middle of the bar, ten buffers and a gate deep, and padded the
+  engines' pins to meet it: the top's mean lay about 520 ps from the port at
+  SS, and the balance between the levels moved by 20 ps between SS and FF.
+- Column balance. A chain ahead of each column buffer brings each column's
+  mean register onto the latest of the column means and the engines'
+  register means, and a chain at each engine pin brings the engines'
+  registers onto the top's mean. The SRAM clock pins hang on the column
+  trees with their early taps, counted from the mean of all their launch
+  registers. In run 8, trees below each engine's leaf without such chains
+  left the arbiter's registers 92 ps apart.
 - Clock gates. Synthesis gives each enable one ICG, which the placer leaves
   near its enable logic, since it does not pull a gate towards the registers
-  of its clock output. The tree builder balances a gate like a register, so
-  the tree below a gate whose registers spread over the die came on top of
-  the main tree: up to 250 ps, and registers up to 745 ps against a mean of
-  544 ps at placement estimates (run 10). Before the tree is built, each gate
-  moves to the middle of its registers, and a gate whose registers span more
-  than one 50 um square gets a copy, on the same clock, enable and test
-  enable, for each further square. The trees below the gates then take at
-  most 65 ps, and the registers' clocks spread from 452 to 538 ps (5th to
-  95th percentile) with a latest of 559 ps, on the placement of run 10.
-- Engine pins after routing. The routed trunk is 40 to 60 ps slower than its
-  placement estimate, which left the engines' registers late against the
-  top's. The ECO stage measures each engine's offset on the extracted wires
-  and takes buffers off the end of its pin chain, or adds copies of the last
-  one, to bring it nearest zero at SS and FF.
+  of its clock output. Before the tree is built, each gate moves to the
+  middle of its registers, and a gate whose registers span more than one
+  50 um square gets a copy, on the same clock, enable and test enable, for
+  each further square (run 10). At the top each gate or copy then drives
+  its registers without a tree of its own and is sized for their number
+  (ICGx1 up to 3, ICGx2 up to 8, ICGx3 up to 16). After the copies 1,157
+  top gates drive 4 registers or fewer, 1,935 drive 5 to 8, and one drives
+  16 (run 16). In run 13 the tree builder put a BUFx16f root under every
+  gate, 26 ps more on 14,212 of the 16,750 registers behind gates. The
+  engines' gates keep their trees, since the bypass gates there clock 64
+  registers each.
+- Clock layers. The trunk and every tree net above the last buffer route on
+  M6 and M7, outside the engines' outlines, and the nets into registers and
+  the engines' pins keep the signal layers.
+- Engine pins after routing. The routed trunk is slower than its placement
+  estimate. The ECO stage measures each engine's offset on the extracted
+  wires and takes buffers off the end of its pin chain, or adds copies of the
+  last one, to bring it nearest zero at SS and FF.
 - Scan enable. The functional SDC holds ``scan_en`` and ``test_mode`` by
   case analysis, and electrical repair passes held nets by, so the moved
   clock gates left the scan enable's nets long (run 11). The ECO repairs
@@ -1126,6 +1145,87 @@ SDC. They follow from the top floorplan.
 One north-band buffer with 10 to 15 um of wire adds about 25 to 30 ps at SS,
 and we take 48 ps for it. That leaves 680 - 490 - 20 = 170 ps inside the
 engine for its port buffer and register.
+
+Pixel window
+~~~~~~~~~~~~
+
+The pixel inputs are the hardest ports of the cluster, because the 442 ps
+budget and the engine's own port register share one period. Sign-off counts
+the budget from the top's mean clock arrival, times the engine by its views,
+and gives a path that starts at a port no credit for the clock path that
+launch and capture share, so the derates act on both latencies whole. With
+these terms:
+
+- L_r, the clock latency of the top's mean register (the budget's
+  reference), and L_p that of an engine's ``clk`` pin;
+- E, the engine's insertion delay, so that L_r = L_p + E when the levels
+  are balanced;
+- S_e and H_e, the setup and hold requirements of the engine's view at a
+  pixel pin (-114.6 and 181.1 ps at SS, about -75 and 117.9 ps at FF);
+- d, the top's path from the die pin to the engine pin,
+
+hold needs L_r(early) + d_min >= L_p(late) + H_e + 8, and setup needs
+L_r(late) + 442 + d_max <= 680 - 20 + L_p(early) - S_e. Summed at one
+corner, the window is 680 - 442 - 28 - (S_e + H_e) less the early-to-late
+spread of both latencies and of d. In run 13 a clock arrival's spread at SS
+was 14 to 15% of its latency, the derates and the early and late slews
+together, so at SS:
+
+  window = 143.6 - 0.145 (2 L_p + E) - (d_max - d_min) ps
+
+Run 13 had L_p = 321 ps and L_r = 522 ps, which leaves 21.4 ps less the
+data spread (16.7 ps was measured on ``pix1_data[46]``).
+
+The window at one corner is not enough, because setup binds at SS and hold
+at FF, and a delay moves the two by different amounts. A hold buffer that
+adds 1 ps at FF adds 1.6 to 2 ps at SS, and a buffer in the engine's clock
+that adds 1 ps at SS adds about 0.6 ps at FF. For each pin, setup at SS plus
+1.8 times hold at FF is therefore fixed by the clock plan, and no buffer can
+raise it. Each picosecond taken off both L_r and L_p adds about 0.27 ps to
+it (0.145 at SS, and 1.8 times about 0.07 at FF). The FF term is an
+estimate, because the trunk is mostly wire and keeps more of its SS delay
+at FF than the cells do.
+
+With the column trees alone (run 16, variants A to C), setup at SS plus
+1.8 times hold at FF still ranged from -17.5 to +12.3 ps over the 1,028
+pixel pins, and the worst pin needed about 65 ps off both latencies. Two
+more changes took that off:
+
+- SLVT cells for the top's trunk, column buffers, trees and gates, which
+  brought the top's mean from about 460 to 397 ps at SS;
+- the engine's own tree in SLVT, with its gates driving their registers
+  directly, which brought E from 212.4 to 162.6 ps at SS and from 128.0 to
+  109.1 ps at FF.
+
+On the extracted top of variant D the sum lies between +7.6 and +36.5 ps
+(median +17.2 ps), and the window at SS alone is at least 44 ps. What is
+left is to centre it. The engines' registers are clocked 6 ps (SS) and
+4 ps (FF) after the top's mean, so that setup at SS takes what hold at FF
+can spare, and the ECO stage repairs hold on the pixel nets.
+
+The worst pin keeps only a few picoseconds, against the 1 to 5 ps by which
+the flow's timer and sign-off disagree, so a register stage stays the
+fallback. Its register must stay within 34 ps of the top's mean, so the
+derates still act on two latencies of about L_r each, but the engine's view
+leaves the path:
+
+- window at SS: 680.3 - 442.2 - 28 - 0.145 x 2 L_r, which is 62.8 ps at
+  L_r = 508 ps, less the register's setup and hold;
+- hold at 0 input delay: about 60 ps at SS and 34 ps at FF of padding on
+  each of the 1,028 inputs, counted against the 7% hold-buffer limit;
+- setup at SS plus 1.8 times hold at FF: about 58 ps less the register's
+  setup and 1.8 times its hold, against -17.5 to +12.3 ps at the engine
+  pins today;
+- the register's path into the engine is timed from register to register,
+  with the common trunk credited, and has about 475 ps of setup slack at SS.
+
+The stage is a two-entry slice whose ready comes from its own register, so
+the die pin keeps valid and ready. It resets with its engine's reset copy.
+The port then takes up to two beats that wait in the slice, where today the
+engine's ready holds them (a new picture's header, a BIST run, ``enable``
+at 0), so the specification, the model and the testbench move with it. Its
+clock and reset reach the band over the engine on M7 alone, about 126 um
+from the leaf, with the band's buffers in the band.
 
 The RD stage and the above-row read are the paths that the test bypass and
 the early taps change. Both end in a register.

@@ -1,0 +1,98 @@
+Run 16: the top's clock rebuilt as column trees
+===============================================
+
+Run 13 left the top's hold on the engines' pixel pins 36.9 ps short at SS
+and 49.8 ps at FF in sign-off, with setup 4.9 ps clear. The top's registers
+hung on one tree below a fifth trunk leaf at the middle of the bar, ten
+buffers and a gate deep, about 520 ps from the port at SS. The engines'
+pins were padded with buffer chains to meet that, so the 5% derates acted
+on about 520 ps at each end of every pixel path, and the balance between
+the levels moved by 20 ps from SS to FF, because the engines' side was
+mostly trunk wire and the top's side mostly cells.
+
+The plan (Clocking and Pixel window) derives what the pixel pins need:
+setup at SS plus 1.8 times hold at FF, per pin, cannot be raised by any
+buffer and must come out positive from the clock plan itself, and each
+picosecond taken off both latencies adds about 0.27 ps to it.
+
+Variants
+--------
+
+Each variant is the committed flow of the top with the change named, run
+through the ECO stage at 8 threads on the same synthesized netlists. The
+figures are the flow's own timer on the extracted wires of the ECO stage
+(``reports/11_eco_timing.rpt``, the partition reports, and a report of
+every pixel pin's setup at SS and hold at SS and FF). The top mean is the
+placement estimate of the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - engine pin chains
+     - top mean, SS / FF (ps)
+     - ECO setup / hold (ps)
+     - pixel window at SS, least (ps)
+     - setup SS + 1.8 hold FF, least / median (ps)
+   * - run 13
+     - one register tree below the bar's middle
+     - 2 to 4 buffers
+     - about 520 / 330
+     - +2.2 / -41.1
+     - 16.7 on the traced pin
+     - not measured
+   * - A
+     - a column tree below each engine's leaf; gates drive their
+       registers directly, sized by count; no bar repeaters
+     - none
+     - 456 / 284
+     - -26.5 / -5.8
+     - 16.1
+     - -17.5 / -3.7
+   * - B
+     - A with the bar repeaters back and leaf clusters of 40 sinks over
+       80 um
+     - 1 x BUFx8
+     - 476 / 293
+     - -22.1 / -12.3
+     - 12.9
+     - -25.5 / -11.1
+   * - C
+     - A with the bar repeaters back
+     - none
+     - 460 / 283
+     - -25.8 / -5.8
+     - 13.7
+     - -17.6 / -7.8
+   * - D
+     - C with SLVT trunk, column, tree and gate cells, and the engine of
+       run 15 (insertion 162.6 ps at SS, from 212.4)
+     - 1 x BUFx4
+     - 397 / 267
+     - -9.9 / +0.6
+     - 44.0
+     - +7.6 / +17.2
+
+In A to C only pixel pins and one long arbiter path
+(``u_arbiter.issue_wdata[213]`` to pair 7's write data, -26.5 ps in A)
+failed. The bar repeaters took the routed leaves from about 296 ps to 258
+to 269 ps at SS, but the column trees came out 20 ps later than the
+engines on the extracted wires, and B's larger leaf clusters made the top's
+tree slower. With the column trees alone the worst pin still needed about
+65 ps off both latencies.
+
+D took it: the SLVT cells cut the top's mean by 63 ps at SS, and the
+engine's SLVT tree cut its insertion by 50 ps, so the pins lost their
+padding's cost too. In D only 130 pixel pins fail, by up to 9.9 ps at SS,
+and hold at FF is at least 0.6 ps. Per engine, setup at SS and hold at FF
+are -7.0 / +4.5, -9.9 / +2.8, -6.3 / +0.6 and -5.5 / +0.6 ps. The
+engines' registers came out 13.1 and 10.7 ps ahead of the top's mean in
+engines 0 and 1 and within 1 ps in engines 2 and 3, at SS.
+
+The balance between the levels now moves by at most 4 ps between SS and
+FF on the extracted wires (engine 2: +0.7 / +5.1 ps), against 20 ps in
+run 13.
+
+Not checked in these variants: sign-off itself, the port skew of the top's
+port registers, and the flat skew. Those come from the final run below.
