@@ -1031,9 +1031,11 @@ Layers, clock and power
   those two buffer trees alone on the extracted wires, with the case
   analysis lifted.
 - Power. Bumps at 50 um pitch per rail (the VDD and VSS grids offset by 25 um)
-  feed M9 and M8 straps as wide as the bump pads. M7 straps reach the engines'
-  M6 straps, which are the engine's power pins. Sign-off takes each bump as
-  the source points under its pad. Inside the engine, rails on M1 and M2 and
+  feed M9 and M8 straps as wide as the bump pads. M7 straps reach the
+  engines' M6 straps, which are the engine's power pins: a pair every
+  10.8 um over the whole die, and a pair every 2.176 um over the engines
+  (see Top grid over the engines). Sign-off takes each bump as the source
+  points under its pad. Inside the engine, rails on M1 and M2 and
   straps on M5 and M6 cover the macros' M4 supply stripes. The M5 pairs over
   a macro meet no rail, so a row end beside a macro column more than 2 um
   from a pair gets a pair of its own, and a pair runs beside the ``clk`` pin
@@ -1391,6 +1393,110 @@ there only, and a full-height pair in the gap between edge pins nearest the
 The row ends beside the macros now read 0.32% at most. The worst points
 are the macro clock taps in the second row by the ``clk`` pin, which leave
 0.04 points of the engine's share.
+
+Top grid over the engines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engines draw about three quarters of the cluster's power (294 of
+390.8 mW in run 13), and the top feeds them through one path: the bump pads
+on M9, the M8 bundles under the pads, M7, and the engines' M6 straps, which
+are their supply pins. With one M7 pair every 10.8 um, about 5% of the
+layer for each net, sign-off read 2.52% on VDD and 2.69% on VSS at the top
+under the filtering load (run 13), against the top's 1.6%.
+
+We size M7 over the engines from the current of one engine and the kit's
+resistances:
+
+- Current. Sign-off's power check on the routed engine gives 73.5 mW at the
+  filtering load (run 14 repeats run 9's figure), so 116.7 mA on each rail
+  at 0.63 V, or 4.86 A/mm2 over the engine's 207.792 x 115.560 um.
+- Metal. The OpenRCX rules of the ASAP7 platform give, at each layer's
+  minimum width, 12.51 ohm/um for M7 (0.032 um), 8.45 ohm/um for M8 and
+  8.89 ohm/um for M9 (0.040 um), so 0.400, 0.338 and 0.356 ohm per square.
+  Sign-off's analysis takes 0.401 ohm per square on all three, which we use
+  below, because it is the larger.
+- Vias. The platform's RC settings give 8.2 ohm a cut for V6 and V7 and
+  6.3 ohm for V8. The arrays that the grid places (28 cuts of V6 where a
+  strap crosses an engine pin, 147 cuts of V7 under each M8 strap) keep
+  the vias under 0.1 mV.
+
+The 1.6% share is 10.1 mV at 0.63 V. With J the engine's current density,
+rho the sheet resistance and f the share of M7 that each net takes over an
+engine, the drops at the worst places of each part are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - span
+     - drop
+     - f = 5% (run 13)
+     - f = 25%
+   * - M8 bundle (9.6 um of metal a net) between two pads
+     - 34 um
+     - J x 50 um x rho L^2 / (8 x 9.6 um)
+     - 1.5 mV
+     - 1.5 mV
+   * - M7 between two bundles of one net
+     - 34 um
+     - J rho L^2 / 8f
+     - 5.6 mV
+     - 1.1 mV
+   * - M7 from the last VDD bundle to an engine's north edge
+     - 17.9 um
+     - J rho L^2 / 2f
+     - 6.2 mV
+     - 1.2 mV
+
+M7 sets the drop, and its part falls as 1/f. At f = 5% the table sums to
+7.8 mV, half of what sign-off read in run 13, because the solver gathers
+each engine's current in a few places (see below). We therefore take the
+densest pattern that keeps the straps and their spacing as they are: pairs
+of the same 0.544 um straps at a pitch of 2.176 um (34 M7 tracks), five
+times as dense, which gives each net 25% of the layer and brings the
+table's sum to 2.8 mV. The straps
+of the whole-die pattern stay, and a denser strap that would lie too close
+to one of them is dropped, so each engine gets 91 to 96 straps a net, 24%
+to 25%. The rows under the engines and the north band keep their feed
+through the whole-die straps.
+
+Over an engine only M7 is free for the top's signals. In the routed top of
+run 13's flow, 128 top nets crossed engines 1 and 2 on M7 (80 and 48), all
+of them between the north band and the band under the engines: the clock
+tree of the north band's registers and the repair buffers of its nets.
+Each needs one track, and the dense pattern leaves 12 of every 34 tracks,
+1,030 to 1,078 over each engine against 2,829 before. Run 14 routed 115
+such nets with no overflow over the engines.
+
+Sign-off's ir check on run 14, with each engine at its own run's power,
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - VDD
+     - VSS
+     - limit
+   * - full-rate filtering
+     - 1.65% (10.4 mV, ``u_engine1``)
+     - 1.37% (8.65 mV, a clock buffer of the top)
+     - 1.6%
+   * - BIST
+     - 1.06% (6.71 mV, ``u_engine1``)
+     - 1.18% (7.40 mV, a clock buffer of the top)
+     - 1.6%
+
+Engines 0 and 3 read 4.3 to 4.9 mV on VDD, within about 2 mV of the
+table's sum, but engine 1 reads 10.4 mV. The solver takes each
+engine's current at the midpoints and ends of its M6 pin shapes, so the
+current must cross from the pad columns to the engine's middle on the M8
+bundles, the only horizontal supply layer above the engines. The drop then
+follows the distance from an engine's middle to the pads of its net:
+engine 1's middle lies 22.9 um from the nearest VDD pads and reads 10.4 mV,
+while its VSS pads lie 2.1 um away and read 3.8 mV. Beyond this point more
+M7 does little, and the remaining 0.34 mV on VDD calls for more M8 across
+the engines (run 14).
 
 Protocol models
 ---------------

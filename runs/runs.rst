@@ -179,6 +179,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 81 tracks after global routing
      - 0 judged (sign-off); 4 (router, M5 spacing)
      - 17,119 top, 51.6% utilization
+   * - 14
+     - 7833dd7
+     - dbf_cluster
+     - ECO on the routed layout, GDS, power and ir
+     - +0.1 (flow ECO, SS)
+     - 0 (flow ECO, SS)
+     - -7.7 (SS), -34.4 (FF), pixel pins (flow ECO)
+     - 167 tracks after global routing, none over the engines
+     - 4 (router, M5 spacing); deck not run
+     - 51.4% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -213,6 +223,8 @@ Records of the runs that decided something:
   sign-off run that went past timing (flow of commit ``b421fc1``).
 - Run 13: the committed flow rebuilt from a clean folder, the top's first
   whole sign-off run and the engine's third (flow of commit ``b979d0e``).
+- Run 14: the top's M7 five times as dense over the engines, IR drop at the
+  top under both loads with each engine at its run's power.
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
