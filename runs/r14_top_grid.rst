@@ -7,13 +7,15 @@ The whole-die pattern stays, and the dense straps are drawn in a second grid
 pass over the engines only. The engine is the layout of run 13, unchanged.
 
 The top was rebuilt from the floorplan at 4 threads, on a copy of the build
-of commit ``2a53823`` (the flow of run 13), which had been made at 8 threads.
-The flow's results repeat exactly only at one thread count, so the stages
-after the grid differ from the build before in placement and tree as well
-as in the grid. Stage times: grid 32 s (the second pass takes 31 s and
-11.7 GB), tree 522 s, global routing 89 s, detailed routing 129 s, ECO 113 s.
-The committed grid script differs from the one that built run 14 only in
-its comment.
+of commit ``2a53823`` (the flow of run 13) that run 14 started from. To
+tell the grid's effect from the thread count's, the unchanged flow was also
+rebuilt at 4 threads from the same floorplan, outside the build's stage
+rules (below, "old grid, 4 threads"). Its placement equals the start
+build's and its tree does not, and its ECO figures equal run 13's. Run 14's
+placement differs from both, so the denser grid moved the placer. Stage
+times of run 14: grid 32 s (the second pass takes 31 s and 11.7 GB), tree
+522 s, global routing 89 s, detailed routing 129 s, ECO 113 s. The committed
+grid script differs from the one that built run 14 only in its comment.
 
 Cause
 -----
@@ -150,32 +152,38 @@ run 14 routed 115 top nets across engines 1 and 2 on M7 (65 and 50), against
    :header-rows: 1
 
    * - figure
-     - build before (8 threads)
-     - run 14 (4 threads)
+     - start build
+     - old grid, 4 threads
+     - run 14
    * - M7 resources after derating
+     - 5,517,814
      - 5,517,814
      - 4,169,767
    * - M7 use after global routing
      - 7.18%
+     - 7.20%
      - 9.49%
    * - overflow after global routing, tracks (edges over the engines)
      - 85 (0)
+     - 81 (0)
      - 167 (0)
    * - overflow after repair
      - 92
+     - 61
      - 158
    * - router violations
      - 4 (M5 spacing at ``ar_wr_data[101]``)
      - 4 (the same)
+     - 4 (the same)
    * - utilization after the ECO
      - 51.6%
+     - 51.7%
      - 51.4%
 
-Every overflowing gcell edge of both runs lies in the SRAM band (128 of run
-14's 154 reported edges), the band under the engines and the south band,
-where the grid did not change. The tightest area lies at the same place in
-the SRAM band, x = 345.4 um, at 121% of what detailed routing can fill
-(122% before).
+Every overflowing gcell edge of the three builds lies in the SRAM band (128
+of run 14's 154 reported edges), the band under the engines and the south
+band, where the grid did not change. The overflow doubled with the moved
+placement, and the router still ends with the same 4 faults.
 
 Timing at the ECO
 -----------------
@@ -186,30 +194,36 @@ The flow's own ECO report (``reports/11_eco_timing.rpt``):
    :header-rows: 1
 
    * - slack (ps)
-     - build before
+     - start build
+     - old grid, 4 threads
      - run 14
    * - setup, SS
      - -23.8
+     - +2.2
      - +0.1
    * - hold, SS
      - -0.7
+     - -23.8
      - -7.7
    * - setup, FF
      - +74.8
+     - +78.8
      - +84.5
    * - hold, FF
      - -18.3
+     - -41.1
      - -34.4
 
-Setup gained and hold lost, on the engines' pixel pins as before (see the
-pending rows). Run 13's own ECO read +2.2, -23.8 and -41.1 ps on the same
-flow, so these figures move by 20 ps and more between builds of one flow,
-and the change at 4 threads is not shown to come from the grid.
+The worst hold ends are the engines' pixel pins, as before (see the pending
+rows). Against the start build, run 14 gains 23.9 ps of setup at SS and
+loses 7.0 ps of hold at SS and 16.1 ps at FF. Against the old grid at the
+same thread count it loses 2.1 ps of setup at SS and gains 16.1 and 6.7 ps
+of hold. The start build's own figures differ from run 13's by more than
+that on the same flow, so the pixel window moves by 20 ps and more with
+the tree alone.
 
 Not done
 --------
 
-- The unchanged grid rebuilt at 4 threads, which would separate the grid's
-  effect on timing from the thread count's.
 - The top's drc and lvs checks on the new GDS, and its whole sign-off run.
 - A run with wider M8 bundles.
