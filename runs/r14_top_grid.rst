@@ -22,12 +22,9 @@ Cause
 
 The engines draw 294 of the cluster's 388 mW at the filtering load, and the
 top feeds them through M7 alone, between the M8 bundles and the engines' M6
-pins. With 5% of M7 for each net, sign-off's ir check on the top of run 13
-read 2.52% on VDD and 2.69% on VSS against the top's 1.6%, worst inside the
-engines::
-
-  fail drop/VDD: 2.52 % (at most 1.6), 15.9 mV at u_engine3
-  fail drop/VSS: 2.69 % (at most 1.6), 16.9 mV at u_engine0
+pins. With 5% of M7 for each net, sign-off's whole run on the top of run 13
+read 2.52% on VDD (15.9 mV at ``u_engine3``) and 2.69% on VSS (16.9 mV at
+``u_engine0``) against the top's 1.6% (run 13's record).
 
 IR drop
 -------
