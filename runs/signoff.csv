@@ -25,16 +25,16 @@ dbf_engine,bench_filter_units,2
 dbf_engine,bench_mb_cycles,25.8
 dbf_engine,bench_window_from_ns,1574.9
 dbf_engine,bench_window_to_ns,2698.1
-dbf_engine,cell_area_um2,11277.8
+dbf_engine,cell_area_um2,10937
 dbf_engine,core_area_um2,24012.4
 dbf_engine,die_area_um2,24012.4
 dbf_engine,excepted_endpoints,0
 dbf_engine,exceptions,10
-dbf_engine,hold_slack_ns,0.000521
+dbf_engine,hold_slack_ns,0.007409
 dbf_engine,mb_cycles_over_budget,-6.2
 dbf_engine,period_ns,0.6803
-dbf_engine,power_mw,73.5271
-dbf_engine,setup_slack_ns,0.003471
+dbf_engine,power_mw,73.2838
+dbf_engine,setup_slack_ns,0.010356
 dbf_engine,synth_cells,58691
 dbf_engine,timed_endpoints,126468
-dbf_engine,wire_length_um,674247
+dbf_engine,wire_length_um,670616
