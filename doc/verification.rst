@@ -133,8 +133,9 @@ every rising-edge flop of a level (``checks/clock_arrivals.tcl``), and
      - the arrival report
    * - ``clk`` skew within an engine
      - 60 ps, latest minus earliest arrival
-     - the engine's arrival report, routed parasitics once they exist,
-       else placement parasitics, and each engine instance in flat timing
+     - the engine's arrival report on its routed parasitics, and each
+       engine instance in flat timing; a level without routed parasitics
+       fails
    * - ``clk`` skew across the cluster
      - 120 ps, over the flops of the top and all four engines
      - flat timing
@@ -154,8 +155,10 @@ every rising-edge flop of a level (``checks/clock_arrivals.tcl``), and
 Skew and hold buffers need the clock tree, so both fail on a layout without
 one. A hold-buffer count of zero proves nothing before the hold repair has
 run. The limits apply to ``clk``. The skew of ``hclk`` and ``tck`` is printed
-only, because the TAP has flops on the falling edge of ``tck``, whose rising
-arrival lies half a period later.
+only. Each clock's flops are measured by the edge that clocks them, so the
+TAP's rising-edge and falling-edge flops of ``tck`` are reported apart
+(``check-physical-engine-unrouted`` shows the skew check failing on a layout
+without routed parasitics).
 
 Flat timing (``checks/flat_timing.tcl``) reads both netlists, links
 ``dbf_cluster`` with its hierarchy, reads the top's parasitics and the engine's
@@ -323,10 +326,14 @@ bench run and the window over which its activity is averaged.
 
 ``make ir-engine-filter``, ``ir-engine-bist``, ``ir-cluster-filter`` and
 ``ir-cluster-bist`` run ``signoff run signoff/LEVEL.toml -D load=LOAD --only
-power,ir`` into ``build/signoff/ir_LEVEL_LOAD``. The cluster's runs count each
-engine copy with the engine's run of the same load (``engine_report``). A
-whole sign-off run takes the filtering load only, so the BIST load rests on
-these targets.
+power,ir`` into ``build/signoff/ir_LEVEL_LOAD``. The cluster's runs are meant
+to count each engine copy with the engine's run of the same load
+(``engine_report``), but on run 14 they counted the engines at 0 mW (94.3 mW
+for the whole top), so the top's BIST figure of run 13 (1.10% and 1.27%)
+left the engines out. Run 14 measured both loads with each engine at its
+own run's power set in a scratch copy of the configuration (1.06% and 1.18%
+under BIST). The targets are not fixed yet. A whole sign-off run takes the
+filtering load only.
 
 Both memories are timed and measured by copies of the kit's Liberty that
 carry no power. ``make macro-views`` writes them into ``build/macro_views``

@@ -189,6 +189,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 167 tracks after global routing, none over the engines
      - 4 (router, M5 spacing); deck not run
      - 51.4% utilization
+   * - 16
+     - 7833dd7
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - +10.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +7.4 (sign-off)
+     - not recorded
+     - 0 (router and sign-off)
+     - 10,937 cells (62% utilization routed, 60.0% placed)
+   * - 16
+     - 7833dd7
+     - dbf_cluster
+     - ECO on the routed layout, GDS, whole sign-off
+     - -7.8 (flow ECO, SS)
+     - -343.3 (flow ECO, SS)
+     - +0.1 (flow ECO, FF)
+     - 138 tracks after global routing and repair
+     - 12 (router, M5 spacing at engine pins)
+     - 15,474 top, 51% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -225,6 +245,10 @@ Records of the runs that decided something:
   whole sign-off run and the engine's third (flow of commit ``b979d0e``).
 - Run 14: the top's M7 five times as dense over the engines, IR drop at the
   top under both loads with each engine at its run's power.
+- Run 16: the top's clock rebuilt as column trees under each engine's trunk
+  leaf, with SLVT clock cells at both levels, the engine's SLVT tree and
+  the grid of run 14, and whole sign-off of both levels (flow of commit
+  ``905c442``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
