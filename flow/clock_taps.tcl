@@ -82,6 +82,25 @@ proc macro_launch_flops {block macro} {
   return $pins
 }
 
+# Where a macro's tap stands: beside the driver of its tree net, moved by
+# up to macro_tap_spread microns towards the macro. In the engine, nine taps
+# and the root buffer stood in one spot and drew 1.02% of static drop there
+# (run 15), so each tap leaves along its own way to its macro.
+proc tap_location {net x y} {
+  set location [driver_location $net]
+  if {$location eq "" || ![info exists ::macro_tap_spread]} {
+    return $location
+  }
+  lassign $location driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set reach [expr {min($distance, $::macro_tap_spread * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$distance == 0} {
+    return $location
+  }
+  return [list [expr {round($driver_x + ($x - $driver_x) * $reach / $distance)}] \
+    [expr {round($driver_y + ($y - $driver_y) * $reach / $distance)}]]
+}
+
 # Centre of an instance pin, in database units.
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
@@ -172,7 +191,7 @@ proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
     # Trial of each net
     set tried {}
     foreach net $candidates {
-      set location [driver_location $net]
+      set location [tap_location $net $pin_x $pin_y]
       if {$location eq ""} continue
       $tap setLocation {*}$location
       $input connect $net
@@ -188,9 +207,9 @@ proc attach_macro_clocks {block detached lead buffer_master tap_masters} {
     # Tap size on the best nets
     set nets [lmap entry [lrange [lsort -real -index 0 $tried] 0 1] {lindex $entry 1}]
     lassign [best_tap $tap $nets [concat $buffer_master $tap_masters] \
-      [list macro_lead $macro_pin $means] $lead 1] miss net tap_master got
+      [list macro_lead $macro_pin $means] $lead [list $pin_x $pin_y]] miss net tap_master got
     puts [format "macro %s: lead %.1f ps (SS), %.1f ps (FF) with a %s tap on net %s" $name {*}$got $tap_master [$net getName]]
-    $tap setLocation {*}[driver_location $net]
+    $tap setLocation {*}[tap_location $net $pin_x $pin_y]
     $tap swapMaster [$db findMaster $tap_master]
     $input connect $net
   }
@@ -347,15 +366,16 @@ proc placed_group_lead {pins means} {
 }
 
 # Every net and master for a tap cell, measured by a command that gives the
-# leads; returns the miss, net, master and leads of the best. With move, the
-# cell stands beside each net's driver in turn.
+# leads; returns the miss, net, master and leads of the best. Where move is
+# the location of the tap's load, the cell stands by each net's driver in
+# turn.
 proc best_tap {cell nets masters measure aim move {limit ""}} {
   set db [ord::get_db]
   set input [$cell findITerm A]
   set best ""
   foreach net $nets {
-    if {$move} {
-      $cell setLocation {*}[driver_location $net]
+    if {[llength $move] == 2} {
+      $cell setLocation {*}[tap_location $net {*}$move]
     }
     $input connect $net
     foreach master $masters {

@@ -87,6 +87,7 @@ set clock_tap_lead  25.0          ;# macro clock pins ahead of their registers, 
 # BUFx4 took 158 ps to drive at SS, so the far macros could not lead the
 # faster tree below.
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_tap_spread 8.0          ;# taps move this far from their tree net's driver towards the macro, um
 # The top macro of each column lies about 200 um of wire from the clock
 # port, which a BUFx4 tap leaves late even from the root net.
 set macro_tap_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
