@@ -31,8 +31,45 @@ write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $level_dir/${desi
 # closed. Closing each layer whole also covered the pins, because the grid's
 # M5 straps end 23 nm past the south edge and the blockage took their
 # extent, so the top's router shorted to it at every south pin.
+set edge_detail 1.0
+
+# The edge band of the layer above the north and south pin rows is closed
+# too. The top's router ran M6 inside that band to one south pin
+# (ar_wr_data[101]) and dropped a via on it, whose M5 stood 24 nm from the
+# closed M5 beside the pin, a spacing fault in every engine (run 13). The
+# top then enters these pins in M5 from outside the engine. Closing M4 as
+# well, and the layers beside the west and east pins, was tried first, and
+# the top's router then met new spacing faults at the engine edges (run 15).
 if {$::env(VIEW_CORNER) eq "ss"} {
-  write_abstract_lef -edge_detail 1.0 $level_dir/$design.lef
+  set tech [$block getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set depth [expr {round($edge_detail * $dbu)}]
+  set spans {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {[$box yMin] == [$die yMin]} {
+          dict lappend spans [list [$die yMin] [expr {[$die yMin] + $depth}] $level] [$box xMin] [$box xMax]
+        } elseif {[$box yMax] == [$die yMax]} {
+          dict lappend spans [list [expr {[$die yMax] - $depth}] [$die yMax] $level] [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  dict for {key values} $spans {
+    lassign $key low_y high_y level
+    set layer [$tech findRoutingLayer [expr {$level + 1}]]
+    if {$layer eq "NULL"} continue
+    set low_x [expr {max([tcl::mathfunc::min {*}$values] - $depth, [$die xMin])}]
+    set high_x [expr {min([tcl::mathfunc::max {*}$values] + $depth, [$die xMax])}]
+    odb::dbObstruction_create $block $layer $low_x $low_y $high_x $high_y
+    puts [format "closed %s over the pins from %.3f to %.3f um, %.3f to %.3f um" [$layer getName] \
+      [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] [expr {$low_y / double($dbu)}] [expr {$high_y / double($dbu)}]]
+  }
+  write_abstract_lef -edge_detail $edge_detail $level_dir/$design.lef
 }
 
 # CLOCK INSERTION
