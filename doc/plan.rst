@@ -943,6 +943,14 @@ Engine
 - Width. 24,010 / 115.56 = 207.77 um, rounded up to four sites, so the
   engine is 207.792 x 115.560 um at 58.0%.
 
+The specification's 58% is this sizing figure, and it is measured where the
+outline was sized: on the placed engine before the clock tree, as standard
+cells after the scan swap, taps and macros over the core area. Placement
+adds port buffers, tie cells and timing buffers, so the placed engine is
+held from 57% to 61%, and it reads 60.0% (run 15). The clock tree, timing
+repair and hold buffers come after that point, and the routed engine reads
+61.6% (run 15; 63.0% in run 9). The outline does not grow for them.
+
 Two macro columns stand near the west edge and two near the east edge. West
 macros are flipped (MY) so that all pin edges face the centre. A bank is the
 two macros stacked in one column. A 12 um channel between the outer and inner
@@ -956,6 +964,90 @@ east edges. The north edge holds the 258 ``pix_`` pins. The south edge holds
 the ``wb_``, ``ar_``, ``bist_``, ``cfg_`` and ``sts_`` pins, 647 in all, with
 ``clk``, ``rst``, ``scan_en`` and ``test_mode`` at its centre. ``scan_in`` is
 on the west edge and ``scan_out`` on the east.
+
+Engine clock
+~~~~~~~~~~~~
+
+``clk`` enters at the south centre and drives one tree of SLVT buffers
+(BUFx4 to BUFx16f). Synthesis gives every clock gate an ICGx1, which needed
+a buffer of its own to drive its six or seven registers, so the gated
+branches set the depth of the whole tree. Before the tree is built every
+gate becomes an ``ICGx2_ASAP7_75t_SL``, which drives its registers itself.
+SLVT delay also varies less between corners than LVT, and the 5% derates act
+on the whole latency at both levels, so a short tree buys window on every
+path that counts from the mean clock arrival (the pixel inputs inside the
+engine, and the engine pins at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13 (LVT tree, ICGx1)
+     - run 15, before the taps were spread
+   * - insertion delay, ``clk`` pin to mean register, SS / FF (engine views)
+     - 212.4 / 128.0 ps
+     - 162.6 / 109.1 ps
+   * - mean arrival with the port's driver, SS / FF (sign-off)
+     - 256.3 ps at SS
+     - 180.8 / 116.8 ps
+   * - cells from the pin to a register
+     - 6 to 7
+     - 5 to 6
+   * - tree buffers
+     - 2,113
+     - 430
+   * - skew (sign-off)
+     - 51.3 ps
+     - 43.4 ps
+
+The register files' clock pins come off the tree before it is built and hang
+on it again afterwards, aimed 25 ps ahead of the mean of their launch
+registers (18.0 to 34.3 ps at SS and 12.3 to 22.9 ps at FF in run 15). A
+tap buffer sits beside the driver of a tree net and a BUFx12f beside the
+macro. The two clock pins load that buffer with 50 fF, which a
+BUFx4 drove in 158 ps at SS, and the far macros then lagged the shorter tree
+by up to 18 ps. Each tap stands 8 um from its tree net's driver, towards its
+macro. Nine taps beside the root buffer drew 1.02% of static drop on VSS
+there, against the engine's 0.8%.
+
+The registers that capture the pixel inputs are clocked early in groups of
+16 along the north edge. Each group gets a buffer beside it, tapped up to
+three levels above its leaf and sized for a lead of 24 ps at SS and 15 ps
+at FF over the mean of all registers on placement estimates, and of 26 and
+15 ps on the extracted wires at the ECO. No register of a group may lead
+the mean by more than 28 ps at either corner, against the 34 ps (5% of the
+period) that sign-off allows at a port register, because sign-off read the
+earliest register about 1 ps further out than the flow's timer. The leads
+at the end of run 15 are given below. The top's pixel hold depends on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - group means (flow, ECO)
+     - earliest register (flow, ECO)
+     - port skew (sign-off)
+   * - SS
+     - 19.4 to 26.0 ps
+     - 26.6 ps
+     - 25.3 ps
+   * - TT
+     - not measured
+     - not measured
+     - 18.6 ps
+   * - FF
+     - 9.0 to 15.5 ps
+     - 16.0 ps
+     - 16.0 ps
+
+These are the figures before the macro clock taps were spread. After it the
+flow read group means of 21.2 to 27.4 ps at SS and 9.7 to 16.9 ps at FF,
+with the earliest register 27.4 ps ahead at SS, and sign-off has not read
+that layout.
+
+A leaf whose registers all move to port taps is left with no load. Such
+buffers are removed with their nets after the taps and after each repair,
+at the tree and at the ECO, so the routed engine has none.
 
 Cluster
 ~~~~~~~

@@ -179,6 +179,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 81 tracks after global routing
      - 0 judged (sign-off); 4 (router, M5 spacing)
      - 17,119 top, 51.6% utilization
+   * - 15
+     - 7833dd7
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - +10.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +7.4 (sign-off, FF)
+     - 144 gcell edges over the adjusted capacity, all routed clean
+     - 0
+     - 14,788 (flow), 61.6% utilization
 
 RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
@@ -213,6 +223,10 @@ Records of the runs that decided something:
   sign-off run that went past timing (flow of commit ``b421fc1``).
 - Run 13: the committed flow rebuilt from a clean folder, the top's first
   whole sign-off run and the engine's third (flow of commit ``b979d0e``).
+- Run 15: the engine's SLVT clock tree with stronger clock gates, the
+  pixel register leads held within 28 ps of the mean, empty clock leaves
+  removed, the macro clock taps spread and the pin edges of its abstract
+  (flow of commits ``7225000`` to ``ddfa168``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
