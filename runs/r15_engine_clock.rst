@@ -213,9 +213,10 @@ macros, grid, routing, power, drc, lvs, corners, parasitics, slack,
 electrical, sdc, constrained, exceptions and gatesim passed. Clocks passed
 all 20 of its own items and failed only on the pending row
 ``dbf_engine:clocks``, which the run had read before the row was removed.
-The ir check failed as above. The mutants check had not finished when this
-record was written, so the run's verdict and its ``runs/signoff.csv`` row are
-not given here.
+The ir check failed as above. During the mutants check the kernel killed
+the run when the machine ran out of memory (the top's clock tree stage of
+this run was started beside it and was killed as well), so the run gave no
+verdict, no mutants result and no ``runs/signoff.csv`` row.
 
 Pending rows
 ------------
@@ -231,6 +232,6 @@ Not run
 
 - The top's flow on the engine's new views, so its pixel hold, its clock
   balance to the new insertion delay and the pin-edge fix are unmeasured.
-- Sign-off's slack and clocks checks, and a whole run, on the layout with
-  the taps spread.
+- Sign-off's slack and clocks checks, and a whole run to its verdict, on
+  the layout with the taps spread; the mutants check on either layout.
 - A build of these stages at 8 threads, which CI uses.
