@@ -189,14 +189,24 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 167 tracks after global routing, none over the engines
      - 4 (router, M5 spacing); deck not run
      - 51.4% utilization
+   * - 15
+     - 7833dd7
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - +10.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +7.4 (sign-off, FF)
+     - 144 gcell edges over the adjusted capacity, all routed clean
+     - 0
+     - 14,788 (flow), 61.6% utilization
    * - 16
      - 7833dd7
      - dbf_engine
      - ECO on the routed layout, GDS, whole sign-off
      - +10.4 (sign-off, SS)
      - 0 (sign-off, SS)
-     - +7.4 (sign-off)
-     - not recorded
+     - +7.4 (sign-off, FF)
+     - as run 15 (the same engine)
      - 0 (router and sign-off)
      - 10,937 cells (62% utilization routed, 60.0% placed)
    * - 16
@@ -245,9 +255,14 @@ Records of the runs that decided something:
   whole sign-off run and the engine's third (flow of commit ``b979d0e``).
 - Run 14: the top's M7 five times as dense over the engines, IR drop at the
   top under both loads with each engine at its run's power.
+- Run 15: the engine's SLVT clock tree with stronger clock gates, the
+  pixel register leads held within 28 ps of the mean, empty clock leaves
+  removed, the macro clock taps spread and the pin edges of its abstract
+  (flow of commits ``7225000`` to ``ddfa168``).
 - Run 16: the top's clock rebuilt as column trees under each engine's trunk
-  leaf, with SLVT clock cells at both levels, the engine's SLVT tree and
-  the grid of run 14, and whole sign-off of both levels (flow of commit
+  leaf, with SLVT clock cells at both levels, the engine of commit
+  ``7225000`` (before run 15's tap spread and abstract edges) and the grid
+  of run 14, and whole sign-off of both levels (flow of commit
   ``905c442``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
