@@ -204,20 +204,29 @@ proc pin_centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Keep each clock's flops together, in the order given.
+# Keep each clock's flops together, in the order given. A synchronizer's
+# first stage goes to the front of its clock's group, because at the back
+# it would drive the lockup latch to the next clock, and its output may
+# reach no flop but its second stage across the clock boundary.
 proc group_by_clock {items clock_order} {
+  set groups {}
+  foreach item $items {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set clocks [concat $clock_order [lsearch -all -inline -not -regexp [dict keys $groups] "^([join $clock_order |])\$"]]
   set ordered {}
-  foreach clock $clock_order {
-    foreach item $items {
-      if {[lindex $item 3] eq $clock} {
-        lappend ordered $item
+  foreach clock $clocks {
+    if {![dict exists $groups $clock]} continue
+    set first {}
+    set rest {}
+    foreach item [dict get $groups $clock] {
+      if {[string match *sync_stage1* [[lindex $item 0] getName]]} {
+        lappend first $item
+      } else {
+        lappend rest $item
       }
     }
-  }
-  foreach item $items {
-    if {[lsearch -exact $clock_order [lindex $item 3]] < 0} {
-      lappend ordered $item
-    }
+    lappend ordered {*}$first {*}$rest
   }
   return $ordered
 }
