@@ -69,7 +69,8 @@ if {$::env(VIEW_CORNER) eq "ss"} {
     puts [format "closed %s over the pins from %.3f to %.3f um, %.3f to %.3f um" [$layer getName] \
       [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] [expr {$low_y / double($dbu)}] [expr {$high_y / double($dbu)}]]
   }
-  write_abstract_lef -edge_detail $edge_detail $level_dir/$design.lef
+  source $::env(ABSTRACT_HOOK)
+  write_edge_abstract $level_dir/$design.lef $edge_detail
 }
 
 # CLOCK INSERTION

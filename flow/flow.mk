@@ -112,13 +112,13 @@ $(BUILD)/dbf_engine/abstract.sdc: $(CONSTRAINTS)/dbf_engine_func.sdc
 
 $(BUILD)/dbf_engine/abstract.sum: $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb $(BUILD)/dbf_engine/abstract.sdc FORCE
 	@md5sum $(BUILD)/dbf_engine/$(ABSTRACT_STAGE).def $(if $(filter 10_final 11_eco,$(ABSTRACT_STAGE)),$(BUILD)/dbf_engine/$(ABSTRACT_STAGE).spef) \
-	  $(BUILD)/dbf_engine/abstract.sdc $(FLOW_DIR)/abstract.tcl $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
+	  $(BUILD)/dbf_engine/abstract.sdc $(FLOW_DIR)/abstract.tcl $(ABSTRACT_HOOK) $(call LEVEL_SCRIPTS,dbf_engine) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/dbf_engine/dbf_engine_%.lib: $(BUILD)/dbf_engine/abstract.sum
 	env LEVEL=dbf_engine LEVEL_DIR=$(BUILD)/dbf_engine FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=$(BUILD)/dbf_engine/abstract.sdc STAGE_INPUT=$(BUILD)/dbf_engine/$(ABSTRACT_STAGE).odb \
-	  VIEW_CORNER=$* \
+	  VIEW_CORNER=$* ABSTRACT_HOOK=$(ABSTRACT_HOOK) \
 	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/dbf_engine/logs/abstract_$*.log $(FLOW_DIR)/abstract.tcl > /dev/null
 	@test -s $@
 
