@@ -104,10 +104,10 @@ if {[info exists port_clock_ports]} {
     $level_dir/reports/port_clocks_eco.rpt
 }
 
-# SCAN ENABLE AND TEST MODE NETS
-# The functional SDC holds these ports by case analysis, and electrical
-# repair passes held nets by; on the tree stage's estimates their nets also
-# met their limits. Once extracted, the scan enable reached 1.06 ns of slew
+# NETS OF HELD PORTS
+# The functional SDC holds the scan enable, test mode and TAP reset by case
+# analysis, and electrical repair passes held nets by; on the tree stage's
+# estimates their nets also met their limits. Once extracted, the scan enable reached 1.06 ns of slew
 # at clock gates that had moved to their registers (run 11). Their trees are
 # repaired here alone: the case analysis is lifted, every other net is kept
 # from the repair, and the SDC is read again after it.
@@ -120,7 +120,7 @@ if {[info exists electrical_free_ports]} {
     lappend held $net
   }
   unset_case_analysis [get_ports $electrical_free_ports]
-  puts "eco: [dict size $free_nets] scan enable and test mode nets repaired alone"
+  puts "eco: [dict size $free_nets] nets of [join $electrical_free_ports {, }] repaired alone"
   repair_design
   foreach net $held {
     $net setDoNotTouch 0

@@ -127,11 +127,13 @@ set clock_max_skew  40
 # and was left out.
 set clock_gate_clone_pitch 50
 set clock_gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 64 ICGx4_ASAP7_75t_SL}   ;# most registers, master
-# The scan enable and test mode reach every clock gate and scan flop. Moved
-# gates left 631 scan enable pins over the slew limit in run 11, since
-# electrical repair passes nets held by case analysis; the ECO repairs these
-# nets alone with the case analysis lifted.
-set electrical_free_ports {scan_en test_mode}
+# The scan enable and test mode reach every clock gate and scan flop, and
+# trst_n every TAP register. Moved gates left 631 scan enable pins over the
+# slew limit in run 11, and trst_n reached 0.98 ns of slew and missed
+# recovery by 40.7 ps in bist and jtag mode in run 16, since electrical
+# repair passes nets held by case analysis; the ECO repairs these nets alone
+# with the case analysis lifted.
+set electrical_free_ports {scan_en test_mode trst_n}
 set clock_ndr       root_only
 set repair_hold_margin 5
 set repair_kept_ports {pix*_data[*] pix*_valid}   ;# see the clock tree stage
