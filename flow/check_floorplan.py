@@ -267,9 +267,9 @@ def check_pin_sides(report, design, groups, die):
                      "%d pins, %d elsewhere %s" % (len(found), len(wrong), wrong[:3]))
 
 
-def check_engine(report, settings, design, classes, floorplan_report):
+def check_engine(report, settings, design, classes, floorplan_report, placed_design):
     die = design["die"]
-    value, core = utilization(design, classes)
+    value, core = utilization(placed_design, classes)
     report.check("utilization target setting", abs(setting(settings, "target_utilization", float) - UTILIZATION) < 1e-9,
                  "target_utilization %s" % settings.get("target_utilization"))
     planned = re.search(r"utilization\s+([\d.]+)", floorplan_report)
@@ -281,6 +281,9 @@ def check_engine(report, settings, design, classes, floorplan_report):
     report.check("placed utilization", UTILIZATION - UTILIZATION_BELOW <= value <= UTILIZATION + UTILIZATION_ABOVE,
                  "%.2f%% placed, allowed %.0f%% to %.0f%%" % (100 * value, 100 * (UTILIZATION - UTILIZATION_BELOW),
                                                             100 * (UTILIZATION + UTILIZATION_ABOVE)))
+    if placed_design is not design:
+        print("NOTE utilization of the layout checked: %.2f%%; the target is held on the placed engine before the"
+              " clock tree" % (100 * utilization(design, classes)[0]))
 
     master = setting(settings, "macro_master")
     pattern = setting(settings, "bank_pattern")
@@ -546,7 +549,11 @@ def main():
         check_common(report, arguments.level, settings, design, classes)
         if arguments.level == "dbf_engine":
             floorplan_report = open(os.path.join(level_dir, "reports", "floorplan.rpt")).read()
-            check_engine(report, settings, design, classes, floorplan_report)
+            placed_path = os.path.join(level_dir, "6_detail_place.def")
+            placed_design = design
+            if arguments.def_file and os.path.abspath(arguments.def_file) != os.path.abspath(placed_path):
+                placed_design = read_def(placed_path, sizes)
+            check_engine(report, settings, design, classes, floorplan_report, placed_design)
         else:
             check_cluster(report, settings, design, classes)
         check_chains(report, arguments.level, settings, design, chains, engine_chains)
