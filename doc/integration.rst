@@ -7,6 +7,9 @@ placements of the hardened ``dbf_engine`` and the top logic and SRAMs of the
 spine. Ports, registers and formats are specified in *Dillon-DBF interface*, and
 the design in *Dillon-DBF design plan*.
 
+The design is not signed off. Every figure below names the run that gave it,
+and the items still open are listed at the end.
+
 Hand-off views
 --------------
 
@@ -129,100 +132,656 @@ use twice, once from the kit and once from the engine's GDS, as identical
 shapes in one cell. The read-back does not compare shapes, so it does not
 catch this.
 
-Placement on the chip
----------------------
 
-- The outline is a 3:1 rectangle. Run 1 placed it at 967.680 x 322.380 um
-  with four filter units. It is recomputed from the two-unit netlist in
-  run 2 and fixed at RTL freeze.
-- The pixel ports ``pix<e>_`` are on the north edge, each group over its
-  engine.
-- The writeback ports ``wb<e>_`` are on the south edge, each group under its
-  engine, with ``clk`` and ``rst_n`` at the south centre.
-- The AHB-Lite, TAP and scan ports are on the west edge. The east edge has no
-  signal pin.
-- Signal pins are on M5 on the north and south edges and on M4 on the west
-  edge. The cluster routes signals on M1 to M7, and the chip may route over it
-  only on M8 and M9, which carry power.
-- Power enters from bumps at 50 um pitch per rail, the VDD and VSS grids
-  offset by 25 um, on the cluster's M9 and M8 straps, which are as wide as the
-  bump pads. The chip's bumps must land on those straps. The cluster's IR
-  budget is counted from the bumps, so the package and bump drop is the
-  chip's.
-- The reconstruction stage that drives the pixel ports sits across the core
-  and keeps 65% of the period outside, so it should be placed against the
-  north edge. The writeback consumer keeps 45% and should be placed against
-  the south edge.
+Outline and layers
+------------------
 
-Clocks and resets
------------------
+The cluster is a rectangle of 889.920 x 296.460 um (3.00:1), which is
+263,826 um2, exactly the specification's limit on die area. The outline is
+derived in *Dillon-DBF design plan*, Floorplan, and is fixed since RTL
+freeze. Coordinates below are in um from the lower left corner in R0.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - the chip provides
+   * - region
+     - position (um)
+   * - engines, 207.792 x 115.560 each
+     - x = 13.824, 231.552, 449.280 and 667.008, y = 172.800, with 9.936 um
+       channels between them
+   * - north band, pixel port buffers
+     - y = 288.360 to 296.460
+   * - SRAM band, 16 SRAMs in eight pairs
+     - y = 58.560 to 142.560
+   * - writeback stages, BIST, AHB-Lite, TAP and scan logic
+     - y = 0 to 58.560
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+   * - M1 to M6
+     - inside each engine, signals and the engine's grid
+   * - M1 to M7
+     - the top's cells, rails and signals (routing on M2 to M7); clock nets
+       above the last buffer of a tree route on M6 and M7
+   * - M7
+     - the only layer on which the top's signals cross an engine, between
+       power pairs every 2.176 um
+   * - M8, M9
+     - power only, in bundles under the bumps
+
+The chip must not route signals over the cluster. Every layer up to M7
+carries the cluster's own wiring, and M8 and M9 are power only, as the
+specification requires.
+
+Pins
+----
+
+Signal pins stand on three edges. The east edge has none. The counts below
+are read from the pin section of the routed DEF of run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M5
+     - 1,032
+     - ``pix<e>_valid``, ``pix<e>_ready`` and ``pix<e>_data[255:0]``, 258
+       for each engine, over that engine
+   * - south
+     - M5
+     - 1,138
+     - ``wb<e>_valid``, ``wb<e>_ready``, ``wb<e>_data[255:0]`` and
+       ``wb<e>_pos[25:0]``, 284 for each engine, under that engine, and
+       ``clk`` and ``rst_n`` at the centre
+   * - west
+     - M4
+     - 114
+     - AHB-Lite (91), TAP (5), ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - east
+     -
+     - 0
+     -
+
+Each pin is a 24 x 84 nm shape at the die edge (84 x 24 nm on the west
+edge). The pins of run 16 lie as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - span (um)
+   * - ``pix0_``, ``pix1_``, ``pix2_``, ``pix3_``
+     - north
+     - x = 44.076 to 167.052, 261.420 to 384.780, 479.148 to 602.508 and
+       696.684 to 820.236
+   * - ``wb0_``, ``wb1_``, ``wb2_``, ``wb3_``
+     - south
+     - x = 68.844 to 179.724, 286.092 to 397.356, 504.492 to 615.084 and
+       722.316 to 833.004
+   * - ``clk``, ``rst_n``
+     - south
+     - x = 441.996 and 447.948
+   * - ``scan_out[7:0]``
+     - west
+     - y = 19.308 to 19.980
+   * - ``scan_in[7:0]``
+     - west
+     - y = 152.844 to 153.516
+   * - ``test_mode``, ``tdi``, ``tdo``, ``tms``, ``tck``, ``trst_n``
+     - west
+     - y = 155.916 to 162.156
+   * - 81 AHB-Lite pins and ``scan_en``
+     - west
+     - y = 168.204 to 184.140
+   * - ``haddr[1:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``htrans[0]``
+     - west
+     - y = 0.780 to 1.644
+
+The floorplan fixes a region for each group, and the pin placer chooses the
+positions inside it in every run, so a later layout can move a pin within
+its region but not out of it:
+
+- ``pix<e>_`` over engine e, and ``wb<e>_`` under it
+- ``clk`` and ``rst_n`` within 3 um of the die's middle (x = 444.960)
+- ``scan_in`` within 20 um under the engines' lower edge, and ``scan_out``
+  within 20 um of the south-west corner
+- the other west pins anywhere on the west edge, which is why ten AHB-Lite
+  address-phase pins of run 16 sit at the south-west corner
+
+North and south pins keep 0.2 um clear of the M5 strap pairs. No LEF of the
+cluster is written (see Hand-off views), so the chip takes the pins from the
+final layout's DEF or GDS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, capture, bist, jtag
+     - shift
+     - relation
    * - ``clk``
-     - 680.3 ps (1.47 GHz) in func, capture, bist and jtag, 10 ns in shift
+     - 680.3 ps (1.47 GHz)
+     - 10 ns
+     -
    * - ``hclk``
-     - 2.0 ns, 10 ns in shift, asynchronous to ``clk``
+     - 2.0 ns
+     - 10 ns
+     - asynchronous to ``clk``, except in shift, where the tester drives both
+       alike
    * - ``tck``
-     - 20 ns, asynchronous to both
-   * - ``rst_n``
-     - asynchronous assertion and release, held low for at least eight
-       ``clk`` edges with ``clk`` running
-   * - ``hresetn``
-     - asserted at any time, released synchronously to ``hclk``, held low
-       for at least two ``hclk`` rising edges
-   * - ``trst_n``
-     - asynchronous, low in scan test so that no pattern starts a BIST run
-   * - ``test_mode``
-     - static, 1 in shift and capture
-   * - ``scan_en``
-     - 1 in shift, 0 in capture, timed on ``clk``
+     - 20 ns
+     - 20 ns
+     - asynchronous to both
 
-The hold times above come from the synchronizers. ``rst_n`` reaches every
-engine flop through at most four register stages. ``hresetn`` is sampled by
-two flops and acts only once both hold 0, while its release acts after one.
+The constraints carry 20 ps of setup and 8 ps of hold uncertainty on every
+clock, which must cover the chip's jitter at the pins.
 
-Every ``pix<e>_ready`` is low while the ``clk`` domain is in reset. After
-``rst_n`` rises, ``pix<e>_ready`` rises about three cycles after the
-engine's own reset falls, within eight ``clk`` edges of the rise of
-``rst_n``, and a header presented then is accepted.
+``clk`` enters at the south centre. A trunk of SLVT buffers takes it up to a
+bar 10.8 um under the engines and ends in one leaf under each engine's
+``clk`` pin. Each leaf drives its engine's pin and a column tree for the
+top's registers nearest to it (*Dillon-DBF design plan*, Layers, clock and
+power). ``hclk`` and ``tck`` enter on the west edge and have trees of their
+own.
 
-Scan and TAP
+At the clock tree stage of run 16, on placement parasitics, the flow
+balanced the engines against the top as below (ps from the ``clk`` port).
+Each engine's insertion delay comes from its abstract, so these figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - engines' ``clk`` pins
+     - engine insertion
+     - engines' registers, mean
+     - top's registers, mean
+   * - SS
+     - 227.9 to 230.9
+     - 162.6
+     - 390.5 to 393.5
+     - 381.9
+   * - TT
+     - not measured
+     - 127.2
+     - not measured
+     - not measured
+   * - FF
+     - 151.7 to 154.4
+     - 109.1
+     - 260.8 to 263.5
+     - 257.1
+
+On the extracted wires of the ECO stage of run 16, the engines' registers
+lie 0.9 to 4.5 ps after the top's mean at SS, and between 2.2 ps before
+and 1.0 ps after it at FF. The plan aims at 6 ps after at SS and 4 ps after
+at FF.
+
+``make check-physical`` on run 16 read the arrivals at every register of the
+flat cluster, with each engine's own netlist and parasitics. The chip sees
+the ``clk`` rows as the cluster's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - earliest (ps)
+     - latest (ps)
+     - skew (ps)
+     - limit (ps)
+   * - ``clk``
+     - SS
+     - 74,346
+     - 411.1
+     - 501.6
+     - 90.4
+     - 120
+   * - ``clk``
+     - FF
+     - 74,346
+     - 285.4
+     - 344.2
+     - 58.7
+     - 120
+   * - ``clk`` in each engine
+     - SS
+     - 14,404
+     - 430.9 to 434.7
+     - 477.8 to 481.5
+     - 46.9
+     - 60
+   * - ``clk`` in each engine
+     - FF
+     - 14,404
+     - 297.2 to 300.5
+     - 331.8 to 335.1
+     - 34.6
+     - 60
+   * - ``hclk``
+     - SS
+     - 83
+     - 48.3
+     - 121.9
+     - 73.6
+     -
+   * - ``hclk``
+     - FF
+     - 83
+     - 30.2
+     - 75.8
+     - 45.6
+     -
+   * - ``tck``, rising edge
+     - SS
+     - 138
+     - 263.2
+     - 503.6
+     - 240.4
+     -
+   * - ``tck``, rising edge
+     - FF
+     - 138
+     - 177.0
+     - 352.3
+     - 175.3
+     -
+
+The earliest and latest ``clk`` registers are both the top's
+(``u_clk_regs`` and the SRAM pair stage of pair 6). The skew limits apply to
+``clk`` alone.
+
+Sign-off has not yet judged the clocks of run 16. Its clocks check wants
+every port register within 34.0 ps (5% of the period) of the mean arrival
+at every corner. On run 13 it read up to 69.0 ps at SS, and its latency and
+skew figures for run 16 are not measured.
+
+Port budgets
 ------------
 
-The cluster has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Each
-holds a head segment, chain k of the four engines and a tail segment, with a
-lockup latch at every partition crossing. Chains are balanced within 2%.
-Every scan flop shifts out of QN, so each flop inverts the data, and the
-definition file lists the cells of each chain in shift order for the pattern
-tools. The TAP is not on any chain.
+Every port delay counts from the mean clock arrival at the cluster's
+registers of its clock, through the sign-off command's helper. The chip
+therefore sees each budget from the clock edge as it reaches that mean
+register, which is the insertion delay above after the ``clk`` pin, and
+must balance its own launch and capture clocks to it. The budget is the
+outside share: the chip's launch register and wire up to an input pin, or
+its wire and capture register from an output pin. Every port has a least
+outside delay of 0 for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - func, capture, bist, jtag
+     - shift
+   * - ``pix<e>_valid``, ``pix<e>_data``
+     - in
+     - ``clk``
+     - 442.2 ps (65%)
+     - 6.5 ns
+   * - ``pix<e>_ready``
+     - out
+     - ``clk``
+     - 442.2 ps (65%)
+     - 6.5 ns
+   * - ``wb<e>_ready``
+     - in
+     - ``clk``
+     - 306.1 ps (45%)
+     - 4.5 ns
+   * - ``wb<e>_valid``, ``wb<e>_data``, ``wb<e>_pos``
+     - out
+     - ``clk``
+     - 306.1 ps (45%)
+     - 4.5 ns
+   * - AHB-Lite inputs, ``hresetn`` among them
+     - in
+     - ``hclk``
+     - 800 ps (40% of 2 ns)
+     - 4.0 ns
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - ``hclk``
+     - 800 ps
+     - 4.0 ns
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - 8.0 ns (40%)
+     - 8.0 ns
+   * - ``tdo``
+     - out
+     - ``tck``, from the rising edge
+     - 8.0 ns
+     - 8.0 ns
+   * - ``scan_in``
+     - in
+     - ``hclk``
+     - 800 ps
+     - 4.0 ns
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 272.1 ps (40%)
+     - 4.0 ns
+   * - ``test_mode``, ``scan_en``
+     - in
+     - ``clk``
+     - 272.1 ps (40%)
+     - 4.0 ns
+   * - ``rst_n``
+     - in
+     -
+     - 680.3 ps to the synchronizer, no hold check
+     - the same
+   * - ``trst_n``
+     - in
+     -
+     - 2.0 ns to the TAP flops, no hold check
+     - the same
+
+The specification's limits give the first column's budgets for every mode.
+In shift the constraints take the same shares of the 10 ns periods.
+
+- ``scan_in`` is timed against ``hclk`` because every chain's head begins
+  with ``hclk`` registers.
+- ``tdo`` leaves on the falling edge of ``tck`` and is captured outside on
+  the next rising edge, so its budget counts from the rising edge.
+- ``test_mode`` and ``scan_en`` are held by case analysis in every mode, so
+  no path from them is timed. They must be static in each mode, and
+  ``scan_en`` must settle between the last shift edge and the capture edge.
+- Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with
+  5 fF in the constraints. A chip driver or load far from these needs the
+  budgets checked again.
+
+The pixel source (the reconstruction stage) has no slack to give, so its
+port registers should be placed against the cluster's north edge, over the
+engine that each port feeds. The writeback consumer keeps 45% of the period
+and should be placed against the south edge, under its engine.
+
+Resets
+------
+
+Every register outside the TAP resets synchronously, because no ASAP7 scan
+flop has an asynchronous reset. What a reset of one domain alone does at the
+ports is given in *Dillon-DBF interface*, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the pin
+     - resets
+     - the chip must
+   * - ``rst_n``
+     - asserted and released asynchronously, taken by a two-flop
+       synchronizer and one register stage for each engine
+     - every ``clk`` register
+     - hold it low for at least eight ``clk`` rising edges with ``clk``
+       running
+   * - ``hresetn``
+     - asserted at any time, released synchronously to ``hclk``
+     - the AHB-Lite slave, ``CTRL`` and ``SCRATCH``
+     - hold it low for at least two ``hclk`` rising edges
+   * - ``trst_n``
+     - asynchronous, clears the TAP flops directly
+     - the TAP
+     - hold it low in scan shift and capture, so that no pattern starts a
+       BIST run
+
+While the ``clk`` domain is in reset every ``pix<e>_ready`` and
+``wb<e>_valid`` is low. The functional mode holds ``trst_n`` low as well,
+and the TAP is timed only in the bist and jtag modes.
+
+Power
+-----
+
+The cluster has one supply net, ``VDD``, and one ground net, ``VSS``. Power
+enters from bumps at 50 um pitch per net, with the ``VSS`` bumps offset from
+the ``VDD`` bumps by 25 um in x and in y. Each bump lands on a crossing of
+an M9 and an M8 bundle of six 1.6 um straps, 16 um wide like the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - pad centres (um)
+     - M9 bundles
+     - M8 bundles
+   * - ``VDD``
+     - 108 (18 columns, 6 rows)
+     - x = 12.5 + 50 i, y = 12.5 + 50 j
+     - 18, y = 4.5 to 270.5
+     - 6, across the die
+   * - ``VSS``
+     - 102 (17 columns, 6 rows)
+     - x = 37.5 + 50 i, y = 37.5 + 50 j
+     - 17 and a partial bundle of four straps at the east edge, y = 29.5 to
+       295.5
+     - 6, across the die
+
+A ``VSS`` pad in an 18th column would cross the east edge, so none is
+placed there. ``signoff/dbf_cluster_bumps.toml`` lists the 18 feed points
+under each pad on M9, from which sign-off counts the drop. The drop in the
+package and the bumps is the chip's. The DEF's pin section shows each net
+only where its rails and straps meet the die's side edges (M1, M2, M6 and
+M8), and the chip connects through the bumps alone.
+
+Static IR drop is limited to 3% per net at 1.25 times the worse load, which
+is 2.4% at the simulated load. *Dillon-DBF design plan*, Other limits and
+Power estimate for IR, gives 0.8% of it to the engine and 1.6% to the top,
+because their drops add. Sign-off measured the following, with every macro
+at the specification's power. The figures rest on the typical-only SRAM
+views and, at the top, on each engine's power from its own run, so all are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and load
+     - power
+     - ``VDD``
+     - ``VSS``
+     - limit
+     - run
+   * - engine, filtering
+     - 73.5 mW
+     - 0.76% (4.80 mV)
+     - 0.63% (3.94 mV)
+     - 0.8%
+     - run 9, repeated in run 13
+   * - engine, BIST
+     - 47.3 mW
+     - 0.71% (4.49 mV)
+     - 0.64% (4.01 mV)
+     - 0.8%
+     - run 9
+   * - cluster, filtering, before the M7 change
+     - 390.8 mW
+     - 2.52% (15.9 mV)
+     - 2.69% (16.9 mV)
+     - 1.6%
+     - run 13, whole sign-off
+   * - cluster, filtering
+     - 388.4 mW
+     - 1.65% (10.4 mV, in ``u_engine1``)
+     - 1.37% (8.65 mV)
+     - 1.6%
+     - run 14
+   * - cluster, BIST
+     - 263.1 mW
+     - 1.06% (6.71 mV)
+     - 1.18% (7.40 mV)
+     - 1.6%
+     - run 14
+
+At 0.63 V the filtering load of run 13 is about 620 mA, or 5.7 mA for each
+``VDD`` bump on average (estimate). The run 14 figures come from power and
+ir runs that counted each engine at its own power. ``make ir-cluster-filter``
+and ``make ir-cluster-bist`` count the engines at 0 mW, so their figures
+leave the engines out.
+
+Test access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``test_mode``
+     - ``scan_en``
+     - ``trst_n``
+     - timed
+   * - func
+     - 680.3 ps
+     - 2 ns
+     - 0
+     - 0
+     - 0
+     - mission paths
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - 0
+     - chains and lockup latches, hold at SS and FF
+   * - capture
+     - 680.3 ps
+     - 2 ns
+     - 1
+     - 0
+     - 0
+     - at-speed capture
+   * - bist
+     - 680.3 ps
+     - 2 ns
+     - 0
+     - 0
+     - free
+     - BIST paths, with the BIST selects held
+   * - jtag
+     - 680.3 ps
+     - 2 ns
+     - 0
+     - 0
+     - free
+     - the TAP and its crossings
+
+``tck`` is 20 ns in every mode.
+
+The cluster has 8 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``,
+shifted at 100 MHz. Each runs through a head segment of the top, chain k of
+engines 0 to 3 and a tail segment, with a lockup latch at each of the five
+partition crossings and where a top segment passes between ``hclk`` and
+``clk`` registers. The scan chain definition files of the hand-off views
+give every chain in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 16
+   * - flops in a chain
+     - 9,303 to 9,304 (0.01% apart)
+   * - head segment
+     - 318 or 319 cells
+   * - each engine's chain
+     - 1,800 or 1,801 flops
+   * - tail segment
+     - 1,785 to 1,790 cells
+   * - shift time per load at 100 MHz
+     - 93.0 us
 
 The TAP is IEEE 1149.1 with a 4-bit instruction register, and it joins the
-chip's JTAG chain between ``tdi`` and ``tdo``. Its instructions and data
-registers (IDCODE, BYPASS, BIST_CTRL and BIST_STATUS) and the BIST run
-sequence are given in *Dillon-DBF interface*. A BIST run leaves the block stores
-and the above-row store undefined, so a new picture must follow it.
+chip's JTAG chain between ``tdi`` and ``tdo``. ``tdo`` is always driven, so
+the chain needs no output enable from the cluster. The instructions
+(IDCODE, BYPASS, BIST_CTRL and BIST_STATUS), their data registers and the
+BIST run sequence are given in *Dillon-DBF interface*, TAP. The IDCODE
+manufacturer field reads 0 until the chip assigns one. The TAP is on no
+scan chain.
 
-Still open
-----------
+Not signed off
+--------------
 
-- The outline of run 1 (967.680 x 322.380 um) came from the four-unit
-  netlists. Run 2 recomputes it from the two-unit netlist, and it is fixed
-  at RTL freeze. The pin layers used in run 1 are fixed with it.
-- Each engine has two filter units, which the ID register reports. Synthesis
-  gives 55,233 cells per engine (commit ``f46b67a``) and 48,027 at the top
-  (commit ``27d4082``), about 269,000 for the cluster. The placed count comes
-  from run 2.
-- The first synthesized power estimate (four units, random activity, no clock
-  tree) is 0.158 W per engine and 0.090 W for the top. The split of the IR
-  limit between the levels is checked again with the workload's activity
-  before the grid is final.
-- Run 1 stitched 8 cluster chains of 8,186 to 8,187 flops, about 82 us of
-  shift per pattern at 100 MHz. The two-unit chains are shorter, and run 2
-  gives their lengths.
-- The IDCODE manufacturer field is 0 until the chip assigns one.
-- No level is signed off yet. The sign-off status of each level and mode is
-  recorded with the runs.
+The design is not signed off. No whole sign-off run has given SIGNOFF PASS
+at either level, and the layout of run 16 has had no sign-off run yet. The
+items below are open, each with its figure and the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - cluster timing on the engines' pixel pins
+     - sign-off: hold -36.9 ps at SS, -42.7 ps at TT and -49.8 ps at FF,
+       setup +4.9 ps at SS
+     - 0
+     - run 13
+   * -
+     - flow at the ECO: setup -7.8 ps at SS (``u_engine1/pix_data[149]``),
+       hold +0.1 ps at FF
+     - 0
+     - run 16
+   * -
+     - flat timing: setup -12.8 ps at SS on the engines' pixel port
+       registers, hold +19.0 ps at SS and +1.5 ps at FF
+     - 0
+     - run 16
+   * - cluster IR drop at the filtering load
+     - 1.65% on ``VDD``, 1.37% on ``VSS`` (estimate)
+     - 1.6%
+     - run 14
+   * - cluster port registers' clock spread
+     - 69.0 ps from the mean at SS, 45.9 ps at TT, 41.5 ps at FF
+     - 34.0 ps
+     - run 13, not measured on run 16
+   * - engine pixel registers' clock spread
+     - 35.8 ps from the mean at SS
+     - 34.0 ps
+     - run 9, repeated in run 13
+   * - engine utilization after routing
+     - 63.0%
+     - 58%
+     - run 9
+   * - engine timing in the flow's own timer
+     - setup -0.4 ps (func, capture) and -5.3 ps (bist) at SS, hold -0.3 ps
+       at FF, where sign-off reads +3.5 ps and +0.5 ps
+     - 0
+     - run 9
+   * - cluster mutants caught
+     - 22 of 30
+     - 26 of 30
+     - run 13
+   * - router DRC at the top
+     - 12 M5 spacing faults on the engines' south edges, 3 at each engine
+       (run 13 had 4, which sign-off's deck did not judge as faults)
+     - 0
+     - run 16
+   * - levels
+     - the top stays open while the engine's own run is open
+     -
+     - run 13
+
+The flat clock skew, 190.8 ps at SS in run 13, reads 90.4 ps in run 16
+against 120 ps.
