@@ -132,14 +132,13 @@ use twice, once from the kit and once from the engine's GDS, as identical
 shapes in one cell. The read-back does not compare shapes, so it does not
 catch this.
 
-
 Outline and layers
 ------------------
 
 The cluster is a rectangle of 889.920 x 296.460 um (3.00:1), which is
 263,826 um2, exactly the specification's limit on die area. The outline is
-derived in *Dillon-DBF design plan*, Floorplan, and is fixed since RTL
-freeze. Coordinates below are in um from the lower left corner in R0.
+derived in *Dillon-DBF design plan*, Floorplan, and has been fixed since
+RTL freeze. Coordinates below are in um from the lower left corner in R0.
 
 .. list-table::
    :header-rows: 1
