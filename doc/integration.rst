@@ -403,10 +403,31 @@ The earliest and latest ``clk`` registers are both the top's
 (``u_clk_regs`` and the SRAM pair stage of pair 6). The skew limits apply to
 ``clk`` alone.
 
-Sign-off has not yet judged the clocks of run 16. Its clocks check wants
-every port register within 34.0 ps (5% of the period) of the mean arrival
-at every corner. On run 13 it read up to 69.0 ps at SS, and its latency and
-skew figures for run 16 are not measured.
+Sign-off's clocks check wants every port register within 34.0 ps (5% of
+the period) of the mean clock arrival at every corner. Its whole run of the
+engine on the build of run 16 read the engine alone, from its ``clk`` pin
+with the constraints' port driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the registers (ps)
+     - port registers, farthest from the mean (ps)
+   * - SS
+     - 180.8
+     - 25.3
+   * - TT
+     - 138.2
+     - 18.6
+   * - FF
+     - 116.8
+     - 16.0
+
+Its clock skew is 43.4 ps and its clock slew 30.0 ps at TT. At the top,
+sign-off read the port registers up to 69.0 ps from the mean at SS on run
+13. Its latency, skew and port figures for the top of run 16 are not
+measured.
 
 Port budgets
 ------------
@@ -605,6 +626,12 @@ estimates.
      - 0.63% (3.94 mV)
      - 0.8%
      - run 9, repeated in run 13
+   * - engine, filtering
+     - 73.3 mW
+     - 0.83% (5.25 mV)
+     - 1.02% (6.43 mV)
+     - 0.8%
+     - run 16, engine whole sign-off
    * - engine, BIST
      - 47.3 mW
      - 0.71% (4.49 mV)
@@ -722,7 +749,8 @@ Not signed off
 --------------
 
 The design is not signed off. No whole sign-off run has given SIGNOFF PASS
-at either level, and the layout of run 16 has had no sign-off run yet. The
+at either level. The engine's whole run on the build of run 16 ended in
+FAIL on its IR drop, and the top of run 16 has had no sign-off run. The
 items below are open, each with its figure and the run that gave it.
 
 .. list-table::
@@ -755,17 +783,23 @@ items below are open, each with its figure and the run that gave it.
      - 69.0 ps from the mean at SS, 45.9 ps at TT, 41.5 ps at FF
      - 34.0 ps
      - run 13, not measured on run 16
+   * - engine IR drop at the filtering load
+     - 0.83% on ``VDD`` and 1.02% on ``VSS``, at ``macro_clock_tap_14``
+       (estimate)
+     - 0.8%
+     - run 16, engine whole sign-off
    * - engine pixel registers' clock spread
-     - 35.8 ps from the mean at SS
+     - 35.8 ps from the mean at SS, where run 16 reads 25.3 ps and passes
      - 34.0 ps
      - run 9, repeated in run 13
    * - engine utilization after routing
-     - 63.0%
+     - 63.0% by the project's check, 61.6% by sign-off on run 16
      - 58%
      - run 9
    * - engine timing in the flow's own timer
      - setup -0.4 ps (func, capture) and -5.3 ps (bist) at SS, hold -0.3 ps
-       at FF, where sign-off reads +3.5 ps and +0.5 ps
+       at FF, where sign-off reads +3.5 ps and +0.5 ps (run 16: +10.4 ps
+       and +7.4 ps)
      - 0
      - run 9
    * - cluster mutants caught
@@ -778,9 +812,10 @@ items below are open, each with its figure and the run that gave it.
      - 0
      - run 16
    * - levels
-     - the top stays open while the engine's own run is open
+     - the top cannot pass while the engine's own run does not pass
+       (OPEN in run 13, FAIL in run 16)
      -
-     - run 13
+     - runs 13 and 16
 
 The flat clock skew, 190.8 ps at SS in run 13, reads 90.4 ps in run 16
 against 120 ps.
