@@ -785,9 +785,11 @@ items below are open, each with its figure and the run that gave it.
      - run 13, not measured on run 16
    * - engine IR drop at the filtering load
      - 0.83% on ``VDD`` and 1.02% on ``VSS``, at ``macro_clock_tap_14``
-       (estimate)
+       (estimate); with the macro clock taps moved 8 um towards their
+       macros, sign-off's power and ir checks alone read 0.67% and 0.62%,
+       which no whole run has read yet
      - 0.8%
-     - run 16, engine whole sign-off
+     - run 16, engine whole sign-off; run 15 (commit ``5d2081b``)
    * - cluster mutants caught
      - 22 of 30
      - 26 of 30
