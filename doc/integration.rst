@@ -122,15 +122,16 @@ read back fails ``make views``:
   and engine chains, their clocks and its length must match the chain file.
 
 ``make views-negative`` gives each read-back one damaged copy, which must
-fail it: a GDS with one standard cell emptied, an engine LEF without
-``pix_valid``, an engine Liberty with ``pix_valid`` renamed, an engine SPEF
-with one net renamed in its name map, and an engine netlist with one flop cut
-out of chain 3.
+fail it: a GDS with one standard cell emptied, a cluster GDS with one
+standard cell drawn twice, an engine LEF without ``pix_valid``, an engine
+Liberty with ``pix_valid`` renamed, an engine SPEF with one net renamed in
+its name map, and an engine netlist with one flop cut out of chain 3.
 
-The cluster's GDS carries the layout of every standard cell that both levels
-use twice, once from the kit and once from the engine's GDS, as identical
-shapes in one cell. The read-back does not compare shapes, so it does not
-catch this.
+The GDS read-back also compares every standard cell with the kit's GDS,
+shape for shape in count. The merge had drawn every standard cell that both
+levels use twice in the cluster's GDS, once from the kit and once from the
+engine's GDS; it now keeps the first layout that fills a cell, and the old
+GDS failed the comparison on 250 cells.
 
 Outline and layers
 ------------------
