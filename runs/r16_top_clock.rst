@@ -96,3 +96,71 @@ run 13.
 
 Not checked in these variants: sign-off itself, the port skew of the top's
 port registers, and the flat skew. Those come from the final run below.
+
+Variant E and sign-off
+----------------------
+
+Variant E is D with the engines aimed 6 ps (SS) and 4 ps (FF) after the
+top's mean and the top grid of run 14 (flow of commit ``905c442``). The
+ECO's trim kept one buffer at each engine pin, and the engines came out 0.9
+to 4.5 ps after the top's mean at SS. The flow's timer reads setup -7.8 ps
+at SS (151 pixel pins, TNS -343 ps) and hold +0.1 ps at FF; setup at SS
+plus 1.8 times hold at FF is at least +3.4 ps on every pixel pin (median
++10.1 ps), and the window at SS alone at least 45.5 ps.
+
+The project's checks on that layout (``make check-physical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13
+     - run 16
+   * - flat clk skew, SS / FF
+     - 190.8 / 106.6 ps (fail)
+     - 90.4 / 58.7 ps (pass)
+   * - engine skew
+     - 58.1 ps
+     - 46.9 ps
+   * - flat setup at SS
+     - -14.2 ps
+     - -12.8 ps
+   * - flat hold at SS / FF
+     - -13.5 / -27.0 ps
+     - +19.0 / +1.5 ps
+   * - hold buffers, top / cluster
+     - 4.09% / 2.87%
+     - 2.34% / 1.94%
+
+Sign-off's whole run of the engine (``--record -j 8``, 41 minutes) read
+setup +10.4 ps at SS and hold +7.4 ps at FF, port registers within 25.3 ps
+of the mean, and failed only its ir check (0.83% VDD and 1.02% VSS at the
+register files' clock tap by the pin) and a stale pending row. Run 15 then
+spread those taps.
+
+Sign-off's whole run of the top (``--record -j 13``) was killed for lack of
+memory after 51 minutes, because a CI trial was started beside it. Before
+that it reported:
+
+::
+
+  OPEN  slack  setup/func/SS: -0.009988 ns, pix2_data[146] to u_engine2/pix_data[146]; 184 of 40921 endpoints miss
+               hold/func/FF: -0.004595 ns, pix0_data[212] to u_engine0/pix_data[212]; 207 of 40874 endpoints miss
+               recovery/bist/SS: -0.0407 ns, trst_n to u_tap.status_shift[57]$_DFFE_PN0P_/RESETN; 11 of 227 endpoints miss
+  FAIL  electrical  slew: rebuffer911/A 0.9818 ns (at most 0.32), in every mode and corner
+  FAIL  crossings   u_clk_regs.u_req_sync.sync_stage1 feeds scan_lockup_14
+  OPEN  mutants     24 of 30 caught
+  PASS  structure, bench, placement, equiv, grid, coverage, rtl, gatesim, macros,
+        parasitics, corners, lvs, power, drc (0 judged)
+
+Its ir, clocks, sdc, constrained and exceptions checks never reported. Run
+13's hold miss of 49.8 ps at FF is now 4.6 ps, and setup went from +4.9 to
+-10.0 ps at SS. The trst_n and crossings faults were new; commits
+``138dc37`` and ``7c27e3a`` fix them in the flow, and no sign-off run has
+read that layout.
+
+The CI trial on commit ``976b3ec`` (26 of 26 steps, 26 minutes) built the
+committed flow with run 15's engine and those fixes. Its top reads setup
+-21.3 ps at SS and hold -2.1 ps in the flow's timer, and the router leaves
+12 M5 spacing faults at the engines' south pins, as in run 16, so the
+abstract's closed M6 band did not remove them.
