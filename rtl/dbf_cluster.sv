@@ -106,9 +106,38 @@ module dbf_cluster (
   logic [3:0][3:0]    cfg_pic_id;
   logic [3:0][7:0]    eng_scan_out;
 
+  // PIXEL SLICES
+  // Each pix port enters a two-entry slice in the north band, so that the
+  // port's budget ends at a top register and the engine's own port timing
+  // starts from one. The slice takes up to two beats while its engine is not
+  // ready.
+  logic [3:0]        pix_valid;
+  logic [3:0]        pix_ready;
+  logic [3:0][255:0] pix_data;
+  logic [3:0]        eng_pix_valid;
+  logic [3:0]        eng_pix_ready;
+  logic [3:0][255:0] eng_pix_data;
+
+  assign pix_valid = {pix3_valid, pix2_valid, pix1_valid, pix0_valid};
+  assign pix_data  = {pix3_data, pix2_data, pix1_data, pix0_data};
+  assign {pix3_ready, pix2_ready, pix1_ready, pix0_ready} = pix_ready;
+
+  for (genvar e = 0; e < 4; e++) begin : gen_pixel
+    top_reg_slice #(
+      .WIDTH (256)
+    ) u_slice (
+      .clk       (clk),
+      .rst       (engine_rst[e]),
+      .in_valid  (pix_valid[e]),
+      .in_ready  (pix_ready[e]),
+      .in_data   (pix_data[e]),
+      .out_valid (eng_pix_valid[e]),
+      .out_ready (eng_pix_ready[e]),
+      .out_data  (eng_pix_data[e])
+    );
+  end
+
   // ENGINES
-  // The pix ports reach the engines without a register, because each engine
-  // registers its own ports and the port buffers sit in the north band.
 
   dbf_engine u_engine0 (
     .clk           (clk),
@@ -117,9 +146,9 @@ module dbf_cluster (
     .scan_en       (scan_en),
     .scan_in       (8'd0),
     .scan_out      (eng_scan_out[0]),
-    .pix_valid     (pix0_valid),
-    .pix_ready     (pix0_ready),
-    .pix_data      (pix0_data),
+    .pix_valid     (eng_pix_valid[0]),
+    .pix_ready     (eng_pix_ready[0]),
+    .pix_data      (eng_pix_data[0]),
     .wb_valid      (eng_wb_valid[0]),
     .wb_ready      (eng_wb_ready[0]),
     .wb_data       (eng_wb_data[0]),
@@ -162,9 +191,9 @@ module dbf_cluster (
     .scan_en       (scan_en),
     .scan_in       (8'd0),
     .scan_out      (eng_scan_out[1]),
-    .pix_valid     (pix1_valid),
-    .pix_ready     (pix1_ready),
-    .pix_data      (pix1_data),
+    .pix_valid     (eng_pix_valid[1]),
+    .pix_ready     (eng_pix_ready[1]),
+    .pix_data      (eng_pix_data[1]),
     .wb_valid      (eng_wb_valid[1]),
     .wb_ready      (eng_wb_ready[1]),
     .wb_data       (eng_wb_data[1]),
@@ -207,9 +236,9 @@ module dbf_cluster (
     .scan_en       (scan_en),
     .scan_in       (8'd0),
     .scan_out      (eng_scan_out[2]),
-    .pix_valid     (pix2_valid),
-    .pix_ready     (pix2_ready),
-    .pix_data      (pix2_data),
+    .pix_valid     (eng_pix_valid[2]),
+    .pix_ready     (eng_pix_ready[2]),
+    .pix_data      (eng_pix_data[2]),
     .wb_valid      (eng_wb_valid[2]),
     .wb_ready      (eng_wb_ready[2]),
     .wb_data       (eng_wb_data[2]),
@@ -252,9 +281,9 @@ module dbf_cluster (
     .scan_en       (scan_en),
     .scan_in       (8'd0),
     .scan_out      (eng_scan_out[3]),
-    .pix_valid     (pix3_valid),
-    .pix_ready     (pix3_ready),
-    .pix_data      (pix3_data),
+    .pix_valid     (eng_pix_valid[3]),
+    .pix_ready     (eng_pix_ready[3]),
+    .pix_data      (eng_pix_data[3]),
     .wb_valid      (eng_wb_valid[3]),
     .wb_ready      (eng_wb_ready[3]),
     .wb_data       (eng_wb_data[3]),
