@@ -62,12 +62,14 @@ module dbf_cluster (
   // the pins take their engine's copy, which is placed near them.
   logic [3:0] top_rst;
   logic [3:0] engine_rst;
+  logic [3:0] pixel_rst;
 
   top_reset u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .top_rst    (top_rst),
-    .engine_rst (engine_rst)
+    .engine_rst (engine_rst),
+    .pixel_rst  (pixel_rst)
   );
 
   // ENGINE SIGNALS
@@ -127,7 +129,7 @@ module dbf_cluster (
       .WIDTH (256)
     ) u_slice (
       .clk       (clk),
-      .rst       (engine_rst[e]),
+      .rst       (pixel_rst[e]),
       .in_valid  (pix_valid[e]),
       .in_ready  (pix_ready[e]),
       .in_data   (pix_data[e]),
