@@ -40,7 +40,8 @@ set tree_args {}
 if {[info exists partitions]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
   lassign [build_clock_trunk $block $clock_port $partitions $partition_clock_pin \
-    $clock_bar_drop $clock_trunk_buffer $clock_column_buffer] trunk_nets columns
+    $clock_bar_drop $clock_trunk_buffer $clock_column_buffer] trunk_nets columns bands
+  set columns [concat $columns $bands]
   create_ndr -name clock_trunk -width *2 -spacing *2
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
@@ -69,7 +70,7 @@ if {[info exists partitions]} {
   puts $report [join [delay_partition_clocks $block $partitions $partition_clock_pin $partition_insertions \
     $partition_delay_buffers $partition_delay_most $partition_clock_aim] \n]
   close $report
-  set_dont_touch [get_cells {clock_trunk_* clock_leaf_* clock_column_*}]
+  set_dont_touch [get_cells {clock_trunk_* clock_leaf_* clock_column_* clock_band_*}]
   report_clock_balance $partitions $partition_clock_pin $partition_insertions $level_dir/reports/clock_balance.rpt
 }
 

@@ -74,6 +74,7 @@ proc build_clock_trunk {block port partitions pin_name bar_drop master column_ma
 
   # Partition leaves and column buffers
   set columns {}
+  set leaves {}
   foreach pin $pins index {0 1 2 3} {
     set half [lindex $halves [expr {$index / 2}]]
     set x [lindex $pin 0]
@@ -82,43 +83,82 @@ proc build_clock_trunk {block port partitions pin_name bar_drop master column_ma
     $iterm disconnect
     $iterm connect $leaf
     lappend trunk_nets [$leaf getName]
+    lappend leaves $leaf
     lappend columns [trunk_buffer $block $column_master clock_column_$index $x [expr {$bar_y - 3.0}] $leaf]
   }
 
-  # Level sinks by column
-  set counts {0 0 0 0}
+  # North band buffers
+  # Registers above the partitions hang on a buffer of their own in the band,
+  # fed from the leaf over the partition, because under a column's tree they
+  # took the long wire into the tree and came up to 21 ps after the mean at
+  # FF but only 7 ps at SS.
+  set north [expr {[tcl::mathfunc::max {*}[lmap name $partition_insts {[[$block findInst $name] getBBox] yMax}]] / double($dbu)}]
+  set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set band_sinks {{} {} {} {}}
+  set column_sinks {{} {} {} {}}
   foreach iterm $sinks {
-    set x [expr {[lindex [[$iterm getInst] getLocation] 0] / double($dbu)}]
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {$x / double($dbu)}]
     set nearest 0
     foreach index {1 2 3} {
       if {abs($x - [lindex $xs $index]) < abs($x - [lindex $xs $nearest])} {
         set nearest $index
       }
     }
-    $iterm disconnect
-    $iterm connect [lindex $columns $nearest]
-    lset counts $nearest [expr {[lindex $counts $nearest] + 1}]
+    if {$y / double($dbu) >= $north} {
+      lset band_sinks $nearest [concat [lindex $band_sinks $nearest] [list $iterm]]
+    } else {
+      lset column_sinks $nearest [concat [lindex $column_sinks $nearest] [list $iterm]]
+    }
   }
-  puts "clock trunk: sinks by column [join $counts { / }]"
-  return [list $trunk_nets $columns]
+  set bands {}
+  foreach group $band_sinks leaf $leaves x $xs index {0 1 2 3} {
+    if {[llength $group] == 0} continue
+    set band [trunk_buffer $block $column_master clock_band_$index $x [expr {($north + $die_top) / 2.0}] $leaf]
+    lappend bands $band
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $band
+    }
+  }
+
+  # Level sinks by column
+  foreach group $column_sinks column $columns {
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $column
+    }
+  }
+  puts "clock trunk: sinks by column [join [lmap group $column_sinks {llength $group}] { / }],\
+    in the north band [join [lmap group $band_sinks {llength $group}] { / }]"
+  return [list $trunk_nets $columns $bands]
 }
 
-# Mean clock arrival at the level's own registers of each column, by the
-# column of the nearest leaf, as a dict of corner to a list of four means.
+# Mean clock arrival at the level's own registers of each column or band
+# buffer, by the nearest buffer on the register's side of the partitions'
+# north edge, as a dict of corner to a list of means.
 proc column_means {block columns corners} {
   set dbu [$block getDbUnitsPerMicron]
-  set xs [lmap net $columns {expr {[lindex [driver_location $net] 0] / double($dbu)}}]
-  set groups {{} {} {} {}}
+  set north 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set north [expr {max($north, [[$inst getBBox] yMax])}]
+    }
+  }
+  set places [lmap net $columns {driver_location $net}]
+  set groups [lrepeat [llength $columns] {}]
   foreach pin [all_registers -clock clk -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
-    set nearest 0
-    foreach index {1 2 3} {
-      if {abs($x - [lindex $xs $index]) < abs($x - [lindex $xs $nearest])} {
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach place $places index [lsearch -all $places *] {
+      if {([lindex $place 1] >= $north) != ($y >= $north)} continue
+      if {$nearest eq "" || abs($x - [lindex $place 0]) < abs($x - [lindex $places $nearest 0])} {
         set nearest $index
       }
     }
+    if {$nearest eq ""} continue
     lset groups $nearest [concat [lindex $groups $nearest] [list $pin]]
   }
   set means {}
@@ -177,7 +217,7 @@ proc delay_column_clocks {block columns partitions pin_name insertions masters m
   estimate_parasitics -placement
 
   set lines {}
-  foreach column $columns index {0 1 2 3} {
+  foreach column $columns index [lsearch -all $columns *] {
     set best ""
     dict for {master stage} $stages {
       for {set count 0} {$count <= $most} {incr count} {

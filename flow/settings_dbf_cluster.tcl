@@ -102,10 +102,7 @@ set other_clock_ports {hclk tck}
 set partition_insertions [dict create ss $engine_dir/dbf_engine_ss.insertion ff $engine_dir/dbf_engine_ff.insertion]
 set partition_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L}
 set partition_delay_most 4
-# The engines' registers are clocked a little after the top's mean, because
-# setup into their pixel pins binds at SS while hold at FF has room once the
-# pixel nets are repaired (run 16: -9.9 ps setup against +0.6 ps hold).
-set partition_clock_aim {ss -6.0 ff -4.0}   ;# top mean minus engine registers, ps
+set partition_clock_aim {ss 0.0 ff 0.0}   ;# top mean minus engine registers, ps
 set column_delay_most 6         ;# buffers ahead of a column buffer
 set clock_column_buffer BUFx16f_ASAP7_75t_SL
 set macro_master    $sram_master
@@ -136,7 +133,6 @@ set clock_gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_7
 set electrical_free_ports {scan_en test_mode trst_n}
 set clock_ndr       root_only
 set repair_hold_margin 5
-set repair_kept_ports {pix*_data[*] pix*_valid}   ;# see the clock tree stage
 
 # ROUTE
 # The arbiter's buses cross the SRAM band on M4 to M7, where a quarter held
