@@ -206,11 +206,37 @@ rules, and with none that breaks them:
 The encoder's wavefront, which reconstructs MB (r, c) two MBs behind
 MB (r-1, c) and works sixteen rows at a time, keeps all four rules.
 
-An engine holds the first header of a new picture (``pic_id`` other than the
-current one) with ``pix<e>_ready`` low until all four engines have finished
-the current picture. A picture is finished when the MB with ``last_row`` and
+An engine takes the first header of a new picture (``pic_id`` other than
+the current one) only once all four engines have finished the current
+picture. A picture is finished when the MB with ``last_row`` and
 ``last_col`` set has left and every engine is idle. Pictures therefore never
-overlap inside the cluster.
+overlap inside the cluster. At the port, the held header and the beat after
+it can still be accepted. They wait in the port's slice, and
+``pix<e>_ready`` stays low from then until the engine takes the header.
+
+Port slice
+~~~~~~~~~~
+
+Each ``pix<e>_`` port enters a two-entry register slice in the top before
+engine e. The slice passes beats to the engine in the order that the port
+accepted them, and a beat reaches the engine at the next ``clk`` edge at
+the earliest.
+
+- ``pix<e>_ready`` is high in every cycle in which the slice holds fewer
+  than two beats that the engine has not taken. It is driven from the
+  slice's registers alone and does not depend on ``pix<e>_valid`` or any
+  other input in the same cycle.
+- While the engine takes a beat at every edge, the port accepts one beat a
+  cycle.
+- While the engine takes no beat, the port accepts beats until the slice
+  holds two, and then holds ready low. This happens while a new picture's
+  header is held, during a BIST run, while ``CTRL.enable`` is 0 and while
+  the engine is full. Ready is high again in the cycle after the engine
+  takes one of the two.
+- Ready therefore falls only at an edge that accepts a beat, or where the
+  ``clk`` reset reaches the port (see Resets).
+- A reset empties the slice, and the beats in it are lost with the MBs in
+  flight.
 
 Writeback
 ---------
@@ -303,11 +329,14 @@ the transfer by wait states (about 8 ``hclk`` cycles).
 
 ``CTRL.enable`` reaches the engines through a two-flop synchronizer and is
 sampled only when a header beat could be accepted, so an MB that has started
-always completes. A read of an unmapped offset returns 0 and a write to one is
-ignored, both with OKAY. A transfer with ``hsize`` other than word, or to a
-``clk`` register while the ``clk`` domain is in reset, ends with the two-cycle
-ERROR response, and such a write changes nothing. ``hprot`` and ``hburst``
-are ignored. A ``clk`` register access that is under way when the ``clk``
+always completes. While it is 0, each port still accepts the header and the
+first pixel beat of its next MB, which wait in its slice.
+
+A read of an unmapped offset returns 0 and a write to one is ignored, both
+with OKAY. A transfer with ``hsize`` other than word, or to a ``clk``
+register while the ``clk`` domain is in reset, ends with the two-cycle ERROR
+response, and such a write changes nothing. ``hprot`` and ``hburst`` are
+ignored. A ``clk`` register access that is under way when the ``clk``
 domain enters reset also ends with ERROR.
 
 TAP
@@ -373,10 +402,15 @@ half h (0 low, 1 high 64 bits). Macros 64 to 79 are the above-row store,
 ``64+n`` for ``fakeram_256x128`` number n.
 
 A run resets every fail flag, runs March C- on all 80 macros at once at
-``clk``, and sets ``done``. The 256-word macros take 2,560 cycles. While a run
-is under way every ``pix<e>_ready`` is low. A run should only be started while
-the cluster is idle and ``CTRL.enable`` is 0; it leaves the block stores and
-the above-row store with undefined contents, so a new picture must follow.
+``clk``, and sets ``done``. The 256-word macros take 2,560 cycles. A run must
+only be started while the cluster is idle and ``CTRL.enable`` is 0, and
+``CTRL.enable`` must stay 0 until ``done`` is set. An engine takes no header
+while its own macros are under test, but the 64-word macros finish after a
+quarter of the run, while the above-row store is still being tested. Beats
+presented during a run wait in the port slices. Each port accepts two and
+then holds ``pix<e>_ready`` low until the run is done and ``CTRL.enable`` is
+set. A run leaves the block stores and the above-row store with undefined
+contents, so a new picture must follow.
 
 A start request that is still high when the ``clk`` domain leaves reset is
 acknowledged without a run. This holds for a request made while ``rst_n`` is
@@ -466,11 +500,15 @@ Resets
      - everything else, a BIST run included
 
 ``rst_n`` is asynchronous at the pin. It passes through a two-flop
-synchronizer, and each engine gets one more registered copy. While the
-``clk`` domain is in reset every ``pix<e>_ready`` and ``wb<e>_valid`` is low.
-``pix<e>_ready`` rises once the engine's logic has left reset, at most
-eight ``clk`` edges after ``rst_n`` rises, and a header presented in that
-cycle is accepted.
+synchronizer, and each engine gets one more registered copy, which also
+resets that engine's port slice. The reset therefore reaches the engine and
+its pixel port at the third ``clk`` edge that samples ``rst_n`` low, and
+ends at the third edge that samples it high. While the ``clk`` domain is in
+reset every ``pix<e>_ready`` and ``wb<e>_valid`` is low. ``pix<e>_ready`` is
+high from the third edge that samples ``rst_n`` high, with the slice empty,
+so a header presented in that cycle is accepted at the fourth edge. It
+waits in the slice until the engine's own logic has left reset, a few
+cycles later.
 
 ``hresetn`` is asserted at any time and released synchronously to ``hclk``.
 It is sampled by two flops, and the slave is in reset while both hold 0, so
@@ -491,10 +529,11 @@ transfer takes place.
      - cycles
      - value
    * - ``pix<e>_ready``
-     - between MBs, where the next beat is a header
-     - high at a ``clk`` edge only if ``pix<e>_valid`` is high at that edge
-       and was high at the edge before, so a header is never taken at the
-       first edge that sees it
+     - every ``clk`` cycle, with or without a valid beat
+     - high while the port's slice holds fewer than two beats that engine e
+       has not taken, and low in reset (Port slice). It changes only at
+       ``clk`` edges, so a header can be accepted at the first edge that
+       sees it.
    * - ``wb<e>_data``
      - ``wb<e>_valid`` low, from the end of a BIST run until engine e takes
        its next header or the next run starts
@@ -535,7 +574,11 @@ Engine ports
 ------------
 
 ``dbf_engine`` is placed four times. ``pix_`` and ``wb_`` keep the cluster
-ports' formats. ``rst`` is synchronous and active high.
+ports' formats. ``rst`` is synchronous and active high. Between MBs the
+engine's own ``pix_ready`` rises only for a header that ``pix_valid`` has
+presented since the edge before, so the engine never takes a header at the
+first edge that sees it. The port slice in front of it hides this from the
+cluster's pins.
 
 .. list-table::
    :header-rows: 1
