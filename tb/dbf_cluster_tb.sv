@@ -133,6 +133,7 @@ module dbf_cluster_tb;
   string test_name;
   string case_dir;
   int errors;
+  string spoiled_check;                    // +break_expected=NAME spoils that check's expected value
   int unsigned rng_state;
   longint clk_cycles;
   longint last_progress;
@@ -152,8 +153,8 @@ module dbf_cluster_tb;
   bit arrived [0:MAX_GLOBAL-1];
   int arrived_count;
   int picture_pairs [16];
-  int picture_headers [16];
   int picture_received [16];
+  int port_picture_beats [4][16];          // beats of each picture taken on each port
 
   // driver state seen by the other drivers
   bit [3:0] beat_last;
@@ -164,6 +165,9 @@ module dbf_cluster_tb;
   int rule_wait [4];                       // cycles in the middle third spent on the delivery rules
   int ready_wait [4];                      // and with valid high and ready low
   longint no_header_after;
+  int late_beats [4];                      // beats of MBs whose header came after no_header_after
+  int early_beats [4];                     // beats of a new picture taken before the last one has left
+  int ready_falls [4];                     // pix_ready falls at an edge that took a beat, for the record
 
   // traffic shaping, in percent
   int gap_pct;
@@ -196,6 +200,8 @@ module dbf_cluster_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("pix_ready fell at an edge that took a beat %0d, %0d, %0d and %0d times", ready_falls[0], ready_falls[1], ready_falls[2], ready_falls[3]);
+    if (spoiled_check != "") $display("expected values of check %s spoiled", spoiled_check);
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d errors in test %s", errors, test_name);
@@ -209,6 +215,10 @@ module dbf_cluster_tb;
     rng_state ^= rng_state >> 17;
     rng_state ^= rng_state << 5;
     return rng_state;
+  endfunction
+
+  function automatic bit spoiled(input string name);
+    return spoiled_check == name;
   endfunction
 
   function automatic bit chance(input int pct);
@@ -256,8 +266,8 @@ module dbf_cluster_tb;
     expected_index.delete();
     for (int p = 0; p < 16; p++) begin
       picture_pairs[p] = 0;
-      picture_headers[p] = 0;
       picture_received[p] = 0;
+      for (int e = 0; e < 4; e++) port_picture_beats[e][p] = 0;
     end
     for (int n = 1; n <= expected_count; n++) begin
       int key;
@@ -274,6 +284,8 @@ module dbf_cluster_tb;
       headers_taken[e] = 0;
       rule_wait[e] = 0;
       ready_wait[e] = 0;
+      early_beats[e] = 0;
+      late_beats[e] = 0;
     end
     $display("case %s: %0d pairs expected", name, expected_count);
   endtask
@@ -349,10 +361,16 @@ module dbf_cluster_tb;
           wb_zero[e] = 1'b0;
           header_cycle[e][headers_taken[e]] = clk_cycles;
           headers_taken[e]++;
-          if (clk_cycles > no_header_after) fail($sformatf("pix%0d took a header while CTRL.enable was 0", e));
-          check_picture_order(e, int'(pix_data[e][55:52]));
-          picture_headers[pix_data[e][55:52]]++;
+          early_beats[e] = 0;
         end
+        // After CTRL.enable falls a port takes at most the header and the
+        // first pixel beat of one more MB.
+        if (clk_cycles > no_header_after && (b == 0 || late_beats[e] > 0)) begin
+          late_beats[e]++;
+          if (late_beats[e] > 2) fail($sformatf("enable_hold: pix%0d took beat %0d of an MB whose header came after CTRL.enable fell", e, b));
+        end
+        check_held_beats(e, int'(pix_mem[e * MAX_BEATS + beat - b][55:52]));
+        port_picture_beats[e][pix_mem[e * MAX_BEATS + beat - b][55:52]]++;
         if (b == 12) begin
           arrived[entry[10:0]] = 1'b1;
           arrived_count++;
@@ -367,15 +385,17 @@ module dbf_cluster_tb;
     drivers_running--;
   endtask
 
-  // Pictures never overlap inside the cluster. When a header of the next
-  // picture is taken, only the writeback stages (two beats a port) may still
-  // hold pairs of the previous one.
-  task automatic check_picture_order(input int e, input int picture);
-    int outstanding;
-    if (picture == 0) return;
-    outstanding = picture_pairs[picture - 1] - picture_received[picture - 1];
-    if (outstanding > 8) begin
-      fail($sformatf("pix%0d took a header of picture %0d while %0d pairs of picture %0d had not left", e, picture, outstanding, picture - 1));
+  // A beat that the engine cannot take waits in the port's slice, which
+  // holds two. So while the previous picture has more pairs out than the
+  // writeback stages hold (two a port), a port takes at most two beats of
+  // the next picture.
+  task automatic check_held_beats(input int e, input int picture);
+    if (picture > 0 && picture_pairs[picture - 1] - picture_received[picture - 1] > 8) begin
+      early_beats[e]++;
+      if (early_beats[e] > 2 - int'(spoiled("picture_hold"))) begin
+        fail($sformatf("picture_hold: pix%0d took %0d beats of picture %0d while %0d pairs of picture %0d had not left", e,
+                       early_beats[e], picture, picture_pairs[picture - 1] - picture_received[picture - 1], picture - 1));
+      end
     end
   endtask
 
@@ -478,23 +498,54 @@ module dbf_cluster_tb;
     else wb_stalled = 4'b0;
   end
 
-  // HEADER READY
-  // Between MBs pix_ready rises only for a header that was already presented
-  // at the edge before.
-  int port_beats [4];                      // beats of the current MB taken on each port
-  bit [3:0] valid_before;
+  // PIXEL READY
+  // pix_ready depends on no input of its own cycle, so it must read the same
+  // just after the edge, before the drivers move, and late in the cycle. It
+  // falls only at an edge that takes a beat, because the slice fills only by
+  // taking one, or where the reset reaches the port. That is the third edge
+  // that samples rst_n low, and the third edge that samples it high leaves
+  // the slice empty with ready high.
+  logic [3:0] ready_early;
+  logic [3:0] ready_late;
+  logic [3:0] valid_early;
+  logic [3:0] rst_samples = 4'hF;          // rst_n at this edge and the three before
+  bit ready_known;                         // ready_late holds the cycle before this edge
 
   always @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (!checking) port_beats[e] = 0;
-      else begin
-        if (port_beats[e] == 0 && pix_ready[e] === 1'b1 && !(pix_valid[e] && valid_before[e])) begin
-          fail($sformatf("pix%0d_ready high between MBs without a header presented since the edge before", e));
+    logic [3:0] taken;
+    bit in_reset;
+    bit released;
+    taken = pix_valid & pix_ready;
+    rst_samples = {rst_samples[2:0], rst_n};
+    in_reset = spoiled("reset_ready") ? !rst_samples[1] : !rst_samples[2];
+    released = spoiled("reset_ready") ? rst_samples[1] && !rst_samples[2] : rst_samples[2] && !rst_samples[3];
+    #(CLK_SKEW / 2.0);
+    ready_early = pix_ready;
+    valid_early = pix_valid;
+    if (in_reset && ready_early !== 4'b0) fail($sformatf("reset_ready: pix_ready %b in reset", ready_early));
+    if (released && ready_early !== 4'hF) fail($sformatf("reset_ready: pix_ready %b as the reset reaches the ports, expected 1111", ready_early));
+    if (checking && ready_known && !in_reset) begin
+      for (int e = 0; e < 4; e++) begin
+        if (ready_late[e] === 1'b1 && ready_early[e] === 1'b0) begin
+          if ((taken[e] === 1'b1) == !spoiled("ready_fall")) ready_falls[e]++;
+          else if (taken[e] === 1'b1) fail($sformatf("ready_fall: pix%0d_ready fell at an edge that took a beat", e));
+          else fail($sformatf("ready_fall: pix%0d_ready fell at an edge that took no beat", e));
         end
-        if (pix_valid[e] && pix_ready[e] === 1'b1) port_beats[e] = (port_beats[e] + 1) % 13;
       end
     end
-    valid_before = pix_valid;
+    #(clk_period_ns * 0.8);
+    ready_late = pix_ready;
+    if (checking) begin
+      for (int e = 0; e < 4; e++) begin
+        logic expected;
+        expected = ready_early[e] ^ (spoiled("ready_register") && pix_valid[e] !== valid_early[e]);
+        if (ready_late[e] !== expected) begin
+          fail($sformatf("ready_register: pix%0d_ready read %b after the edge and %b late in the cycle, with pix%0d_valid %b then %b",
+                         e, ready_early[e], ready_late[e], e, valid_early[e], pix_valid[e]));
+        end
+      end
+    end
+    ready_known = checking;
   end
 
   // WATCHDOG
@@ -808,7 +859,8 @@ module dbf_cluster_tb;
     if (status[0] !== 1'b1) fail($sformatf("%s: done not held", what));
     if (status[1] !== 1'b0) fail($sformatf("%s: BIST still running with done set", what));
     if (status[81:2] !== expected) fail($sformatf("%s: fail flags %h, expected %h", what, status[81:2], expected));
-    wb_zero = 4'hF;
+    // A header that waited through the run may already have been taken.
+    for (int e = 0; e < 4; e++) wb_zero[e] = (window_beats[e] == 0);
   endtask
 
   // A start request still high when the clk domain leaves reset must be
@@ -834,9 +886,29 @@ module dbf_cluster_tb;
     if (status[1:0] !== 2'b00) fail($sformatf("start across rst_n: status %b, expected neither running nor done", status[1:0]));
   endtask
 
+  // While a run is under way the engines take no beat, so each port takes
+  // two and then holds ready low. The window is checked up to 2,560 cycles
+  // after the start, which the run never ends before.
   bit bist_window;
+  int bist_beats [4];                      // beats taken in the window's first 2,560 cycles
+  int window_beats [4];                    // and in the whole window
+
   always @(posedge clk) begin
-    if (bist_window && pix_ready !== 4'b0) fail($sformatf("pix_ready %b during a BIST run", pix_ready));
+    if (!bist_window) begin
+      bist_beats = '{0, 0, 0, 0};
+      window_beats = '{0, 0, 0, 0};
+    end
+    else begin
+      for (int e = 0; e < 4; e++) begin
+        if (clk_cycles - bist_start_cycle < 2560) begin
+          if (pix_ready[e] !== (bist_beats[e] < 2 - int'(spoiled("bist_hold")))) begin
+            fail($sformatf("bist_hold: pix%0d_ready %b during a BIST run after %0d beats", e, pix_ready[e], bist_beats[e]));
+          end
+          if (pix_valid[e] && pix_ready[e] === 1'b1) bist_beats[e]++;
+        end
+        if (pix_valid[e] && pix_ready[e] === 1'b1) window_beats[e]++;
+      end
+    end
   end
 
   // SEQUENCES
@@ -969,7 +1041,8 @@ module dbf_cluster_tb;
     start_drivers();
     fork
       begin
-        wait (picture_headers[1] > 0);
+        // A port takes at most two beats of a picture before it starts.
+        wait (port_picture_beats[0][1] > 2 || port_picture_beats[1][1] > 2 || port_picture_beats[2][1] > 2 || port_picture_beats[3][1] > 2);
         ahb_expect(REG_STATUS, 32'h0000_0F00, 32'h0000_0100, "STATUS.pic_id while the second picture runs");
       end
     join_none
@@ -1033,10 +1106,17 @@ module dbf_cluster_tb;
     release_cycle = clk_cycles;
     checking = 1;
     start_drivers();
+    // Port 0 presents its header after the first edge that samples rst_n
+    // high, and ready rises at the third, so the fourth edge takes it.
+    for (int n = 1; n <= 4; n++) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.5);
+      if (headers_taken[0] != int'(n >= 4 + int'(spoiled("reset_ready")))) begin
+        fail($sformatf("reset_ready: %0d headers taken on pix0 after the edge %0d after rst_n rose", headers_taken[0], n));
+      end
+    end
     wait (headers_taken[0] > 0);
     $display("first header after rst_n taken %0d clk edges after release", clk_cycles - release_cycle);
-    // ready may first rise after the engine's own reset, at most eight edges on
-    if (clk_cycles - release_cycle > 9) fail("the first header after rst_n waited more than nine clk edges");
     traffic_pending = 1;
     last_progress = clk_cycles;
     wait (held == 4'hF);
@@ -1045,16 +1125,17 @@ module dbf_cluster_tb;
 
     // A reset that exactly one clk edge samples, timed so that the engines
     // see the held headers in the cycle before their own reset and allocate
-    // as the reset reaches their ports. None of these MBs may leave an
-    // above-row request behind.
+    // as the reset reaches their ports. The slices delay a header by one
+    // cycle, so the headers are released with rst_n. None of these MBs may
+    // leave an above-row request behind.
     delivered = arrived_count;
     @(posedge clk);
     #(clk_period_ns * 0.29);
     rst_n = 1'b0;
+    hold_release = 1;
     @(posedge clk);
     #(clk_period_ns * 0.29);
     rst_n = 1'b1;
-    hold_release = 1;
     checking = 0;
     release_cycle = clk_cycles;
     repeat (2) @(posedge clk);
@@ -1101,8 +1182,17 @@ module dbf_cluster_tb;
     ahb_expect(REG_CTRL, 32'h0000_0001, 32'h0, "CTRL after hresetn");
     window_end = clk_cycles + 400;
     wait (clk_cycles >= window_end);
+    // The MBs under way have completed. A port is now either idle with an
+    // empty slice, or holds the header and first pixel beat of its next MB
+    // and presents the second with ready low.
+    @(posedge clk);
+    #(clk_period_ns * 0.5);
     for (int e = 0; e < 4; e++) begin
-      if (beat_index[e] != 0) fail($sformatf("pix%0d stopped in the middle of an MB while CTRL.enable was 0", e));
+      if (!(pix_valid[e] === 1'b0 && pix_ready[e] === 1'b1)
+          && !(pix_valid[e] === 1'b1 && beat_index[e] == 2 - int'(spoiled("enable_hold")) && pix_ready[e] === 1'b0)) begin
+        fail($sformatf("enable_hold: pix%0d stopped with valid %b and ready %b at beat %0d of an MB while CTRL.enable was 0",
+                       e, pix_valid[e], pix_ready[e], beat_index[e]));
+      end
     end
     $display("after hresetn: %0d MBs delivered, headers held for %0d clk cycles", arrived_count, window_end - no_header_after);
     no_header_after = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1333,6 +1423,16 @@ module dbf_cluster_tb;
     end
     bist_start(0, 0);
     bist_window = 1;
+    // The next picture is presented from the end of the power window, and
+    // CTRL.enable is set once the run is done. Port 0 must hold two beats
+    // until then, and the other ports wait for MB (0,1).
+    fork
+      begin
+        wait (clk_cycles >= bist_start_cycle + 700);
+        load_case("small");
+        start_drivers();
+      end
+    join_none
     // Power window while all 80 macros run. It opens 16 cycles after
     // Update-DR, past the start's synchronizer and the command registers, and
     // closes 600 cycles later, before the engines' 640-cycle March ends.
@@ -1340,13 +1440,17 @@ module dbf_cluster_tb;
     $display("FIGURE bist_to_ns %0.1f", real'(bist_start_cycle + 616) * clk_period_ns);
     bist_check_running("clean run");
     bist_finish(0, 0, "clean BIST");
+    $display("clean BIST: pix0 took %0d beats while the run was under way", bist_beats[0]);
+    if (bist_beats[0] != 2) fail($sformatf("bist_hold: pix0 took %0d beats during the run, expected 2", bist_beats[0]));
     bist_window = 0;
     $display("TAP sequence with %0d BIST runs took %0d clk cycles", $size(INJECT_MACROS) + 1, clk_cycles - start_cycle);
 
     // the block stores hold no state that a new picture needs
     trst_n = 1'b0;
     ahb_write(REG_CTRL, 32'h1);
-    play_case("small", 1, 16);
+    wait_received();
+    check_missing();
+    check_counters(1, 16);
     capture_picture();
   endtask
 
@@ -1446,8 +1550,8 @@ module dbf_cluster_tb;
     idle_checks = 0;
     ahb_read_phase = 0;
     tap_state = TAP_RESET;
-    valid_before = 4'b0;
-    for (int e = 0; e < 4; e++) port_beats[e] = 0;
+    ready_known = 0;
+    for (int e = 0; e < 4; e++) ready_falls[e] = 0;
     hsel = 1'b0;
     haddr = 8'h0;
     htrans = 2'b00;
@@ -1484,6 +1588,7 @@ module dbf_cluster_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", rng_state)) rng_state = 1;
+    if (!$value$plusargs("break_expected=%s", spoiled_check)) spoiled_check = "";
     rng_state = rng_state * 32'h9E37_79B9 + 32'h1234_5679;
     $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
 
