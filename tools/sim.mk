@@ -58,6 +58,24 @@ sim-verilator: $(SIM_DIR)/verilator/bench
 	  else echo "verilator $$run: FAIL after $$took s, see $$log"; exit 1; fi; \
 	done
 
+# NEGATIVE RUNS OF THE CLUSTER BENCH
+# Each pairs a check of the pixel ports with a run that exercises it. The run
+# spoils that check's expected value with +break_expected=CHECK, and passes
+# only where the bench then fails on that check.
+SIM_NEGATIVE := ready_register:edges ready_fall:workload reset_ready:rst_core picture_hold:pictures \
+	enable_hold:rst_ahb bist_hold:bist
+
+.PHONY: sim-rtl-negative
+
+sim-rtl-negative: $(SIM_DIR)/verilator/bench
+	@for pair in $(SIM_NEGATIVE); do \
+	  check=$${pair%%:*}; run=$${pair#*:}; \
+	  log=$(SIM_DIR)/verilator/negative_$$check.log; \
+	  $(SIM_DIR)/verilator/bench +verilator+seed+1 +test=$$run +seed=$(SIM_SEED) +break_expected=$$check +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$log && grep -q "^ERROR: $$check: " $$log; then echo "verilator $$run, $$check spoiled: caught"; \
+	  else echo "verilator $$run, $$check spoiled: NOT CAUGHT, see $$log"; exit 1; fi; \
+	done
+
 # UNIT BENCHES
 # One target a file list in tb/unit and tb/top_unit, whose bench top is the
 # list's name after tb_. Its negative run spoils one expected value with
