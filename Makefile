@@ -47,7 +47,7 @@ endef
 FORCE:
 
 # SIMULATION
-test: sim-rtl sim-unit sim-unit-negative
+test: sim-rtl sim-rtl-negative sim-unit sim-unit-negative
 
 # MODELS
 model:
