@@ -532,7 +532,10 @@ In shift the constraints take the same shares of the 10 ns periods.
 
 The pixel source (the reconstruction stage) has no slack to give, so its
 port registers should be placed against the cluster's north edge, over the
-engine that each port feeds. The writeback consumer keeps 45% of the period
+engine that each port feeds. Each pixel port ends at a two-entry register
+slice in the top, so ``pix<e>_ready`` comes from registers and the port
+accepts up to two beats that its engine has not yet taken (*Dillon-DBF
+interface*, Port slice). The writeback consumer keeps 45% of the period
 and should be placed against the south edge, under its engine.
 
 Resets
@@ -551,7 +554,8 @@ ports is given in *Dillon-DBF interface*, Resets.
      - the chip must
    * - ``rst_n``
      - asserted and released asynchronously, taken by a two-flop
-       synchronizer and one register stage for each engine
+       synchronizer and one register stage for each engine and its pixel
+       port slice
      - every ``clk`` register
      - hold it low for at least eight ``clk`` rising edges with ``clk``
        running

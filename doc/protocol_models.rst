@@ -54,7 +54,9 @@ It contains:
 
 - The upstream side of every pixel port. It may present any MB that the
   delivery rules allow, in any interleaving of rows, and once valid is raised
-  the MB stays on the port until the engine takes it.
+  the MB stays on the port until the engine takes it. The two-entry slice
+  between each port and its engine is left out, because it delays the
+  port's beats without reordering them.
 - Context allocation in each engine. A header takes the lowest free context of
   its row slot, or waits on the port. A header of the next picture waits for
   the picture barrier.

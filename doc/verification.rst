@@ -455,7 +455,8 @@ twelve runs of ``design.json``:
        periodic writeback ready pattern
    * - ``pictures``
      - two pictures of different sizes back to back, the second at QP near 0,
-       with pauses before headers, and STATUS.pic_id while the second runs
+       with pauses before headers, and STATUS.pic_id once a port has taken
+       a third beat of the second picture
    * - ``edges``
      - 16 pictures from 5 x 1 to 3 x 16 MBs, whose last rows fall in row
        slots 0 to 13, with input gaps and writeback stalls
@@ -464,11 +465,13 @@ twelve runs of ``design.json``:
        across its boundary and one with filtering off, and bS 0 inside MBs
    * - ``rst_core``
      - ``rst_n`` in mid-traffic, with no ready or valid during reset and the
-       first header taken within nine edges of the release, then a reset
-       that exactly one edge samples while the engines take held headers
+       first header taken at the fourth edge after the release, then a
+       reset that exactly one edge samples while the engines take held
+       headers
    * - ``rst_ahb``
      - ``hresetn`` in mid-traffic, a write in the first ``hclk`` cycle after
-       its release, and no header taken while ``CTRL.enable`` is 0
+       its release, and no more than the header and first pixel beat of one
+       MB taken on each port while ``CTRL.enable`` is 0
    * - ``rst_tap``
      - TAP scans through Pause-IR and Pause-DR, ``trst_n`` in the middle of an
        IR shift during an injected BIST run, and a BIST start that meets
@@ -479,8 +482,9 @@ twelve runs of ``design.json``:
    * - ``bist``
      - BYPASS and unused codes, IDCODE, injected fails on nine macros and a
        clean run within 50,000 ``clk`` cycles with the window of the BIST
-       load, then a picture in functional mode and one in capture mode,
-       with ``wb<e>_data`` checked for 0 between the runs
+       load, then a picture in functional mode, presented from the end of
+       that window so that port 0 holds two beats through the run, and one
+       in capture mode, with ``wb<e>_data`` checked for 0 between the runs
    * - ``random``
      - two pictures in random delivery order, with gaps, stalls, long bursts
        of ready low and pauses
@@ -573,11 +577,11 @@ so the bench also checks the outputs that the interface defines between
 transfers (the interface, Outputs between transfers), in every cycle of
 every run:
 
-- between MBs, ``pix<e>_ready`` is high only with ``pix<e>_valid`` high at
-  that edge and the one before;
+- ``pix<e>_ready`` follows the port slice (Pixel port checks below);
 - from the end of each BIST run until the scan that starts the next one or
   the engine's next header, ``wb<e>_data`` reads 0 while ``wb<e>_valid`` is
-  low;
+  low, on every port that took no beat during the run (a header waiting in
+  its slice may be taken before the bench sees ``done``);
 - ``hrdata`` reads 0 except in the last cycle of a read's data phase;
 - ``tdo`` reads 0 outside Shift-IR and Shift-DR, as a TAP model in the bench
   follows ``tms``.
@@ -598,10 +602,6 @@ Verilator:
    * - ``tdo`` driven 1 outside the shift states
      - ``rst_tap``
      - fails, ``tdo 1 outside Shift-IR and Shift-DR`` from clk cycle 44
-   * - ``pix_ready`` high between MBs whenever enabled and no valid was seen
-     - ``r1``
-     - fails, ``pix1_ready high between MBs without a header presented
-       since the edge before`` from clk cycle 37
    * - ``bist_data`` of engine 3 inverted (sign-off's mutant 10, mutated
        netlist)
      - ``bist``, ``rst_tap``
@@ -610,6 +610,87 @@ Verilator:
 At other times a writeback port with no valid beat shows the block store's
 read data, which the interface leaves undefined, so ``wb<e>_data`` and
 ``wb<e>_pos`` are not checked there.
+
+Pixel port checks
+~~~~~~~~~~~~~~~~~
+
+Each pixel port enters a two-entry slice before its engine, so the bench
+cannot see when the engine takes a beat. It checks what the interface gives
+at the pins (the interface, Port slice), in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule at the pins
+     - negative run
+   * - ``ready_register``
+     - ``pix<e>_ready`` reads the same just after each edge, before the
+       drivers change ``pix<e>_valid``, and late in the cycle
+     - ``edges``
+   * - ``ready_fall``
+     - ready falls only at an edge that takes a beat, outside reset
+     - ``workload``
+   * - ``reset_ready``
+     - ready is low from the third edge that samples ``rst_n`` low, and
+       high on every port from the third edge that samples it high; in
+       ``rst_core`` the header presented after the first of these edges
+       is taken at the fourth
+     - ``rst_core``
+   * - ``picture_hold``
+     - a port takes at most two beats of a picture while more pairs of the
+       previous picture are out than the writeback stages hold (eight)
+     - ``pictures``
+   * - ``enable_hold``
+     - after ``CTRL.enable`` falls in ``rst_ahb``, a port takes at most the
+       header and first pixel beat of one more MB, and 400 cycles later it
+       is idle with ready high or presents that MB's second pixel beat
+       with ready low
+     - ``rst_ahb``
+   * - ``bist_hold``
+     - during the first 2,560 cycles of every BIST run, with
+       ``CTRL.enable`` at 0, ready is high until the port has taken two
+       beats and low after; port 0 of the ``bist`` run takes exactly two
+     - ``bist``
+
+That no beat is lost or taken twice shows in the writeback checker, since
+every pair must leave once with the model's pixels. The slices leave the
+``workload`` run at 25.80 cycles per MB on its slowest port (pix0), the
+same as before them.
+
+``make sim-rtl-negative`` (part of ``make test``) runs each check's
+negative run with ``+break_expected=CHECK``, which moves that check's
+expected value by one beat, one edge or one cycle, and passes only where
+the bench then fails on that check. We also ran the bench on scratch copies
+of the RTL (not committed), in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch change
+     - runs
+     - result
+   * - the RTL before the slices, where the engines drive ``pix<e>_ready``
+     - ``edges``, ``rst_core``, ``bist``, ``workload``
+     - fails, ``ready_fall: pix0_ready fell at an edge that took no beat``,
+       ``reset_ready`` (ready falls and rises one edge later) and ``bist_hold``
+       (ready low with the slice empty)
+   * - the slice's ready ignores its fill (``in_ready = !rst``)
+     - ``pictures``, ``rst_ahb``, ``bist``, ``random``
+     - fails, ``picture_hold``, ``enable_hold`` and ``bist_hold``, and
+       pairs of MB (0,0) differ
+   * - the slice's ready ignores its reset (``in_ready = !skid_valid``)
+     - ``rst_core``, ``ahb``
+     - fails, ``reset_ready: pix_ready 1111 in reset``; ``rst_core`` then
+       stops on an arbiter assertion
+   * - the slice's ready also needs ``in_valid``
+     - ``edges``, ``r1``
+     - fails, ``ready_register: pix0_ready read 0 after the edge and 1 late
+       in the cycle``
+   * - ``cfg_enable`` of every engine tied to 1
+     - ``rst_ahb``
+     - fails, ``enable_hold: pix3 took beat 2 of an MB whose header came
+       after CTRL.enable fell``
 
 Bench coverage
 --------------
