@@ -79,7 +79,7 @@ their figures:
 
 | command | what it does |
 |---|---|
-| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator, then the eleven unit benches and each on a bad input |
+| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator, its six pixel-port checks each on a spoiled expectation, then the eleven unit benches and each on a bad input |
 | `make coverage`, `make coverage-negative` | line and branch coverage of the twelve runs, and the report on bad inputs |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make synth-engine`, `make synth-cluster` | synthesis of each level |
