@@ -219,8 +219,9 @@ Port slice
 
 Each ``pix<e>_`` port enters a two-entry register slice in the top before
 engine e. The slice passes beats to the engine in the order that the port
-accepted them, and a beat reaches the engine at the next ``clk`` edge at
-the earliest.
+accepted them. A beat reaches the engine's port at the edge that accepts it
+at the cluster's pin, so the engine can take it one edge later at the
+earliest.
 
 - ``pix<e>_ready`` is high in every cycle in which the slice holds fewer
   than two beats that the engine has not taken. It is driven from the
