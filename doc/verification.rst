@@ -777,8 +777,15 @@ draw of that CI run, since the RTL has not changed since.
    * - commit ``a5c01d7``, ``build/signoff/mutants_2`` (944 s)
      - 24 of 30
      - 17 of 20
+   * - pixel slices, bench of commit ``4fadb4f``,
+       ``build/signoff/mutants_cluster`` (1,100 s)
+     - 24 of 30
+     - 17 of 20
 
-Every run used four jobs. The bench of commit ``1a78142`` (and of
+Every run used four jobs. The draw on the RTL with the pixel slices has
+two mutants in slices, 8 (a spine slice's ``skid_valid``) and 94 (the
+``skid_data`` load of port 1's slice), and both are caught. The same nine
+survive, with 100, 103 and 106 now numbered 101, 104 and 107. The bench of commit ``1a78142`` (and of
 ``a5c01d7``, which only rewraps a comment) catches mutant 10
 in the ``rst_tap`` run, where engine 3's ``wb3_data`` reads all ones after a
 BIST run, and mutant 29 in the ``bist`` run, where 12 pairs of the folded
