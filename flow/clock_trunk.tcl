@@ -392,76 +392,127 @@ proc trim_partition_clocks {block partitions pin_name insertions most_added {aim
   set nets {}
   set report {}
   foreach name $partitions {
-    set iterm [[$block findInst $name] findITerm $pin_name]
     set pin [get_pins $name/$pin_name]
-    set chain {}
-    for {set index 0} {[set cell [$block findInst ${name}_clock_delay_$index]] ne "NULL"} {incr index} {
-      lappend chain $cell
-    }
-    if {[llength $chain] > 0 && [[[lindex $chain end] findITerm Y] getNet] ne [$iterm getNet]} {
-      error "trim_partition_clocks: $name/$pin_name is not at the end of its chain"
-    }
     set offsets [dict map {corner delay} $delays {
       expr {[dict get $means $corner] - [clock_arrival $pin $corner] - $delay}}]
-    # Delay of each chain buffer at each corner, from its input to its output.
-    set stage {}
-    foreach cell $chain {
-      set cell_name [$cell getName]
-      lappend stage [dict map {corner delay} $delays {
-        expr {[clock_arrival [get_pins $cell_name/Y] $corner] - [clock_arrival [get_pins $cell_name/A] $corner]}}]
-    }
-    # Candidates: k < 0 removes -k buffers from the end, k > 0 adds k copies.
-    set candidates {0}
-    for {set step 1} {$step <= max([llength $chain], $most_added)} {incr step} {
-      if {$step <= [llength $chain]} { lappend candidates -$step }
-      if {$step <= $most_added && [llength $chain] > 0} { lappend candidates $step }
-    }
-    set best ""
-    foreach k $candidates {
-      set moved [dict map {corner offset} $offsets {
-        set shift 0.0
-        if {$k < 0} {
-          foreach link [lrange $stage end+[expr {$k + 1}] end] { set shift [expr {$shift + [dict get $link $corner]}] }
-        } elseif {$k > 0} {
-          set shift [expr {-$k * [dict get [lindex $stage end] $corner]}]
-        }
-        expr {$offset + $shift}}]
-      set miss [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $moved $corner] - [aim_of $aims $corner])}}]]
-      if {$best eq "" || $miss < [lindex $best 0] - 0.5} {
-        set best [list $miss $k $moved]
-      }
-    }
-    lassign $best miss k moved
-    if {$k < 0} {
-      set keep [expr {[llength $chain] + $k}]
-      set source [expr {$keep == 0 ? [[[lindex $chain 0] findITerm A] getNet] : [[[lindex $chain $keep-1] findITerm Y] getNet]}]
-      $iterm disconnect
-      foreach cell [lrange $chain $keep end] {
-        set out [[$cell findITerm Y] getNet]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $out
-      }
-      $iterm connect $source
-      lappend nets $source
-    } elseif {$k > 0} {
-      set last [lindex $chain end]
-      set master [[$last getMaster] getName]
-      lassign [$last getLocation] x y
-      set out [[$last findITerm Y] getNet]
-      $iterm disconnect
-      set source $out
-      lappend nets $out
-      for {set index [llength $chain]} {$index < [llength $chain] + $k} {incr index} {
-        lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_${index}_net $x $y] cell net
-        [$cell findITerm A] connect $source
-        set source $net
-        lappend nets $net
-      }
-      $iterm connect $source
-    }
-    lappend report [format "%s %+d buffers (%d before), top mean minus registers %s ps before, %s ps after" $name $k \
-      [llength $chain] [join [lmap corner $corners {format %.1f [dict get $offsets $corner]}] " / "] \
-      [join [lmap corner $corners {format %.1f [dict get $moved $corner]}] " / "]]
+    lassign [trim_clock_chain $block $name [[$block findInst $name] findITerm $pin_name] $offsets $most_added $aims] \
+      added line
+    set nets [concat $nets $added]
+    lappend report "$name $line"
   }
   return [list $nets $report]
+}
+
+# The north band buffers' chains are trimmed the same way, so that the mean
+# of each band's registers comes nearest the level's mean. On estimates the
+# bands came out 15 to 24 ps early once the tree stage had ended.
+proc trim_band_clocks {block corners most_added} {
+  set bands {}
+  foreach index {0 1 2 3} {
+    set net [$block findNet clock_band_${index}_net]
+    if {$net ne "NULL"} {
+      lappend bands clock_band_$index $net
+    }
+  }
+  set band_means [column_means $block [dict values $bands] $corners]
+  set nets {}
+  set report {}
+  foreach {name net} $bands position [lsearch -all [dict values $bands] *] {
+    set offsets [dict create]
+    foreach corner $corners {
+      dict set offsets $corner [expr {[mean_clock_arrival clk $corner] - [lindex [dict get $band_means $corner] $position]}]
+    }
+    lassign [trim_clock_chain $block $name [[$block findInst $name] findITerm A] $offsets $most_added {}] added line
+    set nets [concat $nets $added]
+    lappend report "$name $line"
+  }
+  return [list $nets $report]
+}
+
+# The chain ahead of one clock load, named after the load, loses buffers
+# from its end or gains copies of its last one, so that the offsets (level
+# mean minus the load's register mean, by corner) come nearest the aims.
+# Returns the nets to route again and a line for the report.
+proc trim_clock_chain {block name iterm offsets most_added aims} {
+  set corners [dict keys $offsets]
+  set nets {}
+  set chain {}
+  for {set index 0} {[set cell [$block findInst ${name}_clock_delay_$index]] ne "NULL"} {incr index} {
+    lappend chain $cell
+  }
+  if {[llength $chain] > 0 && [[[lindex $chain end] findITerm Y] getNet] ne [$iterm getNet]} {
+    error "trim_clock_chain: $name is not at the end of its chain"
+  }
+  # Delay of each chain buffer at each corner, from its input to its output.
+  set stage {}
+  foreach cell $chain {
+    set cell_name [$cell getName]
+    lappend stage [dict map {corner offset} $offsets {
+      expr {[clock_arrival [get_pins $cell_name/Y] $corner] - [clock_arrival [get_pins $cell_name/A] $corner]}}]
+  }
+  # Candidates: k < 0 removes -k buffers from the end, k > 0 adds k copies.
+  set candidates {0}
+  for {set step 1} {$step <= max([llength $chain], $most_added)} {incr step} {
+    if {$step <= [llength $chain]} { lappend candidates -$step }
+    if {$step <= $most_added && [llength $chain] > 0} { lappend candidates $step }
+  }
+  set best ""
+  foreach k $candidates {
+    set moved [dict map {corner offset} $offsets {
+      set shift 0.0
+      if {$k < 0} {
+        foreach link [lrange $stage end+[expr {$k + 1}] end] { set shift [expr {$shift + [dict get $link $corner]}] }
+      } elseif {$k > 0} {
+        set shift [expr {-$k * [dict get [lindex $stage end] $corner]}]
+      }
+      expr {$offset + $shift}}]
+    set miss [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $moved $corner] - [aim_of $aims $corner])}}]]
+    if {$best eq "" || $miss < [lindex $best 0] - 0.5} {
+      set best [list $miss $k $moved]
+    }
+  }
+  lassign $best miss k moved
+  set held [lmap cell [concat $chain [list [$iterm getInst]]] {expr {[$cell isDoNotTouch] ? $cell : [continue]}}]
+  foreach cell $held {
+    $cell setDoNotTouch 0
+  }
+  if {$k < 0} {
+    set keep [expr {[llength $chain] + $k}]
+    set source [expr {$keep == 0 ? [[[lindex $chain 0] findITerm A] getNet] : [[[lindex $chain $keep-1] findITerm Y] getNet]}]
+    $iterm disconnect
+    foreach cell [lrange $chain $keep end] {
+      set out [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out
+    }
+    $iterm connect $source
+    lappend nets $source
+  } elseif {$k > 0} {
+    set last [lindex $chain end]
+    set master [[$last getMaster] getName]
+    lassign [$last getLocation] x y
+    set out [[$last findITerm Y] getNet]
+    $iterm disconnect
+    set source $out
+    lappend nets $out
+    for {set index [llength $chain]} {$index < [llength $chain] + $k} {incr index} {
+      lassign [clock_cell $block $master ${name}_clock_delay_$index ${name}_clock_delay_${index}_net $x $y] cell net
+      [$cell findITerm A] connect $source
+      set source $net
+      lappend nets $net
+      if {$last in $held} {
+        lappend held $cell
+      }
+    }
+    $iterm connect $source
+  }
+  foreach cell $held {
+    if {$k >= 0 || [lsearch -exact [lrange $chain [expr {[llength $chain] + $k}] end] $cell] < 0} {
+      $cell setDoNotTouch 1
+    }
+  }
+  set line [format "%+d buffers (%d before), top mean minus registers %s ps before, %s ps after" $k \
+    [llength $chain] [join [lmap corner $corners {format %.1f [dict get $offsets $corner]}] " / "] \
+    [join [lmap corner $corners {format %.1f [dict get $moved $corner]}] " / "]]
+  return [list $nets $line]
 }

@@ -42,6 +42,9 @@ if {[info exists partitions]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
   lassign [trim_partition_clocks $block $partitions $partition_clock_pin $partition_insertions 2 \
     $partition_clock_aim] reroute lines
+  lassign [trim_band_clocks $block {ss ff} 3] band_nets band_lines
+  set reroute [concat $reroute $band_nets]
+  set lines [concat $lines $band_lines]
   set report [open $level_dir/reports/partition_clocks_eco.rpt w]
   puts $report [join $lines \n]
   close $report
@@ -129,15 +132,50 @@ if {[info exists electrical_free_ports]} {
   set_propagated_clock [all_clocks]
 }
 
+# INPUT CELLS IN SLVT
+# Setup at SS and hold at FF into the pixel slices share one window, and a
+# picosecond of delay at FF costs 2.5 to 3.5 ps at SS in the RVT buffers and
+# gates between the ports and the slice registers (run 17). Those cells are
+# swapped for their SLVT twins before each repair, hold buffers included.
+proc swap_input_cells {block ports flavor} {
+  set swapped 0
+  set queue [lmap port [get_ports $ports] {[$block findBTerm [get_full_name $port]] getNet}]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential]} continue
+      if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] _ASAP7_75t_$flavor twin]} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
 # REPAIR
 # Setup and hold meet on the pixel inputs with a few picoseconds to spare
 # at each corner, so each repair runs twice, hold last. Electrical repair is
 # left out: on the extracted top of run 10 it buffered 1,086 nets and took
 # setup from -34.9 to -269.8 ps, for two slew misses.
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
-repair_timing -hold -hold_margin $eco_hold_margin
+foreach round {1 2} {
+  if {[info exists slvt_input_ports]} {
+    puts "eco: [swap_input_cells $block $slvt_input_ports SL] input cells in SLVT"
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Repair may move clock pins too, so a clock buffer left without loads is
 # taken out and the net that fed it is routed again.
@@ -149,11 +187,14 @@ if {$level eq "dbf_engine"} {
 
 # Cells that kept their size are locked, so that only new and resized cells
 # move in legalization.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]} {
+  if {[footprint [[$inst getMaster] getName]] eq [footprint [lindex [dict get $before $name] 0]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -164,13 +205,16 @@ foreach inst $locked {
 }
 
 # Nets of new, resized or moved cells, and of the cells beside a removed
-# buffer, lose their wires and are routed again.
+# buffer, lose their wires and are routed again. Vt twins share their pins,
+# so a swap between them keeps the wires.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && ![dict exists $neighbours $name]} continue
+  if {[dict exists $before $name] && ![dict exists $neighbours $name]} {
+    lassign [dict get $before $name] master location
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -148,3 +148,4 @@ set antenna_diode   ""
 # ECO
 set eco_setup_margin 5
 set eco_hold_margin 5
+set slvt_input_ports {pix*_data[*] pix*_valid}   ;# see the ECO stage
