@@ -106,6 +106,8 @@ final-engine: final-dbf_engine abstract-dbf_engine
 final-cluster: final-dbf_cluster
 gate-engine: gate-dbf_engine
 gate-cluster: gate-dbf_cluster
+census-engine: census-dbf_engine
+census-cluster: census-dbf_cluster
 
 # MACRO VIEWS
 # Sign-off reads these copies of the kit's macro Liberty, without its power.
@@ -229,5 +231,5 @@ ci:
 
 .PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
-	gate-engine gate-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
+	gate-engine gate-cluster census-engine census-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
 	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative views views-negative docs docs-negative

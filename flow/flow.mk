@@ -264,3 +264,41 @@ gate-negative: FORCE
 	@$(call gate_caught,$(GATE_BAD)/unreadable.out,^FAIL unreadable: router DRC report .* unparsed,,an unknown line in the DRC report)
 
 .PHONY: gate-dbf_engine gate-dbf_cluster gate-negative
+
+# INSTANCE CENSUS
+# Every instance of one stage's database is counted once by its source, and
+# repeaters by the class of the nets they drive. CENSUS_STAGE names the
+# stage, else the latest one that the level reached is read.
+census_stage = $(or $(CENSUS_STAGE),$(call latest_stage,$(1)))
+
+# $(call census_session,LEVEL,DATABASE,REPORT,LOG)
+census_session = env LEVEL=$(1) STAGE_INPUT=$(2) CENSUS_REPORT=$(3) $(PNR_RUN) $(PNR_LOG) $(4) $(FLOW_DIR)/census.tcl > /dev/null
+
+$(addprefix census-,dbf_engine dbf_cluster): census-%: FORCE
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@rm -f $(BUILD)/$*/reports/census.rpt
+	@$(call census_session,$*,$(BUILD)/$*/$(call census_stage,$*).odb,$(BUILD)/$*/reports/census.rpt,$(BUILD)/$*/logs/census.log) \
+	  || { tail -n 3 $(BUILD)/$*/logs/census.log; exit 1; }
+	@cat $(BUILD)/$*/reports/census.rpt
+
+# A missing stage and a database cut short must each fail the census.
+CENSUS_BAD := $(BUILD)/census_bad
+
+# $(call census_caught,NAME,DATABASE,WHAT)
+define census_caught
+	@if $(call census_session,dbf_engine,$(2),$(CENSUS_BAD)/$(1).rpt,$(CENSUS_BAD)/$(1).log); then \
+	  echo "FAIL negative test: the census read $(3)"; exit 1; fi
+	@grep -q "FAIL unreadable" $(CENSUS_BAD)/$(1).log && echo "PASS negative test: $(3) was caught" \
+	  || { echo "FAIL negative test: $(3) failed for another reason, see $(CENSUS_BAD)/$(1).log"; exit 1; }
+endef
+
+census-negative: FORCE
+	@rm -rf $(CENSUS_BAD)
+	@mkdir -p $(CENSUS_BAD)
+	$(call census_caught,missing,$(CENSUS_BAD)/6_detail_place.odb,a missing database)
+	@test -s $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).odb \
+	  || { echo "FAIL unreadable: no layout of dbf_engine"; exit 2; }
+	@head -c 1000000 $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).odb > $(CENSUS_BAD)/cut.odb
+	$(call census_caught,cut,$(CENSUS_BAD)/cut.odb,a database cut short)
+
+.PHONY: census-dbf_engine census-dbf_cluster census-negative
