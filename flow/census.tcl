@@ -14,6 +14,7 @@ if {$block eq "NULL"} {
 # SOURCES
 # First match wins, on the instance name and its master. The names are
 # those that the stages, the router's repair and the clock tree builder give.
+# The tie repair names each new tie cell after its load with a number added.
 # Synthesized cells keep the netlist's names: _123_, and registers or clock
 # gates whose names hold a hierarchy dot or a $ suffix.
 set sources {
@@ -36,6 +37,7 @@ set sources {
   hold_buffers       {^hold[0-9]+$}                            {^(BUF|INV|CKINV|HB)}
   repair_buffers     {^(rebuffer|split|wire|max_cap|load_slew|max_length|fanout)[0-9]+$} {^(BUF|INV|CKINV|HB)}
   repair_logic       {^(remap|clone)[0-9]+$}                   {_ASAP7_}
+  tie_cells          {_[0-9]+$}                                {^TIE(HI|LO)}
   synthesized        {^_[0-9]+_$|\.|\$}                        {_ASAP7_}
 }
 set repeater_sources {port_buffers hold_buffers repair_buffers}
