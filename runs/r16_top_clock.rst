@@ -164,3 +164,177 @@ committed flow with run 15's engine and those fixes. Its top reads setup
 -21.3 ps at SS and hold -2.1 ps in the flow's timer, and the router leaves
 12 M5 spacing faults at the engines' south pins, as in run 16, so the
 abstract's closed M6 band did not remove them.
+
+Placed instances by source
+--------------------------
+
+The plan budgets 65,000 placed instances for each engine and 25,000 for the
+top, so 285,000 for the cluster (*Dillon-DBF design plan*, the level table
+at its start and section "Filter units and size"). Run 10 placed 393,836.
+We counted where the instances of run 16 come from with the flow's census
+stage (``make census-cluster`` and ``make census-engine`` with
+``CENSUS_STAGE`` set), on copies of run 16's databases of both levels. The
+tables below are taken from its reports (``reports/census.rpt``). The stage
+counts every instance once, by its name and master, and counts each
+repeater again by the nets that its buffer tree joins.
+
+.. list-table:: Top of run 16 by stage
+   :header-rows: 1
+
+   * - source
+     - placed (``6_detail_place``)
+     - clock tree (``7_clock_tree``)
+     - final (``11_eco``)
+   * - synthesized cells
+     - 47,343
+     - 47,093
+     - 47,093
+   * - logic remapped by repair
+     - 1,355
+     - 1,769
+     - 1,769
+   * - tie cells from the tie repair
+     - 34
+     - 34
+     - 34
+   * - well taps and row end caps
+     - 17,372
+     - 17,372
+     - 17,372
+   * - repair buffers
+     - 48,203
+     - 48,017
+     - 48,859
+   * - of them on the above-row store buses
+     - 33,201
+     - 33,130
+     - 33,130
+   * - of them on the writeback path
+     - 5,691
+     - 5,679
+     - 5,679
+   * - of them on the scan enable
+     - 1,018
+     - 1,018
+     - 1,842
+   * - of them on BIST buses
+     - 1,077
+     - 1,073
+     - 1,073
+   * - of them between unnamed cells
+     - 5,966
+     - 5,870
+     - 5,870
+   * - hold buffers
+     - 0
+     - 442
+     - 4,627
+   * - port buffers
+     - 2,267
+     - 2,267
+     - 2,267
+   * - clock trunk, tree, gate copies and SRAM clock taps
+     - 0
+     - 1,629
+     - 1,629
+   * - scan lockup latches and chain end gates
+     - 32
+     - 32
+     - 32
+   * - engines and SRAMs
+     - 20
+     - 20
+     - 20
+   * - total without fill and decap
+     - 116,626
+     - 118,675
+     - 123,702
+   * - fill and decap
+     - 0
+     - 0
+     - 485,884
+   * - instances in the database
+     - 116,626
+     - 118,675
+     - 609,586
+
+The top has 9,232 well taps and 8,140 end caps. No clock net carries a
+repair buffer. Of the 4,627 hold buffers at the end, 2,731 sit on the
+writeback path, 1,601 on the above-row store buses and 163 on the pixel
+nets. The scan enable gains 824 buffers in the ECO, which repairs it with its
+case analysis lifted.
+
+The cluster counts the top, less its four engine instances, and four times
+the engine.
+
+.. list-table:: Cluster of run 16 at placement (``6_detail_place``)
+   :header-rows: 1
+
+   * - source
+     - top
+     - one engine
+     - cluster
+   * - synthesized cells
+     - 47,343
+     - 57,946
+     - 279,127
+   * - repair buffers
+     - 48,203
+     - 5,267
+     - 69,271
+   * - well taps and row end caps
+     - 17,372
+     - 3,634
+     - 31,908
+   * - port buffers
+     - 2,267
+     - 924
+     - 5,963
+   * - tie cells from the tie repair
+     - 34
+     - 1,036
+     - 4,178
+   * - logic remapped by repair
+     - 1,355
+     - 428
+     - 3,067
+   * - scan lockup latches and chain end gates
+     - 32
+     - 16
+     - 96
+   * - macros
+     - 16
+     - 16
+     - 80
+   * - total
+     - 116,622
+     - 69,267
+     - 393,690
+   * - plan
+     - 25,000
+     - 65,000
+     - 285,000
+
+The synthesized cells alone come to 279,127, near the whole estimate, so
+the excess of 108,690 is what the layout adds. Most of it is repair
+buffers (69,271), and about half of those drive the top's above-row store
+buses, which cross the SRAM band over 200 to 400 um. Taps and end caps add
+31,908, port buffers 5,963, tie cells 4,178 and remapped logic 3,067. The
+clock tree and hold repair take the cluster to 401,163 instances and the
+ECO to 413,330, before fill and decap. Against the plan the top is the
+larger miss, with 47,343 synthesized cells for its 25,000, while an engine
+places 69,267 against 65,000.
+
+Notes on these figures:
+
+- A repeater whose buffer tree has no named end (a root and loads of
+  unnamed combinational cells) is counted as between unnamed cells. The
+  synthesized netlist names only registers and clock gates by their
+  hierarchy.
+- The engine's clock tree database in the run 16 build was written again
+  after its routing stages, so the engine's clock tree count may not be
+  that of the layout behind its final stage.
+- ``make census-negative`` gives the stage a missing database and a
+  database cut short, and both fail. The check that the rows add up to the
+  database's count failed once, on a copy of the script altered to drop the
+  fill from its sum. No real database has failed it.
