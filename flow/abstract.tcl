@@ -40,6 +40,14 @@ set edge_detail 1.0
 # top then enters these pins in M5 from outside the engine. Closing M4 as
 # well, and the layers beside the west and east pins, was tried first, and
 # the top's router then met new spacing faults at the engine edges (run 15).
+#
+# The pin layer is closed along the same bands, short of the corners. The
+# writer merges the band's M5 over the pins, and the top's router checks a
+# pin against every rectangle of that obstruction that misses the pin. A
+# notch anywhere up the engine, as in the north band, thus gave a wide
+# rectangle 24 nm beside a south pin, where 72 nm is needed (run 17). Run
+# to the corners, the closure met the west and east pins and the top's
+# supply wires beside the engine.
 if {$::env(VIEW_CORNER) eq "ss"} {
   set tech [$block getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +69,13 @@ if {$::env(VIEW_CORNER) eq "ss"} {
   }
   dict for {key values} $spans {
     lassign $key low_y high_y level
+    set pin_layer [$tech findRoutingLayer $level]
+    set low_x [expr {[$die xMin] + $depth}]
+    set high_x [expr {[$die xMax] - $depth}]
+    odb::dbObstruction_create $block $pin_layer $low_x $low_y $high_x $high_y
+    puts [format "closed %s along the edge from %.3f to %.3f um, %.3f to %.3f um" [$pin_layer getName] \
+      [expr {$low_x / double($dbu)}] [expr {$high_x / double($dbu)}] [expr {$low_y / double($dbu)}] [expr {$high_y / double($dbu)}]]
+
     set layer [$tech findRoutingLayer [expr {$level + 1}]]
     if {$layer eq "NULL"} continue
     set low_x [expr {max([tcl::mathfunc::min {*}$values] - $depth, [$die xMin])}]
