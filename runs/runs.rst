@@ -264,6 +264,9 @@ Records of the runs that decided something:
   ``7225000`` (before run 15's tap spread and abstract edges) and the grid
   of run 14, and whole sign-off of both levels (flow of commit
   ``905c442``).
+- Run 17 (pin rows): the router's M5 spacing faults at the engines' south
+  pins, and M5 closed along the north and south bands of the engine's
+  abstract (flow of commit ``e5f6c20``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
