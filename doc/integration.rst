@@ -795,16 +795,16 @@ items below are open, each with its figure and the run that gave it.
      - 22 of 30
      - 26 of 30
      - run 13
-   * - router DRC at the top
-     - 12 M5 spacing faults on the engines' south edges, 3 at each engine
-       (run 13 had 4, which sign-off's deck did not judge as faults)
-     - 0
-     - run 16
    * - levels
      - the top cannot pass while the engine's own run does not pass
        (OPEN in run 13, FAIL in run 16)
      -
      - runs 13 and 16
+
+The router's 12 M5 spacing faults at the engines' south pins (run 16) are
+closed in run 17 (pin rows), in which the engine's abstract closes M5 along
+its north and south bands. The top, rebuilt at 4 threads on it, routes with
+no fault after the ECO, and no sign-off run has read that layout.
 
 Run 16 closes items that run 13 left open. The engine's whole run meets
 setup (+10.4 ps at SS) and hold (+7.4 ps at FF) in every mode, and its port

@@ -35,7 +35,7 @@ yet.
 | cluster size | nearest 285,000 placed instances | 393,836 placed instances at the smallest allowed `FILTER_UNITS` (2), 284,884 synthesized cells | run 10 |
 | engine utilization | 58% | 60.0% placed before the clock tree (allowed 57% to 61%), 61.6% routed | run 16, 905c442 |
 | outline | 3:1, 263,826 um2 and 24,013 um2 | 889.920 x 296.460 um (3.00:1), engines 207.792 x 115.560 um | run 8 |
-| routing | no DRC | engine: 0 router faults, 0 judged by sign-off (31,848 stock markers); cluster: 12 router faults (M5 spacing at the engines' south pins), 0 judged by sign-off's deck in its 534 windows | run 16, 905c442 |
+| routing | no DRC | engine: 0 router faults, 0 judged by sign-off (31,848 stock markers); cluster: 0 router faults after the ECO with M5 closed along the engine abstract's north and south bands (run 16: 12, none judged by sign-off's deck in its 534 windows) | run 17 pin rows at 4 threads, e5f6c20; run 16, 905c442 |
 | SLVT | 28% of cells or fewer | 14.62% (engine), 3.83% (top) | `make check-routed`, run 16 |
 | scan balance | within 2% | chains of 1,800 to 1,801 flops (engine), 9,303 to 9,304 (cluster) | `make check-routed`, run 16 |
 | mutants | 85% of 30, 70% of 20 in control | engine 28 of 30, 19 of 20; cluster 24 of 30, 17 of 20 | run 16, 905c442 |
@@ -68,8 +68,8 @@ their figures:
   against 1.6% (run 14). The make targets for the top's BIST load count
   the engines at 0 mW;
 - the top's port skew and IR in run 16, which its killed run never read;
-- 12 router spacing faults at the engines' south pins (run 16 and the CI
-  trial of 976b3ec);
+- a top routed with the engine's new abstract (run 17 pin rows) at the
+  project's 8 threads, and sign-off on such a layout;
 - the cluster's mutation score, 24 of 30 against 26; the nine survivors
   were replayed and traced (Dillon-DBF project checks, Mutant survivors);
 - release 1.0, which waits for a whole `make signoff` run on a clean
