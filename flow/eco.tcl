@@ -135,7 +135,7 @@ if {[info exists electrical_free_ports]} {
 # INPUT CELLS IN SLVT
 # Setup at SS and hold at FF into the pixel slices share one window, and a
 # picosecond of delay at FF costs 2.5 to 3.5 ps at SS in the RVT buffers and
-# gates between the ports and the slice registers (run 17). Those cells are
+# gates between the ports and the slice registers (run 18). Those cells are
 # swapped for their SLVT twins before each repair, hold buffers included.
 proc swap_input_cells {block ports flavor} {
   set swapped 0
@@ -169,12 +169,24 @@ proc swap_input_cells {block ports flavor} {
 # at each corner, so each repair runs twice, hold last. Electrical repair is
 # left out: on the extracted top of run 10 it buffered 1,086 nets and took
 # setup from -34.9 to -269.8 ps, for two slew misses.
+# Where the input cells go SLVT, hold is repaired with SLVT buffers alone,
+# because the RVT hold buffers that repair picks took 2.5 ps at SS for each
+# picosecond at FF and left the pixel inputs 5.8 ps short of hold (run 18).
 foreach round {1 2} {
   if {[info exists slvt_input_ports]} {
     puts "eco: [swap_input_cells $block $slvt_input_ports SL] input cells in SLVT"
   }
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+  if {[info exists slvt_input_ports]} {
+    set slow_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+    set_dont_use $slow_buffers
+    unset_dont_use [get_lib_cells BUF*_ASAP7_75t_SL]
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
+  if {[info exists slvt_input_ports]} {
+    unset_dont_use $slow_buffers
+    set_dont_use $dont_use
+  }
 }
 
 # Repair may move clock pins too, so a clock buffer left without loads is
