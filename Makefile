@@ -177,10 +177,17 @@ IR_CLUSTER := $(foreach load,$(IR_LOADS),ir-cluster-$(load))
 
 ir: $(IR_ENGINE) $(IR_CLUSTER)
 
+# The top takes an engine's power only from a run that has read the engine's
+# GDS, and power and ir alone never read it, so the engine's run adds lvs.
+# Without it every engine counts 0 mW at the top. The top's run is refused
+# unless the engine's report holds the digest of the GDS in the build.
 $(IR_ENGINE): ir-engine-%: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(MACRO_VIEWS)
-	signoff run signoff/dbf_engine.toml -D load=$* --only power,ir --out $(BUILD)/signoff/ir_engine_$*
+	signoff run signoff/dbf_engine.toml -D load=$* --only power,ir,lvs --out $(BUILD)/signoff/ir_engine_$*
 
 $(IR_CLUSTER): ir-cluster-%: ir-engine-% $(CLUSTER_NETLIST) $(CLUSTER_FINAL) $(MACRO_VIEWS)
+	@grep -q -F "\"$(ENGINE_DIR)/final.gds\": \"$$(sha256sum < $(ENGINE_DIR)/final.gds | cut -d ' ' -f 1)\"" \
+	  $(BUILD)/signoff/ir_engine_$*/report.json \
+	  || { echo "ir-cluster-$*: FAIL, $(BUILD)/signoff/ir_engine_$*/report.json has not read $(ENGINE_DIR)/final.gds"; exit 1; }
 	signoff run signoff/dbf_cluster.toml -D load=$* -D engine_report=$(BUILD)/signoff/ir_engine_$* \
 		--only power,ir --out $(BUILD)/signoff/ir_cluster_$*
 
