@@ -30,12 +30,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 # Each bundle is one strap set with its net repeated, because straps of
 # separate sets are kept more than 2 um apart (twice the wide-metal spacing)
 # and every other strap at the bundle's 1.28 um gaps would be dropped. The
-# offset is the centre line of the first strap.
-foreach layer {M8 M9} {
+# offset is the centre line of the first strap. The engines' current reaches
+# their middles along M8, so its bundles reach past the pads by edge straps
+# at the same step, which leaves 3.24 um between bundles of the two nets.
+foreach layer {M8 M9} edge [list $m8_edge_straps 0] {
   foreach net {VDD VSS} shift {0 0.5} {
-    add_pdn_stripe -grid core -layer $layer -nets [lrepeat $bundle_straps $net] -width $bundle_width \
-      -spacing [expr {$bundle_step - $bundle_width}] -pitch $bump_pitch \
-      -offset [expr {$bump_offset + $shift * $bump_pitch + $bundle_width / 2}]
+    add_pdn_stripe -grid core -layer $layer -nets [lrepeat [expr {$bundle_straps + 2 * $edge}] $net] \
+      -width $bundle_width -spacing [expr {$bundle_step - $bundle_width}] -pitch $bump_pitch \
+      -offset [expr {$bump_offset + $shift * $bump_pitch + $bundle_width / 2 - $edge * $bundle_step}]
   }
 }
 

@@ -56,9 +56,10 @@ set m7_pitch        10.8
 set engine_m7_pitch 2.176         ;# over the engines, a quarter of M7 for each net
 set engine_m7_offset 0.5
 set bump_pitch      50.0          ;# per rail, the other rail offset by half
-set bump_pad        16.0          ;# M8 and M9 bundles are as wide as the pads
+set bump_pad        16.0          ;# M9 bundles are as wide as the pads, M8 bundles one strap wider a side
 set bundle_width    1.6
 set bundle_straps   6
+set m8_edge_straps  1             ;# M8 straps beyond the pad on each side of a bundle
 set bump_points     3             ;# source points a side under each pad
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
