@@ -9,7 +9,8 @@ first placement (run 1) and the testbenches showed once design work had
 begun, and R18 one that the first sign-off run on the routed engine showed
 (run 4). R19 came from sign-off's netlist simulation from random state.
 Rows R20 to R27 come from a review of the column clock plan and the pixel
-window (run 16), given only the requirements and the plan.
+window (run 16), given only the requirements and the plan. Rows R28 to R30
+are faults that the first layouts with the pixel slices showed (run 18).
 
 Bench runs are named by their plusarg. Every run named here exists and all of
 them pass at commit ``27d4082``. Both protocol models exist and pass under
@@ -313,3 +314,29 @@ marked planned.
        the measured drift of the balance (a few ps between SS and FF
        against 20 ps in run 13).
      - partition reports of run 16
+   * - R28
+     - The pixel slices took ``pix<e>_ready`` through the engine's reset
+       copy, placed south of the engine, so the ready output crossed the
+       engine and missed its 442 ps budget by 99.6 ps at SS. Setup repair
+       then gave up on the whole top.
+     - high
+     - The slices reset from copies of their own in ``top_reset``, with the
+       engine's timing.
+     - sign-off's slack check; bench run ``rst_core``
+   * - R29
+     - Under the column trees the band registers took the wire over the
+       engine inside the tree and came 21 ps after the mean at FF but 7 ps
+       at SS, which left setup at SS plus 1.8 times hold at FF at -0.6 ps.
+     - high
+     - A band buffer of its own for each engine, fed from its leaf, with a
+       chain that the ECO trims on the extracted wires.
+     - partition reports of run 18, sign-off's clocks check
+   * - R30
+     - The plan's estimate of 58 ps for setup at SS plus 1.8 times hold at
+       FF on the slice left out the path's own drift from SS to FF. RVT
+       gates and hold buffers take 2.5 to 3.5 times their FF delay at SS,
+       which takes 35 to 50 ps of it on a path long enough for hold.
+     - high
+     - The pixel input cells and their hold buffers are SLVT (Dillon-DBF
+       design plan, Pixel slice).
+     - ECO report of run 18

@@ -826,8 +826,9 @@ a copy of ``rst`` registered one cycle later. A beat taken at the first edge
 at which ``rst`` is high therefore lands in logic that is not yet in reset,
 and no ready rises before the rest of the engine has left reset. Every beat
 that the engine accepts is accepted by logic out of reset. ``pix_ready``
-rises about three cycles after the engine's ``rst`` falls, within eight
-``clk`` edges of ``rst_n`` rising.
+rises about three cycles after the engine's ``rst`` falls. At the die pin,
+``pix<e>_ready`` comes from the pixel slice, which has a reset copy of its
+own with the engine's timing, so it rises with the engine's ``rst`` falling.
 
 ``hresetn`` is sampled by two flops, q1 then q2, and the slave is in reset
 while both hold 0. An asynchronous assertion can leave q1 metastable for a
@@ -1052,10 +1053,13 @@ at the tree and at the ECO, so the routed engine has none.
 Cluster
 ~~~~~~~
 
-- North band. The top's buffers for ``pix<e>_`` sit in an 8.1 um band (8 um
-  rounded up to whole rows) between each die pin and the engine pin below
-  it, because sign-off wants a buffer at every switching port and no top
-  layer but M7 crosses an engine.
+- North band. The top's buffers for ``pix<e>_`` and the pixel slices (two
+  registers a bit, 2,056 in all, with their reset copies) sit in an 8.1 um
+  band (8 um rounded up to whole rows) between each die pin and the engine
+  pin below it, because sign-off wants a buffer at every switching port and
+  no top layer but M7 crosses an engine. The band's registers are clocked
+  from a buffer of their own in the band, fed over the engine from the
+  engine's leaf (Clocking).
 - Engine row. Engines are placed on a 1.728 um pitch common to the sites and
   the M4 to M7 tracks. The engine pitch is the largest multiple of it within
   the engine width plus 10 um, 217.728 um, so the channels are 9.936 um and
@@ -1184,11 +1188,11 @@ uncertainty.
    * - ``pix<e>_valid``, ``pix<e>_data``
      - 442 ps (65%)
      - 218 ps
-     - die pin, north-band buffer, engine port flop
+     - die pin, north-band buffer, slice register
    * - ``pix<e>_ready``
      - 442 ps
      - 218 ps
-     - engine flop, north-band buffer, die pin
+     - slice register, north-band buffer, die pin
    * - ``wb<e>_``
      - 306 ps (45%), in and out
      - 354 ps
@@ -1227,8 +1231,10 @@ SDC. They follow from the top floorplan.
      - reason
    * - ``pix_``
      - 72% (490 ps), and at least 10 ps for the inputs' hold
-     - the top's die-pin budget of 442 ps plus 48 ps for the north-band
-       buffer and its wire, and at least the buffer's delay at FF (12 ps)
+     - set when the die pin drove the engine pin through one buffer (442 ps
+       plus 48 ps for the buffer and its wire, and at least its delay at FF).
+       The slice register now drives the pin with far more room, and the
+       engine keeps the budget, so its views stay as signed off
    * - ``rst``, ``wb_``, ``ar_``, ``bist_``, ``cfg_``, ``sts_``
      - 50% (340 ps)
      - register to register with the top's spine, 50 to 150 um away
@@ -1292,34 +1298,50 @@ more changes took that off:
   109.1 ps at FF.
 
 On the extracted top of variant D the sum lies between +7.6 and +36.5 ps
-(median +17.2 ps), and the window at SS alone is at least 44 ps. What is
-left is to centre it. The engines' registers are clocked 6 ps (SS) and
-4 ps (FF) after the top's mean, so that setup at SS takes what hold at FF
-can spare, and the ECO stage repairs hold on the pixel nets.
+(median +17.2 ps), and the window at SS alone is at least 44 ps. Run 16 then
+clocked the engines' registers 6 ps (SS) and 4 ps (FF) after the top's mean,
+so that setup at SS could take what hold at FF spared. Its worst pin kept
++3.4 ps in the flow's timer, and sign-off missed setup by 10.0 ps and hold
+by 4.6 ps. The flow's timer and sign-off differ by 1 to 5 ps, so centring
+could not close it, and each pixel input now enters a register stage.
 
-The worst pin keeps only a few picoseconds, against the 1 to 5 ps by which
-the flow's timer and sign-off disagree, so a register stage stays the
-fallback. Its register must stay within 34 ps of the top's mean, so the
-derates still act on two latencies of about L_r each, but the engine's view
-leaves the path:
+Pixel slice
+~~~~~~~~~~~
 
-- window at SS: 680.3 - 442.2 - 28 - 0.145 x 2 L_r, which is 62.8 ps at
-  L_r = 508 ps, less the register's setup and hold;
-- hold at 0 input delay: about 60 ps at SS and 34 ps at FF of padding on
-  each of the 1,028 inputs, counted against the 7% hold-buffer limit;
-- setup at SS plus 1.8 times hold at FF: about 58 ps less the register's
-  setup and 1.8 times its hold, against -17.5 to +12.3 ps at the engine
-  pins today;
-- the register's path into the engine is timed from register to register,
-  with the common trunk credited, and has about 475 ps of setup slack at SS.
+Each ``pix<e>_`` port enters a two-entry slice in the north band above its
+engine (``top_reg_slice``, 256 data bits and valid). Ready comes from the
+slice's own registers, so the die pin keeps valid and ready, and the port
+takes up to two beats that wait in the slice where the engine's ready used
+to hold them. The slice resets from its own copy of the engine reset, with
+the engine's timing, because a reset taken from across the engine made
+``pix<e>_ready`` miss its budget by 99.6 ps. The engine's pixel pins are
+then timed from register to register, with the common trunk credited, and
+have about 320 ps of setup slack at SS.
 
-The stage is a two-entry slice whose ready comes from its own register, so
-the die pin keeps valid and ready. It resets with its engine's reset copy.
-The port then takes up to two beats that wait in the slice, where today the
-engine's ready holds them (a new picture's header, a BIST run, ``enable``
-at 0), so the specification, the model and the testbench move with it. Its
-clock and reset reach the band over the engine on M7 alone, about 126 um
-from the leaf, with the band's buffers in the band.
+The port's window now ends at the slice register. With B its clock latency
+and M the top's mean, both derated by 5%, setup at SS and hold at FF need
+
+- d_max(SS) <= 680.3 - 442.2 - 20 - setup - (1.05 M - 0.95 B),
+- d_min(FF) >= 8 + hold + (1.05 B - 0.95 M),
+
+which left 51 ps of setup at SS plus 1.8 times hold at FF for the path
+itself on the extracted top of run 18. A path whose delay is r times as long
+at SS as at FF costs (r - 1.8) times its FF delay of that, and the path must
+be at least about 40 ps long at FF for hold. In RVT cells r is 2.5 to 3.5
+(a BUFx4 took 41.3 ps at SS and 16.0 ps at FF, an AO32x1 47.0 and 13.3), and
+the first slice top kept at least -0.6 ps (median +14.5 ps). So:
+
+- the input buffer, the slice's input gates and every hold buffer between a
+  pixel port and its registers are SLVT, swapped at the ECO before each
+  repair, and hold there is repaired with SLVT buffers;
+- the band's registers hang on a buffer of their own in the band, fed from
+  the engine's leaf, and are balanced to the top's mean on the extracted
+  wires. Under the column trees they came 21 ps after the mean at FF but
+  only 7 ps at SS, which costs the sum 31 ps.
+
+A band a few picoseconds early helps the sum, because its clock is mostly
+wire and moves less from SS to FF than the data path does, but every band
+register must stay within 34 ps of the mean as a port register.
 
 The RD stage and the above-row read are the paths that the test bypass and
 the early taps change. Both end in a register.
