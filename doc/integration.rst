@@ -532,7 +532,10 @@ In shift the constraints take the same shares of the 10 ns periods.
 
 The pixel source (the reconstruction stage) has no slack to give, so its
 port registers should be placed against the cluster's north edge, over the
-engine that each port feeds. The writeback consumer keeps 45% of the period
+engine that each port feeds. Each pixel port ends at a two-entry register
+slice in the top, so ``pix<e>_ready`` comes from registers and the port
+accepts up to two beats that its engine has not yet taken (*Dillon-DBF
+interface*, Port slice). The writeback consumer keeps 45% of the period
 and should be placed against the south edge, under its engine.
 
 Resets
@@ -551,7 +554,8 @@ ports is given in *Dillon-DBF interface*, Resets.
      - the chip must
    * - ``rst_n``
      - asserted and released asynchronously, taken by a two-flop
-       synchronizer and one register stage for each engine
+       synchronizer and one register stage for each engine and its pixel
+       port slice
      - every ``clk`` register
      - hold it low for at least eight ``clk`` rising edges with ``clk``
        running
@@ -795,16 +799,16 @@ items below are open, each with its figure and the run that gave it.
      - 22 of 30
      - 26 of 30
      - run 13
-   * - router DRC at the top
-     - 12 M5 spacing faults on the engines' south edges, 3 at each engine
-       (run 13 had 4, which sign-off's deck did not judge as faults)
-     - 0
-     - run 16
    * - levels
      - the top cannot pass while the engine's own run does not pass
        (OPEN in run 13, FAIL in run 16)
      -
      - runs 13 and 16
+
+The router's 12 M5 spacing faults at the engines' south pins (run 16) are
+closed in run 17 (pin rows), in which the engine's abstract closes M5 along
+its north and south bands. The top, rebuilt at 4 threads on it, routes with
+no fault after the ECO, and no sign-off run has read that layout.
 
 Run 16 closes items that run 13 left open. The engine's whole run meets
 setup (+10.4 ps at SS) and hold (+7.4 ps at FF) in every mode, and its port

@@ -56,9 +56,10 @@ set m7_pitch        10.8
 set engine_m7_pitch 2.176         ;# over the engines, a quarter of M7 for each net
 set engine_m7_offset 0.5
 set bump_pitch      50.0          ;# per rail, the other rail offset by half
-set bump_pad        16.0          ;# M8 and M9 bundles are as wide as the pads
+set bump_pad        16.0          ;# M9 bundles are as wide as the pads, M8 bundles one strap wider a side
 set bundle_width    1.6
 set bundle_straps   6
+set m8_edge_straps  1             ;# M8 straps beyond the pad on each side of a bundle
 set bump_points     3             ;# source points a side under each pad
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -102,10 +103,7 @@ set other_clock_ports {hclk tck}
 set partition_insertions [dict create ss $engine_dir/dbf_engine_ss.insertion ff $engine_dir/dbf_engine_ff.insertion]
 set partition_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_L}
 set partition_delay_most 4
-# The engines' registers are clocked a little after the top's mean, because
-# setup into their pixel pins binds at SS while hold at FF has room once the
-# pixel nets are repaired (run 16: -9.9 ps setup against +0.6 ps hold).
-set partition_clock_aim {ss -6.0 ff -4.0}   ;# top mean minus engine registers, ps
+set partition_clock_aim {ss 0.0 ff 0.0}   ;# top mean minus engine registers, ps
 set column_delay_most 6         ;# buffers ahead of a column buffer
 set clock_column_buffer BUFx16f_ASAP7_75t_SL
 set macro_master    $sram_master
@@ -136,7 +134,6 @@ set clock_gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_7
 set electrical_free_ports {scan_en test_mode trst_n}
 set clock_ndr       root_only
 set repair_hold_margin 5
-set repair_kept_ports {pix*_data[*] pix*_valid}   ;# see the clock tree stage
 
 # ROUTE
 # The arbiter's buses cross the SRAM band on M4 to M7, where a quarter held
@@ -152,3 +149,4 @@ set antenna_diode   ""
 # ECO
 set eco_setup_margin 5
 set eco_hold_margin 5
+set slvt_input_ports {pix*_data[*] pix*_valid}   ;# see the ECO stage
