@@ -219,8 +219,40 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 138 tracks after global routing and repair
      - 12 (router, M5 spacing at engine pins)
      - 15,474 top, 51% utilization
+   * - 17
+     - 7833dd7
+     - dbf_engine
+     - ECO on the routed layout, GDS, whole sign-off
+     - +7.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +7.6 (sign-off, FF)
+     - as run 15 (the same engine)
+     - 0 (router and sign-off)
+     - 10,924
+   * - 17
+     - 7833dd7
+     - dbf_cluster
+     - ECO on the routed layout, GDS; sign-off killed for lack of memory
+     - -21.3 (flow ECO, SS)
+     - -2,165.2 (flow ECO, SS)
+     - -2.1 (flow ECO, FF)
+     - not read
+     - 12 (router, M5 spacing at engine pins)
+     - not read
+   * - 18
+     - 5738aeb
+     - dbf_cluster
+     - ECO on the routed layout, GDS (variant E, flow of ``3641f55``)
+     - -0.4 (flow ECO, SS)
+     - -0.6 (flow ECO, SS)
+     - +0.6 (flow ECO, FF)
+     - not read
+     - 0 (router)
+     - 18,020 top
 
-RTL freeze is declared at commit ``7833dd7``. The last RTL changes before it
+RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
+(commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
+reason that run 16 and run 17 gave, and leave the engine's RTL as frozen. The last RTL changes before it
 were the registered scan bypass of run 5 and the BIST start fix that the
 gate-level runs of run 7 called for. That fix touched only the top, so the
 engine netlist and the outline of run 8 (the plan's Floorplan section) stand
@@ -267,6 +299,9 @@ Records of the runs that decided something:
 - Run 17 (pin rows): the router's M5 spacing faults at the engines' south
   pins, and M5 closed along the north and south bands of the engine's
   abstract (flow of commit ``e5f6c20``).
+- Run 18: the pixel slices in the north band, their band clock and reset
+  copies, and SLVT cells on the pixel inputs; run 17's whole sign-off of
+  the engine and the top's killed run are in the same record.
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
