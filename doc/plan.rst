@@ -1687,8 +1687,62 @@ bundles, the only horizontal supply layer above the engines. The drop then
 follows the distance from an engine's middle to the pads of its net:
 engine 1's middle lies 22.9 um from the nearest VDD pads and reads 10.4 mV,
 while its VSS pads lie 2.1 um away and read 3.8 mV. Beyond this point more
-M7 does little, and the remaining 0.34 mV on VDD calls for more M8 across
-the engines (run 14).
+M7 does little.
+
+We size M8 from the current that enters at an engine's middle. The solver
+takes an engine's current at the middles and both ends of its M6 pins, so
+about a third of the 116.7 mA (38.9 mA a rail) enters at the middles and
+rises on the dense M7 to the two bundles of the net that cross the engine.
+Each bundle carries half of it to the pad columns on either side, a = 22.9
+um and b = 27.1 um away at engine 1, and acts as a resistance of
+rho ab / ((a + b) W), where W is the metal width of the bundle:
+
+- The six straps under a pad (W = 9.6 um) give 0.52 ohm a bundle and
+  10.1 mV at 19.5 mA, near the 10.4 mV that sign-off read. M8 therefore
+  sets the drop at engine 1.
+- M7 and the vias take about 1.3 mV (table above), which leaves M8 8.8 mV
+  of the 10.1 mV share. That needs W of 11.0 um or more.
+- The bundle's own step (1.6 um straps every 2.88 um) fits one more strap
+  on each side of a pad and still leaves 3.24 um between bundles of the two
+  nets, more than the 2 um that the grid keeps between separate strap sets.
+  Eight straps give W = 12.8 um, 7.6 mV on M8 and about 8.9 mV (1.41%) at
+  engine 1. A ninth strap does not fit.
+
+No top signal uses M8 or M9, because the top routes on M7 and below, so the
+edge straps run the whole width of the die and serve the spine too. Wider
+straps were not tried, because at the bundle's step they would come close to
+the 1.0 um spacing that wide M8 wires need.
+
+Sign-off's power and ir checks at the filtering load, with each engine at
+its own run's 72.9 mW, read on the routed top of commit ``ac4adf2`` (the
+old grid) and on that of commit ``794e03a`` (the edge straps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - old grid
+     - edge straps
+     - limit
+   * - VDD
+     - 1.64% (10.3 mV, ``u_engine1``)
+     - 1.35% (8.53 mV, ``u_engine1``)
+     - 1.6%
+   * - VSS
+     - 1.42% (8.94 mV, ``macro_clock_tap_7``)
+     - 1.52% (9.61 mV, ``clock_trunk_east_bar``)
+     - 1.6%
+
+Engine 1 reads 8.5 mV on VDD, near the estimate of 8.9 mV, and the drop at
+the engines falls on both nets (engine 3 from 7.9 to 6.8 mV on VSS). The
+worst VSS point of both tops is a cluster of the top's clock cells on one
+rail under the middle of engine 2, at (549.5 to 550.1, 169.6) um in the band
+between the engines and the SRAMs, where M7 has only the whole-die pairs.
+There the second top reads 0.7 mV more, with the trunk's east bar buffer
+(BUFx16f) on that rail, where the first top had macro clock taps and its
+bar buffer one row higher. The two tops were built at 8 and 4 threads, so
+their placements and trees differ, and that point's rise is not the grid's
+alone. The BIST load has not been run on either top.
 
 Protocol models
 ---------------
