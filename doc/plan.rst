@@ -1146,7 +1146,8 @@ Layers, clock and power
   those two buffer trees alone on the extracted wires, with the case
   analysis lifted.
 - Power. Bumps at 50 um pitch per rail (the VDD and VSS grids offset by 25 um)
-  feed M9 and M8 straps as wide as the bump pads. M7 straps reach the
+  feed M9 straps as wide as the bump pads and M8 straps one strap wider on
+  each side (see Top grid over the engines). M7 straps reach the
   engines' M6 straps, which are the engine's power pins: a pair every
   10.8 um over the whole die, and a pair every 2.176 um over the engines
   (see Top grid over the engines). Sign-off takes each bump as the source
@@ -1489,8 +1490,8 @@ The estimates have three consequences for the split:
 - The top carries the whole cluster's current on M8 and M9, so its 1.6%
   share is the one at risk, and at the first synthesis's density the
   engine's 0.8% is at risk too. The split is the specification's, so a
-  shortfall is met in the grid, with M8 and M9 straps as wide as the pads
-  and M7 straps at each engine's M6 pins.
+  shortfall is met in the grid, with M9 straps as wide as the pads, M8
+  straps wider, and M7 straps at each engine's M6 pins.
 
 The grid drawn in run 1 is the plan's grid, built before any synthesized
 estimate was checked against the split.
