@@ -637,6 +637,12 @@ estimates.
      - 1.02% (6.43 mV)
      - 0.8%
      - run 16, engine whole sign-off
+   * - engine, filtering
+     - 72.9 mW
+     - 0.666% (4.20 mV)
+     - 0.622% (3.92 mV)
+     - 0.8%
+     - run 19, engine whole sign-off
    * - engine, BIST
      - 47.3 mW
      - 0.71% (4.49 mV)
@@ -661,12 +667,18 @@ estimates.
      - 1.18% (7.40 mV)
      - 1.6%
      - run 14
+   * - cluster, filtering, with the pixel slices and M8 bundles
+     - not kept (the run was killed before its report)
+     - 1.744% (11.0 mV, in the north band over ``u_engine1``)
+     - 1.49% (9.39 mV)
+     - 1.6%
+     - run 19, whole sign-off
 
 At 0.63 V the filtering load of run 13 is about 620 mA, or 5.7 mA for each
 ``VDD`` bump on average (estimate). The run 14 figures come from power and
 ir runs that counted each engine at its own power. ``make ir-cluster-filter``
-and ``make ir-cluster-bist`` count the engines at 0 mW, so their figures
-leave the engines out.
+and ``make ir-cluster-bist`` now run the engine's check with LVS, so that
+the top counts each engine at its own run's power.
 
 Test access
 -----------
@@ -753,10 +765,11 @@ scan chain.
 Not signed off
 --------------
 
-The design is not signed off. No whole sign-off run has given SIGNOFF PASS
-at either level. The engine's whole run on the build of run 16 ended in
-FAIL on its IR drop, and the top of run 16 has no sign-off result yet. The
-items below are open, each with its figure and the run that gave it.
+The engine is signed off: run 19, ``make signoff`` on a clean checkout of
+commit ``f0199aa``, gave SIGNOFF PASS with setup +7.2 ps at SS and hold
++7.6 ps at FF in every mode. The cluster is not signed off. Its run 19
+was killed for lack of memory after 25 checks, and the items below are
+open, each with its figure (Dillon-DBF run 19 record).
 
 .. list-table::
    :header-rows: 1
@@ -765,52 +778,40 @@ items below are open, each with its figure and the run that gave it.
      - figure
      - limit
      - run
-   * - cluster timing on the engines' pixel pins
-     - sign-off: hold -36.9 ps at SS, -42.7 ps at TT and -49.8 ps at FF,
-       setup +4.9 ps at SS
+   * - cluster timing on the pixel slices
+     - setup -3.0 ps at SS on 41 registers, hold -2.0 ps at FF on 10
      - 0
-     - run 13
-   * -
-     - flow at the ECO: setup -7.8 ps at SS (``u_engine1/pix_data[149]``),
-       hold +0.1 ps at FF
+     - run 19
+   * - TAP reset recovery in bist and jtag
+     - -395.0 ps at SS on 47 TAP registers
      - 0
-     - run 16
-   * -
-     - flat timing: setup -12.8 ps at SS on the engines' pixel port
-       registers, hold +19.0 ps at SS and +1.5 ps at FF
-     - 0
-     - run 16
+     - run 19
+   * - slew at ``u_reset.u_rst_sync.sync_stage1/SI``
+     - 0.577 ns at SS
+     - 0.32 ns
+     - run 19
    * - cluster IR drop at the filtering load
-     - 1.65% on ``VDD``, 1.37% on ``VSS`` (estimate)
+     - 1.744% on ``VDD`` (north band), 1.49% on ``VSS`` (estimate)
      - 1.6%
-     - run 14
-   * - cluster port registers' clock spread
-     - 69.0 ps from the mean at SS, 45.9 ps at TT, 41.5 ps at FF
-     - 34.0 ps
-     - run 13, not measured on run 16
-   * - engine IR drop at the filtering load
-     - 0.83% on ``VDD`` and 1.02% on ``VSS``, at ``macro_clock_tap_14``
-       (estimate); with the macro clock taps moved 8 um towards their
-       macros, sign-off's power and ir checks alone read 0.67% and 0.62%,
-       which no whole run has read yet
-     - 0.8%
-     - run 16, engine whole sign-off; run 15 (commit ``5d2081b``)
+     - run 19
+   * - clock slew at TT
+     - 89.6 ps at 18 pins
+     - 60 ps
+     - run 19
    * - cluster mutants caught
-     - 22 of 30
+     - 24 of 30
      - 26 of 30
-     - run 13
-   * - levels
-     - the top cannot pass while the engine's own run does not pass
-       (OPEN in run 13, FAIL in run 16)
+     - run 19
+   * - flat setup at SS
+     - -9.9 ps on ``pix2_ready`` and ``wb2_data``
+     - 0
+     - run 19, project check
+   * - cluster routing, levels, goals and record checks
+     - not reported in run 19
      -
-     - runs 13 and 16
+     - run 19
 
-The router's 12 M5 spacing faults at the engines' south pins (run 16) are
-closed in run 17 (pin rows), in which the engine's abstract closes M5 along
-its north and south bands. The top, rebuilt at 4 threads on it, routes with
-no fault after the ECO, and no sign-off run has read that layout.
-
-Run 16 closes items that run 13 left open. The engine's whole run meets
-setup (+10.4 ps at SS) and hold (+7.4 ps at FF) in every mode, and its port
-registers lie within 25.3 ps of the mean. The flat clock skew of the
-cluster, 190.8 ps at SS in run 13, reads 90.4 ps against 120 ps.
+The pixel inputs now enter a register slice in the north band (run 18),
+so the pixel budget of 442 ps ends at a top register, and the engines'
+pixel pins are timed from register to register with at least 286 ps of
+setup slack at SS. The router leaves no fault on either level.

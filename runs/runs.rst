@@ -249,6 +249,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - 0 (router)
      - 18,020 top
+   * - 19
+     - 5738aeb
+     - dbf_engine
+     - clean checkout to GDS, whole sign-off (SIGNOFF PASS)
+     - +7.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +7.6 (sign-off, FF)
+     - as run 15
+     - 0 (router and sign-off)
+     - 10,924
+   * - 19
+     - 5738aeb
+     - dbf_cluster
+     - clean checkout to GDS, whole sign-off killed after 25 checks
+     - -3.0 (sign-off, SS)
+     - -53.8 (sign-off, SS, data; trst_n recovery apart)
+     - -2.0 (sign-off, FF)
+     - not read
+     - 0 (router and sign-off)
+     - 18,020 top
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -302,6 +322,8 @@ Records of the runs that decided something:
 - Run 18: the pixel slices in the north band, their band clock and reset
   copies, and SLVT cells on the pixel inputs; run 17's whole sign-off of
   the engine and the top's killed run are in the same record.
+- Run 19: release 1.0, ``make signoff`` on a clean checkout of commit
+  ``f0199aa``.
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
