@@ -115,6 +115,25 @@ if {[info exists port_clock_ports]} {
 # repaired here alone: the case analysis is lifted, every other net is kept
 # from the repair, and the SDC is read again after it.
 if {[info exists electrical_free_ports]} {
+  # The TAP reset's tree had grown into a chain of 56 buffers from the
+  # repairs of earlier stages and reached the TAP registers 2.49 ns after
+  # the pin, against 2 ns (run 18, bist mode). Its buffers are taken out and
+  # the tree is built again here.
+  if {[info exists rebuilt_reset_ports]} {
+    set names {}
+    foreach net [dict values [buffer_tree_nets $block $rebuilt_reset_ports]] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend names [$inst getName]
+        }
+      }
+    }
+    puts "eco: [llength $names] buffers off [join $rebuilt_reset_ports {, }]"
+    if {[llength $names] > 0} {
+      remove_buffers {*}$names
+    }
+  }
   set free_nets [buffer_tree_nets $block $electrical_free_ports]
   set held {}
   foreach net [$block getNets] {
