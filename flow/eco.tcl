@@ -118,7 +118,7 @@ if {[info exists electrical_free_ports]} {
   # The TAP reset's tree had grown into a chain of 56 buffers from the
   # repairs of earlier stages and reached the TAP registers 2.49 ns after
   # the pin, against 2 ns (run 18, bist mode). Its buffers are taken out and
-  # the tree is built again here.
+  # the tree is built again here, which gave 2.27 ns.
   if {[info exists rebuilt_reset_ports]} {
     set names {}
     foreach net [dict values [buffer_tree_nets $block $rebuilt_reset_ports]] {
@@ -135,6 +135,17 @@ if {[info exists electrical_free_ports]} {
     }
   }
   set free_nets [buffer_tree_nets $block $electrical_free_ports]
+  # The engines' scan outputs are held too, and one crosses 350 um to the
+  # reset synchronizer's scan input (0.58 ns of slew in run 19).
+  if {[info exists electrical_free_pins]} {
+    foreach pin [get_pins $electrical_free_pins] {
+      set net [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+      set net [$net getNet]
+      if {$net ne "NULL"} {
+        dict set free_nets [$net getName] $net
+      }
+    }
+  }
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free_nets [$net getName]]} continue
@@ -142,6 +153,9 @@ if {[info exists electrical_free_ports]} {
     lappend held $net
   }
   unset_case_analysis [get_ports $electrical_free_ports]
+  if {[info exists electrical_free_pins]} {
+    unset_case_analysis [get_pins $electrical_free_pins]
+  }
   puts "eco: [dict size $free_nets] nets of [join $electrical_free_ports {, }] repaired alone"
   repair_design
   foreach net $held {

@@ -132,6 +132,8 @@ set clock_gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_7
 # repair passes nets held by case analysis; the ECO repairs these nets alone
 # with the case analysis lifted.
 set electrical_free_ports {scan_en test_mode trst_n}
+set electrical_free_pins {u_engine*/scan_out*}
+set rebuilt_reset_ports {trst_n}     ;# see the ECO stage
 set clock_ndr       root_only
 set repair_hold_margin 5
 
