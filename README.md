@@ -85,6 +85,7 @@ register slice on every pixel port, run 18). Open items stand in
 | `make macro-views`, `make ir`, `make ir-engine-bist` | the macros' Liberty copies at the specification's power, and sign-off's power and IR checks under each load |
 | `make check-physical` | clock skew by clock edge, utilization, hold buffers and flat timing (needs the clock tree and routed parasitics; a level without them fails) |
 | `make check-routed` | the floorplan and scan targets on the final layout of each level |
+| `make census-engine`, `make census-cluster`, `make census-negative` | every placed instance of a stage's database counted by its source, and the census on bad inputs |
 | `make docs`, `make docs-negative` | every document built with docutils, any warning failing it, and the build on broken inputs |
 | `make signoff` | the whole sign-off at both levels, then the project's own checks on the final layouts (`make checks`) |
 | `make views`, `make views-negative` | the hand-off views of both levels in `build/views/` (GDS, netlist, SPEF, SDC, the engine's LEF and Liberty, scan chain definitions), each read back, and each read-back on a damaged copy |
