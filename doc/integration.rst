@@ -806,9 +806,10 @@ open, each with its figure (Dillon-DBF run 19 record).
      - -9.9 ps on ``pix2_ready`` and ``wb2_data``
      - 0
      - run 19, project check
-   * - cluster routing, levels, goals and record checks
-     - not reported in run 19
-     -
+   * - cluster record check
+     - wire length 2.166e+06 um against 2.042e+06 um recorded (routing and
+       levels pass, run alone after run 19)
+     - 2%
      - run 19
 
 The pixel inputs now enter a register slice in the north band (run 18),

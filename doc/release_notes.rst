@@ -94,8 +94,10 @@ Open items
      - -9.9 ps on ``pix2_ready`` and ``wb2_data``
      - outputs counted from the flat clock mean
    * - cluster routing, levels, goals, record
-     - not reported in run 19
-     - the run was killed
+     - not reported in run 19; run alone afterwards, routing and levels
+       pass and record fails (wire length 2.166e+06 um against 2.042e+06
+       um recorded)
+     - the run was killed; the top's figures were last recorded in run 13
    * - IR drop under the BIST load
      - not measured in run 19
      - not run; before the slices, run 14's top read 1.06% on ``VDD`` and

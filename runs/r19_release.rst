@@ -117,6 +117,18 @@ top's and 2.24% of the cluster's. Flat skew is 67.3 ps at SS and 43.0 ps
 at FF. Flat setup at SS misses by 9.9 ps on outputs (``pix2_ready``,
 ``wb2_data``); flat hold passes (+16.8 ps at SS, +1.2 ps at FF).
 
+The four checks that the killed run never reached were then run alone on
+the same build (``--only routing,levels,goals,record``, its own folder).
+Routing (6 of 6) and levels passed. Record failed on the top's wire
+length, 2.166e+06 um against 2.042e+06 um recorded from run 13, since the
+slices and their hold buffers added wire and the top's figures were not
+recorded again. Goals could not be judged, because a partial run measures
+neither the bench's cycles nor the die area::
+
+  PASS  routing      6 of 6 items passed, 1858 s
+  PASS  levels       1 of 1 items passed, 0 s
+  FAIL  record       wire_length_um: 2.1661e+06, recorded as 2.0418e+06 (within 4.08e+04)
+
 After the release
 -----------------
 

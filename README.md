@@ -64,8 +64,11 @@ register slice on every pixel port, run 18). Open items stand in
 - the cluster's mutation score, 24 of 30 against 26; the survivors were
   replayed and traced (Dillon-DBF project checks, Mutant survivors);
 - the project's flat timing, 9.9 ps short on outputs at SS;
-- the cluster's routing, levels, goals and record checks, which run 19's
-  killed run never reached.
+- the cluster's record check, which run 19's killed run never reached:
+  run alone afterwards on the same build, it failed on the top's wire
+  length (2.166e+06 um against run 13's recorded 2.042e+06 um), while
+  routing and levels passed and goals could not be judged in a partial
+  run.
 
 ## Using it
 
