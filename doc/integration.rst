@@ -649,6 +649,12 @@ estimates.
      - 0.64% (4.01 mV)
      - 0.8%
      - run 9
+   * - engine, BIST
+     - 47.2 mW
+     - 0.717% (4.51 mV)
+     - 0.718% (4.52 mV)
+     - 0.8%
+     - run 19's build, power, ir and lvs alone
    * - cluster, filtering, before the M7 change
      - 390.8 mW
      - 2.52% (15.9 mV)

@@ -98,7 +98,8 @@ Open items
        pass and record fails (wire length 2.166e+06 um against 2.042e+06
        um recorded)
      - the run was killed; the top's figures were last recorded in run 13
-   * - IR drop under the BIST load
-     - not measured in run 19
-     - not run; before the slices, run 14's top read 1.06% on ``VDD`` and
-       1.18% on ``VSS`` under BIST
+   * - cluster IR drop under the BIST load
+     - not measured (the engine reads 0.717% on ``VDD`` and 0.718% on
+       ``VSS`` at 47.2 mW, power, ir and lvs run alone on run 19's build)
+     - not run for lack of time; before the slices, run 14's top read
+       1.06% on ``VDD`` and 1.18% on ``VSS`` under BIST

@@ -37,7 +37,8 @@ Engine
      - 16.5
 
 IR drop at the filtering load was 0.666% on VDD and 0.622% on VSS, power
-72.93 mW, skew 42.7 ps, clock slew 32.1 ps, mutants 28 of 30 and 19 of 20,
+72.93 mW (under the BIST load, run alone on the same build with power, ir
+and lvs: 0.717% and 0.718% at 47.2 mW), skew 42.7 ps, clock slew 32.1 ps, mutants 28 of 30 and 19 of 20,
 coverage 99.5% of lines and 99.4% of branches, DRC 0 judged, utilization
 60.02% placed (61.53% routed).
 

@@ -43,7 +43,7 @@ Figures are from run 19 unless the run column says otherwise.
 | port registers | within 34.0 ps of the mean | engine 24.6 ps at SS, 19.0 at TT, 16.5 at FF; cluster: sign-off's port skew items pass | run 19, f0199aa |
 | clock slew | 60 ps | engine 32.1 ps; cluster 89.6 ps at TT on 18 pins (open) | run 19, f0199aa |
 | hold buffers | under 7% of cell area | engine 1.71%, top 3.52%, cluster 2.24% | run 19, f0199aa |
-| static IR drop | 0.8% engine, 1.6% top | engine 0.666% VDD, 0.622% VSS; cluster 1.744% VDD (open, north band), 1.49% VSS, at the filtering load | run 19, f0199aa |
+| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.666% VDD, 0.622% VSS; cluster 1.744% VDD (open, north band), 1.49% VSS. BIST load: engine 0.717% VDD, 0.718% VSS (47.2 mW, power, ir and lvs alone); cluster not measured | run 19, f0199aa |
 
 The runs are recorded in `runs/`, each with its record.
 
