@@ -143,12 +143,14 @@ check-bench: $(MACRO_VIEWS)
 	signoff run signoff/dbf_engine.toml --only lock,design,bench
 	signoff run signoff/dbf_cluster.toml --only lock,design,bench
 
-# The whole sign-off at both levels, then the project's own checks on the
-# same final layouts (GATE_STAGE is the final stage): flat timing and skew,
-# utilization, hold buffers, the floorplan and scan targets with the Vt mix
-# and chain balance, and the gate-level scan shift, unknown outputs after
-# reset and TAP-driven BIST. A failing level or check does not stop the
-# rest, and any failure fails the target.
+# The whole sign-off at both levels judges the filtering load, and then power
+# and IR are judged under the BIST load at both levels (ir-cluster-bist runs
+# the engine's first). The project's own checks follow on the same final
+# layouts (GATE_STAGE is the final stage): flat timing and skew, utilization,
+# hold buffers, the floorplan and scan targets with the Vt mix and chain
+# balance, and the gate-level scan shift, unknown outputs after reset and
+# TAP-driven BIST. A failing level or check does not stop the rest, and any
+# failure fails the target.
 SIGNOFF_FINAL := $(ENGINE_FINAL) $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef \
                  $(CLUSTER_FINAL) $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef
 
@@ -161,6 +163,7 @@ signoff: $(ENGINE_NETLIST) $(CLUSTER_NETLIST) $(SIGNOFF_FINAL) abstract-dbf_engi
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/dbf_engine.toml || echo "sign-off of dbf_engine" >> $(SIGNOFF_FAILED)
 	signoff run signoff/dbf_cluster.toml || echo "sign-off of dbf_cluster" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory ir-cluster-bist || echo "power and IR under the BIST load" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks GATE_STAGE=$(FINAL_STAGE) || echo "project checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
