@@ -497,9 +497,12 @@ module dbf_cluster (
   // is therefore seen in the spine or the store, and one still at the ports
   // is seen in quiet. A response on its way back is counted by its engine,
   // which is busy until it arrives, and by the response slices, which are
-  // seen here as well.
+  // seen here as well. The writeback stages hold pairs after their engine is
+  // idle, so a picture ends only once they are empty too.
   logic [3:0] rsp_lane_idle;
   logic       rsp_idle;
+  logic [3:0] wb_lane_idle;
+  logic       wb_idle;
   logic       paths_idle;
   logic       picture_done;
 
@@ -507,13 +510,17 @@ module dbf_cluster (
     if (top_rst[0]) begin
       rsp_lane_idle <= 4'hF;
       rsp_idle <= 1'b1;
+      wb_lane_idle <= 4'hF;
+      wb_idle <= 1'b1;
     end else begin
       rsp_lane_idle <= ~eng_rsp_valid;
       rsp_idle <= &rsp_lane_idle;
+      wb_lane_idle <= ~{wb3_valid, wb2_valid, wb1_valid, wb0_valid};
+      wb_idle <= &wb_lane_idle;
     end
   end
 
-  assign paths_idle = store_idle && (&sts_quiet) && rsp_idle;
+  assign paths_idle = store_idle && (&sts_quiet) && rsp_idle && wb_idle;
 
   top_picture_barrier u_picture_barrier (
     .clk           (clk),

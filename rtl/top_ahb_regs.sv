@@ -25,9 +25,11 @@ module top_ahb_regs (
   localparam logic [31:0] ID_VALUE = {16'h1DBF, 8'h01, 4'h0, 4'(dbf_pkg::FILTER_UNITS)};
 
   // RESET SAMPLING
-  // The slave is in reset while both samples are 0. Assertion then reaches
-  // every flop in the same cycle, and release takes one stage, so a transfer
-  // in the first cycle after release is accepted.
+  // The slave is in reset while both samples and the input itself are 0.
+  // Assertion then reaches every flop in the same cycle, and release takes
+  // effect at the first edge that samples hresetn high, which is the edge
+  // that takes the address phase of a transfer in the first cycle after
+  // release.
   logic hresetn_q1;
   logic hresetn_q2;
   logic hrst;
@@ -37,7 +39,7 @@ module top_ahb_regs (
     hresetn_q2 <= hresetn_q1;
   end
 
-  assign hrst = !hresetn_q1 && !hresetn_q2;
+  assign hrst = !hresetn && !hresetn_q1 && !hresetn_q2;
 
   // CLK DOMAIN HANDSHAKE INPUTS
   // These synchronizers are never reset, so that a clk register access in the

@@ -58,7 +58,7 @@ module top_head_queue #(
   assign held = count - 2'(pending);
 
   assign in_ready = (held != 2'd2) && !rst;
-  assign out_valid = held != 2'd0;
+  assign out_valid = (held != 2'd0) && !rst;
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
 
