@@ -28,33 +28,39 @@ module top_bist_ctrl (
 );
 
   // START HANDSHAKE
+  // The acknowledge echoes the synchronized request one cycle after start_seen,
+  // so done is already cleared when the TAP sees it. Neither the synchronizer
+  // nor start_seen is reset: both follow the request through a clk reset, so
+  // a request still high when clk leaves reset is acknowledged without a run,
+  // and a new one is taken from the first cycle after reset.
   logic start_req_sync;
   logic start_seen;
   logic start;
+  logic start_q;
 
-  // The synchronizer and start_seen both reset to 1, so that a request still
-  // high when clk leaves reset is acknowledged without starting a run. With
-  // the synchronizer at 0, start_seen fell on the first edge after reset and
-  // the request then started a run.
   dbf_sync2 #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_start_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (start_req),
     .q   (start_req_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      start_seen <= 1'b1;
-    end else begin
-      start_seen <= start_req_sync;
-    end
+    start_seen <= start_req_sync;
+    start_ack <= start_seen;
   end
 
-  assign start = start_req_sync && !start_seen;
-  assign start_ack = start_seen;
+  assign start = start_req_sync && !start_seen && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
 
   // START COPIES
   // The sequencers are spread along the spine, so each takes start from a
@@ -262,7 +268,7 @@ module top_bist_ctrl (
       done <= 1'b0;
     end else begin
       running <= (|seq_active) || store_seq_active;
-      done <= (&seq_done) && store_seq_done;
+      done <= (&seq_done) && store_seq_done && !start && !start_q;
     end
   end
 

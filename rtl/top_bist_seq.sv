@@ -54,14 +54,12 @@ module top_bist_seq #(
       count <= '0;
       drain_count <= 4'd0;
       done <= 1'b0;
+    end else if (start) begin
+      state <= SEQ_CLEAR;
+      done <= 1'b0;
     end else begin
       case (state)
-        SEQ_IDLE: begin
-          if (start) begin
-            state <= SEQ_CLEAR;
-            done <= 1'b0;
-          end
-        end
+        SEQ_IDLE: ;
         SEQ_CLEAR: begin
           state <= SEQ_MARCH;
           element <= 3'd0;

@@ -144,15 +144,18 @@ module top_tap (
 
   // BIST CONTROL AND START
   // A start raises a request that stays high until the clk side acknowledges
-  // it. Until the clk side has cleared done for the new run, the old done and
-  // flags are not reported.
+  // it. The clk side clears done a cycle before it raises the acknowledge, so
+  // once the acknowledge is seen here done_sync belongs to the new run, and
+  // until then the old done and flags are not reported.
   logic [8:0]  ctrl_shift;
   logic        start_pending;
   logic        start_update;
+  logic        start_accept;
   logic        report_done;
   logic [79:0] held_flags;
 
   assign start_update = (state == UPDATE_DR) && select_ctrl && ctrl_shift[0];
+  assign start_accept = start_update && !bist_start_req && !start_ack_sync;
   assign report_done = done_sync && !start_pending;
 
   always_ff @(negedge tck or negedge trst_n) begin
@@ -168,7 +171,7 @@ module top_tap (
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_req <= 1'b0;
-    end else if (start_update && !bist_start_req && !start_ack_sync) begin
+    end else if (start_accept) begin
       bist_start_req <= 1'b1;
     end else if (start_ack_sync) begin
       bist_start_req <= 1'b0;
@@ -178,9 +181,9 @@ module top_tap (
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_pending <= 1'b0;
-    end else if (start_update && !bist_start_req && !start_ack_sync) begin
+    end else if (start_accept) begin
       start_pending <= 1'b1;
-    end else if (!done_sync && !bist_start_req) begin
+    end else if (start_ack_sync) begin
       start_pending <= 1'b0;
     end
   end
@@ -188,7 +191,7 @@ module top_tap (
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       held_flags <= 80'd0;
-    end else if (start_update && !bist_start_req && !start_ack_sync) begin
+    end else if (start_accept) begin
       held_flags <= 80'd0;
     end else if (report_done) begin
       held_flags <= bist_fail_flags;
