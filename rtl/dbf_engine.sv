@@ -157,7 +157,6 @@ module dbf_engine #(
   logic [INPUT_ENTRIES-1:0][3:0]   pair_context;
   logic [INPUT_ENTRIES-1:0][3:0]   pair_index;
   logic              input_idle;
-  logic              above_space;
   logic              free_valid;
   logic [3:0]        free_context;
 
@@ -171,7 +170,6 @@ module dbf_engine #(
     .cfg_enable(cfg_enable_q),
     .cfg_pic_id(cfg_pic_id_q),
     .bist_active(bist_active_q),
-    .above_space(above_space),
     .free_valid(free_valid),
     .free_context(free_context),
     .alloc_valid(alloc_valid),
@@ -231,7 +229,6 @@ module dbf_engine #(
     .alloc_first_row(alloc_first_row),
     .alloc_row(alloc_row),
     .alloc_col(alloc_col),
-    .request_space(above_space),
     .ar_rd_valid(ar_rd_valid_q),
     .ar_rd_ready(ar_rd_ready),
     .ar_rd_row(ar_rd_row),

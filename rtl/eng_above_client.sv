@@ -11,7 +11,6 @@ module eng_above_client
   input  logic         alloc_first_row,
   input  logic [8:0]   alloc_row,
   input  logic [8:0]   alloc_col,
-  output logic         request_space,
 
   output logic         ar_rd_valid,
   input  logic         ar_rd_ready,
@@ -38,19 +37,17 @@ module eng_above_client
   output logic         idle
 );
 
-  localparam int REQUEST_DEPTH = 4;
-  localparam int RESPONSE_DEPTH = 2;
+  localparam int REQUEST_DEPTH = CONTEXTS;   // one a context, so a header never waits for the read path
+  localparam int RESPONSE_DEPTH = 4;         // covers the credit loop of the registered ready
 
   // READ REQUESTS
   // The FIFO head drives the port. Requests leave in allocation order.
   logic [21:0] request_head;
-  logic [$clog2(REQUEST_DEPTH+1)-1:0] request_count;
   logic        request_pop;
   logic        request_push;
 
   assign request_push = alloc_valid && !alloc_first_row;
   assign request_pop = ar_rd_valid && ar_rd_ready;
-  assign request_space = request_count < REQUEST_DEPTH;
 
   eng_fifo #(.WIDTH(22), .DEPTH(REQUEST_DEPTH)) u_request_fifo (
     .clk(clk),
@@ -61,7 +58,7 @@ module eng_above_client
     .pop(request_pop),
     .head_valid(ar_rd_valid),
     .head_data(request_head),
-    .count(request_count)
+    .count()
   );
 
   assign ar_rd_row = request_head[21:13];

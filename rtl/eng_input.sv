@@ -14,7 +14,6 @@ module eng_input
   input  logic                cfg_enable,
   input  logic [3:0]          cfg_pic_id,
   input  logic                bist_active,
-  input  logic                above_space,
 
   input  logic                free_valid,
   input  logic [3:0]          free_context,
@@ -134,8 +133,7 @@ module eng_input
   end
 
   assign header_ok = !in_body && port_valid && !accepted && cfg_enable && !bist_active
-                     && (header_pic_id == cfg_pic_id) && slot_free[header_slot]
-                     && (header_row == 9'd0 || above_space);
+                     && (header_pic_id == cfg_pic_id) && slot_free[header_slot];
 
   // The allocation takes effect one cycle after the check, while the header
   // is still in the port register, to keep the check out of the enables of
