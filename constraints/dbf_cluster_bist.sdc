@@ -15,7 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 # constant is stated at the engine's pins.
 set_case_analysis 0 [get_pins u_engine*/scan_out*]
 # The select of the above-row SRAMs' BIST muxes stays high for the whole run,
-# and so does each engine's bist_active. The register's QN output reads 0.
+# so its register's QN output reads 0. Each engine's bist_active is high only
+# while that engine's macros are under test. It is held high here because this
+# mode times the BIST side of the macro muxes, and func times the functional
+# side at the same clock.
 set_case_analysis 0 [get_pins {u_bist_ctrl.store_active*/QN}]
 set_case_analysis 1 [get_pins u_engine*/bist_active]
 

@@ -184,8 +184,9 @@ the last column and row are picture edges, and their bS is ignored. Chroma
 edges take bS per line: chroma sample k along chroma edge 0 or 1 (vertical or
 horizontal) uses the bS of luma segment ``k div 2`` of luma edge 0 or 2.
 FilterOffsetA and FilterOffsetB of the MB containing q0 apply, as the
-standard has it. For the left edge the engine takes the QP_Y of the previous
-MB of the same row from its own header.
+standard has it. So do its ``cb_qp_offset`` and ``cr_qp_offset``, for the
+chroma QP of both sides. For the left edge the engine takes the QP_Y of the
+previous MB of the same row from its own header.
 
 Delivery order
 ~~~~~~~~~~~~~~
@@ -276,10 +277,11 @@ each arrives exactly once. ``wb<e>_ready`` may be held low for any time.
 Registers
 ---------
 
-The AHB-Lite slave takes single 32-bit transfers. Registers marked ``hclk``
-live in the AHB-Lite domain. Those marked ``clk`` are read or written by a
-request-acknowledge handshake through two-flop synchronizers, which stretches
-the transfer by wait states (about 8 ``hclk`` cycles).
+The AHB-Lite slave takes single 32-bit transfers and serves each beat of a
+burst (``htrans`` SEQ) as one. Registers marked ``hclk`` live in the AHB-Lite
+domain. Those marked ``clk`` are read or written by a request-acknowledge
+handshake through two-flop synchronizers, which stretches the transfer by
+wait states (about 8 ``hclk`` cycles).
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +304,8 @@ the transfer by wait states (about 8 ``hclk`` cycles).
      - RW
      - ``hclk``
      - 0
-     - bit 0 ``enable``: engines accept header beats
+     - bit 0 ``enable``: engines accept header beats; bits 31:1 read 0, and
+       writes to them are ignored
    * - 0x08
      - ``STATUS``
      - RO
@@ -334,11 +337,13 @@ always completes. While it is 0, each port still accepts the header and the
 first pixel beat of its next MB, which wait in its slice.
 
 A read of an unmapped offset returns 0 and a write to one is ignored, both
-with OKAY. A transfer with ``hsize`` other than word, or to a ``clk``
-register while the ``clk`` domain is in reset, ends with the two-cycle ERROR
-response, and such a write changes nothing. ``hprot`` and ``hburst`` are
-ignored. A ``clk`` register access that is under way when the ``clk``
-domain enters reset also ends with ERROR.
+with OKAY. A write to ``ID``, ``STATUS``, ``PICTURES`` or ``MBS`` is ignored,
+with OKAY and no wait state, unless the rules below give ERROR. A transfer
+with ``hsize`` other than word, or to a ``clk`` register while the ``clk``
+domain is in reset, ends with the two-cycle ERROR response, and such a write
+changes nothing. ``hprot`` and ``hburst`` are ignored. A ``clk`` register
+access that is under way when the ``clk`` domain enters reset also ends with
+ERROR.
 
 TAP
 ---
@@ -395,11 +400,12 @@ macro alone must report a fail. It tests the comparators and flags.
 
 ``BIST_STATUS``: bit 0 ``done`` (the last run has finished), bit 1 ``running``,
 and bits 81:2 the fail flag of each macro, macro m in bit ``m+2``. The fail
-flags read 0 from a start until ``done`` is set, and after ``trst_n``; once
-``done`` is set they hold the result of that run. ``done`` is cleared by a
-start and is set no earlier than 2,560 ``clk`` cycles after it. Macros
-``16*e`` to ``16*e+15`` are engine e's, ``2*b+h`` within it for bank b and
-half h (0 low, 1 high 64 bits). Macros 64 to 79 are the above-row store,
+flags read 0 from a start until ``done`` is set, and from then on hold the
+result of that run. ``trst_n`` leaves ``done`` and that result in place.
+``done`` is cleared by a start and is set no earlier than 2,560 ``clk``
+cycles after it and no later than 2,600 ``clk`` cycles after the Update-DR.
+Macros ``16*e`` to ``16*e+15`` are engine e's, ``2*b+h`` within it for bank b
+and half h (0 low, 1 high 64 bits). Macros 64 to 79 are the above-row store,
 ``64+n`` for ``fakeram_256x128`` number n.
 
 A run resets every fail flag, runs March C- on all 80 macros at once at
@@ -421,9 +427,10 @@ so after ``rst_n`` no run is under way until the next Update-DR with
 
 An Update-DR with ``start`` set while the previous request is still being
 acknowledged (about three ``tck`` cycles) starts no second run, though it
-still writes ``inject`` and ``inject_macro``. ``running`` and ``done`` pass
-two-flop synchronizers on ``tck``, so ``BIST_STATUS`` shows them two ``tck``
-cycles late.
+still writes ``inject`` and ``inject_macro``. An Update-DR with ``start``
+set at least one ``tck`` cycle before ``trst_n`` is asserted starts its run.
+``running`` and ``done`` pass two-flop synchronizers on ``tck``, so
+``BIST_STATUS`` shows them two ``tck`` cycles late.
 
 BIST run through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,7 +647,7 @@ cluster's pins.
    * - ``bist_active``
      - in
      - 1
-     - macros taken by BIST (held for the whole run)
+     - high while this engine's macros are under test
    * - ``bist_valid``, ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_invert``
      - in
      - 1, 1, 6, 1, 16
@@ -680,7 +687,9 @@ The top keeps the bottom blocks of one MB per column in 16 single-port
 - Each macro serves one access a cycle. Where a write and a read meet on one
   macro, the write goes first. Between engines the order is round robin.
 - An engine reads column c for row r before it writes column c for row r.
-  Together with the rule above, every read returns the data of row r-1.
+  The first ``ar_wr_`` beat of MB (r, c) follows the last response beat of
+  its read. Together with the rule above, every read returns the data of row
+  r-1.
 - An engine sends the bottom writes of one row slot in the order its MBs
   arrived, so a row's writes go in column order and a new row's writes follow
   the old row's last column. The arbiter relies on this order, because a

@@ -449,7 +449,9 @@ Throughput
 
 An MB has 48 four-line edge segments, 32 luma and 16 chroma. The engine must
 sustain one MB per ``48 / FILTER_UNITS + 8`` cycles, which is 20 cycles at
-four units.
+four units. The rate holds for the encoder's wavefront order (*Dillon-DBF
+interface*, Delivery order). Other orders that keep the delivery rules are
+only guaranteed to make progress.
 
 - Filter issue. At most ``FILTER_UNITS`` edges issue per cycle, so an MB
   needs at least 48 / 4 = 12 cycles.
@@ -460,8 +462,8 @@ four units.
   alone allow one MB per 128 / 8 = 16 cycles.
 - Chain. The longest chain of dependent edges in one row is six edges per
   MB: V0 to V3 of block row 0, H0 and H1 of column 3, then the next MB's V0.
-  At an 8-cycle loop that is 48 cycles per MB in a row, and four interleaved
-  rows give 12 cycles per MB.
+  At an 8-cycle loop a row takes at least 48 cycles per MB, and four
+  interleaved rows give 12 cycles per MB.
 
 .. list-table::
    :header-rows: 1
@@ -528,10 +530,11 @@ The first synthesis (commit ``afeb562``) was run at four filter units. The
 engine came out at 71,515 to 75,575 cells with 13,778 flops, and the top at
 52,792 cells with the engines as boxes, which would put the cluster near
 350,000 synthesized cells before placement adds its buffers and taps. Two
-units bring it nearest the specification's 285,000 placed instances, and two
-is the least that ``FILTER_UNITS`` allows. Three units are ruled out as well,
-because they give no throughput over two and miss their own requirement (see
-`Throughput`_). ``FILTER_UNITS`` is therefore 2.
+units bring it nearest the specification's size, about 185,000 placed
+instances at two filter units (estimate), and two is the least that
+``FILTER_UNITS`` allows. Three units are ruled out as well, because they give
+no throughput over two and miss their own requirement (see `Throughput`_).
+``FILTER_UNITS`` is therefore 2.
 
 .. list-table::
    :header-rows: 1
@@ -825,10 +828,11 @@ the output valids) are reset by ``rst`` itself, and the rest of the engine by
 a copy of ``rst`` registered one cycle later. A beat taken at the first edge
 at which ``rst`` is high therefore lands in logic that is not yet in reset,
 and no ready rises before the rest of the engine has left reset. Every beat
-that the engine accepts is accepted by logic out of reset. ``pix_ready``
-rises about three cycles after the engine's ``rst`` falls. At the die pin,
-``pix<e>_ready`` comes from the pixel slice, which has a reset copy of its
-own with the engine's timing, so it rises with the engine's ``rst`` falling.
+that the engine accepts is accepted by logic out of reset. From about three
+cycles after the engine's ``rst`` falls, ``pix_ready`` can rise for a
+presented header. At the die pin, ``pix<e>_ready`` comes from the pixel
+slice, which has a reset copy of its own with the engine's timing, so it rises
+with the engine's ``rst`` falling.
 
 ``hresetn`` is sampled by two flops, q1 then q2, and the slave is in reset
 while both hold 0. An asynchronous assertion can leave q1 metastable for a

@@ -43,7 +43,7 @@ sign-off on the same build.
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.8 | sign-off bench, run 19 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the routed netlists of both levels | run 19, f0199aa |
-| cluster size | nearest 285,000 placed instances | 393,690 placed (run 16 census; 279,127 synthesized cells), at the smallest allowed `FILTER_UNITS` (2) | run 16 |
+| cluster size | about 185,000 placed instances at two filter units (estimate) | 393,690 placed (run 16 census; 279,127 synthesized cells), at the smallest allowed `FILTER_UNITS` (2) | run 16 |
 | engine utilization | 58% | 60.02% placed before the clock tree (allowed 57% to 61%), 61.53% routed | run 19, f0199aa |
 | outline | 3:1, 263,826 um2 and 24,013 um2 | 889.920 x 296.460 um (3.00:1), engines 207.792 x 115.560 um | run 8 |
 | routing | no DRC | engine: 0 router faults, 0 judged by sign-off (32,304 stock markers, run 19); cluster: 0 router faults, 0 judged by sign-off's deck (run 21) | run 19 and run 21 |
