@@ -121,6 +121,19 @@ class Picture:
             mb['bs_v'] = [[4 if (e == 0 and c == 1) else 3 for y in range(4)] for e in range(4)]
             mb['bs_h'] = [[3 for x in range(4)] for e in range(4)]
 
+    def set_rate_case(self, rng):
+        """Smooth gradients with little noise, QP 28 to 51 and bS 1 to 4 on
+        every segment, so that every edge is filtered."""
+        for plane in self.planes:
+            base = rng.randrange(60, 180)
+            for y, row in enumerate(plane):
+                for x in range(len(row)):
+                    row[x] = clip3(0, 255, base + (x + 2 * y) // 16 + rng.randrange(-1, 2))
+        for mb in self.mbs.values():
+            mb['qp'] = rng.randrange(28, 52)
+            mb['bs_v'] = [[rng.randrange(1, 5) for y in range(4)] for e in range(4)]
+            mb['bs_h'] = [[rng.randrange(1, 5) for x in range(4)] for e in range(4)]
+
     def set_slice_case(self, column):
         """MB column starts a slice with filtering across slice edges off:
         bS 0 on its left and top MB edges."""
@@ -242,6 +255,13 @@ def delivery_order(width, height, engine, lag):
     return order
 
 
+def wavefront_order(width, height, engine):
+    """One engine's MBs in the encoder's wavefront order, smallest c + 2r
+    first and the upper row first on a tie."""
+    cells = [(r, c) for r in range(engine, height, 4) for c in range(width)]
+    return sorted(cells, key=lambda cell: (cell[1] + 2 * cell[0], cell[0]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--width', type=int, default=8)
@@ -250,7 +270,8 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--lag', type=int, default=4)
     parser.add_argument('--pcm', type=float, default=0.05)
-    parser.add_argument('--case', choices=('random', 'review', 'slice'), default='random')
+    parser.add_argument('--case', choices=('random', 'review', 'slice', 'rate'), default='random')
+    parser.add_argument('--order', choices=('lag', 'wavefront'), default='lag')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -263,6 +284,8 @@ def main():
         picture.set_review_case()
     elif args.case == 'slice':
         picture.set_slice_case(args.width // 2)
+    elif args.case == 'rate':
+        picture.set_rate_case(rng)
     width = args.width
     original = {(r, c): [picture.mb_block(r, c, i) for i in range(24)]
                 for r in range(args.height) for c in range(width)}
@@ -275,7 +298,10 @@ def main():
             picture.filter_mb(r, c)
 
     os.makedirs(args.out, exist_ok=True)
-    order = delivery_order(width, args.height, args.engine, args.lag)
+    if args.order == 'wavefront':
+        order = wavefront_order(width, args.height, args.engine)
+    else:
+        order = delivery_order(width, args.height, args.engine, args.lag)
     with open(os.path.join(args.out, 'beats.hex'), 'w') as beats:
         for r, c in order:
             beats.write('%064x\n' % header(picture, r, c, 0))
