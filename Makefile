@@ -47,7 +47,14 @@ endef
 FORCE:
 
 # SIMULATION
-test: sim-rtl sim-rtl-negative sim-unit sim-unit-negative
+test: sim-rtl sim-rtl-negative sim-unit sim-unit-negative sim-engine
+
+# The engine alone at two and four filter units, with its bad inputs
+ENGINE_BENCH_DIR  := $(BUILD)/tb_engine
+ENGINE_BENCH_JOBS ?= 3
+
+sim-engine:
+	sh tb/engine/tests.sh $(ENGINE_BENCH_DIR) $(ENGINE_BENCH_JOBS)
 
 # MODELS
 model:
@@ -236,7 +243,7 @@ docs-negative:
 ci:
 	bash .ci/run
 
-.PHONY: FORCE test model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
+.PHONY: FORCE test sim-engine model synth-engine synth-cluster equiv-engine equiv-cluster place-engine place-cluster \
 	clock-engine clock-cluster route-engine route-cluster final-engine final-cluster \
 	gate-engine gate-cluster census-engine census-cluster early early-engine early-cluster check-bench signoff signoff-engine signoff-cluster ci \
 	ir $(IR_ENGINE) $(IR_CLUSTER) bumps macro-views macro-views-negative views views-negative docs docs-negative
