@@ -94,6 +94,7 @@ module tb_dbf_engine;
   int stall_percent;
   int timeout;
   int read_hold;
+  int serial_reads;
   int hold_expected;
   real mb_cycles_max;
   string break_expected;
@@ -159,8 +160,10 @@ module tb_dbf_engine;
   // ABOVE-ROW STORE MODEL
   // Each request is answered with eight beats in block order after a fixed
   // latency, in request order. With latency 0 the first beat is presented in
-  // the cycle after the grant. Requests are refused for the first read_hold
-  // cycles.
+  // the cycle after the grant, and with +serial_reads a request is granted
+  // only once the beats before it have been presented, so that every
+  // response starts in the cycle after its own grant. Requests are refused
+  // for the first read_hold cycles.
   int rsp_beats = 0;
   int rsp_refused = 0;
   int response_tag [$];
@@ -173,7 +176,6 @@ module tb_dbf_engine;
       ar_rd_ready <= 1'b0;
       ar_rsp_valid <= 1'b0;
     end else begin
-      ar_rd_ready <= !random_stall() && cycle + 1 >= read_hold;
       if (ar_rd_valid && ar_rd_ready) begin
         for (int k = 0; k < 8; k++) begin
           response_tag.push_back(int'(ar_rd_tag));
@@ -210,6 +212,7 @@ module tb_dbf_engine;
           ar_rsp_valid <= 1'b0;
         end
       end
+      ar_rd_ready <= !random_stall() && cycle + 1 >= read_hold && !(serial_reads && response_tag.size() > 0);
     end
   end
 
@@ -404,6 +407,7 @@ module tb_dbf_engine;
     if (!$value$plusargs("timeout=%d", timeout)) timeout = 200000;
     if (!$value$plusargs("wb_bursts=%d", wb_bursts)) wb_bursts = 0;
     if (!$value$plusargs("read_hold=%d", read_hold)) read_hold = 0;
+    serial_reads = $test$plusargs("serial_reads");
     if (!$value$plusargs("mb_cycles_max=%f", mb_cycles_max)) mb_cycles_max = 0.0;
     if (!$value$plusargs("break_expected=%s", break_expected)) break_expected = "";
     if (mbs < 1 || mbs > MAX_MBS) begin

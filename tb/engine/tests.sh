@@ -52,33 +52,33 @@ caught() {
 for units in 2 4; do
   # Every response beat is accepted when presented back to back from the
   # cycle after the grant
-  run rsp_ready_fu$units "$units" --engine 1 --width 8 --height 8 -- +above_latency=0
-  run rsp_ready_e3_fu$units "$units" --engine 3 --width 12 --height 12 --seed 2 -- +above_latency=0
+  run rsp_ready_fu$units "$units" --engine 1 --width 8 --height 8 -- +above_latency=0 +serial_reads
+  run rsp_ready_e3_fu$units "$units" --engine 3 --width 12 --height 12 --seed 2 -- +above_latency=0 +serial_reads
 
   # With reads refused, every header whose context is free is taken
   for engine in 1 2 3; do
     run header_hold_e${engine}_fu$units "$units" --engine $engine --width 4 --height $((engine + 13)) -- \
-      +read_hold=2000 +above_latency=0
+      +read_hold=2000 +above_latency=0 +serial_reads
   done
 done
 
 # Steady rate on a fully filtered 96 x 16 picture in wavefront order
 for engine in 0 1 2 3; do
   run rate_e${engine}_fu4 4 --engine $engine --width 96 --height 16 --case rate --order wavefront -- \
-    +above_latency=0 +mb_cycles_max=20 +timeout=40000
+    +above_latency=0 +serial_reads +mb_cycles_max=20 +timeout=40000
 done
 for engine in 0 1 2 3; do
   run rate_e${engine}_fu2 2 --engine $engine --width 96 --height 16 --case rate --order wavefront -- \
-    +above_latency=0 +mb_cycles_max=32 +timeout=40000
+    +above_latency=0 +serial_reads +mb_cycles_max=32 +timeout=40000
 done
 
 # BAD INPUTS
 # Each run spoils one expectation or tightens one bound, and must fail on it
-caught rsp_ready_spoiled 4 rsp_ready --engine 1 --width 8 --height 8 -- +above_latency=0 +break_expected=rsp_ready
-caught wb_data_spoiled 4 wb_data --engine 1 --width 8 --height 8 -- +above_latency=0 +break_expected=wb_data
-caught header_hold_short 4 header_hold --engine 1 --width 4 --height 14 -- +read_hold=150 +above_latency=0
+caught rsp_ready_spoiled 4 rsp_ready --engine 1 --width 8 --height 8 -- +above_latency=0 +serial_reads +break_expected=rsp_ready
+caught wb_data_spoiled 4 wb_data --engine 1 --width 8 --height 8 -- +above_latency=0 +serial_reads +break_expected=wb_data
+caught header_hold_short 4 header_hold --engine 1 --width 4 --height 14 -- +read_hold=150 +above_latency=0 +serial_reads
 caught rate_tight 4 mb_rate --engine 1 --width 96 --height 16 --case rate --order wavefront -- \
-  +above_latency=0 +mb_cycles_max=12 +timeout=40000
+  +above_latency=0 +serial_reads +mb_cycles_max=12 +timeout=40000
 
 if [ -n "$misses" ]; then
   echo "engine bench: FAIL,$misses"
