@@ -337,6 +337,9 @@ module tb_dbf_engine;
   always_ff @(posedge clk) begin
     if (read_hold > 0 && cycle == read_hold) begin
       $display("FIGURE hold_headers %0d", headers_taken);
+      if (headers_taken >= hold_expected && hold_expected > 0) begin
+        $display("FIGURE hold_last_header_cycle %0d", header_cycle[hold_expected - 1]);
+      end
       if (headers_taken < hold_expected) begin
         fail("header_hold", $sformatf("%0d headers taken in %0d cycles with reads refused, expected %0d",
                                       headers_taken, read_hold, hold_expected));

@@ -20,7 +20,7 @@ run() {
   timeout "$wall" sh tb/engine/run.sh --build "$build" --jobs "$jobs" --units "$units" "$@" > "$log" 2>&1
   status=$?
   took=$(echo "$(date +%s.%N) - $start" | bc)
-  figures=$(grep -e '^FIGURE mb_cycles' -e '^FIGURE hold_headers' -e '^FIGURE rsp_' "$log" | cut -d ' ' -f 2- | tr '\n' ',' | sed 's/,$//;s/,/, /g')
+  figures=$(grep -e '^FIGURE mb_cycles' -e '^FIGURE hold_' -e '^FIGURE rsp_' "$log" | cut -d ' ' -f 2- | tr '\n' ',' | sed 's/,$//;s/,/, /g')
   if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
     echo "engine $name: pass, $took s ($figures)"
   else
@@ -58,7 +58,7 @@ for units in 2 4; do
   # With reads refused, every header whose context is free is taken
   for engine in 1 2 3; do
     run header_hold_e${engine}_fu$units "$units" --engine $engine --width 4 --height $((engine + 13)) -- \
-      +read_hold=2000 +above_latency=0 +serial_reads
+      +read_hold=1000 +above_latency=0 +serial_reads
   done
 done
 
