@@ -38,16 +38,21 @@ module eng_above_client
 );
 
   localparam int REQUEST_DEPTH = CONTEXTS;   // one a context, so a header never waits for the read path
-  localparam int RESPONSE_DEPTH = 4;         // covers the credit loop of the registered ready
+  localparam int RESPONSE_BEATS = 8;
+  localparam int RESPONSE_DEPTH = RESPONSE_BEATS;
+  localparam int ROOM_BITS = $clog2(RESPONSE_DEPTH + 1) + 1;
 
   // READ REQUESTS
   // The FIFO head drives the port. Requests leave in allocation order.
   logic [21:0] request_head;
   logic        request_pop;
   logic        request_push;
+  logic        request_head_valid;
+  logic        request_credit;
 
   assign request_push = alloc_valid && !alloc_first_row;
   assign request_pop = ar_rd_valid && ar_rd_ready;
+  assign ar_rd_valid = request_head_valid && request_credit;
 
   eng_fifo #(.WIDTH(22), .DEPTH(REQUEST_DEPTH)) u_request_fifo (
     .clk(clk),
@@ -56,7 +61,7 @@ module eng_above_client
     .push(request_push),
     .push_data({alloc_row, alloc_col, alloc_context}),
     .pop(request_pop),
-    .head_valid(ar_rd_valid),
+    .head_valid(request_head_valid),
     .head_data(request_head),
     .count()
   );
@@ -94,11 +99,9 @@ module eng_above_client
   logic         response_valid;
   logic [134:0] response_head;
   logic [$clog2(RESPONSE_DEPTH+1)-1:0] response_count;
-  logic [2:0]   response_count_next;
 
   assign response_push = port_valid && port_ready_seen;
   assign response_pop = response_valid && write_grant;
-  assign response_count_next = 3'(response_count) + {2'd0, response_push} - {2'd0, response_pop};
 
   eng_fifo #(.WIDTH(135), .DEPTH(RESPONSE_DEPTH)) u_response_fifo (
     .clk(clk),
@@ -112,13 +115,35 @@ module eng_above_client
     .count(response_count)
   );
 
+  // RESPONSE CREDIT
+  // A read is let out only while the FIFO has room for all of its beats
+  // besides those still owed to earlier reads, so every beat finds an entry
+  // and ar_rsp_ready never needs to fall. The above writes wait for banks
+  // that filter results hold, so the FIFO can fill while beats arrive.
+  logic [ROOM_BITS-1:0] owed;
+  logic [ROOM_BITS-1:0] owed_next;
+  logic [ROOM_BITS-1:0] used_next;
+
+  assign owed_next = owed + (request_pop ? ROOM_BITS'(RESPONSE_BEATS) : '0) - ROOM_BITS'(response_push);
+  assign used_next = owed_next + ROOM_BITS'(response_count) + ROOM_BITS'(response_push) - ROOM_BITS'(response_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed <= '0;
+      request_credit <= 1'b0;
+    end else begin
+      owed <= owed_next;
+      request_credit <= used_next <= ROOM_BITS'(RESPONSE_DEPTH - RESPONSE_BEATS);
+    end
+  end
+
   // The ready flop takes the port reset and rises only once the FIFO behind
   // it has left its own reset.
   always_ff @(posedge clk) begin
     if (port_rst) begin
       ar_rsp_ready <= 1'b0;
     end else begin
-      ar_rsp_ready <= !rst && (response_count_next + {2'd0, ar_rsp_ready}) < 3'(RESPONSE_DEPTH);
+      ar_rsp_ready <= !rst;
     end
   end
 
@@ -136,6 +161,6 @@ module eng_above_client
   assign block_context = response_head[134:131];
   assign block_index = response_head[130:128];
 
-  assign idle = !ar_rd_valid && !response_valid && !port_valid;
+  assign idle = !request_head_valid && !response_valid && !port_valid && (owed == '0);
 
 endmodule
