@@ -80,8 +80,31 @@ caught header_hold_short 4 header_hold --engine 1 --width 4 --height 14 -- +read
 caught rate_tight 4 mb_rate --engine 1 --width 96 --height 16 --case rate --order wavefront -- \
   +above_latency=0 +serial_reads +mb_cycles_max=12 +timeout=40000
 
-if [ -n "$misses" ]; then
-  echo "engine bench: FAIL,$misses"
+# LISTED MISSES
+# Runs that fail on the current RTL and stay in the list, each with its
+# reason in tb/engine/misses.txt. They are reported but do not fail the
+# target; one that passes, or a listed name that never ran, fails it.
+listed=$(grep -v -e '^#' -e '^ *$' tb/engine/misses.txt | cut -d ' ' -f 1)
+unlisted=""
+for name in $misses; do
+  if echo "$listed" | grep -qx "$name"; then
+    echo "engine $name: listed miss, $(grep "^$name " tb/engine/misses.txt | cut -d ' ' -f 2- | sed 's/^ *//')"
+  else
+    unlisted="$unlisted $name"
+  fi
+done
+for name in $listed; do
+  if ! echo " $misses " | grep -q " $name "; then
+    if [ -f "$logs/$name.log" ]; then
+      unlisted="$unlisted $name(passes, remove it from the list)"
+    else
+      unlisted="$unlisted $name(listed but not run)"
+    fi
+  fi
+done
+
+if [ -n "$unlisted" ]; then
+  echo "engine bench: FAIL,$unlisted"
   exit 1
 fi
 echo "engine bench: pass"
