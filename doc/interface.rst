@@ -210,7 +210,8 @@ MB (r-1, c) and works sixteen rows at a time, keeps all four rules.
 An engine takes the first header of a new picture (``pic_id`` other than
 the current one) only once all four engines have finished the current
 picture. A picture is finished when the MB with ``last_row`` and
-``last_col`` set has left and every engine is idle. Pictures therefore never
+``last_col`` set has left, every engine is idle and every writeback stage
+is empty, so its last pairs have left the ``wb<e>_`` ports. Pictures therefore never
 overlap inside the cluster. At the port, the held header and the beat after
 it can still be accepted. They wait in the port's slice, and
 ``pix<e>_ready`` stays low from then until the engine takes the header.
@@ -323,7 +324,8 @@ wait states (about 8 ``hclk`` cycles).
      - RO
      - ``clk``
      - 0
-     - MBs finished since ``rst_n``, 32 bits, wraps
+     - MBs whose context their engine has freed since ``rst_n``, 32 bits,
+       wraps. Pairs of such an MB can still wait in the writeback stages.
    * - 0x14
      - ``SCRATCH``
      - RW
@@ -427,7 +429,10 @@ so after ``rst_n`` no run is under way until the next Update-DR with
 
 An Update-DR with ``start`` set while the previous request is still being
 acknowledged (about three ``tck`` cycles) starts no second run, though it
-still writes ``inject`` and ``inject_macro``. An Update-DR with ``start``
+still writes ``inject`` and ``inject_macro``. One with ``start`` set
+during a run, outside that window, starts the run again: every sequencer and
+fail flag restarts with that start's ``inject`` and ``inject_macro``, and
+``done`` follows no earlier than 2,560 ``clk`` cycles after it. An Update-DR with ``start``
 set at least one ``tck`` cycle before ``trst_n`` is asserted starts its run.
 ``running`` and ``done`` pass two-flop synchronizers on ``tck``, so
 ``BIST_STATUS`` shows them two ``tck`` cycles late.

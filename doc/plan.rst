@@ -361,10 +361,11 @@ Input, above client and output
   ``cfg_pic_id``. The 12 pixel beats write their block pairs, which always
   fall in two different banks, into free write slots.
 - The above client keeps one ``ar_rd_`` request per context (row, column,
-  tag = context) for every MB after row 0, and sends them in allocation
-  order, so a header never waits for the read path. The 8 response beats
-  pass a small FIFO and write the above slots. Responses are always
-  accepted, because each context owns its above slots.
+  tag = context) for every MB after row 0, in a 16-entry FIFO, and sends
+  them in allocation order, so a header never waits for the read path. The
+  8 response beats pass an eight-entry FIFO and write the above slots. A
+  read leaves only while that FIFO has room for its beats besides those
+  still owed to earlier reads, so responses are always accepted.
 - ``eng_output`` reads final pairs, both blocks in one cycle where both read
   ports are free, and sends ``wb_`` beats through a FIFO that grants reads
   only against free entries. Own pairs other than the bottom ones and the
@@ -517,6 +518,18 @@ beside the ID register's ``filter_units``.
      - 3
      - 26.6
      - 24
+   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``54f1d1a``
+     - 2
+     - 24.0
+     - 32
+   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``54f1d1a``
+     - 4
+     - 19.98, 20.90, 20.90, 21.38
+     - 20
+
+At four units engines 1 to 3 miss the rate by up to 1.4 cycles per MB. A
+header waits for the next context of its row slot, and pixel beats wait for
+bank write ports behind filter results and above blocks.
 
 Three units give no gain over two. A group holds four edges, which three
 units issue as three and then one, so a group still takes two turns as it
@@ -646,8 +659,10 @@ Registers, BIST and TAP
   period at placement.
 - The TAP runs on ``tck`` with ``trst_n`` as its asynchronous reset. Its
   4-bit instruction register selects IDCODE, BYPASS, BIST_CTRL and
-  BIST_STATUS. ``start`` crosses to ``clk`` as a toggle through ``dbf_sync2``
-  and ``done`` returns through ``dbf_sync2``. The fail flags are held data,
+  BIST_STATUS. ``start`` crosses to ``clk`` as a level request that stays
+  high until its acknowledge returns, each through ``dbf_sync2``. The
+  ``clk`` side clears ``done`` a cycle before it raises the acknowledge, and
+  ``done`` returns through ``dbf_sync2``. The fail flags are held data,
   sampled at Capture-DR and qualified by ``done``.
 - The ID register's bits 3:0 hold ``FILTER_UNITS``.
 
@@ -835,15 +850,14 @@ slice, which has a reset copy of its own with the engine's timing, so it rises
 with the engine's ``rst`` falling.
 
 ``hresetn`` is sampled by two flops, q1 then q2, and the slave is in reset
-while both hold 0. An asynchronous assertion can leave q1 metastable for a
-cycle, but q2 still holds 1 then and masks it, so no slave flop sees a
-metastable reset and every flop of the slave enters reset in the same cycle.
-A direct connection would split such an assertion across the slave. The
-release is synchronous to ``hclk`` and needs q1 alone, so it takes one
-stage, and a transfer whose address phase is in the first ``hclk`` cycle
-after the release is accepted. A plain two-flop synchronizer would delay the
-release and lose that transfer. ``hresetn`` must be held low for at least two
-``hclk`` rising edges, so that both flops hold 0. What a reset of one domain
+while ``hresetn``, q1 and q2 all hold 0. An asynchronous assertion can leave
+q1 metastable for a cycle, but q2 still holds 1 then and masks it, so no
+slave flop sees a metastable reset and every flop of the slave enters reset
+in the same cycle. The release is synchronous to ``hclk`` and takes effect
+at the first edge that samples ``hresetn`` high, which is the edge that
+samples the address phase of a transfer in the first ``hclk`` cycle after
+the release, so that transfer is accepted. ``hresetn`` must be held low for
+at least two ``hclk`` rising edges, so that both flops hold 0. What a reset of one domain
 alone does at the ports is given in *Dillon-DBF interface*.
 
 Test
