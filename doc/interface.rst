@@ -524,10 +524,12 @@ waits in the slice until the engine's own logic has left reset, a few
 cycles later.
 
 ``hresetn`` is asserted at any time and released synchronously to ``hclk``.
-It is sampled by two flops, and the slave is in reset while both hold 0, so
-an assertion takes effect in the same cycle for every flop of the slave, and
-a transfer whose address phase is in the first ``hclk`` cycle after the
-release is accepted. ``trst_n`` resets the TAP asynchronously.
+It is sampled by two flops, and the slave is in reset while ``hresetn`` and
+both samples are 0, so an assertion takes effect in the same cycle for every
+flop of the slave, at the third edge that samples ``hresetn`` low, and a
+transfer whose address phase is in the first ``hclk`` cycle after the
+release is accepted. ``hresetn`` must be low for at least three ``hclk``
+rising edges. ``trst_n`` resets the TAP asynchronously.
 
 Outputs between transfers
 -------------------------

@@ -857,8 +857,9 @@ in the same cycle. The release is synchronous to ``hclk`` and takes effect
 at the first edge that samples ``hresetn`` high, which is the edge that
 samples the address phase of a transfer in the first ``hclk`` cycle after
 the release, so that transfer is accepted. ``hresetn`` must be held low for
-at least two ``hclk`` rising edges, so that both flops hold 0. What a reset of one domain
-alone does at the ports is given in *Dillon-DBF interface*.
+at least three ``hclk`` rising edges: the slave's flops are reset at the
+third. What a reset of one domain alone does at the ports is given in
+*Dillon-DBF interface*.
 
 Test
 ----
