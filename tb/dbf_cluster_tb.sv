@@ -6,6 +6,7 @@ module dbf_cluster_tb;
   localparam int MAX_MBS = 1024;           // per port, with the count word
   localparam int MAX_PAIRS = 16384;
   localparam int MAX_GLOBAL = 2048;
+  localparam int MAX_PICTURES = 32;        // pictures of one case, counted from 0 and not wrapped
   localparam logic [15:0] NO_DEP = 16'hFFFF;
   localparam int STALL_LIMIT = 20000;      // clk cycles without a transfer while traffic is pending
 
@@ -152,9 +153,12 @@ module dbf_cluster_tb;
   bit seen [0:MAX_PAIRS-1];
   bit arrived [0:MAX_GLOBAL-1];
   int arrived_count;
-  int picture_pairs [16];
-  int picture_received [16];
-  int port_picture_beats [4][16];          // beats of each picture taken on each port
+  int picture_pairs [MAX_PICTURES];
+  int picture_received [MAX_PICTURES];
+  int port_picture_beats [4][MAX_PICTURES];  // beats of each picture taken on each port
+  int port_picture [4];                    // picture of the last header taken on each port
+  int port_received [4];                   // pairs received on each writeback port
+  int last_picture_taken;                  // latest picture whose header a port has taken
 
   // driver state seen by the other drivers
   bit [3:0] beat_last;
@@ -179,6 +183,8 @@ module dbf_cluster_tb;
   bit [3:0] held;
   bit hold_release;
   bit wb_pattern;                          // periodic ready pattern, a different period on every port
+  bit [3:0] wb_hold;                       // ready held low on these ports
+  bit tck_stop;                            // tck stays low from its next falling edge
 
   // capture mode, and the counts of the read bypass checkers that tb/bypass_check.sv binds
   bit capture_window;
@@ -239,7 +245,7 @@ module dbf_cluster_tb;
       end
       forever begin
         #10.0;
-        tck = ~tck;
+        if (!(tck_stop && !tck)) tck = ~tck;
       end
     join_none
   endtask
@@ -260,22 +266,33 @@ module dbf_cluster_tb;
     end
     $readmemh({case_dir, "/", name, "_exp.hex"}, expected_mem);
     if ($isunknown(expected_mem[0])) fail($sformatf("case %s: expected file not read", name));
+    index_case(name, mbs);
+  endtask
+
+  // The files give pic_id alone, so a case holds 16 pictures at most. Bit
+  // 282 of an expected entry, 0 in the files, marks a picture 16 later.
+  task automatic index_case(input string name, input int mbs);
     expected_count = int'(expected_mem[0][31:0]);
     if (expected_count <= 0 || expected_count >= MAX_PAIRS) fail($sformatf("case %s: bad pair count %0d", name, expected_count));
     if (12 * mbs != expected_count) fail($sformatf("case %s: %0d MBs on the ports for %0d pairs", name, mbs, expected_count));
     expected_index.delete();
-    for (int p = 0; p < 16; p++) begin
+    for (int p = 0; p < MAX_PICTURES; p++) begin
       picture_pairs[p] = 0;
       picture_received[p] = 0;
       for (int e = 0; e < 4; e++) port_picture_beats[e][p] = 0;
     end
+    for (int e = 0; e < 4; e++) begin
+      port_picture[e] = 0;
+      port_received[e] = 0;
+    end
+    last_picture_taken = 0;
     for (int n = 1; n <= expected_count; n++) begin
       int key;
-      key = int'(expected_mem[n][256 +: 26]);
+      key = int'(expected_mem[n][256 +: 27]);
       if (expected_index.exists(key)) fail($sformatf("case %s: position %h listed twice", name, key));
       expected_index[key] = n;
       seen[n] = 0;
-      picture_pairs[expected_mem[n][278 +: 4]]++;
+      picture_pairs[16 * int'(expected_mem[n][282]) + int'(expected_mem[n][278 +: 4])]++;
     end
     for (int g = 0; g < MAX_GLOBAL; g++) arrived[g] = 0;
     arrived_count = 0;
@@ -362,6 +379,8 @@ module dbf_cluster_tb;
           header_cycle[e][headers_taken[e]] = clk_cycles;
           headers_taken[e]++;
           early_beats[e] = 0;
+          port_picture[e] += (int'(pix_data[e][55:52]) - port_picture[e]) & 15;
+          if (port_picture[e] > last_picture_taken) last_picture_taken = port_picture[e];
         end
         // After CTRL.enable falls a port takes at most the header and the
         // first pixel beat of one more MB.
@@ -369,8 +388,8 @@ module dbf_cluster_tb;
           late_beats[e]++;
           if (late_beats[e] > 2) fail($sformatf("enable_hold: pix%0d took beat %0d of an MB whose header came after CTRL.enable fell", e, b));
         end
-        check_held_beats(e, int'(pix_mem[e * MAX_BEATS + beat - b][55:52]));
-        port_picture_beats[e][pix_mem[e * MAX_BEATS + beat - b][55:52]]++;
+        check_held_beats(e, port_picture[e]);
+        port_picture_beats[e][port_picture[e]]++;
         if (b == 12) begin
           arrived[entry[10:0]] = 1'b1;
           arrived_count++;
@@ -385,16 +404,27 @@ module dbf_cluster_tb;
     drivers_running--;
   endtask
 
-  // A beat that the engine cannot take waits in the port's slice, which
-  // holds two. So while the previous picture has more pairs out than the
-  // writeback stages hold (two a port), a port takes at most two beats of
-  // the next picture.
+  // First picture of the case with pairs still to leave, MAX_PICTURES once
+  // all have left. Spoiled, a picture counts as finished one pair early.
+  function automatic int oldest_picture();
+    for (int p = 0; p < MAX_PICTURES; p++) begin
+      if (picture_received[p] < picture_pairs[p] - int'(spoiled("picture_order"))) return p;
+    end
+    return MAX_PICTURES;
+  endfunction
+
+  // A picture is finished only once its last pair has left a writeback
+  // port, and the engines take no header of the next one before that. A
+  // beat that the engine cannot take waits in the port's slice, which holds
+  // two, so meanwhile a port takes at most two beats of a later picture.
   task automatic check_held_beats(input int e, input int picture);
-    if (picture > 0 && picture_pairs[picture - 1] - picture_received[picture - 1] > 8) begin
+    int oldest;
+    oldest = oldest_picture();
+    if (picture > oldest) begin
       early_beats[e]++;
-      if (early_beats[e] > 2 - int'(spoiled("picture_hold"))) begin
+      if (early_beats[e] == 3 - int'(spoiled("picture_hold"))) begin
         fail($sformatf("picture_hold: pix%0d took %0d beats of picture %0d while %0d pairs of picture %0d had not left", e,
-                       early_beats[e], picture, picture_pairs[picture - 1] - picture_received[picture - 1], picture - 1));
+                       early_beats[e], picture, picture_pairs[oldest] - picture_received[oldest], oldest));
       end
     end
   endtask
@@ -438,14 +468,30 @@ module dbf_cluster_tb;
     for (int e = 0; e < 4; e++) begin
       if (burst_left[e] > 0) burst_left[e] <= burst_left[e] - 1;
       else if (burst_pct > 0 && chance(burst_pct)) burst_left[e] <= 100 + int'(random_word() % 400);
-      wb_ready[e] <= !(stall_pct > 0 && chance(stall_pct)) && burst_left[e] == 0 && !(wb_pattern && pattern_low(e));
+      wb_ready[e] <= !(stall_pct > 0 && chance(stall_pct)) && burst_left[e] == 0 && !(wb_pattern && pattern_low(e)) && !wb_hold[e];
     end
   end
 
+  // pic_id counts modulo 16, so a pair belongs to the first picture with
+  // that pic_id from the oldest one still open. Pairs leave in picture
+  // order, and while a picture is open no picture 16 later, which has its
+  // pic_id, may have started.
   task automatic check_beat(input int e, input logic [25:0] pos, input logic [255:0] data);
     int key;
     int n;
-    key = int'(pos);
+    int oldest;
+    int picture;
+    oldest = oldest_picture();
+    picture = (oldest < MAX_PICTURES) ? oldest + ((int'(pos[25:22]) - oldest) & 15) : int'(pos[25:22]);
+    if (oldest < MAX_PICTURES && picture != oldest) begin
+      fail($sformatf("picture_order: wb%0d: pair %0d of MB (%0d,%0d) pic_id %0d left while %0d pairs of picture %0d (pic_id %0d) had not",
+                     e, pos[21:18], pos[17:9], pos[8:0], pos[25:22], picture_pairs[oldest] - picture_received[oldest], oldest, oldest % 16));
+    end
+    if (oldest < MAX_PICTURES && last_picture_taken >= oldest + 16 - 15 * int'(spoiled("pic_id_reuse"))) begin
+      fail($sformatf("pic_id_reuse: wb%0d: pair %0d of MB (%0d,%0d) pic_id %0d left while pictures %0d and %0d, both pic_id %0d, were in flight",
+                     e, pos[21:18], pos[17:9], pos[8:0], pos[25:22], oldest, last_picture_taken, oldest % 16));
+    end
+    key = int'(pos) | ((picture / 16) << 26);
     if (!expected_index.exists(key)) begin
       fail($sformatf("wb%0d: unexpected pair %0d of MB (%0d,%0d) picture %0d", e, pos[21:18], pos[17:9], pos[8:0], pos[25:22]));
       return;
@@ -457,7 +503,8 @@ module dbf_cluster_tb;
     end
     seen[n] = 1;
     received_count++;
-    picture_received[pos[25:22]]++;
+    port_received[e]++;
+    picture_received[picture]++;
     last_progress = clk_cycles;
     // In test mode every memory read returns write data through the bypass,
     // so the pixels are not the filtered ones. The capture picture has rows 2
@@ -504,7 +551,8 @@ module dbf_cluster_tb;
   // falls only at an edge that takes a beat, because the slice fills only by
   // taking one, or where the reset reaches the port. That is the third edge
   // that samples rst_n low, and the third edge that samples it high leaves
-  // the slice empty with ready high.
+  // the slice empty with ready high. wb_valid is low over the same edges, so
+  // a beat held at the port is not transferred at the fourth.
   logic [3:0] ready_early;
   logic [3:0] ready_late;
   logic [3:0] valid_early;
@@ -515,14 +563,17 @@ module dbf_cluster_tb;
     logic [3:0] taken;
     bit in_reset;
     bit released;
+    bit wb_in_reset;
     taken = pix_valid & pix_ready;
     rst_samples = {rst_samples[2:0], rst_n};
     in_reset = spoiled("reset_ready") ? !rst_samples[1] : !rst_samples[2];
     released = spoiled("reset_ready") ? rst_samples[1] && !rst_samples[2] : rst_samples[2] && !rst_samples[3];
+    wb_in_reset = idle_checks && (spoiled("wb_reset") ? !rst_samples[1] : !rst_samples[2]);
     #(CLK_SKEW / 2.0);
     ready_early = pix_ready;
     valid_early = pix_valid;
     if (in_reset && ready_early !== 4'b0) fail($sformatf("reset_ready: pix_ready %b in reset", ready_early));
+    if (wb_in_reset && wb_valid !== 4'b0) fail($sformatf("wb_reset: wb_valid %b after an edge in reset, with wb_ready %b", wb_valid, wb_ready));
     if (released && ready_early !== 4'hF) fail($sformatf("reset_ready: pix_ready %b as the reset reaches the ports, expected 1111", ready_early));
     if (checking && ready_known && !in_reset) begin
       for (int e = 0; e < 4; e++) begin
@@ -535,6 +586,7 @@ module dbf_cluster_tb;
     end
     #(clk_period_ns * 0.8);
     ready_late = pix_ready;
+    if (wb_in_reset && wb_valid !== 4'b0) fail($sformatf("wb_reset: wb_valid %b late in a cycle in reset, with wb_ready %b", wb_valid, wb_ready));
     if (checking) begin
       for (int e = 0; e < 4; e++) begin
         logic expected;
@@ -818,6 +870,8 @@ module dbf_cluster_tb;
 
   // Poll done and running with two-bit scans, about 200 clk cycles apart, so
   // that an early done is seen well inside the 2,560 cycles of a run.
+  int done_polls;                          // two-bit scans of the last wait for done
+
   task automatic bist_wait_done(input string what);
     logic [127:0] value;
     longint elapsed;
@@ -827,6 +881,7 @@ module dbf_cluster_tb;
     do begin
       tap_shift(0, 2, '0, value);
       polls++;
+      done_polls = polls;
       elapsed = capture_cycle - bist_start_cycle;
       if ($isunknown(value[1:0])) fail($sformatf("%s: done or running unknown", what));
       if (value[0] === 1'b1 && elapsed < 2560) fail($sformatf("%s: done captured %0d clk cycles after the start", what, elapsed));
@@ -846,7 +901,7 @@ module dbf_cluster_tb;
   endtask
 
   // Wait for done and check the fail flags against the one expected macro.
-  task automatic bist_finish(input bit inject, input int macro, input string what);
+  task automatic bist_finish(input bit inject, input int macro, input string what, input int also_macro = -1);
     logic [127:0] value;
     logic [81:0] status;
     logic [79:0] expected;
@@ -855,6 +910,7 @@ module dbf_cluster_tb;
     status = value[81:0];
     if ($isunknown(status)) fail($sformatf("%s: BIST_STATUS has unknown bits: %h", what, status));
     expected = inject ? (80'b1 << macro) : 80'b0;
+    if (also_macro >= 0) expected |= 80'b1 << also_macro;
     $display("%s: done %b running %b fails %h", what, status[0], status[1], status[81:2]);
     if (status[0] !== 1'b1) fail($sformatf("%s: done not held", what));
     if (status[1] !== 1'b0) fail($sformatf("%s: BIST still running with done set", what));
@@ -884,6 +940,77 @@ module dbf_cluster_tb;
     ahb_expect(REG_STATUS, 32'h0000_0010, 32'h0, "STATUS after a start across rst_n");
     bist_status(status);
     if (status[1:0] !== 2'b00) fail($sformatf("start across rst_n: status %b, expected neither running nor done", status[1:0]));
+  endtask
+
+  // rst_n is low for ten clk edges and rises delay_ns before the Update-DR
+  // edge of a start, after which the clk domain leaves reset in about 2 ns.
+  // Spoiled, it rises 5 ns after that edge, and the request must then be
+  // refused.
+  task automatic bist_start_after_reset(input real delay_ns);
+    bit unused;
+    real release_ns;
+    tap_ir(IR_BIST_CTRL);
+    // Update-DR falls 270 ns after this rising edge into Run-Test/Idle
+    release_ns = 270.0 - (spoiled("start_after_reset") ? -5.0 : delay_ns);
+    fork
+      begin
+        tap_step(1, 0, unused);
+        tap_step(0, 0, unused);
+        tap_step(0, 0, unused);
+        for (int n = 0; n < 9; n++) tap_step(n == 8, n == 0, unused);
+        tap_step(1, 0, unused);
+        tap_step(0, 0, unused);
+      end
+      begin
+        #(release_ns - 10.0 * clk_period_ns);
+        rst_n = 1'b0;
+        #(10.0 * clk_period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    bist_start_cycle = tck_fall_cycle;
+    wb_zero = 4'b0;
+  endtask
+
+  // A start with inject macro first, then a second with macro after idle
+  // tck cycles in Run-Test/Idle. The second comes 14 + idle tck cycles
+  // after the first.
+  task automatic bist_restart(input int first, input int idle, input int macro);
+    logic [127:0] unused;
+    longint first_cycle;
+    tap_ir(IR_BIST_CTRL);
+    tap_shift(0, 9, {119'b0, 1'b1, 7'(first), 1'b1}, unused);
+    first_cycle = update_cycle;
+    tap_idle(idle);
+    tap_shift(0, 9, {119'b0, 1'b1, 7'(macro), 1'b1}, unused);
+    bist_start_cycle = update_cycle;
+    wb_zero = 4'b0;
+    $display("BIST restarted with inject on macro %0d, %0d clk cycles after a start with macro %0d", macro, bist_start_cycle - first_cycle, first);
+  endtask
+
+  // Two starts five tck cycles apart, through Update-DR, Select-DR-Scan,
+  // Capture-DR, one Shift-DR and Exit1-DR. Capture-DR loads the injection
+  // of the first, macro 1, and one shifted 1 turns it into start with
+  // macro 64.
+  task automatic bist_restart_quick();
+    bit unused;
+    longint first_cycle;
+    tap_ir(IR_BIST_CTRL);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int n = 0; n < 9; n++) tap_step(n == 8, n == 0 || n == 1 || n == 8, unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    first_cycle = tck_fall_cycle;
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 1, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    bist_start_cycle = tck_fall_cycle;
+    wb_zero = 4'b0;
+    $display("BIST restarted with inject on macro 64, %0d clk cycles after a start with macro 1", bist_start_cycle - first_cycle);
   endtask
 
   // While a run is under way the engines take no beat, so each port takes
@@ -971,6 +1098,116 @@ module dbf_cluster_tb;
     if (units < 2 || units > 4) fail($sformatf("ID gives %0d filter units", units));
   endtask
 
+  // A clk reset between cases, so that pic_id starts again at 0
+  task automatic restart_core();
+    #(clk_period_ns * 0.6);
+    rst_n = 1'b0;
+    checking = 0;
+    repeat (20) @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    repeat (12) @(posedge clk);
+    checking = 1;
+  endtask
+
+  // BUILT CASES
+  // With bS 0 on every edge nothing is filtered, so each pair leaves as its
+  // pixel beat was sent and the case needs no model.
+  int built_mbs;
+  int built_beats [4];
+
+  task automatic build_begin();
+    expected_mem[0] = '0;
+    built_mbs = 0;
+    for (int e = 0; e < 4; e++) begin
+      meta_mem[e * MAX_MBS] = '0;
+      built_beats[e] = 1;
+    end
+  endtask
+
+  // MB (row, col) of picture number picture, which waits for MB number dep
+  task automatic build_mb(input int picture, input int row, input int col, input bit last_row, input bit last_col, input logic [15:0] dep);
+    int e;
+    int mbs;
+    int n;
+    logic [255:0] header;
+    e = row % 4;
+    header = '0;
+    header[5:0] = 6'd30;
+    header[11:6] = 6'd30;
+    header[40:32] = 9'(col);
+    header[49:41] = 9'(row);
+    header[50] = last_row;
+    header[51] = last_col;
+    header[55:52] = 4'(picture);
+    pix_mem[e * MAX_BEATS + built_beats[e]] = header;
+    mbs = int'(meta_mem[e * MAX_MBS][15:0]) + 1;
+    meta_mem[e * MAX_MBS] = 48'(mbs);
+    meta_mem[e * MAX_MBS + mbs] = {NO_DEP, dep, 16'(built_mbs)};
+    for (int k = 0; k < 12; k++) begin
+      logic [255:0] pair;
+      int port;
+      for (int w = 0; w < 8; w++) pair[32 * w +: 32] = random_word();
+      pix_mem[e * MAX_BEATS + built_beats[e] + 1 + k] = pair;
+      port = ((k == 6 || k == 7 || k == 9 || k == 11) && !last_row) ? (row + 1) % 4 : e;
+      n = int'(expected_mem[0][31:0]) + 1;
+      expected_mem[0] = 288'(n);
+      expected_mem[n] = {2'b0, 2'(port), 1'b0, 1'(picture / 16), 4'(picture), 4'(k), 9'(row), 9'(col), pair};
+    end
+    built_beats[e] += 13;
+    built_mbs++;
+  endtask
+
+  // Case A: a one-MB picture whose last pairs wait at wb0, with a second one
+  // presented behind it. Case B: a picture of one column and two rows whose
+  // last pairs wait at wb1, then sixteen one-MB pictures on port 0, the last
+  // with pic_id 0 again. In both the first picture must stay unfinished, and
+  // no later picture may start, until its pairs have left.
+  task automatic test_picture_drain();
+    int waiting;
+    wb_pattern = 0;
+    pause_pct = 0;
+    restart_core();
+    build_begin();
+    build_mb(0, 0, 0, 1, 1, NO_DEP);
+    build_mb(1, 0, 0, 1, 1, NO_DEP);
+    index_case("one-MB pictures", 2);
+    start_drivers();
+    wait (received_count >= 9);
+    @(negedge clk);
+    wb_hold[0] = 1'b1;
+    repeat (2000) @(posedge clk);
+    waiting = picture_pairs[0] - picture_received[0];
+    $display("case A: %0d pairs of picture 0 wait at wb0, %0d beats of picture 1 taken on pix0", waiting, port_picture_beats[0][1]);
+    if (waiting == 0) fail("picture_drain: case A: no pair of picture 0 waited at wb0");
+    ahb_expect(REG_PICTURES, 32'h0000_FFFF, 32'(spoiled("picture_drain")), "picture_drain: case A: PICTURES with pairs of picture 0 waiting at wb0");
+    ahb_expect(REG_STATUS, 32'h0000_0F00, 32'h0, "picture_drain: case A: STATUS.pic_id with pairs of picture 0 waiting at wb0");
+    wb_hold[0] = 1'b0;
+    wait_received();
+    check_missing();
+    check_counters(2, 2);
+
+    restart_core();
+    build_begin();
+    build_mb(0, 0, 0, 0, 1, NO_DEP);
+    build_mb(0, 1, 0, 1, 1, 16'd0);
+    for (int p = 1; p <= 16; p++) build_mb(p, 0, 0, 1, 1, NO_DEP);
+    index_case("one column of two rows, then sixteen one-MB pictures", 18);
+    start_drivers();
+    wait (port_received[1] >= 13);
+    @(negedge clk);
+    wb_hold[1] = 1'b1;
+    repeat (2000) @(posedge clk);
+    waiting = picture_pairs[0] - picture_received[0];
+    $display("case B: %0d pairs of picture 0 wait at wb1, %0d pictures started on pix0", waiting, last_picture_taken);
+    if (waiting == 0) fail("picture_drain: case B: no pair of picture 0 waited at wb1");
+    ahb_expect(REG_PICTURES, 32'h0000_FFFF, 32'(spoiled("picture_drain")), "picture_drain: case B: PICTURES with pairs of picture 0 waiting at wb1");
+    wb_hold[1] = 1'b0;
+    wait_received();
+    check_missing();
+    check_counters(17, 18);
+  endtask
+
   // RUNS
 
   task automatic test_workload();
@@ -1049,6 +1286,7 @@ module dbf_cluster_tb;
     wait_received();
     check_missing();
     check_counters(2, 81);
+    test_picture_drain();
   endtask
 
   task automatic test_edges();
@@ -1069,6 +1307,7 @@ module dbf_cluster_tb;
 
   task automatic test_rst_core();
     int delivered;
+    int waited;
     longint release_cycle;
     ahb_write(REG_CTRL, 32'h1);
     stall_pct = 20;
@@ -1077,14 +1316,30 @@ module dbf_cluster_tb;
     traffic_pending = 1;
     last_progress = clk_cycles;
     wait (arrived_count >= 20 && received_count >= 60);
+
+    // rst_n falls while wb0 holds a beat, and wb0_ready rises at the third
+    // edge in reset, where the reset reaches the port
+    #(CLK_SKEW);
+    wb_hold[0] = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(CLK_SKEW);
+      waited++;
+    end while (!(wb_valid[0] === 1'b1 && wb_ready[0] === 1'b0) && waited < 2000);
+    repeat (3) @(posedge clk);
+    if (wb_valid[0] !== 1'b1) fail("wb_reset: no beat waited at wb0 as rst_n fell");
     traffic_pending = 0;
     delivered = arrived_count;
-    #(clk_period_ns * 0.29);
+    #(clk_period_ns * 0.29 - CLK_SKEW);
     rst_n = 1'b0;
     abort_drivers = 1;
     checking = 0;
-    $display("rst_n asserted after %0d MBs and %0d pairs", delivered, received_count);
-    repeat (8) @(posedge clk);
+    $display("rst_n asserted after %0d MBs and %0d pairs, wb0_valid %b and wb0_ready %b", delivered, received_count, wb_valid[0], wb_ready[0]);
+    repeat (2) @(posedge clk);
+    #(CLK_SKEW);
+    wb_hold[0] = 1'b0;
+    repeat (6) @(posedge clk);
     repeat (24) begin
       @(posedge clk);
       if (pix_ready !== 4'b0 || wb_valid !== 4'b0) fail($sformatf("pix_ready %b wb_valid %b while rst_n is asserted", pix_ready, wb_valid));
@@ -1157,6 +1412,7 @@ module dbf_cluster_tb;
 
   task automatic test_rst_ahb();
     logic [31:0] data;
+    logic [31:0] id;
     bit error;
     longint window_end;
     ahb_write(REG_CTRL, 32'h1);
@@ -1201,6 +1457,43 @@ module dbf_cluster_tb;
     wait_received();
     check_missing();
     check_counters(1, 80);
+
+    // transfers whose address phase is in the first hclk cycle after release
+    ahb_read(REG_ID, id);
+    ahb_after_release(0, REG_ID, 32'h0, data);
+    if (data !== id) fail($sformatf("ahb_first_cycle: ID read %h in the first cycle after hresetn, expected %h", data, id));
+    ahb_after_release(1, REG_SCRATCH, 32'h6D1E_0F5A, data);
+    ahb_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h6D1E_0F5A, "ahb_first_cycle: SCRATCH written in the first cycle after hresetn");
+    ahb_after_release(0, REG_SCRATCH, 32'h0, data);
+    if (data !== 32'h0) fail($sformatf("ahb_first_cycle: SCRATCH read %h in the first cycle after hresetn, expected 0", data));
+  endtask
+
+  // hresetn is low at three hclk edges and rises just after the third, E0,
+  // with the address phase driven from E0 to E1. Spoiled, the address phase
+  // comes a cycle early, in reset, and the transfer must be lost.
+  task automatic ahb_after_release(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    bit error;
+    hclk_drive_point();
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #(HCLK_SKEW);
+    if (spoiled("ahb_first_cycle")) begin
+      fork
+        ahb_transfer(write, addr, 3'b010, wdata, rdata, error);
+        begin
+          @(posedge hclk);
+          #(HCLK_SKEW);
+          hresetn = 1'b1;
+        end
+      join
+    end
+    else begin
+      @(posedge hclk);
+      #(HCLK_SKEW);
+      hresetn = 1'b1;
+      ahb_transfer(write, addr, 3'b010, wdata, rdata, error);
+    end
+    if (error) fail($sformatf("ahb_first_cycle: transfer at %h in the first cycle after hresetn ended with ERROR", addr));
   endtask
 
   task automatic test_ahb();
@@ -1346,6 +1639,8 @@ module dbf_cluster_tb;
     play_case("small", 1, 16);
   endtask
 
+  localparam real START_DELAYS_NS [4] = '{7.0, 15.0, 22.0, 29.0};
+
   // Inject marks of the bist run, spread over the above-row store and the
   // engines' banks and halves. A run costs about 5 us of TAP time.
   localparam int INJECT_MACROS [9] = '{75, 64, 70, 79, 3, 22, 37, 60, 14};
@@ -1388,10 +1683,21 @@ module dbf_cluster_tb;
       bist_finish(0, 0, "clean BIST after trst_n");
       bist_window = 0;
       bist_start_across_reset();
-      bist_start(0, 0);
-      bist_window = 1;
-      bist_finish(0, 0, "clean BIST after a start across rst_n");
-      bist_window = 0;
+      // Starts at four delays after rst_n. Each of the first three runs only
+      // until the next reset, and the last runs to the end.
+      foreach (START_DELAYS_NS[k]) begin
+        logic [127:0] status;
+        bist_start_after_reset(START_DELAYS_NS[k]);
+        bist_window = 1;
+        tap_ir(IR_BIST_STATUS);
+        tap_shift(0, 2, '0, status);
+        if (status[1:0] !== 2'b10) begin
+          fail($sformatf("start_after_reset: status %b %0d clk cycles after a start whose Update-DR fell %0.1f ns after rst_n rose, expected running",
+                         status[1:0], capture_cycle - bist_start_cycle, START_DELAYS_NS[k]));
+        end
+        if (k == $size(START_DELAYS_NS) - 1) bist_finish(0, 0, "start_after_reset: clean BIST after a start across rst_n");
+        bist_window = 0;
+      end
       return;
     end
 
@@ -1406,14 +1712,35 @@ module dbf_cluster_tb;
     tap_ir(IR_IDCODE);
     tap_read_idcode("IDCODE instruction");
 
-    // injected fails, one macro a run
+    // Injected fails, one macro a run. Some runs are restarted by a second
+    // start, at 5, 14, 34 and 48 tck cycles, which must be a run of its own.
+    // One run has tck stopped low from Run-Test/Idle until long after it
+    // has ended.
     foreach (INJECT_MACROS[n]) begin
       int macro;
+      string what;
       macro = INJECT_MACROS[n];
-      bist_start(1, macro);
+      what = $sformatf("BIST with inject on macro %0d", macro);
+      case (n)
+        0: begin bist_restart(10, 0, macro); what = "bist_restart: inject 10, then 75 after 14 tck"; end
+        1: begin bist_restart_quick(); what = "bist_restart: inject 1, then 64 after 5 tck"; end
+        3: begin bist_restart(63, 34, macro); what = "bist_restart: inject 63, then 79 after 48 tck"; end
+        5: begin bist_restart(18, 20, macro); what = "bist_restart: inject 18, then 22 after 34 tck"; end
+        default: bist_start(1, macro);
+      endcase
       bist_window = 1;
-      if (n < 2 || macro < 64) bist_check_running($sformatf("inject %0d", macro));
-      bist_finish(1, macro, $sformatf("BIST with inject on macro %0d", macro));
+      if (n == 2) begin
+        longint restart_cycle;
+        restart_cycle = bist_start_cycle + (spoiled("tck_pause") ? 1000 : 3000);
+        tck_stop = 1;
+        wait (clk_cycles >= restart_cycle);
+        tck_stop = 0;
+        what = "tck_pause: inject 70 with tck stopped for 3,000 clk cycles";
+      end
+      // the restart at 34 tck must be polled from early on
+      if ((n < 2 || macro < 64) && n != 5) bist_check_running($sformatf("inject %0d", macro));
+      bist_finish(1, macro, what, (spoiled("bist_restart") && n == 0) ? 10 : -1);
+      if (n == 2 && done_polls != 1) fail($sformatf("tck_pause: done read 1 on poll %0d after tck restarted, expected the first", done_polls));
       bist_window = 0;
       if (n == 0) begin
         cycles = clk_cycles - start_cycle;
@@ -1485,15 +1812,8 @@ module dbf_cluster_tb;
   // read data of the memory wrappers is checked only where
   // tb/bypass_check.sv is compiled beside the bench.
   task automatic capture_picture();
-    #(clk_period_ns * 0.6);
-    rst_n = 1'b0;
-    checking = 0;
     test_mode = 1'b1;
-    repeat (20) @(posedge clk);
-    #(clk_period_ns * 0.41);
-    rst_n = 1'b1;
-    repeat (12) @(posedge clk);
-    checking = 1;
+    restart_core();
     bypass_compares = 0;
     bypass_wrappers = '{0, 0};
     capture_window = 1;
@@ -1545,6 +1865,8 @@ module dbf_cluster_tb;
     hold_release = 0;
     beat_last = 4'b0;
     wb_ready = 4'b0;
+    wb_hold = 4'b0;
+    tck_stop = 0;
     wb_stalled = 4'b0;
     wb_zero = 4'b0;
     idle_checks = 0;
