@@ -197,6 +197,44 @@ module tb_top_bist_ctrl;
     end
   endtask
 
+  // RESTART
+  // A second request once the first has been acknowledged, while that run
+  // is still under way, starts a run of its own, with its own injection.
+  // done must come no earlier than 2,560 cycles after it.
+  localparam int RESTART_FIRST [6] = '{1, 10, 22, 63, 70, 47};
+  localparam int RESTART_DELAY [6] = '{0, 300, 700, 1100, 1500, 1900};
+  localparam int RESTART_SECOND [6] = '{64, 75, 18, 71, 5, 79};
+
+  int cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic request(input int macro);
+    @(posedge clk);
+    inject <= 1'b1;
+    inject_macro <= 7'(macro);
+    start_req <= 1'b1;
+    while (!start_ack) @(posedge clk);
+    start_req <= 1'b0;
+  endtask
+
+  task automatic restart(input int first, input int delay, input int macro, output logic [79:0] flags);
+    int first_cycle;
+    int second_cycle;
+    request(first);
+    first_cycle = cycle;
+    while (start_ack || cycle - first_cycle < delay) @(posedge clk);
+    second_cycle = cycle + 1;
+    request(macro);
+    while (!done) @(posedge clk);
+    flags = fail_flags;
+    $display("inject %0d, then %0d after %0d cycles: done %0d cycles after the second request", first, macro, delay, cycle - second_cycle);
+    if (cycle - second_cycle < 2560) begin
+      $display("error: inject %0d, then %0d after %0d cycles: done %0d cycles after the second request", first, macro, delay, cycle - second_cycle);
+      errors++;
+    end
+  endtask
+
   task automatic expect_flags(input string what, input logic [79:0] flags, input logic [79:0] expected);
     if (flags !== expected) begin
       $display("error: %s: flags %h at done, expected %h", what, flags, expected);
@@ -245,6 +283,14 @@ module tb_top_bist_ctrl;
     join
     expect_flags("store cell lost in the last element", flags, 80'd1 << 73);
 
+    // second requests from the acknowledge of the first up to late in the
+    // store's March, with the engines' Marches still running or finished
+    foreach (RESTART_DELAY[k]) begin
+      restart(RESTART_FIRST[k], RESTART_DELAY[k], RESTART_SECOND[k], flags);
+      expect_flags($sformatf("inject %0d, then %0d after %0d cycles", RESTART_FIRST[k], RESTART_SECOND[k], RESTART_DELAY[k]),
+                   flags, 80'd1 << RESTART_SECOND[k]);
+    end
+
     $display("tb_top_bist_ctrl errors %0d", errors);
     if (errors != 0) begin
       $error("tb_top_bist_ctrl FAILED");
@@ -255,7 +301,7 @@ module tb_top_bist_ctrl;
   end
 
   initial begin
-    #40000;
+    #80000;
     $error("tb_top_bist_ctrl timed out");
     $finish;
   end
