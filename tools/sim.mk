@@ -59,11 +59,12 @@ sim-verilator: $(SIM_DIR)/verilator/bench
 	done
 
 # NEGATIVE RUNS OF THE CLUSTER BENCH
-# Each pairs a check of the pixel ports with a run that exercises it. The run
-# spoils that check's expected value with +break_expected=CHECK, and passes
-# only where the bench then fails on that check.
+# Each pairs a check of the ports with a run that exercises it. The run
+# spoils that check's expected value or input with +break_expected=CHECK,
+# and passes only where the bench then fails on that check.
 SIM_NEGATIVE := ready_register:edges ready_fall:workload reset_ready:rst_core picture_hold:pictures \
-	enable_hold:rst_ahb bist_hold:bist
+	enable_hold:rst_ahb bist_hold:bist wb_reset:rst_core ahb_first_cycle:rst_ahb picture_order:pictures \
+	pic_id_reuse:pictures picture_drain:pictures start_after_reset:rst_tap bist_restart:bist tck_pause:bist
 
 .PHONY: sim-rtl-negative
 
