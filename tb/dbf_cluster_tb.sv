@@ -949,8 +949,9 @@ module dbf_cluster_tb;
   task automatic bist_start_after_reset(input real delay_ns);
     bit unused;
     real release_ns;
-    tap_ir(IR_BIST_CTRL);
-    // Update-DR falls 270 ns after this rising edge into Run-Test/Idle
+    // from Run-Test/Idle with BIST_CTRL selected, Update-DR falls 270 ns
+    // after this rising edge
+    @(posedge tck);
     release_ns = 270.0 - (spoiled("start_after_reset") ? -5.0 : delay_ns);
     fork
       begin
@@ -1683,17 +1684,18 @@ module dbf_cluster_tb;
       bist_finish(0, 0, "clean BIST after trst_n");
       bist_window = 0;
       bist_start_across_reset();
-      // Starts at four delays after rst_n. Each of the first three runs only
-      // until the next reset, and the last runs to the end.
+      // Starts at four delays after rst_n, each seen running in STATUS. The
+      // first three run only until the next reset, and the last to the end.
+      tap_ir(IR_BIST_CTRL);
       foreach (START_DELAYS_NS[k]) begin
-        logic [127:0] status;
+        logic [31:0] status;
         bist_start_after_reset(START_DELAYS_NS[k]);
         bist_window = 1;
-        tap_ir(IR_BIST_STATUS);
-        tap_shift(0, 2, '0, status);
-        if (status[1:0] !== 2'b10) begin
-          fail($sformatf("start_after_reset: status %b %0d clk cycles after a start whose Update-DR fell %0.1f ns after rst_n rose, expected running",
-                         status[1:0], capture_cycle - bist_start_cycle, START_DELAYS_NS[k]));
+        repeat (40) @(posedge clk);
+        ahb_read(REG_STATUS, status);
+        if (status[4] !== 1'b1) begin
+          fail($sformatf("start_after_reset: STATUS %h %0d clk cycles after a start whose Update-DR fell %0.1f ns after rst_n rose, expected BIST running",
+                         status, clk_cycles - bist_start_cycle, START_DELAYS_NS[k]));
         end
         if (k == $size(START_DELAYS_NS) - 1) bist_finish(0, 0, "start_after_reset: clean BIST after a start across rst_n");
         bist_window = 0;
