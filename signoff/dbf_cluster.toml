@@ -135,7 +135,7 @@ reason = "inject fields, held from before the start request until its acknowledg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_ctrl.done*", "u_bist_ctrl.running*", "u_bist_ctrl.start_seen*"]
+from = ["u_bist_ctrl.done*", "u_bist_ctrl.running*", "u_bist_ctrl.start_ack*"]
 reason = "BIST done, running and the start acknowledge, into two-flop synchronizers on tck"
 
 [[crossing]]
