@@ -203,7 +203,7 @@ module tb_top_bist_ctrl;
   // done must come no earlier than 2,560 cycles after it.
   localparam int RESTART_FIRST [6] = '{1, 10, 22, 63, 70, 47};
   localparam int RESTART_DELAY [6] = '{0, 300, 700, 1100, 1500, 1900};
-  localparam int RESTART_SECOND [6] = '{64, 75, 18, 71, 5, 79};
+  localparam int RESTART_SECOND [6] = '{64, 75, 31, 71, 0, 79};
 
   int cycle = 0;
 
