@@ -269,6 +269,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - 0 (router and sign-off)
      - 18,020 top
+   * - 22
+     - 54f1d1a
+     - dbf_engine
+     - clean clone to GDS (CI script), whole sign-off (fails goals and record)
+     - +14.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +7.1 (sign-off, FF)
+     - not read
+     - 0 (router and sign-off)
+     - 11,433
+   * - 22
+     - 54f1d1a
+     - dbf_cluster
+     - clean clone to GDS (CI script); sign-off not run
+     - -12.8 (flow ECO, SS, sign-off extraction)
+     - -610.3 (flow ECO, SS)
+     - -3.4 (flow ECO)
+     - not read
+     - not read
+     - not read
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -276,7 +296,8 @@ reason that run 16 and run 17 gave, and leave the engine's RTL as frozen. The la
 were the registered scan bypass of run 5 and the BIST start fix that the
 gate-level runs of run 7 called for. That fix touched only the top, so the
 engine netlist and the outline of run 8 (the plan's Floorplan section) stand
-for the frozen RTL.
+for the frozen RTL. The RTL repairs of commits ``1c8d685`` to ``54f1d1a``
+change both levels after it, and run 22 lays both out anew.
 
 Records of the runs that decided something:
 
@@ -333,6 +354,10 @@ Records of the runs that decided something:
   three buffer flavors aimed apart at SS and FF; the top's whole sign-off
   with ``--record`` (slack passes; only mutants open) and the engine's whole
   sign-off (flow of commit ``eb5f13a``).
+- Run 22: both levels laid out again after the RTL repairs of the AHB
+  release, the writeback reset, the picture barrier, the BIST start and
+  the engine's above client; the engine's whole sign-off (commit
+  ``1c1934c``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come

@@ -13,8 +13,8 @@ bit in the standard's macroblock order.
 Release 1.0 (tag `v1.0`) is commit `f0199aa` with these notes. Its figures
 come from run 19, a whole `make signoff` on a clean checkout of that commit
 at 8 layout threads (2 h 16 min), recorded in `runs/r19_release.rst`; the
-release notes are in `doc/release_notes.rst`. The engine is **signed off**
-(SIGNOFF PASS). The cluster is **not signed off**: its run failed
+release notes are in `doc/release_notes.rst`. At that release the engine
+was **signed off** (SIGNOFF PASS). The cluster is **not signed off**: its run failed
 electrical, ir and clocks, holds its slack and mutants as open items, and
 was killed for lack of memory after 25 of its checks had reported, with a
 CI trial running beside it.
@@ -29,15 +29,29 @@ sign-off passes 28 checks with only mutants open (SIGNOFF OPEN). The cluster
 is therefore still **not signed off**: its mutation score (24 of 30 against
 26) stays open, as does the project's flat timing.
 
+Run 22 (`runs/r22_rtl_repairs.rst`) lays both levels out again after RTL
+repairs at both levels: the AHB slave's release, the writeback valid in
+reset, the picture barrier against the writeback stages, the BIST start
+handshake and restart, and the engine's above-row requests and responses.
+It is the CI script on a clean clone of commit `1c1934c`. The engine's whole
+sign-off on that build passes slack (+14.2 ps setup at SS, +7.1 ps hold),
+IR, clocks, mutants and the physical checks, but fails the outline goal:
+the new request and response entries grow the die to 24,836 um2 against
+the specification's 24,013. It also fails the record, whose bench window
+moved. The top's whole sign-off has not been run on the new layout. On the
+current RTL neither level is therefore **signed off**. The top's sign-off
+figures below are run 21's, on the RTL before the repairs.
+
 ## Targets and results
 
 Figures are from run 19 unless the run column says otherwise. Run 21 is the
 top's whole sign-off on the flow of commit `eb5f13a`, with the engine's whole
-sign-off on the same build.
+sign-off on the same build, both on the RTL before the repairs. Run 22 is the
+layout of the repaired RTL, with the engine's whole sign-off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup +7.2 ps at SS, +59.6 at TT, +88.2 at FF; hold +22.4, +14.0, +7.6 ps; every mode | run 19, f0199aa |
+| core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup +14.2 ps at SS; hold +19.8 ps at SS, +12.7 at TT, +7.1 at FF; every mode | run 22, 1c1934c |
 | core clock, cluster | | sign-off setup +1.5 ps at SS, +52.7 at TT, +75.8 at FF; hold +10.0, +1.7, +1.6 ps; func, capture, bist and jtag (shift: setup +463.9 ps at SS); trst_n recovery met | run 21, eb5f13a |
 | pixel window | setup at SS and hold at FF both met | met in sign-off (within the cluster's figures above); flow gate setup +2.0 ps at SS, hold +1.0 ps at FF | run 21, eb5f13a |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.8 | sign-off bench, run 19 |
@@ -45,7 +59,7 @@ sign-off on the same build.
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the routed netlists of both levels | run 19, f0199aa |
 | cluster size | about 185,000 placed instances at two filter units (estimate) | 393,690 placed (run 16 census; 279,127 synthesized cells), at the smallest allowed `FILTER_UNITS` (2) | run 16 |
 | engine utilization | 58% | 60.02% placed before the clock tree (allowed 57% to 61%), 61.53% routed | run 19, f0199aa |
-| outline | 3:1, 263,826 um2 and 24,013 um2 | 889.920 x 296.460 um (3.00:1), engines 207.792 x 115.560 um | run 8 |
+| outline | 3:1, 263,826 um2 and 24,013 um2 | 889.920 x 296.460 um (3.00:1), engines 207.792 x 115.560 um (run 8); run 22's engine 214.920 x 115.560 um, 24,836 um2 (open) | run 8 and run 22 |
 | routing | no DRC | engine: 0 router faults, 0 judged by sign-off (32,304 stock markers, run 19); cluster: 0 router faults, 0 judged by sign-off's deck (run 21) | run 19 and run 21 |
 | SLVT | 28% of cells or fewer | 14.37% (engine), 13.61% (cluster) | run 21, eb5f13a |
 | scan balance | within 2% | chains of 1,800 to 1,801 flops (engine), 9,561 to 9,562 (cluster) | run 21, eb5f13a |
@@ -55,7 +69,7 @@ sign-off on the same build.
 | port registers | within 34.0 ps of the mean | engine 24.6 ps at SS, 19.0 at TT, 16.5 at FF; cluster: sign-off's port skew items pass | run 19, f0199aa |
 | clock slew | 60 ps | engine 32.1 ps (run 19); cluster 52.8 ps at TT (run 21) | run 19 and run 21 |
 | hold buffers | under 7% of cell area | engine 1.71%, top 3.93%, cluster 2.34% | run 21, eb5f13a |
-| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.666% VDD, 0.622% VSS (run 19); cluster 1.49% VDD, 1.30% VSS at 397.6 mW (run 21). BIST load: engine 0.717% VDD, 0.718% VSS (47.2 mW, run 19's build); cluster not measured | run 19 and run 21 |
+| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.666% VDD, 0.622% VSS (run 19); cluster 1.49% VDD, 1.30% VSS at 397.6 mW (run 21). BIST load: engine 0.717% VDD, 0.718% VSS (47.2 mW, run 19's build); cluster 1.06% VDD, 1.18% VSS in run 14 on an older grid, not measured since | run 14, run 19 and run 21 (not run on run 22's layout) |
 
 The runs are recorded in `runs/`, each with its record.
 
@@ -69,19 +83,42 @@ electrical check, its clock slew at TT, its IR drop at the filtering load
 Closed in run 21: the top's slack in every mode and corner, and the flow
 gate's slack. Open items stand in `signoff/pending` with their figures:
 
+- the top's slack on run 22's layout, where the flow's own timing on the
+  sign-off extraction misses setup by 12.8 ps at SS and hold by 3.4 ps
+  (the top's sign-off was not run on it);
+- the engine's outline, 24,836 um2 against 24,013 after the above client's
+  new entries (run 22), and both levels' record, whose bench window moved
+  with the new bench cases;
 - the cluster's mutation score, 24 of 30 against 26; the nine survivors
   change no output that the interface fixes (Dillon-DBF verification notes,
   Mutant survivors);
 - the project's flat timing, -7.2 ps of setup at SS on the output
   `pix1_ready` and -1.2 ps of hold at FF on pixel slice 2 (run 21's build),
   where the top's sign-off passes; the difference is not traced;
-- the cluster's IR drop under the BIST load, not measured since run 14.
+- the cluster's IR drop under the BIST load, last measured in run 14 on
+  the grid of that time (1.06% VDD, 1.18% VSS); `make signoff` now judges
+  it, but it has not been run on the current grid.
+
+Also open, and not in `signoff/pending` because no sign-off check reads
+them:
+
+- the top's whole sign-off on run 22's layout, not run;
+- the engine's rate at four filter units (not the built configuration):
+  19.98 to 21.38 cycles per MB on engines 0 to 3 against 20, listed misses
+  of the engine bench (`tb/engine/misses.txt`);
+- a BIST start during a run clears the fail flags in a single cycle, so a
+  read of the old run that is still in flight can set its flag after the
+  clear; found by reasoning, not seen in the benches;
+- the interface gives no bound on the cycles to ERROR and back to OKAY
+  around a `clk` reset for register access, because a `clk` reset of a few
+  cycles that meets a request just raised holds OKAY back until the
+  request drops (seen in a scratch simulation).
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator, its six pixel-port checks each on a spoiled expectation, then the eleven unit benches and each on a bad input |
+| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator, fourteen of its port, reset, picture and BIST checks each on a spoiled expectation, the eleven unit benches and each on a bad input, then the engine bench's runs at two and four filter units with its listed misses (`tb/engine/misses.txt`) and bad inputs |
 | `make coverage`, `make coverage-negative` | line and branch coverage of the twelve runs, and the report on bad inputs |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make synth-engine`, `make synth-cluster` | synthesis of each level |
@@ -97,7 +134,7 @@ gate's slack. Open items stand in `signoff/pending` with their figures:
 | `make check-routed` | the floorplan and scan targets on the final layout of each level |
 | `make census-engine`, `make census-cluster`, `make census-negative` | every placed instance of a stage's database counted by its source, and the census on bad inputs |
 | `make docs`, `make docs-negative` | every document built with docutils, any warning failing it, and the build on broken inputs |
-| `make signoff` | the whole sign-off at both levels, then the project's own checks on the final layouts (`make checks`) |
+| `make signoff` | the whole sign-off at both levels (filtering load), power and IR under the BIST load at both levels, then the project's own checks on the final layouts (`make checks`) |
 | `make views`, `make views-negative` | the hand-off views of both levels in `build/views/` (GDS, netlist, SPEF, SDC, the engine's LEF and Liberty, scan chain definitions), each read back, and each read-back on a damaged copy |
 | `bash .ci/run` | what CI runs on every landing |
 
