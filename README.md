@@ -8,7 +8,7 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Routed cluster, run 21](runs/dbf_cluster_routed_r21.png)
+![Routed cluster, run 22](runs/dbf_cluster_routed_r22.png)
 
 Release 1.0 (tag `v1.0`) is commit `f0199aa` with these notes. Its figures
 come from run 19, a whole `make signoff` on a clean checkout of that commit
