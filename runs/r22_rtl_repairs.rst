@@ -107,7 +107,14 @@ last report (``reports/eco_open_2.rpt``)::
   gen_pixel[0].u_slice.out_data[223]$_DFFE_PP_/D     1066.3 1078.9  -12.5 (VIOLATED)
   u_clk_regs.clk_rdata[4]$_DFFE_PP_/D                1054.1 1066.6  -12.5 (VIOLATED)
 
-Run 21's top met setup by +2.0 ps and hold by +1.0 ps in the same report.
+The flow gate read the same in every mode, with one router fault::
+
+  FAIL slack: setup/func/ss -12.8, hold/func/ff -3.5, ... setup/jtag/ss -12.8, hold/jtag/ff -3.5
+  FAIL drc: 1 violations in build/dbf_cluster/reports/eco_route_drc.rpt (Metal Spacing 1)
+
+The fault is M4 spacing between one top net and the abstract of
+``u_engine3``. Both stand in the pending list, and the gate passes with
+them. Run 21's top met setup by +2.0 ps and hold by +1.0 ps in the gate.
 Two causes are seen, and neither has been worked on yet:
 
 - The engines are 7.1 um wider, so the columns under them move and the

@@ -84,7 +84,7 @@ Closed in run 21: the top's slack in every mode and corner, and the flow
 gate's slack. Open items stand in `signoff/pending` with their figures:
 
 - the top's slack on run 22's layout, where the flow's own timing on the
-  sign-off extraction misses setup by 12.8 ps at SS and hold by 3.4 ps
+  sign-off extraction misses setup by 12.8 ps at SS and hold by 3.5 ps at FF
   (the top's sign-off was not run on it);
 - the engine's outline, 24,836 um2 against 24,013 after the above client's
   new entries (run 22), and both levels' record, whose bench window moved
