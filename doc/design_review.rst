@@ -207,8 +207,9 @@ marked planned.
        25,000 (first synthesis, commit ``afeb562``).
      - low
      - No architecture change. ``FILTER_UNITS`` is 2, which brings the
-       cluster to about 269,000 synthesized cells, nearest the
-       specification's 285,000 placed instances.
+       cluster to about 269,000 synthesized cells, against the
+       specification's estimate of about 185,000 placed instances at two
+       filter units.
      - synthesis at commits ``f46b67a`` and ``27d4082``
    * - R18
      - With the bypass of R15, a capture-mode path ran from a bank write
@@ -233,9 +234,10 @@ marked planned.
        ``rst_n`` and every traffic run lost its pairs. The same happens to
        a request made just before ``rst_n``.
      - high
-     - The start synchronizer resets to 1 like ``start_seen``, so a request
-       still high when ``clk`` leaves reset is acknowledged without a run
-       (Dillon-DBF interface, TAP).
+     - The start synchronizer and ``start_seen`` are not reset and follow the
+       request through the ``clk`` reset, so a request still high when
+       ``clk`` leaves reset is acknowledged without a run (Dillon-DBF
+       interface, TAP).
      - bench run ``rst_tap`` (a start whose Update-DR falls inside a short
        ``rst_n`` pulse), every bench run from random state
    * - R20

@@ -572,7 +572,8 @@ no throughput over two and miss their own requirement (see `Throughput`_).
 Placement adds about a fifth to the engine (taps, port buffers and repair)
 and more than doubles the top, whose wide buses cross the spine over 200 to
 400 um and are buffered for slew and delay. The placed count is therefore
-above the specification's 285,000 at the smallest allowed ``FILTER_UNITS``.
+above the specification's estimate of about 185,000 at two filter units,
+the smallest that ``FILTER_UNITS`` allows.
 
 The engine's control logic (everything but the filter units and their
 crossbar ports) came to about 38,700 cells at four units, about 2.5 times the
