@@ -37,6 +37,7 @@ module top_bist_ctrl (
   logic start_seen;
   logic start;
   logic start_q;
+  logic start_q2;
 
   dbf_sync2 #(
     .RESET_VALUE (1'b0)
@@ -57,8 +58,10 @@ module top_bist_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       start_q <= 1'b0;
+      start_q2 <= 1'b0;
     end else begin
       start_q <= start;
+      start_q2 <= start_q;
     end
   end
 
@@ -92,7 +95,8 @@ module top_bist_ctrl (
   // RUN END
   // A sequencer stays active after its last read until that read's fail
   // flag has reached fail_flags, so that done never comes ahead of the
-  // flags. done itself takes two stages, the sequencer's and the one here.
+  // flags. done itself takes three stages: the sequencer's, one on the way
+  // from the sequencers spread along the spine, and the one here.
   localparam int COMMAND_STAGES = 2;       // stage1 and the bus registers here
   localparam int ENGINE_INPUT_STAGES = 1;  // the engine's port registers
   localparam int STORE_INPUT_STAGES = 1;   // the stage beside each SRAM pair
@@ -101,7 +105,7 @@ module top_bist_ctrl (
   localparam int ENGINE_OUTPUT_STAGES = 1; // the engine's registered bist_fail
   localparam int STORE_OUTPUT_STAGES = 1;  // the pair stage's fail registers
   localparam int RETURN_STAGES = 2;        // fail_return and fail_flags
-  localparam int DONE_STAGES = 2;
+  localparam int DONE_STAGES = 3;
   localparam int ENGINE_DRAIN = COMMAND_STAGES + ENGINE_INPUT_STAGES + ENGINE_READ_TO_FLAG + ENGINE_OUTPUT_STAGES
                               + RETURN_STAGES - DONE_STAGES;
   localparam int STORE_DRAIN = COMMAND_STAGES + STORE_INPUT_STAGES + STORE_READ_TO_FLAG + STORE_OUTPUT_STAGES
@@ -126,7 +130,8 @@ module top_bist_ctrl (
   for (genvar e = 0; e < 4; e++) begin : gen_engine_seq
     top_bist_seq #(
       .ADDR_BITS    (6),
-      .DRAIN_CYCLES (ENGINE_DRAIN)
+      .DRAIN_CYCLES (ENGINE_DRAIN),
+      .CLEAR_CYCLES (ENGINE_READ_TO_FLAG)
     ) u_seq (
       .clk         (clk),
       .rst         (rst),
@@ -143,7 +148,8 @@ module top_bist_ctrl (
 
   top_bist_seq #(
     .ADDR_BITS    (8),
-    .DRAIN_CYCLES (STORE_DRAIN)
+    .DRAIN_CYCLES (STORE_DRAIN),
+    .CLEAR_CYCLES (STORE_READ_TO_FLAG)
   ) u_store_seq (
     .clk         (clk),
     .rst         (rst),
@@ -262,13 +268,19 @@ module top_bist_ctrl (
   end
 
   // RUN STATUS
+  // A sequencer's done falls two cycles after start and reaches done_seen a
+  // cycle later, so start and its two delayed copies hold done low meanwhile.
+  logic [4:0] done_seen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
+      done_seen <= 5'd0;
       done <= 1'b0;
     end else begin
       running <= (|seq_active) || store_seq_active;
-      done <= (&seq_done) && store_seq_done && !start && !start_q;
+      done_seen <= {store_seq_done, seq_done};
+      done <= (&done_seen) && !start && !start_q && !start_q2;
     end
   end
 

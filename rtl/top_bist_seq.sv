@@ -1,7 +1,8 @@
 // March C- sequencer that drives one operation per cycle on a BIST command bus.
 module top_bist_seq #(
   parameter int ADDR_BITS = 6,
-  parameter int DRAIN_CYCLES = 1     // idle cycles after the last read, set by the caller
+  parameter int DRAIN_CYCLES = 1,    // idle cycles after the last read, set by the caller
+  parameter int CLEAR_CYCLES = 1     // collar clear, held for the caller's read-to-flag delay
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -56,15 +57,19 @@ module top_bist_seq #(
       done <= 1'b0;
     end else if (start) begin
       state <= SEQ_CLEAR;
+      count <= '0;
       done <= 1'b0;
     end else begin
       case (state)
         SEQ_IDLE: ;
         SEQ_CLEAR: begin
-          state <= SEQ_MARCH;
-          element <= 3'd0;
-          phase <= 1'b0;
-          count <= '0;
+          count <= count + 1'b1;
+          if (32'(count) == CLEAR_CYCLES - 1) begin
+            state <= SEQ_MARCH;
+            element <= 3'd0;
+            phase <= 1'b0;
+            count <= '0;
+          end
         end
         SEQ_MARCH: begin
           if (two_ops) begin
