@@ -29,6 +29,11 @@ module tb_top_bist_ctrl;
   logic [79:0]       fail_flags;
   int                errors = 0;
   bit                break_expected = $test$plusargs("break_expected");  // negative run
+  string             spoiled_check = "all";                              // or one check's name
+
+  function automatic bit spoiled(input string check);
+    return break_expected && (spoiled_check == "all" || spoiled_check == check);
+  endfunction
 
   top_bist_ctrl dut (
     .clk           (clk),
@@ -244,16 +249,139 @@ module tb_top_bist_ctrl;
     end
   endtask
 
+  // LAST OPERATION BEFORE A CLEAR
+  // The operation on a bus in the cycle before its clear rises is the last
+  // one of the run that a start cuts off.
+  string store_last_op = "idle";
+  string engine_last_op [4] = '{default: "idle"};
+  string store_op_before = "idle";
+  string engine_op_before [4] = '{default: "idle"};
+  logic  store_clear_before = 1'b0;
+  logic  [3:0] engine_clear_before = 4'd0;
+
+  function automatic string operation(input logic valid, input logic write);
+    if (valid !== 1'b1) return "idle";
+    return write === 1'b1 ? "write" : "read";
+  endfunction
+
+  always @(posedge clk) begin
+    if (store_clear === 1'b1 && store_clear_before !== 1'b1) store_last_op = store_op_before;
+    store_clear_before = store_clear;
+    store_op_before = operation(store_valid, store_write);
+    for (int e = 0; e < 4; e++) begin
+      if (engine_clear[e] === 1'b1 && engine_clear_before[e] !== 1'b1) engine_last_op[e] = engine_op_before[e];
+      engine_clear_before[e] = engine_clear[e];
+      engine_op_before[e] = operation(engine_valid[e], engine_write[e]);
+    end
+  end
+
+  // DONE WINDOW
+  // Edges at which the request, the start in the clk domain and done are
+  // first seen high. The request stands for the Update-DR.
+  localparam int DONE_EARLIEST = 2560;     // after the start
+  localparam int DONE_LATEST = 2600;       // after the Update-DR
+
+  int   request_edge = 0;
+  int   start_edge = 0;
+  int   done_edge = 0;
+  logic request_before = 1'b0;
+  logic done_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (start_req === 1'b1 && request_before !== 1'b1) request_edge = cycle;
+    if (dut.start === 1'b1) start_edge = cycle;
+    if (done === 1'b1 && done_before !== 1'b1) done_edge = cycle;
+    request_before = start_req;
+    done_before = done;
+  end
+
+  // RESTART DURING A READ
+  // The second request follows a read of March element 1 at address 16 by
+  // a set number of cycles, so that consecutive offsets cut the first run
+  // off after a read and after a write. The above-row collars set a flag
+  // two cycles after the macro read, one cycle later than the engines', so
+  // a read of the first run just before the clear reaches them after a
+  // one-cycle clear. That read already carries the second request's
+  // injection, so injection alone never fails it in the first macro. With
+  // upset set, the first macro loses one bit of every word as the second
+  // request is raised, so that read fails there, while the second run
+  // writes every word before it reads.
+  localparam int RESTART_OFFSETS = 4;
+
+  task automatic upset_contents(input int macro);
+    case (macro)
+      70: for (int a = 0; a < 256; a++) gen_store[6].u_sram.u_macro.memory[a][100] = !gen_store[6].u_sram.u_macro.memory[a][100];
+      16: for (int a = 0; a < 64; a++) gen_engine[1].gen_macro[0].u_sram.u_macro.memory[a][9] = !gen_engine[1].gen_macro[0].u_sram.u_macro.memory[a][9];
+      default: begin
+        $display("error: no upset for macro %0d", macro);
+        errors++;
+      end
+    endcase
+  endtask
+
+  task automatic restart_in_read(input int first, input int macro, input bit upset);
+    int    reads = 0;
+    string what;
+    string last_op;
+    int    earliest;
+    int    after_start;
+    int    after_request;
+    logic [79:0] flags;
+    logic [79:0] expected;
+    for (int offset = 0; offset < RESTART_OFFSETS; offset++) begin
+      request(first);
+      if (first >= 64) begin
+        do @(posedge clk); while (!(store_valid === 1'b1 && store_write === 1'b0 && store_addr == 8'd16));
+      end else begin
+        do @(posedge clk); while (!(engine_valid[first / 16] === 1'b1 && engine_write[first / 16] === 1'b0
+                                    && engine_addr[first / 16] == 6'd16));
+      end
+      repeat (offset) @(posedge clk);
+      @(negedge clk);
+      if (upset) upset_contents(first);
+      request(macro);
+      while (!done) @(posedge clk);
+      flags = fail_flags;
+      @(negedge clk);
+
+      last_op = first >= 64 ? store_last_op : engine_last_op[first / 16];
+      if (last_op == "read") reads++;
+      what = $sformatf("inject %0d%s, then %0d %0d cycles after a read", first, upset ? " with its contents upset" : "",
+                       macro, offset);
+      after_start = done_edge - start_edge;
+      after_request = done_edge - request_edge;
+      $display("%s: %s before the clear, done %0d cycles after the start and %0d after the request",
+               what, last_op, after_start, after_request);
+
+      earliest = spoiled("done_window") ? DONE_LATEST + 1 : DONE_EARLIEST;
+      if (after_start < earliest || after_request > DONE_LATEST) begin
+        $display("error: done_window: %s: done %0d cycles after the start and %0d after the request, expected at least %0d and at most %0d",
+                 what, after_start, after_request, earliest, DONE_LATEST);
+        errors++;
+      end
+
+      expected = (80'd1 << macro) | (spoiled("restart_flags") ? 80'd1 << first : 80'd0);
+      expect_flags(what, flags, expected);
+    end
+
+    if (reads < 1 + RESTART_OFFSETS * int'(spoiled("restart_read"))) begin
+      $display("error: restart_read: inject %0d, then %0d: %0d of %0d restarts came right after a read", first, macro, reads,
+               RESTART_OFFSETS);
+      errors++;
+    end
+  endtask
+
   // TESTS
   logic [79:0] flags;
 
   initial begin
+    void'($value$plusargs("break_expected=%s", spoiled_check));
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (4) @(posedge clk);
 
     run(1'b0, 0, flags);
-    expect_flags("clean run", flags, 80'(break_expected));
+    expect_flags("clean run", flags, 80'(spoiled("clean_run")));
 
     run(1'b1, 16 * 2 + 15, flags);
     expect_flags("inject on engine macro 47", flags, 80'd1 << 47);
@@ -291,6 +419,11 @@ module tb_top_bist_ctrl;
                    flags, 80'd1 << RESTART_SECOND[k]);
     end
 
+    restart_in_read(70, 77, 1'b0);
+    restart_in_read(70, 77, 1'b1);
+    restart_in_read(16, 47, 1'b0);
+    restart_in_read(16, 47, 1'b1);
+
     $display("tb_top_bist_ctrl errors %0d", errors);
     if (errors != 0) begin
       $error("tb_top_bist_ctrl FAILED");
@@ -301,7 +434,7 @@ module tb_top_bist_ctrl;
   end
 
   initial begin
-    #80000;
+    #150000;
     $error("tb_top_bist_ctrl timed out");
     $finish;
   end
