@@ -344,8 +344,18 @@ with OKAY and no wait state, unless the rules below give ERROR. A transfer
 with ``hsize`` other than word, or to a ``clk`` register while the ``clk``
 domain is in reset, ends with the two-cycle ERROR response, and such a write
 changes nothing. ``hprot`` and ``hburst`` are ignored. A ``clk`` register
-access that is under way when the ``clk`` domain enters reset also ends with
-ERROR.
+access that the ``clk`` domain has not acknowledged when it enters reset also
+ends with ERROR, and one that it has acknowledged ends with OKAY and the value
+from before the reset.
+
+The slave sees the ``clk`` reset through a two-flop synchronizer on ``hclk``.
+At 680.3 ps and 2.0 ns, every ``clk`` register transfer whose address phase
+is sampled 3.34 ``hclk`` cycles or more after the reset reaches the engines
+ends with ERROR. The slave answers OKAY again from 3.34 ``hclk`` cycles after
+the ``clk`` domain leaves reset. Where a read was waiting for its acknowledge
+when the reset came, this is from 7.08 ``hclk`` cycles after the reset
+reached the engines, if that is later, because the request must first fall
+on the ``clk`` side.
 
 TAP
 ---
@@ -482,7 +492,7 @@ one more, through Select-IR-Scan. TDI and TMS change on the falling edge of
      - 0, read ``done`` 1, ``running`` 0 and every fail flag 0
      - 87
 
-With ``clk`` at 680.3 ps and ``tck`` at 20 ns, the run takes about 2,570
+With ``clk`` at 680.3 ps and ``tck`` at 20 ns, the run takes about 2,575
 ``clk`` cycles (1.75 us, 88 ``tck`` cycles) from the request, and ``done``
 reaches ``BIST_STATUS`` two ``tck`` cycles later. The gate-level BIST
 testbench on the routed cluster netlist (``make check-bist-gate``) read
@@ -516,7 +526,10 @@ Resets
 synchronizer, and each engine gets one more registered copy, which also
 resets that engine's port slice. The reset therefore reaches the engine and
 its pixel port at the third ``clk`` edge that samples ``rst_n`` low, and
-ends at the third edge that samples it high. While the ``clk`` domain is in
+ends at the third edge that samples it high. ``rst_n`` must be low for at
+least four ``clk`` cycles, since the AHB-Lite slave can miss a shorter reset
+of the ``clk`` domain and then answer its ``clk`` registers with OKAY
+throughout. While the ``clk`` domain is in
 reset every ``pix<e>_ready`` and ``wb<e>_valid`` is low. ``pix<e>_ready`` is
 high from the third edge that samples ``rst_n`` high, with the slice empty,
 so a header presented in that cycle is accepted at the fourth edge. It
@@ -712,4 +725,7 @@ register stages. Every macro of the engine performs the same operation. A read
 compares in the macro's collar one cycle after the read, and a mismatch sets
 that macro's flag until ``bist_clear``. The collars of the above-row store
 compare in two steps, so there a mismatch sets the flag two cycles after the
-read. While ``bist_active`` is high the engine accepts no header.
+read. A run begins with ``bist_clear`` high for two cycles (three at the
+above-row store), so that a read of a run cut short by a new start is
+compared while the clear still holds. While ``bist_active`` is high the
+engine accepts no header.

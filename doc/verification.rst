@@ -915,7 +915,7 @@ through the RTL:
      - bank wrapper, engine 0, bank 3, low half: ``bist_valid`` stuck at 1
        in the read enable
      - The macro also reads in the cycles of a run that carry no operation:
-       the clear cycle, at address 0 (except in the first run after
+       the clear cycles, at address 0 (except in the first run after
        ``rst_n``, where it writes), and the drain, where every word is 0.
        Only a run that follows a picture can differ, in the macro output
        until the run's first read, which shows nowhere but in the undefined
