@@ -160,7 +160,7 @@ module dbf_engine #(
   logic              free_valid;
   logic [3:0]        free_context;
 
-  eng_input #(.ENTRIES(INPUT_ENTRIES)) u_input (
+  eng_input #(.FILTER_UNITS(FU), .ENTRIES(INPUT_ENTRIES)) u_input (
     .clk(clk),
     .rst(rst_core),
     .port_rst(rst),
@@ -441,7 +441,7 @@ module dbf_engine #(
   // OUTPUT
   logic output_idle;
 
-  eng_output u_output (
+  eng_output #(.FILTER_UNITS(FU)) u_output (
     .clk(clk),
     .rst(rst_core),
     .port_rst(rst),

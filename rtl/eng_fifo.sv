@@ -1,13 +1,14 @@
 // FIFO with a head register, so that a port can be driven straight from a flop.
 module eng_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int PUSHES = 1
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic             port_rst,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
+  input  logic [PUSHES-1:0]            push,
+  input  logic [PUSHES-1:0][WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
@@ -57,14 +58,36 @@ module eng_fifo #(
     next_state.stored = now.stored + to_store - from_store;
   endfunction
 
+  // Two pushes in one cycle both write the store, where the second follows
+  // the first. A first push that goes straight to an empty head is stepped
+  // over by the read pointer, so that pop stays out of the store's enables.
+  function automatic state_t next_state_two(input logic load, input state_t now, input logic any, input logic [1:0] push_now);
+    logic from_store;
+    logic to_head;
+    from_store = load && any;
+    to_head = load && !any && push_now[0];
+    next_state_two.head_valid = load ? (any || push_now[0]) : now.head_valid;
+    next_state_two.read_pointer = (from_store || to_head) ? advance(now.read_pointer) : now.read_pointer;
+    next_state_two.write_pointer = push_now[1] ? advance(advance(now.write_pointer))
+                                 : push_now[0] ? advance(now.write_pointer) : now.write_pointer;
+    next_state_two.stored = now.stored + push_now[0] + push_now[1] - from_store - to_head;
+  endfunction
+
   state_t state_now;
   state_t state_pop;
   state_t state_hold;
   state_t state_next;
 
   assign state_now = '{head_valid: head_valid, read_pointer: read_pointer, write_pointer: write_pointer, stored: stored};
-  assign state_pop = next_state(1'b1, state_now, stored_any, push);
-  assign state_hold = next_state(!head_valid, state_now, stored_any, push);
+
+  if (PUSHES == 1) begin : g_one_push
+    assign state_pop = next_state(1'b1, state_now, stored_any, push);
+    assign state_hold = next_state(!head_valid, state_now, stored_any, push);
+  end else begin : g_two_pushes
+    assign state_pop = next_state_two(1'b1, state_now, stored_any, push);
+    assign state_hold = next_state_two(!head_valid, state_now, stored_any, push);
+  end
+
   assign state_next = pop ? state_pop : state_hold;
 
   // HEAD VALID
@@ -106,13 +129,16 @@ module eng_fifo #(
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= stored_any ? store_head : push_data;
+      head_data <= stored_any ? store_head : push_data[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push && DEPTH > 1) begin
-      store[write_pointer] <= push_data;
+    if (push[0] && DEPTH > 1) begin
+      store[write_pointer] <= push_data[0];
+    end
+    if (PUSHES > 1 && push[PUSHES-1]) begin
+      store[advance(write_pointer)] <= push_data[PUSHES-1];
     end
   end
 
@@ -127,9 +153,12 @@ module eng_fifo #(
 
   always_ff @(posedge clk) begin
     if (checks_armed && !rst) begin
-      no_overflow: assert (!(push && !head_load && 32'(stored) == DEPTH - 1) || DEPTH == 1);
-      no_overflow_single: assert (!(push && !head_load && DEPTH == 1));
+      no_overflow: assert (!(push[0] && !head_load && 32'(stored) == DEPTH - 1) || DEPTH == 1);
+      no_overflow_single: assert (!(push[0] && !head_load && DEPTH == 1));
       no_underflow: assert (!(pop && !head_valid));
+      second_after_first: assert (PUSHES == 1 || push[0] || !push[PUSHES-1]);
+      no_overflow_two: assert (PUSHES == 1 || 32'(stored) + 32'(push[0]) + 32'(push[PUSHES-1])
+                               <= STORE + 32'(head_load && (stored_any || push[0])));
     end
   end
 

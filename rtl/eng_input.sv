@@ -2,6 +2,7 @@
 module eng_input
   import dbf_pkg::*;
 #(
+  parameter int FILTER_UNITS = dbf_pkg::FILTER_UNITS,
   parameter int ENTRIES = 3) (
   input  logic                clk,
   input  logic                rst,
@@ -212,6 +213,7 @@ module eng_input
   // for pixel beats while the buffer has room for every beat that may still
   // arrive.
   logic       buffer_push;
+  logic [ENTRIES-1:0] entry_release;
   logic [2:0] buffer_count;
   logic [2:0] buffer_count_next;
   logic [3:0] beats_seen;
@@ -219,9 +221,26 @@ module eng_input
 
   assign beats_seen = beat_count + {3'd0, accepted};
   assign buffer_push = in_body && accepted && !header_pending;
-  // Releases of this cycle are counted a cycle later, to keep the write
-  // grants out of the pix_ready path.
-  assign buffer_count_next = buffer_count + {2'd0, buffer_push};
+
+  // Up to two filter units, releases of this cycle are counted a cycle
+  // later, to keep the write grants out of the pix_ready path. Beyond two
+  // units the pixel port binds the rate, so entries that release in this
+  // cycle count as free. Their release flags come from flops, so the write
+  // grants stay out of the path there too.
+  if (FILTER_UNITS > 2) begin : g_early_release
+    logic [2:0] release_count;
+
+    always_comb begin
+      release_count = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        release_count = release_count + 3'(entry_release[i]);
+      end
+    end
+
+    assign buffer_count_next = buffer_count - release_count + {2'd0, buffer_push};
+  end else begin : g_late_release
+    assign buffer_count_next = buffer_count + {2'd0, buffer_push};
+  end
 
   always_comb begin
     if (!in_body) begin
@@ -296,7 +315,6 @@ module eng_input
   logic [ENTRIES-1:0]        high_done;
   logic [ENTRIES-1:0]        low_written;
   logic [ENTRIES-1:0]        high_written;
-  logic [ENTRIES-1:0]        entry_release;
   logic [ENTRIES-1:0]        entry_take;
 
   always_comb begin

@@ -1,7 +1,9 @@
 // Output of final block pairs to the writeback port and of bottom blocks to the above-row store.
 module eng_output
   import dbf_pkg::*;
-(
+#(
+  parameter int FILTER_UNITS = dbf_pkg::FILTER_UNITS
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                port_rst,
@@ -44,6 +46,11 @@ module eng_output
 
   localparam int WB_DEPTH = 4;
   localparam int AR_DEPTH = 2;
+
+  // Beyond two filter units, filter reads leave too few cycles with a pair of
+  // banks free for one writeback read per cycle, so a second read is granted
+  // in the same cycle on another lane.
+  localparam int WB_READS = (FILTER_UNITS > 2) ? 2 : 1;
 
   // Pairs of each lane, in claim order
   localparam logic [3:0][3:0][3:0] LANE_PAIRS = '{
@@ -241,13 +248,16 @@ module eng_output
 
   // READ PORTS
   // Filter reads own the banks of the issue. The burst to the above-row
-  // store goes next, then one writeback pair.
+  // store goes next, then one writeback pair, or two on different lanes.
   logic [3:0] lane_free;
   logic [3:0] wb_available;
   logic       wb_grant;
   logic [1:0] wb_lane;
   logic [1:0] wb_priority;
   logic       wb_credit;
+  logic       wb_credit_second;
+  logic       wb_grant_second;
+  logic [1:0] wb_lane_second;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -273,6 +283,29 @@ module eng_output
     end
   end
 
+  if (WB_READS == 1) begin : g_one_read
+    assign wb_grant_second = 1'b0;
+    assign wb_lane_second = '0;
+  end else begin : g_two_reads
+    always_comb begin
+      logic [1:0] j;
+      logic       first_seen;
+      first_seen = 1'b0;
+      wb_grant_second = 1'b0;
+      wb_lane_second = '0;
+      for (int i = 0; i < 4; i++) begin
+        j = wb_priority + 2'(i);
+        if (wb_available[j]) begin
+          if (first_seen && !wb_grant_second && wb_credit_second) begin
+            wb_grant_second = 1'b1;
+            wb_lane_second = j;
+          end
+          first_seen = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     read_enable = '0;
     read_address = '0;
@@ -287,6 +320,13 @@ module eng_output
       read_enable[2*wb_lane+1] = 1'b1;
       read_address[2*wb_lane] = slot_address(hold_context[wb_lane], 5'(pair_first_slot(int'(hold_pair[wb_lane]))));
       read_address[2*wb_lane+1] = read_address[2*wb_lane];
+    end
+    if (wb_grant_second) begin
+      read_enable[2*wb_lane_second] = 1'b1;
+      read_enable[2*wb_lane_second+1] = 1'b1;
+      read_address[2*wb_lane_second] = slot_address(hold_context[wb_lane_second],
+                                                    5'(pair_first_slot(int'(hold_pair[wb_lane_second]))));
+      read_address[2*wb_lane_second+1] = read_address[2*wb_lane_second];
     end
   end
 
@@ -304,12 +344,12 @@ module eng_output
         end
         if (pending_valid[j] && !hold_valid[j]) begin
           hold_valid[j] <= 1'b1;
-        end else if (wb_grant && wb_lane == j) begin
+        end else if ((wb_grant && wb_lane == j) || (wb_grant_second && wb_lane_second == j)) begin
           hold_valid[j] <= 1'b0;
         end
       end
       if (wb_grant) begin
-        wb_priority <= wb_lane + 2'd1;
+        wb_priority <= (wb_grant_second ? wb_lane_second : wb_lane) + 2'd1;
       end
     end
   end
@@ -331,6 +371,9 @@ module eng_output
     sent_set = '0;
     if (wb_grant) begin
       sent_set[hold_context[wb_lane]][hold_pair[wb_lane]] = 1'b1;
+    end
+    if (wb_grant_second) begin
+      sent_set[hold_context[wb_lane_second]][hold_pair[wb_lane_second]] = 1'b1;
     end
     if (ar_grant) begin
       sent_set[ar_context][BOTTOM_PAIRS[ar_step]] = 1'b1;
@@ -363,31 +406,39 @@ module eng_output
     logic [8:0] col;
   } ar_read_t;
 
-  wb_grant_t wb_read_issue;
-  wb_grant_t wb_read_latch;
-  wb_read_t  wb_read_position;
-  wb_read_t  wb_read_data;
-  ar_read_t  ar_read_latch;
-  ar_read_t  ar_read_data;
+  wb_grant_t [WB_READS-1:0] wb_read_issue;
+  wb_grant_t [WB_READS-1:0] wb_read_latch;
+  wb_read_t  [WB_READS-1:0] wb_read_position;
+  wb_read_t  [WB_READS-1:0] wb_read_data;
+  ar_read_t                 ar_read_latch;
+  ar_read_t                 ar_read_data;
 
   always_comb begin
-    wb_read_issue.valid = wb_grant;
-    wb_read_issue.lane = wb_lane;
-    wb_read_issue.context_index = hold_context[wb_lane];
-    wb_read_issue.pair = hold_pair[wb_lane];
+    wb_read_issue[0].valid = wb_grant;
+    wb_read_issue[0].lane = wb_lane;
+    wb_read_issue[0].context_index = hold_context[wb_lane];
+    wb_read_issue[0].pair = hold_pair[wb_lane];
+    if (WB_READS > 1) begin
+      wb_read_issue[WB_READS-1].valid = wb_grant_second;
+      wb_read_issue[WB_READS-1].lane = wb_lane_second;
+      wb_read_issue[WB_READS-1].context_index = hold_context[wb_lane_second];
+      wb_read_issue[WB_READS-1].pair = hold_pair[wb_lane_second];
+    end
   end
 
   always_comb begin
     logic [3:0] c;
     logic [3:0] pair;
-    c = wb_read_latch.context_index;
-    pair = wb_read_latch.pair;
-    wb_read_position.valid = wb_read_latch.valid;
-    wb_read_position.lane = wb_read_latch.lane;
-    if (pair >= 4'd12) begin
-      wb_read_position.pos = {context_pic_id[c], above_pair_number(pair[1:0]), context_row[c] - 9'd1, context_col[c]};
-    end else begin
-      wb_read_position.pos = {context_pic_id[c], pair, context_row[c], context_col[c]};
+    for (int k = 0; k < WB_READS; k++) begin
+      c = wb_read_latch[k].context_index;
+      pair = wb_read_latch[k].pair;
+      wb_read_position[k].valid = wb_read_latch[k].valid;
+      wb_read_position[k].lane = wb_read_latch[k].lane;
+      if (pair >= 4'd12) begin
+        wb_read_position[k].pos = {context_pic_id[c], above_pair_number(pair[1:0]), context_row[c] - 9'd1, context_col[c]};
+      end else begin
+        wb_read_position[k].pos = {context_pic_id[c], pair, context_row[c], context_col[c]};
+      end
     end
   end
 
@@ -411,18 +462,43 @@ module eng_output
   logic [281:0] wb_head;
   logic [$clog2(WB_DEPTH+1)-1:0] wb_count;
   logic wb_pop;
-  logic [255:0] wb_pair_data;
+  logic [WB_READS-1:0][255:0] wb_pair_data;
+  logic [WB_READS-1:0] wb_push;
+  logic [WB_READS-1:0][281:0] wb_push_data;
 
-  assign wb_pair_data = read_data[256*wb_read_data.lane +: 256];
+  always_comb begin
+    for (int k = 0; k < WB_READS; k++) begin
+      wb_pair_data[k] = read_data[256*wb_read_data[k].lane +: 256];
+      wb_push[k] = wb_read_data[k].valid;
+      wb_push_data[k] = {wb_read_data[k].pos, wb_pair_data[k]};
+    end
+  end
+
   assign wb_pop = wb_valid && wb_ready;
-  assign wb_credit = (3'(wb_count) + {2'd0, wb_read_latch.valid} + {2'd0, wb_read_data.valid}) < 3'(WB_DEPTH);
 
-  eng_fifo #(.WIDTH(282), .DEPTH(WB_DEPTH)) u_wb_fifo (
+  // Credits and the second read in flight
+  logic wb_second_busy;
+
+  if (WB_READS == 1) begin : g_one_credit
+    assign wb_credit = (3'(wb_count) + {2'd0, wb_read_latch[0].valid} + {2'd0, wb_read_data[0].valid}) < 3'(WB_DEPTH);
+    assign wb_credit_second = 1'b0;
+    assign wb_second_busy = 1'b0;
+  end else begin : g_two_credits
+    logic [3:0] wb_used;
+
+    assign wb_used = 4'(wb_count) + 4'(wb_read_latch[0].valid) + 4'(wb_read_latch[1].valid)
+                     + 4'(wb_read_data[0].valid) + 4'(wb_read_data[1].valid);
+    assign wb_credit = wb_used < 4'(WB_DEPTH);
+    assign wb_credit_second = wb_used + 4'd1 < 4'(WB_DEPTH);
+    assign wb_second_busy = wb_read_latch[1].valid || wb_read_data[1].valid;
+  end
+
+  eng_fifo #(.WIDTH(282), .DEPTH(WB_DEPTH), .PUSHES(WB_READS)) u_wb_fifo (
     .clk(clk),
     .rst(rst),
     .port_rst(port_rst),
-    .push(wb_read_data.valid),
-    .push_data({wb_read_data.pos, wb_pair_data}),
+    .push(wb_push),
+    .push_data(wb_push_data),
     .pop(wb_pop),
     .head_valid(wb_valid),
     .head_data(wb_head),
@@ -546,7 +622,8 @@ module eng_output
     end
   end
 
-  assign idle = (hold_valid == 4'd0) && (pending_valid == 4'd0) && !ar_active && !wb_read_latch.valid && !wb_read_data.valid
+  assign idle = (hold_valid == 4'd0) && (pending_valid == 4'd0) && !ar_active && !wb_read_latch[0].valid && !wb_read_data[0].valid
+                && !wb_second_busy
                 && !ar_read_latch.valid && !ar_read_data.valid && !wb_valid && !ar_head_valid && !ar_wr_valid
                 && ar_port_count == 2'd0;
 
