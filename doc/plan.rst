@@ -518,23 +518,30 @@ beside the ID register's ``filter_units``.
      - 3
      - 26.6
      - 24
-   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``54f1d1a``
+   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``15a495a``
      - 2
      - 24.0
      - 32
-   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``54f1d1a``
+   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``15a495a``
+     - 3
+     - 24.0
+     - 24
+   * - engine bench, 96 x 16 wavefront run, engines 0 to 3, commit ``15a495a``
      - 4
-     - 19.98, 20.90, 20.90, 21.38
+     - 19.26, 19.48, 19.48, 19.48
      - 20
 
-At four units engines 1 to 3 miss the rate by up to 1.4 cycles per MB. A
-header waits for the next context of its row slot, and pixel beats wait for
-bank write ports behind filter results and above blocks.
+A writeback read needs both banks of its pair free of filter reads in the
+same cycle, and in the wavefront run no pair is free in about a third of
+the cycles. Above two units the engine therefore grants up to two
+writeback reads a cycle, on different lanes, and counts a pixel buffer
+entry as free in the cycle that it is released. At two units neither is
+built, and the netlist is the same as without them.
 
 Three units give no gain over two. A group holds four edges, which three
 units issue as three and then one, so a group still takes two turns as it
-does at two units. Three units therefore miss their own requirement of 24
-cycles per MB.
+does at two units. Three units therefore meet their own requirement of 24
+cycles per MB with no margin.
 
 Filter units and size
 ---------------------
@@ -546,7 +553,7 @@ engine came out at 71,515 to 75,575 cells with 13,778 flops, and the top at
 units bring it nearest the specification's size, about 185,000 placed
 instances at two filter units (estimate), and two is the least that
 ``FILTER_UNITS`` allows. Three units are ruled out as well, because they give
-no throughput over two and miss their own requirement (see `Throughput`_).
+no throughput over two (see `Throughput`_).
 ``FILTER_UNITS`` is therefore 2.
 
 .. list-table::
