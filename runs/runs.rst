@@ -289,6 +289,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - not read
      - not read
+   * - 23
+     - 7aef471
+     - dbf_cluster
+     - top from synthesis to GDS with run 22's engine; sign-off without drc, bench, coverage, mutants and gate-level runs
+     - -6.4 (flow ECO, SS, sign-off extraction)
+     - -111.7 (flow ECO, SS)
+     - +1.8 (flow ECO)
+     - not read
+     - 1 (router)
+     - not read
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -297,7 +307,8 @@ were the registered scan bypass of run 5 and the BIST start fix that the
 gate-level runs of run 7 called for. That fix touched only the top, so the
 engine netlist and the outline of run 8 (the plan's Floorplan section) stand
 for the frozen RTL. The RTL repairs of commits ``1c8d685`` to ``54f1d1a``
-change both levels after it, and run 22 lays both out anew.
+change both levels after it, and run 22 lays both out anew. Commit ``96cbaa8``
+changes the top's BIST control once more, and run 23 lays the top out anew.
 
 Records of the runs that decided something:
 
@@ -358,6 +369,9 @@ Records of the runs that decided something:
   release, the writeback reset, the picture barrier, the BIST start and
   the engine's above client; the engine's whole sign-off (commit
   ``1c1934c``).
+- Run 23: the top laid out again after the BIST restart repair (the
+  collars' clear held for the read-to-flag delay, ``done`` registered on its
+  way from the sequencers), with run 22's engine (commit ``7aef471``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
