@@ -80,6 +80,33 @@ run's routed top, at 5 threads beside the same ECO without it), it read
 -13.9 ps of setup on the sign-off extraction before its last round,
 against -6.4 ps without it. It was not kept.
 
+Sign-off
+--------
+
+The top's sign-off on the same build, run with every check but drc, bench,
+coverage, mutants, gatesim, record and the project checks
+(``--only``, so the verdict is PARTIAL)::
+
+  PASS  crossings    19 of 19 items passed
+  PASS  electrical   31 of 31 items passed
+  OPEN  slack        92 of 96 items passed
+          fail setup/func/SS: -0.006819 ns (at least 0), pix1_data[235] to gen_pixel[1].u_slice.skid_data[235]$_DFFE_PP_/D; 117 of 44921 endpoints miss, by 0.1513 ns in all
+  PASS  lvs          7 of 7 items passed
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 1.863 % (at most 1.6), 11.7 mV at macro_clock_tap_4 (537.354, 127.17)
+          fail drop/VSS: 2.0276 % (at most 1.6), 12.8 mV at macro_clock_tap_12 (363.825, 109.08)
+
+Lock, size, design, structure, equivalence, RTL, grid, power, macros,
+placement, parasitics and corners pass too. Sign-off's setup miss (6.8 ps)
+is close to the flow's (6.4 ps), on the same slices. The IR drop rose from
+run 21's 1.49% and 1.30% on the same grid. The drop is worst at the SRAM
+clock taps in the spine, and the bench's power window moved with the new
+bench cases (1,907.6 to 3,036.9 ns, against 1,572.9 to 2,696.0 ns). Which of
+the two raised it is not traced. Both stand in the pending list.
+
+The routing, clocks, sdc, constrained, exceptions and goals checks had not
+reported when this record was written.
+
 Not run
 -------
 

@@ -8,7 +8,7 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Routed cluster, run 22](runs/dbf_cluster_routed_r22.png)
+![Routed cluster, run 23](runs/dbf_cluster_routed_r23.png)
 
 Release 1.0 (tag `v1.0`) is commit `f0199aa` with these notes. Its figures
 come from run 19, a whole `make signoff` on a clean checkout of that commit
@@ -42,16 +42,34 @@ moved. The top's whole sign-off has not been run on the new layout. On the
 current RTL neither level is therefore **signed off**. The top's sign-off
 figures below are run 21's, on the RTL before the repairs.
 
+Run 23 (`runs/r23_bist_restart.rst`) lays the top out again on the RTL of
+commit `7aef471`, after two more top repairs: a BIST restart holds the
+collars' clear until every read of the old run has been compared, and
+`done` passes a register on its way from the sequencers. The engine keeps
+run 22's layout, since its netlist at two filter units is unchanged (the
+rate repair at four units is built only above two). The top's flow now
+misses setup by 6.4 ps at SS on two pixel slices and meets hold, where run
+22 missed by 12.8 ps and 3.5 ps. The top's sign-off on that build, run
+without drc, the bench, coverage, mutants and the gate-level checks, misses
+setup by 6.8 ps at SS on 117 pixel slice registers and passes hold, and its
+static IR drop reads 1.86% on VDD and 2.03% on VSS against 1.6%, where run
+21 read 1.49% and 1.30%. Crossings, electrical, power, LVS, equivalence,
+placement and grid pass, and routing, clocks and the constraint checks had
+not reported when this was written. Neither level is therefore **signed off** on the
+current RTL.
+
 ## Targets and results
 
 Figures are from run 19 unless the run column says otherwise. Run 21 is the
 top's whole sign-off on the flow of commit `eb5f13a`, with the engine's whole
 sign-off on the same build, both on the RTL before the repairs. Run 22 is the
-layout of the repaired RTL, with the engine's whole sign-off.
+layout of the repaired RTL, with the engine's whole sign-off. Run 23 is the
+top's layout after the BIST restart repair, with part of its sign-off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup +14.2 ps at SS; hold +19.8 ps at SS, +12.7 at TT, +7.1 at FF; every mode | run 22, 1c1934c |
+| core clock, cluster, run 23 | | sign-off setup -6.8 ps at SS on 117 pixel slice registers (open); hold and every other mode and corner met | run 23, 7aef471 |
 | core clock, cluster | | sign-off setup +1.5 ps at SS, +52.7 at TT, +75.8 at FF; hold +10.0, +1.7, +1.6 ps; func, capture, bist and jtag (shift: setup +463.9 ps at SS); trst_n recovery met | run 21, eb5f13a |
 | pixel window | setup at SS and hold at FF both met | met in sign-off (within the cluster's figures above); flow gate setup +2.0 ps at SS, hold +1.0 ps at FF | run 21, eb5f13a |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.8 | sign-off bench, run 19 |
@@ -69,7 +87,7 @@ layout of the repaired RTL, with the engine's whole sign-off.
 | port registers | within 34.0 ps of the mean | engine 24.6 ps at SS, 19.0 at TT, 16.5 at FF; cluster: sign-off's port skew items pass | run 19, f0199aa |
 | clock slew | 60 ps | engine 32.1 ps (run 19); cluster 52.8 ps at TT (run 21) | run 19 and run 21 |
 | hold buffers | under 7% of cell area | engine 1.71%, top 3.93%, cluster 2.34% | run 21, eb5f13a |
-| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.666% VDD, 0.622% VSS (run 19); cluster 1.49% VDD, 1.30% VSS at 397.6 mW (run 21). BIST load: engine 0.717% VDD, 0.718% VSS (47.2 mW, run 19's build); cluster 1.06% VDD, 1.18% VSS in run 14 on an older grid, not measured since | run 14, run 19 and run 21 (not run on run 22's layout) |
+| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.666% VDD, 0.622% VSS (run 19); cluster 1.49% VDD, 1.30% VSS at 397.6 mW (run 21). BIST load: engine 0.717% VDD, 0.718% VSS (47.2 mW, run 19's build); cluster 1.06% VDD, 1.18% VSS in run 14 on an older grid, not measured since; cluster at the filtering load on run 23's layout 1.863% VDD, 2.028% VSS (open) | run 14, run 19, run 21 and run 23 |
 
 The runs are recorded in `runs/`, each with its record.
 
@@ -83,9 +101,9 @@ electrical check, its clock slew at TT, its IR drop at the filtering load
 Closed in run 21: the top's slack in every mode and corner, and the flow
 gate's slack. Open items stand in `signoff/pending` with their figures:
 
-- the top's slack on run 22's layout, where the flow's own timing on the
-  sign-off extraction misses setup by 12.8 ps at SS and hold by 3.5 ps at FF
-  (the top's sign-off was not run on it);
+- the top's slack on run 23's layout, where the flow's own timing on the
+  sign-off extraction misses setup by 6.4 ps at SS on pixel slices 1 and 0
+  and meets hold, and one router fault at engine 3's abstract;
 - the engine's outline, 24,836 um2 against 24,013 after the above client's
   new entries (run 22), and both levels' record, whose bench window moved
   with the new bench cases;
@@ -95,6 +113,10 @@ gate's slack. Open items stand in `signoff/pending` with their figures:
 - the project's flat timing, -7.2 ps of setup at SS on the output
   `pix1_ready` and -1.2 ps of hold at FF on pixel slice 2 (run 21's build),
   where the top's sign-off passes; the difference is not traced;
+- the cluster's IR drop at the filtering load on run 23's layout, 1.863%
+  on VDD and 2.028% on VSS against 1.6%, at the SRAM clock taps in the
+  spine; the bench's power window moved with the new bench cases, and the
+  cause is not traced;
 - the cluster's IR drop under the BIST load, last measured in run 14 on
   the grid of that time (1.06% VDD, 1.18% VSS); `make signoff` now judges
   it, but it has not been run on the current grid.
@@ -102,17 +124,14 @@ gate's slack. Open items stand in `signoff/pending` with their figures:
 Also open, and not in `signoff/pending` because no sign-off check reads
 them:
 
-- the top's whole sign-off on run 22's layout, not run;
-- the engine's rate at four filter units (not the built configuration):
-  19.98 to 21.38 cycles per MB on engines 0 to 3 against 20, listed misses
-  of the engine bench (`tb/engine/misses.txt`);
-- a BIST start during a run clears the fail flags in a single cycle, so a
-  read of the old run that is still in flight can set its flag after the
-  clear; found by reasoning, not seen in the benches;
-- the interface gives no bound on the cycles to ERROR and back to OKAY
-  around a `clk` reset for register access, because a `clk` reset of a few
-  cycles that meets a request just raised holds OKAY back until the
-  request drops (seen in a scratch simulation).
+- the top's whole sign-off on run 23's layout: only the checks listed in
+  its record were run (drc, the bench, coverage, mutants, gate-level runs
+  and the record were left out), and the engine's whole sign-off was not
+  repeated on the current RTL, whose netlist is run 22's;
+- the engine's rate repair at four filter units (not the built
+  configuration) is measured by the engine bench only (19.26 to 19.48
+  cycles per MB against 20); it has not been synthesized for timing at
+  four units.
 
 ## Using it
 
