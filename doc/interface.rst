@@ -526,10 +526,11 @@ Resets
 synchronizer, and each engine gets one more registered copy, which also
 resets that engine's port slice. The reset therefore reaches the engine and
 its pixel port at the third ``clk`` edge that samples ``rst_n`` low, and
-ends at the third edge that samples it high. ``rst_n`` must be low for at
-least four ``clk`` cycles, since the AHB-Lite slave can miss a shorter reset
-of the ``clk`` domain and then answer its ``clk`` registers with OKAY
-throughout. While the ``clk`` domain is in
+ends at the third edge that samples it high. The AHB-Lite slave can miss a
+``rst_n`` pulse shorter than four ``clk`` cycles and then answer its ``clk``
+registers with OKAY throughout, so ``rst_n`` must be held low for at least
+four ``clk`` cycles wherever software relies on that ERROR. While the
+``clk`` domain is in
 reset every ``pix<e>_ready`` and ``wb<e>_valid`` is low. ``pix<e>_ready`` is
 high from the third edge that samples ``rst_n`` high, with the slice empty,
 so a header presented in that cycle is accepted at the fourth edge. It
