@@ -678,7 +678,8 @@ Registers, BIST and TAP
   high until its acknowledge returns, each through ``dbf_sync2``. The
   ``clk`` side clears ``done`` a cycle before it raises the acknowledge, and
   ``done`` returns through ``dbf_sync2``. The fail flags are held data,
-  sampled at Capture-DR and qualified by ``done``.
+  sampled once at the first falling ``tck`` edge that sees ``done``, and
+  BIST_STATUS reads them only together with that ``done``.
 - The ID register's bits 3:0 hold ``FILTER_UNITS``.
 
 Memories and wrappers

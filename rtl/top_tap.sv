@@ -152,6 +152,7 @@ module top_tap (
   logic        start_update;
   logic        start_accept;
   logic        report_done;
+  logic        flags_held;
   logic [79:0] held_flags;
 
   assign start_update = (state == UPDATE_DR) && select_ctrl && ctrl_shift[0];
@@ -188,12 +189,20 @@ module top_tap (
     end
   end
 
+  // FAIL FLAGS
+  // The flags are sampled once, at the first falling edge that sees done, and
+  // are reported only together with the done that loaded them. A clk reset
+  // clears the flags up to two tck cycles before done_sync falls, and flags
+  // sampled while they change could mix bits of two states.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      flags_held <= 1'b0;
       held_flags <= 80'd0;
-    end else if (start_accept) begin
+    end else if (start_accept || !report_done) begin
+      flags_held <= 1'b0;
       held_flags <= 80'd0;
-    end else if (report_done) begin
+    end else if (!flags_held) begin
+      flags_held <= 1'b1;
       held_flags <= bist_fail_flags;
     end
   end
@@ -220,7 +229,7 @@ module top_tap (
         ctrl_shift <= {bist_inject, bist_inject_macro, 1'b0};
       end
       if (select_status) begin
-        status_shift <= {held_flags, running_sync, report_done};
+        status_shift <= {held_flags, running_sync, flags_held};
       end
     end else if (state == SHIFT_DR) begin
       if (select_idcode) begin
