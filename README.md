@@ -29,8 +29,10 @@ and its static IR drop opened again.
 Run 24 (`runs/r24_engine_outline.rst`) brings the engine back inside its
 outline, 207.144 x 115.560 um (23,938 um2 against 24,013), with clock gates
 shared by up to 64 registers and two port stages fewer. Its whole sign-off
-(commit `fe47cb1`, with `--record`) gives SIGNOFF PASS, so the engine is
-**signed off** on the repaired RTL.
+(commit `fe47cb1`, with `--record`) gives SIGNOFF PASS under the filtering
+load. Power and IR under the BIST load, which `make signoff` judges in a step
+after the whole runs, have not been run on that layout, so the engine is
+**not shown to be signed off** on the repaired RTL.
 The top was laid out again on the first engine build of that run, with new
 M5 straps at the SRAM pin edges of the spine. Its sign-off of power, IR,
 slack and electrical reads 1.44% (VDD) and 1.40% (VSS) of static drop
@@ -81,6 +83,10 @@ Closed in run 21: the top's slack in every mode and corner, and the flow
 gate's slack. Closed in run 24: the engine's outline and record, and the
 top's IR drop at the filtering load on the repaired RTL (M5 straps at the
 SRAM pin edges). Open items stand in `signoff/pending` with their figures:
+
+- the engine's power and IR under the BIST load, not run on run 24's
+  layout; the last figure, 0.717% VDD and 0.718% VSS, is from run 19's
+  build, on a die of another width;
 
 - the top's slack on run 24's layout, -11.0 ps of setup at SS on 67 pixel
   slice registers (the flow's own timing reads -10.4 ps), where the north
