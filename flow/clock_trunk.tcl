@@ -429,6 +429,32 @@ proc trim_band_clocks {block corners most_added {aims {}} {flavors {}}} {
   return [list $nets $report]
 }
 
+# Every buffer from each north band buffer down to its registers takes the
+# given threshold flavor. Returns how many were changed.
+proc flavor_band_trees {block flavor} {
+  set changed 0
+  foreach index {0 1 2 3} {
+    set root [$block findInst clock_band_$index]
+    if {$root eq "NULL"} continue
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue inst]
+      set master [[$inst getMaster] getName]
+      set name [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavor]
+      if {$name ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        incr changed
+      }
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend queue [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $changed
+}
+
 # Each way to give a chain of length buffers one of count flavors, in runs
 # that keep the flavors' order (so many of the first, then of the second and
 # so on): a list of flavor indices per buffer, for each way.

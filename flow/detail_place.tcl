@@ -8,16 +8,19 @@ estimate_parasitics -placement
 # Ports under case analysis, and the scan outputs behind their enable gates,
 # are constant in this mode and skipped by the port buffering, so they get
 # their buffer by hand: they switch in the test modes.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set dbu [$block getDbUnitsPerMicron]
-foreach port [get_ports $case_ports] {
-  set bterm [$block findBTerm [get_full_name $port]]
+proc insert_port_buffer {block bterm cell} {
+  set dbu [$block getDbUnitsPerMicron]
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set name [regsub -all {[][]} [$bterm getName] _]
-  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -location [list $x $y] \
+  insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [list $x $y] \
     -buffer_name port_buffer_$name -net_name port_net_$name
+}
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [get_ports $case_ports] {
+  insert_port_buffer $block [$block findBTerm [get_full_name $port]] $port_buffer
 }
 
 # ELECTRICAL REPAIR
@@ -42,6 +45,22 @@ if {[llength $late_cells] > 0} {
   }
   set_dont_use $still_barred
   repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes
+}
+
+# PORT BUFFER CHECK
+# The port buffering leaves an input alone where its one load is already a
+# buffer, and timing repair may then take that buffer out (wb3_ready in run
+# 24). Each input that now meets logic gets its port buffer here.
+set held_ports [lmap port [get_ports $case_ports] {get_full_name $port}]
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getName] in $held_ports || [$bterm getNet] eq "NULL"} continue
+  set loads [lsearch -all -inline -not [lmap iterm [[$bterm getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_port_buffer $block $bterm $port_buffer
+  puts "port buffer inserted again at [$bterm getName]"
 }
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,11 @@ if {[info exists partitions]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
   lassign [trim_partition_clocks $block $partitions $partition_clock_pin $partition_insertions 2 \
     $partition_clock_aim] reroute lines
+  # The band's own tree takes the flavor of band_tree_flavor before its
+  # chain is trimmed (see the setting).
+  if {[info exists band_tree_flavor]} {
+    puts "eco: [flavor_band_trees $block $band_tree_flavor] band tree buffers made $band_tree_flavor"
+  }
   lassign [trim_band_clocks $block {ss ff} 3 [expr {[info exists band_clock_aim] ? $band_clock_aim : {}}] \
     [expr {[info exists band_chain_flavors] ? $band_chain_flavors : {}}]] band_nets band_lines
   set reroute [concat $reroute $band_nets]

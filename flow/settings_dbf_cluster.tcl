@@ -186,3 +186,11 @@ set open_hold_margin 1.0
 # missed by 4.3 ps.
 set band_clock_aim  {ss -8.0 ff 5.0}   ;# top mean minus band registers, ps
 set band_chain_flavors {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
+# Each band's tree below its chain is built in SLVT, whose delay grows by
+# 1.55 times from FF to SS against about 1.43 for the level's tree, so the
+# chain alone could not set a band both late at SS and early at FF: run 24's
+# chains of slices 2 and 3 ended at -0.7 and -1.6 ps at SS and +1.1 and
+# -3.0 ps at FF. In RVT (1.78 times) the five buffers down to the registers
+# add about 49 ps at SS and 19 ps at FF, and the chain then takes out
+# the FF part.
+set band_tree_flavor R
