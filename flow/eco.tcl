@@ -43,9 +43,18 @@ if {[info exists partitions]} {
   lassign [trim_partition_clocks $block $partitions $partition_clock_pin $partition_insertions 2 \
     $partition_clock_aim] reroute lines
   # The band's own tree takes the flavor of band_tree_flavor before its
-  # chain is trimmed (see the setting).
+  # chain is trimmed (see the setting). The band buffers are kept from
+  # repair, so they are released for the swap alone.
   if {[info exists band_tree_flavor]} {
+    set band_roots [lmap index {0 1 2 3} {
+      expr {[set inst [$block findInst clock_band_$index]] ne "NULL" && [$inst isDoNotTouch] ? $inst : [continue]}}]
+    foreach inst $band_roots {
+      $inst setDoNotTouch 0
+    }
     puts "eco: [flavor_band_trees $block $band_tree_flavor] band tree buffers made $band_tree_flavor"
+    foreach inst $band_roots {
+      $inst setDoNotTouch 1
+    }
   }
   lassign [trim_band_clocks $block {ss ff} 3 [expr {[info exists band_clock_aim] ? $band_clock_aim : {}}] \
     [expr {[info exists band_chain_flavors] ? $band_chain_flavors : {}}]] band_nets band_lines
