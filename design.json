@@ -89,7 +89,7 @@
       "+test=slice",
       "+test=rst_core",
       "+test=rst_ahb",
-      "+test=rst_tap",
+      "+test=rst_tap +status_step_tck=1.75",
       "+test=ahb",
       "+test=bist",
       "+test=random"

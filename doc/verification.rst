@@ -474,8 +474,17 @@ twelve runs of ``design.json``:
        MB taken on each port while ``CTRL.enable`` is 0
    * - ``rst_tap``
      - TAP scans through Pause-IR and Pause-DR, ``trst_n`` in the middle of an
-       IR shift during an injected BIST run, and a BIST start that meets
-       ``rst_n``
+       IR shift during an injected BIST run, a BIST start that meets
+       ``rst_n``, and BIST_STATUS read across ``rst_n``
+       (``status_after_reset``). For that check, 36 runs inject a fail on
+       macro 53, and each is followed by a capture from 0.5 ``tck`` cycles
+       before to 3 after the reset reaches the ``clk`` domain, in steps of
+       0.1 ``tck``. Every capture must read either ``done`` 1 with flag 53
+       alone or ``done`` 0 with no flag. Before the reset arrives it must
+       read ``done`` 1, and more than two ``tck`` cycles after it ``done``
+       0. In ``design.json`` the run takes steps of 1.75 ``tck``
+       (``+status_step_tck=1.75``, three captures), because each capture
+       costs a BIST run and sign-off repeats the bench for gates and mutants.
    * - ``ahb``
      - the register map and reset values, other transfer sizes, BUSY, hsel
        and hready low, and ``clk`` registers while ``rst_n`` is asserted

@@ -14,6 +14,7 @@ module dbf_cluster_tb;
   // changes at the edge where the design samples it.
   localparam real CLK_SKEW = 0.02;
   localparam real HCLK_SKEW = 0.1;
+  localparam real TCK_PERIOD_NS = 20.0;
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -244,7 +245,7 @@ module dbf_cluster_tb;
         hclk = ~hclk;
       end
       forever begin
-        #10.0;
+        #(TCK_PERIOD_NS / 2.0);
         if (!(tck_stop && !tck)) tck = ~tck;
       end
     join_none
@@ -749,6 +750,7 @@ module dbf_cluster_tb;
   longint tck_rise_cycle;
   longint update_cycle;                    // Update-DR or Update-IR of the last scan
   longint capture_cycle;                   // Capture-DR or Capture-IR of the last scan
+  real capture_time;
   longint bist_start_cycle;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
@@ -776,6 +778,7 @@ module dbf_cluster_tb;
     tap_step(0, 0, unused);
     tap_step(0, 0, unused);
     capture_cycle = tck_rise_cycle;
+    capture_time = $realtime;
     data_out = '0;
     for (int n = 0; n < length; n++) begin
       tap_step(n == length - 1, data_in[n], bit_out);
@@ -971,6 +974,59 @@ module dbf_cluster_tb;
     join
     bist_start_cycle = tck_fall_cycle;
     wb_zero = 4'b0;
+  endtask
+
+  // From Run-Test/Idle with BIST_STATUS selected and a run done, rst_n falls
+  // so that the reset reaches the clk domain, at the third edge that samples
+  // it low, offset_tck tck cycles before the Capture-DR edge of a status
+  // scan. rst_n stays low until that scan has ended. A capture that reads
+  // done 1 must carry the run's fail flags, and one that reads done 0 none.
+  // Spoiled, done 1 is expected with no flag.
+  task automatic bist_status_across_reset(input real offset_tck, input logic [79:0] result);
+    logic [127:0] value;
+    logic [81:0] status;
+    logic [79:0] expected;
+    real capture_due;
+    real reach_time;
+    real offset;
+    string what;
+
+    // four idle cycles, then Select-DR and Capture-DR
+    @(posedge tck);
+    capture_due = $realtime + 7.0 * TCK_PERIOD_NS;
+    fork
+      begin
+        tap_idle(4);
+        tap_shift(0, 82, '0, value);
+      end
+      begin
+        #(capture_due - offset_tck * TCK_PERIOD_NS - 3.5 * clk_period_ns - $realtime);
+        @(posedge clk);
+        #(CLK_SKEW);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        reach_time = $realtime;
+      end
+    join
+    @(posedge clk);
+    #(CLK_SKEW);
+    rst_n = 1'b1;
+
+    status = value[81:0];
+    offset = (capture_time - reach_time) / TCK_PERIOD_NS;
+    expected = spoiled("status_after_reset") ? 80'b0 : result;
+    what = $sformatf("status_after_reset: capture %0.2f tck after the reset reached clk", offset);
+    $display("%s: done %b running %b fails %h", what, status[0], status[1], status[81:2]);
+    if ($isunknown(status)) fail($sformatf("%s: BIST_STATUS has unknown bits: %h", what, status));
+    else if (status[1] !== 1'b0) fail($sformatf("%s: running read 1 with no run started", what));
+    else if (status[0] === 1'b1 && status[81:2] !== expected) fail($sformatf("%s: done 1 with fail flags %h, expected %h", what, status[81:2], expected));
+    else if (status[0] === 1'b0 && status[81:2] !== 80'b0) fail($sformatf("%s: done 0 with fail flags %h, expected none", what, status[81:2]));
+
+    // Before the reset reaches the clk domain the run's result stands, and
+    // done is seen through two tck flops, so it must read 0 from two tck
+    // cycles and one clk cycle after.
+    if (offset < 0.0 && status[0] !== 1'b1) fail($sformatf("%s: done 0 before the reset reached clk", what));
+    if (offset > 2.0 + clk_period_ns / TCK_PERIOD_NS && status[0] !== 1'b0) fail($sformatf("%s: done still 1 more than two tck cycles after the reset", what));
   endtask
 
   // A start with inject macro first, then a second with macro after idle
@@ -1644,6 +1700,19 @@ module dbf_cluster_tb;
 
   localparam real START_DELAYS_NS [4] = '{7.0, 15.0, 22.0, 29.0};
 
+  // BIST_STATUS is read across rst_n after an injected run on this macro,
+  // with Capture-DR from STATUS_FIRST_TCK to STATUS_LAST_TCK tck cycles
+  // after the reset reaches the clk domain. Every point costs a run of about
+  // 6 us, so sign-off's run takes a coarser step than the default.
+  localparam int STATUS_MACRO = 53;
+  localparam real STATUS_FIRST_TCK = -0.5;
+  localparam real STATUS_LAST_TCK = 3.0;
+  real status_step_tck;                    // +status_step_tck=STEP
+
+  function automatic int status_points();
+    return $rtoi((STATUS_LAST_TCK - STATUS_FIRST_TCK) / status_step_tck + 0.001) + 1;
+  endfunction
+
   // Inject marks of the bist run, spread over the above-row store and the
   // engines' banks and halves. A run costs about 5 us of TAP time.
   localparam int INJECT_MACROS [9] = '{75, 64, 70, 79, 3, 22, 37, 60, 14};
@@ -1701,6 +1770,15 @@ module dbf_cluster_tb;
         end
         if (k == $size(START_DELAYS_NS) - 1) bist_finish(0, 0, "start_after_reset: clean BIST after a start across rst_n");
         bist_window = 0;
+      end
+
+      // BIST_STATUS across rst_n
+      for (int n = 0; n < status_points(); n++) begin
+        bist_start(1, STATUS_MACRO);
+        bist_window = 1;
+        bist_finish(1, STATUS_MACRO, $sformatf("status_after_reset: inject %0d before rst_n", STATUS_MACRO));
+        bist_window = 0;
+        bist_status_across_reset(STATUS_FIRST_TCK + n * status_step_tck, 80'b1 << STATUS_MACRO);
       end
       return;
     end
@@ -1915,6 +1993,11 @@ module dbf_cluster_tb;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", rng_state)) rng_state = 1;
     if (!$value$plusargs("break_expected=%s", spoiled_check)) spoiled_check = "";
+    if (!$value$plusargs("status_step_tck=%f", status_step_tck)) status_step_tck = 0.1;
+    if (!(status_step_tck > 0.0)) begin
+      fail($sformatf("status_after_reset: step of %0.3f tck", status_step_tck));
+      status_step_tck = 0.1;
+    end
     rng_state = rng_state * 32'h9E37_79B9 + 32'h1234_5679;
     $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
 
@@ -1929,7 +2012,7 @@ module dbf_cluster_tb;
       "slice": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); wb_pattern = 1; play_case("slice", 1, 48); end
       "rst_core": begin watchdog(100000.0); test_rst_core(); end
       "rst_ahb": begin watchdog(100000.0); test_rst_ahb(); end
-      "rst_tap": begin watchdog(100000.0); test_bist(1); end
+      "rst_tap": begin watchdog(100000.0 + 8000.0 * status_points()); test_bist(1); end
       "ahb": begin watchdog(100000.0); test_ahb(); end
       "bist": begin watchdog(200000.0); test_bist(0); end
       "random": begin watchdog(200000.0); test_random(); end
