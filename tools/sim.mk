@@ -64,7 +64,8 @@ sim-verilator: $(SIM_DIR)/verilator/bench
 # and passes only where the bench then fails on that check.
 SIM_NEGATIVE := ready_register:edges ready_fall:workload reset_ready:rst_core picture_hold:pictures \
 	enable_hold:rst_ahb bist_hold:bist wb_reset:rst_core ahb_first_cycle:rst_ahb picture_order:pictures \
-	pic_id_reuse:pictures picture_drain:pictures start_after_reset:rst_tap bist_restart:bist tck_pause:bist
+	pic_id_reuse:pictures picture_drain:pictures start_after_reset:rst_tap status_after_reset:rst_tap \
+	bist_restart:bist tck_pause:bist
 
 .PHONY: sim-rtl-negative
 
