@@ -183,8 +183,14 @@ set open_hold_margin 1.0
 # routes on the sign-off extraction: with the bands 7 ps late at SS, the
 # slices kept 1.1 to 2.9 ps of setup; at FF they kept 1.3 to 7.0 ps of hold
 # where the band came 3.7 to 8.9 ps early, and slice 2's band, 2.0 ps late,
-# missed by 4.3 ps.
-set band_clock_aim  {ss -8.0 ff 5.0}   ;# top mean minus band registers, ps
+# missed by 4.3 ps. In run 25's first build, with the bands' trees in RVT
+# (below), the chains reached that aim, 7 to 15 ps late at SS and 3 to 6 ps
+# early at FF, and the slices still kept only -8.7 to +0.2 ps of setup at SS
+# with 0.4 to 6.4 ps of hold at FF. Each picosecond of hold at FF costs about
+# two of setup at SS in hold buffers, so the aim at FF is now 10 ps early.
+# The pix_ready outputs, launched from the band, kept 21 to 32 ps of hold at
+# FF in that build.
+set band_clock_aim  {ss -12.0 ff 10.0}   ;# top mean minus band registers, ps
 set band_chain_flavors {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
 # Each band's tree below its chain is built in SLVT, whose delay grows by
 # 1.55 times from FF to SS against about 1.43 for the level's tree, so the
