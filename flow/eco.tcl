@@ -461,6 +461,106 @@ if {[info exists open_repair_rounds] && [info exists open_extraction] && $open_e
     route_changes $block $before {} {} $level_dir/reports/eco_route_drc.rpt
   }
 }
+# PIXEL WINDOW
+# Repair leaves a few pixel input registers just short of setup at SS while
+# their hold at FF stands 10 ps or more clear, or the other way round: the
+# hold buffers that it put there are BUFx4 cells, and it does not size them
+# down again. Run 25's second build ended at -3.3 ps of setup at SS on six
+# slice 3 registers that kept +11.3 ps of hold at FF. Each cell between a
+# pixel port and a register under the margin below takes the size and flavor
+# that leaves its neighbourhood the most slack, on the sign-off extraction.
+
+# Worst setup or hold slack over the given pins, at any corner.
+proc window_worst {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# The cells on the paths from the given ports to registers that miss setup
+# or hold by less than margin take, of their own footprint or a narrower
+# buffer and of the three flavors, the master that leaves the worst slack
+# at the registers around them largest. Returns how many were changed.
+proc size_window_cells {block ports margin} {
+  set db [ord::get_db]
+  set port_cells [lmap cell [get_fanout -from [get_ports $ports] -only_cells] {expr {[get_full_name $cell] ne "" ? [get_full_name $cell] : [continue]}}]
+  set ends [get_fanout -from [get_ports $ports] -endpoints_only]
+  set changed 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set failing [lmap pin $ends {expr {[window_worst [list $pin]] < $margin ? $pin : [continue]}}]
+    puts "window pass $pass: [llength $failing] registers under $margin ps"
+    if {[llength $failing] == 0} break
+    set moved 0
+    foreach end $failing {
+      foreach cell [get_fanin -to $end -only_cells] {
+        set cell_name [get_full_name $cell]
+        if {$cell_name eq "" || [lsearch -exact $port_cells $cell_name] < 0} continue
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE"} continue
+        set name [$master getName]
+        set from {}
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+          set source [$net getFirstOutput]
+          if {$source ne "NULL"} {
+            lappend from [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+          } else {
+            foreach bterm [$net getBTerms] {
+              lappend from [get_ports [$bterm getName]]
+            }
+          }
+        }
+        set around [get_fanout -from $from -endpoints_only]
+        set shapes [list [regsub {_ASAP7_75t_(R|L|SL)$} $name {}]]
+        if {[string match BUF* $name]} {
+          lappend shapes BUFx2 BUFx3 BUFx4
+        }
+        set best $name
+        set best_slack [window_worst $around]
+        foreach shape [lsort -unique $shapes] {
+          foreach flavor {SL L R} {
+            set candidate [$db findMaster ${shape}_ASAP7_75t_$flavor]
+            if {$candidate eq "NULL" || [$candidate getWidth] > [$master getWidth]} continue
+            $inst swapMaster $candidate
+            set slack [window_worst $around]
+            if {$slack > $best_slack + 0.05} {
+              set best [$candidate getName]
+              set best_slack $slack
+            }
+          }
+        }
+        $inst swapMaster [$db findMaster $best]
+        if {$best ne $name} {
+          puts "window: [$inst getName] $name -> $best, [format %.1f $best_slack] ps around it"
+          incr moved
+        }
+      }
+    }
+    incr changed $moved
+    if {$moved == 0} break
+  }
+  return $changed
+}
+
+if {[info exists slvt_input_ports] && [info exists open_extraction] && $open_extraction} {
+  set window_margin 3.0   ;# ps
+  time_extracted_wires $level_dir/eco_window.spef
+  report_stage_timing $level_dir/reports/eco_window.rpt
+  set before [placed_cells $block]
+  global_route -start_incremental
+  puts "eco: [size_window_cells $block $slvt_input_ports $window_margin] cells on the pixel inputs sized"
+  file delete $level_dir/eco_window.spef
+  route_changes $block $before {} {} $level_dir/reports/eco_route_drc.rpt
+}
 check_antennas -report_file $level_dir/reports/antenna_eco.rpt
 
 finish_stage $block 11_eco
