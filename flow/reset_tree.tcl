@@ -167,9 +167,14 @@ proc build_reset_tree {block port master leaf_sinks segment alpha} {
 
   # Edges in the order that the nodes joined, so that each node's net
   # exists before its children need it. Each edge runs along x first, then
-  # along y, with a repeater every segment um; the last repeater's net is
-  # the node's net, which feeds its leaf buffer and its children.
+  # along y; the last repeater's net is the node's net, which feeds its leaf
+  # buffer and its children. A net carries at most segment um of wire in
+  # all its branches, so an edge from a node whose net already carries wire
+  # gets its first repeater sooner. Counted per edge, a chain of close
+  # leaves put 245 um on one net, and sign-off read 0.40 ns of slew at the
+  # two repeaters at its end (run 25).
   set node_net [dict create 0 $root]
+  set carried [dict create [$root getName] 0.0]
   set lines {}
   set index 0
   dict for {v u} $parent {
@@ -178,9 +183,16 @@ proc build_reset_tree {block port master leaf_sinks segment alpha} {
     set dx [expr {abs($vx - $ux)}]
     set length [expr {$dx + abs($vy - $uy)}]
     set net [dict get $node_net $u]
-    set repeaters [expr {max(0, int(ceil($length / $segment)) - 1)}]
-    for {set r 1} {$r <= $repeaters} {incr r} {
-      set along [expr {$length * $r / ($repeaters + 1)}]
+    set places {}
+    for {set along [expr {max(0.0, $segment - [dict get $carried [$net getName]])}]} {$along < $length} \
+        {set along [expr {$along + $segment}]} {
+      lappend places $along
+    }
+    dict set carried [$net getName] [expr {[dict get $carried [$net getName]] + \
+      ([llength $places] > 0 ? [lindex $places 0] : $length)}]
+    set repeaters [llength $places]
+    set ends [expr {$repeaters > 0 ? [concat [lrange $places 1 end] [list $length]] : {}}]
+    foreach along $places next $ends {
       if {$along <= $dx} {
         set x [expr {$ux + ($vx > $ux ? 1 : -1) * $along}]
         set y $uy
@@ -189,6 +201,7 @@ proc build_reset_tree {block port master leaf_sinks segment alpha} {
         set y [expr {$uy + ($vy > $uy ? 1 : -1) * ($along - $dx)}]
       }
       lassign [reset_tree_cell $block $master ${port}_tree_repeater_$index $x $y $net] inst net
+      dict set carried [$net getName] [expr {$next - $along}]
       lappend cells $inst
       lappend nets $net
       incr index
