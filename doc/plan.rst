@@ -1204,21 +1204,29 @@ Layers, clock and power
   (run 19). The ECO takes those buffers out and builds a tree: the
   registers are grouped by place (k-means, at most 24 a group), a leaf
   buffer stands at each group's centre, and the leaves join the port by a
-  Prim-Dijkstra tree (path weight 0.4) with a BUFx12f every 70 um along x
-  and then y. Ten leaves and 23 buffers in all reach the last register
-  0.51 ns after the pin on placement estimates. The tree is kept from the
-  later repairs.
+  Prim-Dijkstra tree (path weight 0.4) whose edges run along x and then
+  y. A BUFx12f repeater goes in wherever a net's wire, summed over all its
+  branches, reaches 70 um. In run 25 the tree has ten leaves and 27
+  buffers. The tree is kept from the later repairs.
 - North band clock chains. Each band of pixel slices hangs on its own
   buffer under the engine's leaf, behind a chain of up to six BUFx4 cells.
   On the extracted wires the ECO sets the chain's length and gives each of
   its cells the L, R or SL flavor, whose delays grow by different shares
   from FF to SS (1.86 times for R, 1.70 for L and 1.60 for SL on the
   library's tables), so that a chain reaches two aims at once: the band's
-  registers 8 ps later than the top's mean at SS, which is setup margin for
-  the pixel ports, and 5 ps earlier at FF, which is hold margin. The data
-  from a pixel port grows by 2.5 to 3.5 ps from FF to SS for each ps at FF,
-  so one shared aim left the slices either a few ps short of setup at SS
-  or of hold at FF (runs 18 to 20).
+  registers 12 ps later than the top's mean at SS, which is setup margin
+  for the pixel ports, and 10 ps earlier at FF, which is hold margin. The
+  band's own tree below the chain is made RVT first, since in SLVT its
+  delay grows less from FF to SS than the top's tree, and no chain then
+  reached both aims (run 24). The data from a pixel port grows by 2.5 to
+  3.5 ps from FF to SS for each ps at FF, so one shared aim left the slices
+  either a few ps short of setup at SS or of hold at FF (runs 18 to 20).
+- Pixel window sizing. After its repair rounds the ECO gives each cell
+  between a pixel port and a slice register within 3 ps of failing the size
+  (BUFx2 to BUFx4) and flavor that leaves the registers around it the most
+  slack at SS and FF on the sign-off extraction. Repair leaves BUFx4 hold
+  buffers there, and each picosecond that they add at FF costs about two
+  at SS.
 - Timing on the sign-off extraction. The router's own extraction splits a
   long straight wire into pieces of about 50 ohms, and the extractor that
   sign-off runs keeps it as one resistor with its capacitance at the ends.
