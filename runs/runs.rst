@@ -319,6 +319,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - 0 (router)
      - not read
+   * - 25
+     - b7d91dc
+     - dbf_engine
+     - run 24's layout (same netlist and DEF); whole sign-off on the TAP repair's RTL and bench, SIGNOFF PASS, and power and IR under the BIST load
+     - +13.1 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +8.6 (sign-off, FF)
+     - not read
+     - 0 (router and sign-off)
+     - 11,125
+   * - 25
+     - b7d91dc
+     - dbf_cluster
+     - top from synthesis to GDS in three builds (band trees in RVT, band aims, window sizing and reset tree, flow of ``ff64de3``); sign-off's timing, power and IR checks
+     - +2.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +2.0 (sign-off, TT)
+     - not read
+     - 0 (router)
+     - not read
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -397,7 +417,14 @@ Records of the runs that decided something:
 - Run 24: the engine back inside its outline (shared clock gates, two port
   stages fewer) and its whole sign-off, and the spine's channel straps at
   the SRAM pin edges (commits ``a15eb3e`` to ``fe47cb1``).
+- Run 25: the TAP's fail flags loaded once where ``done`` is first seen,
+  the engine's whole sign-off on that RTL and its power and IR under the
+  BIST load, and the top with port buffers restored after placement
+  repair, RVT band trees, new band aims, the pixel inputs' cells sized for
+  their window and a reset tree that counts each net's wire (commits
+  ``b7d91dc`` to ``ff64de3``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
-from its whole run of run 24; the top's from its whole run of run 21.
+from its whole runs of runs 24 and 25, which wrote the same figures; the
+top's from its whole run of run 21.
