@@ -691,6 +691,18 @@ estimates.
      - 1.30% (8.17 mV)
      - 1.6%
      - run 21, whole sign-off
+   * - cluster, filtering, repaired RTL
+     - 383.4 mW
+     - 1.35% (8.53 mV, a band 1 clock buffer in the north band)
+     - 1.36% (8.60 mV)
+     - 1.6%
+     - run 25
+   * - cluster, BIST, repaired RTL
+     - 260.2 mW
+     - 1.01% (6.36 mV)
+     - 1.11% (6.98 mV)
+     - 1.6%
+     - run 25
 
 At 0.63 V the filtering load of run 13 is about 620 mA, or 5.7 mA for each
 ``VDD`` bump on average (estimate). The run 14 figures come from power and
@@ -783,13 +795,16 @@ scan chain.
 Not signed off
 --------------
 
-The engine is signed off: run 19, ``make signoff`` on a clean checkout of
-commit ``f0199aa``, gave SIGNOFF PASS with setup +7.2 ps at SS and hold
-+7.6 ps at FF in every mode, and again in runs 20 and 21 on the same layout.
-The cluster is not signed off. Its whole run 21 (commit ``eb5f13a``) passes
-28 checks, slack among them (setup +1.5 ps at SS, hold +1.6 ps at FF and
-+1.7 ps at TT, every mode), and leaves the items below open, each with its
-figure (Dillon-DBF run 21 record).
+The engine is signed off on the repaired RTL: run 25's whole sign-off of
+run 24's layout, on the RTL and bench of the TAP repair, gave SIGNOFF PASS
+with setup +13.1 ps at SS and hold +8.6 ps at FF in every mode, and its
+power and IR under the BIST load pass (0.662% on VDD, 0.700% on VSS at
+44.56 mW). The cluster is not signed off. Run 25's top was judged by
+sign-off's slack, electrical, corners and parasitics checks, which pass
+(setup +2.0 ps at SS, hold +2.0 ps at TT), and by its power and IR checks
+under both loads, which pass (Dillon-DBF run 25 record). Its whole sign-off, with drc, lvs, bench, gate-level, mutants
+and record, has not been run on the repaired RTL, and the items below
+stay open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -807,17 +822,19 @@ figure (Dillon-DBF run 21 record).
        registers, where the top's sign-off passes
      - 0
      - run 21's build, project check
-   * - cluster IR drop at the BIST load
-     - not measured on the current grid
-     - 1.6%
+   * - cluster record
+     - not rewritten since the RTL repairs
      -
+     - run 21
 
 Run 20 closed the TAP reset's recovery (a reset tree, 0.44 ns from the pin
 in the flow's timer against 2 ns), the slew at the reset synchronizer's scan
 input, the clock slew at TT and the IR drop at the filtering load. Run 21
 closed the top's timing: its flow now times the routed wires on the
-extraction that sign-off runs, and the north band's clock chains aim 8 ps
-later than the top's mean at SS and 5 ps earlier at FF. Its ``--record``
+extraction that sign-off runs, and the north band's clock chains aim the
+band's registers later than the top's mean at SS and earlier at FF (since
+run 25, 12 ps and 10 ps, over RVT band trees, with the pixel inputs' cells
+sized for the window in the ECO). Its ``--record``
 renewed the top's record figures (Dillon-DBF run 21 record). The pixel
 ports' budgets hold only with those band clocks: a chip that moves the
 clock entry or reloads the north band must time them again.

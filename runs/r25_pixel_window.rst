@@ -176,3 +176,40 @@ The only failing items are the pending rows of run 24, which are now gone.
 
 ``wb3_ready`` meets its port buffer, and the TAP reset tree's slew passes
 with the rest of the electrical items.
+
+Power and IR on this top, each load in a run of its own, the BIST load's
+with the engine's BIST-load run of the same engine GDS, as ``make
+ir-cluster-bist`` runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop
+     - run 24, filtering
+     - run 25, filtering
+     - run 25, BIST
+   * - power
+     - 384.7 mW
+     - 383.4 mW
+     - 260.2 mW
+   * - VDD
+     - 1.44%
+     - 1.354% (a band 1 clock buffer)
+     - 1.010%
+   * - VSS
+     - 1.40%
+     - 1.365% (a column 3 clock buffer)
+     - 1.108%
+
+Not run
+-------
+
+- The top's whole sign-off: its drc, lvs, bench, coverage, gatesim,
+  mutants and record checks on this layout. The timing group's clocks,
+  sdc, constrained and exceptions checks had not finished when this record
+  was written.
+- A CI trial of the final commit on a clean clone. The checks that the
+  changes touch were run on the build instead: the documents, the TAP and
+  BIST unit benches, the flow gate, the gate-level checks with their bad
+  inputs, and the top's equivalence.
+- A timing synthesis of the engine at four filter units.

@@ -8,7 +8,7 @@ stages, the AHB-Lite registers, the BIST controllers and the TAP. Every edge is
 filtered as ITU-T H.264 clause 8.7 defines it for frame macroblocks, bit for
 bit in the standard's macroblock order.
 
-![Routed cluster, run 24](runs/dbf_cluster_routed_r24.png)
+![Routed cluster, run 25](runs/dbf_cluster_routed_r25.png)
 
 Release 1.0 (tag `v1.0`) is commit `f0199aa` with these notes. Its figures
 come from run 19, a whole `make signoff` on a clean checkout of that commit
@@ -28,47 +28,55 @@ and its static IR drop opened again.
 
 Run 24 (`runs/r24_engine_outline.rst`) brings the engine back inside its
 outline, 207.144 x 115.560 um (23,938 um2 against 24,013), with clock gates
-shared by up to 64 registers and two port stages fewer. Its whole sign-off
-(commit `fe47cb1`, with `--record`) gives SIGNOFF PASS under the filtering
-load. Power and IR under the BIST load, which `make signoff` judges in a step
-after the whole runs, have not been run on that layout, so the engine is
-**not shown to be signed off** on the repaired RTL.
-The top was laid out again on the first engine build of that run, with new
-M5 straps at the SRAM pin edges of the spine. Its sign-off of power, IR,
-slack and electrical reads 1.44% (VDD) and 1.40% (VSS) of static drop
-against 1.6%, misses setup by 11.0 ps at SS on 67 pixel slice registers,
-and finds one input, `wb3_ready`, without a port buffer. The cluster is therefore
-**not signed off**.
+shared by up to 64 registers and two port stages fewer, and adds M5 straps
+at the SRAM pin edges of the spine.
+
+Run 25 (`runs/r25_pixel_window.rst`) repairs the TAP's fail flags, which
+could read as passed for two `tck` cycles after `rst_n`, and lays the top
+out again on run 24's engine. The engine's whole sign-off on this tree
+(commit `ee6164a`, with `--record`) gives SIGNOFF PASS, and its power and IR
+under the BIST load pass (0.662% VDD, 0.700% VSS at 44.56 mW), so the
+engine is **signed off** on the repaired RTL. The top's flow now
+restores port buffers that placement repair takes out, builds the north
+band's clock trees in RVT and aims them 12 ps late at SS and 10 ps early at
+FF, sizes the pixel inputs' cells for their window in the ECO, and places
+the TAP reset tree's repeaters by the wire on each net. On that top (flow of
+commit `ff64de3`) sign-off's slack and electrical checks pass in every mode
+and corner, with setup +2.0 ps at SS and hold +2.0 ps at TT, and its power
+and IR pass under both loads (1.35% and 1.36% filtering, 1.01% and 1.11%
+BIST). Its whole sign-off has not been run on the repaired RTL, so the
+cluster is **not signed off**.
 
 ## Targets and results
 
 Figures are from run 19 unless the run column says otherwise. Run 21 is the
 top's whole sign-off on the flow of commit `eb5f13a`, on the RTL before the
-repairs. Run 24 is the engine's whole sign-off on the repaired RTL, and the
-top's layout on it with the sign-off checks that its record lists.
+repairs. Runs 24 and 25 are the engine's whole sign-offs on the repaired
+RTL, and run 25 is also the top's layout on it with the sign-off checks that
+its record lists.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup +13.1 ps at SS; hold +20.2 ps at SS, +13.9 at TT, +8.6 at FF; every mode | run 24, fe47cb1 |
-| core clock, cluster, run 24 | | sign-off setup -11.0 ps at SS on 67 pixel slice registers (open); hold (+0.5 ps at FF) and every other mode and corner met | run 24, 541114b |
+| core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup +13.1 ps at SS; hold +20.2 ps at SS, +13.9 at TT, +8.6 at FF; every mode | runs 24 and 25, fe47cb1 and ee6164a |
+| core clock, cluster, run 25 | | sign-off setup +2.0 ps at SS, +52.5 at TT, +71.2 at FF; hold +3.7, +2.0, +3.4 ps; func, capture, bist and jtag (shift: setup +455.7 ps at SS) | run 25, ff64de3 |
 | core clock, cluster | | sign-off setup +1.5 ps at SS, +52.7 at TT, +75.8 at FF; hold +10.0, +1.7, +1.6 ps; func, capture, bist and jtag (shift: setup +463.9 ps at SS); trst_n recovery met | run 21, eb5f13a |
-| pixel window | setup at SS and hold at FF both met | met in run 21 (flow gate setup +2.0 ps at SS, hold +1.0 ps at FF); open in run 24 (flow gate -10.2 ps at SS, +0.6 ps at FF; the CI script's build of the same RTL -11.6 and -3.1 ps) | run 21 and run 24 |
+| pixel window | setup at SS and hold at FF both met | met: flow gate setup +1.4 ps at SS, hold +2.7 ps at SS and +3.1 ps at FF; sign-off as the row above | run 25, ff64de3 |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.8 | sign-off bench, run 24 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the routed netlists of both levels | run 19, f0199aa |
 | cluster size | about 185,000 placed instances at two filter units (estimate) | 393,690 placed (run 16 census; 279,127 synthesized cells), at the smallest allowed `FILTER_UNITS` (2) | run 16 |
 | engine utilization | 58% | 57.99% sized, 62.57% routed (sign-off) | run 24, fe47cb1 |
 | outline | 3:1, 263,826 um2 and 24,013 um2 | 889.920 x 296.460 um (3.00:1); engines 207.144 x 115.560 um, 23,938 um2 | run 24 |
-| routing | no DRC | engine: 0 router faults, 0 judged by sign-off (run 24); cluster: 0 router faults (run 24), 0 judged by sign-off's deck (run 21) | run 21 and run 24 |
+| routing | no DRC | engine: 0 router faults, 0 judged by sign-off (runs 24 and 25); cluster: 0 router faults (run 25), 0 judged by sign-off's deck (run 21) | run 21, run 24 and run 25 |
 | SLVT | 28% of cells or fewer | 14.37% (engine), 13.61% (cluster) | run 21, eb5f13a |
 | scan balance | within 2% | chains of 1,800 to 1,801 flops (engine), 9,561 to 9,562 (cluster) | run 21, eb5f13a |
-| mutants | 85% of 30, 70% of 20 in control | engine 28 of 30, 19 of 20 (run 24); cluster 24 of 30 (open, run 21) | run 21 and run 24 |
+| mutants | 85% of 30, 70% of 20 in control | engine 28 of 30, 19 of 20 (runs 24 and 25); cluster 24 of 30 (open, run 21) | run 21, run 24 and run 25 |
 | line and branch coverage | 90% | engine 99.5% and 99.4%; cluster: sign-off's coverage check passes | run 19, f0199aa |
 | clock skew | 60 ps in a partition, 120 ps across | engine 48.8 ps (sign-off, run 24); cluster flat 88.2 ps at SS, 64.7 ps at FF (run 21) | run 21 and run 24 |
 | port registers | within 34.0 ps of the mean | engine 26.0 ps (sign-off, run 24); cluster: sign-off's port skew items pass (run 21) | run 21 and run 24 |
 | clock slew | 60 ps | engine 36.5 ps (run 24); cluster 52.8 ps at TT (run 21) | run 21 and run 24 |
 | hold buffers | under 7% of cell area | engine 1.71%, top 3.93%, cluster 2.34% | run 21, eb5f13a |
-| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.55% VDD, 0.53% VSS (run 24); cluster 1.44% VDD, 1.40% VSS at 384.7 mW (run 24). BIST load: engine 0.717% VDD, 0.718% VSS (47.2 mW, run 19's build); cluster 1.06% VDD, 1.18% VSS in run 14 on an older grid, not measured since | run 14, run 19 and run 24 |
+| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.55% VDD, 0.53% VSS (run 24); cluster 1.35% VDD, 1.36% VSS at 383.4 mW (run 25). BIST load: engine 0.662% VDD, 0.700% VSS at 44.56 mW (run 25, on run 24's layout); cluster 1.01% VDD, 1.11% VSS at 260.2 mW (run 25) | run 24 and run 25 |
 
 The runs are recorded in `runs/`, each with its record.
 
@@ -82,34 +90,27 @@ electrical check, its clock slew at TT, its IR drop at the filtering load
 Closed in run 21: the top's slack in every mode and corner, and the flow
 gate's slack. Closed in run 24: the engine's outline and record, and the
 top's IR drop at the filtering load on the repaired RTL (M5 straps at the
-SRAM pin edges). Open items stand in `signoff/pending` with their figures:
+SRAM pin edges). Closed in run 25: the engine's sign-off on the repaired
+RTL with its BIST load, and the top's slack, electrical check, flow gate
+and power and IR under the BIST load on the repaired RTL. Open items stand
+in `signoff/pending` with their figures:
 
-- the engine's power and IR under the BIST load, not run on run 24's
-  layout; the last figure, 0.717% VDD and 0.718% VSS, is from run 19's
-  build, on a die of another width;
-
-- the top's slack on run 24's layout, -11.0 ps of setup at SS on 67 pixel
-  slice registers (the flow's own timing reads -10.4 ps), where the north
-  band's clock chains of slices 2 and 3 end far from their aims;
-- the top's electrical check on run 24's layout, where the input
-  `wb3_ready` lost its port buffer in placement;
 - the cluster's record, whose bench window moved with the new bench cases;
 - the cluster's mutation score, 24 of 30 against 26; the nine survivors
   change no output that the interface fixes (Dillon-DBF verification notes,
   Mutant survivors);
 - the project's flat timing, -7.2 ps of setup at SS on the output
   `pix1_ready` and -1.2 ps of hold at FF on pixel slice 2 (run 21's build),
-  where the top's sign-off passes; the difference is not traced;
-- the cluster's IR drop under the BIST load, last measured in run 14 on
-  the grid of that time (1.06% VDD, 1.18% VSS); `make signoff` now judges
-  it, but it has not been run on the current grid.
+  where the top's sign-off passes; the difference is not traced.
 
 Also open, and not in `signoff/pending` because no sign-off check reads
 them:
 
-- the top's whole sign-off on run 24's layout: only power, IR, slack and
-  electrical were run, and the top was laid out on the first engine build
-  of run 24, before the engine's ECO repaired its scan enable;
+- the top's whole sign-off on the repaired RTL: run 25 ran its timing,
+  power and IR checks only (its clocks, sdc, constrained and exceptions
+  checks had not finished when this was written), and sign-off's drc, lvs,
+  bench, coverage, gate-level, mutants and record checks at the top were
+  last run on run 21's layout;
 - the engine at four filter units (not the built configuration) is measured
   by the engine bench only (19.20 to 20.00 cycles per MB against 20); it has
   not been synthesized for timing at four units.
@@ -118,7 +119,7 @@ them:
 
 | command | what it does |
 |---|---|
-| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator, fourteen of its port, reset, picture and BIST checks each on a spoiled expectation, the eleven unit benches and each on a bad input, then the engine bench's runs at two and four filter units with its listed misses (`tb/engine/misses.txt`) and bad inputs |
+| `make test` | the testbench's twelve runs on the RTL, with the memory wrappers' read bypass checkers bound, in the simulator and in Verilator, fifteen of its port, reset, picture and BIST checks each on a spoiled expectation, the eleven unit benches and each on a bad input, then the engine bench's runs at two and four filter units with its listed misses (`tb/engine/misses.txt`) and bad inputs |
 | `make coverage`, `make coverage-negative` | line and branch coverage of the twelve runs, and the report on bad inputs |
 | `make model` | the two protocol models (needs the Debian package rumur) |
 | `make synth-engine`, `make synth-cluster` | synthesis of each level |
