@@ -952,3 +952,18 @@ Earlier, on the bench of commit ``f61f2d2``, whose draw numbered mutants 7,
 mutants 7, 10, 17, 20, 24, 28, 103 and 106 on seeds 2 and 5 of ``random`` and
 ``bist``. Every run passed, and the workload gave the same cycles per MB on
 every port with mutants 4 and 100 as without (25.80 on the slowest).
+
+Known weaknesses
+----------------
+
+These come from reading the design, and no bench has shown them.
+
+- ``rst_n`` clears the ``clk`` side's ``done`` and fail flags at one edge.
+  When a BIST run ends less than about two ``tck`` cycles before that edge,
+  the TAP can see ``done`` rise and then load the flags after they have been
+  cleared. BIST_STATUS would then read ``done`` 1 with no flag until the
+  synchronized ``done`` falls two ``tck`` cycles later. A mend would have to
+  delay the ``done`` that BIST_STATUS shows until the flags are known to
+  have been loaded before the reset, which lengthens its two-cycle latency.
+  The ``status_after_reset`` check of the ``rst_tap`` run starts its
+  captures long after the run has ended, so it does not reach this case.
