@@ -197,6 +197,54 @@ check-routed-%: FORCE
 
 check-routed: check-routed-dbf_engine check-routed-dbf_cluster
 
+# SURVIVING MUTATIONS
+# Mutations that the sign-off's mutation check leaves alive, each proved at
+# the level of its own module to change no output: SEQ_IDLE never matching
+# in the state logic of sequencer gen_engine_seq[1] of top_bist_ctrl, and
+# bit 1 of the head mux of out_data[2] stuck at 1 in the write-back skid
+# queue (top_head_queue at WIDTH 282). Each negative run forces a bit that
+# reaches an output instead, so its proof must end with unproven cells.
+SURVIVORS     := $(BUILD)/checks/survivors
+SURVIVOR_WALL ?= 600
+YOSYS         ?= yosys
+
+# $(call survivor_proof,SCRIPT,VARIANT): the log is $(SURVIVORS)/SCRIPT_VARIANT/proof.log
+define survivor_proof
+	@mkdir -p $(SURVIVORS)/$(1)_$(2)
+	@rm -f $(SURVIVORS)/$(1)_$(2)/proof.log
+	@start=$$(date +%s); \
+	  env SURVIVOR_DIR=$(SURVIVORS)/$(1)_$(2) SURVIVOR_VARIANT=$(2) timeout $(SURVIVOR_WALL) \
+	    $(YOSYS) -q -l $(SURVIVORS)/$(1)_$(2)/proof.log -c checks/mutants/$(1).tcl > /dev/null 2>&1; \
+	  status=$$?; echo "$(1) $(2): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep -h -e '^forced ' -e 'Equivalence successfully proven' -e "unproven \$$equiv cells in 'equiv_status" \
+	    $(SURVIVORS)/$(1)_$(2)/proof.log; \
+	  $(if $(filter survivor,$(2)),$(call judge_survivor,$(1),$(2)),$(call judge_survivor_negative,$(1),$(2)))
+endef
+
+judge_survivor = if [ $$status -eq 0 ] && grep -q 'Equivalence successfully proven' $(SURVIVORS)/$(1)_$(2)/proof.log; \
+	then echo "PASS $(1): the surviving mutation changes no output"; \
+	else echo "FAIL $(1): no proof, see $(SURVIVORS)/$(1)_$(2)/proof.log"; exit 1; fi
+
+judge_survivor_negative = if [ $$status -ne 0 ] && grep -q '^forced ' $(SURVIVORS)/$(1)_$(2)/proof.log \
+	  && grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(SURVIVORS)/$(1)_$(2)/proof.log; \
+	then echo "PASS negative test: $(1) with a bit that reaches an output was not proved"; \
+	else echo "FAIL negative test: $(1) with a bit that reaches an output, see $(SURVIVORS)/$(1)_$(2)/proof.log"; exit 1; fi
+
+check-survivor-bist-seq:
+	$(call survivor_proof,bist_seq_idle,survivor)
+
+check-survivor-head-queue:
+	$(call survivor_proof,head_queue_mux,survivor)
+
+check-survivor-bist-seq-bad:
+	$(call survivor_proof,bist_seq_idle,bad)
+
+check-survivor-head-queue-bad:
+	$(call survivor_proof,head_queue_mux,bad)
+
+check-survivors: check-survivor-bist-seq check-survivor-head-queue
+check-survivors-negative: check-survivor-bist-seq-bad check-survivor-head-queue-bad
+
 # GROUPS
 check-gate: check-scan-engine check-scan-cluster check-xprop check-bist-gate
 check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject check-bist-gate-bound
@@ -204,4 +252,5 @@ check-negative: check-gate-negative check-physical-engine-limits check-physical-
 checks: check-gate check-physical check-routed
 
 .PHONY: check-physical check-physical-engine check-physical-cluster check-physical-engine-limits check-physical-engine-unrouted check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
-	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-bist-gate-bound check-routed check-gate check-gate-negative check-negative checks
+	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-bist-gate-bound check-routed check-gate check-gate-negative check-negative checks \
+	check-survivors check-survivors-negative check-survivor-bist-seq check-survivor-head-queue check-survivor-bist-seq-bad check-survivor-head-queue-bad
