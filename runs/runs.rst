@@ -339,6 +339,16 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - 0 (router)
      - not read
+   * - 26
+     - b7d91dc
+     - dbf_cluster
+     - run 25's top (same DEF and GDS); whole sign-off with ``--record``: 28 checks pass, mutants open (25 of 30), record failed on its stale pending row
+     - +2.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +2.0 (sign-off, TT)
+     - not read
+     - 0 (router and sign-off)
+     - 17,351 (sign-off)
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -423,8 +433,11 @@ Records of the runs that decided something:
   repair, RVT band trees, new band aims, the pixel inputs' cells sized for
   their window and a reset tree that counts each net's wire (commits
   ``b7d91dc`` to ``ff64de3``).
+- Run 26: the top's whole sign-off on the repaired RTL and run 25's layout,
+  which rewrote the top's record, and the project's proofs of two mutant
+  survivors (from commit ``9655015`` on).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
 from its whole runs of runs 24 and 25, which wrote the same figures; the
-top's from its whole run of run 21.
+top's from its whole run of run 26.
