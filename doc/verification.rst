@@ -953,6 +953,42 @@ mutants 7, 10, 17, 20, 24, 28, 103 and 106 on seeds 2 and 5 of ``random`` and
 ``bist``. Every run passed, and the workload gave the same cycles per MB on
 every port with mutants 4 and 100 as without (25.80 on the slowest).
 
+The top's whole sign-off of run 26 (commit ``7bbea2f``, on the repaired
+RTL) drew again and caught 25 of 30, and 16 of 20 in control. Its survivors
+are 5, 8, 17, 23 and 26, and 95, 100, 102 and 106 in control. Of these, 5,
+17, 23, 26, 100, 102 and 106 are the mutations traced above as 4, 17, 20,
+24, 100, 103 and 106. Two are new:
+
+- 8 makes the ``SEQ_IDLE`` compare in the logic of ``state`` never match
+  in engine sequencer 1 of ``top_bist_ctrl``. The idle sequencer then takes
+  the drain branch for ``state`` alone, and that branch leaves it at
+  ``SEQ_IDLE``. The compares that ``drain_count`` and ``done`` use are
+  separate cells and are not changed.
+- 95 clears bit 2 of engine 3's count of reserved response slots in the
+  arbiter, so a count of 4 reads as 0 and the arbiter may grant a fifth
+  read while four are in flight. The engine's above-row client asks for a
+  read only while its FIFO has room for every beat, so ``ar_rsp_ready``
+  stays high, the response queue to the engine never fills and no response
+  is lost. The count comes back to 0 when the last response leaves. The
+  arbiter's idle term can rise one cycle early after a sequence's last
+  grant, but the store's idle also needs no response to be valid, and the
+  barrier needs engine 3 idle, which it is not while it waits for those
+  responses. This is reasoning alone, and no replay was made.
+
+``make check-survivors`` proves 8 and 17 at the level of their modules.
+Each script elaborates the module with the steps that sign-off's mutation
+flow uses, forces the one input bit that the survivor names, and proves the
+copy equal to the original with Yosys's ``equiv_simple`` and
+``equiv_induct``. The proof matches every register and output by name, so
+it holds from any state in which both copies agree. 8 is proved on
+``top_bist_ctrl`` and 17 on ``top_head_queue`` at the parameters of
+``u_wb_skid1``, where the forced bit lands on one of the two output bits of
+the three-bit head multiplexer that nothing reads.
+``make check-survivors-negative`` forces another bit of each cell (the
+``SEQ_CLEAR`` compare, and bit 2 of the same multiplexer), and passes only
+if both proofs fail. Sign-off would set these two aside with a proof of its
+own, and with them set aside the draw reaches 25 of 28 (89%).
+
 Known weaknesses
 ----------------
 
