@@ -799,12 +799,13 @@ The engine is signed off on the repaired RTL: run 25's whole sign-off of
 run 24's layout, on the RTL and bench of the TAP repair, gave SIGNOFF PASS
 with setup +13.1 ps at SS and hold +8.6 ps at FF in every mode, and its
 power and IR under the BIST load pass (0.662% on VDD, 0.700% on VSS at
-44.56 mW). The cluster is not signed off. Run 25's top was judged by
-sign-off's slack, electrical, corners and parasitics checks, which pass
-(setup +2.0 ps at SS, hold +2.0 ps at TT), and by its power and IR checks
-under both loads, which pass (Dillon-DBF run 25 record). Its whole sign-off, with drc, lvs, bench, gate-level, mutants
-and record, has not been run on the repaired RTL, and the items below
-stay open, each with its figure.
+44.56 mW). The cluster is not signed off. Run 26, the top's whole sign-off
+of run 25's layout, passed all 28 checks that judge the design (setup
++2.0 ps at SS, hold +2.0 ps at TT, DRC, LVS, bench, coverage, gate-level
+runs, IR drop 1.35% and 1.36% at 383.4 mW), failed its record check on a
+pending row that the run itself made stale, and left the mutants check open
+(Dillon-DBF run 26 record). The items below stay open, each with its
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -814,18 +815,21 @@ stay open, each with its figure.
      - limit
      - run
    * - cluster mutants caught
-     - 24 of 30
+     - 25 of 30, or 25 of 28 without the two survivors that the project's
+       proofs show change no output (sign-off does not try them on a
+       design of this size)
      - 26 of 30
-     - run 21
-   * - flat setup at SS and hold at FF
-     - -7.2 ps on the output ``pix1_ready`` and -1.2 ps on pixel slice 2's
-       registers, where the top's sign-off passes
+     - run 26
+   * - flat setup at SS
+     - -14.7 ps inside each engine, or -7.6 ps on slice 3's pixel inputs
+       without the timer's model of inputs that switch together, where the
+       top's sign-off passes
      - 0
-     - run 21's build, project check
-   * - cluster record
-     - not rewritten since the RTL repairs
+     - run 25's build, project check
+   * - whole sign-off on the current pending list
+     - not run
+     - SIGNOFF PASS
      -
-     - run 21
 
 Run 20 closed the TAP reset's recovery (a reset tree, 0.44 ns from the pin
 in the flow's timer against 2 ns), the slew at the reset synchronizer's scan
@@ -835,7 +839,8 @@ extraction that sign-off runs, and the north band's clock chains aim the
 band's registers later than the top's mean at SS and earlier at FF (since
 run 25, 12 ps and 10 ps, over RVT band trees, with the pixel inputs' cells
 sized for the window in the ECO). Its ``--record``
-renewed the top's record figures (Dillon-DBF run 21 record). The pixel
+renewed the top's record figures, and run 26's renewed them on the
+repaired RTL (Dillon-DBF run 26 record). The pixel
 ports' budgets hold only with those band clocks: a chip that moves the
 clock entry or reloads the north band must time them again.
 

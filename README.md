@@ -40,43 +40,51 @@ engine is **signed off** on the repaired RTL. The top's flow now
 restores port buffers that placement repair takes out, builds the north
 band's clock trees in RVT and aims them 12 ps late at SS and 10 ps early at
 FF, sizes the pixel inputs' cells for their window in the ECO, and places
-the TAP reset tree's repeaters by the wire on each net. On that top (flow of
-commit `ff64de3`) sign-off's slack and electrical checks pass in every mode
-and corner, with setup +2.0 ps at SS and hold +2.0 ps at TT, and its power
-and IR pass under both loads (1.35% and 1.36% filtering, 1.01% and 1.11%
-BIST). Its whole sign-off has not been run on the repaired RTL, so the
-cluster is **not signed off**.
+the TAP reset tree's repeaters by the wire on each net.
+
+Run 26 (`runs/r26_top_signoff.rst`) is the top's whole sign-off on run 25's
+layout (commit `7bbea2f`, with `--record`). Every check that judges the
+design passes, 28 in all, among them slack in every mode and corner (setup
++2.0 ps at SS, hold +2.0 ps at TT), DRC, LVS, the bench, coverage, the
+gate-level runs and IR drop (1.35% and 1.36% at 383.4 mW). Its verdict is
+SIGNOFF FAIL, because the record check failed the pending row that called
+the top's record stale, which the same run rewrote. That row is removed.
+The mutants check stays open at 25 of 30 against 26. Sign-off does not try
+survivors for equivalence on a design of this size, and the project's own
+proofs (`make check-survivors`) show that two survivors change no output,
+which leaves 25 of 28, so its pending row starts with `tool:`. The cluster
+is therefore **not signed off**: a whole run on the current pending list
+has not been made, and it would end SIGNOFF OPEN on the `tool:` row.
 
 ## Targets and results
 
 Figures are from run 19 unless the run column says otherwise. Run 21 is the
 top's whole sign-off on the flow of commit `eb5f13a`, on the RTL before the
 repairs. Runs 24 and 25 are the engine's whole sign-offs on the repaired
-RTL, and run 25 is also the top's layout on it with the sign-off checks that
-its record lists.
+RTL, run 25 is also the top's layout on it, and run 26 is the top's whole
+sign-off of that layout.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | core clock, engine | 680.3 ps at SS, 0.63 V, 100 C | sign-off setup +13.1 ps at SS; hold +20.2 ps at SS, +13.9 at TT, +8.6 at FF; every mode | runs 24 and 25, fe47cb1 and ee6164a |
-| core clock, cluster, run 25 | | sign-off setup +2.0 ps at SS, +52.5 at TT, +71.2 at FF; hold +3.7, +2.0, +3.4 ps; func, capture, bist and jtag (shift: setup +455.7 ps at SS) | run 25, ff64de3 |
-| core clock, cluster | | sign-off setup +1.5 ps at SS, +52.7 at TT, +75.8 at FF; hold +10.0, +1.7, +1.6 ps; func, capture, bist and jtag (shift: setup +463.9 ps at SS); trst_n recovery met | run 21, eb5f13a |
-| pixel window | setup at SS and hold at FF both met | met: flow gate setup +1.4 ps at SS, hold +2.7 ps at SS and +3.1 ps at FF; sign-off as the row above | run 25, ff64de3 |
+| core clock, cluster | | sign-off setup +2.0 ps at SS, +52.5 at TT, +71.2 at FF; hold +3.7, +2.0, +3.4 ps; func, capture, bist and jtag (shift: setup +455.7 ps at SS) | run 26 (layout of run 25, ff64de3) |
+| pixel window | setup at SS and hold at FF both met | met: flow gate setup +1.4 ps at SS, hold +2.7 ps at SS and +3.1 ps at FF (run 25); sign-off as the row above (run 26) | runs 25 and 26 |
 | throughput at 2 filter units | 32 cycles per MB or fewer | 25.8 | sign-off bench, run 24 |
 | issue loop | 8 cycles or fewer | 8 (assertion in the engine) | testbench |
 | BIST through the TAP | within 50,000 cycles | 7,338 clk cycles on the routed netlists of both levels | run 19, f0199aa |
 | cluster size | about 185,000 placed instances at two filter units (estimate) | 393,690 placed (run 16 census; 279,127 synthesized cells), at the smallest allowed `FILTER_UNITS` (2) | run 16 |
 | engine utilization | 58% | 57.99% sized, 62.57% routed (sign-off) | run 24, fe47cb1 |
 | outline | 3:1, 263,826 um2 and 24,013 um2 | 889.920 x 296.460 um (3.00:1); engines 207.144 x 115.560 um, 23,938 um2 | run 24 |
-| routing | no DRC | engine: 0 router faults, 0 judged by sign-off (runs 24 and 25); cluster: 0 router faults (run 25), 0 judged by sign-off's deck (run 21) | run 21, run 24 and run 25 |
+| routing | no DRC | engine: 0 router faults, 0 judged by sign-off (runs 24 and 25); cluster: 0 router faults (run 25), 0 judged by sign-off's deck and routing check (run 26) | runs 24 to 26 |
 | SLVT | 28% of cells or fewer | 14.37% (engine), 13.61% (cluster) | run 21, eb5f13a |
 | scan balance | within 2% | chains of 1,800 to 1,801 flops (engine), 9,561 to 9,562 (cluster) | run 21, eb5f13a |
-| mutants | 85% of 30, 70% of 20 in control | engine 28 of 30, 19 of 20 (runs 24 and 25); cluster 24 of 30 (open, run 21) | run 21, run 24 and run 25 |
-| line and branch coverage | 90% | engine 99.5% and 99.4%; cluster: sign-off's coverage check passes | run 19, f0199aa |
-| clock skew | 60 ps in a partition, 120 ps across | engine 48.8 ps (sign-off, run 24); cluster flat 88.2 ps at SS, 64.7 ps at FF (run 21) | run 21 and run 24 |
+| mutants | 85% of 30, 70% of 20 in control | engine 28 of 30, 19 of 20 (runs 24 and 25); cluster 25 of 30 (open), 16 of 20 (run 26), 25 of 28 with the two survivors that `make check-survivors` proves equivalent | runs 24 to 26 |
+| line and branch coverage | 90% | engine 99.5% and 99.4% (run 19); cluster 99.71% and 99.72% (run 26) | runs 19 and 26 |
+| clock skew | 60 ps in a partition, 120 ps across | engine 48.8 ps (sign-off, run 24); cluster flat 81.3 ps at SS, 58.3 ps at FF (project check on run 25's build) | runs 24 and 25 |
 | port registers | within 34.0 ps of the mean | engine 26.0 ps (sign-off, run 24); cluster: sign-off's port skew items pass (run 21) | run 21 and run 24 |
 | clock slew | 60 ps | engine 36.5 ps (run 24); cluster 52.8 ps at TT (run 21) | run 21 and run 24 |
 | hold buffers | under 7% of cell area | engine 1.71%, top 3.93%, cluster 2.34% | run 21, eb5f13a |
-| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.55% VDD, 0.53% VSS (run 24); cluster 1.35% VDD, 1.36% VSS at 383.4 mW (run 25). BIST load: engine 0.662% VDD, 0.700% VSS at 44.56 mW (run 25, on run 24's layout); cluster 1.01% VDD, 1.11% VSS at 260.2 mW (run 25) | run 24 and run 25 |
+| static IR drop | 0.8% engine, 1.6% top | filtering load: engine 0.55% VDD, 0.53% VSS (run 24); cluster 1.35% VDD, 1.36% VSS at 383.4 mW (runs 25 and 26). BIST load: engine 0.662% VDD, 0.700% VSS at 44.56 mW (run 25, on run 24's layout); cluster 1.01% VDD, 1.11% VSS at 260.2 mW (run 25) | run 24 and run 25 |
 
 The runs are recorded in `runs/`, each with its record.
 
@@ -92,25 +100,29 @@ gate's slack. Closed in run 24: the engine's outline and record, and the
 top's IR drop at the filtering load on the repaired RTL (M5 straps at the
 SRAM pin edges). Closed in run 25: the engine's sign-off on the repaired
 RTL with its BIST load, and the top's slack, electrical check, flow gate
-and power and IR under the BIST load on the repaired RTL. Open items stand
-in `signoff/pending` with their figures:
+and power and IR under the BIST load on the repaired RTL. Closed in run 26:
+every check of the top's whole sign-off on the repaired RTL but its
+mutants, and the top's record (rewritten by that run). Open items stand in
+`signoff/pending` with their figures:
 
-- the cluster's record, whose bench window moved with the new bench cases;
-- the cluster's mutation score, 24 of 30 against 26; the nine survivors
-  change no output that the interface fixes (Dillon-DBF verification notes,
-  Mutant survivors);
-- the project's flat timing, -7.2 ps of setup at SS on the output
-  `pix1_ready` and -1.2 ps of hold at FF on pixel slice 2 (run 21's build),
-  where the top's sign-off passes; the difference is not traced.
+- the cluster's mutation score, 25 of 30 against 26 (run 26). This row is
+  a `tool:` row, since sign-off does not try survivors for equivalence on a
+  design of this size. `make check-survivors` stands in for that proof on
+  two survivors, which leaves 25 of 28. The others change no output that
+  the interface fixes (Dillon-DBF verification notes, Mutant survivors);
+- the project's flat timing on run 25's build, -14.7 ps of setup at SS
+  inside each engine, where the top's sign-off passes. The layout tool's
+  timer adds a delay for gate inputs that switch together there, which it
+  does not add on the engine alone. Without it the miss is 7.6 ps on slice
+  3's pixel inputs, whose budget counts from an engine register in the flat
+  run (run 26 record).
 
 Also open, and not in `signoff/pending` because no sign-off check reads
 them:
 
-- the top's whole sign-off on the repaired RTL: run 25 ran its timing,
-  power and IR checks only (its clocks, sdc, constrained and exceptions
-  checks had not finished when this was written), and sign-off's drc, lvs,
-  bench, coverage, gate-level, mutants and record checks at the top were
-  last run on run 21's layout;
+- a whole sign-off of the top on the current pending list, which would end
+  SIGNOFF OPEN on the `tool:` row; run 26 ended SIGNOFF FAIL only on the
+  record row that it made stale;
 - the engine at four filter units (not the built configuration) is measured
   by the engine bench only (19.20 to 20.00 cycles per MB against 20); it has
   not been synthesized for timing at four units.
@@ -128,6 +140,7 @@ them:
 | `make early` | the sign-off command's early checks at both levels |
 | `make check-floorplan-dbf_engine`, `make check-floorplan-dbf_cluster` | the floorplan and scan targets of each level |
 | `make check-gate`, `make check-gate-negative` | scan shift, unknown outputs after reset and BIST through the TAP on the layout's netlists, and each on a bad input |
+| `make check-survivors`, `make check-survivors-negative` | equivalence proofs of two mutations that sign-off leaves alive, each at the level of its module, and each proof on a bit that reaches an output, which must fail |
 | `make gate-engine`, `make gate-cluster`, `make gate-negative` | the flow's own gate on each level's last database (constraints, placement, supply, routing, router DRC and slack against the pending list), and its bad inputs |
 | `make clock-engine`, `make route-engine`, `make final-engine`, and the same for `cluster` | clock tree, global and detailed routing, and the final stage with fill, extraction, GDS, the ECO and (for the engine) its abstracts |
 | `make macro-views`, `make ir`, `make ir-engine-bist` | the macros' Liberty copies at the specification's power, and sign-off's power and IR checks under each load |
@@ -141,7 +154,7 @@ them:
 
 The test command is `make test`. The project needs the machine's `signoff`
 command, which is its sign-off, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, Verilator, OpenROAD, KLayout's Python module, docutils, Python 3
+`$FLOW_HOME`, Verilator, OpenROAD, Yosys, KLayout's Python module, docutils, Python 3
 and the team's synthesis, layout, simulation and equivalence tools. Their
 versions and which tool runs each step are listed in `tools/README.rst`, and
 everything that names them lives in `tools/`.
