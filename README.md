@@ -54,7 +54,8 @@ survivors for equivalence on a design of this size, and the project's own
 proofs (`make check-survivors`) show that two survivors change no output,
 which leaves 25 of 28, so its pending row starts with `tool:`. The cluster
 is therefore **not signed off**: a whole run on the current pending list
-has not been made, and it would end SIGNOFF OPEN on the `tool:` row.
+has not been made, and it is expected to end SIGNOFF OPEN on the `tool:`
+row, not SIGNOFF PASS.
 
 ## Targets and results
 
@@ -120,9 +121,9 @@ mutants, and the top's record (rewritten by that run). Open items stand in
 Also open, and not in `signoff/pending` because no sign-off check reads
 them:
 
-- a whole sign-off of the top on the current pending list, which would end
-  SIGNOFF OPEN on the `tool:` row; run 26 ended SIGNOFF FAIL only on the
-  record row that it made stale;
+- a whole sign-off of the top on the current pending list, which is
+  expected to end SIGNOFF OPEN on the `tool:` row; run 26 ended SIGNOFF
+  FAIL only on the record row that it made stale;
 - the engine at four filter units (not the built configuration) is measured
   by the engine bench only (19.20 to 20.00 cycles per MB against 20); it has
   not been synthesized for timing at four units.
