@@ -445,7 +445,15 @@ fail flag restarts with that start's ``inject`` and ``inject_macro``, and
 ``done`` follows no earlier than 2,560 ``clk`` cycles after it. An Update-DR with ``start``
 set at least one ``tck`` cycle before ``trst_n`` is asserted starts its run.
 ``running`` and ``done`` pass two-flop synchronizers on ``tck``, so
-``BIST_STATUS`` shows them two ``tck`` cycles late.
+``BIST_STATUS`` shows ``running`` two ``tck`` cycles late. The TAP samples
+the fail flags at the falling ``tck`` edge that first sees the synchronized
+``done``, and shows ``done`` only if it is still set two falling edges later,
+so ``BIST_STATUS`` shows ``done`` four ``tck`` cycles late and reads
+``running`` until then. ``rst_n`` clears ``done`` and the flags together, so
+a reset that reaches the ``clk`` domain before the flags are sampled has
+cleared the synchronized ``done`` by then: a capture that reads ``done`` 1
+carries the flags of the run that set it, and one that reads ``done`` 0 reads
+no flag.
 
 BIST run through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +502,7 @@ one more, through Select-IR-Scan. TDI and TMS change on the falling edge of
 
 With ``clk`` at 680.3 ps and ``tck`` at 20 ns, the run takes about 2,575
 ``clk`` cycles (1.75 us, 88 ``tck`` cycles) from the request, and ``done``
-reaches ``BIST_STATUS`` two ``tck`` cycles later. The gate-level BIST
+reaches ``BIST_STATUS`` four ``tck`` cycles later. The gate-level BIST
 testbench on the routed cluster netlist (``make check-bist-gate``) read
 ``done`` on the 12th scan of step 6 and took 7,338 ``clk`` cycles, about 250
 ``tck`` cycles, from the release of ``trst_n`` to the end of step 7. Its

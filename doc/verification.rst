@@ -485,6 +485,17 @@ twelve runs of ``design.json``:
        0. In ``design.json`` the run takes steps of 1.75 ``tck``
        (``+status_step_tck=1.75``, three captures), because each capture
        costs a BIST run and sign-off repeats the bench for gates and mutants.
+       The ``status_at_run_end`` check then times the reset against the end
+       of a run: it reaches the ``clk`` domain from 2,550 ``clk`` cycles
+       after the start's Update-DR (before the earliest ``done``) to four
+       ``tck`` cycles after the latest ``done`` (2,600), and a capture falls
+       on a rising ``tck`` edge from 0.25 to 2 ``tck`` cycles after it, in
+       steps of 0.25 ``tck`` (``+end_step_tck=0.25``, which ``make test``
+       gives), one run each. A capture must read ``done`` 1 with flag 53
+       alone, or ``done`` 0 with no flag; ``running`` and ``done`` may not
+       both read 1; and the captures must include both ``done`` 1 and
+       ``done`` 0. Without the plusarg, as in ``design.json``, the step is
+       0.75 ``tck`` (captures 0.75 and 1.5 ``tck`` after the reset).
    * - ``ahb``
      - the register map and reset values, other transfer sizes, BUSY, hsel
        and hready low, and ``clk`` registers while ``rst_n`` is asserted
@@ -988,18 +999,3 @@ the three-bit head multiplexer that nothing reads.
 ``SEQ_CLEAR`` compare, and bit 2 of the same multiplexer), and passes only
 if both proofs fail. Sign-off would set these two aside with a proof of its
 own, and with them set aside the draw reaches 25 of 28 (89%).
-
-Known weaknesses
-----------------
-
-These come from reading the design, and no bench has shown them.
-
-- ``rst_n`` clears the ``clk`` side's ``done`` and fail flags at one edge.
-  When a BIST run ends less than about two ``tck`` cycles before that edge,
-  the TAP can see ``done`` rise and then load the flags after they have been
-  cleared. BIST_STATUS would then read ``done`` 1 with no flag until the
-  synchronized ``done`` falls two ``tck`` cycles later. A mend would have to
-  delay the ``done`` that BIST_STATUS shows until the flags are known to
-  have been loaded before the reset, which lengthens its two-cycle latency.
-  The ``status_after_reset`` check of the ``rst_tap`` run starts its
-  captures long after the run has ended, so it does not reach this case.

@@ -109,8 +109,8 @@ module top_tap (
 
   // CLK DOMAIN STATUS
   // The TAP synchronizers have no reset because trst_n is asynchronous. They
-  // settle within two tck cycles and are read only at Capture-DR and by the
-  // start handshake.
+  // settle within two tck cycles and are read only at Capture-DR, by the
+  // fail flag hold and by the start handshake.
   logic done_sync;
   logic running_sync;
   logic start_ack_sync;
@@ -190,20 +190,35 @@ module top_tap (
   end
 
   // FAIL FLAGS
-  // The flags are sampled once, at the first falling edge that sees done, and
-  // are reported only together with the done that loaded them. A clk reset
-  // clears the flags up to two tck cycles before done_sync falls, and flags
-  // sampled while they change could mix bits of two states.
+  // The flags are sampled once, at the first falling edge that sees done,
+  // and are reported only once done has stayed set for two more falling
+  // edges. A clk reset clears done and the flags at the same clk edge; if it
+  // came before the sample, done_sync has fallen by then (two tck flops), so
+  // cleared flags, or flags sampled while they change, are never reported
+  // with done. Capture-DR reads the flags only together with flags_held,
+  // and reads running until then, so that a finished run is never read as
+  // neither running nor done.
+  logic [1:0] confirm_count;
+  logic       report_running;
+
+  assign report_running = running_sync || (report_done && !flags_held);
+
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      confirm_count <= 2'd0;
       flags_held <= 1'b0;
       held_flags <= 80'd0;
     end else if (start_accept || !report_done) begin
+      confirm_count <= 2'd0;
       flags_held <= 1'b0;
       held_flags <= 80'd0;
-    end else if (!flags_held) begin
-      flags_held <= 1'b1;
+    end else if (confirm_count == 2'd0) begin
+      confirm_count <= 2'd1;
       held_flags <= bist_fail_flags;
+    end else if (confirm_count == 2'd1) begin
+      confirm_count <= 2'd2;
+    end else begin
+      flags_held <= 1'b1;
     end
   end
 
@@ -229,7 +244,7 @@ module top_tap (
         ctrl_shift <= {bist_inject, bist_inject_macro, 1'b0};
       end
       if (select_status) begin
-        status_shift <= {held_flags, running_sync, flags_held};
+        status_shift <= {held_flags & {80{flags_held}}, report_running, flags_held};
       end
     end else if (state == SHIFT_DR) begin
       if (select_idcode) begin

@@ -751,11 +751,15 @@ module dbf_cluster_tb;
   longint update_cycle;                    // Update-DR or Update-IR of the last scan
   longint capture_cycle;                   // Capture-DR or Capture-IR of the last scan
   real capture_time;
+  real tck_fall_time;                      // time of the last falling tck edge
+  real update_time;                        // time of the Update-DR or Update-IR edge
   longint bist_start_cycle;
+  real bist_start_time;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
     tck_fall_cycle = clk_cycles;
+    tck_fall_time = $realtime;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
@@ -787,6 +791,7 @@ module dbf_cluster_tb;
     tap_step(1, 0, unused);
     tap_step(0, 0, unused);
     update_cycle = tck_fall_cycle;
+    update_time = tck_fall_time;
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
@@ -858,6 +863,7 @@ module dbf_cluster_tb;
     tap_ir(IR_BIST_CTRL);
     tap_shift(0, 9, {119'b0, inject, macro[6:0], 1'b1}, unused);
     bist_start_cycle = update_cycle;
+    bist_start_time = update_time;
     // The run reads nothing for some 70 clk cycles after Update-DR, and the
     // scan returns half a tck period after it.
     wb_zero = 4'b0;
@@ -981,8 +987,13 @@ module dbf_cluster_tb;
   // it low, offset_tck tck cycles before the Capture-DR edge of a status
   // scan. rst_n stays low until that scan has ended. A capture that reads
   // done 1 must carry the run's fail flags, and one that reads done 0 none.
-  // Spoiled, done 1 is expected with no flag.
-  task automatic bist_status_across_reset(input real offset_tck, input logic [79:0] result);
+  // Spoiled, done 1 is expected with no flag. With settled 0 the reset may
+  // come before the run has ended, and done may read 0 before it.
+  int status_done_reads;                   // captures that read done 1
+  int status_clear_reads;                  // captures that read done 0
+
+  task automatic bist_status_across_reset(input real offset_tck, input logic [79:0] result,
+                                          input string check = "status_after_reset", input bit settled = 1);
     logic [127:0] value;
     logic [81:0] status;
     logic [79:0] expected;
@@ -1014,19 +1025,44 @@ module dbf_cluster_tb;
 
     status = value[81:0];
     offset = (capture_time - reach_time) / TCK_PERIOD_NS;
-    expected = spoiled("status_after_reset") ? 80'b0 : result;
-    what = $sformatf("status_after_reset: capture %0.2f tck after the reset reached clk", offset);
+    expected = spoiled(check) ? 80'b0 : result;
+    what = $sformatf("%s: capture %0.2f tck after the reset reached clk", check, offset);
+    if (status[0] === 1'b1) status_done_reads++;
+    if (status[0] === 1'b0) status_clear_reads++;
     $display("%s: done %b running %b fails %h", what, status[0], status[1], status[81:2]);
     if ($isunknown(status)) fail($sformatf("%s: BIST_STATUS has unknown bits: %h", what, status));
-    else if (status[1] !== 1'b0) fail($sformatf("%s: running read 1 with no run started", what));
+    else if (settled && status[1] !== 1'b0) fail($sformatf("%s: running read 1 with no run started", what));
+    else if (status[1] === 1'b1 && status[0] !== 1'b0) fail($sformatf("%s: running and done both read 1", what));
     else if (status[0] === 1'b1 && status[81:2] !== expected) fail($sformatf("%s: done 1 with fail flags %h, expected %h", what, status[81:2], expected));
     else if (status[0] === 1'b0 && status[81:2] !== 80'b0) fail($sformatf("%s: done 0 with fail flags %h, expected none", what, status[81:2]));
 
     // Before the reset reaches the clk domain the run's result stands, and
     // done is seen through two tck flops, so it must read 0 from two tck
     // cycles and one clk cycle after.
-    if (offset < 0.0 && status[0] !== 1'b1) fail($sformatf("%s: done 0 before the reset reached clk", what));
+    if (settled && offset < 0.0 && status[0] !== 1'b1) fail($sformatf("%s: done 0 before the reset reached clk", what));
     if (offset > 2.0 + clk_period_ns / TCK_PERIOD_NS && status[0] !== 1'b0) fail($sformatf("%s: done still 1 more than two tck cycles after the reset", what));
+  endtask
+
+  // rst_n reaches the clk domain near the end of a run: with BIST_STATUS
+  // selected after the start, the TAP waits in Run-Test/Idle until a status
+  // scan whose Capture-DR rising edge is capture_tck tck cycles after the
+  // start's Update-DR edge (plus half a cycle), and the reset reaches the
+  // clk domain offset_tck tck cycles before that edge.
+  task automatic bist_status_at_run_end(input int capture_tck, input real offset_tck, input logic [79:0] result);
+    real capture_at;
+    int idle;
+    capture_at = bist_start_time + (capture_tck + 0.5) * TCK_PERIOD_NS;
+    // bist_status_across_reset captures eight rising edges after its call
+    idle = $rtoi((capture_at - $realtime) / TCK_PERIOD_NS + 0.5) - 8;
+    if (idle < 0) begin
+      fail($sformatf("status_at_run_end: capture %0d tck cycles after the start is too early to reach", capture_tck));
+      idle = 0;
+    end
+    tap_idle(idle);
+    bist_status_across_reset(offset_tck, result, "status_at_run_end", 0);
+    if (capture_time != capture_at) begin
+      fail($sformatf("status_at_run_end: capture at %0.3f ns, expected %0.3f ns", capture_time, capture_at));
+    end
   endtask
 
   // A start with inject macro first, then a second with macro after idle
@@ -1713,6 +1749,34 @@ module dbf_cluster_tb;
     return $rtoi((STATUS_LAST_TCK - STATUS_FIRST_TCK) / status_step_tck + 0.001) + 1;
   endfunction
 
+  // BIST_STATUS is read across rst_n at the end of a run, with the reset
+  // reaching the clk domain from just before the earliest done (2,560 clk
+  // cycles after the start) to four tck cycles after the latest (2,600), and
+  // Capture-DR from end_step_tck to two tck cycles after the reset, in steps
+  // of end_step_tck (0.75 unless given: 0.75 and 1.5). Each capture costs a
+  // run.
+  localparam int END_FIRST_CLK = 2550;
+  localparam int END_LAST_CLK = 2600;
+  localparam real END_AFTER_TCK = 4.0;
+  localparam real END_LAST_OFFSET_TCK = 2.0;
+  real end_step_tck;                       // +end_step_tck=STEP
+
+  function automatic int end_points();
+    return $rtoi(END_LAST_OFFSET_TCK / end_step_tck + 0.001);
+  endfunction
+
+  // The rising tck edges, counted from the start's Update-DR edge plus half a
+  // cycle, that put the reset offset_tck before them inside the window.
+  function automatic int end_first_edge(input real offset_tck);
+    real first;
+    first = END_FIRST_CLK * clk_period_ns / TCK_PERIOD_NS + offset_tck - 0.5;
+    return ($rtoi(first) < first) ? $rtoi(first) + 1 : $rtoi(first);
+  endfunction
+
+  function automatic int end_last_edge(input real offset_tck);
+    return $rtoi(END_LAST_CLK * clk_period_ns / TCK_PERIOD_NS + END_AFTER_TCK + offset_tck - 0.5);
+  endfunction
+
   // Inject marks of the bist run, spread over the above-row store and the
   // engines' banks and halves. A run costs about 5 us of TAP time.
   localparam int INJECT_MACROS [9] = '{75, 64, 70, 79, 3, 22, 37, 60, 14};
@@ -1779,6 +1843,24 @@ module dbf_cluster_tb;
         bist_finish(1, STATUS_MACRO, $sformatf("status_after_reset: inject %0d before rst_n", STATUS_MACRO));
         bist_window = 0;
         bist_status_across_reset(STATUS_FIRST_TCK + n * status_step_tck, 80'b1 << STATUS_MACRO);
+      end
+
+      // BIST_STATUS across rst_n at the end of a run: for each capture
+      // offset, every rising tck edge that puts the reset in the window
+      status_done_reads = 0;
+      status_clear_reads = 0;
+      for (int c = 1; c <= end_points(); c++) begin
+        real offset_tck;
+        offset_tck = c * end_step_tck;
+        for (int j = end_first_edge(offset_tck); j <= end_last_edge(offset_tck); j++) begin
+          bist_start(1, STATUS_MACRO);
+          tap_ir(IR_BIST_STATUS);
+          bist_status_at_run_end(j, offset_tck, 80'b1 << STATUS_MACRO);
+        end
+      end
+      $display("status_at_run_end: %0d captures read done 1, %0d read done 0", status_done_reads, status_clear_reads);
+      if (status_done_reads == 0 || status_clear_reads == 0) begin
+        fail("status_at_run_end: the captures did not reach both sides of the run's end");
       end
       return;
     end
@@ -1998,6 +2080,11 @@ module dbf_cluster_tb;
       fail($sformatf("status_after_reset: step of %0.3f tck", status_step_tck));
       status_step_tck = 0.1;
     end
+    if (!$value$plusargs("end_step_tck=%f", end_step_tck)) end_step_tck = 0.75;
+    if (!(end_step_tck > 0.0 && end_step_tck <= END_LAST_OFFSET_TCK)) begin
+      fail($sformatf("status_at_run_end: step of %0.3f tck", end_step_tck));
+      end_step_tck = 0.75;
+    end
     rng_state = rng_state * 32'h9E37_79B9 + 32'h1234_5679;
     $display("test %s, clk period %0.4f ns", test_name, clk_period_ns);
 
@@ -2012,7 +2099,7 @@ module dbf_cluster_tb;
       "slice": begin watchdog(100000.0); ahb_write(REG_CTRL, 32'h1); wb_pattern = 1; play_case("slice", 1, 48); end
       "rst_core": begin watchdog(100000.0); test_rst_core(); end
       "rst_ahb": begin watchdog(100000.0); test_rst_ahb(); end
-      "rst_tap": begin watchdog(100000.0 + 8000.0 * status_points()); test_bist(1); end
+      "rst_tap": begin watchdog(100000.0 + 8000.0 * status_points() + 48000.0 * end_points()); test_bist(1); end
       "ahb": begin watchdog(100000.0); test_ahb(); end
       "bist": begin watchdog(200000.0); test_bist(0); end
       "random": begin watchdog(200000.0); test_random(); end
