@@ -4,6 +4,9 @@ SIM_DIR := build/tb
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.6803
 SIM_JOBS ?= 2
+# the rst_tap run's sweep of rst_n against the end of a BIST run, at its
+# fine step (the bench's default, as sign-off runs it, is 0.75 tck)
+SIM_PLUSARGS ?= +end_step_tck=0.25
 SIM_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # FILES
@@ -34,7 +37,7 @@ sim-poppy:
 	@for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/poppy/$$run.log; \
 	  poppy sim -f $(SIM_DIR)/poppy.f --top $(SIM_TOP) --seed $(SIM_SEED) --cache $(SIM_DIR)/poppy/cache \
-	    --build-threads $(SIM_JOBS) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    --build-threads $(SIM_JOBS) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) $(SIM_PLUSARGS) > $$log 2>&1; \
 	  if $(call sim_passed,$$log); then echo "poppy $$run: pass"; \
 	  else echo "poppy $$run: FAIL, see $$log"; exit 1; fi; \
 	done
@@ -52,7 +55,7 @@ sim-verilator: $(SIM_DIR)/verilator/bench
 	@for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/verilator/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/bench +verilator+seed+1 +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_DIR)/verilator/bench +verilator+seed+1 +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) $(SIM_PLUSARGS) > $$log 2>&1; \
 	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if $(call sim_passed,$$log); then echo "verilator $$run: pass, $$took s"; \
 	  else echo "verilator $$run: FAIL after $$took s, see $$log"; exit 1; fi; \
@@ -64,7 +67,7 @@ sim-verilator: $(SIM_DIR)/verilator/bench
 # and passes only where the bench then fails on that check.
 SIM_NEGATIVE := ready_register:edges ready_fall:workload reset_ready:rst_core picture_hold:pictures \
 	enable_hold:rst_ahb bist_hold:bist wb_reset:rst_core ahb_first_cycle:rst_ahb picture_order:pictures \
-	pic_id_reuse:pictures picture_drain:pictures start_after_reset:rst_tap status_after_reset:rst_tap \
+	pic_id_reuse:pictures picture_drain:pictures start_after_reset:rst_tap status_after_reset:rst_tap status_at_run_end:rst_tap \
 	bist_restart:bist tck_pause:bist
 
 .PHONY: sim-rtl-negative
