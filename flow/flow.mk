@@ -168,6 +168,49 @@ clock-%: $(BUILD)/%/7_clock_tree.odb ;
 route-%: $(BUILD)/%/9_detail_route.odb ;
 eco-%: $(BUILD)/%/11_eco.odb ;
 final-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%/final.spef ;
+
+# FUNCTIONAL ECO OF THE TOP
+# A repair of the TAP, which touches only tck logic, is carried into a
+# routed top instead of a new layout (Dillon-DBF integration notes, Layout
+# of the top). TAP_ECO_BASE is the build folder of that top: its
+# 11_eco.odb, 11_eco.def and final.v. The edits copy the changed
+# registers' cones from the top's synthesized netlist (flow/functional_eco.py)
+# and the stage applies them (flow/functional_eco.tcl). With
+# FINAL_STAGE=12_tap_eco, final-dbf_cluster then takes this stage.
+TAP_ECO_BASE      ?= $(BUILD)/eco_base/dbf_cluster
+TAP_ECO_REGISTERS ?= ^u_tap\.(status_shift|held_flags|flags_held|confirm_count)\b
+TAP_ECO_REFERENCE ?= u_tap.flags_held$$_DFFE_NN0P_
+TAP_ECO_INPUTS     = $(TAP_ECO_BASE)/11_eco.def $(TAP_ECO_BASE)/final.v $(BUILD)/dbf_cluster/eco/tap_edits.tcl \
+                     $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/eco_routing.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl
+
+$(TAP_ECO_BASE)/11_eco.odb $(TAP_ECO_BASE)/11_eco.def $(TAP_ECO_BASE)/final.v:
+	@echo "no base layout for the TAP ECO: $@ is missing (set TAP_ECO_BASE)"; exit 1
+
+$(BUILD)/dbf_cluster/eco/tap_edits.tcl: $(BUILD)/dbf_cluster/synth.v $(TAP_ECO_BASE)/final.v $(FLOW_DIR)/functional_eco.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/functional_eco.py --new $(BUILD)/dbf_cluster/synth.v --old $(TAP_ECO_BASE)/final.v \
+	  --registers '$(TAP_ECO_REGISTERS)' --reset-reference '$(TAP_ECO_REFERENCE)' --prefix eco_tap_ --out $@
+
+$(BUILD)/dbf_cluster/12_tap_eco.sum: $(TAP_ECO_BASE)/11_eco.odb $(BUILD)/dbf_cluster/eco/tap_edits.tcl FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@md5sum $(TAP_ECO_INPUTS) $(call LEVEL_SCRIPTS,dbf_cluster) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/dbf_cluster/12_tap_eco.odb: $(BUILD)/dbf_cluster/12_tap_eco.sum
+	@echo "stage 12_tap_eco of dbf_cluster"
+	@env LEVEL=dbf_cluster LEVEL_DIR=$(BUILD)/dbf_cluster FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_HOOK=$(PNR_HOOK) ECO_HOOK=$(ECO_HOOK) SDC_FILE=$(CONSTRAINTS)/dbf_cluster_func.sdc \
+	  STAGE_INPUT=$(TAP_ECO_BASE)/11_eco.odb ECO_EDITS=$(BUILD)/dbf_cluster/eco/tap_edits.tcl ECO_STAGE=12_tap_eco \
+	  /usr/bin/time -f "12_tap_eco %e s %M kB" -o $(BUILD)/dbf_cluster/logs/12_tap_eco.time \
+	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/dbf_cluster/logs/12_tap_eco.log $(FLOW_DIR)/functional_eco.tcl > /dev/null
+	@test -s $@ -a -s $(@:.odb=.def)
+	@cat $(BUILD)/dbf_cluster/logs/12_tap_eco.time
+
+tap-eco-cluster:
+	$(MAKE) final-dbf_cluster FINAL_STAGE=12_tap_eco
+
+.PRECIOUS: $(BUILD)/dbf_cluster/12_tap_eco.sum $(BUILD)/dbf_cluster/12_tap_eco.odb
+.PHONY: tap-eco-cluster
 abstract-dbf_engine: $(ENGINE_VIEWS) $(BUILD)/dbf_engine/dbf_engine_tt.lib $(BUILD)/dbf_engine/dbf_engine_ff.lib ;
 picture-%: $(BUILD)/%/layout.png ;
 picture-routed-%: $(BUILD)/%/routed.png ;

@@ -6,16 +6,16 @@
 # cells that they connect and legalized with every other cell locked, and
 # their nets are routed. The stage input (STAGE_INPUT) is the routed
 # database; the stage is saved as ECO_STAGE.
-set corners {SS FF}
+# The database has its clock tree, and hold is timed at FF as well.
 set ::clock_tree_built 1
+set corners {SS FF}
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/reports.tcl
-source $::env(FLOW_DIR)/finish.tcl
-source $::env(FLOW_DIR)/eco_routing.tcl
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set stage $::env(ECO_STAGE)
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/finish.tcl
+source $::env(FLOW_DIR)/eco_routing.tcl
 
 # EDIT HELPERS
 # Names may be stored with their brackets escaped.
