@@ -171,7 +171,7 @@ signoff: $(ENGINE_NETLIST) $(CLUSTER_NETLIST) $(SIGNOFF_FINAL) abstract-dbf_engi
 	signoff run signoff/dbf_engine.toml || echo "sign-off of dbf_engine" >> $(SIGNOFF_FAILED)
 	signoff run signoff/dbf_cluster.toml || echo "sign-off of dbf_cluster" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory ir-cluster-bist || echo "power and IR under the BIST load" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k checks GATE_STAGE=$(FINAL_STAGE) || echo "project checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k checks GATE_STAGE=$(FINAL_STAGE) CLUSTER_GATE_STAGE=$(CLUSTER_FINAL_STAGE) || echo "project checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL) $(MACRO_VIEWS)

@@ -1,5 +1,6 @@
-# The latest stage whose database exists, unless GATE_STAGE names one.
-latest_stage    = $(or $(GATE_STAGE),$(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))))
+# The latest stage whose database exists (the TAP ECO after the ECO stage),
+# unless GATE_STAGE names one (CLUSTER_GATE_STAGE for the top).
+latest_stage    = $(or $(if $(filter dbf_cluster,$(1)),$(CLUSTER_GATE_STAGE)),$(GATE_STAGE),$(lastword $(foreach stage,$(STAGES) 12_tap_eco,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))))
 ENGINE_GATE    := $(BUILD)/dbf_engine/gate
 CLUSTER_GATE   := $(BUILD)/dbf_cluster/gate
 BROKEN_CHAIN   ?= 3

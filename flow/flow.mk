@@ -11,6 +11,9 @@ PICTURE_LEFS   ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 FINAL_STAGE    ?= 11_eco
+# The top may end on the TAP's functional ECO instead (see below).
+CLUSTER_FINAL_STAGE ?= $(FINAL_STAGE)
+final_stage     = $(if $(filter dbf_cluster,$(1)),$(CLUSTER_FINAL_STAGE),$(FINAL_STAGE))
 ECO_SPEF_DIR   ?=
 STAGES         := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
                   7_clock_tree 8_global_route 9_detail_route 10_final 11_eco
@@ -135,14 +138,14 @@ $(BUILD)/dbf_engine/dbf_engine_%.insertion: $(BUILD)/dbf_engine/dbf_engine_%.lib
 # layout before it (FINAL_STAGE=10_final). The netlist, without fill, and
 # the parasitics that the physical checks read are written by the last
 # stage.
-$(BUILD)/%/final.def: $(BUILD)/%/$(FINAL_STAGE).odb
-	cp $(BUILD)/$*/$(FINAL_STAGE).def $@
+$(BUILD)/%/final.def: $(BUILD)/%/$$(call final_stage,$$*).odb
+	cp $(BUILD)/$*/$(call final_stage,$*).def $@
 
-$(BUILD)/%/final.v: $(BUILD)/%/$(FINAL_STAGE).odb
+$(BUILD)/%/final.v: $(BUILD)/%/$$(call final_stage,$$*).odb
 	@test -s $@
 
-$(BUILD)/%/final.spef: $(BUILD)/%/$(FINAL_STAGE).odb
-	cp $(BUILD)/$*/$(FINAL_STAGE).spef $@
+$(BUILD)/%/final.spef: $(BUILD)/%/$$(call final_stage,$$*).odb
+	cp $(BUILD)/$*/$(call final_stage,$*).spef $@
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/stream.py
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream.py --def $< --top $* --out $@ \
@@ -176,7 +179,7 @@ final-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%
 # 11_eco.odb, 11_eco.def and final.v. The edits copy the changed
 # registers' cones from the top's synthesized netlist (flow/functional_eco.py)
 # and the stage applies them (flow/functional_eco.tcl). With
-# FINAL_STAGE=12_tap_eco, final-dbf_cluster then takes this stage.
+# CLUSTER_FINAL_STAGE=12_tap_eco, final-dbf_cluster then takes this stage.
 TAP_ECO_BASE      ?= $(BUILD)/eco_base/dbf_cluster
 TAP_ECO_REGISTERS ?= ^u_tap\.(status_shift|held_flags|flags_held|confirm_count)\b
 TAP_ECO_REFERENCE ?= u_tap.flags_held$$_DFFE_NN0P_
@@ -207,7 +210,7 @@ $(BUILD)/dbf_cluster/12_tap_eco.odb: $(BUILD)/dbf_cluster/12_tap_eco.sum
 	@cat $(BUILD)/dbf_cluster/logs/12_tap_eco.time
 
 tap-eco-cluster:
-	$(MAKE) final-dbf_cluster FINAL_STAGE=12_tap_eco
+	$(MAKE) final-dbf_cluster CLUSTER_FINAL_STAGE=12_tap_eco
 
 .PRECIOUS: $(BUILD)/dbf_cluster/12_tap_eco.sum $(BUILD)/dbf_cluster/12_tap_eco.odb
 .PHONY: tap-eco-cluster
@@ -223,7 +226,7 @@ picture-routed-%: $(BUILD)/%/routed.png ;
 # slack passes only where the pending list has the level's drc or slack row.
 GATE_PENDING ?= signoff/pending
 gate_modes    = $(if $(filter dbf_engine,$(1)),$(ENGINE_MODES),$(CLUSTER_MODES))
-gate_drc      = $(BUILD)/$(1)/reports/$(if $(filter 11_eco,$(2)),eco_)route_drc.rpt
+gate_drc      = $(BUILD)/$(1)/reports/$(if $(filter 11_eco,$(2)),eco_,$(if $(filter 12_tap_eco,$(2)),12_tap_eco_))route_drc.rpt
 
 # $(call gate_sessions,LEVEL,DATABASE,OUT,SDC_DIR,MODES)
 define gate_sessions
