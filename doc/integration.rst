@@ -176,6 +176,32 @@ The chip must not route signals over the cluster. Every layer up to M7
 carries the cluster's own wiring, and M8 and M9 are power only, as the
 specification requires.
 
+Layout of the top
+~~~~~~~~~~~~~~~~~
+
+The top's layout is run 25's routed top with the TAP repair of run 27
+carried in by a functional ECO. That repair (*Dillon-DBF interface*, TAP)
+touches only logic clocked by ``tck``. ``make tap-eco-cluster`` copies the
+fan-in cones of the changed TAP registers from the netlist synthesized from
+the repaired RTL into run 25's ``11_eco`` database, drives the enables of the
+database's clock gates from the copied enable logic, removes the cells left
+without loads, places the new cells with every other cell locked and routes
+the changed nets. In run 27 it copied 201 cells, rewired 39 clock gates,
+removed 419 cells and routed 273 nets again, with no router violation, and
+the equivalence checker proves the patched netlist equal to the repaired
+RTL. Every cell and wire on ``clk`` is run 25's but for those nets; the
+flow's timing of ``clk`` reads as run 25's (setup +1.4 ps at SS, hold
++2.8 ps at SS and +3.1 ps at FF; Dillon-DBF run 27 record).
+
+The base of the ECO is a build product and is not committed:
+``TAP_ECO_BASE`` names the build folder of run 25's top (its ``11_eco``
+database and DEF and its netlist), which the flow of commit ``ff64de3``
+built on run 24's engine from the RTL of ``b7d91dc``. That it rebuilds
+exactly from those commits has not been tried. The flow from synthesis on
+the repaired RTL, which is what ``make final-cluster`` and CI build, does
+not close timing (run 27), and the flow gate passes it only through its
+pending row.
+
 Pins
 ----
 

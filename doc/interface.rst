@@ -503,10 +503,11 @@ one more, through Select-IR-Scan. TDI and TMS change on the falling edge of
 With ``clk`` at 680.3 ps and ``tck`` at 20 ns, the run takes about 2,575
 ``clk`` cycles (1.75 us, 88 ``tck`` cycles) from the request, and ``done``
 reaches ``BIST_STATUS`` four ``tck`` cycles later. The gate-level BIST
-testbench on the routed cluster netlist (``make check-bist-gate``) read
-``done`` on the 12th scan of step 6 and took 7,338 ``clk`` cycles, about 250
-``tck`` cycles, from the release of ``trst_n`` to the end of step 7. Its
-reset holds TMS high for six cycles, one more than step 1 needs.
+testbench on the routed cluster netlist (``make check-bist-gate``, run 27)
+read ``done`` on the 13th scan of step 6 and took 7,544 ``clk`` cycles,
+about 257 ``tck`` cycles, from the release of ``trst_n`` to the end of
+step 7. Its reset holds TMS high for six cycles, one more than step 1
+needs.
 
 Resets
 ------

@@ -204,6 +204,16 @@ that does not exist, which failed. With the tie, the job proved the routed top
 of run 10 equal to its RTL; before it, the job stopped at
 ``u_engine1.scan_in[5]``.
 
+The top of the TAP's functional ECO (run 27) is the proof's main guard on
+that edit, since the edit is written by the project's own script: the job
+proved the patched netlist of run 27 (``final.v`` of stage ``12_tap_eco``)
+equal to the RTL of commit ``8129193``. On the same netlist, ``make
+check-bist-gate`` read ``done`` on the 13th poll, 7,544 ``clk`` cycles after
+the release of ``trst_n``, with no fail flag; ``check-bist-gate-inject``
+reported macro 37; and ``check-xprop`` passed. A first version of the
+edit, which copied the clock gates as well, was set aside for its ``tck``
+hold before its proof had ended.
+
 Flow gate
 ---------
 
