@@ -237,9 +237,12 @@ def main():
     for name in sorted(cone):
         cell, pins = new_cells[name]
         emit(f"eco_make_inst {tcl(args.prefix + re.sub(r'[^A-Za-z0-9_]', '_', name))} {cell}")
+    # A register keeps its name, with its brackets escaped as the database
+    # holds them; a bare bracket would read as a bus bit in the DEF.
     for name in added:
         cell, pins = new_cells[name]
-        emit(f"eco_make_inst {tcl(name)} {cell}")
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        emit(f"eco_make_inst {tcl(escaped)} {cell}")
 
     tie_count = 0
 

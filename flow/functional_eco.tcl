@@ -208,6 +208,38 @@ foreach inst $eco_new_insts {
 if {$unplaced > 0} { error "eco: $unplaced new cells have no placed neighbour" }
 global_connect
 
+# ELECTRICAL REPAIR
+# The copied cones come from the netlist before any repair, and some of
+# their nets now run across the die (the flags' gating reaches 80 cells): a
+# first ECO left 3.45 ns of slew and 218.9 fF on them in sign-off. The nets
+# that new cells drive are repaired alone, every other net kept from it.
+set new_set {}
+foreach name $new_names {
+  dict set new_set $name 1
+}
+set free 0
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $new_set [[$iterm getInst] getName]]} {
+      set new_driver 1
+    }
+  }
+  if {$new_driver} {
+    incr free
+  } else {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "eco: $free nets of new cells repaired alone"
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
 # The nets of removed cells and of disconnected pins are routed again with
 # those of the new and moved cells.
 set reroute {}
