@@ -203,7 +203,7 @@ $(BUILD)/dbf_cluster/12_tap_eco.odb: $(BUILD)/dbf_cluster/12_tap_eco.sum
 	@echo "stage 12_tap_eco of dbf_cluster"
 	@env LEVEL=dbf_cluster LEVEL_DIR=$(BUILD)/dbf_cluster FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNR_HOOK=$(PNR_HOOK) ECO_HOOK=$(ECO_HOOK) SDC_FILE=$(CONSTRAINTS)/dbf_cluster_func.sdc \
-	  STAGE_INPUT=$(TAP_ECO_BASE)/11_eco.odb ECO_EDITS=$(BUILD)/dbf_cluster/eco/tap_edits.tcl ECO_STAGE=12_tap_eco \
+	  STAGE_INPUT=$(TAP_ECO_BASE)/11_eco.odb ECO_EDITS=$(BUILD)/dbf_cluster/eco/tap_edits.tcl ECO_STAGE=12_tap_eco ECO_MODULE=u_tap \
 	  /usr/bin/time -f "12_tap_eco %e s %M kB" -o $(BUILD)/dbf_cluster/logs/12_tap_eco.time \
 	  $(PNR_RUN) $(PNR_LOG) $(BUILD)/dbf_cluster/logs/12_tap_eco.log $(FLOW_DIR)/functional_eco.tcl > /dev/null
 	@test -s $@ -a -s $(@:.odb=.def)

@@ -88,11 +88,24 @@ proc eco_pin_net {inst_name pin new_name} {
   return $net
 }
 
+# An input port's net, or the net after its port buffer where it has one,
+# so that new loads sit behind the buffer as the old ones did.
 proc eco_port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} { error "eco: no port $name" }
   set net [$bterm getNet]
   if {$net eq "NULL"} { error "eco: port $name has no net" }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
   return $net
 }
 
@@ -212,7 +225,12 @@ global_connect
 # The copied cones come from the netlist before any repair, and some of
 # their nets now run across the die (the flags' gating reaches 80 cells): a
 # first ECO left 3.45 ns of slew and 218.9 fF on them in sign-off. The nets
-# that new cells drive are repaired alone, every other net kept from it.
+# that new cells drive, and those that new cells load from registers of the
+# changed module (ECO_MODULE), are repaired alone, every other net kept from
+# it: with only the first kind, a TAP register's output into a new cell far
+# away kept 0.41 ns of slew against 0.32, and with every net that new cells
+# load, repair buffered the clk domain's flag outputs too and the routes
+# around them cost 6.9 ps of setup at SS on an SRAM pair's write data.
 set new_set {}
 foreach name $new_names {
   dict set new_set $name 1
@@ -221,13 +239,17 @@ set free 0
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set new_driver 0
+  set touched 0
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $new_set [[$iterm getInst] getName]]} {
-      set new_driver 1
+    if {[dict exists $new_set [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
     }
   }
-  if {$new_driver} {
+  if {$touched && ([dict exists $new_set $driver] || [string match "$::env(ECO_MODULE).*" $driver])} {
     incr free
   } else {
     $net setDoNotTouch 1
