@@ -185,13 +185,16 @@ touches only logic clocked by ``tck``. ``make tap-eco-cluster`` copies the
 fan-in cones of the changed TAP registers from the netlist synthesized from
 the repaired RTL into run 25's ``11_eco`` database, drives the enables of the
 database's clock gates from the copied enable logic, removes the cells left
-without loads, places the new cells with every other cell locked and routes
-the changed nets. In run 27 it copied 201 cells, rewired 39 clock gates,
-removed 419 cells and routed 273 nets again, with no router violation, and
-the equivalence checker proves the patched netlist equal to the repaired
-RTL. Every cell and wire on ``clk`` is run 25's but for those nets; the
-flow's timing of ``clk`` reads as run 25's (setup +1.4 ps at SS, hold
-+2.8 ps at SS and +3.1 ps at FF; Dillon-DBF run 27 record).
+without loads, repairs the nets that the new cells drive or load from TAP
+registers, places the new cells with every other cell locked and routes the
+changed nets. In run 27 it copied 201 cells and made 2 registers, rewired 39
+clock gates, removed 419 cells, mended 27 slew and capacitance misses on
+those nets with 60 buffers and 7 resized cells, and routed 281 nets again,
+with no router violation; the equivalence checker proves the patched
+netlist equal to the repaired RTL. Every cell and wire on ``clk`` is run
+25's but for those nets, and the flow's timing of ``clk`` reads +2.3 ps of
+setup at SS and +3.5 and +3.6 ps of hold at SS and FF (run 25: +1.4 and
++2.7; Dillon-DBF run 27 record).
 
 The base of the ECO is a build product and is not committed:
 ``TAP_ECO_BASE`` names the build folder of run 25's top (its ``11_eco``

@@ -210,9 +210,12 @@ proved the patched netlist of run 27 (``final.v`` of stage ``12_tap_eco``)
 equal to the RTL of commit ``8129193``. On the same netlist, ``make
 check-bist-gate`` read ``done`` on the 13th poll, 7,544 ``clk`` cycles after
 the release of ``trst_n``, with no fail flag; ``check-bist-gate-inject``
-reported macro 37; and ``check-xprop`` passed. A first version of the
-edit, which copied the clock gates as well, was set aside for its ``tck``
-hold before its proof had ended.
+reported macro 37; ``check-xprop`` passed; and ``check-scan-cluster``
+shifted all eight chains with no wrong bit. Earlier versions of the edit
+were set aside (Dillon-DBF run 27 record): one that copied the clock gates
+as well, for its ``tck`` hold, before its proof had ended; and two that the
+job proved equal but that failed sign-off's parasitics or electrical
+checks.
 
 Flow gate
 ---------
