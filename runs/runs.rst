@@ -349,6 +349,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - 0 (router and sign-off)
      - 17,351 (sign-off)
+   * - 27
+     - ee1af64
+     - dbf_engine
+     - run 24's layout (same netlist and DEF); whole sign-off on the TAP repair's RTL and bench (tree of ``8129193``), SIGNOFF PASS
+     - +13.1 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +8.6 (sign-off, FF)
+     - not read
+     - 0 (router and sign-off)
+     - 11,126
+   * - 27
+     - ee1af64
+     - dbf_cluster
+     - top from synthesis stopped in its ECO stage (not closed); then run 25's top with the TAP's functional ECO (flow of ``e25e32a``); its whole sign-off ended by the machine running out of memory, and its proofs and timing checks alone
+     - +1.7 (sign-off timing checks alone, SS)
+     - 0 (sign-off, SS)
+     - +1.2 (sign-off, TT)
+     - not read
+     - 0 (router)
+     - not read
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -361,6 +381,8 @@ change both levels after it, and run 22 lays both out anew. Commit ``96cbaa8``
 changes the top's BIST control once more, and run 23 lays the top out anew.
 Commits ``67e5826`` and ``8335b4e`` take two port stages out of the engine
 to bring it back inside its outline, and run 24 lays both levels out anew.
+Commit ``ee1af64`` changes the TAP once more, and run 27 carries it into
+run 25's top by a functional ECO.
 
 Records of the runs that decided something:
 
@@ -436,6 +458,11 @@ Records of the runs that decided something:
 - Run 26: the top's whole sign-off on the repaired RTL and run 25's layout,
   which rewrote the top's record, and the project's proofs of two mutant
   survivors (from commit ``9655015`` on).
+- Run 27: BIST_STATUS shown with ``done`` only once the flags are known to
+  predate a reset, the bench's reset at the end of a run, the engine's whole
+  sign-off on that RTL, a top from synthesis that did not close, and the
+  TAP's functional ECO on run 25's top with the top's whole sign-off
+  (commits ``ee1af64`` to ``e25e32a``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
