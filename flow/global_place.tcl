@@ -27,6 +27,64 @@ proc make_region {name boxes pattern} {
   return $members
 }
 
+# Adds to a region's group, level by level up to the given depth, each
+# logic cell whose every load is already in the group; returns how many joined.
+proc add_input_cones {name levels} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members [$inst getName] 1
+  }
+  set frontier [$group getInsts]
+  set added 0
+  for {set level 1} {$level <= $levels && [llength $frontier] > 0} {incr level} {
+    set candidates [dict create]
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            set cell [$driver getInst]
+            if {![dict exists $members [$cell getName]]} {
+              dict set candidates [$cell getName] $cell
+            }
+          }
+        }
+      }
+    }
+    set frontier {}
+    foreach cell [dict values $candidates] {
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$cell getGroup] ne "NULL"} continue
+      set inside 1
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+            set inside 0
+            break
+          }
+        }
+      }
+      if {$inside} {
+        lappend frontier $cell
+      }
+    }
+    foreach cell $frontier {
+      $group addInst $cell
+      dict set members [$cell getName] 1
+      incr added
+    }
+  }
+  return $added
+}
+
 set regions $::env(FLOW_DIR)/regions_$level.tcl
 if {[file exists $regions]} {
   source $regions
@@ -37,5 +95,25 @@ if {[file exists $regions]} {
 # flops, and the chains then follow where the flops were put.
 set_wire_rc -clock -layer M5
 global_placement -density $place_density -timing_driven -routability_driven
+
+# RELEASED REGIONS
+# The regions named in released_regions hold their members through global
+# placement alone. Once it has placed them, the region is taken away, so that
+# detailed placement, the clock tree and repair may put cells in its free
+# room, beside the members that they serve.
+if {[info exists released_regions]} {
+  set block [ord::get_db_block]
+  foreach name $released_regions {
+    set group [$block findGroup $name]
+    set region [$block findRegion $name]
+    if {$group eq "NULL" || $region eq "NULL"} {
+      error "no region $name to release"
+    }
+    set count [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "region $name released with $count members"
+  }
+}
 
 save_stage 4_global_place

@@ -22,9 +22,16 @@ set report [open $level_dir/reports/regions.rpt w]
 # sixteen SRAMs, so these registers are held between pairs 3 and 4, clear of
 # their pin channels. Left free, wire length draws each engine's registers
 # towards that engine, because a net does not grow while its driver moves
-# inside the span of its loads. The region holds registers alone: the placer
-# keeps every other cell out of it and repair buffers join no group, so logic
-# between two members would be buffered the long way round.
+# inside the span of its loads. The placer keeps every cell that is not a
+# member out of a region, so with the registers alone there the arbiter's
+# input logic (the read data's AND-OR trees and the write heads' multiplexers)
+# and its repair buffers filled the SRAM pin channels on both sides of it,
+# and global routing overflowed there on 98 edges, mostly on M6 over the
+# write-data pins. The logic cells whose every load lies in the region, up to
+# arbiter_cone_levels levels ahead of its registers, therefore join it, and
+# the region is released once global placement has placed them
+# (released_regions), so that the clock tree and repair may put buffers in
+# its free room instead of around it.
 # The registers of the grant loops (round-robin pointers, read requests,
 # read sequences, reservations, write flags and the response pointers) join
 # them in a second box just above the SRAM band, because left free they
@@ -39,6 +46,8 @@ set members [make_region arbiter [list [list $gap_left $band_low $gap_right $ban
   [list $gap_left $band_high $gap_right $loop_top]] "$arbiter_registers|$arbiter_loops|$far_status"]
 puts $report [format "arbiter %d registers in %.2f %.2f %.2f %.2f and up to %.2f" \
   $members $gap_left $band_low $gap_right $band_high $loop_top]
+set cones [add_input_cones arbiter $arbiter_cone_levels]
+puts $report [format "arbiter %d logic cells of the registers' input cones" $cones]
 
 # ENGINE STAGES
 # An engine's spine stages belong 50 to 150 um from its south pins, where
