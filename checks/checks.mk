@@ -157,9 +157,26 @@ check-physical-cluster: $(CLUSTER_CHECKS)/clock_arrivals.rpt $(ENGINE_CHECKS)/cl
 	@$(PYTHON) checks/physical.py --level dbf_cluster --build $(BUILD) \
 	  --def $(BUILD)/dbf_cluster/$(call latest_stage,dbf_cluster).def --arrivals $(CLUSTER_CHECKS)/clock_arrivals.rpt \
 	  --engine-def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --engine-arrivals $(ENGINE_CHECKS)/clock_arrivals.rpt \
-	  $(foreach report,$(FLAT_REPORTS),--flat $(report))
+	  $(foreach report,$(FLAT_REPORTS),--flat $(report)) --pending signoff/pending
 
 check-physical: check-physical-engine check-physical-cluster
+
+# The negative run reads the cluster's flat reports with an empty pending
+# list, so that a flat slack miss must fail. It needs a layout that misses.
+check-physical-cluster-unlisted: $(CLUSTER_CHECKS)/clock_arrivals.rpt $(ENGINE_CHECKS)/clock_arrivals.rpt
+	@-$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(FLAT_REPORTS)
+	@mkdir -p $(CLUSTER_CHECKS)/unlisted
+	@: > $(CLUSTER_CHECKS)/unlisted/pending
+	@$(PYTHON) checks/physical.py --level dbf_cluster --build $(BUILD) \
+	  --def $(BUILD)/dbf_cluster/$(call latest_stage,dbf_cluster).def --arrivals $(CLUSTER_CHECKS)/clock_arrivals.rpt \
+	  --engine-def $(BUILD)/dbf_engine/$(call latest_stage,dbf_engine).def --engine-arrivals $(ENGINE_CHECKS)/clock_arrivals.rpt \
+	  $(foreach report,$(FLAT_REPORTS),--flat $(report)) --pending $(CLUSTER_CHECKS)/unlisted/pending \
+	  > $(CLUSTER_CHECKS)/unlisted/physical.log; \
+	  status=$$?; grep -e '^FAIL flat' -e '^PENDING' $(CLUSTER_CHECKS)/unlisted/physical.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL flat \(setup\|hold\)' $(CLUSTER_CHECKS)/unlisted/physical.log \
+	    && ! grep -q '^PENDING' $(CLUSTER_CHECKS)/unlisted/physical.log; \
+	  then echo "PASS negative test: a flat slack miss off the pending list was failed"; \
+	  else echo "FAIL negative test: a flat slack miss off the pending list was not failed (exit $$status)"; exit 1; fi
 
 # The negative run sets the engine's limits below its figures. Where the
 # layout has no tree, the tree's own miss stands for the skew.
@@ -249,9 +266,9 @@ check-survivors-negative: check-survivor-bist-seq-bad check-survivor-head-queue-
 # GROUPS
 check-gate: check-scan-engine check-scan-cluster check-xprop check-bist-gate
 check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject check-bist-gate-bound
-check-negative: check-gate-negative check-physical-engine-limits check-physical-engine-unrouted
+check-negative: check-gate-negative check-physical-engine-limits check-physical-engine-unrouted check-physical-cluster-unlisted
 checks: check-gate check-physical check-routed
 
-.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-engine-limits check-physical-engine-unrouted check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
+.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-cluster-unlisted check-physical-engine-limits check-physical-engine-unrouted check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
 	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-bist-gate-bound check-routed check-gate check-gate-negative check-negative checks \
 	check-survivors check-survivors-negative check-survivor-bist-seq check-survivor-head-queue check-survivor-bist-seq-bad check-survivor-head-queue-bad

@@ -116,6 +116,20 @@ def check_engine_skew(report, path):
                      "%s ps over %s %s flops, at most %.0f" % (skew, flops, EDGE_NAMES[edge], SKEW_LIMIT_PS["dbf_engine"]))
 
 
+# The pending list's keys. A line is a key, a space and its reason; blank
+# lines and comments are skipped.
+def read_pending(path):
+    keys = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable("pending list: %s" % error)
+    for line in lines:
+        if line.strip() and not line.lstrip().startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 def read_flat(path):
     try:
         text = open(path).read()
@@ -140,6 +154,9 @@ def main():
     parser.add_argument("--engine-arrivals")
     parser.add_argument("--flat", action="append", default=[])
     parser.add_argument("--build", default="build")
+    # A flat slack miss listed here as flat_slack_LEVEL is printed as pending
+    # and not counted; a listed row with no such miss is a miss of its own.
+    parser.add_argument("--pending")
     # Tighter limits for the negative run only.
     parser.add_argument("--skew-limit-ps", type=float)
     parser.add_argument("--hold-buffer-limit", type=float)
@@ -208,6 +225,9 @@ def main():
                 print("NOTE top alone: no skew, as the top has no routed parasitics")
             if not arguments.flat:
                 report.check("clock skew cluster", False, "no flat timing report given")
+            flat_key = "flat_slack_%s" % arguments.level
+            listed = flat_key in (read_pending(arguments.pending) if arguments.pending else set())
+            pending_misses = 0
             for path in arguments.flat:
                 if not os.path.exists(path):
                     report.check("flat timing", False, "no report %s, which waits for routed parasitics" % path)
@@ -218,7 +238,13 @@ def main():
                 slacks, unannotated = read_flat(path)
                 report.check("flat parasitics %s" % slacks[0][1], unannotated == 0, "%d drivers without parasitics" % unannotated)
                 for kind, corner, slack in slacks:
-                    report.check("flat %s %s" % (kind, corner), float(slack) >= 0.0, "worst slack %s ps" % slack)
+                    if float(slack) < 0.0 and listed:
+                        print("PENDING flat %s %s: worst slack %s ps; listed as %s" % (kind, corner, slack, flat_key))
+                        pending_misses += 1
+                    else:
+                        report.check("flat %s %s" % (kind, corner), float(slack) >= 0.0, "worst slack %s ps" % slack)
+            if listed and arguments.flat and not pending_misses:
+                report.check("flat pending row", False, "nothing misses under %s: remove the row" % flat_key)
     except (Unreadable, OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print("FAIL unreadable: %s" % error)
         return 2

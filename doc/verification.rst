@@ -182,6 +182,13 @@ written, which fails too.
 hold-buffer limit to 1% and the utilization target to 50%, and each of the
 three must then fail.
 
+A flat slack miss that ``signoff/pending`` lists as ``flat_slack_dbf_cluster``
+is printed as ``PENDING`` and not counted, and a listed row under which
+nothing misses is a miss of its own. ``check-physical-cluster-unlisted``
+reads the same flat reports with an empty pending list, and the flat setup
+miss must then fail. The stale-row miss was seen to fail once, by hand,
+with the fast corner's flat report alone, which meets setup.
+
 Equivalence
 -----------
 
