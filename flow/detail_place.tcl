@@ -65,6 +65,28 @@ foreach port [all_inputs -no_clocks] {
 detailed_placement
 check_placement -verbose
 
+# RELEASED REGIONS
+# The regions named in released_regions hold their members through global
+# and detailed placement. Once the members are legal, the region is taken
+# away, so that the clock tree and later repair may put cells in its free
+# room, beside the members that they serve. Released after global placement
+# instead, the region let legalization push registers of the arbiter up to
+# 7.9 um out of it, into the SRAM pin channels (run 28).
+if {[info exists released_regions]} {
+  set block [ord::get_db_block]
+  foreach name $released_regions {
+    set group [$block findGroup $name]
+    set region [$block findRegion $name]
+    if {$group eq "NULL" || $region eq "NULL"} {
+      error "no region $name to release"
+    }
+    set count [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "region $name released with $count members"
+  }
+}
+
 # REPORTS
 estimate_parasitics -placement
 set report $level_dir/reports/placed_timing.rpt

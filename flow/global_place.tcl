@@ -96,24 +96,4 @@ if {[file exists $regions]} {
 set_wire_rc -clock -layer M5
 global_placement -density $place_density -timing_driven -routability_driven
 
-# RELEASED REGIONS
-# The regions named in released_regions hold their members through global
-# placement alone. Once it has placed them, the region is taken away, so that
-# detailed placement, the clock tree and repair may put cells in its free
-# room, beside the members that they serve.
-if {[info exists released_regions]} {
-  set block [ord::get_db_block]
-  foreach name $released_regions {
-    set group [$block findGroup $name]
-    set region [$block findRegion $name]
-    if {$group eq "NULL" || $region eq "NULL"} {
-      error "no region $name to release"
-    }
-    set count [llength [$group getInsts]]
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-    puts "region $name released with $count members"
-  }
-}
-
 save_stage 4_global_place

@@ -29,7 +29,7 @@ set report [open $level_dir/reports/regions.rpt w]
 # and global routing overflowed there on 98 edges, mostly on M6 over the
 # write-data pins. The logic cells whose every load lies in the region, up to
 # arbiter_cone_levels levels ahead of its registers, therefore join it, and
-# the region is released once global placement has placed them
+# the region is released once placement has made them legal
 # (released_regions), so that the clock tree and repair may put buffers in
 # its free room instead of around it.
 # The registers of the grant loops (round-robin pointers, read requests,

@@ -85,7 +85,7 @@ set partition_chain_file [file join $engine_dir scan_chains.json]
 set slvt_limit      0.28          ;# share of cells
 set arbiter_registers {^u_above_store\.u_arbiter\.(issue_|write_select|read_select|rsp_entry)}   ;# held between SRAM pairs 3 and 4
 set place_density   0.5
-set released_regions {arbiter}   ;# held through global placement only
+set released_regions {arbiter}   ;# held through placement, released before the clock tree
 set arbiter_cone_levels 12       ;# logic levels ahead of the arbiter's registers that join its region
 # Most of the top's paths are bound by wire, so SLVT cells are kept for a
 # second repair pass on the paths that still miss.
