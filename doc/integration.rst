@@ -179,31 +179,21 @@ specification requires.
 Layout of the top
 ~~~~~~~~~~~~~~~~~
 
-The top's layout is run 25's routed top with the TAP repair of run 27
-carried in by a functional ECO. That repair (*Dillon-DBF interface*, TAP)
-touches only logic clocked by ``tck``. ``make tap-eco-cluster`` copies the
-fan-in cones of the changed TAP registers from the netlist synthesized from
-the repaired RTL into run 25's ``11_eco`` database, drives the enables of the
-database's clock gates from the copied enable logic, removes the cells left
-without loads, repairs the nets that the new cells drive or load from TAP
-registers, places the new cells with every other cell locked and routes the
-changed nets. In run 27 it copied 201 cells and made 2 registers, rewired 39
-clock gates, removed 419 cells, mended 27 slew and capacitance misses on
-those nets with 60 buffers and 7 resized cells, and routed 281 nets again,
-with no router violation; the equivalence checker proves the patched
-netlist equal to the repaired RTL. Every cell and wire on ``clk`` is run
-25's but for those nets, and the flow's timing of ``clk`` reads +2.3 ps of
-setup at SS and +3.5 and +3.6 ps of hold at SS and FF (run 25: +1.4 and
-+2.7; Dillon-DBF run 27 record).
+The top that sign-off judges is the one that ``make final-cluster`` lays out
+from synthesis (Dillon-DBF run 28 record). The arbiter's registers sit
+between SRAM pairs 3 and 4, clear of the pairs' pin channels, in a placement
+region that also holds the logic ahead of them: the read data's AND-OR trees
+and the write heads' multiplexers, taken as the cells whose every load lies
+in the region, up to 12 levels deep. The region holds them through
+detailed placement and is then released, so that clock and repair buffers
+may stand beside them. With the registers alone in the region, that logic
+filled the two pin channels beside it and global routing overflowed there
+(98 edges on the repaired RTL), and the top did not close.
 
-The base of the ECO is a build product and is not committed:
-``TAP_ECO_BASE`` names the build folder of run 25's top (its ``11_eco``
-database and DEF and its netlist), which the flow of commit ``ff64de3``
-built on run 24's engine from the RTL of ``b7d91dc``. That it rebuilds
-exactly from those commits has not been tried. The flow from synthesis on
-the repaired RTL, which is what ``make final-cluster`` and CI build, does
-not close timing (run 27), and the flow gate passes it only through its
-pending row.
+``make tap-eco-cluster TAP_ECO_BASE=DIR`` is still in the flow: it carries a
+change of the TAP's ``tck`` logic into a routed top by a functional ECO (run
+27 used it on run 25's top). Its base is a build product, and ``make
+signoff`` does not use it unless told to (``CLUSTER_FINAL_STAGE=12_tap_eco``).
 
 Pins
 ----
@@ -824,17 +814,17 @@ scan chain.
 Not signed off
 --------------
 
-The engine is signed off on the repaired RTL: run 25's whole sign-off of
-run 24's layout, on the RTL and bench of the TAP repair, gave SIGNOFF PASS
-with setup +13.1 ps at SS and hold +8.6 ps at FF in every mode, and its
-power and IR under the BIST load pass (0.662% on VDD, 0.700% on VSS at
-44.56 mW). The cluster is not signed off. Run 26, the top's whole sign-off
-of run 25's layout, passed all 28 checks that judge the design (setup
-+2.0 ps at SS, hold +2.0 ps at TT, DRC, LVS, bench, coverage, gate-level
-runs, IR drop 1.35% and 1.36% at 383.4 mW), failed its record check on a
-pending row that the run itself made stale, and left the mutants check open
-(Dillon-DBF run 26 record). The items below stay open, each with its
-figure.
+The engine is signed off on the repaired RTL: its whole sign-off on the
+build that a clean checkout makes (Dillon-DBF run 28 record) gave SIGNOFF
+PASS with setup +13.1 ps at SS and hold +8.6 ps at FF in every mode, and
+IR drop of 0.548% on VDD and 0.530% on VSS at the filtering load; its
+power and IR under the BIST load pass on run 24's layout (0.662% on VDD,
+0.700% on VSS at 44.56 mW, run 25). The cluster is not signed off. On
+run 28's build its routing, electrical, slack, LVS, IR, bench, coverage,
+gate-level and proof checks pass; its DRC, mutants, clocks, SDC,
+constrained, exceptions, levels and record checks were not run to their
+end on that build (Dillon-DBF run 28 record). The items below stay open,
+each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -850,15 +840,18 @@ figure.
      - 26 of 30
      - run 26
    * - flat setup at SS
-     - -14.7 ps inside each engine, or -7.6 ps on slice 3's pixel inputs
-       without the timer's model of inputs that switch together, where the
-       top's sign-off passes
+     - -14.7 ps inside each engine, where the top's sign-off passes
      - 0
-     - run 25's build, project check
-   * - whole sign-off on the current pending list
-     - not run
+     - run 28's build, project check
+   * - arbiter registers clear of the SRAM pin channels
+     - 4 of 3,404 end 0.01 um past the region's east edge
+     - none
+     - run 28's build, project check
+   * - whole sign-off of run 28's top
+     - not complete: DRC, mutants, clocks, SDC, constrained, exceptions,
+       levels and record not run to their end
      - SIGNOFF PASS
-     -
+     - run 28
 
 Run 20 closed the TAP reset's recovery (a reset tree, 0.44 ns from the pin
 in the flow's timer against 2 ns), the slew at the reset synchronizer's scan
@@ -869,11 +862,13 @@ band's registers later than the top's mean at SS and earlier at FF (since
 run 25, 12 ps and 10 ps, over RVT band trees, with the pixel inputs' cells
 sized for the window in the ECO). Its ``--record``
 renewed the top's record figures, and run 26's renewed them on the
-repaired RTL (Dillon-DBF run 26 record). The pixel
+repaired RTL (Dillon-DBF run 26 record); they have not been renewed on run
+28's top. The pixel
 ports' budgets hold only with those band clocks: a chip that moves the
 clock entry or reloads the north band must time them again.
 
 The pixel inputs now enter a register slice in the north band (run 18),
 so the pixel budget of 442 ps ends at a top register, and the engines'
 pixel pins are timed from register to register with at least 286 ps of
-setup slack at SS. The router leaves no fault on either level.
+setup slack at SS. The router leaves no fault on either level, and on run
+28's top sign-off's routing check finds none.

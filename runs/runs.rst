@@ -369,6 +369,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - not read
      - 0 (router)
      - not read
+   * - 28
+     - ee1af64
+     - dbf_engine
+     - synthesis to GDS from an empty build folder (flow of ``fe78d49``); whole sign-off, SIGNOFF PASS
+     - +13.1 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +8.6 (sign-off, FF)
+     - not read
+     - 0 (router and sign-off)
+     - 11,126
+   * - 28
+     - ee1af64
+     - dbf_cluster
+     - synthesis to GDS from an empty build folder, the arbiter's logic in its region (flow of ``fe78d49``); sign-off's routing check, and every other check in a run stopped before DRC, mutants, clocks, SDC, constrained, exceptions, levels and record had ended
+     - +1.5 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +1.3 (sign-off, TT)
+     - 65 edges (global route, after repair)
+     - 0 (router and sign-off's routing check)
+     - 18,220 (flow)
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -382,7 +402,8 @@ changes the top's BIST control once more, and run 23 lays the top out anew.
 Commits ``67e5826`` and ``8335b4e`` take two port stages out of the engine
 to bring it back inside its outline, and run 24 lays both levels out anew.
 Commit ``ee1af64`` changes the TAP once more, and run 27 carries it into
-run 25's top by a functional ECO.
+run 25's top by a functional ECO. Run 28 lays both levels out anew from that
+RTL, as a clean checkout builds them.
 
 Records of the runs that decided something:
 
@@ -463,8 +484,12 @@ Records of the runs that decided something:
   sign-off on that RTL, a top from synthesis that did not close, and the
   TAP's functional ECO on run 25's top with the top's whole sign-off
   (commits ``ee1af64`` to ``e25e32a``).
+- Run 28: both levels built from an empty build folder; the arbiter's
+  input logic in its placement region, released once its cells are legal,
+  which closes the top from synthesis; the engine's whole sign-off and the
+  top's sign-off on that build (commits ``5807a8b`` to ``fe78d49``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
 holds the figures that its record check compares. The engine's figures come
-from its whole runs of runs 24 and 25, which wrote the same figures; the
-top's from its whole run of run 26.
+from its whole run of run 28 (as runs 24 and 25 but for the bench's BIST
+window); the top's from its whole run of run 26.

@@ -19,8 +19,8 @@ dbf_cluster,setup_slack_ns,0.002021
 dbf_cluster,synth_cells,57124
 dbf_cluster,timed_endpoints,232019
 dbf_cluster,wire_length_um,2.16031e+06
-dbf_engine,bench_bist_from_ns,44980.8
-dbf_engine,bench_bist_to_ns,45388.9
+dbf_engine,bench_bist_from_ns,45261
+dbf_engine,bench_bist_to_ns,45669.2
 dbf_engine,bench_filter_units,2
 dbf_engine,bench_mb_cycles,25.81
 dbf_engine,bench_window_from_ns,1904.8
