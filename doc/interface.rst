@@ -444,8 +444,13 @@ during a run, outside that window, starts the run again: every sequencer and
 fail flag restarts with that start's ``inject`` and ``inject_macro``, and
 ``done`` follows no earlier than 2,560 ``clk`` cycles after it. An Update-DR with ``start``
 set at least one ``tck`` cycle before ``trst_n`` is asserted starts its run.
-``running`` and ``done`` pass two-flop synchronizers on ``tck``, so
-``BIST_STATUS`` shows ``running`` two ``tck`` cycles late. The TAP samples
+``running`` (also ``STATUS`` bit 4) is set while a run's Marches are under
+way and stays set until the ``clk`` cycle after ``done`` is set, so once it
+has been set, ``running`` or ``done`` is set in every ``clk`` cycle until the
+next start or reset. ``running`` and ``done`` pass two-flop synchronizers on
+``tck``, so ``BIST_STATUS`` shows ``running`` two ``tck`` cycles late, and
+from the first capture that reads ``running`` 1 until the next start or
+reset, every capture reads ``running`` 1 or ``done`` 1. The TAP samples
 the fail flags at the falling ``tck`` edge that first sees the synchronized
 ``done``, and shows ``done`` only if it is still set two falling edges later,
 so ``BIST_STATUS`` shows ``done`` four ``tck`` cycles late and reads

@@ -529,6 +529,28 @@ twelve runs of ``design.json``:
      - two pictures in random delivery order, with gaps, stalls, long bursts
        of ready low and pauses
 
+BIST_STATUS at the end of a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit bench ``tb/top_unit/tb_top_bist_status.sv`` (part of ``make
+test``) wires the BIST control to the TAP as the cluster does, with one
+collar for each engine and two for the above-row store, and reads
+``BIST_STATUS`` across the end of a run. Each run is started through
+``BIST_CTRL`` with an injected macro and read by one ``BIST_STATUS`` scan
+whose Capture-DR falls 2,570 to 2,740 ``clk`` cycles after the Update-DR.
+A capture that reads ``done`` 0 must read ``running`` 1 and no flag, and
+one that reads ``done`` 1 must read ``running`` 0 with the injected
+macro's flag alone. At ``clk``, ``running`` or ``done`` must be set in
+every cycle once ``running`` has been set.
+
+With both clocks free running, the end of a run keeps its place in the
+``tck`` period to within one ``clk`` cycle, so a sweep of the start's
+phase against ``clk`` alone never lands a ``tck`` edge in the last cycles
+of a run. The bench therefore runs the series at 9 phases of the
+Update-DR and again with ``tck`` stopped low in Run-Test/Idle for 64
+lengths from 0 to 19.7 ns early in the run, which moves the end of the
+run across the whole ``tck`` period (424 runs, about 25 s).
+
 Capture mode
 ~~~~~~~~~~~~
 

@@ -270,6 +270,10 @@ module top_bist_ctrl (
   // RUN STATUS
   // A sequencer's done falls two cycles after start and reaches done_seen a
   // cycle later, so start and its two delayed copies hold done low meanwhile.
+  // running holds until done is set and falls a cycle after it. Once running
+  // has risen, running or done is therefore 1 in every clk cycle until the
+  // next start or reset, and as the two change a cycle apart, a tck edge
+  // samples at least one of them as 1 through the TAP's synchronizers.
   logic [4:0] done_seen;
 
   always_ff @(posedge clk) begin
@@ -278,7 +282,7 @@ module top_bist_ctrl (
       done_seen <= 5'd0;
       done <= 1'b0;
     end else begin
-      running <= (|seq_active) || store_seq_active;
+      running <= (|seq_active) || store_seq_active || (running && !done);
       done_seen <= {store_seq_done, seq_done};
       done <= (&done_seen) && !start && !start_q && !start_q2;
     end

@@ -185,7 +185,9 @@ module tb_top_bist_ctrl;
 
   // RUN
   // Start by a level request, as the TAP does, and wait for done. The flags
-  // are taken in the first cycle in which done is set.
+  // are taken in the first cycle in which done is set. running may still be
+  // set in that cycle, so that running or done is set in every cycle, and
+  // must have fallen in the next.
   task automatic run(input logic with_inject, input int macro, output logic [79:0] flags);
     @(posedge clk);
     inject <= with_inject;
@@ -196,8 +198,9 @@ module tb_top_bist_ctrl;
     while (done) @(posedge clk);
     while (!done) @(posedge clk);
     flags = fail_flags;
+    @(posedge clk);
     if (running !== 1'b0) begin
-      $display("error: running is set with done");
+      $display("error: running is still set a cycle after done");
       errors++;
     end
   endtask
