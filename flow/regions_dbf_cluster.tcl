@@ -31,7 +31,9 @@ set report [open $level_dir/reports/regions.rpt w]
 # arbiter_cone_levels levels ahead of its registers, therefore join it, and
 # the region is released once placement has made them legal
 # (released_regions), so that the clock tree and repair may put buffers in
-# its free room instead of around it.
+# its free room instead of around it. The legalization of the clock tree and
+# of the ECO still moves a few registers by a site or two after the release,
+# so the region keeps arbiter_inset clear of the pin channels.
 # The registers of the grant loops (round-robin pointers, read requests,
 # read sequences, reservations, write flags and the response pointers) join
 # them in a second box just above the SRAM band, because left free they
@@ -42,10 +44,12 @@ set report [open $level_dir/reports/regions.rpt w]
 set arbiter_loops {^u_above_store\.u_arbiter\.(pointer|read_request|reserved|seq_(active|block|macro)|write_taken|flag_(kept|taken)|rsp_(rd_select|count))}
 set far_status {^gen_status\\?\[[23]\\?\]\.u_status_spine\.}
 set loop_top [expr {$band_high + 16.0}]
-set members [make_region arbiter [list [list $gap_left $band_low $gap_right $band_high] \
-  [list $gap_left $band_high $gap_right $loop_top]] "$arbiter_registers|$arbiter_loops|$far_status"]
+set arbiter_left [expr {$gap_left + $arbiter_inset}]
+set arbiter_right [expr {$gap_right - $arbiter_inset}]
+set members [make_region arbiter [list [list $arbiter_left $band_low $arbiter_right $band_high] \
+  [list $arbiter_left $band_high $arbiter_right $loop_top]] "$arbiter_registers|$arbiter_loops|$far_status"]
 puts $report [format "arbiter %d registers in %.2f %.2f %.2f %.2f and up to %.2f" \
-  $members $gap_left $band_low $gap_right $band_high $loop_top]
+  $members $arbiter_left $band_low $arbiter_right $band_high $loop_top]
 set cones [add_input_cones arbiter $arbiter_cone_levels]
 puts $report [format "arbiter %d logic cells of the registers' input cones" $cones]
 

@@ -87,6 +87,7 @@ set arbiter_registers {^u_above_store\.u_arbiter\.(issue_|write_select|read_sele
 set place_density   0.5
 set released_regions {arbiter}   ;# held through placement, released before the clock tree
 set arbiter_cone_levels 12       ;# logic levels ahead of the arbiter's registers that join its region
+set arbiter_inset   0.5          ;# um the arbiter's region keeps clear of the SRAM pin channels
 # Most of the top's paths are bound by wire, so SLVT cells are kept for a
 # second repair pass on the paths that still miss.
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_SL}
