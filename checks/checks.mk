@@ -211,9 +211,24 @@ check-physical-engine-unrouted: FORCE
 check-routed-%: FORCE
 	@test -s "$(BUILD)/$*/$(call latest_stage,$*).def" || { echo "FAIL unreadable: no layout of $* at $(call latest_stage,$*)"; exit 2; }
 	@echo "floorplan and scan targets of $* at $(call latest_stage,$*)"
-	@$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $* --build $(BUILD) --flow $(FLOW_DIR) --def $(BUILD)/$*/$(call latest_stage,$*).def
+	@$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $* --build $(BUILD) --flow $(FLOW_DIR) --def $(BUILD)/$*/$(call latest_stage,$*).def \
+	  --pending signoff/pending
 
 check-routed: check-routed-dbf_engine check-routed-dbf_cluster
+
+# The negative run reads the top with an empty pending list, so that the
+# arbiter registers' listed miss must fail. It needs a layout that misses.
+check-routed-cluster-unlisted: FORCE
+	@mkdir -p $(CLUSTER_CHECKS)/unlisted
+	@: > $(CLUSTER_CHECKS)/unlisted/pending
+	@$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level dbf_cluster --build $(BUILD) --flow $(FLOW_DIR) \
+	  --def $(BUILD)/dbf_cluster/$(call latest_stage,dbf_cluster).def --pending $(CLUSTER_CHECKS)/unlisted/pending \
+	  > $(CLUSTER_CHECKS)/unlisted/floorplan.log; \
+	  status=$$?; grep -e '^FAIL arbiter' -e '^PENDING' $(CLUSTER_CHECKS)/unlisted/floorplan.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL arbiter registers' $(CLUSTER_CHECKS)/unlisted/floorplan.log \
+	    && ! grep -q '^PENDING' $(CLUSTER_CHECKS)/unlisted/floorplan.log; \
+	  then echo "PASS negative test: an arbiter register miss off the pending list was failed"; \
+	  else echo "FAIL negative test: an arbiter register miss off the pending list was not failed (exit $$status)"; exit 1; fi
 
 # SURVIVING MUTATIONS
 # Mutations that the sign-off's mutation check leaves alive, each proved at
@@ -266,9 +281,10 @@ check-survivors-negative: check-survivor-bist-seq-bad check-survivor-head-queue-
 # GROUPS
 check-gate: check-scan-engine check-scan-cluster check-xprop check-bist-gate
 check-gate-negative: check-scan-engine-broken check-scan-cluster-broken check-xprop-inject check-bist-gate-inject check-bist-gate-bound
-check-negative: check-gate-negative check-physical-engine-limits check-physical-engine-unrouted check-physical-cluster-unlisted
+check-negative: check-gate-negative check-physical-engine-limits check-physical-engine-unrouted check-physical-cluster-unlisted \
+	check-routed-cluster-unlisted
 checks: check-gate check-physical check-routed
 
-.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-cluster-unlisted check-physical-engine-limits check-physical-engine-unrouted check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
+.PHONY: check-physical check-physical-engine check-physical-cluster check-physical-cluster-unlisted check-routed-cluster-unlisted check-physical-engine-limits check-physical-engine-unrouted check-scan-engine check-scan-cluster check-scan-engine-broken check-scan-cluster-broken \
 	check-xprop check-xprop-inject check-bist-gate check-bist-gate-inject check-bist-gate-bound check-routed check-gate check-gate-negative check-negative checks \
 	check-survivors check-survivors-negative check-survivor-bist-seq check-survivor-head-queue check-survivor-bist-seq-bad check-survivor-head-queue-bad

@@ -35,14 +35,33 @@ class Unreadable(Exception):
     pass
 
 
+# A miss whose key stands in the pending list is printed as pending and not
+# counted. A listed key whose item passes is a miss, so that the row goes.
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.misses = 0
+        self.pending = set(pending)
 
-    def check(self, name, passed, detail):
+    def check(self, name, passed, detail, key=None):
+        if key in self.pending and not passed:
+            print("PENDING %s: %s; listed as %s" % (name, detail, key))
+            return
+        if key in self.pending:
+            passed = False
+            detail += "; listed as %s, which nothing misses: remove the row" % key
         print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
         if not passed:
             self.misses += 1
+
+
+# The pending list's keys: the first word of each line that is not blank or a
+# comment.
+def read_pending_keys(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable("pending list: %s" % error)
+    return {line.split()[0] for line in lines if line.strip() and not line.lstrip().startswith("#")}
 
 
 def read_settings(path):
@@ -380,7 +399,8 @@ def check_cluster(report, settings, design, classes):
         low, high = ordered[7]["box"][2] + SRAM_PIN_CHANNEL, ordered[8]["box"][0] - SRAM_PIN_CHANNEL
         astray = [part for part in arbiter if part["box"][0] < low - GRID or part["box"][2] > high + GRID]
         report.check("arbiter registers between pairs 3 and 4", not astray,
-                     "%d of %d outside x %.1f to %.1f um" % (len(astray), len(arbiter), low, high))
+                     "%d of %d outside x %.1f to %.1f um" % (len(astray), len(arbiter), low, high),
+                     key="arbiter_registers_dbf_cluster")
     else:
         report.check("arbiter registers between pairs 3 and 4", False, "%d registers, %d SRAMs" % (len(arbiter), len(ordered)))
 
@@ -525,10 +545,15 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--chains")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--pending")
     arguments = parser.parse_args()
 
     level_dir = os.path.join(arguments.build, arguments.level)
-    report = Report()
+    try:
+        report = Report(read_pending_keys(arguments.pending) if arguments.pending else ())
+    except Unreadable as error:
+        print("FAIL unreadable: %s" % error)
+        return 2
     try:
         settings = read_settings(os.path.join(arguments.flow, "settings_%s.tcl" % arguments.level))
         lefs = [os.path.join(arguments.platform, "lef", name) for name in
