@@ -180,20 +180,24 @@ Layout of the top
 ~~~~~~~~~~~~~~~~~
 
 The top that sign-off judges is the one that ``make final-cluster`` lays out
-from synthesis (Dillon-DBF run 28 record). The arbiter's registers sit
-between SRAM pairs 3 and 4, clear of the pairs' pin channels, in a placement
-region that also holds the logic ahead of them: the read data's AND-OR trees
-and the write heads' multiplexers, taken as the cells whose every load lies
-in the region, up to 12 levels deep. The region holds them through
-detailed placement and is then released, so that clock and repair buffers
-may stand beside them. With the registers alone in the region, that logic
-filled the two pin channels beside it and global routing overflowed there
-(98 edges on the repaired RTL), and the top did not close.
+from synthesis (Dillon-DBF run 29 record). The arbiter's registers are
+placed between SRAM pairs 3 and 4, in a placement region 0.5 um clear of the
+pairs' pin channels that also holds the logic ahead of them: the read
+data's AND-OR trees and the write heads' multiplexers, taken as the cells
+whose every load lies in the region, up to 12 levels deep. The region holds
+them through detailed placement and is then released, so that clock and
+repair buffers may stand beside them. With the registers alone in the
+region, that logic filled the two pin channels beside it and global routing
+overflowed there (98 edges on the repaired RTL), and the top did not close.
+After the release, the clock tree stage's repair and legalization move some
+registers into the pin channels (41 of 3,404 in run 29, up to 4.4 um past
+the span), which the project's floorplan check lists as pending.
 
-``make tap-eco-cluster TAP_ECO_BASE=DIR`` is still in the flow: it carries a
-change of the TAP's ``tck`` logic into a routed top by a functional ECO (run
-27 used it on run 25's top). Its base is a build product, and ``make
-signoff`` does not use it unless told to (``CLUSTER_FINAL_STAGE=12_tap_eco``).
+``make tap-eco-cluster TAP_ECO_BASE=DIR`` stays in the tree, outside the
+default build and CI. It carries a change of the TAP's ``tck`` logic into a
+routed top by a functional ECO, and it runs at commit ``e25e32a``, where run
+27 used it on run 25's top. The top of later commits is laid out from
+synthesis and does not need it.
 
 Pins
 ----
@@ -814,17 +818,16 @@ scan chain.
 Not signed off
 --------------
 
-The engine is signed off on the repaired RTL: its whole sign-off on the
-build that a clean checkout makes (Dillon-DBF run 28 record) gave SIGNOFF
-PASS with setup +13.1 ps at SS and hold +8.6 ps at FF in every mode, and
-IR drop of 0.548% on VDD and 0.530% on VSS at the filtering load; its
-power and IR under the BIST load pass on run 24's layout (0.662% on VDD,
-0.700% on VSS at 44.56 mW, run 25). The cluster is not signed off. On
-run 28's build its routing, electrical, slack, LVS, IR, bench, coverage,
-gate-level and proof checks pass; its DRC, mutants, clocks, SDC,
-constrained, exceptions, levels and record checks were not run to their
-end on that build (Dillon-DBF run 28 record). The items below stay open,
-each with its figure.
+The engine is signed off on the build that a clean checkout makes: its
+whole sign-off in run 29 gave SIGNOFF PASS with setup +13.1 ps at SS and
+hold +8.6 ps at FF in every mode, and IR drop of 0.548% on VDD and 0.530%
+on VSS at the filtering load, and its power and IR under the BIST load
+pass (0.662% on VDD, 0.700% on VSS at 44.57 mW). The cluster is not signed
+off. Its whole sign-off on run 29's build ends SIGNOFF OPEN: every check
+passes but the mutants, whose row in the pending list starts with
+``tool:`` (Dillon-DBF run 29 record). Its power and IR under the BIST load
+pass (0.897% on VDD, 1.027% on VSS at 258.0 mW). The items below stay
+open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -838,20 +841,21 @@ each with its figure.
        proofs show change no output (sign-off does not try them on a
        design of this size)
      - 26 of 30
-     - run 26
+     - runs 26 and 29
    * - flat setup at SS
      - -14.7 ps inside each engine, where the top's sign-off passes
      - 0
-     - run 28's build, project check
+     - run 29's build, project check
+   * - flat hold at SS
+     - -1.3 ps at a pixel input register of slice 0, where the top's
+       sign-off passes
+     - 0
+     - run 29's build, project check
    * - arbiter registers clear of the SRAM pin channels
-     - 4 of 3,404 end 0.01 um past the region's east edge
+     - 41 of 3,404 up to 4.4 um into the pin channels, moved by the clock
+       tree stage
      - none
-     - run 28's build, project check
-   * - whole sign-off of run 28's top
-     - not complete: DRC, mutants, clocks, SDC, constrained, exceptions,
-       levels and record not run to their end
-     - SIGNOFF PASS
-     - run 28
+     - run 29's build, project check
 
 Run 20 closed the TAP reset's recovery (a reset tree, 0.44 ns from the pin
 in the flow's timer against 2 ns), the slew at the reset synchronizer's scan
@@ -861,9 +865,8 @@ extraction that sign-off runs, and the north band's clock chains aim the
 band's registers later than the top's mean at SS and earlier at FF (since
 run 25, 12 ps and 10 ps, over RVT band trees, with the pixel inputs' cells
 sized for the window in the ECO). Its ``--record``
-renewed the top's record figures, and run 26's renewed them on the
-repaired RTL (Dillon-DBF run 26 record); they have not been renewed on run
-28's top. The pixel
+renewed the top's record figures, and run 29's renewed them on the
+build that a clean checkout makes (Dillon-DBF run 29 record). The pixel
 ports' budgets hold only with those band clocks: a chip that moves the
 clock entry or reloads the north band must time them again.
 
@@ -871,4 +874,4 @@ The pixel inputs now enter a register slice in the north band (run 18),
 so the pixel budget of 442 ps ends at a top register, and the engines'
 pixel pins are timed from register to register with at least 286 ps of
 setup slack at SS. The router leaves no fault on either level, and on run
-28's top sign-off's routing check finds none.
+29's top sign-off's routing check finds none.

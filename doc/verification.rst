@@ -189,6 +189,15 @@ reads the same flat reports with an empty pending list, and the flat setup
 miss must then fail. The stale-row miss was seen to fail once, by hand,
 with the fast corner's flat report alone, which meets setup.
 
+The floorplan check on the routed layouts (``make check-routed``,
+``flow/check_floorplan.py``) reads the same pending list. Its item for the
+arbiter registers between SRAM pairs 3 and 4 is printed as ``PENDING``
+while ``signoff/pending`` lists ``arbiter_registers_dbf_cluster``, and
+fails as a stale row once nothing misses under it.
+``check-routed-cluster-unlisted`` reads the routed top with an empty list,
+and the item must then fail. The stale row was seen to fail once, by hand,
+on run 29's placed top (``6_detail_place``), where every register is inside.
+
 Equivalence
 -----------
 

@@ -389,6 +389,26 @@ counts are filled in once the flow reaches the clock tree and routing.
      - 65 edges (global route, after repair)
      - 0 (router and sign-off's routing check)
      - 18,220 (flow)
+   * - 29
+     - cf79473
+     - dbf_engine
+     - run 28's layout; whole sign-off, SIGNOFF PASS, and power and IR under the BIST load
+     - +13.1 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +8.6 (sign-off, FF)
+     - not read
+     - 0 (router and sign-off)
+     - 11,126
+   * - 29
+     - cf79473
+     - dbf_cluster
+     - synthesis to GDS, the arbiter's region 0.5 um inside the pin channels (flow of ``6924424``); whole sign-off, SIGNOFF OPEN on its mutants alone (a ``tool:`` row), and power and IR under the BIST load
+     - +3.3 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +3.9 (sign-off, FF)
+     - 129 edges (global route, after repair)
+     - 0 (router, sign-off's routing check and deck)
+     - 16,977 (flow)
 
 RTL freeze is declared at commit ``7833dd7``. The pixel slices of run 18
 (commits ``724972d`` and ``5738aeb``) change the top's RTL after it, for the
@@ -488,8 +508,12 @@ Records of the runs that decided something:
   input logic in its placement region, released once its cells are legal,
   which closes the top from synthesis; the engine's whole sign-off and the
   top's sign-off on that build (commits ``5807a8b`` to ``fe78d49``).
+- Run 29: ``running`` held until ``done`` is set, so that BIST_STATUS never
+  reads neither, with its unit bench; the top laid out from synthesis on
+  that RTL with the arbiter's region inset by 0.5 um; the steps of ``make
+  signoff`` at both levels; the floorplan check's pending list (commits
+  ``cf79473`` to ``d2d66bc``).
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``, and
-holds the figures that its record check compares. The engine's figures come
-from its whole run of run 28 (as runs 24 and 25 but for the bench's BIST
-window); the top's from its whole run of run 26.
+holds the figures that its record check compares. Both levels' figures
+come from their whole runs of run 29; the engine's equal those of run 28.
